@@ -1,0 +1,20 @@
+# tool commands, included by the Makefile; every other file names only these variables
+
+THREADS ?= 8
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# synthesis from a Tcl script: $(SYNTH_RUN) SCRIPT ARGS...
+SYNTH_RUN = $(SYNTH_TOOL)
+
+# layout step from an OpenROAD Tcl script: $(PNR_RUN) SCRIPT
+PNR_RUN = $(PNR_TOOL) -exit -threads $(THREADS) -no_init
+
+# four-state simulation: $(SIM_RUN) -f FILES --top TOP
+SIM_RUN = $(SIM_TOOL) sim
+
+# equivalence from a job file: $(EQUIV_RUN) --config JOB
+EQUIV_RUN = $(EQUIV_TOOL)
