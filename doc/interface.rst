@@ -1,0 +1,306 @@
+Paonia-MLL interface
+====================
+
+``mll_top`` connects the memory controller on the north edge, the eight PHY lanes on the south edge, APB on the
+west edge and the scan ports on the east edge. Every port, register and outcome that a testbench checks is given
+here, including the outcome wherever two requests can meet on one address or resource. The flit format, the retry
+rules and training are in the Paonia-MLL specification.
+
+Top-level ports
+---------------
+
+====================  =====  =====  ===========  =================================================================
+Name                  Dir    Width  Clock        Description
+====================  =====  =====  ===========  =================================================================
+``core_clk``          in     1      clock        core clock, 1.0 GHz in func, 100 MHz in shift
+``core_rst_n``        in     1      async        core reset, active low, synchronised inside on assertion and
+                                                 release
+``ctrl_tx_valid``     in     1      core_clk     a payload is offered
+``ctrl_tx_ready``     out    1      core_clk     a payload offered at this edge is taken (register)
+``ctrl_tx_payload``   in     448    core_clk     transmit payload, into ``flit[479:32]``
+``ctrl_rx_valid``     out    1      core_clk     ``ctrl_rx_payload`` holds a payload for this cycle only, no ready
+                                                 (register)
+``ctrl_rx_payload``   out    448    core_clk     received payload, defined only with ``ctrl_rx_valid``
+``ctrl_link_up``      out    1      core_clk     the link is up (register)
+``phy_rx_data``       in     512    core_clk     lane n on bits 64n+63 to 64n, bit 0 of a lane word earliest
+``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
+                                                 lanes whose ``phy_lane_enable`` is high
+``phy_rx_lane_ok``    in     8      core_clk     PHY lane status, quasi-static
+``phy_lane_enable``   out    8      core_clk     lane enable to the PHY (register)
+``apb_pclk``          in     1      clock        APB clock, 100 MHz, asynchronous to ``core_clk``
+``apb_preset_n``      in     1      async        APB reset, active low, synchronised inside
+``apb_psel``          in     1      apb_pclk     APB select
+``apb_penable``       in     1      apb_pclk     APB access phase
+``apb_pwrite``        in     1      apb_pclk     1 write, 0 read
+``apb_paddr``         in     12     apb_pclk     byte address
+``apb_pwdata``        in     32     apb_pclk     write data
+``apb_prdata``        out    32     apb_pclk     read data, valid with ``apb_pready`` in a read
+``apb_pready``        out    1      apb_pclk     access ends at this edge
+``apb_pslverr``       out    1      apb_pclk     access ends with an error, valid with ``apb_pready``
+``apb_irq``           out    1      apb_pclk     ``IRQ_STATUS[0]`` and ``CTRL.irq_enable``, level
+``scan_en``           in     1      static       scan shift enable, also the test enable of every clock gate
+``scan_mode``         in     1      static       test mode, bypasses both reset synchronisers
+``scan_in``           in     32     both         scan chain inputs
+``scan_out``          out    32     both         scan chain outputs
+====================  =====  =====  ===========  =================================================================
+
+Scan chains are stitched in the layout. Bits 4k+3 to 4k belong to slice k, bits 23 to 16 to the flit partition,
+bits 30 to 24 to the top's ``core_clk`` chains and bit 31 to its ``apb_pclk`` chain.
+
+Timing budget
+~~~~~~~~~~~~~
+
+=======================  ======  ===============================  =================  =================
+Interface                Edge    Reference                        Input delay        Output delay
+=======================  ======  ===============================  =================  =================
+PHY (``phy_*``)          south   ``core_clk`` at the top pin      650 ps min and     650 ps min and
+                                                                  max                max
+controller (``ctrl_*``)  north   mean ``core_clk`` arrival at     0 to 450 ps        0 to 450 ps
+                                 the port registers
+APB (``apb_*``)          west    mean ``apb_pclk`` arrival        0 to 4 ns          0 to 4 ns
+test (``scan_*``)        east    shift clock                      40% of 10 ns       40% of 10 ns
+=======================  ======  ===============================  =================  =================
+
+Every input is driven by a ``BUFx4`` and every output loaded with 5 fF. ``core_clk`` enters at the middle of the
+north edge. The resets are asynchronous inputs, timed only as far as their synchronisers.
+
+Partition ports
+---------------
+
+Every partition port is registered inside its partition: an input feeds a flip-flop, possibly through a small mux,
+and an output comes straight from a flip-flop. Every port is on ``core_clk``.
+
+``mll_lane_pair``
+~~~~~~~~~~~~~~~~~
+
+Slice k (0 to 3) carries lane a = 2k on bits 63:0 of each lane bus and lane b = 2k + 1 on bits 127:64.
+
+=====================  =====  =====  ===========================================================================
+Name                   Dir    Width  Description
+=====================  =====  =====  ===========================================================================
+``core_clk``           in     1      core clock
+``core_rst_n``         in     1      synchronous reset, already synchronised and registered at the top
+``lane_base``          in     3      tied to 2k at the top, the lane number of lane a, used only in markers
+``phy_rx_data``        in     128    lane words from the PHY
+``phy_tx_data``        out    128    lane words to the PHY, slice output register
+``phy_rx_lane_ok``     in     2      PHY lane status
+``phy_lane_enable``    out    2      registered ``seq_lane_enable``
+``xbar_tx_data``       in     128    lane words from the top's crossbar register
+``xbar_rx_data``       out    128    deskewed lane words, slice output register
+``xbar_rx_marker``     out    2      per lane, the word on ``xbar_rx_data`` is a marker (sync matched)
+``seq_tx_train``       in     1      1: the lane register takes training words, 0: it takes ``xbar_tx_data``
+``seq_tx_marker``      in     1      with ``seq_tx_train``, this cycle's training word is a marker
+``seq_tx_info``        in     24     marker bits 63:40, the same for every lane
+``seq_tx_count``       in     8      marker bits 39:32
+``seq_lane_enable``    in     2      drives ``phy_lane_enable``
+``seq_align_clear``    in     1      pulse: drop lock and restart the search on both lanes
+``seq_rx_delay``       in     12     per lane extra delay in cycles, lane a on 5:0, lane b on 11:6
+``seq_use_deskew``     in     1      0: flop bypass taps, 1: deskew buffer
+``seq_test_clear``     in     1      pulse: clear the lane-test error flags
+``seq_test_enable``    in     1      count PRBS mismatches of filler words on locked lanes
+``seq_lane_ok``        out    2      registered ``phy_rx_lane_ok``
+``seq_lane_locked``    out    2      lane is locked
+``seq_marker_seen``    out    2      pulse per lane: a marker was found at the locked offset, before deskew,
+                                     at a fixed latency
+``seq_marker_info``    out    64     marker bits 63:32, lane a on 31:0 and lane b on 63:32, valid with
+                                     ``seq_marker_seen``
+``seq_test_error``     out    2      sticky lane-test error
+``scan_en``            in     1      scan shift enable
+``scan_in``            in     4      scan chain inputs, unread in RTL
+``scan_out``           out    4      scan chain outputs, 0 in RTL
+=====================  =====  =====  ===========================================================================
+
+``mll_flit``
+~~~~~~~~~~~~
+
+======================  =====  =====  ==========================================================================
+Name                    Dir    Width  Description
+======================  =====  =====  ==========================================================================
+``core_clk``            in     1      core clock
+``core_rst_n``          in     1      synchronous reset, already synchronised and registered at the top
+``ctrl_tx_valid``       in     1      as at the top
+``ctrl_tx_ready``       out    1      as at the top, register
+``ctrl_tx_payload``     in     448    as at the top
+``ctrl_rx_valid``       out    1      as at the top, register
+``ctrl_rx_payload``     out    448    as at the top, register
+``ctrl_link_up``        out    1      registered copy of ``seq_link_up``
+``xbar_tx_flit``        out    512    flit output register
+``xbar_tx_ready``       in     1      the crossbar takes ``xbar_tx_flit`` at this edge: every cycle at full
+                                      width, every second cycle at half width, never while
+                                      ``seq_link_active`` is 0
+``xbar_rx_flit``        in     512    received flit
+``xbar_rx_valid``       in     1      a whole flit is on ``xbar_rx_flit``
+``seq_link_up``         in     1      the link is up
+``seq_link_active``     in     1      flit mode; when 0 the transmitter sends nothing
+``seq_link_init``       in     1      pulse: reset sequence, ack and credit state and empty the replay buffer
+``seq_replay_timeout``  in     16     replay timer load value in cycles
+``seq_credit_init``     in     8      credits this end grants at initialisation
+``seq_good_flit``       out    1      pulse: a flit with a good CRC was received
+``seq_crc_error``       out    1      pulse: a flit failed the CRC check
+``seq_replay_start``    out    1      pulse: a replay began (nak or timer)
+``seq_replay_fail``     out    1      pulse: four replay starts without ack progress
+``scan_en``             in     1      scan shift enable
+``scan_in``             in     8      scan chain inputs, unread in RTL
+``scan_out``            out    8      scan chain outputs, 0 in RTL
+======================  =====  =====  ==========================================================================
+
+Registers
+---------
+
+Registers are 32 bits at 12-bit byte addresses. Bits not listed read as 0 and ignore writes. Registers in the APB
+domain answer with no wait state. Core-domain registers are read through a request and acknowledge handshake with
+two-flop synchronisers each way and end within 8 ``apb_pclk`` cycles of the setup phase, with a value that the
+register held at one core edge during the access. An unmapped address ends at once with ``apb_pslverr``.
+
+=======  ================  ======  ======  ===========  =====================================================
+Address  Name              Access  Domain  Reset        Fields
+=======  ================  ======  ======  ===========  =====================================================
+0x000    ``ID``            RO      APB     0x4D4C4C01   [31:0] identification
+0x004    ``CTRL``          RW      APB     0x00000001   [0] link_enable, [1] irq_enable
+0x008    ``LANE_DISABLE``  RW      APB     0x00000000   [7:0] lanes never used
+0x00C    ``REPLAY_TIMER``  RW      APB     0x00000040   [15:0] margin in cycles added to the measured round trip
+0x010    ``CREDIT_INIT``   RW      APB     0x00000040   [7:0] credits granted at initialisation, 127 at most
+0x014    ``RETRAIN``       WO      APB     0x00000000   [0] write 1 to request a retrain, reads 0
+0x018    ``IRQ_STATUS``    RW1C    APB     0x00000000   [0] link failed, set on the rise of the give-up state
+0x100    ``STATUS``        RO      core    0x00000070   [0] link_up, [1] half_width, [2] deskew in use,
+                                                        [6:4] phase (0 to 4 as in the marker, 7 stopped),
+                                                        [15:8] active lanes, [23:16] far good mask,
+                                                        [25:24] fallback level
+0x104    ``CRC_ERRORS``    RO      core    0x00000000   [15:0] flits that failed the CRC check, saturating
+0x108    ``REPLAYS``       RO      core    0x00000000   [15:0] replay starts, saturating
+0x10C    ``RETRAINS``      RO      core    0x00000000   [15:0] trainings started after the first, saturating
+0x110    ``ROUND_TRIP``    RO      core    0x00000000   [15:0] round trip of the last training in cycles
+0x114    ``LANE_DELAY``    RO      core    0x00000000   [5:0] largest lane delay, [8] deskew in use
+=======  ================  ======  ======  ===========  =====================================================
+
+A write to a read-only register is ignored. On an APB-domain address it ends at once without error, and on a
+core-domain address it ends like a read of the same register, with the read data discarded. ``STATUS.phase`` reads
+7 while the sequencer is stopped: after a core reset until the first configuration load, while
+``CTRL.link_enable`` holds a training back, and after the link has given up.
+
+Configuration (``CTRL``, ``LANE_DISABLE``, ``REPLAY_TIMER``, ``CREDIT_INIT``) is stored in the APB domain and reaches
+the core through a continuous request and acknowledge loop. The APB side presents a stable copy of all four
+registers with a request, and the core loads the whole copy on the synchronised request edge and acknowledges.
+``LANE_DISABLE`` and ``REPLAY_TIMER`` take effect at the next training, ``CREDIT_INIT`` at the next initialisation
+and ``CTRL.link_enable`` at once. A write of 1 to ``RETRAIN[0]`` toggles a request line to the core, which starts a
+training unless one is running.
+
+Controller port
+---------------
+
+A payload is transferred at every rising ``core_clk`` edge at which ``ctrl_tx_valid`` and ``ctrl_tx_ready`` are both
+high. The controller holds ``ctrl_tx_valid`` and ``ctrl_tx_payload`` until the transfer. ``ctrl_tx_ready`` is low
+while ``ctrl_link_up`` is low, while the transmit pipeline cannot advance, while a replay reads the replay buffer,
+and while the credit or replay-entry rule of the specification forbids a new payload. At half width it is high at
+most every second cycle. Every payload transferred is sent exactly once as a new sequence number, in the order of
+transfer, unless an initialisation that the far end asks for discards it (specification, Initialisation flag).
+
+``ctrl_rx_valid`` is high for one cycle for each accepted payload, in sequence order, and the controller must take
+it. There is no backpressure.
+
+Requests that meet
+------------------
+
+=================================  ==============================================================================
+Case                               Outcome
+=================================  ==============================================================================
+APB write of 1 to ``IRQ_STATUS``   The set wins: the bit is 1 after that edge, so no failure is lost. A later
+and a give-up rise in the same     write of 1 clears it, and it is set again only on the next rise of the
+``apb_pclk`` cycle                 give-up state.
+APB write and core update of one   Cannot occur. Core-domain registers are read-only, and ``RETRAIN`` only
+other register                     sends a request.
+APB write of configuration while   The register takes the write at once and reads it back. The copy in the
+the core reloads it                loop stays stable while a request is outstanding, so the core loads either
+                                   the old or the new value of every field, never a mix within one load, and
+                                   holds the new value within 10 ``apb_pclk`` cycles after the write ends.
+nak and ack in one header          Cannot occur. A header carries a nak (nak bit 1) or an ack (nak bit 0), and
+                                   a nak also acknowledges every flit through the number it names.
+nak or timer expiry and new        See below.
+payload on the replay SRAM
+retrain while payloads are in      Payloads transferred at ``ctrl_tx`` before or as the training starts are
+the transmit pipeline              held and sent after the training, never lost. Flits already past the header
+                                   stage are discarded from the pipeline after their replay-buffer write. When
+                                   the training completes, every flit from ``acked_through`` + 1 is replayed
+                                   first, then the held payloads enter the header stage in order.
+``RETRAIN`` write during a         The request is ignored, and the running training continues.
+training
+``RETRAIN`` write during a core    No effect. No training is requested after the reset ends beyond the one
+reset                              that the reset itself starts.
+a flit with a good CRC during      Ignored: no payload, ack, nak or credit is taken. Flit reception starts only
+training                           on the word after the far end's ACTIVE marker.
+``ctrl_tx_valid`` high during a    Ignored. ``ctrl_tx_ready`` is low, so no transfer takes place, and the
+core reset or before link-up       controller keeps offering the payload.
+two training-entry causes in one   One training starts.
+cycle
+=================================  ==============================================================================
+
+Replay buffer access
+~~~~~~~~~~~~~~~~~~~~
+
+The replay buffer is a single-port SRAM, so a cycle either writes one entry or reads one. A new payload is written
+in the cycle it leaves the header stage for the flit output register. A replay reads one entry in each cycle that
+the crossbar takes a flit, and each read flit passes again through the header stage.
+
+Let edge N be the edge at which a replay is decided: for a nak, the edge that completes the check of the flit
+carrying it, and for the timer, the edge at which it expires. Then:
+
+* a payload that is in the header stage at edge N leaves it first, is written and sent, and the first replay read
+  follows its write;
+* no new payload enters the header stage from edge N until the last flit of the replay has been read, and payloads
+  transferred at ``ctrl_tx`` wait in order;
+* ``ctrl_tx_ready`` is low from edge N + 1 (it is a register) until the last replay read, so the last payload
+  transferred ahead of the replay is transferred at edge N + 1 at the latest;
+* on ``phy_tx_data`` the order is therefore: at most one new flit written ahead of the replay, the replayed
+  flits A + 1 to ``next_seq`` - 1 in order with current ack, credit and CRC, then the waiting payloads with new
+  sequence numbers. No new payload appears between replayed flits.
+
+A flit written ahead of the replay falls within the replay range, so the far end drops it as newer than expected
+and receives it again in the replay. Every entry read holds exactly what was last written for its sequence number.
+
+Resets
+------
+
+==============================  ===============================================================================
+Port                            During and after a core reset
+==============================  ===============================================================================
+``ctrl_tx_ready``,              low from edge S + 2, where S is the first rising ``core_clk`` edge that samples
+``ctrl_rx_valid``               ``core_rst_n`` low. The top gates both with the registered core reset, so they
+                                fall one edge before the logic is reset at edge S + 3. A handshake at edge
+                                S + 2 or earlier belongs to the logic before the reset, and its payload is
+                                discarded with the link state. No handshake takes place from edge S + 3
+                                until the link is up again.
+``ctrl_link_up``                low from edge S + 3 until the first training after the reset completes
+``ctrl_rx_payload``             undefined while ``ctrl_rx_valid`` is low
+``phy_lane_enable``             low from edge S + 3 until the first training starts
+``phy_tx_data``                 undefined while ``phy_lane_enable`` is low
+APB, APB-domain registers       unaffected, no wait states
+APB, core-domain registers      while the APB domain sees the core in reset, an access ends with
+                                ``apb_pslverr`` 1 and ``apb_prdata`` 0 within 4 ``apb_pclk`` cycles of its
+                                setup phase. An access already in flight when the core enters reset ends the
+                                same way within 4 cycles of edge S + 3.
+==============================  ===============================================================================
+
+If edge T is the first edge that samples ``core_rst_n`` high, the core logic leaves reset at edge T + 3. In the
+first cycle after that, ``ctrl_tx_ready`` is low, so a payload offered then waits, and ``ctrl_rx_valid`` is low.
+The APB domain sees the core out of reset through a synchroniser of the internal core reset, up to 3
+``apb_pclk`` cycles after edge T + 3. A core-domain access that starts in the first ``apb_pclk`` cycle after
+``core_rst_n`` rises ends with ``apb_pslverr`` within 4 cycles while the APB side still sees the reset, and
+otherwise ends normally within 8 cycles, with the register's reset value or a later one. Configuration is kept and
+reloaded into the core without any APB write.
+
+==============================  ===============================================================================
+Port                            During and after an APB reset
+==============================  ===============================================================================
+``apb_pready``                  low from the second rising ``apb_pclk`` edge after ``apb_preset_n`` is sampled
+                                low until the second edge after it is sampled high
+``apb_pslverr``, ``apb_irq``    low over the same interval
+``apb_prdata``                  undefined while ``apb_pready`` is low
+core ports                      unaffected, the link runs on
+==============================  ===============================================================================
+
+An access presented while the APB domain is in reset waits with ``apb_pready`` low and completes after the reset
+ends. An access that starts in the first ``apb_pclk`` cycle after the APB domain leaves reset completes normally:
+with no wait state on an APB-domain register, which reads its reset value, and through the handshake on a
+core-domain register. An access to a core-domain register that was in flight when the APB reset came is abandoned,
+and its late acknowledge has no effect on later accesses. After an APB reset the configuration registers hold their
+reset values, which the loop carries into the core.

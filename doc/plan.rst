@@ -1,0 +1,591 @@
+Paonia-MLL specification
+========================
+
+Paonia-MLL is the host link layer of one eight-lane serial channel to a buffer chip on the DIMM. It takes 448-bit
+payloads from the memory controller on a valid/ready port, frames each into a 512-bit flit with a header and a
+CRC-32, keeps the flit in a 64-entry replay buffer until the far end acknowledges it, and stripes it over eight
+64-bit PHY lanes. In the other direction it aligns and deskews the lanes, checks every flit and hands the payload to
+the controller on a valid port. A training and lane-repair sequencer brings the link up, retrains it on errors and
+falls back to four lanes at half width. Registers are on APB. The kit is ASAP7 and the core clock runs at 1.0 GHz
+at the SS corner (0.63 V, 100 C).
+
+Figures marked as estimates are planned values. The first synthesis and the first layout runs replace them, and
+each replacement names its run.
+
+Levels
+------
+
+============================  ==================  ======  =============  ==========================================
+Level                         Module              Copies  Planned cells  Memories and units
+============================  ==================  ======  =============  ==========================================
+top                           ``mll_top``         1       14,000         lane crossbar, training and lane-repair
+                                                                         sequencer, APB registers and their clock
+                                                                         crossing, reset synchronisers
+lane-pair slice               ``mll_lane_pair``   4       18,000         two ``fakeregfile_64x64`` (deskew buffer,
+                                                                         one per lane), PHY port registers, bit
+                                                                         alignment, training-pattern search and
+                                                                         generator, flop bypass
+flit partition                ``mll_flit``        1       22,000         two ``fakeram7_64x256`` (replay buffer),
+                                                                         transmit and receive flit units
+============================  ==================  ======  =============  ==========================================
+
+Unique logic is 54,000 cells, and 108,000 cells as placed with ten SRAMs. The cell counts are estimates. The
+slices are ``u_lane_pair0`` to ``u_lane_pair3``, slice k carrying lanes 2k and 2k+1, and the flit partition is
+``u_flit``. The sizing parameter ``BYPASS_DEPTH`` (package ``mll_pkg``) is the depth in core cycles of each lane's
+flop bypass. It is 4 as planned and may be set from 2 to 8 after the first synthesis to come nearest the planned
+counts. Throughput does not depend on it. The sign-off limits on cell count are twice the planned counts and act as
+a ceiling only, and the synthesis record gives each level's count beside its planned count.
+
+SRAMs, clock gates and synchronisers are instantiated only through the wrappers ``deskew_ram``, ``replay_ram``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``. The kit has no usable simulation model for either memory, so the
+project writes both from the Liberty pin lists. The SRAM Liberty files hold one typical corner only, so timing
+through an SRAM pin is an estimate and carries a 10% derate in sign-off.
+
+Flit format
+-----------
+
+A flit is 512 bits. Bits 31:0 are the header, bits 479:32 the payload (``ctrl_tx_payload[447:0]`` maps to
+``flit[479:32]``) and bits 511:480 the CRC. On a lane, bit 0 of a 64-bit lane word is the earliest bit in time, and
+at full width lane n carries ``flit[64n+63:64n]``.
+
+======  =========  ===========================================================================================
+Bits    Field      Meaning
+======  =========  ===========================================================================================
+1:0     type       2'b01 payload, 2'b10 null. Types 2'b00 and 2'b11 are never sent. A flit that carries one
+                   is a bad flit, handled like a CRC error.
+2       nak        0: the ack field is a cumulative ack. 1: the flit is a nak naming the last good sequence
+                   number in the ack field.
+7:3     reserved   sent as 0, ignored on receipt
+15:8    seq        sequence number of a payload flit. Sent as 0 in a null flit and ignored there.
+23:16   ack        last payload sequence number received in order (expected sequence number minus 1, mod 256)
+31:24   credit     total credits this end has granted since initialisation, mod 256, including its initial
+                   allowance
+======  =========  ===========================================================================================
+
+CRC-32
+~~~~~~
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7) computed exactly as zlib's ``crc32`` over a 60-byte
+message in which byte i is ``flit[8i+7:8i]`` for i = 0 to 59, that is the header followed by the payload.
+
+========================  ===============================================================================
+Item                      Value
+========================  ===============================================================================
+polynomial                0x04C11DB7
+seed                      all ones (0xFFFFFFFF)
+bit order                 bit 0 of each byte first, bytes in order 0 to 59 (reflected input)
+result                    reflected, then inverted (XOR with 0xFFFFFFFF)
+placement                 CRC bit k at ``flit[480+k]``, so byte 60 of the flit is CRC bits 7:0
+check value               0x04128908, the CRC of 60 zero bytes
+residue                   the same CRC run over all 64 bytes of a good flit gives 0x2144DF1C
+========================  ===============================================================================
+
+A flit of all zeros carries CRC 0x00000000 where 0x04128908 is required, and a flit of all ones carries 0xFFFFFFFF
+where the CRC of 60 bytes of 0xFF is 0xF48CF14D, so both fail the check. Both also carry an illegal type. Two test
+vectors follow, with the payload given as bytes 4 to 59.
+
+=================================  ==========  =====================  ===========
+Flit                               Header      Payload bytes          CRC
+=================================  ==========  =====================  ===========
+first null flit after
+initialisation, credit 64          0x40FF0002  all zero               0x51CEA280
+payload flit, seq 0, ack 255,
+credit 64                          0x40FF0001  byte 4+i = i           0xEDFF818C
+=================================  ==========  =====================  ===========
+
+Retry
+-----
+
+Retry is go-back-N with a cumulative acknowledgement, after the retry scheme of the UCIe Specification, revision
+1.0, which places CRC and retry in the Die-to-Die Adapter (section 1.1.2) and gives the retry rules in section 3.7.
+The sequence number, ack and credit fields are 8 bits and the replay buffer holds 64 flits, so at most 64 flits are
+unacknowledged and the sequence space cannot alias.
+
+State after initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ===============================================================================
+State                        Value after initialisation
+===========================  ===============================================================================
+transmit ``next_seq``        0
+transmit ``acked_through``   255, so nothing is acknowledged
+receive ``expected``         0, so the ack field sent is 255
+credit limit from far end    0 until the first good header arrives, so the transmitter waits for it
+credits granted              ``CREDIT_INIT`` (default 64, largest 127)
+nak outstanding              clear
+replay buffer                empty
+===========================  ===============================================================================
+
+Transmitter
+~~~~~~~~~~~
+
+Only payload flits carry a sequence number and enter the replay buffer. When the link is active and no payload or
+replayed flit is ready, a null flit is sent, carrying ack and credit only. The replay buffer is indexed by
+``seq[5:0]`` and keeps the payload and its sequence number. Every header sent (payload, null or replayed) carries
+the current ack, nak and credit values.
+
+``ctrl_tx_ready`` allows a new payload only while both of these hold, counting every payload already accepted:
+
+* ``(C - payloads_sent) mod 256`` lies in 1 to 127, where C is the last credit field received in a good header and
+  ``payloads_sent`` counts new payloads since initialisation (replays are not counted and consume no credit);
+* ``(next_seq - (acked_through + 1)) mod 256`` is less than 64.
+
+An ack A (nak bit 0) frees every entry through A when ``(A - acked_through) mod 256`` is at most
+``(next_seq - 1 - acked_through) mod 256``, and is otherwise ignored. An ack that frees at least one entry is ack
+progress. A nak A frees in the same way and then replays every flit from A + 1 to ``next_seq`` - 1 in order, ahead
+of any new payload. A nak that leaves nothing to replay only frees, and starts no replay. A nak outside the window
+is ignored whole.
+
+A replayed flit is read from the replay buffer with its payload and sequence number and passes again through the
+header and CRC stage, so its ack and credit fields are current and its CRC is computed afresh.
+
+The replay timer runs while any flit is unacknowledged. It is loaded with the round trip measured in the last
+training plus ``REPLAY_TIMER`` (default 64 cycles), and reloads on ack progress and at every replay start. When it
+expires, every flit from ``acked_through`` + 1 is replayed. A nak or a timer expiry during a replay restarts the
+replay from its new first flit. Four replay starts without ack progress pulse ``seq_replay_fail``, which clears
+the count, and the sequencer retrains the link.
+
+Receiver
+~~~~~~~~
+
+=================================================  ===========================================================
+Received flit                                      Action
+=================================================  ===========================================================
+good CRC, payload, ``seq == expected``             accepted: payload to ``ctrl_rx_payload`` with
+                                                   ``ctrl_rx_valid`` for one cycle, ``expected`` + 1, one more
+                                                   credit granted, nak outstanding cleared
+good CRC, payload, ``(expected - seq) mod 256``    duplicate: dropped, no nak
+in 1 to 128
+good CRC, payload, ``(seq - expected) mod 256``    dropped, nak sent unless one is outstanding
+in 1 to 127
+good CRC, null                                     header used, nothing else
+bad CRC, or type 2'b00 or 2'b11                    dropped, header ignored, nak sent unless one is outstanding
+=================================================  ===========================================================
+
+A nak sets the nak bit in the next header sent and names ``expected`` - 1. It is sent in that one header only, and
+no further nak is sent until a payload is accepted. Ack, nak and credit fields are used only from flits with a good
+CRC and a legal type. Because the credit field is a running total, a lost flit loses no credit. The controller port
+has no backpressure, so a credit is granted again as soon as its payload is handed over.
+
+Credit rules
+~~~~~~~~~~~~
+
+The credit field is the total number of credits this end has granted since initialisation, including its initial
+allowance, modulo 256. A sender starts from a credit limit of 0 after initialisation and sends no payload until the
+first good header arrives. No end may grant more than 127 credits ahead of the payloads it has received, which
+keeps the comparison above unambiguous. ``CREDIT_INIT`` values above 127 are taken as 127 by the core.
+
+Full-rate envelope
+~~~~~~~~~~~~~~~~~~
+
+A replay entry and a credit are both returned by the far end's header, so each full-rate flow needs the loop from
+acceptance at ``ctrl_tx`` to the ready update that reuses the entry to close within 64 cycles. The near end's part
+of the loop follows from the pipeline stages (see Latency).
+
+=====================================================================  ======
+Near-end step, full width, bypass path                                 Cycles
+=====================================================================  ======
+handshake at ``ctrl_tx`` to the PHY sampling the flit's last word       6
+PHY pins sampling the ack-carrying flit to the ack freeing entries      6
+(the same edge that loads the payload output register)
+``ctrl_tx_ready`` register reflects the freed entry                     1
+handshake that reuses the entry                                          1
+total                                                                   14
+=====================================================================  ======
+
+The remaining 50 cycles are the external part X: flight of the flit to the far end on its latest lane, the far end's
+turnaround from sampling the flit to its PHY sampling a flit that carries the ack, and flight back on the latest
+lane. Lane skew is counted within flight, because each figure is taken on the latest lane. A far end of this design
+turns around in 12 cycles on its bypass path (6 to check the flit, 6 from the header stage to its PHY pins), and in
+14 with its deskew buffer. The deskew buffer at the near end adds 2 cycles to the near-end part.
+
+Full rate therefore holds while X is at most 50 cycles with the near end on its bypass path, or 48 with the near
+end on its deskew buffer. With a far end of this design on its bypass path, the two flights together may take 38
+cycles. The far end's credit allowance must be at least 64 (``CREDIT_INIT`` default).
+
+Past the envelope the link stays correct and moves 64 flits per loop. With T the loop in cycles (14 or 16 plus
+X), the rate is 64,000 / T flits per 1,000 cycles, for example 842 at T = 76. At half width one flit takes two
+cycles, so the same window holds the half rate while T is at most 128 cycles.
+
+Training and lane repair
+------------------------
+
+Training words
+~~~~~~~~~~~~~~
+
+During training every enabled lane carries a marker every 64 cycles, on all lanes in the same cycle, and 63 filler
+words between markers.
+
+======  ===========  =========================================================================================
+Bits    Field        Meaning
+======  ===========  =========================================================================================
+31:0    sync         32'hB5C3_1E6D
+39:32   count        marker count, one more for each marker sent, mod 256. It restarts at 1 when a training
+                     starts, so a training never sends count 0.
+42:40   lane         lane number of the sending lane
+43      init         the sender wants link initialisation
+46:44   phase        0 ALIGN, 1 CHECK, 2 MASK, 3 DONE, 4 ACTIVE
+54:47   mask         good-lane mask of the sender (lanes it receives well), valid in MASK, DONE and ACTIVE,
+                     0 otherwise
+62:55   echo         count of the latest marker this end received from the far end in this training,
+                     0 before any
+63      reserved     0
+======  ===========  =========================================================================================
+
+The filler is PRBS-31 (x^31 + x^28 + 1), the same on every lane, restarted after every marker. The generator state
+r[30:0] holds the 31 latest bits of the sequence, r[0] the oldest, and is all ones before the first filler word
+after each marker. Each filler word w[63:0], with bit 0 the earliest, and the next state are:
+
+* e[k] = r[k] for k = 0 to 30;
+* e[31+j] = e[j] XOR e[j+3] for j = 0 to 63;
+* w[j] = e[31+j] for j = 0 to 63;
+* next r[k] = e[64+k] for k = 0 to 30.
+
+Expanded, every word bit and every next-state bit is the XOR of at most four bits of r, for example
+w[0] = r[0] ^ r[3], w[28] = r[0] ^ r[3] ^ r[28] and w[63] = r[1] ^ r[4] ^ r[7] ^ r[10]. The first, second and 63rd
+filler words after a marker are 0x3F00000070000000, 0x0FFF00001C700000 and 0x4EC4EC4F73F73F70.
+
+Alignment and lock
+~~~~~~~~~~~~~~~~~~
+
+Each slice searches a 128-bit window W of two PHY words, the previous word in W[63:0] and the current one in
+W[127:64], at all 64 offsets at once. The lane word at offset o (0 to 63) is W[127-o:64-o], so every candidate ends
+in the current PHY word, and its sync field is W[95-o:64-o]. A lane locks after two sync matches at the same offset
+exactly 64 cycles apart, and keeps the lock until ``seq_align_clear``. A locked lane reports every marker found at its
+offset on ``seq_marker_seen`` with the marker's bits 63:32.
+
+Arrival, delay and deskew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer time-stamps each ``seq_marker_seen`` with its own cycle counter t and takes the lane's arrival as
+``(t - 64 x count) mod 16,384``, comparing arrivals as signed differences. The latest lane gets delay 0 and every other
+lane its difference to the latest. A lane whose delay would exceed 48 cycles is dropped from the good-lane mask.
+Delays are taken from the markers of the CHECK phase and applied before MASK.
+
+If every delay is less than ``BYPASS_DEPTH``, all lanes use the flop bypass, each delayed by its own delay. Otherwise
+all lanes use the deskew buffer, which covers delays up to 48 cycles and adds 2 cycles to every lane. The choice
+shows in ``STATUS`` and ``LANE_DELAY``.
+
+Round trip
+~~~~~~~~~~
+
+The sequencer keeps the send time of its last four markers. When a far marker arrives whose echo E is one of them,
+the round trip is the arrival time minus the send time of marker E. It includes up to 63 cycles of the far end's
+wait for a marker slot. The largest value in the training is the round trip, shown in ``ROUND_TRIP``, and the
+replay timer is loaded with it plus ``REPLAY_TIMER``.
+
+Phases
+~~~~~~
+
+Each end runs the same phases and sends its phase in every marker. Candidate lanes are the lanes not set in
+``LANE_DISABLE``, and ``phy_lane_enable`` is high for them throughout a training. A training starts with a pulse
+on ``seq_align_clear``.
+
+=========  ===================================================================================================
+Phase      Rule
+=========  ===================================================================================================
+ALIGN      Markers are sent with phase 0. The phase ends when at least one candidate lane is locked and
+           either every candidate lane is locked or four marker periods (256 cycles) have passed since the
+           first lock.
+CHECK      16 marker periods (1,024 cycles) of lane test on the locked lanes. At the end the good mask is
+           G = locked and ``phy_rx_lane_ok`` and not disabled and no lane-test error and delay within 48,
+           narrowed by the fallback level.
+MASK       G is sent in the markers. The phase ends at the first far marker with phase MASK or later on a
+           lane of G, whose mask is taken as the far mask F.
+DONE       Phase DONE is sent. The phase ends at the first far marker with phase DONE or later. The lane set
+           is G and F: all eight lanes give full width, otherwise the four lowest-numbered lanes of G and F
+           give half width, and fewer than four fail the training, which restarts from ALIGN.
+ACTIVE     One marker with phase ACTIVE is sent at the next marker slot, and flits from the next cycle. The
+           receiver starts flit reception on the word after an ACTIVE marker on the deskewed lanes. The
+           training is complete when the end is in ACTIVE and has received the far end's ACTIVE marker.
+=========  ===================================================================================================
+
+The lane test runs in CHECK in every training, at both ends, before the masks are exchanged. With
+``seq_test_enable`` each slice compares every filler word of a locked lane with the generator restarted at that
+lane's marker, and any mismatch sets the lane's sticky ``seq_test_error``. Since each end advertises the lanes it
+receives well and the lane set is G and F, a lane that either end sees as bad is dropped.
+
+At half width on lanes L0 < L1 < L2 < L3, the first cycle of a flit carries slot k (``flit[64k+63:64k]``) on lane
+Lk and the second cycle slot k + 4. ``phy_lane_enable`` is then high only for the four lanes in use.
+
+Initialisation flag
+~~~~~~~~~~~~~~~~~~~
+
+After a reset of an end, its markers carry init in every training until a training completes. The flag therefore
+survives a first training that fails. An end resets its link state (``seq_link_init``: sequence, ack and credit
+state, replay buffer emptied) as it enters ACTIVE in a training in which its own init was set or any far marker
+carried init. Both ends see the same flags in one training, so both reset in the same training, and each end
+resets once for each initialisation. ``ctrl_link_up`` falls when an end whose link is up receives a far marker with
+init, because the far end has lost its state, and payloads then held in the replay buffer are discarded.
+
+Entry from ACTIVE
+~~~~~~~~~~~~~~~~~
+
+A running end enters training (ALIGN) when any of these happens:
+
+* ``phy_rx_lane_ok`` falls on a lane in use;
+* ``seq_replay_fail`` pulses;
+* software writes 1 to ``RETRAIN[0]``;
+* two markers exactly 64 cycles apart arrive on any lane in use with no good flit between them, which is how an
+  end learns that the far end is training.
+
+A retrain keeps the link state and ``ctrl_link_up`` stays high. When it completes, the transmitter replays every
+flit from ``acked_through`` + 1. A training that has not completed 8,192 cycles after it started restarts from
+ALIGN. ``CTRL.link_enable`` low prevents a training from starting but does not stop a running link.
+
+Fallback
+~~~~~~~~
+
+At the end of CHECK in a training entered for replay failures, the fallback level rises by one when G contains
+every lane of the previous lane set, that is when the lane test found no failing lane among the lanes in use. The
+level then narrows G.
+
+=====  ===============================================================================================
+Level  Effect
+=====  ===============================================================================================
+0      no narrowing
+1      only lanes 0 to 3 are advertised
+2      only lanes 4 to 7 are advertised
+3      give up: the training stops, ``phy_lane_enable`` and ``ctrl_link_up`` go low, ``STATUS.phase``
+       reads 7 and ``IRQ_STATUS[0]`` is set. Only a ``RETRAIN`` request, which returns the level to 0,
+       or a core reset starts a training again.
+=====  ===============================================================================================
+
+The level returns to 0 after 65,536 cycles of ACTIVE without a replay failure.
+
+Retrain duration
+~~~~~~~~~~~~~~~~
+
+Let L be the one-way marker latency on the latest lane, from the sequencer deciding to send a marker to the far
+sequencer registering ``seq_marker_seen``. It is about 7 cycles of pipeline plus flight and skew. Each marker waits up
+to 63 cycles for its slot. Counted from the cycle in which the first end enters training:
+
+=========================================================================  ===================
+Event, worst case                                                          Cycle at most
+=========================================================================  ===================
+first marker of the first end (A)                                          63
+far end (B) has two markers 64 apart and enters training                   127 + L
+A locks on B's second marker                                               254 + 2L
+A leaves ALIGN (four periods after first lock, with a lane that fails)      510 + 2L
+A leaves CHECK                                                             1,534 + 2L
+A enters DONE on B's MASK marker; B enters DONE on A's MASK marker         1,598 + 2L, 1,597 + 3L
+A enters ACTIVE on B's DONE marker; B on A's DONE marker                   1,660 + 4L, 1,661 + 3L
+B receives A's ACTIVE marker; A receives B's                               1,723 + 5L, 1,724 + 4L
+=========================================================================  ===================
+
+A retrain is therefore complete at both ends within 1,728 + 5L cycles, which is 2,048 cycles for L up to 64. The
+bound includes a lane that never locks. The 8,192-cycle time-out is four times this bound.
+
+Latency
+-------
+
+Every stage is one core-clock register. Latency is counted at full width on the bypass path. Receive latency runs
+from the edge that samples the last bit of the flit on its latest lane at the PHY pins to the edge at which the
+controller samples ``ctrl_rx_valid``. Bit offset and skew within the bypass then add nothing. Transmit latency runs
+from the edge that samples ``ctrl_tx_valid`` and ``ctrl_tx_ready`` both high to the edge at which the PHY samples the
+flit's last word on ``phy_tx_data``.
+
+=========  ================================================================================  ======  =====
+Path       Registers                                                                         Cycles  Limit
+=========  ================================================================================  ======  =====
+receive    slice input, alignment, bypass output (slice), crossbar (top), flit input,        7       8
+           CRC partial sums, payload output (flit)
+transmit   flit input, header and CRC, flit output and replay write (flit), crossbar (top),  6       7
+           lane register with training-word select, slice output (slice)
+=========  ================================================================================  ======  =====
+
+Each path keeps one spare cycle, which a stage may take only where the RTL cannot otherwise meet timing. The deskew
+buffer adds 2 cycles to the receive path. The 512-bit buses between the crossbar registers and the flit partition
+cross the top with no added stage, and every partition port is registered inside its partition. The latency figures
+are measured at bit offsets 0, 1 and 63 and at skews 0 and ``BYPASS_DEPTH`` - 1.
+
+Clocks and modes
+----------------
+
+============  ============  ==========================  ============  ===========================================
+Clock         Port          Period                      Modes         Domain
+============  ============  ==========================  ============  ===========================================
+``core_clk``  ``core_clk``  1.0 ns, 10 ns in shift      func, shift   every level
+``apb_pclk``  ``apb_pclk``  10 ns                       func, shift   top only, asynchronous to ``core_clk``
+============  ============  ==========================  ============  ===========================================
+
+There are two modes. In ``func`` the core runs at 1.0 GHz, and at-speed capture uses the ``func`` constraints. In
+``shift`` the tester drives both clock ports at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode``
+bypasses both reset synchronisers so that the resets are controlled from their pins.
+
+Every flip-flop outside the reset synchronisers is a scan flop. Chains stay within one level and one clock domain,
+are stitched in the layout by location, and hold at most 1,000 flops each. The flop counts below are estimates.
+
+======================  ======  ===================  ==============  ===============
+Level and domain        Chains  ``scan_in`` bits     Flops, planned  Flops a chain
+======================  ======  ===================  ==============  ===============
+slice k, ``core_clk``   4       4k+3 to 4k           1,800           450
+flit, ``core_clk``      8       23 to 16             3,300           about 410
+top, ``core_clk``       7       30 to 24             2,000           about 290
+top, ``apb_pclk``       1       31                   150             150
+======================  ======  ===================  ==============  ===============
+
+Clock gates are instantiated only through ``clock_gate`` (kit cell ``ICGx1``), on register groups that share an
+enable, such as the payload and flit registers. Their test enable is ``scan_en``, so every gated register shifts.
+
+``core_clk`` enters at the middle of the north edge. The top runs its trunk on M7 over the flit partition to a
+spine in the crossbar band, which feeds the four slice clock pins at equal delay and the flit partition's clock pin
+on its south edge. The slice PHY output registers are the earliest sinks and get a dedicated branch of SLVT buffers
+on wide wires. Every other sink, SRAM clock pins included, lies within 100 ps of the earliest, and none is later
+than 595 ps. The clock latency budget gives the insertion delay assumed at each partition's clock pin, port
+registers and macros. ``apb_pclk`` has its own small tree in the west flank.
+
+Resets
+------
+
+Each clock domain has its own reset. All flip-flops outside the reset synchronisers use a synchronous reset or
+none, because the kit has no scan flop with an asynchronous reset.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` passes through ``reset_sync`` (two flops, which synchronise assertion as well as release) and one
+more register at the top. That register drives the partitions' ``core_rst_n`` ports and the top's own core logic, so
+every level enters and leaves reset on the same edge. If edge S is the first rising ``core_clk`` edge that samples
+``core_rst_n`` low, the core logic is reset at edge S + 3. ``ctrl_tx_ready`` and ``ctrl_rx_valid`` are registers in
+the flit partition with a synchronous reset, and the top gates both with the registered core reset. They are
+therefore low from edge S + 2, and no handshake takes place at edge S + 3, where the logic is reset, or later until
+the link is up again. If edge T is the first edge that samples ``core_rst_n`` high, the logic
+leaves reset at edge T + 3. ``core_rst_n`` must stay low for at least 8 core cycles, and ``core_clk`` must run
+throughout. ``scan_mode`` bypasses the synchroniser.
+
+A core reset alone re-initialises the link. The markers carry init until a training completes, so both ends reset
+their link state, and ``ctrl_link_up`` stays low until that training completes. Configuration is kept, because it
+lives in the APB domain, and the core reloads it without any APB write. Training waits for the first load. Status
+and counters, which live in the core domain, return to 0.
+
+APB reset
+~~~~~~~~~
+
+``apb_preset_n`` passes through its own ``reset_sync`` in the ``apb_pclk`` domain. The APB logic is reset from the
+second rising ``apb_pclk`` edge after ``apb_preset_n`` is sampled low until the second edge after it is sampled high,
+and ``apb_pready`` is low throughout. An APB reset alone leaves the link running. Configuration registers return to
+their reset values, and the reload loop carries those values into the core, where they take effect as stated for
+each register. ``IRQ_STATUS`` returns to 0, and is set again after the reset if the link has given up.
+
+What is seen at each port during and after each reset, and the outcome of an access in the first cycle after each
+reset ends, is given in the Paonia-MLL interface, section Resets.
+
+Floorplan
+---------
+
+The top is a rectangle of about 3:1, long along the PHY edge. Its width is set by the four slices in a row, and its
+height by the slice, the crossbar band and the flit partition stacked north of them. All sizes below are estimates
+from a cell area of 0.15 um2 a cell. The first synthesis replaces them, and a global route of the top with the
+partitions' abstracts confirms the band.
+
+========================  =====================  ============================================================
+Region                    Size                   Derivation
+========================  =====================  ============================================================
+cell area                 0.15 um2 a cell        ASAP7 7.5-track cells with 10 to 15% scan flops
+                                                 (``SDFHx1`` 0.36 um2, a typical logic cell 0.08 um2), with
+                                                 room for buffers and larger drives
+slice                     111 x 55 um            18,000 cells (2,700 um2) and two regfiles of 8.36 x 28 um
+                                                 (468 um2) at 52% need 6,092 um2. The height holds a
+                                                 regfile over each lane's logic.
+flit partition            247 x 50 um            22,000 cells (3,300 um2) and two SRAMs of 33.25 x 46.8 um
+                                                 (3,112 um2) at 52% need 12,331 um2. The height is the
+                                                 SRAM's 46.8 um plus rows.
+channels between slices   10 um                  under the 12 um limit
+PHY port-buffer strip     4 um                   the top's buffer on every PHY port, between the south edge
+                                                 and the slices
+crossbar band             50 um                  1,024 one-way wires cross the middle of the die at half
+                                                 width (256 bits each way for lanes 0 to 3 and for lanes 4
+                                                 to 7). At 27 tracks per um they need 38 um, and with the
+                                                 clock spine and sequencer buses about 1,300 tracks, 48 um.
+die width                 484 um                 4 x 111 + 3 x 10 + 2 x 5 um at the west and east ends
+die height                161 um                 4 + 55 + 50 + 50 + 2 um for the controller port buffers
+die                       484 x 161 um           77,924 um2, ratio 3.0
+========================  =====================  ============================================================
+
+Over the partitions the top has only M7, which runs north and south, so the crossing wires run east and west on M4
+and M6 inside the band. M4 at a 48 nm pitch gives 20.8 tracks per um and M6 at 64 nm gives 15.6. About 75% of
+the 36.4 is usable beside the power straps and vias, which gives the 27 tracks per um.
+
+=======================  ===================  ==========  ===========
+Region                   Cells and macros     Area        Utilisation
+=======================  ===================  ==========  ===========
+slice                    3,168 um2            6,105 um2   51.9%
+flit partition           6,412 um2            12,350 um2  51.9%
+top outside partitions   2,100 um2            41,154 um2  5.1%
+die                      21,185 um2           77,924 um2  27.2%
+=======================  ===================  ==========  ===========
+
+The slices sit in lane order from west to east along the south edge, all in the same orientation, with PHY pins on
+their south edge and crossbar pins on their north edge. Each slice's two regfiles sit on its north side, one over
+each lane's logic. The flit partition sits in the middle of the north edge under the controller ports, with
+controller pins on its north edge and crossbar pins on its south edge in flit-slot order, so that slot n faces lane
+n as nearly as the narrower partition allows. Its two SRAMs sit at its west and east ends with their pin edges
+facing the logic, so the west SRAM is mirrored. The crossbar fills the band. The APB registers sit in the west flank
+beside the APB pins, and the sequencer and test logic in the east flank, away from the middle of the band. Each
+flank is 118.5 um wide beside the flit partition. Macro positions, pins and blockages are placed by scripts that
+find objects by query.
+
+=====================  =====  ==========  ==================================
+Edge                   Pins   Length      Interface
+=====================  =====  ==========  ==================================
+top, south             1,040  484 um      PHY
+top, north             902    247 um      controller and ``core_clk``
+top, west              84     161 um      APB
+top, east              66     161 um      test
+=====================  =====  ==========  ==================================
+
+Power grid
+----------
+
+Partitions have M1 and M2 rails, vertical straps on M5 and horizontal straps on M6, and their supply pins on M6. The
+top adds M7 straps, which join the partitions' M6 pins from above, and a mesh of M8 and M9. The top is fed at bump
+landings on M9 of an assumed chip bump plan. The static drop limit of 3% per rail is shared out as 2% at the top and
+1% inside each partition, because the drops of the two levels add.
+
+The bump pitch follows from the power estimate. Drop is judged at the typical corner, 0.7 V.
+
+===============================  ==========================================================================
+Item                             Value
+===============================  ==========================================================================
+power, assumed                   100 mW: the SRAMs 26 mW (8 x 2 mW and 2 x 5 mW), logic and clock about
+                                 54 mW (108,000 cells at about 0.5 uW each at 1 GHz), buses and ports about
+                                 10 mW, and 10 mW of margin
+current, density                 143 mA, 1.83 uA per um2 over the die
+top share of the drop            2% of 0.7 V, 14 mV, half of it (7 mV) for the M8 and M9 mesh and half for
+                                 M7 and the via stacks to the partition pins
+mesh                             M8 and M9 straps 1.6 um wide, each rail's straps 10 um apart, about
+                                 0.4 ohm a square (kit extraction rules), so 2.5 ohm a square per rail
+model                            a bump feeds a cell of p x p, taken as a disk of radius R = p / sqrt(pi)
+                                 fed at a 16 um landing of equivalent radius r0 = 9 um, with j the
+                                 current density and Rs the sheet resistance:
+                                 ``dV = j*p^2*Rs/(2*pi) * (ln(R/r0) - (1 - r0^2/R^2)/2)``
+allowance                        the model leaves out via stacks and crowding at the landing, so it must
+                                 show at most a quarter of the 7 mV, 1.75 mV
+pitch                            1.75 mV is reached at p = 55 um. The plan takes 50 um for each rail
+                                 (modelled 1.26 mV, 0.18%), with the VDD and VSS grids offset by 25 um in
+                                 both directions.
+bumps                            about 30 a rail over the die, about 5 mA a bump
+===============================  ==========================================================================
+
+The power figure is an estimate. The first power run replaces it, and the IR-drop run on the top with the assumed
+bumps as sources confirms the pitch.
+
+Layers and Vt
+-------------
+
+=========================  ============================================================================
+Rule                       Value
+=========================  ============================================================================
+partition signals          M1 to M6, supply pins on M6
+top signals                M1 to M7, only M7 over the partitions
+M8 and M9                  power only
+LVT                        default flavour, no limit
+SLVT                       at most 35% of cells at each level. Used first on the PHY output path (output
+                           flops, port buffers) and on the clock branch to the slice PHY registers.
+RVT                        allowed where slack permits, for leakage
+hold buffers               under 8% of cell area at each level
+=========================  ============================================================================
+
+Utilisation, skew, insertion delay, Vt mix and hold-buffer area are measured by the project's own scripts, since the
+sign-off figures count the bounding box and one level's registers.
