@@ -1,0 +1,10 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/liberty.tcl
+read_db $build_dir/4_place.odb
+
+read_sdc $::env(ABSTRACT_SDC)
+source $flow_dir/common/rc.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+write_timing_model -library_name ${design}_ss $build_dir/${design}_ss.lib

@@ -1,0 +1,49 @@
+set design mll_lane_pair
+set macro_masters {fakeregfile_64x64}
+set block_lefs {}
+set block_libs {}
+
+# floorplan
+set utilisation 0.52
+set aspect 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+set row_min_width 14
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set centre_pins 0.2
+set pin_sides {
+  phy_* bottom
+  xbar_* top
+  seq_* top
+  lane_base* top
+  core_clk top
+  core_rst_n top
+  scan_* top
+}
+
+set pin_order {phy_rx_data 64 phy_tx_data 64 xbar_tx_data 64 xbar_rx_data 64}
+
+# power grid
+set grid_top_layer M6
+set m5_pitch 5.4
+set m6_pitch 5.4
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
+set max_fanout 24
+
+# scan
+set scan_chains {core_clk {0 1 2 3}}
+set scan_max_length 1000
+
+# timing
+set derate 0.05
+set setup_uncertainty 30
+set wns_limit -50
+set macro_derate 0.10

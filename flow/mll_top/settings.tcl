@@ -1,0 +1,56 @@
+set design mll_top
+set macro_masters {}
+set block_masters {mll_lane_pair mll_flit}
+set block_lefs {}
+set block_libs {}
+
+# floorplan
+set core_margin 1.08
+set phy_strip 4.0
+set slice_channel 10.0
+set crossbar_band 50.0
+set block_halo 1.0
+set tap_distance 25
+set row_min_width 14
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set clock_pin_layer M7
+set pin_sides {
+  phy_* bottom
+  ctrl_* top
+  core_* top
+  apb_* left
+  scan_* right
+}
+
+set pin_order {phy_rx_data 64 phy_tx_data 64}
+set block_pin_sides {
+  mll_lane_pair {phy_* bottom xbar_* top}
+  mll_flit {ctrl_* top xbar_* bottom}
+}
+
+# power grid
+set grid_top_layer M9
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+set m8_pitch 10.0
+set m9_pitch 10.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.62
+set max_fanout 24
+
+# scan: partitions' chains pass through scan_in[23:0] and scan_out[23:0]
+set scan_chains {core_clk {24 25 26 27 28 29 30} apb_pclk {31}}
+set scan_max_length 1000
+
+# timing
+set derate 0.05
+set setup_uncertainty 30
+set wns_limit -50
+set macro_derate 0.10

@@ -1,0 +1,46 @@
+set design mll_flit
+set macro_masters {fakeram7_64x256}
+set block_lefs {}
+set block_libs {}
+
+# floorplan
+set utilisation 0.52
+set core_height 49.95
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+set row_min_width 14
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_sides {
+  ctrl_* top
+  xbar_* top
+  seq_* bottom
+  core_clk bottom
+  core_rst_n bottom
+  scan_* bottom
+}
+
+set pin_order {xbar_tx_flit 64 xbar_rx_flit 64}
+
+# power grid
+set grid_top_layer M6
+set m5_pitch 5.4
+set m6_pitch 5.4
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
+set max_fanout 24
+
+# scan
+set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+set scan_max_length 1000
+
+# timing
+set derate 0.05
+set setup_uncertainty 30
+set macro_derate 0.10
