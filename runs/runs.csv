@@ -2,3 +2,14 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 synth-1,2026-12-20,mll_lane_pair,synthesis,12.2,0.0,,,,1354.6,6328,3fc4234
 synth-1,2026-12-20,mll_flit,synthesis,-25.7,-30.9,,,,5017.0,12332,3fc4234
 synth-1,2026-12-20,mll_top,synthesis,-0.2,-0.4,,,,1438.0,9874,3fc4234
+place-mll_flit-1,2026-12-20,mll_flit,place,51.0,0.0,-29.1,0.0996,,5583,,99c2008-dirty
+place-mll_flit-2,2026-12-20,mll_flit,place,119.3,0.0,-29.1,0.0996,,5597,14994,99c2008-dirty
+place-mll_lane_pair-1,2026-12-20,mll_lane_pair,place,42.9,0.0,-11.9,0.0983,,1550,,99c2008-dirty
+place-mll_lane_pair-2,2026-12-20,mll_lane_pair,place,46.7,0.0,-11.9,0.0983,,1548,7024,99c2008-dirty
+place-mll_lane_pair-3,2026-12-20,mll_lane_pair,place,49.4,0.0,-12.3,0.0985,,1549,7018,99c2008-dirty
+place-mll_top-1,2026-12-20,mll_top,place,-73.4,-1857.0,35.1,0.0997,,25636,,99c2008-dirty
+place-mll_top-2,2026-12-20,mll_top,place,102.6,0.0,34.5,0.1000,,25745,18162,99c2008-dirty
+place-mll_top-3,2026-12-20,mll_top,place,97.0,0.0,35.9,0.0998,,25726,18247,99c2008-dirty
+place-mll_flit-3,2026-12-20,mll_flit,place,119.3,0.0,-29.1,0.0996,,5597,14994,99c2008-dirty
+place-mll_lane_pair-4,2026-12-20,mll_lane_pair,place,51.2,0.0,-12.3,0.0994,,1549,7018,99c2008-dirty
+place-mll_top-4,2026-12-20,mll_top,place,51.5,0.0,33.2,0.0997,,25808,17409,99c2008-dirty

@@ -1,0 +1,423 @@
+-- one rule firing is one core clock edge of the transmit flit unit
+
+const
+  SEQ_SPACE: 8;
+  WINDOW: 2;
+  CREDIT_INIT: 2;
+  TIMER_LOAD: 2;
+  FIELD_SPACE: 4;
+
+  -- set by make model BROKEN=1: a replayed flit keeps the ack and credit
+  -- fields it was first sent with
+  BROKEN_RULE: false;
+
+type
+  seq_t: 0..SEQ_SPACE-1;
+  field_t: 0..FIELD_SPACE-1;
+  distance_t: 0..SEQ_SPACE;
+  entry_t: 0..WINDOW-1;
+  kind_t: enum { NULL_FLIT, NEW, REPLAY };
+  width_t: enum { FULL, HALF };
+  far_t: enum { NO_HEADER, ACK, NAK };
+
+  flit_t: record
+    kind: kind_t;
+    seq: seq_t;
+    id: seq_t;
+    ack: field_t;
+    credit: field_t;
+    first: boolean;
+  end;
+
+  entry_record_t: record
+    seq: seq_t;
+    id: seq_t;
+    ack: field_t;
+    credit: field_t;
+  end;
+
+var
+  width: width_t;
+  take_phase: boolean;
+
+  -- input register and its skid entry
+  input_count: 0..2;
+  input_id: array [0..1] of seq_t;
+  ctrl_tx_ready: boolean;
+
+  -- header stage and flit output register
+  header_stage: flit_t;
+  output_stage: flit_t;
+
+  -- replay buffer, its read port and control
+  replay_buffer: array [entry_t] of entry_record_t;
+  read_valid: boolean;
+  read_data: entry_record_t;
+  next_seq: seq_t;
+  acked: seq_t;
+  replaying: boolean;
+  replay_seq: seq_t;
+  timer: 0..TIMER_LOAD;
+  credits: 0..CREDIT_INIT;
+
+  -- receive side fields for the header
+  rx_ack: field_t;
+  rx_credit: field_t;
+
+  -- checker state
+  accept_id: seq_t;
+  entry_valid: array [entry_t] of boolean;
+  far_expected: seq_t;
+  new_seq: seq_t;
+  new_id: seq_t;
+  last_seq: seq_t;
+  last_ack: field_t;
+  last_credit: field_t;
+  replay_fresh: boolean;
+  read_first: boolean;
+
+function distance(origin: seq_t; target: seq_t): distance_t;
+begin
+  return (target + SEQ_SPACE - origin) % SEQ_SPACE;
+end;
+
+function next(s: seq_t): seq_t;
+begin
+  return (s + 1) % SEQ_SPACE;
+end;
+
+function field_distance(origin: field_t; target: field_t): field_t;
+begin
+  return (target + FIELD_SPACE - origin) % FIELD_SPACE;
+end;
+
+function previous(s: seq_t): seq_t;
+begin
+  return (s + SEQ_SPACE - 1) % SEQ_SPACE;
+end;
+
+procedure set_null(var flit: flit_t);
+begin
+  undefine flit;
+  flit.kind := NULL_FLIT;
+end;
+
+-- flit leaves for the crossbar
+-- the fields were current when the flit left the header stage, one cycle
+-- before the take at full width and two at half width
+procedure check_output(flit: flit_t);
+var
+  base: seq_t;
+  age: distance_t;
+begin
+  age := (width = FULL) ? 1 : 2;
+  assert field_distance(last_ack, flit.ack) <= age
+         & field_distance(flit.ack, rx_ack) <= age
+    "ack field stale";
+  assert field_distance(last_credit, flit.credit) <= age
+         & field_distance(flit.credit, rx_credit) <= age
+    "credit field stale";
+  last_ack := flit.ack;
+  last_credit := flit.credit;
+
+  if flit.kind != NULL_FLIT then
+    -- the far end holds everything through the ack, so a flit may follow
+    -- either the previous flit or the ack, and only the first flit of a
+    -- replay may step back
+    if distance(acked, new_seq) < distance(last_seq, new_seq) then
+      base := acked;
+    else
+      base := last_seq;
+    end;
+    if flit.seq != next(base) & flit.seq != next(last_seq) then
+      assert flit.kind = REPLAY & flit.first & distance(flit.seq, base) <= WINDOW
+        "sequence gap or unrequested replay";
+    end;
+    assert distance(flit.seq, new_seq) <= WINDOW & flit.seq != new_seq
+           | flit.seq = new_seq & flit.kind = NEW
+      "flit ahead of the payloads accepted";
+    assert (new_id + SEQ_SPACE - distance(flit.seq, new_seq)) % SEQ_SPACE
+           = flit.id
+      "payload does not match its sequence number";
+    if flit.seq = new_seq then
+      new_seq := next(new_seq);
+      new_id := next(new_id);
+    end;
+    last_seq := flit.seq;
+  end;
+end;
+
+procedure start_replay(from: seq_t);
+begin
+  timer := TIMER_LOAD;
+  if from != next_seq then
+    replaying := true;
+    replay_seq := from;
+    replay_fresh := true;
+  end;
+end;
+
+startstate "full width"
+begin
+  width := FULL;
+  take_phase := true;
+  input_count := 0;
+  undefine input_id;
+  ctrl_tx_ready := true;
+  set_null(header_stage);
+  header_stage.ack := 0;
+  header_stage.credit := 0;
+  set_null(output_stage);
+  output_stage.ack := 0;
+  output_stage.credit := 0;
+  undefine replay_buffer;
+  read_valid := false;
+  undefine read_data;
+  next_seq := 0;
+  acked := SEQ_SPACE - 1;
+  replaying := false;
+  undefine replay_seq;
+  timer := TIMER_LOAD;
+  credits := CREDIT_INIT;
+  rx_ack := 0;
+  rx_credit := 0;
+  accept_id := 0;
+  for e: entry_t do
+    entry_valid[e] := false;
+  end;
+  far_expected := 0;
+  new_seq := 0;
+  new_id := 0;
+  last_seq := SEQ_SPACE - 1;
+  last_ack := 0;
+  last_credit := 0;
+  replay_fresh := false;
+  undefine read_first;
+end;
+
+startstate "half width"
+begin
+  width := HALF;
+  take_phase := false;
+  input_count := 0;
+  undefine input_id;
+  ctrl_tx_ready := true;
+  set_null(header_stage);
+  header_stage.ack := 0;
+  header_stage.credit := 0;
+  set_null(output_stage);
+  output_stage.ack := 0;
+  output_stage.credit := 0;
+  undefine replay_buffer;
+  read_valid := false;
+  undefine read_data;
+  next_seq := 0;
+  acked := SEQ_SPACE - 1;
+  replaying := false;
+  undefine replay_seq;
+  timer := TIMER_LOAD;
+  credits := CREDIT_INIT;
+  rx_ack := 0;
+  rx_credit := 0;
+  accept_id := 0;
+  for e: entry_t do
+    entry_valid[e] := false;
+  end;
+  far_expected := 0;
+  new_seq := 0;
+  new_id := 0;
+  last_seq := SEQ_SPACE - 1;
+  last_ack := 0;
+  last_credit := 0;
+  replay_fresh := false;
+  undefine read_first;
+end;
+
+-- the far end returns credit between edges
+rule "far end returns a credit"
+  credits < CREDIT_INIT
+==>
+begin
+  credits := credits + 1;
+end;
+
+-- inputs that cannot change the outcome are tied off to halve the rules
+ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
+        delivered: boolean; rx_step: boolean do
+  rule "clock edge"
+    (far != NO_HEADER | far_value = 0)
+    & (far = NO_HEADER
+       | distance(acked, far_value) <= distance(acked, previous(far_expected)))
+    & (ctrl_tx_ready | !ctrl_tx_valid)
+    & (!delivered
+       | (width = FULL | take_phase) & output_stage.kind != NULL_FLIT
+         & output_stage.seq = far_expected)
+  ==>
+  var
+    take: boolean;
+    next_take: boolean;
+    writing: boolean;
+    was_replaying: boolean;
+    loaded: flit_t;
+    issue_read: boolean;
+    input_pop: boolean;
+    progress: boolean;
+    count_next: 0..2;
+  begin
+    -- crossbar handshake
+    take := width = FULL | take_phase;
+    next_take := width = FULL | !take_phase;
+    if take then
+      check_output(output_stage);
+      if delivered then
+        far_expected := next(far_expected);
+      end;
+    end;
+
+    -- header stage into the output register, with the replay write
+    writing := false;
+    if take then
+      output_stage := header_stage;
+      if !(BROKEN_RULE & header_stage.kind = REPLAY) then
+        output_stage.ack := rx_ack;
+        output_stage.credit := rx_credit;
+      end;
+      if header_stage.kind = NEW then
+        writing := true;
+        assert !entry_valid[header_stage.seq % WINDOW]
+          "replay entry overwritten before its ack";
+        replay_buffer[header_stage.seq % WINDOW].seq := header_stage.seq;
+        replay_buffer[header_stage.seq % WINDOW].id := header_stage.id;
+        if BROKEN_RULE then
+          replay_buffer[header_stage.seq % WINDOW].ack := rx_ack;
+          replay_buffer[header_stage.seq % WINDOW].credit := rx_credit;
+        end;
+        entry_valid[header_stage.seq % WINDOW] := true;
+      end;
+    end;
+
+    -- next header stage content: replay data, then new payload, else null
+    input_pop := false;
+    was_replaying := replaying;
+    if take then
+      if read_valid then
+        loaded.kind := REPLAY;
+        loaded.seq := read_data.seq;
+        loaded.id := read_data.id;
+        loaded.first := read_first;
+        if BROKEN_RULE then
+          loaded.ack := read_data.ack;
+          loaded.credit := read_data.credit;
+        else
+          undefine loaded.ack;
+          undefine loaded.credit;
+        end;
+        header_stage := loaded;
+      elsif !replaying & input_count > 0 & credits > 0
+            & distance(next(acked), next_seq) < WINDOW then
+        header_stage.kind := NEW;
+        header_stage.seq := next_seq;
+        header_stage.id := input_id[0];
+        undefine header_stage.ack;
+        undefine header_stage.credit;
+        next_seq := next(next_seq);
+        credits := credits - 1;
+        input_pop := true;
+      else
+        set_null(header_stage);
+      end;
+    end;
+
+    -- replay read, one cycle ahead of the header stage taking its data
+    -- a read waits while the header stage holds a new payload, because
+    -- that payload has a sequence number but is not yet written
+    issue_read := replaying & next_take & !writing
+                  & header_stage.kind != NEW;
+    read_valid := issue_read;
+    if issue_read then
+      assert entry_valid[replay_seq % WINDOW]
+             & replay_buffer[replay_seq % WINDOW].seq = replay_seq
+        "replay reads an entry not yet written or already freed";
+      read_data := replay_buffer[replay_seq % WINDOW];
+      read_first := replay_fresh;
+      replay_fresh := false;
+      replay_seq := next(replay_seq);
+      if replay_seq = next_seq then
+        replaying := false;
+        undefine replay_seq;
+      end;
+    else
+      undefine read_data;
+      undefine read_first;
+    end;
+
+    -- ack or nak from the receive side
+    progress := far != NO_HEADER & far_value != acked;
+    if far != NO_HEADER then
+      if progress then
+        while acked != far_value do
+          acked := next(acked);
+          entry_valid[acked % WINDOW] := false;
+          undefine replay_buffer[acked % WINDOW];
+        end;
+        if replaying
+           & distance(next(acked), replay_seq)
+             > distance(next(acked), next_seq) then
+          replay_seq := next(acked);
+          if replay_seq = next_seq then
+            replaying := false;
+            undefine replay_seq;
+          end;
+        end;
+      end;
+      if far = NAK then
+        start_replay(next(acked));
+      end;
+    end;
+
+    -- replay timer
+    if distance(next(acked), next_seq) = 0 | progress | far = NAK then
+      timer := TIMER_LOAD;
+    elsif timer = 0 then
+      start_replay(next(acked));
+    else
+      timer := timer - 1;
+    end;
+
+    -- controller handshake and the registered ready
+    count_next := input_count;
+    if input_pop then
+      if input_count = 2 then
+        input_id[0] := input_id[1];
+      else
+        undefine input_id[0];
+      end;
+      undefine input_id[1];
+      count_next := count_next - 1;
+    end;
+    if ctrl_tx_valid & ctrl_tx_ready then
+      assert count_next < 2 "accepted payload has no register";
+      input_id[count_next] := accept_id;
+      accept_id := next(accept_id);
+      count_next := count_next + 1;
+    end;
+    input_count := count_next;
+    ctrl_tx_ready := count_next < 2;
+
+    -- receive side fields for the next header
+    if rx_step then
+      rx_ack := (rx_ack + 1) % FIELD_SPACE;
+      rx_credit := (rx_credit + 1) % FIELD_SPACE;
+    end;
+
+    if width = HALF then
+      take_phase := !take_phase;
+    end;
+  end;
+end;
+
+invariant "window within the replay buffer"
+  distance(next(acked), next_seq) <= WINDOW;
+
+invariant "accepted payloads within reach of the sequence space"
+  distance(new_id, accept_id) <= 4;
