@@ -9,7 +9,7 @@ package mll_pkg;
   localparam int CRC_BITS = 32;
 
   // flop bypass depth in core cycles, set from the first synthesis (2 to 8)
-  localparam int BYPASS_DEPTH = 4;
+  localparam int BYPASS_DEPTH = 8;
 
   // replay buffer
   localparam int REPLAY_ENTRIES = 64;
