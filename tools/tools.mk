@@ -9,6 +9,7 @@ EQUIV_TOOL ?= eqcheck
 
 # synthesis from a Tcl script: $(SYNTH_RUN) SCRIPT ARGS...
 SYNTH_RUN = $(SYNTH_TOOL)
+SYNTH_SCRIPT = tools/synth.tcl
 
 # layout step from an OpenROAD Tcl script: $(PNR_RUN) SCRIPT
 PNR_RUN = $(PNR_TOOL) -exit -threads $(THREADS) -no_init
@@ -18,3 +19,6 @@ SIM_RUN = $(SIM_TOOL) sim
 
 # equivalence from a job file: $(EQUIV_RUN) --config JOB
 EQUIV_RUN = $(EQUIV_TOOL)
+
+# netlist against the RTL with scan taken out: $(EQUIV_PROVE) WORK TOP NETLIST STAGES RTL...
+EQUIV_PROVE = THREADS=$(THREADS) tools/equiv.sh
