@@ -1,0 +1,55 @@
+# clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# functional mode: scan enable held low
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation, every corner
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# board side of every port
+set_load 5.0 [all_outputs]
+
+# timing views are written with SDC_NO_DRIVERS set, because the driving cell
+# would otherwise be counted into every arc of the view
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+source /opt/signoff/sdc.tcl
+
+# replay SRAMs have a typical view only
+set replay_ram [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 $replay_ram
+set_timing_derate -late -cell_delay 1.10 $replay_ram
+# checks grow at both ends, because a shorter hold time would help
+set_timing_derate -early -cell_check 1.10 $replay_ram
+set_timing_derate -late -cell_check 1.10 $replay_ram
+
+# port budgets as derived in Partition port budgets
+set core [at_mean_arrival core_clk]
+
+# memory controller, through the top's port buffers
+set_input_delay {*}$core -max 480 [get_ports {ctrl_tx_valid ctrl_tx_payload[*]}]
+set_input_delay {*}$core -min -20 [get_ports {ctrl_tx_valid ctrl_tx_payload[*]}]
+set_output_delay {*}$core -max 530 [get_ports {ctrl_tx_ready ctrl_rx_valid ctrl_rx_payload[*] ctrl_link_up}]
+set_output_delay {*}$core -min 0 [get_ports {ctrl_tx_ready ctrl_rx_valid ctrl_rx_payload[*] ctrl_link_up}]
+
+# crossbar and sequencer
+set from_top [get_ports -filter "direction == input" {core_rst_n xbar_* seq_*}]
+set to_top [get_ports -filter "direction == output" {xbar_* seq_*}]
+set_input_delay {*}$core -max 400 $from_top
+set_input_delay {*}$core -min 0 $from_top
+set_output_delay {*}$core -max 400 $to_top
+set_output_delay {*}$core -min 0 $to_top
+
+# test
+set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

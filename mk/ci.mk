@@ -1,0 +1,48 @@
+LEVELS ?= mll_lane_pair mll_flit mll_top
+
+# the main partition is placed in CI
+CI_LEVEL := mll_flit
+CI_BENCH_CHECKS ?= lock,design,bench
+# the top's early check goes before placement, which writes the flit partition's
+# slow view alone, and the early check then refuses the missing corners
+CI_STEPS := bench early-mll_top early-mll_lane_pair place layout equiv early-mll_flit floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s), build/ci/$$step.log:"; \
+	    tail -15 build/ci/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# testbench on the RTL
+ci-bench:
+	$(SIGNOFF) run signoff/mll_top.toml --only $(CI_BENCH_CHECKS) --out build/ci/signoff-bench
+
+ci-place:
+	$(MAKE) --no-print-directory place-$(CI_LEVEL)
+
+# legal macros, connected supplies and taps on the placed DEF; unconstrained
+# endpoints and constraints that match nothing fail the early step below
+ci-layout: ci-place
+	$(SIGNOFF) run signoff/$(CI_LEVEL).toml --only placement,macros,grid -D layout=4_place --out build/ci/signoff-layout
+
+# placed netlist against the RTL, scan held off
+ci-equiv: ci-place
+	DB=build/$(CI_LEVEL)/4_place.odb NETLIST=build/$(CI_LEVEL)/4_place.v $(PNR_RUN) tools/write_netlist.tcl
+	$(EQUIV_PROVE) build/$(CI_LEVEL)/equiv $(CI_LEVEL) build/$(CI_LEVEL)/4_place.v build/$(CI_LEVEL)/synth/stages $(RTL_$(CI_LEVEL))
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%:
+	$(MAKE) --no-print-directory early-$*
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan

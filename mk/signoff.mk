@@ -1,0 +1,27 @@
+LEVELS ?= mll_lane_pair mll_flit mll_top
+
+SIGNOFF ?= signoff
+
+# early sign-off: constraints on the placed DEF where a level is placed,
+# else on its synthesized netlist
+early_input = $(if $(wildcard build/$(1)/4_place.def),build/$(1)/4_place.def,build/$(1)/synth.v)
+
+.PHONY: early $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS)) test
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*) --out build/signoff-early/$*
+
+# design and testbench of the top, on the RTL
+test:
+	$(SIGNOFF) run signoff/mll_top.toml --only lock,design,bench --out build/signoff-test
+
+# Whole sign-off, partitions first: the top's levels check reads their runs
+# from the default folder. Each level is rebuilt to GDS by the layout targets.
+signoff: signoff-mll_top
+
+signoff-mll_top: signoff-mll_lane_pair signoff-mll_flit
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)

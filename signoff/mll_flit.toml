@@ -1,0 +1,57 @@
+include = "signoff/mll_flit.limits.toml"
+design = "signoff/designs/mll_flit.json"
+
+# The layout stage whose DEF is judged names the variant: CI judges 4_place.
+name = "mll_flit-$layout"
+
+[vars]
+layout = "final"
+
+[files]
+synth = "build/mll_flit/synth.v"
+def = "build/mll_flit/$layout.def"
+gds = "build/mll_flit/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mll_flit/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mll_flit/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# port budgets of the flit partition, derived in the partition budget document
+[[timing.port]]
+name = "ctrl_*"
+modes = ["func"]
+input_ns = [-0.02, 0.48]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "xbar_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains during placement; the RTL leaves scan_in unread and ties scan_out low"
