@@ -13,3 +13,19 @@ place-mll_top-3,2026-12-20,mll_top,place,97.0,0.0,35.9,0.0998,,25726,18247,99c20
 place-mll_flit-3,2026-12-20,mll_flit,place,119.3,0.0,-29.1,0.0996,,5597,14994,99c2008-dirty
 place-mll_lane_pair-4,2026-12-20,mll_lane_pair,place,51.2,0.0,-12.3,0.0994,,1549,7018,99c2008-dirty
 place-mll_top-4,2026-12-20,mll_top,place,51.5,0.0,33.2,0.0997,,25808,17409,99c2008-dirty
+synth-2,2026-12-20,mll_lane_pair,synthesis,-23.9,-37.9,,,,1569.7,7738,8d394e5
+synth-2,2026-12-20,mll_flit,synthesis,-25.7,-30.9,,,,5017.0,12332,8d394e5
+synth-2,2026-12-20,mll_top,synthesis,3.4,0.0,,,,1472.3,10182,8d394e5
+groute-mll_top-1,2026-12-20,mll_top,groute,51.5,0.0,33.2,40067,,25808,,08d1e2c-dirty
+groute-mll_top-2,2026-12-20,mll_top,groute,61.5,0.0,35.2,39857,,25794,,08d1e2c-dirty
+groute-mll_top-3,2026-12-20,mll_top,groute,186.0,0.0,13.3,1,,25710,,08d1e2c-dirty
+groute-mll_top-4,2026-12-20,mll_top,groute,111.2,0.0,13.2,0,,25669,,08d1e2c-dirty
+groute-mll_top-5,2026-12-20,mll_top,groute,141.8,0.0,13.2,0,,27767,,513ab11-dirty
+clock-trial-1,2026-12-20,mll_top,clock-trial,-27.5,,,,,,,08d1e2c-dirty
+clock-trial-2,2026-12-20,mll_lane_pair,clock-trial,-33.1,-62.7,-49.5,,,,,08d1e2c-dirty
+clock-trial-3,2026-12-20,mll_lane_pair,clock-trial,,,,,,,,08d1e2c-dirty
+clock-trial-4,2026-12-20,mll_lane_pair,clock-trial,0.3,0.0,-51.8,,,,,08d1e2c-dirty
+clock-trial-5,2026-12-20,mll_lane_pair,clock-trial,-0.2,-0.2,-51.8,,,,,08d1e2c-dirty
+clock-trial-6,2026-12-20,mll_lane_pair,clock-trial,7.4,0.0,-53.4,,,,,08d1e2c-dirty
+clock-trial-7,2026-12-20,mll_lane_pair,clock-trial,6.2,0.0,-53.3,,,,,08d1e2c-dirty
+clock-trial-8,2026-12-20,mll_lane_pair,clock-trial,-8.5,-55.0,-47.3,,,,,513ab11-dirty

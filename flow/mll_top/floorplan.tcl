@@ -25,9 +25,10 @@ set slice_height [ord::dbu_to_microns [[$db findMaster mll_lane_pair] getHeight]
 set flit_width [ord::dbu_to_microns [[$db findMaster mll_flit] getWidth]]
 set flit_height [ord::dbu_to_microns [[$db findMaster mll_flit] getHeight]]
 
-# outline: slices in a row along the PHY edge, the band, then the flit partition
+# outline: slices in a row along the PHY edge, the band, the flit partition,
+# then the strip for the controller port buffers
 set core_width [snap [expr {4 * $slice_width + 3 * $slice_channel}] 0.054]
-set core_height [snap [expr {$phy_strip + $slice_height + $crossbar_band + $flit_height}] 0.27]
+set core_height [snap [expr {$phy_strip + $slice_height + $crossbar_band + $flit_height + $ctrl_strip}] 0.27]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \
@@ -46,9 +47,12 @@ foreach name $slices {
   incr index
 }
 
-# flit partition in the middle of the north edge: controller pins north, crossbar pins south
+# Flit partition in the middle of the north edge, below the controller strip:
+# controller pins north, crossbar pins south. Placed flush with the core edge,
+# it left the controller port buffers no rows but those of the band, and every
+# controller net crossed the partition twice on M7.
 set flit_left [expr {($die_width - $flit_width) / 2}]
-set flit_bottom [expr {$core_margin + $core_height - $flit_height}]
+set flit_bottom [expr {$core_margin + $core_height - $ctrl_strip - $flit_height}]
 place_macro -macro_name $flit -location [list $flit_left $flit_bottom] -orientation R0
 
 # rows cut around the partitions, then taps; channel rows are too short to tap and are dropped

@@ -7,9 +7,12 @@ set block_libs {}
 # floorplan
 set core_margin 1.08
 set phy_strip 4.0
+set ctrl_strip 4.0
 set slice_channel 10.0
 set crossbar_band 50.0
-set block_halo 1.0
+# At 1 um the gcell rows next to a slice's crossbar edge carried twice the M4
+# wires of those further in and overflowed, so cells keep 2 um from every partition.
+set block_halo 2.0
 set tap_distance 25
 set row_min_width 14
 set pin_layer_vertical M5
