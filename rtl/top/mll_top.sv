@@ -36,6 +36,8 @@ module mll_top
 
   logic                  core_rst_sync_n;
   logic                  core_rst_q_n;
+  logic                  flit_tx_ready;
+  logic                  flit_rx_valid;
   logic                  apb_rst_sync_n;
   logic                  apb_rst_q_n;
 
@@ -267,9 +269,9 @@ module mll_top
     .core_clk(core_clk),
     .core_rst_n(core_rst_q_n),
     .ctrl_tx_valid(ctrl_tx_valid),
-    .ctrl_tx_ready(ctrl_tx_ready),
+    .ctrl_tx_ready(flit_tx_ready),
     .ctrl_tx_payload(ctrl_tx_payload),
-    .ctrl_rx_valid(ctrl_rx_valid),
+    .ctrl_rx_valid(flit_rx_valid),
     .ctrl_rx_payload(ctrl_rx_payload),
     .ctrl_link_up(ctrl_link_up),
     .xbar_tx_flit(tx_flit),
@@ -289,6 +291,14 @@ module mll_top
     .scan_in(scan_in[4*LANE_PAIR_CHAINS +: FLIT_CHAINS]),
     .scan_out()
   );
+
+  // handshake outputs
+  // Both fall one edge before the partition's own flops are reset, because the
+  // registered reset reaches the flit partition's synchronous reset a cycle later
+  // than it reaches this gate; no handshake then lands on the edge that resets the
+  // logic behind the port.
+  assign ctrl_tx_ready = flit_tx_ready & core_rst_q_n;
+  assign ctrl_rx_valid = flit_rx_valid & core_rst_q_n;
 
   // lane crossbar
   mll_xbar_tx u_xbar_tx (
