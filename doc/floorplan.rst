@@ -23,22 +23,26 @@ end at the SRAMs, and a tool that takes the core from the rows would see a core 
 The width follows from the area. The slice is sized at a width-to-height ratio of 2.
 
 The top's outline follows from the partitions' abstracts. Its width is four slices and three channels, and its
-height is the PHY strip, a slice, the crossbar band and the flit partition.
+height is the PHY strip, a slice, the crossbar band, the flit partition and the controller strip.
 
-==================  =========================================  ================================  ==================
-Level               Area at the floorplan                      Core (um)                         Die (um)
-==================  =========================================  ================================  ==================
-``mll_flit``        2,235 um2 cells, 3,112 um2 SRAMs           205.90 x 49.95                    208.06 x 52.11
-``mll_lane_pair``   1,009 um2 cells, 468 um2 regfiles          75.11 x 37.80                     77.27 x 39.96
-``mll_top``         4 x 77.27 + 3 x 10 wide,                   339.12 x 146.07                   341.28 x 148.23
-                    4 + 39.96 + 50 + 52.11 high
-==================  =========================================  ================================  ==================
+==============================  ===================================  ====================  ==================  =======================
+Level                           Area at the floorplan                Core (um)             Die (um)            Run
+==============================  ===================================  ====================  ==================  =======================
+``mll_flit``                    2,235 um2 cells, 3,112 um2 SRAMs     205.90 x 49.95        208.06 x 52.11      place-mll_flit-3
+``mll_lane_pair``, depth 8      7,738 cells, 468 um2 regfiles        81.54 x 40.77         83.70 x 42.93       groute-mll_top-5
+``mll_lane_pair``, depth 4      1,009 um2 cells, 468 um2 regfiles    75.11 x 37.80         77.27 x 39.96       place-mll_lane_pair-4
+``mll_top``, depth 8            4 x 83.70 + 3 x 10 wide,             about 364.8 x 153.1   366.98 x 155.25     groute-mll_top-5
+                                4 + 42.93 + 50 + 52.11 + 4 high
+==============================  ===================================  ====================  ==================  =======================
 
-These figures come from runs place-mll_flit-3, place-mll_lane_pair-4 and place-mll_top-4 (runs/runs.csv). The
-partitions synthesise well below the planned cell counts (12,332 and 6,328 cells against 22,000 and 18,000), so
-the slice is 77 um wide, not 111 um, and the top is 2.3:1, not 3:1. The band keeps its 50 um, because the 1,024
-crossing wires set it, not the cell count. The outline is recomputed from each new netlist, so the ratio returns
-toward 3:1 as the partitions grow.
+``BYPASS_DEPTH`` is 8, so the depth-8 rows are the design as built. The depth-4 slice is kept because the
+placement and the clock trial of depth 4 were run on it. The cell area of the depth-8 slice at its floorplan was
+not recorded.
+
+The 3:1 aspect ratio of the requirements is not reached: the die is 2.4:1. The partitions synthesise at about half
+their planned cell counts (12,332 and 7,738 cells against 22,000 and 18,000, run synth-2), so the slice is 84 um
+wide instead of 111 um. The band keeps its 50 um, because the 1,024 crossing wires set it and not the cell count,
+and the flit partition's height is set by its SRAM. The outline is derived again from every new netlist.
 
 Top regions
 -----------
@@ -51,8 +55,16 @@ PHY strip             4 um        between the core's south edge and the slices; 
 channels              10 um       between slices; their row pieces are under 14 um and are removed, so
                                   the channels hold wires only and need no taps
 crossbar band         50 um       between the slices' north edges and the flit partition
-partition halo        1 um        rows are cut this far round every partition
+controller strip      4 um        between the flit partition and the core's north edge; holds the top's
+                                  port buffers of the controller ports
+partition halo        2 um        rows are cut this far round every partition
 ====================  ==========  ===================================================================
+
+The controller strip keeps the controller port buffers beside their pins. Without it they were placed at the top
+of the band, and every controller net crossed the flit partition twice on M7: the global route overflowed by
+39,857 tracks, and by one track with the strip (groute-mll_top-2 and -3). The 2 um halo leaves the rows next to every
+partition edge for pin access. At 1 um the gcell rows beside a slice's crossbar pins carried twice the M4 wires of
+those further in and one overflowed (groute-mll_top-3), and at 2 um none does (groute-mll_top-4 and -5).
 
 The slices are placed west to east in the order of their instance names (``u_lane_pair0`` to ``u_lane_pair3``), all
 in R0. The flit partition is centred on the north core edge in R0.

@@ -68,19 +68,23 @@ Partition ports
 ---------------
 
 Every partition port is registered inside its partition: an input feeds a flip-flop, possibly through a small mux,
-and an output comes straight from a flip-flop. Every port is on ``core_clk``.
+and an output comes straight from a flip-flop. The one exception is the flit partition's ``xbar_tx_ready``. Every
+port is on ``core_clk``.
 
 ``mll_lane_pair``
 ~~~~~~~~~~~~~~~~~
 
-Slice k (0 to 3) carries lane a = 2k on bits 63:0 of each lane bus and lane b = 2k + 1 on bits 127:64.
+Slice k (0 to 3) carries lane a = 2k on bits 63:0 of each lane bus and lane b = 2k + 1 on bits 127:64. Every
+``seq_*`` input is registered once in the slice before it is used, and ``xbar_tx_data`` goes straight into the lane
+register.
 
 =====================  =====  =====  ===========================================================================
 Name                   Dir    Width  Description
 =====================  =====  =====  ===========================================================================
 ``core_clk``           in     1      core clock
 ``core_rst_n``         in     1      synchronous reset, already synchronised and registered at the top
-``lane_base``          in     3      tied to 2k at the top, the lane number of lane a, used only in markers
+``lane_base``          in     3      tied to 2k at the top. Marker bits 42:40 carry ``lane_base`` on lane a and
+                                     ``lane_base`` + 1 on lane b, in place of ``seq_tx_info`` bits 2:0
 ``phy_rx_data``        in     128    lane words from the PHY
 ``phy_tx_data``        out    128    lane words to the PHY, slice output register
 ``phy_rx_lane_ok``     in     2      PHY lane status
@@ -88,20 +92,26 @@ Name                   Dir    Width  Description
 ``xbar_tx_data``       in     128    lane words from the top's crossbar register
 ``xbar_rx_data``       out    128    deskewed lane words, slice output register
 ``xbar_rx_marker``     out    2      per lane, the word on ``xbar_rx_data`` is a marker (sync matched)
-``seq_tx_train``       in     1      1: the lane register takes training words, 0: it takes ``xbar_tx_data``
+``seq_tx_train``       in     1      1: the lane register takes training words, 0: it takes ``xbar_tx_data``.
+                                     Registered once, so it must fall one cycle before the first flit word
+                                     arrives on ``xbar_tx_data``
 ``seq_tx_marker``      in     1      with ``seq_tx_train``, this cycle's training word is a marker
-``seq_tx_info``        in     24     marker bits 63:40, the same for every lane
+``seq_tx_info``        in     24     marker bits 63:40, the same for every lane. Bits 2:0 are not used
 ``seq_tx_count``       in     8      marker bits 39:32
 ``seq_lane_enable``    in     2      drives ``phy_lane_enable``
 ``seq_align_clear``    in     1      pulse: drop lock and restart the search on both lanes
-``seq_rx_delay``       in     12     per lane extra delay in cycles, lane a on 5:0, lane b on 11:6
+``seq_rx_delay``       in     12     per lane extra delay in cycles, lane a on 5:0, lane b on 11:6. The deskew
+                                     buffer takes 0 to 62 (63 reads the address being written). The bypass
+                                     takes 0 to ``BYPASS_DEPTH`` - 1, and a larger delay takes the last tap
 ``seq_use_deskew``     in     1      0: flop bypass taps, 1: deskew buffer
 ``seq_test_clear``     in     1      pulse: clear the lane-test error flags
-``seq_test_enable``    in     1      count PRBS mismatches of filler words on locked lanes
+``seq_test_enable``    in     1      compare filler words of locked lanes with the PRBS. Markers are skipped,
+                                     and so is every word while a lane is unlocked
 ``seq_lane_ok``        out    2      registered ``phy_rx_lane_ok``
 ``seq_lane_locked``    out    2      lane is locked
 ``seq_marker_seen``    out    2      pulse per lane: a marker was found at the locked offset, before deskew,
-                                     at a fixed latency
+                                     two edges after the edge that samples the marker's last bit on
+                                     ``phy_rx_data``. The marker that confirms a lock is included
 ``seq_marker_info``    out    64     marker bits 63:32, lane a on 31:0 and lane b on 63:32, valid with
                                      ``seq_marker_seen``
 ``seq_test_error``     out    2      sticky lane-test error
@@ -127,18 +137,23 @@ Name                    Dir    Width  Description
 ``xbar_tx_flit``        out    512    flit output register
 ``xbar_tx_ready``       in     1      the crossbar takes ``xbar_tx_flit`` at this edge: every cycle at full
                                       width, every second cycle at half width, never while
-                                      ``seq_link_active`` is 0
+                                      ``seq_link_active`` is 0. Used directly, not registered: it enables
+                                      R2, R3 and the replay buffer in the same cycle
 ``xbar_rx_flit``        in     512    received flit
 ``xbar_rx_valid``       in     1      a whole flit is on ``xbar_rx_flit``
 ``seq_link_up``         in     1      the link is up
 ``seq_link_active``     in     1      flit mode; when 0 the transmitter sends nothing
-``seq_link_init``       in     1      pulse: reset sequence, ack and credit state and empty the replay buffer
-``seq_replay_timeout``  in     16     replay timer load value in cycles
-``seq_credit_init``     in     8      credits this end grants at initialisation
-``seq_good_flit``       out    1      pulse: a flit with a good CRC was received
-``seq_crc_error``       out    1      pulse: a flit failed the CRC check
-``seq_replay_start``    out    1      pulse: a replay began (nak or timer)
-``seq_replay_fail``     out    1      pulse: four replay starts without ack progress
+``seq_link_init``       in     1      pulse on entry to DONE: reset sequence, ack and credit state and empty
+                                      the replay buffer
+``seq_replay_timeout``  in     16     replay timer load value in cycles, set on entry to ACTIVE
+``seq_credit_init``     in     8      credits this end grants at initialisation, clamped to 127 inside
+``seq_good_flit``       out    1      pulse: a flit with a good CRC and a legal type was received
+``seq_crc_error``       out    1      pulse: a flit failed the CRC check. A flit with a good CRC and type
+                                      2'b00 or 2'b11 pulses neither output and is answered with a nak
+``seq_replay_start``    out    1      pulse: a replay began on a nak or the timer. The replay after a
+                                      retrain does not pulse it
+``seq_replay_fail``     out    1      pulse: the fourth replay start without ack progress. That replay
+                                      still runs
 ``scan_en``             in     1      scan shift enable
 ``scan_in``             in     8      scan chain inputs, unread in RTL
 ``scan_out``            out    8      scan chain outputs, 0 in RTL
@@ -147,10 +162,11 @@ Name                    Dir    Width  Description
 Registers
 ---------
 
-Registers are 32 bits at 12-bit byte addresses. Bits not listed read as 0 and ignore writes. Registers in the APB
-domain answer with no wait state. Core-domain registers are read through a request and acknowledge handshake with
-two-flop synchronisers each way and end within 8 ``apb_pclk`` cycles of the setup phase, with a value that the
-register held at one core edge during the access. An unmapped address ends at once with ``apb_pslverr``.
+Registers are 32 bits at 12-bit byte addresses. Bits not listed read as 0 and ignore writes, and bits 31:26 of
+every core-domain register read 0. Registers in the APB domain answer with no wait state. Core-domain registers are
+read through a four-phase level handshake with two-flop synchronisers each way. An access takes about 5
+``apb_pclk`` cycles from its setup phase and ends within 8, with a value that the register held at one core edge
+during the access. An unmapped address ends at once with ``apb_pslverr``.
 
 =======  ================  ======  ======  ===========  =====================================================
 Address  Name              Access  Domain  Reset        Fields
@@ -159,7 +175,8 @@ Address  Name              Access  Domain  Reset        Fields
 0x004    ``CTRL``          RW      APB     0x00000001   [0] link_enable, [1] irq_enable
 0x008    ``LANE_DISABLE``  RW      APB     0x00000000   [7:0] lanes never used
 0x00C    ``REPLAY_TIMER``  RW      APB     0x00000040   [15:0] margin in cycles added to the measured round trip
-0x010    ``CREDIT_INIT``   RW      APB     0x00000040   [7:0] credits granted at initialisation, 127 at most
+0x010    ``CREDIT_INIT``   RW      APB     0x00000040   [6:0] credits granted at initialisation. A write with
+                                                        bit 7 set stores 127
 0x014    ``RETRAIN``       WO      APB     0x00000000   [0] write 1 to request a retrain, reads 0
 0x018    ``IRQ_STATUS``    RW1C    APB     0x00000000   [0] link failed, set on the rise of the give-up state
 0x100    ``STATUS``        RO      core    0x00000070   [0] link_up, [1] half_width, [2] deskew in use,
@@ -169,29 +186,36 @@ Address  Name              Access  Domain  Reset        Fields
 0x104    ``CRC_ERRORS``    RO      core    0x00000000   [15:0] flits that failed the CRC check, saturating
 0x108    ``REPLAYS``       RO      core    0x00000000   [15:0] replay starts, saturating
 0x10C    ``RETRAINS``      RO      core    0x00000000   [15:0] trainings started after the first, saturating
-0x110    ``ROUND_TRIP``    RO      core    0x00000000   [15:0] round trip of the last training in cycles
+0x110    ``ROUND_TRIP``    RO      core    0x00000000   [13:0] round trip of the last training in cycles
 0x114    ``LANE_DELAY``    RO      core    0x00000000   [5:0] largest lane delay, [8] deskew in use
 =======  ================  ======  ======  ===========  =====================================================
 
 A write to a read-only register is ignored. On an APB-domain address it ends at once without error, and on a
 core-domain address it ends like a read of the same register, with the read data discarded. ``STATUS.phase`` reads
-7 while the sequencer is stopped: after a core reset until the first configuration load, while
+7 while the sequencer is stopped: after a core reset until the second configuration load, while
 ``CTRL.link_enable`` holds a training back, and after the link has given up.
 
 Configuration (``CTRL``, ``LANE_DISABLE``, ``REPLAY_TIMER``, ``CREDIT_INIT``) is stored in the APB domain and reaches
 the core through a continuous request and acknowledge loop. The APB side presents a stable copy of all four
 registers with a request, and the core loads the whole copy on the synchronised request edge and acknowledges.
-``LANE_DISABLE`` and ``REPLAY_TIMER`` take effect at the next training, ``CREDIT_INIT`` at the next initialisation
-and ``CTRL.link_enable`` at once. A write of 1 to ``RETRAIN[0]`` toggles a request line to the core, which starts a
-training unless one is running.
+The core takes ``LANE_DISABLE`` at the start of the next training, ``REPLAY_TIMER`` on the next entry to ACTIVE,
+``CREDIT_INIT`` at the next initialisation and ``CTRL.link_enable`` at once. After a core reset the core starts
+training only after its second load, because the first copy may have been staged before a write that ended during
+the reset.
+
+A write of 1 to ``RETRAIN[0]`` sets a request that travels to the core in the next configuration copy, not on a
+line of its own. A retrain requested after a configuration write therefore reaches the core together with that
+write or after it, and the training it starts uses the new configuration. The core acts on the request in ACTIVE
+and in the give-up state, and ignores it otherwise.
 
 Controller port
 ---------------
 
 A payload is transferred at every rising ``core_clk`` edge at which ``ctrl_tx_valid`` and ``ctrl_tx_ready`` are both
 high. The controller holds ``ctrl_tx_valid`` and ``ctrl_tx_payload`` until the transfer. ``ctrl_tx_ready`` is low
-while ``ctrl_link_up`` is low, while the transmit pipeline cannot advance, while a replay reads the replay buffer,
-and while the credit or replay-entry rule of the specification forbids a new payload. At half width it is high at
+while ``ctrl_link_up`` is low, during every training (a retrain keeps ``ctrl_link_up`` high), while the transmit
+pipeline cannot advance, from the decision of a replay until its last read, and while the credit or replay-entry
+rule of the specification forbids a new payload. At half width it is high at
 most every second cycle. Every payload transferred is sent exactly once as a new sequence number, in the order of
 transfer, unless an initialisation that the far end asks for discards it (specification, Initialisation flag).
 
@@ -222,8 +246,8 @@ the transmit pipeline              held and sent after the training, never lost.
                                    stage are discarded from the pipeline after their replay-buffer write. When
                                    the training completes, every flit from ``acked_through`` + 1 is replayed
                                    first, then the held payloads enter the header stage in order.
-``RETRAIN`` write during a         The request is ignored, and the running training continues.
-training
+``RETRAIN`` write during a         Ignored from ALIGN to DONE, and the running training continues. In
+training                           ACTIVE before completion it restarts the training.
 ``RETRAIN`` write during a core    No effect. No training is requested after the reset ends beyond the one
 reset                              that the reset itself starts.
 a flit with a good CRC during      Ignored: no payload, ack, nak or credit is taken. Flit reception starts only
@@ -257,6 +281,10 @@ carrying it, and for the timer, the edge at which it expires. Then:
 A flit written ahead of the replay falls within the replay range, so the far end drops it as newer than expected
 and receives it again in the replay. Every entry read holds exactly what was last written for its sequence number.
 
+An ack that arrives during a replay frees entries but leaves the replay pointer where it is, so entries freed
+ahead of the pointer are still read and sent. The far end drops them as duplicates, and the replay still ends at
+``next_seq`` - 1.
+
 Resets
 ------
 
@@ -286,7 +314,7 @@ The APB domain sees the core out of reset through a synchroniser of the internal
 ``apb_pclk`` cycles after edge T + 3. A core-domain access that starts in the first ``apb_pclk`` cycle after
 ``core_rst_n`` rises ends with ``apb_pslverr`` within 4 cycles while the APB side still sees the reset, and
 otherwise ends normally within 8 cycles, with the register's reset value or a later one. Configuration is kept and
-reloaded into the core without any APB write.
+reloaded into the core without any APB write, and the first training starts after the second load.
 
 ==============================  ===============================================================================
 Port                            During and after an APB reset

@@ -29,11 +29,31 @@ flit partition                ``mll_flit``        1       22,000         two ``f
                                                                          transmit and receive flit units
 ============================  ==================  ======  =============  ==========================================
 
-Unique logic is 54,000 cells, and 108,000 cells as placed with ten SRAMs. The cell counts are estimates. The
-slices are ``u_lane_pair0`` to ``u_lane_pair3``, slice k carrying lanes 2k and 2k+1, and the flit partition is
-``u_flit``. The sizing parameter ``BYPASS_DEPTH`` (package ``mll_pkg``) is the depth in core cycles of each lane's
-flop bypass. It is 4 as planned and may be set from 2 to 8 after the first synthesis to come nearest the planned
-counts. Throughput does not depend on it. The sign-off limits on cell count are twice the planned counts and act as
+The planned counts above are the plan's first figures: 54,000 cells of unique logic, and 108,000 as placed with ten
+SRAMs. The slices are ``u_lane_pair0`` to ``u_lane_pair3``, slice k carrying lanes 2k and 2k+1, and the flit
+partition is ``u_flit``.
+
+The first synthesis (run synth-2, ``BYPASS_DEPTH`` 8) gives these counts, which replace the planned ones wherever
+an outline or a budget is derived:
+
+==================  =============  =============  =========  ==========
+Level               Planned cells  Cells, synth   Registers  Of planned
+==================  =============  =============  =========  ==========
+``mll_lane_pair``   18,000         7,738          2,056      43%
+``mll_flit``        22,000         12,332         3,473      56%
+``mll_top``         14,000         10,182         2,204      73%
+unique logic        54,000         30,252
+as placed           108,000        53,466
+==================  =============  =============  =========  ==========
+
+The top's count includes the five partition instances and none of their cells. The logic as written comes to about half
+of what the plan estimated before any RTL existed. The difference lies in the estimate, and no logic is added to
+reach a count.
+
+The sizing parameter ``BYPASS_DEPTH`` (package ``mll_pkg``) is the depth in core cycles of each lane's flop bypass.
+It is 8, the value from 2 to 8 that comes nearest the planned slice size. Each cycle of depth adds 128 registers
+and about 360 cells to the slice, so even at 8 the slice stays at 43% of its plan (runs synth-1 and synth-2).
+Throughput does not depend on the depth. The sign-off limits on cell count are twice the planned counts and act as
 a ceiling only, and the synthesis record gives each level's count beside its planned count.
 
 SRAMs, clock gates and synchronisers are instantiated only through the wrappers ``deskew_ram``, ``replay_ram``,
@@ -120,9 +140,8 @@ Transmitter
 ~~~~~~~~~~~
 
 Only payload flits carry a sequence number and enter the replay buffer. When the link is active and no payload or
-replayed flit is ready, a null flit is sent, carrying ack and credit only. The replay buffer is indexed by
-``seq[5:0]`` and keeps the payload and its sequence number. Every header sent (payload, null or replayed) carries
-the current ack, nak and credit values.
+replayed flit is ready, a null flit is sent, carrying ack and credit only. Every header sent (payload, null or
+replayed) carries the current ack, nak and credit values.
 
 ``ctrl_tx_ready`` allows a new payload only while both of these hold, counting every payload already accepted:
 
@@ -136,14 +155,79 @@ progress. A nak A frees in the same way and then replays every flit from A + 1 t
 of any new payload. A nak that leaves nothing to replay only frees, and starts no replay. A nak outside the window
 is ignored whole.
 
-A replayed flit is read from the replay buffer with its payload and sequence number and passes again through the
-header and CRC stage, so its ack and credit fields are current and its CRC is computed afresh.
+A replay runs until its pointer reaches the current ``next_seq``, so a payload that took its sequence number at
+the edge of the decision is replayed too. An ack that arrives during a replay frees entries but does not move the
+replay pointer. The replay then still reads and sends the freed entries, and the far end drops them as duplicates.
+This is safe because no new payload is written after the first read of a replay, so every entry read still holds
+the flit of its sequence number.
 
-The replay timer runs while any flit is unacknowledged. It is loaded with the round trip measured in the last
-training plus ``REPLAY_TIMER`` (default 64 cycles), and reloads on ack progress and at every replay start. When it
-expires, every flit from ``acked_through`` + 1 is replayed. A nak or a timer expiry during a replay restarts the
-replay from its new first flit. Four replay starts without ack progress pulse ``seq_replay_fail``, which clears
-the count, and the sequencer retrains the link.
+Transmit pipeline
+~~~~~~~~~~~~~~~~~
+
+The transmit flit unit has three register stages.
+
+=====  =======================================================================================================
+Stage  Contents
+=====  =======================================================================================================
+R1     input register, loaded at the handshake, with one skid entry behind it. ``ctrl_tx_ready`` is a register,
+       so a payload can be transferred in the cycle after R1 stops draining, and the skid entry takes it.
+R2     header stage: payload, the payload's part of the CRC, sequence number and type. Its source is, in
+       order of priority, the replay read data, then R1, then a null flit.
+R3     flit output register (``xbar_tx_flit``). The header (type, sequence number, nak, ack, credit) and the
+       CRC are built from R2 as R3 loads, so every header carries the values current at that edge.
+=====  =======================================================================================================
+
+R1 moves into R2 only while the link is active, no initialisation or replay is under way or being decided, and
+the credit and replay-entry rules allow one more payload. ``ctrl_tx_ready`` is registered high for the next cycle
+only when the crossbar is expected to take a flit in that cycle (which paces the controller at half width), the
+skid entry will be empty, and the credit and entry rules allow the payloads held in R1 and R2 plus one more.
+
+R2 and R3 advance at every edge at which the crossbar takes R3, and at every edge while the link is not active.
+The second keeps null flits flowing through the stages during training, so the first flit offered after training
+carries a current header. ``xbar_tx_ready`` is used directly, not registered. It enables the R2 and R3 clock gates
+and the replay buffer's read and write, so its input budget (Partition port budgets, Flit partition) must leave
+about 400 ps inside the partition.
+
+The replay buffer holds one 512-bit entry a sequence number, at address ``seq[5:0]``:
+
+==========  =============================================================
+Bits        Field
+==========  =============================================================
+447:0       payload
+455:448     sequence number
+487:456     the payload's part of the CRC, as computed from R1
+511:488     0
+==========  =============================================================
+
+A replayed flit takes its payload, sequence number and CRC part from the entry and passes again through R2 and R3,
+so its ack and credit fields are current and its CRC is completed afresh. The CRC part is not recomputed from the
+stored payload, so a bit that flips in the SRAM reaches the far end as a CRC error, never as a good flit.
+
+The replay buffer is a single-port SRAM, so a cycle writes one entry or reads one, never both:
+
+* A new payload is written in the cycle it moves from R2 to R3.
+* A replay read is issued only while a replay is active and the link is active, not at the edge that decides a
+  replay, only while R2 holds no payload that is still to be written, only while the replay pointer differs from
+  ``next_seq``, and only when no earlier read waits for R2 or R2 advances at that edge.
+* The read data enters R2 at the next edge at which R2 advances, and the SRAM holds it until then.
+
+Because no new payload enters R2 from the decision of a replay until its last read, the only write a replay can
+meet is that of the payload already in R2, and the first read waits for it.
+
+Replay timer and failures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay timer is loaded with the round trip measured in the last training plus ``REPLAY_TIMER`` (default 64
+cycles). It counts down while a flit is unacknowledged and the link is active. It is held at its load value while
+the link is not active and while nothing is unacknowledged, and reloads at initialisation, on ack progress and at
+every replay start. A nak inside the window therefore always reloads it, either as ack progress or as a replay
+start. When the timer reaches 0 without ack progress at that edge, every flit from ``acked_through`` + 1 is
+replayed. A nak or a timer expiry during a replay restarts the replay from its new first flit.
+
+Each replay started by a nak or the timer pulses ``seq_replay_start``. The fourth replay start without ack progress
+pulses ``seq_replay_fail``, clears the count and still runs, and the sequencer then retrains the link. Ack progress
+returns the count to 0, or to 1 when a replay starts at the same edge. The replay that follows a retrain is not
+started by a nak or the timer, so it neither pulses ``seq_replay_start`` nor counts toward ``seq_replay_fail``.
 
 Receiver
 ~~~~~~~~
@@ -173,7 +257,11 @@ Credit rules
 The credit field is the total number of credits this end has granted since initialisation, including its initial
 allowance, modulo 256. A sender starts from a credit limit of 0 after initialisation and sends no payload until the
 first good header arrives. No end may grant more than 127 credits ahead of the payloads it has received, which
-keeps the comparison above unambiguous. ``CREDIT_INIT`` values above 127 are taken as 127 by the core.
+keeps the comparison above unambiguous. A write of more than 127 to ``CREDIT_INIT`` is stored as 127, and the flit
+partition clamps ``seq_credit_init`` to 127 again, so that the rule holds whatever drives the port.
+
+At initialisation the credit count starts at ``CREDIT_INIT`` less the received payloads that this end still holds.
+The controller port has no backpressure and holds none, so the count starts at ``CREDIT_INIT``.
 
 Full-rate envelope
 ~~~~~~~~~~~~~~~~~~
@@ -222,7 +310,7 @@ Bits    Field        Meaning
 31:0    sync         32'hB5C3_1E6D
 39:32   count        marker count, one more for each marker sent, mod 256. It restarts at 1 when a training
                      starts, so a training never sends count 0.
-42:40   lane         lane number of the sending lane
+42:40   lane         lane number of the sending lane, inserted by the slice
 43      init         the sender wants link initialisation
 46:44   phase        0 ALIGN, 1 CHECK, 2 MASK, 3 DONE, 4 ACTIVE
 54:47   mask         good-lane mask of the sender (lanes it receives well), valid in MASK, DONE and ACTIVE,
@@ -251,8 +339,10 @@ Alignment and lock
 Each slice searches a 128-bit window W of two PHY words, the previous word in W[63:0] and the current one in
 W[127:64], at all 64 offsets at once. The lane word at offset o (0 to 63) is W[127-o:64-o], so every candidate ends
 in the current PHY word, and its sync field is W[95-o:64-o]. A lane locks after two sync matches at the same offset
-exactly 64 cycles apart, and keeps the lock until ``seq_align_clear``. A locked lane reports every marker found at its
-offset on ``seq_marker_seen`` with the marker's bits 63:32.
+exactly 64 cycles apart, and keeps the lock until ``seq_align_clear``. When several offsets match in one cycle, the
+lowest is taken. If the second match fails, the search takes a new candidate from the matches of that cycle. A
+locked lane reports every marker found at its offset on ``seq_marker_seen`` with the marker's bits 63:32, the marker
+that confirms the lock included.
 
 Arrival, delay and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,41 +359,65 @@ shows in ``STATUS`` and ``LANE_DELAY``.
 Round trip
 ~~~~~~~~~~
 
-The sequencer keeps the send time of its last four markers. When a far marker arrives whose echo E is one of them,
-the round trip is the arrival time minus the send time of marker E. It includes up to 63 cycles of the far end's
-wait for a marker slot. The largest value in the training is the round trip, shown in ``ROUND_TRIP``, and the
-replay timer is loaded with it plus ``REPLAY_TIMER``.
+The sequencer keeps the send time of its last four markers and listens for far markers on one lane of the lanes in
+use, the latest lane when it is known, so that the round trip includes the skew. When a far marker arrives whose
+echo E is one of the last four markers sent, the sample is its arrival time less the send time of marker E. A
+sample counts only from CHECK to DONE, only when the far marker's phase is not ALIGN, and only when E is one more
+than the echo of the previous far marker, because a repeated or jumping echo comes from an end that has just
+locked and may be stale. The largest sample in the training is the round trip. It is 14 bits wide, includes up to
+63 cycles of the far end's wait for a marker slot, and shows in ``ROUND_TRIP``. The replay timer is loaded with it
+plus ``REPLAY_TIMER``, saturating at 65,535.
 
-Phases
-~~~~~~
+Sequencer states
+~~~~~~~~~~~~~~~~
 
-Each end runs the same phases and sends its phase in every marker. Candidate lanes are the lanes not set in
-``LANE_DISABLE``, and ``phy_lane_enable`` is high for them throughout a training. A training starts with a pulse
-on ``seq_align_clear``.
+Each end runs the same states and sends its phase in every marker. Candidate lanes are the lanes not set in
+``LANE_DISABLE`` when the training starts, and ``phy_lane_enable`` is high for them throughout the training. A
+training starts (a restart) with a pulse on ``seq_align_clear``, the marker count back at 1 and the lane timing
+cleared. A restart while ``CTRL.link_enable`` is 0 goes to IDLE instead of ALIGN. The time-out is 8,192 cycles
+from the restart.
 
-=========  ===================================================================================================
-Phase      Rule
-=========  ===================================================================================================
-ALIGN      Markers are sent with phase 0. The phase ends when at least one candidate lane is locked and
-           either every candidate lane is locked or four marker periods (256 cycles) have passed since the
-           first lock.
-CHECK      16 marker periods (1,024 cycles) of lane test on the locked lanes. At the end the good mask is
-           G = locked and ``phy_rx_lane_ok`` and not disabled and no lane-test error and delay within 48,
-           narrowed by the fallback level.
-MASK       G is sent in the markers. The phase ends at the first far marker with phase MASK or later on a
-           lane of G, whose mask is taken as the far mask F.
-DONE       Phase DONE is sent. The phase ends at the first far marker with phase DONE or later. The lane set
-           is G and F: all eight lanes give full width, otherwise the four lowest-numbered lanes of G and F
-           give half width, and fewer than four fail the training, which restarts from ALIGN.
-ACTIVE     One marker with phase ACTIVE is sent at the next marker slot, and flits from the next cycle. The
-           receiver starts flit reception on the word after an ACTIVE marker on the deskewed lanes. The
-           training is complete when the end is in ACTIVE and has received the far end's ACTIVE marker.
-=========  ===================================================================================================
+=========  ======  ============================================================================================
+State      Sends   Exit
+=========  ======  ============================================================================================
+IDLE       none    To ALIGN once the core has loaded its configuration twice after the core reset and
+                   ``CTRL.link_enable`` is 1. Lanes are disabled and ``STATUS.phase`` reads 7.
+ALIGN      ALIGN   To CHECK when a candidate lane is locked and either every candidate lane is locked or 256
+                   cycles have passed since that first lock. Locks are counted from 16 cycles after the
+                   restart, so that a lock held before ``seq_align_clear`` reaches the slices does not count.
+                   Restart on the time-out.
+CHECK      CHECK   1,024 cycles of lane test. One cycle before the end the good mask is sampled: G = locked,
+                   candidate, ``phy_rx_lane_ok``, no lane-test error and delay within 48. At the end G is
+                   narrowed by the fallback level and the state goes to MASK, or to FAILED when the level
+                   would rise past 2 (see Fallback). Restart on the time-out.
+MASK       MASK    G is sent. To SELECT at the first far marker with phase MASK, DONE or ACTIVE on the lane
+                   listened to, which is a lane of G, and its mask is taken as the far mask F. With fewer than
+                   four lanes in G the training fails (see Fallback). Restart on the time-out.
+SELECT     MASK    One cycle. The lane set is G and F: all eight lanes give full width, otherwise the four
+                   lowest-numbered lanes of G and F give half width. With fewer than four lanes the training
+                   fails (see Fallback). Otherwise to DONE.
+DONE       DONE    To ACTIVE at the first far marker with phase DONE or ACTIVE, or when receive flit mode
+                   starts. Restart on the time-out, on a far marker with phase ALIGN or CHECK, or on a far
+                   marker with phase DONE or ACTIVE whose mask differs from F, because the far end is then in a
+                   later training.
+ACTIVE     DONE,   One marker with phase ACTIVE at the next marker slot, and flits from the cycle after it.
+           ACTIVE  Restart on any cause in Entry from ACTIVE. Before completion, restart also on the time-out
+                   or on a far marker with phase ALIGN or CHECK.
+FAILED     none    The end has given up. To ALIGN on a ``RETRAIN`` request, or to IDLE on a core reset.
+=========  ======  ============================================================================================
+
+Receive flit mode starts on the word after an ACTIVE marker that arrives on every lane of the set at once, after
+deskew. The training is complete when the end is in ACTIVE and receive flit mode has started, that is when the far
+end's ACTIVE marker has been received. Completion raises ``ctrl_link_up`` and clears the end's init flag.
+
+The sequencer drops ``seq_tx_train`` one cycle before the first flit word is due at the slices, because the slice
+registers ``seq_tx_train`` once and takes ``xbar_tx_data`` straight into its lane register.
 
 The lane test runs in CHECK in every training, at both ends, before the masks are exchanged. With
 ``seq_test_enable`` each slice compares every filler word of a locked lane with the generator restarted at that
-lane's marker, and any mismatch sets the lane's sticky ``seq_test_error``. Since each end advertises the lanes it
-receives well and the lane set is G and F, a lane that either end sees as bad is dropped.
+lane's marker, and any mismatch sets the lane's sticky ``seq_test_error``. Markers are skipped, and so is every word
+while the lane is unlocked. Since each end advertises the lanes it receives well and the lane set is G and F, a
+lane that either end sees as bad is dropped.
 
 At half width on lanes L0 < L1 < L2 < L3, the first cycle of a flit carries slot k (``flit[64k+63:64k]``) on lane
 Lk and the second cycle slot k + 4. ``phy_lane_enable`` is then high only for the four lanes in use.
@@ -311,12 +425,29 @@ Lk and the second cycle slot k + 4. ``phy_lane_enable`` is then high only for th
 Initialisation flag
 ~~~~~~~~~~~~~~~~~~~
 
-After a reset of an end, its markers carry init in every training until a training completes. The flag therefore
-survives a first training that fails. An end resets its link state (``seq_link_init``: sequence, ack and credit
-state, replay buffer emptied) as it enters ACTIVE in a training in which its own init was set or any far marker
-carried init. Both ends see the same flags in one training, so both reset in the same training, and each end
-resets once for each initialisation. ``ctrl_link_up`` falls when an end whose link is up receives a far marker with
-init, because the far end has lost its state, and payloads then held in the replay buffer are discarded.
+A core reset sets an end's init flag. Its markers carry the flag in every training until a training completes, so
+the flag survives a training that fails. An end pulses ``seq_link_init`` (sequence, ack and credit state reset,
+replay buffer emptied) as it enters DONE in a training in which its own flag is set or a far marker with init
+arrived. Both ends see the same flags in one training, so both initialise in the same training, once for each
+initialisation.
+
+The pulse comes on entry to DONE, not to ACTIVE. The far end's ACTIVE marker can be the marker that moves this end
+from DONE to ACTIVE, and on a lane with zero delay the far end's first flit follows it in the next cycle, so an
+initialisation on entry to ACTIVE could clear the receiver as that flit arrives.
+
+While an end's own flag is set or a far marker with init has arrived in the training, ``ctrl_link_up`` is low
+outside ACTIVE. An end whose link is up drops ``ctrl_link_up`` when a far marker with init arrives, because the far
+end has lost its state, and payloads then held in the replay buffer are discarded.
+
+The flag clears at completion, when the far end's ACTIVE marker is received. The message model clears it on the
+first good flit received in ACTIVE instead (Protocol models, Decisions). Both events show that the far end reached
+ACTIVE in the same training. The far end sends its ACTIVE marker only from ACTIVE, after its own ``seq_link_init``
+on entry to DONE, and it entered DONE only on a marker of phase MASK or later from this end, which carried this
+end's flag. If the far end then times out without this end's ACTIVE marker, its own flag stays set and the next
+training initialises both ends again, as in the model. The one difference is a training whose flits all fail the
+CRC check, which clears the flag in the design and not in the model. Both ends have initialised in it, so the
+sequence and credit state still agree. The message model was not rerun with the design's rule, because it does not
+model the training phases.
 
 Entry from ACTIVE
 ~~~~~~~~~~~~~~~~~
@@ -325,20 +456,28 @@ A running end enters training (ALIGN) when any of these happens:
 
 * ``phy_rx_lane_ok`` falls on a lane in use;
 * ``seq_replay_fail`` pulses;
-* software writes 1 to ``RETRAIN[0]``;
-* two markers exactly 64 cycles apart arrive on any lane in use with no good flit between them, which is how an
-  end learns that the far end is training.
+* a ``RETRAIN`` request arrives;
+* two markers arrive on a lane in use a whole number of marker periods apart with no good flit received between
+  them, which is how an end learns that the far end is training.
 
 A retrain keeps the link state and ``ctrl_link_up`` stays high. When it completes, the transmitter replays every
-flit from ``acked_through`` + 1. A training that has not completed 8,192 cycles after it started restarts from
-ALIGN. ``CTRL.link_enable`` low prevents a training from starting but does not stop a running link.
+flit from ``acked_through`` + 1. ``CTRL.link_enable`` at 0 does not stop a running link.
+
+Configuration reaches the sequencer at different times. ``LANE_DISABLE`` is latched at every restart,
+``REPLAY_TIMER`` on entry to ACTIVE (with the round trip of that training) and ``CREDIT_INIT`` at every
+initialisation. ``CTRL.link_enable`` is not latched and acts at once, in IDLE and at every restart.
 
 Fallback
 ~~~~~~~~
 
-At the end of CHECK in a training entered for replay failures, the fallback level rises by one when G contains
-every lane of the previous lane set, that is when the lane test found no failing lane among the lanes in use. The
-level then narrows G.
+At the end of CHECK in a training entered for replay failures, the fallback level rises when G, narrowed by the
+current level, contains every lane of the previous lane set, that is when the lane test found no failing lane
+among the lanes in use. The new level is one above the higher of the current level and the level of the previous
+lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0). Both ends therefore step from the lane set they
+shared, and their levels agree even when only one end saw the replay failures. The level then narrows G.
+
+A level above 0 that leaves fewer than four lanes, in G at MASK or in G and F at SELECT, counts as a failed step.
+The level rises in the same way and the training restarts. At level 0, too few lanes only restart the training.
 
 =====  ===============================================================================================
 Level  Effect
@@ -346,12 +485,12 @@ Level  Effect
 0      no narrowing
 1      only lanes 0 to 3 are advertised
 2      only lanes 4 to 7 are advertised
-3      give up: the training stops, ``phy_lane_enable`` and ``ctrl_link_up`` go low, ``STATUS.phase``
-       reads 7 and ``IRQ_STATUS[0]`` is set. Only a ``RETRAIN`` request, which returns the level to 0,
-       or a core reset starts a training again.
+3      give up (FAILED): the training stops, ``phy_lane_enable`` and ``ctrl_link_up`` go low,
+       ``STATUS.phase`` reads 7 and ``IRQ_STATUS[0]`` is set. Only a ``RETRAIN`` request, which returns
+       the level to 0, or a core reset starts a training again.
 =====  ===============================================================================================
 
-The level returns to 0 after 65,536 cycles of ACTIVE without a replay failure.
+The level returns to 0 after 65,536 cycles in ACTIVE without a retrain.
 
 Retrain duration
 ~~~~~~~~~~~~~~~~
@@ -376,6 +515,10 @@ B receives A's ACTIVE marker; A receives B's                               1,723
 A retrain is therefore complete at both ends within 1,728 + 5L cycles, which is 2,048 cycles for L up to 64. The
 bound includes a lane that never locks. The 8,192-cycle time-out is four times this bound.
 
+The table follows the phases as planned. The one-cycle SELECT state before DONE can move a DONE marker to the next
+slot, 64 cycles later, and the bound has not been derived again for the sequencer as built. The time-out keeps a
+factor of about four over it either way.
+
 Latency
 -------
 
@@ -390,14 +533,17 @@ Path       Registers                                                            
 =========  ================================================================================  ======  =====
 receive    slice input, alignment, bypass output (slice), crossbar (top), flit input,        7       8
            CRC partial sums, payload output (flit)
-transmit   flit input, header and CRC, flit output and replay write (flit), crossbar (top),  6       7
-           lane register with training-word select, slice output (slice)
+transmit   R1, R2 with the payload's CRC part, R3 with header and CRC and the replay write   6       7
+           (flit), crossbar (top), lane register with training-word select, slice output
+           (slice)
 =========  ================================================================================  ======  =====
 
 Each path keeps one spare cycle, which a stage may take only where the RTL cannot otherwise meet timing. The deskew
 buffer adds 2 cycles to the receive path. The 512-bit buses between the crossbar registers and the flit partition
-cross the top with no added stage, and every partition port is registered inside its partition. The latency figures
-are measured at bit offsets 0, 1 and 63 and at skews 0 and ``BYPASS_DEPTH`` - 1.
+cross the top with no added stage. Every partition port is registered inside its partition except the flit
+partition's ``xbar_tx_ready`` (see Transmit pipeline). The latency figures are measured at bit offsets 0, 1 and 63
+and at skews 0 and ``BYPASS_DEPTH`` - 1. The testbench run ``offsets`` measures 7 cycles receive and 6 transmit at
+every one of these points.
 
 Clocks and modes
 ----------------
@@ -425,7 +571,11 @@ top, ``core_clk``       7       30 to 24             2,000           about 290
 top, ``apb_pclk``       1       31                   150             150
 ======================  ======  ===================  ==============  ===============
 
-Clock gates are instantiated only through ``clock_gate`` (kit cell ``ICGx1``), on register groups that share an
+The first synthesis gives 2,056 registers a slice, 3,473 in the flit partition and 2,204 at the top (run synth-2),
+so every chain stays well under 1,000 flops. The placed chains are listed in the floorplan document, section Scan
+chains.
+
+Clock gates are instantiated only through ``clock_gate`` (kit cell ``ICGx2``), on register groups that share an
 enable, such as the payload and flit registers. Their test enable is ``scan_en``, so every gated register shifts.
 
 ``core_clk`` enters at the middle of the north edge. The top runs its trunk on M7 over the flit partition to a
@@ -452,11 +602,17 @@ the flit partition with a synchronous reset, and the top gates both with the reg
 therefore low from edge S + 2, and no handshake takes place at edge S + 3, where the logic is reset, or later until
 the link is up again. If edge T is the first edge that samples ``core_rst_n`` high, the logic
 leaves reset at edge T + 3. ``core_rst_n`` must stay low for at least 8 core cycles, and ``core_clk`` must run
-throughout. ``scan_mode`` bypasses the synchroniser.
+throughout.
+
+``scan_mode`` bypasses both synchronisers. Inside ``reset_sync`` the bypass is built from kit cells, an inverter
+and an AO22 (``INVx1``, ``AO22x1``), not written as a multiplexer. Synthesis turned the multiplexer into a form with
+a consensus term that kept the raw reset on a gate outside scan mode, and the clock-crossing check then found the
+unsynchronised reset reaching the whole domain (run synth-2).
 
 A core reset alone re-initialises the link. The markers carry init until a training completes, so both ends reset
 their link state, and ``ctrl_link_up`` stays low until that training completes. Configuration is kept, because it
-lives in the APB domain, and the core reloads it without any APB write. Training waits for the first load. Status
+lives in the APB domain, and the core reloads it without any APB write. Training waits for the second load after
+the reset, because the first copy may have been staged before an APB write that ended during the reset. Status
 and counters, which live in the core domain, return to 0.
 
 APB reset
@@ -474,10 +630,10 @@ reset ends, is given in the Paonia-MLL interface, section Resets.
 Floorplan
 ---------
 
-The top is a rectangle of about 3:1, long along the PHY edge. Its width is set by the four slices in a row, and its
-height by the slice, the crossbar band and the flit partition stacked north of them. All sizes below are estimates
-from a cell area of 0.15 um2 a cell. The first synthesis replaces them, and a global route of the top with the
-partitions' abstracts confirms the band.
+The top is a rectangle, long along the PHY edge. Its width is set by the four slices in a row, and its height by
+the slice, the crossbar band and the flit partition stacked north of them. The sizes in the first table are the
+plan's first figures, estimated from the planned cell counts at 0.15 um2 a cell. The outlines as built are derived
+from the synthesised netlists and follow in the second table.
 
 ========================  =====================  ============================================================
 Region                    Size                   Derivation
@@ -516,24 +672,55 @@ top outside partitions   2,100 um2            41,154 um2  5.1%
 die                      21,185 um2           77,924 um2  27.2%
 =======================  ===================  ==========  ===========
 
+Outlines as built
+~~~~~~~~~~~~~~~~~
+
+Every partition outline is set at the floorplan from its synthesised netlist at 52% utilisation, with each plain
+flop counted at the area of its scan twin. The top adds a 4 um controller strip between the flit partition and the
+north edge, for the controller port buffers, and keeps cells 2 um from every partition edge, which leaves the rows
+beside the partition pins for pin access. Without the strip the controller nets crossed the flit partition twice
+on M7 and the global route overflowed by 39,857 tracks (groute-mll_top-2). Without the 2 um halo one gcell at a
+slice's crossbar edge overflowed (groute-mll_top-3). The floorplan document gives the rules and the scripts.
+
+=========================  ==================  ===========================================================
+Region                     Size (um)           Run and derivation
+=========================  ==================  ===========================================================
+slice, ``BYPASS_DEPTH`` 8  83.70 x 42.93       7,738 cells at 52%, width twice the height
+                                               (groute-mll_top-5, clock-trial-8)
+flit partition             208.06 x 52.11      12,332 cells and two SRAMs at 52.2%, core height fixed by
+                                               the SRAM, its halo and four rows (place-mll_flit-3)
+channels between slices    10
+PHY strip                  4
+crossbar band              50                  unchanged, because the 1,024 crossing wires set it
+controller strip           4
+die                        366.98 x 155.25     groute-mll_top-5, ratio 2.4:1
+=========================  ==================  ===========================================================
+
+The 3:1 aspect ratio of the requirements is not reached. The partitions synthesise at about half their planned
+size, so the slices are 84 um wide instead of 111 um, while the band and the flit partition's SRAM height keep the
+die about as tall as planned. The outline is derived again from every new netlist. The global route of the top at
+this outline has no overflow, and its fullest place is the band's centre at 99% (groute-mll_top-5).
+
 The slices sit in lane order from west to east along the south edge, all in the same orientation, with PHY pins on
-their south edge and crossbar pins on their north edge. Each slice's two regfiles sit on its north side, one over
-each lane's logic. The flit partition sits in the middle of the north edge under the controller ports, with
+their south edge and crossbar pins on their north edge. Each slice's two regfiles sit in its north-west and
+north-east corners, mirrored so that their pins face the lane logic. The flit partition sits in the middle of the north edge under the controller ports, with
 controller pins on its north edge and crossbar pins on its south edge in flit-slot order, so that slot n faces lane
 n as nearly as the narrower partition allows. Its two SRAMs sit at its west and east ends with their pin edges
 facing the logic, so the west SRAM is mirrored. The crossbar fills the band. The APB registers sit in the west flank
 beside the APB pins, and the sequencer and test logic in the east flank, away from the middle of the band. Each
-flank is 118.5 um wide beside the flit partition. Macro positions, pins and blockages are placed by scripts that
+flank is 118.5 um wide beside the flit partition in the planned outline, and about 78 um in the outline as built.
+Macro positions, pins and blockages are placed by scripts that
 find objects by query.
 
-=====================  =====  ==========  ==================================
-Edge                   Pins   Length      Interface
-=====================  =====  ==========  ==================================
-top, south             1,040  484 um      PHY
-top, north             902    247 um      controller and ``core_clk``
-top, west              84     161 um      APB
-top, east              66     161 um      test
-=====================  =====  ==========  ==================================
+=====================  =====  ===================  ==================================
+Edge                   Pins   Length, planned      Interface
+                              and as built
+=====================  =====  ===================  ==================================
+top, south             1,040  484 um, 367 um       PHY
+top, north             902    247 um, 208 um       controller and ``core_clk``
+top, west              84     161 um, 155 um       APB
+top, east              66     161 um, 155 um       test
+=====================  =====  ===================  ==================================
 
 Power grid
 ----------
@@ -589,3 +776,19 @@ hold buffers               under 8% of cell area at each level
 
 Utilisation, skew, insertion delay, Vt mix and hold-buffer area are measured by the project's own scripts, since the
 sign-off figures count the bounding box and one level's registers.
+
+Open points
+-----------
+
+These points of the specification are not settled by the design as built.
+
+* When one end gives up (FAILED), the other end is left in its training. It restarts every 8,192 cycles on the
+  time-out with ``ctrl_link_up`` still high, because a retrain keeps the link state and only an initialisation
+  drops ``ctrl_link_up``. Its controller sees a link that is up but takes no payload, and this end raises no
+  interrupt.
+* An ack during a replay does not move the replay pointer, where the protocol models move it to the first
+  unacknowledged entry. The freed entries are sent again and dropped by the far end, which is safe while no new
+  payload is written during a replay (see Retry), but the pipeline model was not run with this rule.
+* The retrain bound of Retrain duration was derived for the planned phases and not again for the SELECT state.
+* The PHY output registers of a slice at ``BYPASS_DEPTH`` 8 miss their clock budget in the clock trial (Clock
+  latency budget).
