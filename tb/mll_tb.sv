@@ -1,0 +1,1558 @@
+module mll_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mll_tb_pkg::*;
+
+  // with S the first edge that samples core_rst_n low, no transfer from S + 4 until the link is up
+  // again, and with T the first edge that samples it high, the core leaves reset at T + 3
+  localparam int RESET_ENTRY_EDGES = 4;
+  localparam int RESET_EXIT_EDGES = 3;
+  localparam int APB_SLVERR_PCLKS = 4;
+  localparam int APB_CORE_PCLKS = 8;
+  localparam int RX_LATENCY_LIMIT = 8;
+  localparam int TX_LATENCY_LIMIT = 7;
+
+  real period_ns = 1.0;
+  real pclk_period_ns = 10.0;
+  real pclk_offset_ns = 3.3;
+  string test_name = "workload";
+  longint watchdog_cycles = 60000;
+
+  logic core_clk = 0;
+  logic apb_pclk = 0;
+  logic core_rst_n = 0;
+  logic apb_preset_n = 0;
+  logic far_rst_n = 0;
+
+  logic ctrl_tx_valid = 0;
+  logic ctrl_tx_ready;
+  logic [447:0] ctrl_tx_payload = '0;
+  logic ctrl_rx_valid;
+  logic [447:0] ctrl_rx_payload;
+  logic ctrl_link_up;
+  logic [511:0] phy_rx_data;
+  logic [511:0] phy_tx_data;
+  logic [7:0] phy_rx_lane_ok = 8'hFF;
+  logic [7:0] phy_lane_enable;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  logic [511:0] far_tx_data;
+  logic [7:0] far_tx_lane_enable;
+  logic [7:0] far_tx_tag_valid;
+  logic [31:0] far_tx_tag_index;
+  logic [511:0] far_rx_data;
+  logic [7:0] far_rx_lane_ok = 8'hFF;
+  logic far_host_tx_valid = 0;
+  logic far_host_tx_ready;
+  logic [447:0] far_host_tx_payload = '0;
+  logic far_host_rx_valid;
+  logic [447:0] far_host_rx_payload;
+  logic far_link_up;
+  logic [7:0] up_tag_valid;
+  logic [255:0] up_tag_index;
+  logic [7:0] down_tag_valid_unused;
+  logic [255:0] down_tag_index_unused;
+  logic [511:0] down_gated;
+
+  mll_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ctrl_tx_valid(ctrl_tx_valid),
+    .ctrl_tx_ready(ctrl_tx_ready),
+    .ctrl_tx_payload(ctrl_tx_payload),
+    .ctrl_rx_valid(ctrl_rx_valid),
+    .ctrl_rx_payload(ctrl_rx_payload),
+    .ctrl_link_up(ctrl_link_up),
+    .phy_rx_data(phy_rx_data),
+    .phy_tx_data(phy_tx_data),
+    .phy_rx_lane_ok(phy_rx_lane_ok),
+    .phy_lane_enable(phy_lane_enable),
+    .apb_pclk(apb_pclk),
+    .apb_preset_n(apb_preset_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // a lane the near end switches off carries nothing
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      down_gated[64*l +: 64] = phy_lane_enable[l] === 1'b1 ? phy_tx_data[64*l +: 64] : 64'd0;
+
+  lane_channel #(.NAME("down")) down (
+    .clk(core_clk),
+    .in_data(down_gated),
+    .in_tag_valid(8'd0),
+    .in_tag_index(32'd0),
+    .out_data(far_rx_data),
+    .out_tag_valid(down_tag_valid_unused),
+    .out_tag_index(down_tag_index_unused)
+  );
+
+  lane_channel #(.NAME("up")) up (
+    .clk(core_clk),
+    .in_data(far_tx_data),
+    .in_tag_valid(far_tx_tag_valid),
+    .in_tag_index(far_tx_tag_index),
+    .out_data(phy_rx_data),
+    .out_tag_valid(up_tag_valid),
+    .out_tag_index(up_tag_index)
+  );
+
+  far_end #(.NAME("far")) far (
+    .clk(core_clk),
+    .rst_n(far_rst_n),
+    .tx_data(far_tx_data),
+    .tx_lane_enable(far_tx_lane_enable),
+    .tx_tag_valid(far_tx_tag_valid),
+    .tx_tag_index(far_tx_tag_index),
+    .rx_data(far_rx_data),
+    .rx_lane_ok(far_rx_lane_ok),
+    .host_tx_valid(far_host_tx_valid),
+    .host_tx_ready(far_host_tx_ready),
+    .host_tx_payload(far_host_tx_payload),
+    .host_rx_valid(far_host_rx_valid),
+    .host_rx_payload(far_host_rx_payload),
+    .link_up(far_link_up)
+  );
+
+  payload_scoreboard #(.NAME("to_far"), .DIRECTION(DIR_TO_FAR)) to_far ();
+  payload_scoreboard #(.NAME("from_far"), .DIRECTION(DIR_FROM_FAR)) from_far ();
+  register_model regs ();
+
+  apb_master apb (
+    .pclk(apb_pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(pclk_offset_ns);
+    forever begin
+      #(pclk_period_ns / 2.0);
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  // errors and the end of a run
+  int errors = 0;
+  longint cycle = 0;
+  bit core_checked = 0;
+  bit apb_checked = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("BENCH FAIL %0t cycle %0d: %s", $time, cycle, text);
+  endtask
+
+  task automatic note(string text);
+    $display("%0t cycle %0d: %s", $time, cycle, text);
+  endtask
+
+  function automatic int total_errors();
+    return errors + far.errors + to_far.errors + from_far.errors + regs.errors + apb.errors;
+  endfunction
+
+  task automatic finish_run();
+    to_far.final_check();
+    from_far.final_check();
+    note($sformatf("to far: %0d accepted, %0d arrived, %0d lost in resets", to_far.accepted,
+                   to_far.arrived, to_far.dropped));
+    note($sformatf("from far: %0d accepted, %0d arrived, %0d lost in resets", from_far.accepted,
+                   from_far.arrived, from_far.dropped));
+    note($sformatf("far end: %0d trainings, %0d link initialisations, %0d crc errors, %0d naks sent, %0d naks received, %0d replays",
+                   far.trainings_started, far.link_inits, far.crc_errors, far.naks_sent,
+                   far.naks_received, far.replays));
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total_errors());
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // corruption aims at the lane that carries flit slot 0
+  always @(posedge core_clk)
+    for (int l = LANES - 1; l >= 0; l--)
+      if (far.lane_set[l]) begin
+        down.header_lane = l;
+        up.header_lane = l;
+      end
+
+  // controller traffic into the near end
+  bit to_far_on = 0;
+  int to_far_gap = 0;
+  int unsigned to_far_index = 0;
+  int to_far_gap_count = 0;
+  longint to_far_handshakes = 0;
+  bit dut_accepts_droppable = 0;
+  longint handshake_cycle [int unsigned];
+
+  longint last_handshake_cycle = -10;
+
+  always @(posedge core_clk) begin
+    if (ctrl_tx_valid === 1'b1 && ctrl_tx_ready === 1'b1) begin
+      if (cycle == last_handshake_cycle + 1 && far.half_width && far.training_done
+          && cycle - far.completed_cycle > 100)
+        fail("transfers at ctrl_tx in two consecutive cycles at half width");
+      last_handshake_cycle = cycle;
+      to_far.accept(to_far_index, cycle, dut_accepts_droppable);
+      handshake_cycle[to_far_index] = cycle;
+      to_far_index++;
+      to_far_handshakes++;
+      to_far_gap_count = to_far_gap;
+    end else if (to_far_gap_count > 0)
+      to_far_gap_count--;
+  end
+
+  always @(negedge core_clk) begin
+    ctrl_tx_valid <= to_far_on && to_far_gap_count == 0;
+    ctrl_tx_payload <= make_payload(DIR_TO_FAR, to_far_index);
+  end
+
+  // controller traffic into the far end
+  bit from_far_on = 0;
+  int unsigned from_far_index = 0;
+  longint from_far_deliveries = 0;
+  bit far_accepts_droppable = 0;
+
+  always @(posedge core_clk) begin
+    int unsigned next_index;
+    next_index = from_far_index;
+    if (far_host_tx_valid && far_host_tx_ready) begin
+      from_far.accept(from_far_index, cycle, far_accepts_droppable);
+      next_index++;
+    end
+    from_far_index <= next_index;
+    far_host_tx_valid <= from_far_on && far_rst_n;
+    far_host_tx_payload <= make_payload(DIR_FROM_FAR, next_index);
+  end
+
+  // deliveries, judged only once both ends have been reset
+  always @(posedge core_clk) begin
+    if (core_checked && far_host_rx_valid)
+      to_far.arrive(far_host_rx_payload, cycle);
+    if (core_checked && ctrl_rx_valid === 1'b1) begin
+      from_far.arrive(ctrl_rx_payload, cycle);
+      from_far_deliveries++;
+    end
+  end
+
+  // latency, counted from the edge that samples the last bit of a flit on its latest lane
+  longint rx_sample_cycle [int unsigned];
+  bit seen_on_wire [int unsigned];
+  int rx_latency_min = 1000;
+  int rx_latency_max = -1;
+  int tx_latency_min = 1000;
+  int tx_latency_max = -1;
+  bit latency_on = 0;
+
+  task automatic latency_clear();
+    rx_latency_min = 1000;
+    rx_latency_max = -1;
+    tx_latency_min = 1000;
+    tx_latency_max = -1;
+  endtask
+
+  always @(posedge core_clk) begin
+    logic [511:0] flit;
+    int unsigned index;
+    int latency;
+    for (int l = 0; l < LANES; l++)
+      if (up_tag_valid[l])
+        rx_sample_cycle[up_tag_index[32*l +: 32]] = cycle;
+    if (ctrl_rx_valid === 1'b1 && latency_on) begin
+      index = ctrl_rx_payload[31:0];
+      if (rx_sample_cycle.exists(index)) begin
+        latency = int'(cycle - rx_sample_cycle[index]);
+        if (latency < rx_latency_min)
+          rx_latency_min = latency;
+        if (latency > rx_latency_max)
+          rx_latency_max = latency;
+      end
+    end
+
+    // transmit latency at full width, from the first copy of each payload on the pins
+    flit = phy_tx_data;
+    if (latency_on && !far.half_width && flit[1:0] == TYPE_PAYLOAD && flit_crc_good(flit)
+        && payload_tagged(flit[479:32], DIR_TO_FAR)) begin
+      index = flit[63:32];
+      if (!seen_on_wire.exists(index) && handshake_cycle.exists(index)) begin
+        seen_on_wire[index] = 1;
+        latency = int'(cycle - handshake_cycle[index]);
+        if (latency < tx_latency_min)
+          tx_latency_min = latency;
+        if (latency > tx_latency_max)
+          tx_latency_max = latency;
+      end
+    end
+  end
+
+  // near-end markers at its pins: trainings start with count 1, the phase never falls within a
+  // training, and the mask is the one sent in MASK
+  bit verbose = 0;
+  logic [23:0] last_marker_info = '1;
+  int near_trainings = 0;
+  logic [7:0] near_mask = '0;
+  logic [2:0] near_phase = '0;
+  longint near_training_cycle = -1;
+  longint near_sent_cycle [256];
+  logic [7:0] near_count = '0;
+
+  // the round trip the near end must measure: far echo at its pins less its own marker at its
+  // pins, largest in the training, plus the 7 cycles of marker pipeline
+  int near_round_trip = 0;
+
+  initial void'($value$plusargs("verbose=%d", verbose));
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    logic [7:0] echo;
+    for (int l = 0; l < LANES; l++) begin
+      word = phy_tx_data[64*l +: 64];
+      if (core_checked && phy_lane_enable[l] === 1'b1 && word[31:0] == MARKER_SYNC) begin
+        if (word[39:32] == 8'd1) begin
+          near_trainings++;
+          near_training_cycle = cycle;
+          near_round_trip = 0;
+          near_phase = PHASE_ALIGN;
+          for (int c = 0; c < 256; c++)
+            near_sent_cycle[c] = -1;
+        end else if (word[46:44] < near_phase)
+          fail($sformatf("near marker phase fell from %0d to %0d within a training", near_phase, word[46:44]));
+        near_phase = word[46:44];
+        near_count = word[39:32];
+        near_sent_cycle[word[39:32]] = cycle;
+        if (word[46:44] == PHASE_MASK)
+          near_mask = word[54:47];
+        if (verbose && word[63:40] != last_marker_info)
+          note($sformatf("near marker on lane %0d: count %0d init %0d phase %0d mask %02h echo %0d",
+                         l, word[39:32], word[43], word[46:44], word[54:47], word[62:55]));
+        last_marker_info = word[63:40];
+        break;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      word = phy_rx_data[64*l +: 64];
+      echo = word[62:55];
+      if (core_checked && word[31:0] == MARKER_SYNC && echo != 8'd0 && 8'(near_count - echo) < 8'd4
+          && near_sent_cycle[echo] >= 0 && near_phase != PHASE_ACTIVE) begin
+        if (int'(cycle - near_sent_cycle[echo]) > near_round_trip)
+          near_round_trip = int'(cycle - near_sent_cycle[echo]);
+        break;
+      end
+    end
+  end
+
+  // outputs are never unknown once each domain has been reset
+
+  always @(posedge core_clk)
+    if (core_checked) begin
+      if ($isunknown(ctrl_tx_ready))
+        fail("ctrl_tx_ready is unknown");
+      if ($isunknown(ctrl_rx_valid))
+        fail("ctrl_rx_valid is unknown");
+      if ($isunknown(ctrl_link_up))
+        fail("ctrl_link_up is unknown");
+      if ($isunknown(phy_lane_enable))
+        fail("phy_lane_enable is unknown");
+    end
+
+  always @(posedge apb_pclk)
+    if (apb_checked) begin
+      if ($isunknown(apb_pready))
+        fail("apb_pready is unknown");
+      if ($isunknown(apb_pslverr))
+        fail("apb_pslverr is unknown");
+      if ($isunknown(apb_irq))
+        fail("apb_irq is unknown");
+    end
+
+  // APB reset: pready, pslverr and irq low from the edge after the second one that samples
+  // apb_preset_n low to the second edge that samples it high
+  int apb_low_edges = 0;
+  int apb_high_edges = 3;
+
+  always @(posedge apb_pclk) begin
+    if (apb_preset_n === 1'b0) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end else if (apb_high_edges < 3)
+      apb_high_edges++;
+    if (apb_checked && ((apb_preset_n === 1'b0 && apb_low_edges >= 4) || (apb_preset_n === 1'b1 && apb_high_edges <= 2 && apb_low_edges >= 4))) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_irq !== 1'b0)
+        fail($sformatf("APB outputs not low in APB reset: pready %b pslverr %b irq %b", apb_pready, apb_pslverr, apb_irq));
+    end
+    if (apb_preset_n === 1'b1 && apb_high_edges >= 3)
+      apb_low_edges = 0;
+  end
+
+  // core reset: nothing moves at the controller port from edge S + 4 until the link is up again
+  int reset_low_edges = 0;
+  int reset_high_edges = 0;
+  bit core_in_reset = 0;
+  bit awaiting_link = 0;
+  bit link_up_before = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+      // scan_mode takes the two synchroniser stages out of the path
+      if (reset_low_edges == (scan_mode === 1'b1 ? RESET_ENTRY_EDGES - 2 : RESET_ENTRY_EDGES) + 1) begin
+        core_in_reset = 1;
+        awaiting_link = 1;
+      end
+    end else if (core_in_reset) begin
+      reset_high_edges++;
+      if (reset_high_edges > RESET_EXIT_EDGES + 1)
+        core_in_reset = 0;
+      reset_low_edges = 0;
+    end else
+      reset_low_edges = 0;
+    if (core_checked) begin
+      if (awaiting_link && ctrl_tx_valid === 1'b1 && ctrl_tx_ready !== 1'b0)
+        fail("transfer at ctrl_tx between a core reset and the next link-up");
+      if (awaiting_link && ctrl_rx_valid !== 1'b0)
+        fail("ctrl_rx_valid high between a core reset and the next link-up");
+      if (core_in_reset && ctrl_link_up !== 1'b0)
+        fail("ctrl_link_up high while the core is in reset");
+      if (core_in_reset && reset_high_edges == 0 && phy_lane_enable !== 8'd0)
+        fail("phy_lane_enable high while the core is in reset");
+      if (ctrl_link_up === 1'b1 && !link_up_before && !(far.phase == PHASE_ACTIVE && far.active_marker_sent))
+        fail("ctrl_link_up rose before the far end reached ACTIVE");
+    end
+    if (!core_in_reset && ctrl_link_up === 1'b1)
+      awaiting_link = 0;
+    link_up_before = ctrl_link_up === 1'b1;
+  end
+
+  // the near end's accepts become safe again once its link is up
+  always @(posedge core_clk)
+    if (dut_accepts_droppable && ctrl_link_up === 1'b1 && !awaiting_link)
+      dut_accepts_droppable <= 0;
+
+  // the far end drops whatever it held at its own link initialisation
+  int far_inits_seen = 0;
+  bit far_init_expected = 1;
+
+  always @(posedge core_clk) begin
+    if (far.link_inits != far_inits_seen) begin
+      far_inits_seen = far.link_inits;
+      if (far_init_expected) begin
+        from_far.mark_all_droppable();
+        to_far.mark_all_droppable();
+      end else if (core_checked)
+        fail("far end initialised its link state without a reset of either end");
+    end
+  end
+
+  // helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    bit error;
+    apb.write(address, data, error);
+    regs.check_write(address, error);
+    if (!error)
+      regs.note_write(address, data);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb.read(address, data, error);
+    regs.check_read(address, data, error);
+  endtask
+
+  task automatic apb_check(logic [11:0] address);
+    logic [31:0] data;
+    apb_read(address, data);
+  endtask
+
+  task automatic start_up(logic [7:0] lane_disable = 8'h00, logic [31:0] ctrl = 32'h1,
+                          logic [31:0] replay_margin = 32'd64);
+    core_rst_n = 0;
+    apb_preset_n = 0;
+    far_rst_n = 0;
+    repeat (4) @(posedge apb_pclk);
+    apb_preset_n = 1;
+    repeat (4) @(posedge apb_pclk);
+    apb_checked = 1;
+    apb_check(REG_ID);
+    if (lane_disable != 0)
+      apb_write(REG_LANE_DISABLE, {24'd0, lane_disable});
+    if (ctrl != 32'h1)
+      apb_write(REG_CTRL, ctrl);
+    if (replay_margin != 32'd64)
+      apb_write(REG_REPLAY_TIMER, replay_margin);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    far_rst_n = 1;
+    wait_cycles(RESET_EXIT_EDGES + 2);
+    core_checked = 1;
+  endtask
+
+  task automatic wait_link(int limit, string what);
+    longint start;
+    start = cycle;
+    while (!(ctrl_link_up === 1'b1 && far.training_done && far.link_up)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("link not up after %0d cycles (%s)", limit, what));
+        finish_run();
+      end
+    end
+    note($sformatf("link up after %0d cycles (%s), lanes %02h, %s width, far round trip %0d", cycle - start,
+                   what, far.lane_set, far.half_width ? "half" : "full", far.round_trip));
+  endtask
+
+  task automatic drain(int limit = 4000);
+    longint start;
+    to_far_on = 0;
+    from_far_on = 0;
+    start = cycle;
+    wait_cycles(4);
+    while (to_far.outstanding() > 0 || from_far.outstanding() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d to far, %0d from far outstanding", limit,
+                       to_far.outstanding(), from_far.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic measure(int window, output int tx_per_kcycle, output int rx_per_kcycle);
+    longint tx_start;
+    longint rx_start;
+    tx_start = to_far_handshakes;
+    rx_start = from_far_deliveries;
+    wait_cycles(window);
+    tx_per_kcycle = int'((to_far_handshakes - tx_start) * 1000 / window);
+    rx_per_kcycle = int'((from_far_deliveries - rx_start) * 1000 / window);
+  endtask
+
+  task automatic expect_lanes(logic [7:0] lanes, bit half);
+    if (far.lane_set != lanes || far.half_width != half)
+      fail($sformatf("link on lanes %02h %s width, expected %02h %s width", far.lane_set,
+                     far.half_width ? "half" : "full", lanes, half ? "half" : "full"));
+  endtask
+
+  task automatic expect_at_least(string what, int value, int limit);
+    if (value < limit)
+      fail($sformatf("%s is %0d, below %0d", what, value, limit));
+    else
+      note($sformatf("%s is %0d (at least %0d)", what, value, limit));
+  endtask
+
+  task automatic expect_at_most(string what, int value, int limit);
+    if (value > limit || value < 0)
+      fail($sformatf("%s is %0d, above %0d", what, value, limit));
+    else
+      note($sformatf("%s is %0d (at most %0d)", what, value, limit));
+  endtask
+
+  task automatic check_status(logic [7:0] lanes, bit half, int fallback = -1);
+    logic [31:0] data;
+    apb_read(REG_STATUS, data);
+    if (data[0] !== 1'b1 || data[1] !== half || data[15:8] !== lanes || data[6:4] !== PHASE_ACTIVE)
+      fail($sformatf("STATUS reads %08h with the link up on lanes %02h", data, lanes));
+    if (fallback >= 0 && data[25:24] != 2'(fallback))
+      fail($sformatf("STATUS fallback level %0d, expected %0d", data[25:24], fallback));
+  endtask
+
+  task automatic check_core_read_in_reset(logic [31:0] data, bit error, int waited);
+    if (waited > APB_CORE_PCLKS)
+      fail($sformatf("core register access at a core reset took %0d wait states", waited));
+    if (error && data !== 32'd0)
+      fail("core register read with pslverr did not return 0");
+  endtask
+
+  task automatic check_counters_clear(int retrains = 0);
+    logic [31:0] data;
+    apb_read(REG_CRC_ERRORS, data);
+    if (data !== 32'd0)
+      fail($sformatf("CRC_ERRORS reads %08h after a clean training", data));
+    apb_read(REG_REPLAYS, data);
+    if (data !== 32'd0)
+      fail($sformatf("REPLAYS reads %08h after a clean training", data));
+    apb_read(REG_RETRAINS, data);
+    if (data !== 32'(retrains))
+      fail($sformatf("RETRAINS reads %08h after %0d trainings since the reset", data, retrains + 1));
+  endtask
+
+  task automatic check_round_trip();
+    logic [31:0] data;
+    apb_read(REG_ROUND_TRIP, data);
+    if (data !== 32'(near_round_trip + 7))
+      fail($sformatf("ROUND_TRIP reads %0d, expected %0d from the markers at the pins", data, near_round_trip + 7));
+  endtask
+
+  task automatic wait_link_down(int limit, string what);
+    longint start;
+    start = cycle;
+    while (ctrl_link_up !== 1'b0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("ctrl_link_up still high after %0d cycles (%s)", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_near_training(int trainings, int limit, string what);
+    longint start;
+    start = cycle;
+    while (near_trainings == trainings) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("near end started no training in %0d cycles (%s)", limit, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // the replay of the last corrupted payload carried a newer ack than the original
+  task automatic check_refreshed();
+    logic [7:0] seq;
+    logic [7:0] ack;
+    int unsigned index;
+    seq = down.last_corrupted_word[15:8];
+    ack = down.last_corrupted_word[23:16];
+    index = down.last_corrupted_word[63:32];
+    if (!far.accepted_ack.exists(index))
+      fail($sformatf("payload %0d (seq %0d) was never accepted after its corruption", index, seq));
+    else if (far.accepted_ack[index] == ack)
+      fail($sformatf("payload seq %0d was replayed with its original ack %0d", seq, ack));
+    else
+      note($sformatf("payload seq %0d sent with ack %0d, replayed with ack %0d", seq, ack,
+                     far.accepted_ack[index]));
+  endtask
+
+  task automatic wait_until_training(int trainings, int limit, string what);
+    longint start;
+    start = cycle;
+    while (far.trainings_started == trainings) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("no training started in %0d cycles (%s)", limit, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic int flight_down(int lane);
+    return down.flight + down.skew[lane] + 1 + (down.bit_offset[lane] > 0 ? 1 : 0);
+  endfunction
+
+  function automatic int flight_up(int lane);
+    return up.flight + up.skew[lane] + 1 + (up.bit_offset[lane] > 0 ? 1 : 0);
+  endfunction
+
+  // the stated bound on a retrain is 1,728 + 5L, L being 7 cycles of pipeline plus the latest
+  // lane's flight
+  function automatic int retrain_bound();
+    int latest;
+    latest = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (flight_down(l) > latest)
+        latest = flight_down(l);
+      if (flight_up(l) > latest)
+        latest = flight_up(l);
+    end
+    return 1728 + 5 * (7 + latest);
+  endfunction
+
+  task automatic set_skew(int lane, int cycles);
+    up.skew[lane] = cycles;
+    down.skew[lane] = cycles;
+  endtask
+
+  // after a change to the wire both ends retrain at once, so that neither counts the damage as
+  // replay failures and falls back to four lanes
+  task automatic retrain_both();
+    far.retrain_request = 1;
+    request_retrain();
+  endtask
+
+  task automatic request_retrain();
+    apb_write(REG_RETRAIN, 32'h1);
+  endtask
+
+  task automatic wait_retrain(int limit, string what);
+    longint start;
+    int trainings;
+    start = cycle;
+    trainings = far.trainings_completed;
+    while (far.trainings_completed == trainings) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("no retrain completed in %0d cycles (%s)", limit, what));
+        return;
+      end
+    end
+    wait_link(limit, what);
+  endtask
+
+  // sustained traffic at full width, then at half width
+  task automatic run_workload();
+    int tx;
+    int rx;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    latency_clear();
+    latency_on = 1;
+    measure(4000, tx, rx);
+    latency_on = 0;
+    $display("FIGURE full_tx_flits_per_kcycle %0d", tx);
+    $display("FIGURE full_rx_flits_per_kcycle %0d", rx);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    expect_at_least("full width transmit flits per 1,000 cycles", tx, 1000);
+    expect_at_least("full width receive flits per 1,000 cycles", rx, 1000);
+    expect_at_most("receive latency", rx_latency_max, RX_LATENCY_LIMIT);
+    expect_at_most("transmit latency", tx_latency_max, TX_LATENCY_LIMIT);
+    if (rx_latency_min != rx_latency_max || tx_latency_min != tx_latency_max)
+      fail($sformatf("latency varies: receive %0d to %0d, transmit %0d to %0d", rx_latency_min,
+                     rx_latency_max, tx_latency_min, tx_latency_max));
+
+    // lane 7 disabled, so the retrain ends at half width on lanes 0 to 3
+    apb_write(REG_LANE_DISABLE, 32'h80);
+    request_retrain();
+    wait_retrain(4000, "retrain to half width");
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1);
+    wait_cycles(300);
+    measure(3000, tx, rx);
+    $display("FIGURE half_tx_flits_per_kcycle %0d", tx);
+    $display("FIGURE half_rx_flits_per_kcycle %0d", rx);
+    expect_at_least("half width transmit flits per 1,000 cycles", tx, 500);
+    expect_at_least("half width receive flits per 1,000 cycles", rx, 500);
+    drain();
+  endtask
+
+  // corrupted flits both ways, lost naks, bad flits and a replay failure
+  task automatic run_crc_replay();
+    int naks;
+    int replays;
+    int crc_errors;
+    int trainings;
+    int recovery;
+    int round_trip;
+    int unsigned lost_index;
+    logic [7:0] lost_seq;
+    longint lost_cycle;
+    logic [31:0] data;
+    start_up(8'h00, 32'h1, 32'd300);
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    check_counters_clear();
+    check_round_trip();
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+
+    // one payload each way
+    naks = far.naks_sent;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1;
+    wait_cycles(300);
+    if (far.naks_sent != naks + 1)
+      fail($sformatf("far end sent %0d naks for one corrupted payload", far.naks_sent - naks));
+    naks = far.naks_received;
+    replays = far.replays;
+    up.corrupt_mode = up.CORRUPT_PAYLOADS;
+    up.corrupt_count = 1;
+    wait_cycles(300);
+    if (far.naks_received != naks + 1 || far.replays != replays + 1)
+      fail($sformatf("near end answered one corrupted payload with %0d naks, %0d replays",
+                     far.naks_received - naks, far.replays - replays));
+
+    // the far end's nak is lost, so the near end's replay timer must recover, no sooner than
+    // REPLAY_TIMER after the last ack progress and no later than a round trip after that
+    apb_read(REG_ROUND_TRIP, data);
+    round_trip = int'(data[15:0]);
+    up.corrupt_mode = up.CORRUPT_NAK;
+    up.corrupt_count = 1;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1;
+    wait (down.corrupt_mode == down.CORRUPT_OFF);
+    lost_index = down.last_corrupted_word[63:32];
+    lost_cycle = far.cycle;
+    wait_cycles(1200);
+    if (up.corrupt_mode != up.CORRUPT_OFF)
+      fail("no nak from the far end to lose");
+    recovery = far.accepted_cycle.exists(lost_index) ? int'(far.accepted_cycle[lost_index] - lost_cycle) : -1;
+    note($sformatf("lost nak recovered in %0d cycles, round trip %0d, margin 300", recovery, round_trip));
+    if (recovery < 300 || recovery > round_trip + 300 + 100)
+      fail($sformatf("replay timer recovered a lost nak in %0d cycles, round trip %0d and margin 300",
+                     recovery, round_trip));
+
+    // the near end's nak is lost, so the far end's timer recovers
+    replays = far.timer_replays;
+    down.corrupt_mode = down.CORRUPT_NAK;
+    down.corrupt_count = 1;
+    up.corrupt_mode = up.CORRUPT_PAYLOADS;
+    up.corrupt_count = 1;
+    wait_cycles(1200);
+    if (down.corrupt_mode != down.CORRUPT_OFF)
+      fail("no nak from the near end to lose");
+    if (far.timer_replays != replays + 1)
+      fail($sformatf("far end replay timer fired %0d times for one lost nak", far.timer_replays - replays));
+
+    // an all-zero and an all-one flit must both be rejected
+    naks = far.naks_received;
+    far.bad_flit_pattern = '0;
+    far.insert_bad_flits = 1;
+    wait_cycles(200);
+    if (far.naks_received != naks + 1)
+      fail("the all-zero flit was not answered with a nak");
+    naks = far.naks_received;
+    far.bad_flit_pattern = '1;
+    far.insert_bad_flits = 1;
+    wait_cycles(200);
+    if (far.naks_received != naks + 1)
+      fail("the all-one flit was not answered with a nak");
+    apb_read(REG_CRC_ERRORS, data);
+    if (data[15:0] != 16'(up.corrupted + 2))
+      fail($sformatf("CRC_ERRORS reads %0d, %0d flits were corrupted", data[15:0], up.corrupted + 2));
+    // every corrupted payload from the near end costs it one replay, by nak or by timer
+    apb_read(REG_REPLAYS, data);
+    if (data[15:0] != 16'(down.corrupted_payloads))
+      fail($sformatf("REPLAYS reads %0d after %0d corrupted payloads", data[15:0], down.corrupted_payloads));
+
+    // three replays of one payload without progress, then a nak that also acknowledges: the
+    // far end naks at once while its acks wait, so the nak is the first header to free entries
+    trainings = near_trainings;
+    far.nak_delay = 0;
+    lost_seq = 8'(far.expected + 8'd40);
+    down.corrupt_seq = lost_seq;
+    down.corrupt_mode = down.CORRUPT_SEQ;
+    down.corrupt_count = 3;
+    wait (down.corrupt_mode == down.CORRUPT_OFF);
+    wait_cycles(4);
+    down.corrupt_seq = 8'(lost_seq + 8'd1);
+    down.corrupt_mode = down.CORRUPT_SEQ;
+    down.corrupt_count = 1;
+    wait_cycles(2000);
+    far.nak_delay = HEADER_DELAY;
+    if (down.corrupt_mode != down.CORRUPT_OFF)
+      fail("the payload after the thrice-lost one was never sent");
+    if (near_trainings != trainings)
+      fail("a nak that acknowledged entries counted as a fourth replay without progress");
+
+    // every payload corrupted until the near end gives up on replays and retrains
+    trainings = near_trainings;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1000000;
+    wait_near_training(trainings, 6000, "retrain after replay failures");
+    down.corrupt_mode = down.CORRUPT_OFF;
+    wait_retrain(4000, "retrain after replay failures");
+    if (near_trainings != trainings + 1)
+      fail($sformatf("%0d near-end trainings after the replay failures, expected one", near_trainings - trainings));
+    if (near_mask != 8'h0F)
+      fail($sformatf("near end advertised %02h after replay failures with no failing lane, expected 0f", near_mask));
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 1);
+    apb_read(REG_RETRAINS, data);
+    if (data[15:0] != 16'd1)
+      fail($sformatf("RETRAINS reads %0d after one retrain", data[15:0]));
+    check_round_trip();
+    wait_cycles(500);
+
+    // a second replay failure with no failing lane moves to lanes 4 to 7, a third gives up
+    far.fallback_enable = 0;
+    apb_write(REG_CTRL, 32'h3);
+    trainings = near_trainings;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1000000;
+    wait_near_training(trainings, 6000, "second replay failure");
+    down.corrupt_mode = down.CORRUPT_OFF;
+    wait_retrain(6000, "retrain to lanes 4 to 7");
+    expect_lanes(8'hF0, 1);
+    check_status(8'hF0, 1, 2);
+    wait_cycles(500);
+    trainings = near_trainings;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1000000;
+    wait_near_training(trainings, 6000, "third replay failure");
+    down.corrupt_mode = down.CORRUPT_OFF;
+    wait_link_down(4000, "give-up after the third replay failure");
+    wait_cycles(100);
+    if (phy_lane_enable !== 8'd0)
+      fail($sformatf("phy_lane_enable is %02h after the link gave up", phy_lane_enable));
+    apb_read(REG_STATUS, data);
+    if (data[6:4] !== 3'd7 || data[25:24] !== 2'd3 || data[0] !== 1'b0)
+      fail($sformatf("STATUS reads %08h after the link gave up", data));
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b1 || apb_irq !== 1'b1)
+      fail($sformatf("IRQ_STATUS reads %08h and apb_irq is %b after the link gave up", data, apb_irq));
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    apb_read(REG_IRQ_STATUS, data);
+    repeat (2) @(posedge apb_pclk);
+    if (data[0] !== 1'b0 || apb_irq !== 1'b0)
+      fail($sformatf("IRQ_STATUS reads %08h and apb_irq is %b after a write of 1", data, apb_irq));
+
+    // a RETRAIN request returns the level to 0, and nothing is lost
+    request_retrain();
+    wait_link(12000, "retrain after give-up");
+    expect_lanes(8'hFF, 0);
+    check_status(8'hFF, 0, 0);
+    wait_cycles(500);
+
+    // the level returns to 0 after 65,536 cycles of ACTIVE with no replay failure, so the next
+    // failure falls back to lanes 0 to 3 again
+    trainings = near_trainings;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1000000;
+    wait_near_training(trainings, 6000, "replay failure before the wait");
+    down.corrupt_mode = down.CORRUPT_OFF;
+    wait_retrain(6000, "retrain to lanes 0 to 3");
+    check_status(8'h0F, 1, 1);
+    wait_cycles(FALLBACK_CLEAR_CYCLES + 200);
+    check_status(8'h0F, 1, 0);
+    trainings = near_trainings;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1000000;
+    wait_near_training(trainings, 6000, "replay failure after the wait");
+    down.corrupt_mode = down.CORRUPT_OFF;
+    wait_retrain(6000, "retrain after the level returned to 0");
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 1);
+    drain();
+  endtask
+
+  // status of a lane falls on a lane in use, at either end
+  task automatic run_lane_drop();
+    int tx;
+    int rx;
+    logic [31:0] data;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    phy_rx_lane_ok[2] = 0;
+    wait_retrain(4000, "near end loses lane 2");
+    expect_lanes(8'h1B, 1);
+    check_status(8'h1B, 1, 0);
+    if (near_mask != 8'hFB)
+      fail($sformatf("near end advertised %02h without lane 2, expected fb", near_mask));
+    wait_cycles(300);
+    measure(2000, tx, rx);
+    expect_at_least("transmit flits per 1,000 cycles without lane 2", tx, 500);
+    expect_at_least("receive flits per 1,000 cycles without lane 2", rx, 500);
+
+    // lane 2 returns quietly, then the far end loses lane 1
+    phy_rx_lane_ok[2] = 1;
+    wait_cycles(500);
+    expect_lanes(8'h1B, 1);
+    far_rx_lane_ok[1] = 0;
+    wait_retrain(4000, "far end loses lane 1");
+    expect_lanes(8'h1D, 1);
+    check_status(8'h1D, 1, 0);
+    apb_read(REG_STATUS, data);
+    if (data[23:16] !== 8'hFD)
+      fail($sformatf("STATUS far good mask %02h, expected fd", data[23:16]));
+    wait_cycles(300);
+    drain();
+  endtask
+
+  // a replayed flit carries the ack and credit of its own time
+  task automatic run_ack_refresh();
+    int corrupted;
+    int duplicates;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    for (int i = 0; i < 6; i++) begin
+      down.corrupt_mode = down.CORRUPT_PAYLOADS;
+      down.corrupt_count = 1;
+      wait_cycles(250 + 37 * i);
+      check_refreshed();
+    end
+
+    // a lost nak holds the replay back for a whole timer period
+    up.corrupt_mode = up.CORRUPT_NAK;
+    up.corrupt_count = 1;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1;
+    wait_cycles(1200);
+    check_refreshed();
+    corrupted = down.corrupted;
+    if (far.crc_errors != corrupted)
+      fail($sformatf("far end saw %0d CRC errors for %0d corrupted flits: a replay failed its CRC",
+                     far.crc_errors, corrupted));
+    if (far.far_credit_steps_back != 0)
+      fail($sformatf("near end credit count stepped back %0d times", far.far_credit_steps_back));
+    if (far.far_ack_steps_back != 0)
+      fail($sformatf("near end ack stepped back %0d times", far.far_ack_steps_back));
+    if (far.naks_sent < 6)
+      fail($sformatf("far end sent only %0d naks", far.naks_sent));
+    if (near_trainings != 1)
+      fail($sformatf("%0d replays with ack progress between them led to a retrain", far.naks_sent));
+    // acks held back past the replay timer: the near end's timer replays, and the acks for the
+    // replayed entries arrive while the replay runs
+    duplicates = far.duplicates;
+    far.header_delay = 220;
+    wait_cycles(1500);
+    far.header_delay = HEADER_DELAY;
+    wait_cycles(500);
+    if (far.duplicates == duplicates)
+      fail("acks held back for 220 cycles brought no timer replay");
+    if (near_trainings != 1)
+      fail("acks held back for 220 cycles led to a retrain");
+    drain();
+    if (far.far_credit_steps_back != 0 || far.far_ack_steps_back != 0)
+      fail("near end credit or ack stepped back while draining");
+  endtask
+
+  // core reset alone at several phases, with the far end running on
+  task automatic run_core_reset();
+    real phase_fraction [3] = '{0.2, 0.5, 0.85};
+    int inits;
+    int trainings_at_reset;
+    logic [31:0] data;
+    bit error;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    for (int round = 0; round < 3; round++) begin
+      to_far_on = 1;
+      from_far_on = 1;
+      wait_cycles(400 + 53 * round);
+      inits = far.link_inits;
+
+      // the far end abandons the first training after the last reset
+      if (round == 2)
+        far.fail_next_training = 1;
+      if (round == 1) begin
+        apb_write(REG_CREDIT_INIT, 32'd24);
+        far.drain_interval = 3;
+      end else
+        far.drain_interval = 1;
+      @(posedge core_clk);
+      #(period_ns * phase_fraction[round]);
+      to_far.mark_all_droppable();
+      from_far.mark_all_droppable();
+      dut_accepts_droppable = 1;
+      far_init_expected = 1;
+      if (round == 0)
+        scan_mode = 1;
+      core_rst_n = 0;
+      trainings_at_reset = near_trainings;
+      note($sformatf("core reset asserted at %0.2f of the cycle%s", phase_fraction[round],
+                     round == 0 ? ", synchronisers bypassed" : ""));
+      wait_cycles(12 + round);
+      @(posedge core_clk);
+      #(period_ns * phase_fraction[2 - round]);
+      core_rst_n = 1;
+      wait_cycles(4);
+      scan_mode = 0;
+
+      // an access in the first pclk after the reset ends
+      @(posedge apb_pclk);
+      apb.access(0, REG_STATUS, '0, data, error, 1);
+      if (error && data !== 32'd0)
+        fail("core register read with pslverr did not return 0");
+      if (!error && data[0])
+        fail("STATUS shows the link up right after a core reset");
+      wait_link(round == 2 ? 16000 : 6000, "training after core reset");
+      if (far.link_inits == inits)
+        fail("far end did not initialise its link state after the core reset");
+      far_init_expected = 0;
+      wait_cycles(600);
+      if (far.first_far_credit != 8'(regs.credit_init))
+        fail($sformatf("near end granted %0d credits at initialisation, CREDIT_INIT is %0d",
+                       far.first_far_credit, regs.credit_init));
+      check_counters_clear(near_trainings - trainings_at_reset - 1);
+    end
+    drain();
+  endtask
+
+  // two bits of lane 5 stuck at the marker's values after lock, far end to near end only
+  task automatic run_lane_stuck();
+    int tx;
+    int rx;
+    int trainings;
+    longint stuck_cycle;
+    longint start;
+    longint finish;
+    int bound;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    far.fallback_enable = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    trainings = far.trainings_started;
+    stuck_cycle = cycle;
+    up.stuck_mask[5] = 64'h3;
+    up.stuck_value[5] = {62'd0, MARKER_SYNC[1:0]};
+    wait_until_training(trainings, 8000, "retrain after lane 5 sticks");
+    start = far.training_start;
+    bound = retrain_bound();
+    wait_retrain(bound + 200, "retrain without lane 5");
+    note($sformatf("lane 5 stuck at cycle %0d, retrain started at %0d and completed at %0d",
+                   stuck_cycle, start, far.completed_cycle));
+    finish = far.completed_cycle;
+    if (far.active_marker_cycle + 1 + flight_up(7) + 7 > finish)
+      finish = far.active_marker_cycle + 1 + flight_up(7) + 7;
+    expect_at_most("retrain duration after lane 5 sticks", int'(finish - start), bound);
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 0);
+    if (near_mask != 8'hDF)
+      fail($sformatf("near end advertised %02h with lane 5 stuck, expected df", near_mask));
+    wait_cycles(300);
+    measure(2000, tx, rx);
+    expect_at_least("transmit flits per 1,000 cycles without lane 5", tx, 500);
+    expect_at_least("receive flits per 1,000 cycles without lane 5", rx, 500);
+
+    // each lane in turn sticks from the start of a training, and only that lane is dropped;
+    // the bits stick once both ends train, so that no replay failure starts a fallback
+    up.stuck_mask[5] = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      trainings = near_trainings;
+      retrain_both();
+      wait_near_training(trainings, 2000, $sformatf("retrain with lane %0d stuck", lane));
+      up.stuck_mask[lane] = 64'h3;
+      up.stuck_value[lane] = {62'd0, MARKER_SYNC[1:0]};
+      wait_retrain(4000, $sformatf("retrain with lane %0d stuck", lane));
+      if (near_mask != ~(8'd1 << lane))
+        fail($sformatf("near end advertised %02h with lane %0d stuck", near_mask, lane));
+      expect_lanes(lowest_four(~(8'd1 << lane)), 1);
+      up.stuck_mask[lane] = '0;
+      wait_cycles(200);
+    end
+    retrain_both();
+    wait_retrain(4000, "retrain with every lane clean");
+    expect_lanes(8'hFF, 0);
+    if (near_mask != 8'hFF)
+      fail($sformatf("near end advertised %02h with every lane clean", near_mask));
+    drain();
+  endtask
+
+  // half width from the first training, full traffic both ways
+  task automatic run_half(logic [7:0] lane_disable, logic [7:0] lanes);
+    int tx;
+    int rx;
+    int crc_errors;
+    start_up(lane_disable);
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    expect_lanes(lanes, 1);
+    check_status(lanes, 1);
+    if (near_mask != ~lane_disable || far.far_mask != ~lane_disable)
+      fail($sformatf("near end advertised %02h with LANE_DISABLE %02h", near_mask, lane_disable));
+    if (phy_lane_enable !== lanes)
+      fail($sformatf("phy_lane_enable is %02h at half width on %02h", phy_lane_enable, lanes));
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    measure(3000, tx, rx);
+    expect_at_least("half width transmit flits per 1,000 cycles", tx, 500);
+    expect_at_least("half width receive flits per 1,000 cycles", rx, 500);
+
+    // single payloads lost both ways at half width, at varied phases of the two-cycle flit,
+    // so that naks meet new payloads entering the header stage
+    crc_errors = far.crc_errors;
+    for (int i = 0; i < 12; i++) begin
+      down.corrupt_mode = down.CORRUPT_PAYLOADS;
+      down.corrupt_count = 1;
+      up.corrupt_mode = up.CORRUPT_PAYLOADS;
+      up.corrupt_count = 1;
+      wait_cycles(150 + 7 * i);
+    end
+    if (far.crc_errors - crc_errors != 12)
+      fail($sformatf("far end saw %0d CRC errors for 12 corrupted flits at half width", far.crc_errors - crc_errors));
+
+    // scattered lane sets stripe the same way
+    for (int i = 0; i < 2; i++) begin
+      logic [7:0] disable_mask;
+      disable_mask = i == 0 ? 8'h93 : 8'h2D;
+      apb_write(REG_LANE_DISABLE, {24'd0, disable_mask});
+      request_retrain();
+      wait_retrain(4000, $sformatf("retrain with LANE_DISABLE %02h", disable_mask));
+      expect_lanes(lowest_four(~disable_mask), 1);
+      if (near_mask != ~disable_mask)
+        fail($sformatf("near end advertised %02h with LANE_DISABLE %02h", near_mask, disable_mask));
+      wait_cycles(200);
+      measure(1000, tx, rx);
+      expect_at_least($sformatf("transmit flits per 1,000 cycles on lanes %02h", lowest_four(~disable_mask)), tx, 500);
+      expect_at_least($sformatf("receive flits per 1,000 cycles on lanes %02h", lowest_four(~disable_mask)), rx, 500);
+    end
+    drain();
+  endtask
+
+  // skew through the deskew buffer: the envelope's edge, then 48 cycles
+  task automatic run_skew_deskew();
+    int loop;
+    int periods;
+    longint tx_start;
+    longint rx_start;
+    int tx;
+    int rx;
+    logic [31:0] data;
+
+    // near end on its deskew buffer, so full rate needs X of 48 at most:
+    // 17 cycles of flight each way and 14 of far-end turnaround
+    up.flight = 2;
+    down.flight = 2;
+    set_skew(3, 14);
+    start_up();
+    wait_link(6000, "first training with skew 14");
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    apb_read(REG_LANE_DELAY, data);
+    if (data[8] !== 1'b1 || data[5:0] != 6'd14)
+      fail($sformatf("LANE_DELAY reads %03h with 14 cycles of skew", data[8:0]));
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(400);
+    measure(3000, tx, rx);
+    $display("FIGURE envelope_tx_flits_per_kcycle %0d", tx);
+    $display("FIGURE envelope_rx_flits_per_kcycle %0d", rx);
+    expect_at_least("transmit flits per 1,000 cycles at the envelope's edge", tx, 1000);
+    expect_at_least("receive flits per 1,000 cycles at the envelope's edge", rx, 1000);
+
+    // 48 cycles of skew: 64 flits per loop of T = 16 + X cycles
+    set_skew(7, 48);
+    retrain_both();
+    wait_retrain(6000, "retrain with skew 48");
+    expect_lanes(8'hFF, 0);
+    apb_read(REG_LANE_DELAY, data);
+    if (data[8] !== 1'b1 || data[5:0] != 6'd48)
+      fail($sformatf("LANE_DELAY reads %03h with 48 cycles of skew", data[8:0]));
+    loop = 16 + flight_down(7) + 14 + flight_up(7);
+    wait_cycles(6 * loop);
+    periods = 12;
+    tx_start = to_far_handshakes;
+    rx_start = from_far_deliveries;
+    wait_cycles(periods * loop);
+    tx = int'(to_far_handshakes - tx_start);
+    rx = int'(from_far_deliveries - rx_start);
+    $display("FIGURE deskew48_tx_flits_per_kcycle %0d", tx * 1000 / (periods * loop));
+    $display("FIGURE deskew48_rx_flits_per_kcycle %0d", rx * 1000 / (periods * loop));
+    note($sformatf("loop of %0d cycles, stated rate %0d flits per 1,000 cycles", loop, 64000 / loop));
+    expect_at_least($sformatf("transmit flits in %0d loops at skew 48", periods), tx, 64 * periods);
+    expect_at_least($sformatf("receive flits in %0d loops at skew 48", periods), rx, 64 * periods);
+    drain();
+  endtask
+
+  // lane 3 disabled survives a core reset, and an APB reset leaves the link running
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit error;
+    int trainings;
+    int inits;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    apb_write(REG_LANE_DISABLE, 32'h08);
+    apb_write(REG_REPLAY_TIMER, 32'd80);
+    request_retrain();
+    wait_retrain(4000, "retrain without lane 3");
+    expect_lanes(8'h17, 1);
+    wait_cycles(300);
+
+    // core reset alone, with accesses in its first pclk and in the first after it
+    inits = far.link_inits;
+    @(posedge apb_pclk);
+    #(pclk_period_ns / 4.0);
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    dut_accepts_droppable = 1;
+    far_init_expected = 1;
+    core_rst_n = 0;
+    note("core reset asserted");
+    apb.access(1, REG_CREDIT_INIT, 32'd64, data, error, 1);
+    regs.check_write(REG_CREDIT_INIT, error);
+    regs.note_write(REG_CREDIT_INIT, 32'd64);
+    apb.access(0, REG_STATUS, '0, data, error, 1);
+    check_core_read_in_reset(data, error, apb.last_wait);
+    repeat (3) @(posedge apb_pclk);
+    apb.access(0, REG_ROUND_TRIP, '0, data, error, 0);
+    if (error !== 1'b1 || data !== 32'd0)
+      fail($sformatf("ROUND_TRIP read during core reset gave %08h, pslverr %0d", data, error));
+    if (apb.last_wait > APB_SLVERR_PCLKS)
+      fail($sformatf("core register read during core reset took %0d wait states", apb.last_wait));
+    wait_cycles(20);
+    @(negedge apb_pclk);
+    core_rst_n = 1;
+    @(posedge apb_pclk);
+    apb.access(0, REG_STATUS, '0, data, error, 1);
+    if (apb.last_wait > 8)
+      fail($sformatf("first core read after core reset took %0d wait states", apb.last_wait));
+    if (error && data !== 32'd0)
+      fail("core register read with pslverr did not return 0");
+    apb.access(1, REG_CTRL, 32'h1, data, error, 0);
+    regs.check_write(REG_CTRL, error);
+    wait_link(6000, "training after core reset");
+    far_init_expected = 0;
+    if (far.link_inits == inits)
+      fail("far end did not initialise its link state after the core reset");
+    expect_lanes(8'h17, 1);
+    apb_check(REG_LANE_DISABLE);
+    apb_check(REG_REPLAY_TIMER);
+    apb_check(REG_CREDIT_INIT);
+    wait_cycles(300);
+
+    // APB reset alone in mid-traffic
+    trainings = far.trainings_started;
+    @(posedge apb_pclk);
+    #(pclk_period_ns / 3.0);
+    apb_preset_n = 0;
+    note("APB reset asserted");
+    regs.apb_reset();
+    repeat (5) @(posedge apb_pclk);
+    #(pclk_period_ns / 3.0);
+    apb_preset_n = 1;
+    note("APB reset released");
+    @(posedge apb_pclk);
+    apb.access(0, REG_ID, '0, data, error, 1);
+    regs.check_read(REG_ID, data, error);
+    apb_check(REG_LANE_DISABLE);
+    apb_check(REG_CTRL);
+    apb.access(0, REG_STATUS, '0, data, error, 0);
+    if (error || data[0] !== 1'b1)
+      fail($sformatf("STATUS after the APB reset reads %08h, pslverr %0d", data, error));
+    wait_cycles(1000);
+    if (ctrl_link_up !== 1'b1 || far.trainings_started != trainings)
+      fail("the APB reset disturbed the link");
+    drain();
+  endtask
+
+  // latency at bit offsets 0, 1 and 63 and lane delays up to BYPASS_DEPTH - 1, a lane word that
+  // straddles two wire words counting one cycle of delay
+  task automatic run_offsets();
+    int offset_sets [4][8] = '{
+      '{0, 0, 0, 0, 0, 0, 0, 0},
+      '{1, 1, 1, 1, 1, 1, 1, 1},
+      '{63, 63, 63, 63, 63, 63, 63, 63},
+      '{0, 1, 63, 0, 1, 63, 0, 1}};
+    int skew_sets [4][8] = '{
+      '{0, 0, 0, 0, 0, 0, 0, 0},
+      '{0, 0, 0, 0, 0, 0, 0, 0},
+      '{BYPASS_DEPTH - 1, 0, 0, 0, 0, 0, 0, 0},
+      '{BYPASS_DEPTH - 1, BYPASS_DEPTH - 2, 0, 0, 1, BYPASS_DEPTH - 2, BYPASS_DEPTH - 1, 0}};
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    for (int set = 0; set < 4; set++) begin
+      for (int l = 0; l < LANES; l++) begin
+        up.bit_offset[l] = offset_sets[set][l];
+        up.skew[l] = skew_sets[set][l];
+        down.bit_offset[l] = offset_sets[set][(l + 3) % LANES];
+        down.skew[l] = skew_sets[set][(l + 3) % LANES];
+      end
+      if (set > 0) begin
+        retrain_both();
+        wait_retrain(6000, $sformatf("retrain with offset set %0d", set));
+      end
+      expect_lanes(8'hFF, 0);
+      to_far_on = 1;
+      from_far_on = 1;
+      wait_cycles(200);
+      latency_clear();
+      latency_on = 1;
+      wait_cycles(600);
+      latency_on = 0;
+      $display("FIGURE offsets%0d_rx_latency_cycles %0d", set, rx_latency_max);
+      $display("FIGURE offsets%0d_tx_latency_cycles %0d", set, tx_latency_max);
+      expect_at_most($sformatf("receive latency with offset set %0d", set), rx_latency_max, RX_LATENCY_LIMIT);
+      expect_at_most($sformatf("transmit latency with offset set %0d", set), tx_latency_max, TX_LATENCY_LIMIT);
+      if (rx_latency_min != rx_latency_max)
+        fail($sformatf("receive latency varies from %0d to %0d", rx_latency_min, rx_latency_max));
+    end
+    drain();
+  endtask
+
+  // retrains from either end while the other is idle, and a far end short of credit
+  task automatic run_far_retrain();
+    int tx;
+    int rx;
+    int trainings;
+    logic [31:0] replays;
+    logic [31:0] data;
+    far.credit_init = 4;
+    far.drain_interval = 8;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+
+    // credit starvation: four credits, one drained every eight cycles
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    measure(2000, tx, rx);
+    note($sformatf("starved: %0d transmit and %0d receive flits per 1,000 cycles", tx, rx));
+    expect_at_least("transmit flits per 1,000 cycles on four credits drained every 8 cycles", tx, 100);
+    expect_at_least("receive flits per 1,000 cycles while the far end is starved", rx, 1000);
+    if (far.overflows != 0)
+      fail("far end receive buffer overflowed");
+
+    // an idle link has nothing to replay
+    to_far_on = 0;
+    from_far_on = 0;
+    drain(2000);
+    apb_read(REG_REPLAYS, data);
+    replays = data;
+    trainings = near_trainings;
+    wait_cycles(1500);
+    apb_read(REG_REPLAYS, data);
+    if (data != replays || near_trainings != trainings)
+      fail($sformatf("idle link: REPLAYS went from %0d to %0d and %0d trainings started", replays, data,
+                     near_trainings - trainings));
+
+    // the far end retrains on its own while the near end has nothing to send
+    to_far_on = 0;
+    from_far_on = 1;
+    wait_cycles(200);
+    far.retrain_request = 1;
+    wait_retrain(4000, "far end retrain");
+    wait_cycles(300);
+
+    // the near end retrains while the far end has nothing to send
+    to_far_on = 1;
+    from_far_on = 0;
+    wait_cycles(200);
+    request_retrain();
+    wait_retrain(4000, "near end retrain");
+    wait_cycles(300);
+
+    // link_enable low leaves the running link alone and holds a training back
+    from_far_on = 1;
+    apb_write(REG_CTRL, 32'h0);
+    trainings = near_trainings;
+    wait_cycles(600);
+    if (ctrl_link_up !== 1'b1 || near_trainings != trainings)
+      fail("clearing CTRL.link_enable disturbed the running link");
+    far.retrain_request = 1;
+    wait_cycles(1500);
+    if (near_trainings != trainings)
+      fail("near end started a training with CTRL.link_enable low");
+    apb_write(REG_CTRL, 32'h1);
+    wait_retrain(10000, "training once CTRL.link_enable is set again");
+    wait_cycles(300);
+    drain(6000);
+  endtask
+
+  // the bench's own CRC and filler against the vectors of the specification
+  initial begin
+    logic [479:0] message;
+    logic [94:0] step;
+    if (crc32_message('0) !== 32'h0412_8908)
+      fail("CRC of 60 zero bytes is wrong");
+    message = '0;
+    message[31:0] = 32'h40FF_0002;
+    if (crc32_message(message) !== 32'h51CE_A280)
+      fail("CRC of the first null flit is wrong");
+    message[31:0] = 32'h40FF_0001;
+    for (int i = 0; i < 56; i++)
+      message[32 + 8*i +: 8] = 8'(i);
+    if (crc32_message(message) !== 32'hEDFF_818C)
+      fail("CRC of the payload test flit is wrong");
+    step = prbs_step('1);
+    if (step[63:0] !== 64'h3F00_0000_7000_0000)
+      fail("first filler word is wrong");
+    step = prbs_step(step[94:64]);
+    if (step[63:0] !== 64'h0FFF_0000_1C70_0000)
+      fail("second filler word is wrong");
+  end
+
+  // a far end broken on purpose, to see the scoreboard fail
+  initial begin
+    string fault;
+    if ($value$plusargs("fault=%s", fault)) begin
+      note($sformatf("far end broken on purpose: %s", fault));
+      far.fault_duplicate = fault == "duplicate";
+      far.fault_drop = fault == "drop";
+      far.fault_corrupt = fault == "corrupt";
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    note($sformatf("run %s, core period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "crc_replay": begin
+        watchdog_cycles = 120000;
+        run_crc_replay();
+      end
+      "ack_refresh": run_ack_refresh();
+      "core_reset": run_core_reset();
+      "lane_stuck": run_lane_stuck();
+      "half_low": run_half(8'h80, 8'h0F);
+      "half_high": run_half(8'h0F, 8'hF0);
+      "skew_deskew": run_skew_deskew();
+      "apb_reset": run_apb_reset();
+      "offsets": run_offsets();
+      "far_retrain": run_far_retrain();
+      "lane_drop": run_lane_drop();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
