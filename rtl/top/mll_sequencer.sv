@@ -187,6 +187,7 @@ module mll_sequencer
   logic [LANES-1:0]     timing_lanes_q;
   logic [LANES-1:0]     listen_q;
   logic [LANES-1:0]     lane_set_q;
+  logic [LANES-1:0]     step_set_q;
   logic                 half_width_q;
   logic                 rx_armed_q;
   logic                 tx_flow_q;
@@ -229,7 +230,7 @@ module mll_sequencer
 
   // both ends step on from the lane set they shared, so their levels agree even when only one saw the failures
   always_comb begin
-    case (lane_set_q)
+    case (step_set_q)
       8'h0F: shared_level = 2'd1;
       8'hF0: shared_level = 2'd2;
       default: shared_level = 2'd0;
@@ -392,6 +393,7 @@ module mll_sequencer
     if (!core_rst_n) begin
       cause_replay <= 1'b0;
       fallback_q <= '0;
+      step_set_q <= '1;
       decay_timer <= '0;
       disable_q <= '0;
     end else begin
@@ -399,6 +401,11 @@ module mll_sequencer
         cause_replay <= replay_fail;
       end else if (((state == CHECK) && check_done) || (state == FAILED)) begin
         cause_replay <= 1'b0;
+      end
+      if ((state == SELECT) && (state_next == DONE)) begin
+        step_set_q <= shared_full ? shared : lowest_four(shared);
+      end else if ((state == ACTIVE) && (decay_timer == '1)) begin
+        step_set_q <= '1;
       end
       if ((state == CHECK) && check_done) begin
         fallback_q <= check_level;

@@ -168,7 +168,7 @@ module mll_top
     .seq_test_error(seq_test_error[1:0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
-    .scan_out()
+    .scan_out(scan_out[3:0])
   );
 
   mll_lane_pair u_lane_pair1 (
@@ -199,7 +199,7 @@ module mll_top
     .seq_test_error(seq_test_error[3:2]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
-    .scan_out()
+    .scan_out(scan_out[7:4])
   );
 
   mll_lane_pair u_lane_pair2 (
@@ -230,7 +230,7 @@ module mll_top
     .seq_test_error(seq_test_error[5:4]),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
-    .scan_out()
+    .scan_out(scan_out[11:8])
   );
 
   mll_lane_pair u_lane_pair3 (
@@ -261,7 +261,7 @@ module mll_top
     .seq_test_error(seq_test_error[7:6]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
-    .scan_out()
+    .scan_out(scan_out[15:12])
   );
 
   // flit partition
@@ -289,7 +289,7 @@ module mll_top
     .seq_replay_fail(seq_replay_fail),
     .scan_en(scan_en),
     .scan_in(scan_in[4*LANE_PAIR_CHAINS +: FLIT_CHAINS]),
-    .scan_out()
+    .scan_out(scan_out[4*LANE_PAIR_CHAINS +: FLIT_CHAINS])
   );
 
   // handshake outputs
@@ -456,6 +456,7 @@ module mll_top
   );
 
   // scan chains are stitched in layout
-  assign scan_out = '0;
+  // the top's own chains are stitched in the layout
+  assign scan_out[SCAN_CHAINS-1:4*LANE_PAIR_CHAINS+FLIT_CHAINS] = '0;
 
 endmodule
