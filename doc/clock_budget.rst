@@ -71,23 +71,12 @@ shorter trunk (slices of a lower aspect ratio) would move the insertion.
 Planned insertion delay
 -----------------------
 
-=================  ============================================================  ===========  ============
-Level              Sinks                                                         Top pin, ps  Own pin, ps
-=================  ============================================================  ===========  ============
-top                slice clock pins, all four                                    120          120
-top                flit partition clock pin                                      150          150
-top                crossbar registers                                            220          220
-top                sequencer and other ``core_clk`` registers                    220          220
-slice              PHY output registers (``phy_tx_data``, ``phy_lane_enable``)   180          60
-slice              PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)     190          70
-slice              deskew regfile clock pins                                     210          90
-slice              internal registers (alignment, search, bypass)                215          95
-slice              crossbar- and sequencer-facing port registers                 230          110
-flit               crossbar- and sequencer-facing port registers                 230          80
-flit               replay SRAM clock pins                                        230          80
-flit               controller-facing port registers (``ctrl_*``)                 240          90
-flit               internal registers                                            240          90
-=================  ============================================================  ===========  ============
+.. csv-table::
+   :file: clock_budget.csv
+   :header-rows: 1
+
+The table is read from ``clock_budget.csv``, which the clock check compares with flat extracted timing, so each
+figure is typed once. The last column names the sinks that each row selects.
 
 Every ``core_clk`` sink lies between 180 and 240 ps, so skew across the core domain is 60 ps against the 100 ps
 limit and the largest insertion is 240 ps against 595 ps. Within each partition the port registers lie within
