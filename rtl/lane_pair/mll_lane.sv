@@ -44,7 +44,7 @@ module mll_lane
   logic [5:0]   delay_q;
   logic [63:0]  marker_word;
   logic [63:0]  lane_q;
-  logic [63:0]  tx_q;
+  logic [63:0]  tx_inverted_q;
   logic         lane_enable_q;
   logic         lane_ok_q;
 
@@ -130,7 +130,7 @@ module mll_lane
     end else begin
       lane_q <= tx_filler;
     end
-    tx_q <= lane_q;
+    tx_inverted_q <= ~lane_q;
   end
 
   // lane status
@@ -144,7 +144,9 @@ module mll_lane
     end
   end
 
-  assign phy_tx_data = tx_q;
+  // the output register stores the complement, because the kit's scan flop has
+  // only an inverted output and the PHY output path has no room for an inverter
+  assign phy_tx_data = ~tx_inverted_q;
   assign phy_lane_enable = lane_enable_q;
   assign seq_lane_ok = lane_ok_q;
   assign seq_lane_locked = locked;
