@@ -44,5 +44,6 @@ ci-equiv: ci-place
 $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	$(MAKE) --no-print-directory early-$*
 
+# CI does not route, so the top is floorplanned on the placed partitions' abstracts
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan PARTITION_VIEW=placed

@@ -9,7 +9,8 @@ LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) mll_top
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place
 OPENROAD ?= openroad
 PICTURE_WIDTH ?= 1000
-FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl,$(wildcard flow/common/*.tcl))
+ROUTE_COMMON := flow/common/corners.tcl flow/common/clock.tcl flow/common/ports.tcl
+FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl $(ROUTE_COMMON),$(wildcard flow/common/*.tcl))
 
 # inputs of each level; a netlist given on the command line skips the synthesis target
 NETLIST_mll_flit ?= build/mll_flit/synth/synth.v
@@ -20,9 +21,12 @@ SDC_mll_lane_pair ?= constraints/mll_lane_pair/func.sdc
 SDC_mll_top ?= constraints/mll_top/func.sdc
 layout_synth = $(if $(filter command line,$(origin NETLIST_$1)),,synth-$1)
 
-# partition views read by the top
-TOP_BLOCK_LEFS := $(foreach p,$(LAYOUT_PARTITIONS),build/$p/$p.lef)
-TOP_BLOCK_LIBS := $(foreach p,$(LAYOUT_PARTITIONS),build/$p/$p_ss.lib)
+# Partition views read by the top: those of the finished layout, or with
+# PARTITION_VIEW=placed the early abstracts of the placed partitions.
+PARTITION_VIEW ?= final
+partition_view_dir = $(if $(filter placed,$(PARTITION_VIEW)),build/$1/placed,build/$1)
+TOP_BLOCK_LEFS := $(foreach p,$(LAYOUT_PARTITIONS),$(call partition_view_dir,$p)/$p.lef)
+TOP_BLOCK_LIBS := $(foreach p,$(LAYOUT_PARTITIONS),$(call partition_view_dir,$p)/$p_ss.lib)
 
 layout_env = LEVEL=$1 BUILD_DIR=build/$1 NETLIST=$(NETLIST_$1) SDC=$(SDC_$1) \
   $(if $(filter mll_top,$1),BLOCK_LEFS="$(TOP_BLOCK_LEFS)" BLOCK_LIBS="$(TOP_BLOCK_LIBS)")
@@ -67,8 +71,9 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call 
 # constraints, so that no arc counts their delay.
 define layout_abstract
 $(call layout_stamp,$1,5_abstract,build/$1/4_place.odb $(SDC_$1) flow/common/abstract.tcl,build/$1/4_place.odb)
-build/$1/$1.lef build/$1/$1_ss.lib &: build/$1/5_abstract.inputs.sha256
-	SDC_NO_DRIVERS=1 LEVEL=$1 BUILD_DIR=build/$1 ABSTRACT_SDC=$(SDC_$1) $(PNR_RUN) flow/common/abstract.tcl > build/$1/5_abstract.log 2>&1 || (tail -20 build/$1/5_abstract.log; exit 1)
+build/$1/placed/$1.lef build/$1/placed/$1_ss.lib &: build/$1/5_abstract.inputs.sha256
+	@mkdir -p build/$1/placed
+	SDC_NO_DRIVERS=1 LEVEL=$1 BUILD_DIR=build/$1/placed PLACED_ODB=build/$1/4_place.odb ABSTRACT_SDC=$(SDC_$1) $(PNR_RUN) flow/common/abstract.tcl > build/$1/5_abstract.log 2>&1 || (tail -20 build/$1/5_abstract.log; exit 1)
 endef
 
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(level))))
@@ -77,7 +82,7 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(level))))
 
 $(foreach l,$(LAYOUT_LEVELS),$(eval floorplan-$l: build/$l/1_floorplan.odb))
 $(foreach l,$(LAYOUT_LEVELS),$(eval place-$l: build/$l/4_place.odb))
-$(foreach l,$(LAYOUT_PARTITIONS),$(eval place-$l: build/$l/$l.lef))
+$(foreach l,$(LAYOUT_PARTITIONS),$(eval place-$l: build/$l/placed/$l.lef))
 
 layout: place-mll_top
 
@@ -104,3 +109,82 @@ check-floorplan: $(foreach l,$(LAYOUT_LEVELS),build/$l/4_place.odb)
 	    SETTINGS=flow/$$level/settings.tcl BLOCK_LEFS="$$(test $$level = mll_top && echo $(TOP_BLOCK_LEFS))" \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
+
+# clock tree and routing of the partitions
+PYTHON_EXE ?= python3
+KIT_GDS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS_mll_flit := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+MACRO_LEFS_mll_lane_pair := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+MACRO_GDS_mll_flit ?=
+MACRO_GDS_mll_lane_pair ?=
+# the kit's SRAM and regfile models come without a layout
+GDS_ALLOW_EMPTY ?= fake.*
+
+script_5_cts = cts
+script_6_route = route
+previous_5_cts = build/$1/4_place.odb
+previous_6_route = build/$1/5_cts.odb
+inputs_5_cts = $(ROUTE_COMMON)
+inputs_6_route = $(ROUTE_COMMON)
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(foreach stage,5_cts 6_route,$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Fill, the final database, DEF and netlist, and the GDS merged from the
+# kit's cell layouts and any macro layouts by path.
+define layout_finish
+$(call layout_stamp,$1,7_finish,build/$1/6_route.odb $(SDC_$1) flow/$1/finish.tcl flow/$1/settings.tcl \
+  $(FLOW_COMMON) $(ROUTE_COMMON),build/$1/6_route.odb)
+build/$1/final.odb build/$1/final.def build/$1/final.v &: build/$1/7_finish.inputs.sha256
+	$(call layout_env,$1) $(PNR_RUN) flow/$1/finish.tcl > build/$1/7_finish.log 2>&1 || (tail -20 build/$1/7_finish.log; exit 1)
+build/$1/final.gds: build/$1/final.def flow/common/stream.py $(MACRO_GDS_$1)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON_EXE) flow/common/stream.py $1 build/$1/final.def $$@ \
+	  $(KIT_LEFS) $(MACRO_LEFS_$1) $(KIT_GDS) $(MACRO_GDS_$1) > build/$1/7_gds.log 2>&1 || (tail -20 build/$1/7_gds.log; exit 1)
+endef
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_finish,$(level))))
+
+# Abstract and timing views of the finished partitions, one corner a
+# session, from constraints without driving cells.
+VIEW_CORNERS := ss tt ff
+
+define layout_views
+$(call layout_stamp,$1,8_views,build/$1/final.odb $(SDC_$1) flow/$1/views.tcl flow/$1/settings.tcl \
+  $(FLOW_COMMON) $(ROUTE_COMMON),build/$1/final.odb)
+build/$1/$1.lef $(foreach c,$(VIEW_CORNERS),build/$1/$1_$c.lib) &: build/$1/8_views.inputs.sha256
+	for corner in $(VIEW_CORNERS); do \
+	  SDC_NO_DRIVERS=1 VIEW_CORNER=$$$$corner $(call layout_env,$1) $(PNR_RUN) flow/$1/views.tcl \
+	    > build/$1/8_views_$$$$corner.log 2>&1 || { tail -20 build/$1/8_views_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
+
+.PHONY: $(foreach l,$(LAYOUT_PARTITIONS),cts-$l route-$l gds-$l views-$l)
+$(foreach l,$(LAYOUT_PARTITIONS),$(eval cts-$l: build/$l/5_cts.odb))
+$(foreach l,$(LAYOUT_PARTITIONS),$(eval route-$l: build/$l/6_route.odb))
+$(foreach l,$(LAYOUT_PARTITIONS),$(eval gds-$l: build/$l/final.gds build/$l/final.v))
+$(foreach l,$(LAYOUT_PARTITIONS),$(eval views-$l: build/$l/$l.lef))
+
+# pictures of the finished partitions
+define layout_route_picture
+build/$1/$1_route.png: build/$1/final.def
+	LEVEL=$1 DEF=build/$1/final.def WIDTH=$$$$(( 2 * $(PICTURE_WIDTH) )) PICTURE=build/$1/$1_route_full.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl > build/$1/picture_route.log 2>&1 \
+	  || (tail -20 build/$1/picture_route.log; exit 1)
+	$(CONVERT) build/$1/$1_route_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$$@
+endef
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_route_picture,$(level))))
+
+# The top through clock tree and global route, on the partitions' final views.
+script_6_groute = route
+previous_6_groute = build/$1/5_cts.odb
+inputs_6_groute = $(ROUTE_COMMON)
+
+$(eval $(call layout_stage,mll_top,5_cts))
+$(eval $(call layout_stage,mll_top,6_groute))
+
+.PHONY: cts-mll_top route-mll_top
+cts-mll_top: build/mll_top/5_cts.odb
+route-mll_top: build/mll_top/6_groute.odb

@@ -29,3 +29,16 @@ clock-trial-5,2026-12-20,mll_lane_pair,clock-trial,-0.2,-0.2,-51.8,,,,,08d1e2c-d
 clock-trial-6,2026-12-20,mll_lane_pair,clock-trial,7.4,0.0,-53.4,,,,,08d1e2c-dirty
 clock-trial-7,2026-12-20,mll_lane_pair,clock-trial,6.2,0.0,-53.3,,,,,08d1e2c-dirty
 clock-trial-8,2026-12-20,mll_lane_pair,clock-trial,-8.5,-55.0,-47.3,,,,,513ab11-dirty
+route-mll_lane_pair-1,2026-12-20,mll_lane_pair,route,-10.7,-991.4,6.2,0,0,1887,,f6300f3
+route-mll_lane_pair-2,2026-12-20,mll_lane_pair,route,-10.8,-1042.1,7.0,0,0,1929,,f6300f3
+route-mll_lane_pair-3,2026-12-20,mll_lane_pair,route,-11.5,-1007.9,8.0,0,0,,,f6300f3
+route-mll_lane_pair-4,2026-12-20,mll_lane_pair,route,-10.3,-980.2,8.4,0,0,1907,9926,f6300f3
+route-mll_flit-1,2026-12-20,mll_flit,route,72.1,0.0,4.7,0,0,5871,,f6300f3
+route-mll_flit-2,2026-12-20,mll_flit,route,133.0,0.0,7.6,0,0,5961,,f6300f3
+route-mll_flit-3,2026-12-20,mll_flit,route,108.1,0.0,7.6,0,0,,,f6300f3
+route-mll_flit-4,2026-12-20,mll_flit,route,91.6,0.0,7.5,0,0,,,f6300f3
+route-mll_flit-5,2026-12-20,mll_flit,route,113.3,0.0,8.6,0,0,5839,18940,f6300f3
+route-mll_top-1,2026-12-20,mll_top,groute,26.6,0.0,7.7,1,,27953,,f6300f3
+route-mll_lane_pair-5,2026-12-20,mll_lane_pair,route,-11.5,-1048.9,8.1,0,0,1906,9921,f6300f3
+route-mll_flit-6,2026-12-20,mll_flit,route,112.0,0.0,9.2,0,0,5843,18992,f6300f3
+route-mll_top-2,2026-12-20,mll_top,groute,16.9,0.0,7.4,2,,27956,,f6300f3

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/liberty.tcl
-read_db $build_dir/4_place.odb
+read_db $::env(PLACED_ODB)
 
 read_sdc $::env(ABSTRACT_SDC)
 source $flow_dir/common/rc.tcl

@@ -61,12 +61,35 @@ tapcell -distance $tap_distance \
   -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width $row_min_width
 
 # PHY and controller ports straight across from the partition pins they feed
-proc partition_pin_x {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+# ctrl_tx_ready and ctrl_rx_valid pass one reset gate at the top, so a port may
+# reach its partition pin through the inputs of the cell that drives it
+proc block_pin_x {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set box [$iterm getBBox]
       return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+proc partition_pin_x {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set x [block_pin_x $net]
+  if {$x ne {}} {
+    return $x
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set x [block_pin_x [$input getNet]]
+        if {$x ne {}} {
+          return $x
+        }
+      }
     }
   }
   error "port $port reaches no partition pin"

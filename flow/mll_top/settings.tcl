@@ -57,3 +57,18 @@ set derate 0.05
 set setup_uncertainty 30
 set wns_limit -50
 set macro_derate 0.10
+
+# clock tree
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set spine_cell BUFx12f_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_route_layers M6-M7
+set setup_margin 0
+set hold_margin 3
+set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set layer_adjustment 0.25
+set top_routing_layer M7
