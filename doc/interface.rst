@@ -24,7 +24,9 @@ Name                  Dir    Width  Clock        Description
 ``ctrl_link_up``      out    1      core_clk     the link is up (register)
 ``phy_rx_data``       in     512    core_clk     lane n on bits 64n+63 to 64n, bit 0 of a lane word earliest
 ``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
-                                                 lanes whose ``phy_lane_enable`` is high
+                                                 lanes whose ``phy_lane_enable`` is high. A lane outside the
+                                                 lane set carries zeros from the cycle after the ACTIVE
+                                                 marker until the next training starts
 ``phy_rx_lane_ok``    in     8      core_clk     PHY lane status, quasi-static
 ``phy_lane_enable``   out    8      core_clk     lane enable to the PHY (register)
 ``apb_pclk``          in     1      clock        APB clock, 100 MHz, asynchronous to ``core_clk``

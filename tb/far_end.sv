@@ -863,7 +863,7 @@ module far_end
             out_data[64*l +: 64] = filler;
         end
       end
-      tx_slot = (tx_slot + 1) % MARKER_PERIOD;
+      tx_slot = int'((longint'(marker_phase_offset) + cycle) % MARKER_PERIOD);
       for (int l = 0; l < LANES; l++)
         if (!out_enable[l])
           out_data[64*l +: 64] = '0;

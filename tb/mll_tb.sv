@@ -346,15 +346,24 @@ module mll_tb;
   longint near_sent_cycle [256];
   logic [7:0] near_count = '0;
 
-  // the round trip the near end must measure: far echo at its pins less its own marker at its
-  // pins, largest in the training, plus the 7 cycles of marker pipeline
+  // the round trip the near end must measure is the largest valid sample of the training, each the
+  // arrival of a far marker's last bit on the latest lane less the send of the marker it echoes,
+  // both at the pins, plus 7 cycles of marker pipeline
+  localparam int MARKER_PIPELINE = 7;
   int near_round_trip = 0;
+  int round_trip_samples = 0;
+  int round_trip_lane = 0;
+  logic [7:0] far_previous_echo = '0;
+  logic [63:0] rx_previous [LANES];
 
   initial void'($value$plusargs("verbose=%d", verbose));
 
   always @(posedge core_clk) begin
     logic [63:0] word;
     logic [7:0] echo;
+    logic [127:0] window;
+    bit found;
+    int sample;
     for (int l = 0; l < LANES; l++) begin
       word = phy_tx_data[64*l +: 64];
       if (core_checked && phy_lane_enable[l] === 1'b1 && word[31:0] == MARKER_SYNC) begin
@@ -362,6 +371,9 @@ module mll_tb;
           near_trainings++;
           near_training_cycle = cycle;
           near_round_trip = 0;
+          round_trip_samples = 0;
+          far_previous_echo = '0;
+          round_trip_lane = latest_up_lane(phy_lane_enable);
           near_phase = PHASE_ALIGN;
           for (int c = 0; c < 256; c++)
             near_sent_cycle[c] = -1;
@@ -379,15 +391,30 @@ module mll_tb;
         break;
       end
     end
-    for (int l = 0; l < LANES; l++) begin
-      word = phy_rx_data[64*l +: 64];
-      echo = word[62:55];
-      if (core_checked && word[31:0] == MARKER_SYNC && echo != 8'd0 && 8'(near_count - echo) < 8'd4
-          && near_sent_cycle[echo] >= 0 && near_phase != PHASE_ACTIVE) begin
-        if (int'(cycle - near_sent_cycle[echo]) > near_round_trip)
-          near_round_trip = int'(cycle - near_sent_cycle[echo]);
-        break;
+
+    // far marker ending in this word of the latest lane, at the lowest offset that matches
+    window = {phy_rx_data[64*round_trip_lane +: 64], rx_previous[round_trip_lane]};
+    for (int l = 0; l < LANES; l++)
+      rx_previous[l] = phy_rx_data[64*l +: 64];
+    found = 0;
+    for (int o = 0; o < 64 && !found; o++)
+      if (window[95 - o -: 32] == MARKER_SYNC) begin
+        word = window[127 - o -: 64];
+        found = 1;
       end
+    if (core_checked && found && near_trainings > 0) begin
+      echo = word[62:55];
+      sample = int'(cycle - near_sent_cycle[echo]) + MARKER_PIPELINE;
+      if (near_phase inside {PHASE_CHECK, PHASE_MASK, PHASE_DONE} && word[46:44] != PHASE_ALIGN
+          && echo == 8'(far_previous_echo + 8'd1) && near_sent_cycle[echo] >= 0 && 8'(near_count - echo) < 8'd4) begin
+        round_trip_samples++;
+        if (sample > near_round_trip)
+          near_round_trip = sample;
+        if (verbose)
+          note($sformatf("round trip sample %0d on lane %0d, echo %0d, near count %0d", sample,
+                         round_trip_lane, echo, near_count));
+      end
+      far_previous_echo = echo;
     end
   end
 
@@ -474,6 +501,37 @@ module mll_tb;
     link_up_before = ctrl_link_up === 1'b1;
   end
 
+  // a lane outside the lane set carries zeros from the cycle after the ACTIVE marker until the
+  // first training word of the next training
+  localparam logic [63:0] FIRST_FILLER = 64'h3F00_0000_7000_0000;
+  bit flit_mode = 0;
+  logic [7:0] flit_lanes = '0;
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    bit training_word;
+    bit active_marker;
+    training_word = 0;
+    active_marker = 0;
+    for (int l = 0; l < LANES; l++) begin
+      word = phy_tx_data[64*l +: 64];
+      if (word[31:0] == MARKER_SYNC || word == FIRST_FILLER)
+        training_word = 1;
+      if (phy_lane_enable[l] === 1'b1 && word[31:0] == MARKER_SYNC && word[46:44] == PHASE_ACTIVE)
+        active_marker = 1;
+    end
+    if (!core_checked || core_in_reset || training_word)
+      flit_mode = 0;
+    for (int l = 0; l < LANES; l++)
+      if (flit_mode && !flit_lanes[l] && phy_tx_data[64*l +: 64] !== 64'd0)
+        fail($sformatf("lane %0d is outside the lane set %02h but carries %016h", l, flit_lanes,
+                       phy_tx_data[64*l +: 64]));
+    if (core_checked && !core_in_reset && active_marker) begin
+      flit_mode = 1;
+      flit_lanes = phy_lane_enable;
+    end
+  end
+
   // the near end's accepts become safe again once its link is up
   always @(posedge core_clk)
     if (dut_accepts_droppable && ctrl_link_up === 1'b1 && !awaiting_link)
@@ -553,6 +611,7 @@ module mll_tb;
     end
     note($sformatf("link up after %0d cycles (%s), lanes %02h, %s width, far round trip %0d", cycle - start,
                    what, far.lane_set, far.half_width ? "half" : "full", far.round_trip));
+    check_round_trip();
   endtask
 
   task automatic drain(int limit = 4000);
@@ -633,8 +692,10 @@ module mll_tb;
   task automatic check_round_trip();
     logic [31:0] data;
     apb_read(REG_ROUND_TRIP, data);
-    if (data !== 32'(near_round_trip + 7))
-      fail($sformatf("ROUND_TRIP reads %0d, expected %0d from the markers at the pins", data, near_round_trip + 7));
+    if (data !== 32'(near_round_trip))
+      fail($sformatf("ROUND_TRIP reads %0d, expected %0d from the markers at the pins", data, near_round_trip));
+    else
+      note($sformatf("ROUND_TRIP reads %0d from %0d samples on lane %0d", data, round_trip_samples, round_trip_lane));
   endtask
 
   task automatic wait_link_down(int limit, string what);
@@ -696,6 +757,16 @@ module mll_tb;
 
   function automatic int flight_up(int lane);
     return up.flight + up.skew[lane] + 1 + (up.bit_offset[lane] > 0 ? 1 : 0);
+  endfunction
+
+  // lowest of the enabled lanes whose far markers arrive last
+  function automatic int latest_up_lane(logic [7:0] enabled);
+    int lane;
+    lane = -1;
+    for (int l = 0; l < LANES; l++)
+      if (enabled[l] === 1'b1 && (lane < 0 || flight_up(l) > flight_up(lane)))
+        lane = l;
+    return lane < 0 ? 0 : lane;
   endfunction
 
   // the stated bound on a retrain is 1,728 + 5L, L being 7 cycles of pipeline plus the latest
@@ -800,7 +871,6 @@ module mll_tb;
     wait_link(6000, "first training");
     far_init_expected = 0;
     check_counters_clear();
-    check_round_trip();
     to_far_on = 1;
     from_far_on = 1;
     wait_cycles(300);
@@ -910,7 +980,6 @@ module mll_tb;
     apb_read(REG_RETRAINS, data);
     if (data[15:0] != 16'd1)
       fail($sformatf("RETRAINS reads %0d after one retrain", data[15:0]));
-    check_round_trip();
     wait_cycles(500);
 
     // a second replay failure with no failing lane moves to lanes 4 to 7, a third gives up
@@ -1225,9 +1294,10 @@ module mll_tb;
       fail($sformatf("far end saw %0d CRC errors for 12 corrupted flits at half width", far.crc_errors - crc_errors));
 
     // scattered lane sets stripe the same way
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       logic [7:0] disable_mask;
-      disable_mask = i == 0 ? 8'h93 : 8'h2D;
+      logic [7:0] scattered [3] = '{8'h93, 8'h2D, 8'h1E};
+      disable_mask = scattered[i];
       apb_write(REG_LANE_DISABLE, {24'd0, disable_mask});
       request_retrain();
       wait_retrain(4000, $sformatf("retrain with LANE_DISABLE %02h", disable_mask));
@@ -1429,6 +1499,9 @@ module mll_tb;
 
   // retrains from either end while the other is idle, and a far end short of credit
   task automatic run_far_retrain();
+    int long_up_flights [4] = '{35, 55, 85, 105};
+    int long_down_flights [4] = '{24, 40, 64, 80};
+    int far_marker_slots [4] = '{23, 51, 61, 25};
     int tx;
     int rx;
     int trainings;
@@ -1494,6 +1567,16 @@ module mll_tb;
     apb_write(REG_CTRL, 32'h1);
     wait_retrain(10000, "training once CTRL.link_enable is set again");
     wait_cycles(300);
+
+    // long channels and moved far marker slots, so that the echo lags one to three markers
+    for (int i = 0; i < 4; i++) begin
+      up.flight = long_up_flights[i];
+      down.flight = long_down_flights[i];
+      far.marker_phase_offset = far_marker_slots[i];
+      retrain_both();
+      wait_retrain(6000, $sformatf("retrain with %0d cycles of flight up and %0d down", up.flight, down.flight));
+      wait_cycles(200);
+    end
     drain(6000);
   endtask
 
