@@ -2,7 +2,7 @@ LEVELS ?= mll_lane_pair mll_flit mll_top
 
 # the main partition is placed in CI
 CI_LEVEL := mll_flit
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
 CI_STEPS := bench early-mll_top early-mll_lane_pair place layout equiv early-mll_flit floorplan
