@@ -24,6 +24,11 @@ sdc = ["constraints/mll_flit/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# the other partition's memory, for the top's bench that tests this partition where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 # port budgets of the flit partition, derived in the partition budget document
 [[timing.port]]
 name = "ctrl_*"

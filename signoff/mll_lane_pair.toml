@@ -24,6 +24,11 @@ sdc = ["constraints/mll_lane_pair/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# the other partition's memory, for the top's bench that tests this partition where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
 # port budgets of the slice, derived in the partition budget document
 [[timing.port]]
 name = "phy_*"

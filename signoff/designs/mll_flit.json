@@ -77,7 +77,8 @@
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

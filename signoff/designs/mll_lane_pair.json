@@ -77,7 +77,8 @@
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {
