@@ -61,3 +61,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains during placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# marker bits 42:40 carry each lane's own number from lane_base, so the slice never
+# reads the sequencer's copy of those three bits
+[[allow]]
+what = "unread_input"
+names = ["seq_tx_info[0]", "seq_tx_info[1]", "seq_tx_info[2]"]
+reason = "marker bits 42:40 are each lane's own number, taken from lane_base in place of these bits"
