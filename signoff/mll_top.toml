@@ -60,14 +60,14 @@ reason = "in test mode the synchronizer is bypassed and each reset pin drives it
 # apb_pclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.config_request_q", "u_apb_regs.retrain_toggle_q", "u_apb_regs.status_request_q", "u_core_regs.config_acknowledge_q", "u_core_regs.status_acknowledge_q", "u_sequencer.give_up_q", "core_rst_q_n"]
-reason = "request and acknowledge toggles, the give-up level and the core reset state each enter a two-flop synchronizer of the other domain"
+from = ["u_apb_regs.config_request_q", "u_apb_regs.status_request_q", "u_core_regs.config_acknowledge_q", "u_core_regs.status_acknowledge_q", "u_sequencer.give_up_q", "core_rst_q_n"]
+reason = "request and acknowledge levels, the give-up level and the core reset state each enter a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.config_hold_q"]
-to = ["u_core_regs.config_q"]
-reason = "the configuration copy is held in the APB domain while its request toggle crosses, and the core loads it on the synchronized request edge"
+to = ["u_core_regs.config_q", "u_core_regs.retrain_q"]
+reason = "the configuration copy, with the retrain request in its top bit, is held in the APB domain while its request crosses, and the core loads it on the synchronized request edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,4 +85,15 @@ reason = "the status word is held in the core domain until the APB side takes it
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains during placement; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops are swapped in and stitched into chains during placement; the RTL carries the partitions' chains through and ties the top's own scan_out bits low"
+
+# APB data bits that no register field uses
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 15, so the upper write data is never read"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register field lies in these bits of any read word, so they always read 0"
