@@ -180,7 +180,9 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_route_picture,$(level)
 # The top through clock tree and global route, on the partitions' final views.
 script_6_groute = route
 previous_6_groute = build/$1/5_cts.odb
-inputs_6_groute = $(ROUTE_COMMON)
+TOP_SHIFT_BOUND := flow/mll_top/shift_bound.tcl
+inputs_5_cts = $(ROUTE_COMMON) $(if $(filter mll_top,$1),$(TOP_SHIFT_BOUND))
+inputs_6_groute = $(ROUTE_COMMON) $(TOP_SHIFT_BOUND)
 
 $(eval $(call layout_stage,mll_top,5_cts))
 $(eval $(call layout_stage,mll_top,6_groute))
@@ -188,3 +190,25 @@ $(eval $(call layout_stage,mll_top,6_groute))
 .PHONY: cts-mll_top route-mll_top
 cts-mll_top: build/mll_top/5_cts.odb
 route-mll_top: build/mll_top/6_groute.odb
+
+# The top's detailed route, fill and GDS, with the partitions merged in from
+# their final layouts. Detailed routing starts from the global route's database,
+# which the route stage writes only when it is clean.
+$(eval $(call layout_stamp,mll_top,6_route,build/mll_top/6_groute.odb $(SDC_mll_top) flow/mll_top/detail.tcl \
+  flow/mll_top/settings.tcl $(FLOW_COMMON) $(ROUTE_COMMON) $(TOP_SHIFT_BOUND),build/mll_top/6_groute.odb))
+build/mll_top/6_route.odb: build/mll_top/6_route.inputs.sha256
+	$(call layout_env,mll_top) $(PNR_RUN) flow/mll_top/detail.tcl > build/mll_top/6_route.log 2>&1 || (tail -20 build/mll_top/6_route.log; exit 1)
+
+MACRO_LEFS_mll_top := $(TOP_BLOCK_LEFS)
+MACRO_GDS_mll_top := $(foreach p,$(LAYOUT_PARTITIONS),build/$p/final.gds)
+$(eval $(call layout_finish,mll_top))
+
+build/mll_top/mll_top_route.png: build/mll_top/final.def
+	LEVEL=mll_top DEF=build/mll_top/final.def WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) PICTURE=build/mll_top/mll_top_route_full.png \
+	  BLOCK_LEFS="$(TOP_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
+	  > build/mll_top/picture_route.log 2>&1 || (tail -20 build/mll_top/picture_route.log; exit 1)
+	$(CONVERT) build/mll_top/mll_top_route_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@
+
+.PHONY: gds-mll_top picture-route-mll_top
+gds-mll_top: build/mll_top/final.gds build/mll_top/final.v
+picture-route-mll_top: build/mll_top/mll_top_route.png

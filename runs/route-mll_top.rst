@@ -1,87 +1,118 @@
-Clock tree and global route of the top
-======================================
+Clock tree, routing and finish of the top
+=========================================
 
-Runs route-mll_top-1 and -2 took the top from its floorplan through placement, the clock tree
-(``flow/mll_top/cts.tcl``) and global route with repair (``flow/mll_top/route.tcl``), on the partitions' final
-abstracts and SS views. Run 1 used the views of route-mll_lane_pair-4 and route-mll_flit-5, whose scan chains were
-broken, and run 2 those of route-mll_lane_pair-5 and route-mll_flit-6. The figures below are run 2's. Both ran at
-commit f6300f3 on the top's netlist from that commit (10,321 cells, 2,173 registers). Setup is timed at SS and hold
-at FF with 5% derates, on the partitions' views and the global route's parasitics. Detailed routing of the top was
-not run.
-
-At f6300f3 ``flow/mll_top/floorplan.tcl`` stops with ``port ctrl_rx_valid reaches no partition pin``, since the top
-now gates ``ctrl_rx_valid`` with the registered reset. The runs used a copy of the script under ``build/`` that
-places such a port over the partition pin one cell behind it, and ran the stages by hand with the make flow's
-settings. The floorplan script itself needs that change before ``make route-mll_top`` runs.
+The top is built on the partitions' final abstracts and timing views. Its clock tree (``flow/mll_top/cts.tcl``)
+and global route with repair (``flow/mll_top/route.tcl``) were first run in route-mll_top-1 and -2, which stopped
+at global route. Run route-mll_top-3 is the first full layout: global route, detailed route and a round of repair
+on extracted parasitics (``detail.tcl``), fill, the final database, ``final.def``, ``final.v`` and ``final.spef``
+(``finish.tcl``), and the GDS merged with the partitions' own (``flow/common/stream.py``), by ``make gds-mll_top
+THREADS=8``. Run route-mll_top-4 repeats it with hold repaired to the scan shift bound as well, after sign-off of
+run 3 found hold misses in shift. Setup is timed at SS and hold at FF with 5% derates.
 
 .. image:: route-mll_top.png
 
-The picture shows the placed top of run 2, drawn by ``flow/common/picture.tcl`` from ``6_groute.def``.
+The picture shows run 4 with its fill, drawn by ``make picture-route-mll_top`` from ``final.def``. The flit
+partition stands at the north, the four slices along the PHY edge, and the crossbar and sequencer logic in the band
+between them.
 
-Clock tree
-----------
+Runs
+----
 
-The trunk follows the clock trial: a root at the top of the crossbar band under the clock pin, two spine buffers
-above the slices, each feeding a pair of slice pins, and taps on the root for the flit partition's pin, the top's
-own registers and its clock gates. Trunk nets carry the wide rule on M2 to M7, and clocks route on M6 and M7. The
-tree builder builds the trees below the register tap, on the gates' outputs and on ``apb_pclk``.
+==================  ===========================  ==========================================================
+Run                 Commit                       Inputs
+==================  ===========================  ==========================================================
+route-mll_top-1     f6300f3                      views of route-mll_lane_pair-4 and route-mll_flit-5, whose
+                                                 scan chains were broken
+route-mll_top-2     f6300f3                      views of route-mll_lane_pair-5 and route-mll_flit-6
+route-mll_top-3     67bc69c-dirty                top netlist with the partition scan outputs and the gated
+                                                 ``ctrl_tx_ready`` and ``ctrl_rx_valid`` (10,374 cells,
+                                                 2,181 registers), views of route-mll_lane_pair-7 and
+                                                 route-mll_flit-6
+route-mll_top-4     b75af15-dirty                as run 3, with ``flow/mll_top/shift_bound.tcl`` in the
+                                                 clock tree, global route and detailed route stages
+==================  ===========================  ==========================================================
 
-Clock arrival at SS, late, from the top's ``core_clk`` pin. The partition pins come from the global route, the
-top's registers from the placement of the tree, and the rest adds each partition's own figure from its sign-off
-run (latency) or its tree stage, so those are estimates and not flat timing.
+Runs 1 and 2 used a copy of the floorplan script that placed a gated port over the partition pin one cell behind
+it. That change is now in ``flow/mll_top/floorplan.tcl``, and run 3 ran from make. Run 3 used the layout files
+of this record and the slice's flow change of route-mll_lane_pair-7, both uncommitted at the time, as did run 4.
 
-=====================================  ==================  ======================
-Sinks                                  Arrival (ps)        Clock latency budget
-=====================================  ==================  ======================
-slice clock pins                       114.7 to 122.4      120
-flit partition clock pin               77.2                150
-top's ``core_clk`` registers           193.4 to 202.9      220
-slice PHY output registers             about 188 to 201    180
-slice regfiles and other registers     about 210 to 271    210 to 230
-flit partition SRAM clock pins         about 175 to 177    230
-flit partition registers               about 219 to 246    230 to 240
-=====================================  ==================  ======================
+Routing
+-------
 
-The flit partition's pin comes 73 ps ahead of its budget because its tap hangs on the root, while its own tree
-(138 ps in sign-off, against the 80 to 90 ps planned) is deeper than planned. The slices' PHY output registers come
-up to 21 ps after the 180 ps of the budget. By these estimates every core sink lies between 175 and 271 ps, a spread
-of about 96 ps against the limit of 100 ps, and none near 595 ps.
+Detailed routing starts from the global route's database, which ``route.tcl`` writes only when no gcell edge is
+over its adjusted capacity and setup at SS is no worse than -5 ps (``groute_wns_limit``). The incremental route
+after repair left two edges a track over at the crossbar's mouth in runs 1 and 2, so the stage now routes the
+whole design once more whenever the incremental pass leaves any. In runs 3 and 4 the incremental pass left none,
+so that second route did not run. Run 3 reported::
+
+    global route: 0 gcell edges over capacity, setup WNS 20.1 ps
+    [INFO ANT-0002] Found 0 net violations.
+
+Antennas are repaired on the global route, as in the partitions. The router cleared its last violation in the
+third pass, and ``6_route_drc.rpt`` is empty. About 500 um of the trunk's wide rule was written as taper where
+it meets pins. Repair on extracted parasitics added 18 hold buffers and routed them in the same stage.
 
 Results
 -------
 
-=========================  ================  ================
-Figure                     route-mll_top-1   route-mll_top-2
-=========================  ================  ================
-WNS at SS                  +26.6 ps          +16.9 ps
-TNS at SS                  0                 0
-hold at FF                 +7.7 ps           +7.4 ps
-gcell edges over the       1, by 1 track     2, by 2 tracks
-adjusted capacity
-gcell edges over the       0                 0
-layer's tracks
-hold buffers               69 cells (0.2%)   71 cells (0.2%)
-design area                27,953 um2        27,956 um2
-=========================  ================  ================
+=========================  ================  ================  ================  ================
+Figure                     route-mll_top-2   route-mll_top-3   route-mll_top-3   route-mll_top-4
+                           global route      global route      final             final
+=========================  ================  ================  ================  ================
+WNS at SS                  +16.9 ps          +20.1 ps          +25.8 ps          +41.3 ps
+TNS at SS                  0                 0                 0                 0
+hold at FF                 +7.4 ps           +7.6 ps           +8.2 ps           +8.1 ps
+gcell edges over the       2, by 2 tracks    0                 0 at global       0 at global
+adjusted capacity                                                route             route
+router violations          not run           not run           0                 0
+hold buffers               71 cells (0.2%)   67 cells (0.1%)   85 cells (0.2%)   1,020 cells (2.2%)
+design area                27,956 um2        27,888 um2        27,883 um2        27,958 um2
+=========================  ================  ================  ================  ================
 
-The die is 366.98 x 155.25 um. The worst setup path of run 2 is the PHY output of ``u_lane_pair3``, which the
-slice alone misses by 10.9 ps::
+Route-mll_top-1 read +26.6 ps, hold +7.7 ps and one edge a track over at global route. Run 4's global route read +36.9 ps and +7.6 ps at its gate, and its detailed route ended with no violation.
 
-      16.0   16.0 ^ core_clk (in)
-      35.3   51.3 ^ trunk_root/Y (BUFx16f_ASAP7_75t_SL)
-      58.2  109.5 ^ spine_1/Y (BUFx12f_ASAP7_75t_SL)
-      12.9  122.4 ^ u_lane_pair3/core_clk (mll_lane_pair)
-     148.2  270.6 v u_lane_pair3/phy_tx_data[1] (mll_lane_pair)
-      32.0  302.6 v output1834/Y (BUFx2_ASAP7_75t_L)
-    -650.0  320.0   output external delay
-              16.9   slack (MET)
+The final figures are read after extraction in ``finish.tcl``, on the functional constraints with the shift
+bound added in run 4. The die is 366.98 x 155.25 um. With the slice's
+PHY output registers now storing the complement, the PHY output paths no longer bind at the top. In run 3 the
+worst setup path at SS ran inside the top's own logic, from ``u_lane_timing.reference_q[1]`` through the adder
+chain to ``u_lane_timing.relative_q[39]``.
 
-The top's side of the path takes 32.5 ps, against the 44 ps that the slice's output budget allows for it. In run
-1 the repair had left a ``BUFx3_ASAP7_75t_SL`` there (23.6 ps, slack +26.6 ps).
+Clock
+-----
+
+The trunk follows the clock trial: a root at the top of the crossbar band under the clock pin, two spine buffers
+above the slices, each feeding a pair of slice pins, and taps on the root for the flit partition's pin, the top's
+own registers and its clock gates. Trunk nets carry the wide rule on M2 to M7, and clocks route on M6 and M7.
+
+Clock arrival at SS, late, from the top's ``core_clk`` pin, after extraction:
+
+======================  ================  ================
+Pin                     route-mll_top-3   route-mll_top-4
+======================  ================  ================
+``u_flit/core_clk``     70.4 ps           70.5 ps
+``u_lane_pair0``        119.3 ps          119.3 ps
+``u_lane_pair1``        118.8 ps          118.8 ps
+``u_lane_pair2``        121.7 ps          121.5 ps
+``u_lane_pair3``        121.2 ps          121.3 ps
+======================  ================  ================
+
+The top's 2,068 clocked registers lie between 197.2 and 203.6 ps at placement of the tree
+(``5_cts.insertion.rpt``). The flit partition's pin stays well ahead of its 150 ps budget, since its tap hangs on
+the root.
+
+Shift hold
+----------
+
+The top's stages repaired hold on the functional constraints alone, where the PHY inputs are held 650 ps after the
+pin's edge. In scan shift every input counts from its domain's mean register clock with a minimum of 0, and
+sign-off of run 3 found 520 endpoints short of hold at FF, by up to 20.9 ps, on the paths from the PHY ports to the
+slice pins. The partitions' flows already add that bound for repair. ``flow/mll_top/shift_bound.tcl`` now adds it
+at the top, for the ``core_clk`` and ``apb_pclk`` inputs, in the stages that repair hold. Hold buffers rose from
+85 to 1,020, most of them on the PHY inputs, and the flow's timing of run 4 in shift mode at FF reads +8.1 ps at
+worst and +14.6 ps on the path that sign-off found worst.
 
 Not checked
 -----------
 
-No detailed route, extraction, flat timing or sign-off of the top was run. The figures rest on the global route
-and on the partitions' timing views, and the partition arrivals in the table above are sums of separate figures.
-The band check of the trial's global route was not run on this placement.
+The figures above are the flow's own. Sign-off of the top is recorded in the top's sign-off run record, and flat
+timing across the levels in the record of the project's own checks.

@@ -42,3 +42,22 @@ route-mll_top-1,2026-12-20,mll_top,groute,26.6,0.0,7.7,1,,27953,,f6300f3
 route-mll_lane_pair-5,2026-12-20,mll_lane_pair,route,-11.5,-1048.9,8.1,0,0,1906,9921,f6300f3
 route-mll_flit-6,2026-12-20,mll_flit,route,112.0,0.0,9.2,0,0,5843,18992,f6300f3
 route-mll_top-2,2026-12-20,mll_top,groute,16.9,0.0,7.4,2,,27956,,f6300f3
+route-mll_lane_pair-6,2026-12-20,mll_lane_pair,route,-5.4,-208.2,9.4,0,0,1895,,67bc69c
+signoff-lp-slack-1,2026-12-20,mll_lane_pair,signoff-slack,-4.9,-151.6,5.9,,,,,67bc69c
+lp-whatif-1,2026-12-20,mll_lane_pair,sizing-trial,-1.1,-1.1,,,,,,67bc69c
+route-mll_lane_pair-7,2026-12-20,mll_lane_pair,route,1.6,0.0,8.0,0,0,1899,9610,67bc69c-dirty
+signoff-lp-slack-2,2026-12-20,mll_lane_pair,signoff-slack,2.0,0.0,5.6,,,,,67bc69c-dirty
+route-mll_top-3,2026-12-20,mll_top,groute,20.1,0.0,7.6,0,,27888,,67bc69c-dirty
+route-mll_top-3,2026-12-20,mll_top,route,25.8,0.0,8.2,0,0,27883,22198,67bc69c-dirty
+signoff-mll_flit-1,2026-12-20,mll_flit,signoff,127.2,0.0,5.9,,0,2706.2,18992,67bc69c-dirty
+signoff-mll_lane_pair-1,2026-12-20,mll_lane_pair,signoff,2.0,0.0,5.6,,0,1416.8,9608,f436350-dirty
+signoff-mll_top-1,2026-12-20,mll_top,signoff,32.9,0.0,-20.9,,0,2650.6,22193,f436350-dirty
+route-mll_top-4,2026-12-20,mll_top,groute,36.9,0.0,7.6,0,,27923,,b75af15-dirty
+route-mll_top-4,2026-12-20,mll_top,route,41.3,0.0,8.1,0,0,27958,23128,b75af15-dirty
+checks-1,2026-12-20,all,checks,41.5,0.0,8.0,,,,,b75af15-dirty
+signoff-mll_flit-2,2026-12-20,mll_flit,signoff,127.2,0.0,5.9,,0,2706.2,18992,b75af15-dirty
+signoff-mll_lane_pair-2,2026-12-20,mll_lane_pair,signoff,2.0,0.0,5.6,,0,1416.8,9608,b75af15-dirty
+lp-ir-1,2026-12-20,mll_lane_pair,ir-trial,2.0,0.0,8.1,0,0,,,ee28028-dirty
+lp-ir-2,2026-12-20,mll_lane_pair,ir-trial,,,,,,,,ee28028-dirty
+lp-ir-3,2026-12-20,mll_lane_pair,ir-trial,,,,,,,,ee28028-dirty
+lp-ir-4,2026-12-20,mll_lane_pair,ir-trial,1.6,0.0,8.0,0,0,,,ee28028-dirty

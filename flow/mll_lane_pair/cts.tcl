@@ -23,6 +23,14 @@ foreach port [ports_matching {phy_tx_data* phy_lane_enable*}] {
 set phy_registers [lsort -unique $phy_registers]
 puts "PHY output registers: [llength $phy_registers]"
 
+# Scan flops are barred from sizing, so repair can never strengthen these.
+# SDFHx1's QN alone left the PHY outputs 5 ps short of their budget.
+set phy_master [[ord::get_db] findMaster $phy_register_cell]
+foreach inst $phy_registers {
+  $inst swapMaster $phy_master
+}
+detailed_placement
+
 # Roots side by side under the clock pin: one PHY branch root a lane, one
 # root for the ordinary tree and one for the clock gates. The gates hang a
 # level above the tree's leaves, so that the registers behind them land with

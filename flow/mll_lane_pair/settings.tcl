@@ -52,6 +52,7 @@ set macro_derate 0.10
 set branch_root_cell BUFx16f_ASAP7_75t_SL
 set branch_leaf_cell BUFx12f_ASAP7_75t_SL
 set branch_leaves 8
+set phy_register_cell SDFHx4_ASAP7_75t_SL
 set tree_root_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_route_layers M5-M6

@@ -97,6 +97,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl
 set_propagated_clock [all_clocks]
+source $flow_dir/mll_top/shift_bound.tcl
 
 # kit delay cells for hold repair
 unset_dont_use $hold_cells

@@ -6,6 +6,7 @@ read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/clock.tcl
 set_propagated_clock [all_clocks]
+source $flow_dir/mll_top/shift_bound.tcl
 
 # Hold repair may use the kit's delay cells, as in the partitions.
 unset_dont_use $hold_cells
@@ -24,7 +25,24 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+file delete $build_dir/6_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion.rpt
+
+# The incremental pass can leave a few gcell edges a track over the adjusted
+# capacity at the crossbar's mouth, so a full route is run once more then.
+proc overflow_edges {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+if {[overflow_edges $build_dir/6_congestion.rpt] > 0} {
+  file delete $build_dir/6_congestion.rpt
+  global_route -congestion_report_file $build_dir/6_congestion.rpt -guide_file $build_dir/6_route.guide -verbose
+}
 estimate_parasitics -global_routing
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -42,5 +60,16 @@ report_worst_slack -min -digits 1
 report_design_area
 report_hold_buffers
 
-write_db $build_dir/6_groute.odb
 write_def $build_dir/6_groute.def
+
+# detailed routing starts only from a clean global route with timing nearly met
+set overflow_edges [overflow_edges $build_dir/6_congestion.rpt]
+set wns [sta::worst_slack -max]
+puts [format "global route: %d gcell edges over capacity, setup WNS %.1f ps" $overflow_edges $wns]
+if {$overflow_edges > 0 || $wns < $groute_wns_limit} {
+  error "global route not clean enough for detailed routing"
+}
+
+repair_antennas
+check_antennas
+write_db $build_dir/6_groute.odb

@@ -72,3 +72,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # routing
 set layer_adjustment 0.25
 set top_routing_layer M7
+set groute_wns_limit -5
+set routed_hold_margin 3
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set netlist_skip_cells {FILLER* TAPCELL*}
