@@ -156,6 +156,8 @@ module far_end
   logic [7:0] last_far_credit;
   logic [7:0] last_far_ack;
   bit last_far_valid;
+  logic [7:0] credit_sent;
+  bit credit_sent_valid;
 
   typedef struct {
     logic [511:0] flit;
@@ -229,6 +231,7 @@ module far_end
       credit_history[i] = granted_total;
     end
     last_far_valid = 0;
+    credit_sent_valid = 0;
     link_inits++;
     last_init_cycle = cycle;
     note("link initialisation");
@@ -377,6 +380,11 @@ module far_end
 
     if (kind == TYPE_PAYLOAD) begin
       if (seq == expected) begin
+        // the near end can hold no credit beyond the last one this end has sent
+        if (!credit_sent_valid || 8'(credit_sent - seq) < 8'd1 || 8'(credit_sent - seq) > 8'd127) begin
+          report_error($sformatf("payload seq %0d arrived with %s", seq, credit_sent_valid ?
+                                 $sformatf("only %0d credits sent", credit_sent) : "no credit sent since initialisation"));
+        end
         if (8'(seq - last_ack_sent) > 8'd64)
           report_error($sformatf("payload seq %0d is more than 64 past the last ack sent, %0d", seq, last_ack_sent));
         if (rx_buffer.size() >= buffer_limit) begin
@@ -458,6 +466,8 @@ module far_end
       seq = 8'd0;
       payload = '0;
     end
+    credit_sent = credit;
+    credit_sent_valid = 1;
     if (kind == TYPE_PAYLOAD) begin
       tx_flit_payload = 1;
       tx_flit_index = int'(payload[31:0]);

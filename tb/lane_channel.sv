@@ -29,6 +29,8 @@ module lane_channel
   int corrupt_count = 0;
   logic [7:0] corrupt_seq = '0;
   logic [63:0] corrupt_flip = 64'h0000_0100_0000_0000;
+  // at full width, a flip over the whole flit in place of corrupt_flip
+  logic [511:0] flit_flip = '0;
   int corrupted = 0;
   int corrupted_payloads = 0;
   logic [63:0] last_corrupted_word;
@@ -69,20 +71,29 @@ module lane_channel
 
   always @(posedge clk) begin
     logic [63:0] word;
+    logic [63:0] flip [LANES];
     int lag;
     int shift;
+    for (int l = 0; l < LANES; l++)
+      flip[l] = '0;
+    word = in_data[64*header_lane +: 64];
+    if (corrupt_mode != CORRUPT_OFF && header_matches(word)) begin
+      last_corrupted_word = word;
+      if (flit_flip != '0)
+        for (int l = 0; l < LANES; l++)
+          flip[l] = flit_flip[64*l +: 64];
+      else
+        flip[header_lane] = corrupt_flip;
+      word = word ^ flip[header_lane];
+      corrupted++;
+      if (word[1:0] == TYPE_PAYLOAD)
+        corrupted_payloads++;
+      corrupt_count--;
+      if (corrupt_count <= 0)
+        corrupt_mode = CORRUPT_OFF;
+    end
     for (int l = 0; l < LANES; l++) begin
-      word = in_data[64*l +: 64];
-      if (l == header_lane && corrupt_mode != CORRUPT_OFF && header_matches(word)) begin
-        last_corrupted_word = word;
-        word = word ^ corrupt_flip;
-        corrupted++;
-        if (word[1:0] == TYPE_PAYLOAD)
-          corrupted_payloads++;
-        corrupt_count--;
-        if (corrupt_count <= 0)
-          corrupt_mode = CORRUPT_OFF;
-      end
+      word = in_data[64*l +: 64] ^ flip[l];
       word = (word & ~stuck_mask[l]) | (stuck_value[l] & stuck_mask[l]);
       for (int d = DEPTH - 1; d > 0; d--) begin
         history[l][d] = history[l][d - 1];

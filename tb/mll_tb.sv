@@ -891,6 +891,21 @@ module mll_tb;
       fail($sformatf("near end answered one corrupted payload with %0d naks, %0d replays",
                      far.naks_received - naks, far.replays - replays));
 
+    // every single bit of the CRC field and of the header, each in its own payload
+    for (int b = 0; b < 64; b++) begin
+      naks = far.naks_received;
+      up.flit_flip = '0;
+      up.flit_flip[b < 32 ? 480 + b : b - 32] = 1'b1;
+      up.corrupt_mode = up.CORRUPT_PAYLOADS;
+      up.corrupt_count = 1;
+      wait (up.corrupt_mode == up.CORRUPT_OFF);
+      wait_cycles(90);
+      if (far.naks_received != naks + 1)
+        fail($sformatf("near end answered a payload with %s bit %0d flipped with %0d naks",
+                       b < 32 ? "CRC" : "header", b % 32, far.naks_received - naks));
+    end
+    up.flit_flip = '0;
+
     // the far end's nak is lost, so the near end's replay timer must recover, no sooner than
     // REPLAY_TIMER after the last ack progress and no later than a round trip after that
     apb_read(REG_ROUND_TRIP, data);
@@ -936,6 +951,16 @@ module mll_tb;
     wait_cycles(200);
     if (far.naks_received != naks + 1)
       fail("the all-one flit was not answered with a nak");
+
+    // a good CRC with type 2'b00 or 2'b11 is a bad flit too, but not a CRC error
+    for (int i = 0; i < 2; i++) begin
+      naks = far.naks_received;
+      far.bad_flit_pattern = seal_flit({448'd0, make_header(i == 0 ? 2'b00 : 2'b11, 1'b0, 8'd0, 8'd0, 8'd0)});
+      far.insert_bad_flits = 1;
+      wait_cycles(200);
+      if (far.naks_received != naks + 1)
+        fail($sformatf("the flit of type %0d with a good CRC was not answered with a nak", i == 0 ? 0 : 3));
+    end
     apb_read(REG_CRC_ERRORS, data);
     if (data[15:0] != 16'(up.corrupted + 2))
       fail($sformatf("CRC_ERRORS reads %0d, %0d flits were corrupted", data[15:0], up.corrupted + 2));
@@ -1367,7 +1392,8 @@ module mll_tb;
     drain();
   endtask
 
-  // lane 3 disabled survives a core reset, and an APB reset leaves the link running
+  // lane 3 disabled survives a core reset, an APB reset leaves the link running, and a far end
+  // reset initialises it again
   task automatic run_apb_reset();
     logic [31:0] data;
     bit error;
@@ -1449,6 +1475,33 @@ module mll_tb;
     wait_cycles(1000);
     if (ctrl_link_up !== 1'b1 || far.trainings_started != trainings)
       fail("the APB reset disturbed the link");
+
+    // far end reset in mid-traffic
+    // Lane 0 status glitches in the same cycle, so that the near end retrains at once with a payload
+    // still held in its input register. The far end's first flits after the training fail their CRC,
+    // and the near end must wait for a good header before it sends that payload.
+    far_init_expected = 1;
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    @(negedge core_clk);
+    far_rst_n = 0;
+    phy_rx_lane_ok[0] = 0;
+    wait_cycles(4);
+    @(negedge core_clk);
+    far_rst_n = 1;
+    far.bad_flit_pattern = '1;
+    far.insert_bad_flits = 6;
+    wait_cycles(8);
+    phy_rx_lane_ok[0] = 1;
+    wait_link(8000, "training after a far end reset");
+    far_init_expected = 0;
+    if (far.link_inits == 0)
+      fail("far end did not initialise its link state after its reset");
+    expect_lanes(8'hFF, 0);
+    if (far.first_far_credit != 8'(regs.credit_init))
+      fail($sformatf("near end granted %0d credits after the far end reset, CREDIT_INIT is %0d",
+                     far.first_far_credit, regs.credit_init));
+    wait_cycles(300);
     drain();
   endtask
 
@@ -1495,6 +1548,17 @@ module mll_tb;
         fail($sformatf("receive latency varies from %0d to %0d", rx_latency_min, rx_latency_max));
     end
     drain();
+
+    // every bit offset on both lanes of every slice, four of each a training, idle link
+    for (int step = 0; step < 16; step++) begin
+      for (int l = 0; l < LANES; l++) begin
+        up.bit_offset[l] = (step + 16 * (l / 2) + 8 * (l % 2)) % 64;
+        up.skew[l] = 0;
+      end
+      retrain_both();
+      wait_retrain(6000, $sformatf("retrain with bit offsets from %0d", step));
+      expect_lanes(8'hFF, 0);
+    end
   endtask
 
   // retrains from either end while the other is idle, and a far end short of credit

@@ -70,7 +70,8 @@
       "+test=skew_deskew",
       "+test=apb_reset",
       "+test=offsets",
-      "+test=far_retrain"
+      "+test=far_retrain",
+      "+test=lane_drop"
     ],
     "instance": "dut.u_flit"
   },
