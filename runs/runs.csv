@@ -61,3 +61,8 @@ lp-ir-1,2026-12-20,mll_lane_pair,ir-trial,2.0,0.0,8.1,0,0,,,ee28028-dirty
 lp-ir-2,2026-12-20,mll_lane_pair,ir-trial,,,,,,,,ee28028-dirty
 lp-ir-3,2026-12-20,mll_lane_pair,ir-trial,,,,,,,,ee28028-dirty
 lp-ir-4,2026-12-20,mll_lane_pair,ir-trial,1.6,0.0,8.0,0,0,,,ee28028-dirty
+signoff-mll_top-2,2026-12-20,mll_top,signoff,34.3,0.0,5.7,,0,2725.6,23123,ee28028-dirty
+signoff-mll_flit-3,2026-12-20,mll_flit,signoff,127.2,0.0,5.9,,0,2706.2,18992,fe3bb08-dirty
+signoff-mll_lane_pair-3,2026-12-20,mll_lane_pair,signoff,2.0,0.0,5.6,,0,1416.8,9608,fe3bb08-dirty
+signoff-top-logic-1,2026-12-20,mll_top,signoff-logic,,,,,,,,fe3bb08-dirty
+ir-top-1,2026-12-20,mll_top,groute,35.4,0.0,,1,,,,f0d1751-dirty
