@@ -96,9 +96,9 @@ Pin                     route-mll_top-3   route-mll_top-4
 ``u_lane_pair3``        121.2 ps          121.3 ps
 ======================  ================  ================
 
-The top's 2,068 clocked registers lie between 197.2 and 203.6 ps at placement of the tree
-(``5_cts.insertion.rpt``). The flit partition's pin stays well ahead of its 150 ps budget, since its tap hangs on
-the root.
+In flat timing of run 4 (checks-1) the top's own ``core_clk`` registers arrive at 169.2 to 176.8 ps, about 45 ps
+before the 220 ps of the clock latency budget. The flit partition's pin stays well ahead of its 150 ps budget,
+since its tap hangs on the root.
 
 Shift hold
 ----------
@@ -108,11 +108,12 @@ pin's edge. In scan shift every input counts from its domain's mean register clo
 sign-off of run 3 found 520 endpoints short of hold at FF, by up to 20.9 ps, on the paths from the PHY ports to the
 slice pins. The partitions' flows already add that bound for repair. ``flow/mll_top/shift_bound.tcl`` now adds it
 at the top, for the ``core_clk`` and ``apb_pclk`` inputs, in the stages that repair hold. Hold buffers rose from
-85 to 1,020, most of them on the PHY inputs, and the flow's timing of run 4 in shift mode at FF reads +8.1 ps at
-worst and +14.6 ps on the path that sign-off found worst.
+85 to 1,020, three of them on the path from ``phy_rx_lane_ok[5]``. The flow's timing of run 4 in shift mode at FF
+reads +8.1 ps at worst and +14.6 ps on the path that sign-off found worst.
 
 Not checked
 -----------
 
-The figures above are the flow's own. Sign-off of the top is recorded in the top's sign-off run record, and flat
-timing across the levels in the record of the project's own checks.
+The figures above are the flow's own. Sign-off of runs 3 and 4 is recorded in the top's sign-off run record, and
+flat timing across the levels in the record of the project's own checks. The static drop of run 4 (2.15% against
+2%) calls for a denser M7 over the partitions, which was not tried.

@@ -1,12 +1,12 @@
 Sign-off of the flit partition
 ==============================
 
-Runs signoff-mll_flit-1 and -2 are whole sign-offs of ``mll_flit`` by ``signoff run signoff/mll_flit.toml``
+Runs signoff-mll_flit-1 to -3 are whole sign-offs of ``mll_flit`` by ``signoff run signoff/mll_flit.toml``
 into ``build/signoff/mll_flit-final``. Both judged the layout of route-mll_flit-6 (``final.def``,
 ``final.gds``), which make found unchanged, since no input of the partition has changed since that run. Run 1 ran
-at commit 67bc69c and run 2 at b75af15, which gives each partition's configuration the other partition's memory
-model. Both working trees held uncommitted layout files of the slice and the top, so the runs are recorded as
--dirty. Each took five to six minutes.
+at commit 67bc69c, run 2 at b75af15, which gives each partition's configuration the other partition's memory
+model, and run 3 at fe3bb08 with the pending list of this record. Every working tree held uncommitted files (layout
+files of the slice and the top in runs 1 and 2, testbench changes in run 3), so the runs are recorded as -dirty. Each took five to six minutes.
 
 Verdict
 -------
@@ -18,6 +18,7 @@ Verdict
            sdc, constrained, exceptions; open: coverage, mutants, gatesim, power, ir, record
     run 2: SIGNOFF FAIL mll_flit-final (not signed off): 21 passed; failed: bench, coverage, gatesim, power, ir;
            open: mutants, record
+    run 3: SIGNOFF FAIL mll_flit-final (not signed off): 26 passed; failed: mutants; open: record
 
 In run 1 every check of the layout, timing and decks passed its own items, and each failed only on a row of
 ``signoff/pending`` under which nothing failed any more. The testbench did not build, because the configuration
@@ -47,15 +48,20 @@ cell area / utilization           2,706 um2 / 56.8%
 Failing items
 -------------
 
-The mutants of the partition are caught at 80% against a bar of 85%::
+In run 2 the mutants of the partition were caught at 80% against a bar of 85%::
 
     OPEN  mutants      1 of 2 items passed, 320 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
-The control draw catches 18 of 20 (bar 70%). Survivors of the draw over all modules include two bits of
-``u_tx.credit_room`` in the credit check, two syndrome bits of the receive CRC, and the reset of
-``u_tx.nak_pending`` and ``u_rx.expected_seq``. They stand in ``mutants/mutants.csv`` of the run. The record check
-stays open until a whole run is made with ``--record``.
+Survivors then included two bits of ``u_tx.credit_room`` in the credit check, two syndrome bits of the receive CRC,
+and the reset of ``u_tx.nak_pending`` and ``u_rx.expected_seq``. Run 3 ran on the testbench of the working tree,
+which held uncommitted changes, and caught 27 of 30 (90%), so its only failure is the outlived mutants row, now removed::
+
+    FAIL  mutants      2 of 3 items passed, 378 s
+            fail pending/*: nothing fails under the pending row mll_flit:mutants: remove the row
+
+Every other check of run 3 passes, the drop at 3.0 mV (0.43%) among them. The record check stays open until a
+whole run is made with ``--record``, which is the last item between this partition and a pass.
 
 Not run
 -------

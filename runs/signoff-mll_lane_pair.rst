@@ -7,9 +7,9 @@ timing views by ``make gds-mll_lane_pair views-mll_lane_pair THREADS=8`` at comm
 and again with a flow change (route-mll_lane_pair-7, 67bc69c-dirty). Each layout was judged for setup by
 ``signoff run signoff/mll_lane_pair.toml --only slack,clocks,electrical --out build/signoff-lp-slack``, and the
 second was then signed off whole by ``signoff run signoff/mll_lane_pair.toml``: signoff-mll_lane_pair-1 at
-f436350, and signoff-mll_lane_pair-2 at b75af15, which gives each partition's configuration the other partition's
-memory model. Both working trees also held the uncommitted layout files of the top. Each whole run took five
-minutes.
+f436350, signoff-mll_lane_pair-2 at b75af15, which gives each partition's configuration the other partition's
+memory model, and signoff-mll_lane_pair-3 at fe3bb08 with the pending list of this record. Every working tree held
+uncommitted files (layout files of the top, and in run 3 testbench changes). Each whole run took five minutes.
 
 PHY outputs
 -----------
@@ -65,6 +65,7 @@ Verdict
            sdc, constrained, exceptions; open: coverage, mutants, gatesim, structure, power, ir, record
     run 2: SIGNOFF FAIL mll_lane_pair-final (not signed off): 20 passed; failed: bench, coverage, gatesim, power;
            open: mutants, structure, ir, record
+    run 3: SIGNOFF FAIL mll_lane_pair-final (not signed off): 25 passed; failed: mutants; open: ir, record
 
 In run 1 every check of the layout, timing and decks passed its own items, and each failed only on a row of
 ``signoff/pending`` under which nothing failed any more. The testbench did not build, since the configuration
@@ -114,8 +115,10 @@ The mutants of the slice are caught at 80% against a bar of 85%::
     OPEN  mutants      1 of 2 items passed, 221 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
-The control draw catches 15 of 20 (bar 70%). Survivors include ``match_q`` bit 17 in the sync search's take
-condition, an inverted ``candidate_valid_q`` of lane b and a bit of the ``lowest_match`` constant.
+The control draw caught 15 of 20 (bar 70%). Survivors included ``match_q`` bit 17 in the sync search's take
+condition, an inverted ``candidate_valid_q`` of lane b and a bit of the ``lowest_match`` constant. Run 3 ran on the
+testbench of the working tree, which held uncommitted changes, and caught 28 of 30 (93%). Its mutants group fails
+only on the outlived row, now removed. The drop is the same in run 3.
 
 Structure fails on three inputs that the slice never reads::
 
