@@ -135,3 +135,13 @@ Not run
 
 Paths through the regfiles rest on their typical-only view and are estimates. The IR trials above were judged by
 the flow's analysis alone.
+
+Run 4
+-----
+
+Run 4 (``signoff run signoff/mll_lane_pair.toml --record``) wrote the slice's main figures to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL mll_lane_pair-final (not signed off): 26 passed; failed: record; open: ir
+
+The record item failed only on its pending row, now removed. Static drop stays open at 1.58% against 1%.

@@ -1,0 +1,61 @@
+name,figure,value
+mll_flit-final,bench_deskew48_rx_flits_per_kcycle,491
+mll_flit-final,bench_deskew48_tx_flits_per_kcycle,484
+mll_flit-final,bench_envelope_rx_flits_per_kcycle,1000
+mll_flit-final,bench_envelope_tx_flits_per_kcycle,1000
+mll_flit-final,bench_full_rx_flits_per_kcycle,1000
+mll_flit-final,bench_full_tx_flits_per_kcycle,1000
+mll_flit-final,bench_half_rx_flits_per_kcycle,500
+mll_flit-final,bench_half_tx_flits_per_kcycle,500
+mll_flit-final,bench_offsets0_rx_latency_cycles,7
+mll_flit-final,bench_offsets0_tx_latency_cycles,6
+mll_flit-final,bench_offsets1_rx_latency_cycles,7
+mll_flit-final,bench_offsets1_tx_latency_cycles,6
+mll_flit-final,bench_offsets2_rx_latency_cycles,7
+mll_flit-final,bench_offsets2_tx_latency_cycles,6
+mll_flit-final,bench_offsets3_rx_latency_cycles,7
+mll_flit-final,bench_offsets3_tx_latency_cycles,6
+mll_flit-final,bench_rx_latency_cycles,7
+mll_flit-final,bench_tx_latency_cycles,6
+mll_flit-final,cell_area_um2,2706.18
+mll_flit-final,core_area_um2,10284.8
+mll_flit-final,die_area_um2,10842.1
+mll_flit-final,excepted_endpoints,0
+mll_flit-final,exceptions,2
+mll_flit-final,hold_slack_ns,0.005925
+mll_flit-final,period_ns,1
+mll_flit-final,power_mw,24.8266
+mll_flit-final,setup_slack_ns,0.127161
+mll_flit-final,synth_cells,12330
+mll_flit-final,timed_endpoints,16852
+mll_flit-final,wire_length_um,210752
+mll_lane_pair-final,bench_deskew48_rx_flits_per_kcycle,491
+mll_lane_pair-final,bench_deskew48_tx_flits_per_kcycle,484
+mll_lane_pair-final,bench_envelope_rx_flits_per_kcycle,1000
+mll_lane_pair-final,bench_envelope_tx_flits_per_kcycle,1000
+mll_lane_pair-final,bench_full_rx_flits_per_kcycle,1000
+mll_lane_pair-final,bench_full_tx_flits_per_kcycle,1000
+mll_lane_pair-final,bench_half_rx_flits_per_kcycle,500
+mll_lane_pair-final,bench_half_tx_flits_per_kcycle,500
+mll_lane_pair-final,bench_offsets0_rx_latency_cycles,7
+mll_lane_pair-final,bench_offsets0_tx_latency_cycles,6
+mll_lane_pair-final,bench_offsets1_rx_latency_cycles,7
+mll_lane_pair-final,bench_offsets1_tx_latency_cycles,6
+mll_lane_pair-final,bench_offsets2_rx_latency_cycles,7
+mll_lane_pair-final,bench_offsets2_tx_latency_cycles,6
+mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
+mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
+mll_lane_pair-final,bench_rx_latency_cycles,7
+mll_lane_pair-final,bench_tx_latency_cycles,6
+mll_lane_pair-final,cell_area_um2,1416.8
+mll_lane_pair-final,core_area_um2,3306.77
+mll_lane_pair-final,die_area_um2,3574.7
+mll_lane_pair-final,excepted_endpoints,0
+mll_lane_pair-final,exceptions,2
+mll_lane_pair-final,hold_slack_ns,0.005637
+mll_lane_pair-final,period_ns,1
+mll_lane_pair-final,power_mw,19.4422
+mll_lane_pair-final,setup_slack_ns,0.002046
+mll_lane_pair-final,synth_cells,7500
+mll_lane_pair-final,timed_endpoints,9236
+mll_lane_pair-final,wire_length_um,56405.7
