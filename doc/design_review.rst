@@ -67,7 +67,10 @@ passed. The layout runs are named as in the run table, and each has its record i
      - Trial clock tree, runs clock-trial-7 and -8. At ``BYPASS_DEPTH`` 4 (run 7) the PHY output registers are
        reached at 166.8 to 171.8 ps nominal with +6.2 ps of slack, which meets the row. At ``BYPASS_DEPTH`` 8
        (run 8), the depth in use, they are reached at 180.3 to 185.3 ps with -8.5 ps of slack, which does not.
-       The data part takes 134 ps derated against the 118 ps planned. Open, see the Clock latency budget.
+       The data part takes 134 ps derated against the 118 ps planned. In the routed slice
+       (route-mll_lane_pair-7) the PHY output register stores the complement and is an ``SDFHx4``, and sign-off
+       meets ``phy_tx_data`` at SS by +2.0 ps (signoff-mll_lane_pair-3); flat extracted timing (checks-1) keeps
+       the PHY output registers within their budget row. Met, with a thin margin.
    * - DR-6
      - high
      - With 48 cycles of skew on the deskew buffer, a replay entry is held about 15 cycles at the near end, 48 in

@@ -790,5 +790,14 @@ These points of the specification are not settled by the design as built.
   unacknowledged entry. The freed entries are sent again and dropped by the far end, which is safe while no new
   payload is written during a replay (see Retry), but the pipeline model was not run with this rule.
 * The retrain bound of Retrain duration was derived for the planned phases and not again for the SELECT state.
-* The PHY output registers of a slice at ``BYPASS_DEPTH`` 8 miss their clock budget in the clock trial (Clock
-  latency budget).
+* The clock latency budget and the top's tree disagree. In flat extracted timing (run checks-1) ten rows of the
+  budget miss by more than 25 ps, with the top's own registers about 45 ps and the flit partition's clock pin
+  83 ps earlier than planned. Setup and hold pass flat, and the slices' PHY registers keep to their rows.
+* Static drop exceeds its share in the slice (1.58% against 1%) and at the top (2.12% against 2%), runs
+  signoff-mll_lane_pair-4 and signoff-mll_top-2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1d3ce92. Every later change to rtl/ needs a reason from a sign-off report, a review
+row or a failing test, named in its commit.
