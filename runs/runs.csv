@@ -68,3 +68,4 @@ signoff-top-logic-1,2026-12-20,mll_top,signoff-logic,,,,,,,,fe3bb08-dirty
 ir-top-1,2026-12-20,mll_top,groute,35.4,0.0,,1,,,,f0d1751-dirty
 signoff-mll_top-3,2026-12-20,mll_top,signoff,34.3,0.0,5.7,,0,2725.6,23123,fe3bb08-dirty
 signoff-mll_flit-5,2026-12-20,mll_flit,signoff,127.2,0.0,5.9,0,0,2706,12330,9b319f2
+signoff-mll_top-4,2026-12-20,mll_top,signoff,34.3,0.0,5.7,0,0,2726,10369,1182b69

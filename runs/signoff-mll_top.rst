@@ -117,3 +117,21 @@ Not run
 
 Flat timing across the levels is not part of this command and is recorded with the project's own checks. No fix of
 the drop was tried.
+
+Run 4
+-----
+
+Run 4 (``signoff run signoff/mll_top.toml --record``, commit 1182b69, on route-mll_top-4 inside the signed-off
+flit partition and the slice of route-mll_lane_pair-7) wrote the top's main figures to ``runs/signoff.csv`` and
+ended::
+
+    SIGNOFF FAIL mll_top-final (not signed off): 27 passed; failed: record; open: ir, levels
+
+Record failed only on its pending row, now removed. Structure and crossings pass with the configuration of
+commit 352c559. What stays open::
+
+    fail drop/VDD: 2.1194 % (at most 2), 14.8 mV at u_flit (182.655, 124.337)
+    fail drop/VSS: 2.1477 % (at most 2), 15 mV at u_lane_pair3 (322.53, 25.573)
+    fail mll_lane_pair: build/signoff/mll_lane_pair-final/report.json says FAIL
+
+Setup +34.3 ps at SS, hold +5.7 ps at FF, power 112.1 mW on the workload, and the six bench goals pass.
