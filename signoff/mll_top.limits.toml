@@ -81,3 +81,15 @@ max = 8
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 7
+
+# outline at RTL freeze: a rectangle about 3:1, long along the PHY edge, holding the
+# partitions at 52% utilization, channels of at most 12 um and the crossbar band
+[[goal]]
+figure = "die_area_um2"
+max = 67000
+
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 2.8
+max = 3.2
