@@ -18,5 +18,6 @@ help:
 	@echo "make place-LEVEL     floorplan, grid, scan and placement of a level"
 	@echo "make gds-LEVEL       clock tree, routing and GDS of a level"
 	@echo "make checks          own checks: flat timing, clock, cells, scan, X after reset"
+	@echo "make views           hand-off views of every level into build/views/LEVEL"
 	@echo "make signoff         every level from a clean build to GDS, then sign-off and own checks"
 	@echo "THREADS=$(THREADS); tool commands are in tools/tools.mk"

@@ -19,7 +19,7 @@ test:
 
 # Whole sign-off, partitions first: the top's levels check reads their runs
 # from the default folder. Each level is rebuilt to GDS by the layout targets.
-signoff: signoff-mll_top
+signoff: signoff-mll_top views
 	$(MAKE) --no-print-directory -k checks
 
 signoff-mll_top: signoff-mll_lane_pair signoff-mll_flit
