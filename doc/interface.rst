@@ -21,7 +21,8 @@ Name                  Dir    Width  Clock        Description
 ``ctrl_rx_valid``     out    1      core_clk     ``ctrl_rx_payload`` holds a payload for this cycle only, no ready
                                                  (register)
 ``ctrl_rx_payload``   out    448    core_clk     received payload, defined only with ``ctrl_rx_valid``
-``ctrl_link_up``      out    1      core_clk     the link is up (register)
+``ctrl_link_up``      out    1      core_clk     the link is up (register). Stays high through a retrain, and
+                                                 falls when the end gives up
 ``phy_rx_data``       in     512    core_clk     lane n on bits 64n+63 to 64n, bit 0 of a lane word earliest
 ``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
                                                  lanes whose ``phy_lane_enable`` is high. A lane outside the
@@ -180,7 +181,8 @@ Address  Name              Access  Domain  Reset        Fields
 0x010    ``CREDIT_INIT``   RW      APB     0x00000040   [6:0] credits granted at initialisation. A write with
                                                         bit 7 set stores 127
 0x014    ``RETRAIN``       WO      APB     0x00000000   [0] write 1 to request a retrain, reads 0
-0x018    ``IRQ_STATUS``    RW1C    APB     0x00000000   [0] link failed, set on the rise of the give-up state
+0x018    ``IRQ_STATUS``    RW1C    APB     0x00000000   [0] link failed, set on the rise of the give-up state,
+                                                        at fallback level 3 or after four failed trainings
 0x100    ``STATUS``        RO      core    0x00000070   [0] link_up, [1] half_width, [2] deskew in use,
                                                         [6:4] phase (0 to 4 as in the marker, 7 stopped),
                                                         [15:8] active lanes, [23:16] far good mask,
@@ -215,11 +217,11 @@ Controller port
 
 A payload is transferred at every rising ``core_clk`` edge at which ``ctrl_tx_valid`` and ``ctrl_tx_ready`` are both
 high. The controller holds ``ctrl_tx_valid`` and ``ctrl_tx_payload`` until the transfer. ``ctrl_tx_ready`` is low
-while ``ctrl_link_up`` is low, during every training (a retrain keeps ``ctrl_link_up`` high), while the transmit
-pipeline cannot advance, from the decision of a replay until its last read, and while the credit or replay-entry
-rule of the specification forbids a new payload. At half width it is high at
-most every second cycle. Every payload transferred is sent exactly once as a new sequence number, in the order of
-transfer, unless an initialisation that the far end asks for discards it (specification, Initialisation flag).
+while ``ctrl_link_up`` is low, during every training (a retrain keeps ``ctrl_link_up`` high until the end gives up),
+while the transmit pipeline cannot advance, from the decision of a replay until its last read, and while the credit
+or replay-entry rule of the specification forbids a new payload. At half width it is high at most every second
+cycle. Every payload transferred is sent exactly once as a new sequence number, in the order of transfer, unless an
+initialisation that the far end asks for discards it (specification, Initialisation flag).
 
 ``ctrl_rx_valid`` is high for one cycle for each accepted payload, in sequence order, and the controller must take
 it. There is no backpressure.
@@ -252,6 +254,8 @@ the transmit pipeline              held and sent after the training, never lost.
 training                           ACTIVE before completion it restarts the training.
 ``RETRAIN`` write during a core    No effect. No training is requested after the reset ends beyond the one
 reset                              that the reset itself starts.
+``RETRAIN`` request and a give-up  The request arrives in a training and is ignored, so the end stays in the
+in the same core cycle             give-up state. A later request starts a training.
 a flit with a good CRC during      Ignored: no payload, ack, nak or credit is taken. Flit reception starts only
 training                           on the word after the far end's ACTIVE marker.
 ``ctrl_tx_valid`` high during a    Ignored. ``ctrl_tx_ready`` is low, so no transfer takes place, and the
@@ -283,9 +287,51 @@ carrying it, and for the timer, the edge at which it expires. Then:
 A flit written ahead of the replay falls within the replay range, so the far end drops it as newer than expected
 and receives it again in the replay. Every entry read holds exactly what was last written for its sequence number.
 
-An ack that arrives during a replay frees entries but leaves the replay pointer where it is, so entries freed
-ahead of the pointer are still read and sent. The far end drops them as duplicates, and the replay still ends at
-``next_seq`` - 1.
+An ack A that arrives during a replay frees its entries, and when it frees the entry that the replay would read next
+it moves the replay on to A + 1, so freed entries are not read again. The replay ends there if A + 1 is
+``next_seq``. A flit already read, or already in the header stage or beyond, when the ack is taken is still sent,
+and the far end drops it as a duplicate. No payload flit whose sequence number s has ``(A - s) mod 256`` at most 63
+has its last word sampled on ``phy_tx_data`` more than N cycles after the PHY pins sample the last bit of a good
+flit carrying ack or nak A on its latest lane, with N as follows (the specification, Transmit pipeline, derives it):
+
+=====  ===========  =============
+Width  Flop bypass  Deskew buffer
+=====  ===========  =============
+full   12           14
+half   15           17
+=====  ===========  =============
+
+Give-up
+-------
+
+An end gives up at fallback level 3, when replay failures with no failing lane recur after the fallback has stepped
+to lanes 0 to 3 and then to lanes 4 to 7, or when four trainings in a row end without completing (specification,
+Fallback and Failed trainings). Both set ``IRQ_STATUS[0]``, and ``STATUS.fallback`` tells them apart. If edge G is
+the core edge of the give-up:
+
+=====================  ================================================================================
+Port or register       After the give-up at edge G
+=====================  ================================================================================
+``ctrl_link_up``       low from edge G + 1
+``ctrl_tx_ready``      low, as in every training, until a training completes
+``phy_lane_enable``    all lanes low from edge G + 1
+``seq_align_clear``    no pulse at G or after it, until a ``RETRAIN`` request or a core reset
+``STATUS``             ``link_up`` 0, ``phase`` 7, ``fallback`` 3 at fallback level 3, or 0 to 2 after
+                       four failed trainings
+``IRQ_STATUS[0]``      1 by the fourth rising ``apb_pclk`` edge after G, and ``apb_irq`` high with it
+                       while ``CTRL.irq_enable`` is 1. A write of 1 clears the bit.
+``RETRAINS``           no count at G. After four failed trainings that all timed out, 3 more than after
+                       the restart that began the first of them
+``RETRAIN``            a request starts a training, with the fallback level and the count of failed
+                       trainings at 0 (a request while ``CTRL.link_enable`` is 0 goes to IDLE)
+=====================  ================================================================================
+
+When the four failed trainings all end on the time-out, as against a far end that sends nothing, G is exactly 32,768
+cycles after the restart that began the first of them, and the other restarts fall 8,192 cycles apart between them.
+Against a far end of this design that gives up at fallback level 3 at edge F, this end's ``ctrl_link_up`` is low
+from edge F + 32,769 at the latest, and ``IRQ_STATUS[0]`` is 1 by the fourth rising ``apb_pclk`` edge after edge
+F + 32,768. An end that has given up ignores the far end, so each end that has given up needs its own ``RETRAIN``
+request or core reset.
 
 Resets
 ------

@@ -172,6 +172,24 @@ receive-side input changes the state at every edge, so rumur's stuttering
 check cannot find a stuck pipeline either. A pipeline that stops is therefore
 not detected by this model and is left to the testbench.
 
+The specification states the rule for an ack during a replay edge by edge, and
+the model runs on exactly that rule only if it does the following. It takes
+the ack in the same rule firing as the replay read of that edge and after it,
+so that the read addresses the entry at the pointer from before the ack. When
+the ack has freed that entry, the pointer moves to the entry after the ack and
+the replay ends if that is the next sequence number, while data already read
+stays in the read data register and enters R2 at the next take. It issues no
+read at an edge at which a nak or the timer starts a replay. At half width it
+issues a read at every edge at which R2 takes the previous read's data or no
+read waits, and holds the data until R2 moves, as the design does, rather than
+only at the edge before R2 moves. It asserts that no flit numbered at or
+before an ack leaves R3 more than 3 edges after the ack at full width, or 6 at
+half width. The model as written takes the ack after the read and moves the
+pointer in this way. It still issues a read at the edge at which a nak or the
+timer restarts a replay that is under way, issues every half-width read after
+a replay's first one edge later than the design, and has no assertion of the
+bound, so the results below were not run on this rule.
+
 Decisions
 ---------
 
@@ -196,9 +214,10 @@ The models fix these rules, which the plan leaves open.
        still holds. The host's receiver holds none, so its count starts at
        ``seq_credit_init``.
    * - ack during a replay
-     - When an ack frees an entry that the replay pointer has not reached,
-       the pointer moves to the first unacknowledged entry, and the replay ends
-       if none is left.
+     - An ack is taken after the read that its edge issues. When it frees the
+       entry at the replay pointer, the pointer moves to the first
+       unacknowledged entry, and the replay ends if none is left. The design
+       follows the same rule (specification, Transmit pipeline).
    * - end of a replay
      - A replay runs until its pointer reaches the current next sequence
        number, so a new payload that took a sequence number at the edge of a

@@ -155,11 +155,12 @@ progress. A nak A frees in the same way and then replays every flit from A + 1 t
 of any new payload. A nak that leaves nothing to replay only frees, and starts no replay. A nak outside the window
 is ignored whole.
 
-A replay runs until its pointer reaches the current ``next_seq``, so a payload that took its sequence number at
-the edge of the decision is replayed too. An ack that arrives during a replay frees entries but does not move the
-replay pointer. The replay then still reads and sends the freed entries, and the far end drops them as duplicates.
-This is safe because no new payload is written after the first read of a replay, so every entry read still holds
-the flit of its sequence number.
+The replay pointer names the entry that the replay reads next. A replay runs until its pointer reaches the current
+``next_seq``, so a payload that took its sequence number at the edge of the decision is replayed too. An ack A that
+arrives during a replay and frees the entry at the pointer moves the pointer to the first unacknowledged entry,
+A + 1, so the freed entries are not read again, and the replay ends if A + 1 is ``next_seq``. An ack that frees
+only entries behind the pointer leaves it where it is. Flits already read when the ack arrives are still sent, and
+the far end drops them as duplicates. Transmit pipeline gives the edges.
 
 Transmit pipeline
 ~~~~~~~~~~~~~~~~~
@@ -213,6 +214,28 @@ The replay buffer is a single-port SRAM, so a cycle writes one entry or reads on
 
 Because no new payload enters R2 from the decision of a replay until its last read, the only write a replay can
 meet is that of the payload already in R2, and the first read waits for it.
+
+An ack is taken at edge E, the edge that loads it into ``acked_through`` and loads the receive payload output
+register from the flit that carries it. At either width that is 6 edges after the PHY pins sample the flit's last
+bit on its latest lane, or 8 through the deskew buffer. Let P be the replay pointer before edge E. If a replay is
+active and no replay is decided at E, the pointer loads A + 1 at E when the ack frees entry P, that is when
+``(P - acked_through - 1) mod 256`` is at most ``(A - acked_through - 1) mod 256``, with ``acked_through`` taken
+before E. Otherwise the pointer moves as before, on by one when a read is issued at E. A nak or a timer expiry at E
+starts its replay from A + 1 in any case. The replay ends at E when the new pointer equals ``next_seq`` and no
+read data waits for R2 after E, and otherwise at the edge at which its last read enters R2.
+
+The ack removes nothing from the pipeline. A read issued at E still addresses entry P, and its data, the flits in R2
+and R3 and the words in the crossbar and slice registers are all sent, each with the header it was given as it
+entered R3. Entry P still holds its flit, because no new payload is written from the decision of a replay until its
+last read. From edge E + 1 no read addresses an entry at or before A. At full width the data of a read issued at E
+enters R2 at E + 1, and the PHY samples that flit at E + 6. At half width R2 advances at every second edge, so the
+data of a read issued at an edge at which R2 advances enters R2 two edges later, and the PHY samples the flit's
+second word at E + 9.
+
+Counted at the pins, from the edge at which the PHY samples the last bit of the flit carrying A on its latest lane,
+the last flit numbered at or before A is therefore sampled on ``phy_tx_data`` at most 6 + 6 = 12 cycles later at
+full width and 6 + 9 = 15 at half width, 2 more through the deskew buffer. The bound is reached when the ack frees
+the entry that is read at E. The Paonia-MLL interface states it for the testbench (Replay buffer access).
 
 Replay timer and failures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +398,8 @@ Each end runs the same states and sends its phase in every marker. Candidate lan
 ``LANE_DISABLE`` when the training starts, and ``phy_lane_enable`` is high for them throughout the training. A
 training starts (a restart) with a pulse on ``seq_align_clear``, the marker count back at 1 and the lane timing
 cleared. A restart while ``CTRL.link_enable`` is 0 goes to IDLE instead of ALIGN. The time-out is 8,192 cycles
-from the restart.
+from the restart. A training that ends in a restart before it completes has failed, and the fourth failed training
+in a row ends in FAILED instead (Failed trainings).
 
 =========  ======  ============================================================================================
 State      Sends   Exit
@@ -403,7 +427,8 @@ DONE       DONE    To ACTIVE at the first far marker with phase DONE or ACTIVE, 
 ACTIVE     DONE,   One marker with phase ACTIVE at the next marker slot, and flits from the cycle after it.
            ACTIVE  Restart on any cause in Entry from ACTIVE. Before completion, restart also on the time-out
                    or on a far marker with phase ALIGN or CHECK.
-FAILED     none    The end has given up. To ALIGN on a ``RETRAIN`` request, or to IDLE on a core reset.
+FAILED     none    The end has given up, at fallback level 3 or after four failed trainings, and ignores far
+                   markers. To ALIGN on a ``RETRAIN`` request, or to IDLE on a core reset.
 =========  ======  ============================================================================================
 
 Receive flit mode starts on the word after an ACTIVE marker that arrives on every lane of the set at once, after
@@ -460,8 +485,8 @@ A running end enters training (ALIGN) when any of these happens:
 * two markers arrive on a lane in use a whole number of marker periods apart with no good flit received between
   them, which is how an end learns that the far end is training.
 
-A retrain keeps the link state and ``ctrl_link_up`` stays high. When it completes, the transmitter replays every
-flit from ``acked_through`` + 1. ``CTRL.link_enable`` at 0 does not stop a running link.
+A retrain keeps the link state, and ``ctrl_link_up`` stays high unless the end gives up. When it completes, the
+transmitter replays every flit from ``acked_through`` + 1. ``CTRL.link_enable`` at 0 does not stop a running link.
 
 Configuration reaches the sequencer at different times. ``LANE_DISABLE`` is latched at every restart,
 ``REPLAY_TIMER`` on entry to ACTIVE (with the round trip of that training) and ``CREDIT_INIT`` at every
@@ -477,7 +502,8 @@ lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0). Both ends theref
 shared, and their levels agree even when only one end saw the replay failures. The level then narrows G.
 
 A level above 0 that leaves fewer than four lanes, in G at MASK or in G and F at SELECT, counts as a failed step.
-The level rises in the same way and the training restarts. At level 0, too few lanes only restart the training.
+The level rises in the same way and the training restarts. At level 0, too few lanes only restart the training,
+and the restart counts as a failed training.
 
 =====  ===============================================================================================
 Level  Effect
@@ -492,32 +518,100 @@ Level  Effect
 
 The level returns to 0 after 65,536 cycles in ACTIVE without a retrain.
 
+Failed trainings
+~~~~~~~~~~~~~~~~
+
+A training fails when it ends in a restart before it completes, whatever the cause: the time-out, too few lanes at
+level 0, a far marker that ends DONE, or any cause in ACTIVE before completion. A restart from a completed link,
+from IDLE or from FAILED begins a training and ends none. The sequencer counts failed trainings in a row in a 2-bit
+count. The count returns to 0 when a training completes, while the sequencer is in IDLE or FAILED, and at a core
+reset, and nothing else clears it.
+
+The restart that would end the fourth failed training in a row goes to FAILED instead of ALIGN. It pulses no
+``seq_align_clear`` and does not count in ``RETRAINS``. With ``CTRL.link_enable`` at 0 it goes to IDLE, as every
+restart does. The end then gives up as at fallback level 3: ``phy_lane_enable`` and ``ctrl_link_up`` go low,
+``STATUS.phase`` reads 7 and ``IRQ_STATUS[0]`` is set. The fallback level keeps its value, so ``STATUS.fallback``
+reads 0 to 2 after this give-up and 3 after the fallback's. Only a ``RETRAIN`` request or a core reset starts a
+training again, with the count at 0.
+
+The rule covers a far end that has given up, is held in reset or in IDLE, or has lost its lanes. A training
+completes only on the far end's ACTIVE marker, so once the far end sends no more markers, every training of this end
+that has not yet received that marker fails. Each failed training lasts at most 8,192 cycles, so this end gives up
+at most 32,768 cycles after its last restart before the far end fell silent. A far end of this design that gives up
+at fallback level 3 does so in CHECK, MASK or SELECT, before it sends a DONE marker, while this end is in the same
+training. Against such a far end giving up at edge F, this end gives up by F + 32,768. When all four trainings end
+on the time-out, as they do against a far end that sends nothing, the restarts fall at R, R + 8,192, R + 16,384 and
+R + 24,576, and the give-up is at edge G = R + 32,768 exactly. Until G every training keeps the link state, and
+``ctrl_link_up`` stays high if the link was up.
+
+What the ports and registers show after the give-up at edge G is given in the Paonia-MLL interface, section Give-up.
+
+An end in ACTIVE learns that the far end has stopped only when ``phy_rx_lane_ok`` falls on a lane in use, when
+replays fail, which needs unacknowledged payloads, or from the far end's markers. A link that carries no payloads
+and whose PHY keeps its lane status high therefore stays up, and the count starts with the first training after one
+of these events. The count also runs in the first training after a core reset. Software that cannot release the two
+ends within 32,768 cycles of each other holds ``CTRL.link_enable`` at 0 until the far end is ready, or writes
+``RETRAIN`` after the interrupt.
+
 Retrain duration
 ~~~~~~~~~~~~~~~~
 
-Let L be the one-way marker latency on the latest lane, from the sequencer deciding to send a marker to the far
-sequencer registering ``seq_marker_seen``. It is about 7 cycles of pipeline plus flight and skew. Each marker waits up
-to 63 cycles for its slot. Counted from the cycle in which the first end enters training:
+The bound follows from the sequencer's states and counters: a marker slot every 64 cycles, 256 cycles in ALIGN after
+the first lock when a lane does not lock, 1,024 cycles of CHECK, one cycle of SELECT, and the ACTIVE marker in the
+first slot after entry to ACTIVE, never at the entry edge itself. Every other marker waits up to 63 cycles for its
+slot, and the ACTIVE marker up to 64.
 
-=========================================================================  ===================
-Event, worst case                                                          Cycle at most
-=========================================================================  ===================
-first marker of the first end (A)                                          63
-far end (B) has two markers 64 apart and enters training                   127 + L
-A locks on B's second marker                                               254 + 2L
-A leaves ALIGN (four periods after first lock, with a lane that fails)      510 + 2L
-A leaves CHECK                                                             1,534 + 2L
-A enters DONE on B's MASK marker; B enters DONE on A's MASK marker         1,598 + 2L, 1,597 + 3L
-A enters ACTIVE on B's DONE marker; B on A's DONE marker                   1,660 + 4L, 1,661 + 3L
-B receives A's ACTIVE marker; A receives B's                               1,723 + 5L, 1,724 + 4L
-=========================================================================  ===================
+L is the one-way marker latency, from the edge at which an end's sequencer decides to send a marker to the edge at
+which the far end's state can change on it. On the latest lane L = 8 + f. Four cycles take the marker from the
+sequencer register through the slice's control register, lane register and output register to the edge at which the
+PHY samples it on ``phy_tx_data``. f is the flight from that edge to the edge at which the far end's input register
+samples the marker's last bit, bit offset and skew included, and is 0 when the pins are wired directly. Four more
+cycles take it through the alignment register, the marker register (``seq_marker_seen``) and the far-marker register
+to the state register. A lock and the stale check of Entry from ACTIVE act after the same L. L is the larger of the
+two directions.
 
-A retrain is therefore complete at both ends within 1,728 + 5L cycles, which is 2,048 cycles for L up to 64. The
-bound includes a lane that never locks. The 8,192-cycle time-out is four times this bound.
+Counted from edge S, the restart of the end that enters training first (A), with a lane that never locks at either
+end:
 
-The table follows the phases as planned. The one-cycle SELECT state before DONE can move a DONE marker to the next
-slot, 64 cycles later, and the bound has not been derived again for the sequencer as built. The time-out keeps a
-factor of about four over it either way.
+==========================================================================  ========================
+Event, worst case                                                           Cycle at most
+==========================================================================  ========================
+A decides its first marker                                                  63
+B enters training on A's second marker, or on its third (see below)         132 + L
+B decides its second marker                                                 259 + L
+A leaves ALIGN, 256 cycles after locking on B's second marker               515 + 2L
+B leaves ALIGN, 256 cycles after locking on A's markers                     516 + L
+A leaves CHECK after 1,024 cycles; B leaves CHECK                           1,539 + 2L, 1,540 + L
+A decides its first MASK marker; B its first                                1,602 + 2L, 1,603 + L
+A enters SELECT on B's MASK marker, and DONE one cycle later                1,603 + 2L, 1,604 + 2L
+B enters SELECT on A's MASK marker, and DONE one cycle later                1,602 + 3L, 1,603 + 3L
+B decides its first DONE marker; A its first DONE or ACTIVE marker          1,666 + 3L, 1,667 + 2L
+A enters ACTIVE on B's DONE marker; B on A's                                1,666 + 4L, 1,667 + 3L
+A decides its ACTIVE marker; B its own                                      1,730 + 4L, 1,731 + 3L
+B completes on A's ACTIVE marker; A on B's (deskew buffer included)         1,732 + 5L, 1,733 + 4L
+==========================================================================  ========================
+
+B enters training when two of A's markers reach a lane in use one period apart with no good flit received between
+them. B's sequencer can take A's last flit as good up to 10 + f cycles after S, or 12 + f through the deskew buffer.
+If A decides its first marker within 4 cycles of S, that flit can clear the check after the first marker, and B
+enters on A's third marker, by 132 + L, and otherwise on the second, by 127 + L. An end that reaches MASK or DONE
+after the far end's markers of that phase have begun waits at most one period for the next one, and every row takes
+the later of the two cases. An end in DONE enters ACTIVE and completes on the same ACTIVE marker, one cycle later
+than an end already in ACTIVE, and the deskew buffer adds 2 cycles, so the last row allows 2.
+
+Both ends therefore complete within 1,732 + 5L cycles of S, which is 1,772 cycles with the pins wired directly and
+2,052 at L = 64. The bound includes a lane that never locks. The 8,192-cycle time-out is four times this bound, and
+a training that has not completed 8,192 cycles after its own restart is restarted then and counts as a failed
+training. The bound holds for a far end that acts on a marker within 4 cycles of sampling it and sends within 4
+cycles of deciding to, as this design does. It also assumes that no flit B sends after S carries the sync pattern at
+any offset of a lane word, because a match there holds A's search for one period, 64 cycles more.
+
+A testbench asserts the bound between these events. S is the edge before the first end's ``seq_align_clear`` pulse,
+which is high in the cycle after S, and the PHY samples that end's first training word at S + 4 on every enabled
+lane (a marker with count 1, or the filler word 0x3F00000070000000). An end of this design has completed no later
+than 6 edges after its PHY input samples the last bit of the far end's ACTIVE marker on the latest lane of the lane
+set: 4 on the flop bypass when it is already in ACTIVE, 5 when it is still in DONE, and 6 through the deskew buffer.
+The testbench takes that edge plus 6 at each end and asserts that the later of the two is at most S + 1,732 + 5L.
 
 Latency
 -------
@@ -782,14 +876,6 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* When one end gives up (FAILED), the other end is left in its training. It restarts every 8,192 cycles on the
-  time-out with ``ctrl_link_up`` still high, because a retrain keeps the link state and only an initialisation
-  drops ``ctrl_link_up``. Its controller sees a link that is up but takes no payload, and this end raises no
-  interrupt.
-* An ack during a replay does not move the replay pointer, where the protocol models move it to the first
-  unacknowledged entry. The freed entries are sent again and dropped by the far end, which is safe while no new
-  payload is written during a replay (see Retry), but the pipeline model was not run with this rule.
-* The retrain bound of Retrain duration was derived for the planned phases and not again for the SELECT state.
 * The clock latency budget and the top's tree disagree. In flat extracted timing (run checks-1) ten rows of the
   budget miss by more than 25 ps, with the top's own registers about 45 ps and the flit partition's clock pin
   83 ps earlier than planned. Setup and hold pass flat, and the slices' PHY registers keep to their rows.
