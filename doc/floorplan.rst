@@ -20,7 +20,9 @@ margins are 1.08 um (four rows) on every side.
 The flit partition has a fixed core height: the SRAM's 46.8 um, its 2 um halo and at least four rows above it,
 which is 49.95 um (185 rows). The rows above the SRAMs run the full width of the core. Without them the rows would
 end at the SRAMs, and a tool that takes the core from the rows would see a core without the SRAMs and read 76%.
-The width follows from the area. The slice is sized at a width-to-height ratio of 2.
+The width follows from the area. The slice is sized at a width-to-height ratio of 3, because four slices and
+three channels set the top's width and the top must be about three times as wide as it is high. Its regfiles fill
+the core height but for 5.2 um, which leaves eleven full-width rows under their halos.
 
 The top's outline follows from the partitions' abstracts. Its width is four slices and three channels, and its
 height is the PHY strip, a slice, the crossbar band, the flit partition and the controller strip.
@@ -29,20 +31,23 @@ height is the PHY strip, a slice, the crossbar band, the flit partition and the 
 Level                           Area at the floorplan                Core (um)             Die (um)            Run
 ==============================  ===================================  ====================  ==================  =======================
 ``mll_flit``                    2,235 um2 cells, 3,112 um2 SRAMs     205.90 x 49.95        208.06 x 52.11      place-mll_flit-3
-``mll_lane_pair``, depth 8      7,738 cells, 468 um2 regfiles        81.54 x 40.77         83.70 x 42.93       groute-mll_top-5
+``mll_lane_pair``, depth 8      1,251 um2 cells, 468 um2 regfiles    99.58 x 33.21         101.74 x 35.37      place-mll_lane_pair-5
 ``mll_lane_pair``, depth 4      1,009 um2 cells, 468 um2 regfiles    75.11 x 37.80         77.27 x 39.96       place-mll_lane_pair-4
 ``mll_top``, depth 8            4 x 83.70 + 3 x 10 wide,             about 364.8 x 153.1   366.98 x 155.25     groute-mll_top-5
                                 4 + 42.93 + 50 + 52.11 + 4 high
 ==============================  ===================================  ====================  ==================  =======================
 
-``BYPASS_DEPTH`` is 8, so the depth-8 rows are the design as built. The depth-4 slice is kept because the
-placement and the clock trial of depth 4 were run on it. The cell area of the depth-8 slice at its floorplan was
-not recorded.
+``BYPASS_DEPTH`` is 8, so the depth-8 rows are the design as built. The depth-4 slice is kept because the placement
+and the clock trial of depth 4 were run on it. The depth-8 slice was routed and judged by sign-off on this outline
+in route-mll_lane_pair-9 and signoff-mll_lane_pair-5, with a die of 3,598 um2 against the limit of 3,750 um2. The
+top's row is still that of the former slice outline (83.70 x 42.93 um, ratio 2). On the new slice the same rule
+gives a top of about 439.1 x 147.7 um, a ratio of 3.0, which has not yet been built.
 
-The 3:1 aspect ratio of the requirements is not reached: the die is 2.4:1. The partitions synthesise at about half
-their planned cell counts (12,332 and 7,738 cells against 22,000 and 18,000, run synth-2), so the slice is 84 um
-wide instead of 111 um. The band keeps its 50 um, because the 1,024 crossing wires set it and not the cell count,
-and the flit partition's height is set by its SRAM. The outline is derived again from every new netlist.
+The 3:1 aspect ratio of the requirements is not reached by the top as built (groute-mll_top-5): its die is 2.4:1.
+The partitions synthesise at about half their planned cell counts (12,332 and 7,738 cells against 22,000 and
+18,000, run synth-2), so the slice is 84 um wide instead of 111 um. The band keeps its 50 um, because the 1,024
+crossing wires set it and not the cell count, and the flit partition's height is set by its SRAM. The outline is
+derived again from every new netlist.
 
 Top regions
 -----------
@@ -121,14 +126,23 @@ Power grid
 Layer    Width (um)      Pitch (um)  Levels        Use
 =======  ==============  ==========  ============  =============================================
 M1, M2   0.018           0.54        all           rails on the rows
-M5       0.12            5.4         all           vertical straps, joined to the rails and to
-                                                   the memories' M4 supply bars
-M6       0.288           5.4         all           horizontal straps, the partitions' supply pins
+M5       0.12            5.4         all           vertical straps, joined to the rails and, in
+                                                   the flit partition, to the SRAMs' M4 supply bars
+M5       0.216           1.08        slice         vertical straps over the regfiles, joined to
+                                                   their M4 supply bars and to M6
+M6       0.288           5.4         all           horizontal straps, the partitions' supply pins;
+                                                   in the slice 2.7 um apart
 M7       0.544           10.8        top           vertical straps over the whole die, joined to
                                                    the partitions' M6 pins
 M8, M9   1.6             10.0        top           mesh; the M9 straps are the top's supply pins,
                                                    where the bumps land
 =======  ==============  ==========  ============  =============================================
+
+In the slice, each regfile draws about 10.7 mA a net at the workload, which one 0.12 um strap a net could not carry
+into its 0.096 um M4 bars (1.58% of drop, signoff-mll_lane_pair-4). The regfile straps are 0.216 um wide, so that
+each M4-M5 via is the kit's bar cut. The rows beside a regfile end at its halo, and where no regular strap pair
+stands within 1.08 um of that end, an extra pair is set 0.3 um inside it (beside lane b's regfile in the outline as
+built). The slice's static drop is then 0.34% on each rail (signoff-mll_lane_pair-5).
 
 The top's M5 and M6 straps stop at the partitions, whose abstracts block M1 to M6. Vias above M6 are given a cut
 pitch, because the default arrays break the cut spacing rules: 0.078 um between M6 and M7 and between M7 and M8,

@@ -11,8 +11,8 @@ slack,clocks,electrical,placement,macros,grid,routing`` into ``build/signoff-mll
 
 .. image:: route-mll_lane_pair.png
 
-The picture shows run 5 with its fill, drawn by ``make build/mll_lane_pair/mll_lane_pair_route.png`` from
-``final.def``. The deskew regfiles stand in the north corners.
+The picture is drawn by ``make build/mll_lane_pair/mll_lane_pair_route.png`` from ``final.def`` and now shows
+route-mll_lane_pair-9, on the outline of ratio 3. The deskew regfiles stand in the north corners.
 
 Clock tree
 ----------

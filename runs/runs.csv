@@ -69,3 +69,8 @@ ir-top-1,2026-12-20,mll_top,groute,35.4,0.0,,1,,,,f0d1751-dirty
 signoff-mll_top-3,2026-12-20,mll_top,signoff,34.3,0.0,5.7,,0,2725.6,23123,fe3bb08-dirty
 signoff-mll_flit-5,2026-12-20,mll_flit,signoff,127.2,0.0,5.9,0,0,2706,12330,9b319f2
 signoff-mll_top-4,2026-12-20,mll_top,signoff,34.3,0.0,5.7,0,0,2726,10369,1182b69
+place-mll_lane_pair-5,2026-12-20,mll_lane_pair,place,58.1,0.0,-12.5,0.0994,,1809,8349,514a80a-dirty
+route-mll_lane_pair-8,2026-12-20,mll_lane_pair,route,1.7,0.0,8.2,0,0,1907,,514a80a-dirty
+lp-ir-5,2026-12-20,mll_lane_pair,ir-trial,1.8,0.0,8.1,0,0,,,514a80a-dirty
+route-mll_lane_pair-9,2026-12-20,mll_lane_pair,route,1.8,0.0,8.1,0,0,1907,9682,514a80a-dirty
+signoff-mll_lane_pair-5,2026-12-20,mll_lane_pair,signoff,2.1,0.0,2.2,0,0,1426,9682,514a80a-dirty

@@ -47,18 +47,18 @@ mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
 mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
 mll_lane_pair-final,bench_rx_latency_cycles,7
 mll_lane_pair-final,bench_tx_latency_cycles,6
-mll_lane_pair-final,cell_area_um2,1416.8
-mll_lane_pair-final,core_area_um2,3306.77
-mll_lane_pair-final,die_area_um2,3574.7
+mll_lane_pair-final,cell_area_um2,1426.19
+mll_lane_pair-final,core_area_um2,3306.92
+mll_lane_pair-final,die_area_um2,3598.4
 mll_lane_pair-final,excepted_endpoints,0
 mll_lane_pair-final,exceptions,2
-mll_lane_pair-final,hold_slack_ns,0.005637
+mll_lane_pair-final,hold_slack_ns,0.002202
 mll_lane_pair-final,period_ns,1
-mll_lane_pair-final,power_mw,19.4422
-mll_lane_pair-final,setup_slack_ns,0.002046
+mll_lane_pair-final,power_mw,19.4592
+mll_lane_pair-final,setup_slack_ns,0.002061
 mll_lane_pair-final,synth_cells,7500
 mll_lane_pair-final,timed_endpoints,9236
-mll_lane_pair-final,wire_length_um,56405.7
+mll_lane_pair-final,wire_length_um,58695.4
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_top-final,bench_envelope_rx_flits_per_kcycle,1000

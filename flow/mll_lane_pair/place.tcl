@@ -32,6 +32,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# PHY output margin against the output budget
+report_checks -path_delay max -to [get_ports {phy_tx_data[*]}] -fields {slew cap} -digits 1 -format full_clock_expanded
+
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
 

@@ -5,7 +5,7 @@ set block_libs {}
 
 # floorplan
 set utilisation 0.52
-set aspect 2.0
+set aspect 3.0
 set core_margin 1.08
 set macro_halo 2.0
 set tap_distance 25
@@ -28,7 +28,11 @@ set pin_order {phy_rx_data 64 phy_tx_data 64 xbar_tx_data 64 xbar_rx_data 64}
 # power grid
 set grid_top_layer M6
 set m5_pitch 5.4
-set m6_pitch 5.4
+set m5_offset 0.3
+set m6_pitch 2.7
+set row_end_inset 0.3
+set row_end_gap 1.08
+set regfile_m5_pitch 1.08
 
 # routing
 set signal_layers M2-M6
