@@ -22,7 +22,7 @@ Name                  Dir    Width  Clock        Description
                                                  (register)
 ``ctrl_rx_payload``   out    448    core_clk     received payload, defined only with ``ctrl_rx_valid``
 ``ctrl_link_up``      out    1      core_clk     the link is up (register). Stays high through a retrain, and
-                                                 falls when the end gives up
+                                                 falls when the end gives up or a restart goes to IDLE
 ``phy_rx_data``       in     512    core_clk     lane n on bits 64n+63 to 64n, bit 0 of a lane word earliest
 ``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
                                                  lanes whose ``phy_lane_enable`` is high. A lane outside the
@@ -251,7 +251,9 @@ the transmit pipeline              held and sent after the training, never lost.
                                    the training completes, every flit from ``acked_through`` + 1 is replayed
                                    first, then the held payloads enter the header stage in order.
 ``RETRAIN`` write during a         Ignored from ALIGN to DONE, and the running training continues. In
-training                           ACTIVE before completion it restarts the training.
+training                           ACTIVE before completion it restarts the training, and that restart ends a
+                                   failed training: with three failed trainings already counted, the end
+                                   gives up instead (specification, Failed trainings).
 ``RETRAIN`` write during a core    No effect. No training is requested after the reset ends beyond the one
 reset                              that the reset itself starts.
 ``RETRAIN`` request and a give-up  The request arrives in a training and is ignored, so the end stays in the
@@ -290,9 +292,13 @@ and receives it again in the replay. Every entry read holds exactly what was las
 An ack A that arrives during a replay frees its entries, and when it frees the entry that the replay would read next
 it moves the replay on to A + 1, so freed entries are not read again. The replay ends there if A + 1 is
 ``next_seq``. A flit already read, or already in the header stage or beyond, when the ack is taken is still sent,
-and the far end drops it as a duplicate. No payload flit whose sequence number s has ``(A - s) mod 256`` at most 63
-has its last word sampled on ``phy_tx_data`` more than N cycles after the PHY pins sample the last bit of a good
-flit carrying ack or nak A on its latest lane, with N as follows (the specification, Transmit pipeline, derives it):
+and the far end drops it as a duplicate. An ack equal to ``acked_through`` frees nothing and does not move the
+replay. For an ack A that is taken, that is received in ACTIVE after the training has completed, inside the window,
+and freeing at least one entry, no payload flit whose sequence number s was assigned before the ack was taken and
+has ``(A - s) mod 256`` at most 63 has its last word sampled on ``phy_tx_data`` more than N cycles after the PHY pins
+sample the last bit of the good flit carrying ack or nak A on its latest lane. A restart before that ack is taken
+voids the bound, because the replay after a training starts from ``acked_through`` + 1. N is as follows (the
+specification, Transmit pipeline, derives it):
 
 =====  ===========  =============
 Width  Flop bypass  Deskew buffer

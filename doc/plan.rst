@@ -218,9 +218,10 @@ meet is that of the payload already in R2, and the first read waits for it.
 An ack is taken at edge E, the edge that loads it into ``acked_through`` and loads the receive payload output
 register from the flit that carries it. At either width that is 6 edges after the PHY pins sample the flit's last
 bit on its latest lane, or 8 through the deskew buffer. Let P be the replay pointer before edge E. If a replay is
-active and no replay is decided at E, the pointer loads A + 1 at E when the ack frees entry P, that is when
-``(P - acked_through - 1) mod 256`` is at most ``(A - acked_through - 1) mod 256``, with ``acked_through`` taken
-before E. Otherwise the pointer moves as before, on by one when a read is issued at E. A nak or a timer expiry at E
+active and no replay is decided at E, the pointer loads A + 1 at E when the ack is inside the window, frees at
+least one entry and frees entry P, that is when ``(P - acked_through - 1) mod 256`` is less than
+``(A - acked_through) mod 256``, with ``acked_through`` taken before E. An ack equal to ``acked_through`` frees
+nothing and leaves the pointer alone. Otherwise the pointer moves as before, on by one when a read is issued at E. A nak or a timer expiry at E
 starts its replay from A + 1 in any case. The replay ends at E when the new pointer equals ``next_seq`` and no
 read data waits for R2 after E, and otherwise at the edge at which its last read enters R2.
 
@@ -397,7 +398,9 @@ Sequencer states
 Each end runs the same states and sends its phase in every marker. Candidate lanes are the lanes not set in
 ``LANE_DISABLE`` when the training starts, and ``phy_lane_enable`` is high for them throughout the training. A
 training starts (a restart) with a pulse on ``seq_align_clear``, the marker count back at 1 and the lane timing
-cleared. A restart while ``CTRL.link_enable`` is 0 goes to IDLE instead of ALIGN. The time-out is 8,192 cycles
+cleared. A restart while ``CTRL.link_enable`` is 0 goes to IDLE instead of ALIGN, and ``ctrl_link_up`` falls with
+it, because an end in IDLE sends nothing. The link state is kept, and the training that follows once
+``CTRL.link_enable`` is 1 again is a retrain. The time-out is 8,192 cycles
 from the restart. A training that ends in a restart before it completes has failed, and the fourth failed training
 in a row ends in FAILED instead (Failed trainings).
 
@@ -485,7 +488,8 @@ A running end enters training (ALIGN) when any of these happens:
 * two markers arrive on a lane in use a whole number of marker periods apart with no good flit received between
   them, which is how an end learns that the far end is training.
 
-A retrain keeps the link state, and ``ctrl_link_up`` stays high unless the end gives up. When it completes, the
+A retrain keeps the link state, and ``ctrl_link_up`` stays high unless the end gives up or the restart goes to
+IDLE. When it completes, the
 transmitter replays every flit from ``acked_through`` + 1. ``CTRL.link_enable`` at 0 does not stop a running link.
 
 Configuration reaches the sequencer at different times. ``LANE_DISABLE`` is latched at every restart,
@@ -522,14 +526,14 @@ Failed trainings
 ~~~~~~~~~~~~~~~~
 
 A training fails when it ends in a restart before it completes, whatever the cause: the time-out, too few lanes at
-level 0, a far marker that ends DONE, or any cause in ACTIVE before completion. A restart from a completed link,
+level 0, a failed fallback step above level 0, a far marker that ends DONE, a ``RETRAIN`` request, or any cause in
+ACTIVE before completion. A restart from a completed link,
 from IDLE or from FAILED begins a training and ends none. The sequencer counts failed trainings in a row in a 2-bit
 count. The count returns to 0 when a training completes, while the sequencer is in IDLE or FAILED, and at a core
 reset, and nothing else clears it.
 
-The restart that would end the fourth failed training in a row goes to FAILED instead of ALIGN. It pulses no
-``seq_align_clear`` and does not count in ``RETRAINS``. With ``CTRL.link_enable`` at 0 it goes to IDLE, as every
-restart does. The end then gives up as at fallback level 3: ``phy_lane_enable`` and ``ctrl_link_up`` go low,
+The restart that would end the fourth failed training in a row goes to FAILED instead of ALIGN or IDLE, whatever
+``CTRL.link_enable`` is. It pulses no ``seq_align_clear`` and does not count in ``RETRAINS``. The end then gives up as at fallback level 3: ``phy_lane_enable`` and ``ctrl_link_up`` go low,
 ``STATUS.phase`` reads 7 and ``IRQ_STATUS[0]`` is set. The fallback level keeps its value, so ``STATUS.fallback``
 reads 0 to 2 after this give-up and 3 after the fallback's. Only a ``RETRAIN`` request or a core reset starts a
 training again, with the count at 0.
@@ -549,9 +553,11 @@ What the ports and registers show after the give-up at edge G is given in the Pa
 An end in ACTIVE learns that the far end has stopped only when ``phy_rx_lane_ok`` falls on a lane in use, when
 replays fail, which needs unacknowledged payloads, or from the far end's markers. A link that carries no payloads
 and whose PHY keeps its lane status high therefore stays up, and the count starts with the first training after one
-of these events. The count also runs in the first training after a core reset. Software that cannot release the two
-ends within 32,768 cycles of each other holds ``CTRL.link_enable`` at 0 until the far end is ready, or writes
-``RETRAIN`` after the interrupt.
+of these events. The count also runs in the first training after a core reset. The end released later must start its
+first training within 32,768 - (1,734 + 5L) cycles of the first restart of the end released first (30,714 cycles at
+L = 64), so that the first end's fourth training can still complete. Software that cannot release the two ends that
+closely holds ``CTRL.link_enable`` at 0 until the far end is ready, or writes ``RETRAIN`` after the interrupt. A far
+end held in reset while this end counts is the same case, with the count starting at this end's first restart.
 
 Retrain duration
 ~~~~~~~~~~~~~~~~
@@ -577,7 +583,7 @@ end:
 Event, worst case                                                           Cycle at most
 ==========================================================================  ========================
 A decides its first marker                                                  63
-B enters training on A's second marker, or on its third (see below)         132 + L
+B enters training on A's second marker, or on its third (see below)         134 + L
 B decides its second marker                                                 259 + L
 A leaves ALIGN, 256 cycles after locking on B's second marker               515 + 2L
 B leaves ALIGN, 256 cycles after locking on A's markers                     516 + L
@@ -588,19 +594,22 @@ B enters SELECT on A's MASK marker, and DONE one cycle later                1,60
 B decides its first DONE marker; A its first DONE or ACTIVE marker          1,666 + 3L, 1,667 + 2L
 A enters ACTIVE on B's DONE marker; B on A's                                1,666 + 4L, 1,667 + 3L
 A decides its ACTIVE marker; B its own                                      1,730 + 4L, 1,731 + 3L
-B completes on A's ACTIVE marker; A on B's (deskew buffer included)         1,732 + 5L, 1,733 + 4L
+B completes on A's ACTIVE marker; A on B's (deskew buffer included)         1,734 + 5L, 1,735 + 4L
 ==========================================================================  ========================
 
 B enters training when two of A's markers reach a lane in use one period apart with no good flit received between
 them. B's sequencer can take A's last flit as good up to 10 + f cycles after S, or 12 + f through the deskew buffer.
-If A decides its first marker within 4 cycles of S, that flit can clear the check after the first marker, and B
-enters on A's third marker, by 132 + L, and otherwise on the second, by 127 + L. An end that reaches MASK or DONE
+If A decides its first marker within 6 cycles of S (4 on the flop bypass), that flit can clear the check after
+the first marker, and B enters on A's third marker, by 134 + L, and otherwise on the second, by 127 + L. The
+marker check is taken ahead of the deskew buffer while the good flit passes through it, which gives the 2 more
+cycles of that path. An end that reaches MASK or DONE
 after the far end's markers of that phase have begun waits at most one period for the next one, and every row takes
 the later of the two cases. An end in DONE enters ACTIVE and completes on the same ACTIVE marker, one cycle later
 than an end already in ACTIVE, and the deskew buffer adds 2 cycles, so the last row allows 2.
 
-Both ends therefore complete within 1,732 + 5L cycles of S, which is 1,772 cycles with the pins wired directly and
-2,052 at L = 64. The bound includes a lane that never locks. The 8,192-cycle time-out is four times this bound, and
+Both ends therefore complete within 1,734 + 5L cycles of S, which is 1,774 cycles with the pins wired directly and
+2,054 at L = 64. The bound includes a lane that never locks. The 8,192-cycle time-out is about four times this
+bound, and
 a training that has not completed 8,192 cycles after its own restart is restarted then and counts as a failed
 training. The bound holds for a far end that acts on a marker within 4 cycles of sampling it and sends within 4
 cycles of deciding to, as this design does. It also assumes that no flit B sends after S carries the sync pattern at
@@ -611,7 +620,10 @@ which is high in the cycle after S, and the PHY samples that end's first trainin
 lane (a marker with count 1, or the filler word 0x3F00000070000000). An end of this design has completed no later
 than 6 edges after its PHY input samples the last bit of the far end's ACTIVE marker on the latest lane of the lane
 set: 4 on the flop bypass when it is already in ACTIVE, 5 when it is still in DONE, and 6 through the deskew buffer.
-The testbench takes that edge plus 6 at each end and asserts that the later of the two is at most S + 1,732 + 5L.
+The testbench takes that edge plus 6 at each end and asserts that the later of the two is at most S + 1,734 + 5L.
+The assertion holds for a retrain that both ends run on each other's markers: the second end enters training on
+the first end's markers, or by its own restart within 134 + L cycles of S. A training that one end starts alone
+after the other has stopped is bounded by the time-out instead.
 
 Latency
 -------
