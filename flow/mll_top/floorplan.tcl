@@ -63,12 +63,18 @@ tapcell -distance $tap_distance \
 # PHY and controller ports straight across from the partition pins they feed
 # ctrl_tx_ready and ctrl_rx_valid pass one reset gate at the top, so a port may
 # reach its partition pin through the inputs of the cell that drives it
+# A net that reaches several partitions, such as the registered reset, names
+# no single pin, so it gives no position.
 proc block_pin_x {net} {
+  set found {}
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set box [$iterm getBBox]
-      return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend found [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
   }
   return {}
 }

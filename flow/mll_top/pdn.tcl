@@ -29,10 +29,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions are joined from the M7 straps to their M6 supply pins
+# Partitions are joined from M7 straps to their M6 supply pins. Sign-off
+# draws a partition's whole current at the middle of each pin, so the drop
+# builds up along the pin from the nearest M7 via, and the straps over the
+# partitions are twice as dense as over the band.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters \
   -halo [list $block_halo $block_halo $block_halo $block_halo]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch $partition_m7_pitch -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD

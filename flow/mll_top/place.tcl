@@ -8,6 +8,30 @@ set_max_fanout $max_fanout [current_design]
 # one buffer on each port, in the PHY strip for the PHY lanes
 buffer_ports
 
+# The sequencer's registers are held to the east flank beside the flit
+# partition, so that its buses to the partitions stay out of the middle of
+# the band, where the crossing lanes need every track. Its gates follow them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mll_flit"} {
+    set flit_box [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set flank_left [expr {[$flit_box xMax] + [ord::microns_to_dbu [expr {$block_halo + 2.0}]]}]
+set flank_bottom [expr {[$flit_box yMin] - [ord::microns_to_dbu [expr {$crossbar_band / 2}]]}]
+set region [odb::dbRegion_create $block sequencer]
+odb::dbBox_create $region $flank_left $flank_bottom [$core xMax] [$flit_box yMax]
+set group [odb::dbGroup_create $region sequencer]
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match $sequencer_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr held
+  }
+}
+puts "sequencer region: $held registers"
+
 global_placement -timing_driven -density $place_density
 
 # chains by location, the partitions' chains already on their own ports

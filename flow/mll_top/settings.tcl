@@ -9,7 +9,9 @@ set core_margin 1.08
 set phy_strip 4.0
 set ctrl_strip 4.0
 set slice_channel 10.0
-set crossbar_band 50.0
+# At 50 um the wires crossing the middle of the die overflowed M4 by a track
+# in 11 gcell edges; 54 um keeps the die under its area limit.
+set crossbar_band 54.0
 # At 1 um the gcell rows next to a slice's crossbar edge carried twice the M4
 # wires of those further in and overflowed, so cells keep 2 um from every partition.
 set block_halo 2.0
@@ -34,9 +36,12 @@ set block_pin_sides {
 
 # power grid
 set grid_top_layer M9
-set m5_pitch 5.4
+# The band's M5 straps feed only the top's own cells, and their via stacks to
+# the rails take M4 tracks from the crossing wires, so they stand 10.8 um apart.
+set m5_pitch 10.8
 set m6_pitch 5.4
 set m7_pitch 10.8
+set partition_m7_pitch 5.4
 set m8_pitch 10.0
 set m9_pitch 10.0
 
@@ -45,8 +50,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # placement
-set place_density 0.62
+# at 0.62 the crossbar packed into the lower half of the band and the middle overflowed
+set place_density 0.55
 set max_fanout 24
+set sequencer_pattern {u_sequencer.*}
 
 # scan: partitions' chains pass through scan_in[23:0] and scan_out[23:0]
 set scan_chains {core_clk {24 25 26 27 28 29 30} apb_pclk {31}}
