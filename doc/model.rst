@@ -136,7 +136,7 @@ clock edge, with its inputs chosen freely at each edge.
    * - replay buffer
      - two entries of sequence number and identity, single port
    * - read data register
-     - the entry read in the previous cycle
+     - the entry last read, held until R2 takes it
    * - replay control
      - next sequence number, last ack, replay pointer, replay timer, credits
    * - receive side
@@ -161,7 +161,11 @@ The model checks:
 * no payload is accepted without a register to hold it,
 * the ack and credit fields of every flit that leaves were current when it left
   R2 (at most one edge old at full width and two at half width) and never step
-  back from the previous flit.
+  back from the previous flit,
+* no flit numbered at or before an ack leaves R3 more than 3 edges after the
+  edge that takes the ack at full width, or 6 at half width. Each flit in R3,
+  R2 or the read data register counts its edges from the first ack that frees
+  its sequence number.
 
 The model leaves out the CRC value, the nak bit, ``seq_link_active``, link
 initialisation, the replay-failure count and retrain, and the throughput.
@@ -172,23 +176,21 @@ receive-side input changes the state at every edge, so rumur's stuttering
 check cannot find a stuck pipeline either. A pipeline that stops is therefore
 not detected by this model and is left to the testbench.
 
-The specification states the rule for an ack during a replay edge by edge, and
-the model runs on exactly that rule only if it does the following. It takes
-the ack in the same rule firing as the replay read of that edge and after it,
-so that the read addresses the entry at the pointer from before the ack. When
-the ack has freed that entry, the pointer moves to the entry after the ack and
-the replay ends if that is the next sequence number, while data already read
-stays in the read data register and enters R2 at the next take. It issues no
-read at an edge at which a nak or the timer starts a replay. At half width it
-issues a read at every edge at which R2 takes the previous read's data or no
-read waits, and holds the data until R2 moves, as the design does, rather than
-only at the edge before R2 moves. It asserts that no flit numbered at or
-before an ack leaves R3 more than 3 edges after the ack at full width, or 6 at
-half width. The model as written takes the ack after the read and moves the
-pointer in this way. It still issues a read at the edge at which a nak or the
-timer restarts a replay that is under way, issues every half-width read after
-a replay's first one edge later than the design, and has no assertion of the
-bound, so the results below were not run on this rule.
+The replay read and the ack follow the design edge by edge. At each edge the
+model first decides whether a nak or the timer starts a replay, and issues no
+read at that edge. Otherwise a read is issued while a replay is active, R2 held
+no unwritten payload before the edge, the replay pointer differs from the next
+sequence number, and no earlier data waits for an R2 that does not move. At
+half width the reads after a replay's first one are therefore issued at the
+edges at which R2 moves, and their data waits one edge in the read data
+register. A replay decided at an edge at which R2 does not move drops the data
+that waits.
+
+The ack is taken after the read of its edge, so that read addresses the entry
+at the pointer from before the ack. When the ack frees that entry, the pointer
+moves to the entry after the ack. A replay ends when its pointer equals the
+next sequence number and no read data waits, and data already read still
+enters R2 at the next take and is sent.
 
 Decisions
 ---------
@@ -216,12 +218,14 @@ The models fix these rules, which the plan leaves open.
    * - ack during a replay
      - An ack is taken after the read that its edge issues. When it frees the
        entry at the replay pointer, the pointer moves to the first
-       unacknowledged entry, and the replay ends if none is left. The design
-       follows the same rule (specification, Transmit pipeline).
+       unacknowledged entry, and the replay ends if none is left and no read
+       data waits. The design follows the same rule (specification, Transmit
+       pipeline).
    * - end of a replay
      - A replay runs until its pointer reaches the current next sequence
-       number, so a new payload that took a sequence number at the edge of a
-       nak is replayed too.
+       number and its last read has entered R2, so a new payload that took a
+       sequence number at the edge of a nak is replayed too. The design takes
+       no new payload at that edge, which the model allows.
    * - nak with nothing to replay
      - A nak naming the last flit sent frees through it and starts no replay.
    * - replay timer
@@ -230,9 +234,10 @@ The models fix these rules, which the plan leaves open.
        unacknowledged entry at zero.
    * - replay buffer port
      - The write of a new payload (on its move from R2 to R3) has priority. A
-       read is issued only in a cycle without a write, only when R2 will move
-       at the next edge, and never while R2 holds a new payload, because that
-       payload has a sequence number but is not yet written.
+       read is never issued while R2 holds a new payload, because that payload
+       has a sequence number but is not yet written, nor at the edge that
+       decides a replay. Read data waits in the read data register until R2
+       moves.
    * - replay priority
      - While a replay is pending no new payload enters R2. A replayed flit
        enters R2 from the read data register and gets its ack and credit fields
@@ -245,9 +250,9 @@ The models fix these rules, which the plan leaves open.
      - Read data whose entry was freed in the meantime is still sent. The far
        end drops it as a duplicate.
    * - ``xbar_tx_ready``
-     - The flit unit knows one edge ahead whether the crossbar takes R3 (always
-       at full width, every second edge at half width), which the read issue
-       needs.
+     - The crossbar takes R3 at every edge at full width and at every second
+       edge at half width. A read waits for the take only when earlier data
+       still waits for R2.
 
 Findings
 --------
@@ -285,8 +290,9 @@ first column, and was removed by the change in the second.
 Results
 -------
 
-The figures are from one ``make model`` run and one ``make model BROKEN=1``
-run with four threads, each time the checker's own count and wall time.
+The figures are from run model-2, ``make model`` and ``make model
+BROKEN=1`` with four threads, each time the checker's own count and wall
+time. The pipeline model of that run has the read, ack and bound rules above.
 
 .. list-table::
    :header-rows: 1
@@ -299,17 +305,23 @@ run with four threads, each time the checker's own count and wall time.
    * - ``link_messages``
      - 5,838,184
      - 66,699,879
-     - 105 s
+     - 117 s
      - no error
    * - ``tx_pipeline``
-     - 1,842,150
-     - 29,101,576
-     - 71 s
+     - 2,386,374
+     - 32,998,152
+     - 98 s
      - no error
+
+The pipeline model before these rules explored 1,842,150 states in 71 s with no
+error. The bound is the smallest that holds: a copy of the model with 2 edges
+at full width, or 5 at half width, fails the bound assertion. A copy in which
+the ack does not move the pointer reads a freed entry (P2).
 
 Each check was seen to fail once. ``make model BROKEN=1`` (or ``make
 model-broken``) sets ``BROKEN_RULE`` in both models, and the target passes
-only when both checkers report an error. In the message model the broken rule
+only when both checkers report an error. The number of states to the error
+varies from run to run with four threads. In the message model the broken rule
 is M1, and in the pipeline model a replayed flit keeps the ack and credit
 fields stored with it at its first pass (the fault of the design review's
 DR-1).
@@ -324,8 +336,8 @@ DR-1).
    * - ``link_messages``
      - init flag cleared at ACTIVE
      - payload lost, repeated or out of order
-     - 34,147
+     - 11,721
    * - ``tx_pipeline``
      - replay keeps its old header
      - ack field stale
-     - 23,446
+     - 18,562

@@ -7,6 +7,10 @@ const
   TIMER_LOAD: 2;
   FIELD_SPACE: 4;
 
+  -- edges from an ack to the last flit at or before it leaving R3
+  FULL_BOUND: 3;
+  HALF_BOUND: 6;
+
   -- set by make model BROKEN=1: a replayed flit keeps the ack and credit
   -- fields it was first sent with
   BROKEN_RULE: false;
@@ -19,6 +23,7 @@ type
   kind_t: enum { NULL_FLIT, NEW, REPLAY };
   width_t: enum { FULL, HALF };
   far_t: enum { NO_HEADER, ACK, NAK };
+  age_t: 0..HALF_BOUND+1;
 
   flit_t: record
     kind: kind_t;
@@ -27,6 +32,8 @@ type
     ack: field_t;
     credit: field_t;
     first: boolean;
+    -- edges since an ack covered the flit, undefined until one does
+    acked_age: age_t;
   end;
 
   entry_record_t: record
@@ -53,6 +60,8 @@ var
   replay_buffer: array [entry_t] of entry_record_t;
   read_valid: boolean;
   read_data: entry_record_t;
+  read_first: boolean;
+  read_acked_age: age_t;
   next_seq: seq_t;
   acked: seq_t;
   replaying: boolean;
@@ -74,7 +83,6 @@ var
   last_ack: field_t;
   last_credit: field_t;
   replay_fresh: boolean;
-  read_first: boolean;
 
 function distance(origin: seq_t; target: seq_t): distance_t;
 begin
@@ -121,6 +129,9 @@ begin
   last_credit := flit.credit;
 
   if flit.kind != NULL_FLIT then
+    assert isundefined(flit.acked_age)
+           | flit.acked_age <= ((width = FULL) ? FULL_BOUND : HALF_BOUND)
+      "flit at or before an ack leaves R3 too late";
     -- the far end holds everything through the ack, so a flit may follow
     -- either the previous flit or the ack, and only the first flit of a
     -- replay may step back
@@ -147,14 +158,34 @@ begin
   end;
 end;
 
+function older(age: age_t): age_t;
+begin
+  if age = HALF_BOUND + 1 then
+    return age;
+  end;
+  return age + 1;
+end;
+
+-- a flit whose sequence number the ack has just freed starts its age
+procedure mark_acked(var flit: flit_t; from: seq_t; through: seq_t);
+begin
+  if flit.kind != NULL_FLIT & isundefined(flit.acked_age)
+     & distance(from, flit.seq) >= 1
+     & distance(from, flit.seq) <= distance(from, through) then
+    flit.acked_age := 0;
+  end;
+end;
+
 procedure start_replay(from: seq_t);
 begin
   timer := TIMER_LOAD;
-  if from != next_seq then
-    replaying := true;
-    replay_seq := from;
-    replay_fresh := true;
-  end;
+  replaying := true;
+  replay_seq := from;
+  replay_fresh := true;
+  read_valid := false;
+  undefine read_data;
+  undefine read_first;
+  undefine read_acked_age;
 end;
 
 startstate "full width"
@@ -173,6 +204,7 @@ begin
   undefine replay_buffer;
   read_valid := false;
   undefine read_data;
+  undefine read_acked_age;
   next_seq := 0;
   acked := SEQ_SPACE - 1;
   replaying := false;
@@ -211,6 +243,7 @@ begin
   undefine replay_buffer;
   read_valid := false;
   undefine read_data;
+  undefine read_acked_age;
   next_seq := 0;
   acked := SEQ_SPACE - 1;
   replaying := false;
@@ -255,18 +288,30 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
   ==>
   var
     take: boolean;
-    next_take: boolean;
-    writing: boolean;
-    was_replaying: boolean;
+    unwritten: boolean;
+    read_waiting: boolean;
     loaded: flit_t;
     issue_read: boolean;
+    pointer: seq_t;
+    acked_before: seq_t;
+    decided: boolean;
     input_pop: boolean;
     progress: boolean;
     count_next: 0..2;
   begin
+    -- ages of the flits in the pipeline
+    if !isundefined(output_stage.acked_age) then
+      output_stage.acked_age := older(output_stage.acked_age);
+    end;
+    if !isundefined(header_stage.acked_age) then
+      header_stage.acked_age := older(header_stage.acked_age);
+    end;
+    if read_valid & !isundefined(read_acked_age) then
+      read_acked_age := older(read_acked_age);
+    end;
+
     -- crossbar handshake
     take := width = FULL | take_phase;
-    next_take := width = FULL | !take_phase;
     if take then
       check_output(output_stage);
       if delivered then
@@ -274,8 +319,11 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
       end;
     end;
 
+    -- R2 before the edge, for the read below
+    unwritten := header_stage.kind = NEW;
+    read_waiting := read_valid;
+
     -- header stage into the output register, with the replay write
-    writing := false;
     if take then
       output_stage := header_stage;
       if !(BROKEN_RULE & header_stage.kind = REPLAY) then
@@ -283,7 +331,6 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
         output_stage.credit := rx_credit;
       end;
       if header_stage.kind = NEW then
-        writing := true;
         assert !entry_valid[header_stage.seq % WINDOW]
           "replay entry overwritten before its ack";
         replay_buffer[header_stage.seq % WINDOW].seq := header_stage.seq;
@@ -298,13 +345,17 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
 
     -- next header stage content: replay data, then new payload, else null
     input_pop := false;
-    was_replaying := replaying;
     if take then
       if read_valid then
         loaded.kind := REPLAY;
         loaded.seq := read_data.seq;
         loaded.id := read_data.id;
         loaded.first := read_first;
+        if isundefined(read_acked_age) then
+          undefine loaded.acked_age;
+        else
+          loaded.acked_age := read_acked_age;
+        end;
         if BROKEN_RULE then
           loaded.ack := read_data.ack;
           loaded.credit := read_data.credit;
@@ -320,6 +371,8 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
         header_stage.id := input_id[0];
         undefine header_stage.ack;
         undefine header_stage.credit;
+        undefine header_stage.first;
+        undefine header_stage.acked_age;
         next_seq := next(next_seq);
         credits := credits - 1;
         input_pop := true;
@@ -328,58 +381,78 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
       end;
     end;
 
-    -- replay read, one cycle ahead of the header stage taking its data
-    -- a read waits while the header stage holds a new payload, because
-    -- that payload has a sequence number but is not yet written
-    issue_read := replaying & next_take & !writing
-                  & header_stage.kind != NEW;
-    read_valid := issue_read;
+    -- a nak, or the timer, that starts a replay at this edge
+    progress := far != NO_HEADER & far_value != acked;
+    decided := far = NAK & next(far_value) != next_seq
+               | far != NAK & !progress & timer = 0
+                 & distance(next(acked), next_seq) != 0;
+
+    -- replay read
+    -- no read at the edge that decides a replay, while R2 held a new payload
+    -- before the edge (numbered but not yet written), or while earlier data
+    -- waits for a header stage that does not move
+    issue_read := replaying & !decided & !unwritten & replay_seq != next_seq
+                  & (!read_waiting | take);
+    if replaying then
+      pointer := replay_seq;
+    else
+      undefine pointer;
+    end;
     if issue_read then
       assert entry_valid[replay_seq % WINDOW]
              & replay_buffer[replay_seq % WINDOW].seq = replay_seq
         "replay reads an entry not yet written or already freed";
+      read_valid := true;
       read_data := replay_buffer[replay_seq % WINDOW];
       read_first := replay_fresh;
+      undefine read_acked_age;
       replay_fresh := false;
       replay_seq := next(replay_seq);
-      if replay_seq = next_seq then
-        replaying := false;
-        undefine replay_seq;
-      end;
-    else
+    elsif take then
+      read_valid := false;
       undefine read_data;
       undefine read_first;
+      undefine read_acked_age;
     end;
 
-    -- ack or nak from the receive side
-    progress := far != NO_HEADER & far_value != acked;
-    if far != NO_HEADER then
-      if progress then
-        while acked != far_value do
-          acked := next(acked);
-          entry_valid[acked % WINDOW] := false;
-          undefine replay_buffer[acked % WINDOW];
-        end;
-        if replaying
-           & distance(next(acked), replay_seq)
-             > distance(next(acked), next_seq) then
-          replay_seq := next(acked);
-          if replay_seq = next_seq then
-            replaying := false;
-            undefine replay_seq;
-          end;
-        end;
+    -- ack or nak from the receive side, taken after the read
+    acked_before := acked;
+    if progress then
+      while acked != far_value do
+        acked := next(acked);
+        entry_valid[acked % WINDOW] := false;
+        undefine replay_buffer[acked % WINDOW];
       end;
-      if far = NAK then
-        start_replay(next(acked));
+      mark_acked(output_stage, acked_before, acked);
+      mark_acked(header_stage, acked_before, acked);
+      if read_valid & isundefined(read_acked_age)
+         & distance(acked_before, read_data.seq) >= 1
+         & distance(acked_before, read_data.seq) <= distance(acked_before, acked) then
+        read_acked_age := 0;
       end;
+      -- an ack that frees the entry at the pointer before the read moves the
+      -- pointer past the ack
+      if replaying & !decided
+         & distance(next(acked_before), pointer)
+           <= distance(next(acked_before), acked) then
+        replay_seq := next(acked);
+      end;
+    end;
+    if decided then
+      start_replay(next(acked));
+    end;
+
+    -- a replay ends when its pointer reaches the next sequence number and
+    -- no read data waits
+    if replaying & !read_valid & replay_seq = next_seq then
+      replaying := false;
+      undefine replay_seq;
+      replay_fresh := false;
     end;
 
     -- replay timer
-    if distance(next(acked), next_seq) = 0 | progress | far = NAK then
+    if distance(next(acked), next_seq) = 0 | progress | far = NAK | decided then
       timer := TIMER_LOAD;
-    elsif timer = 0 then
-      start_replay(next(acked));
     else
       timer := timer - 1;
     end;

@@ -80,6 +80,14 @@ module mll_flit_tx
   logic                    read_now;
   logic                    read_pending_next;
   logic [7:0]              replay_seq_next;
+  logic [7:0]              replay_offset;
+  logic                    ack_passes_replay;
+  logic [7:0]              replay_seq_acked;
+  logic [7:0]              replay_seq_held;
+  logic [7:0]              replay_seq_stepped;
+  logic                    ack_ends_replay;
+  logic                    pointer_at_end;
+  logic                    replay_at_end;
 
   logic                    take_new;
   logic                    take_replay;
@@ -247,7 +255,20 @@ module mll_flit_tx
   assign write_now = r2_unwritten & advance;
   assign read_now = replay_active & link_active & !replay_trigger & !r2_unwritten & (replay_seq != next_seq) & (!read_pending | advance);
   assign read_pending_next = read_now | (read_pending & !advance);
-  assign replay_seq_next = read_now ? replay_seq + 8'd1 : replay_seq;
+
+  // an ack that frees the entry at the pointer moves the pointer to the ack plus one,
+  // which ends the replay when the ack covers every outstanding entry
+  // the compares take registers only and the read makes the last select, which keeps
+  // xbar_tx_ready off the compares
+  assign replay_offset = replay_seq - acked_seq - 8'd1;
+  assign ack_passes_replay = replay_active & ack_progress & (replay_offset < ack_offset);
+  assign replay_seq_acked = far_ack + 8'd1;
+  assign replay_seq_held = ack_passes_replay ? replay_seq_acked : replay_seq;
+  assign replay_seq_stepped = ack_passes_replay ? replay_seq_acked : replay_seq + 8'd1;
+  assign replay_seq_next = read_now ? replay_seq_stepped : replay_seq_held;
+  assign ack_ends_replay = (ack_offset == outstanding);
+  assign pointer_at_end = (replay_seq == next_seq);
+  assign replay_at_end = (ack_passes_replay & ack_ends_replay) | (!ack_passes_replay & pointer_at_end);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -267,7 +288,7 @@ module mll_flit_tx
       read_pending <= 1'b0;
       replay_seq <= acked_seq_next + 8'd1;
     end else begin
-      replay_active <= replay_active & (read_pending_next | (replay_seq_next != next_seq));
+      replay_active <= replay_active & (read_pending_next | !replay_at_end);
       read_pending <= read_pending_next;
       replay_seq <= replay_seq_next;
     end

@@ -170,6 +170,8 @@ module mll_sequencer
   logic [LANES-1:0]     listen_mask;
   logic [LANES-1:0]     listen_latest;
   logic [16:0]          timeout_sum;
+  logic                 training_open;
+  logic [1:0]           failed_trainings;
 
   logic                 tx_train_q;
   logic                 tx_marker_q;
@@ -257,6 +259,9 @@ module mll_sequencer
   assign retrain_trigger = lane_fall || replay_fail || retrain_request || stale_q;
   assign send_active = (state == ACTIVE) && marker_pending && slot_next;
 
+  // a training is open from its restart until it completes
+  assign training_open = (state != IDLE) && (state != FAILED) && !((state == ACTIVE) && rx_flit_mode);
+
   always_comb begin
     state_next = state;
     restart = 1'b0;
@@ -321,6 +326,11 @@ module mll_sequencer
         end
       end
     endcase
+    // the restart that would end the fourth failed training in a row gives up instead
+    if (restart && training_open && (failed_trainings == 2'd3)) begin
+      restart = 1'b0;
+      state_next = FAILED;
+    end
     if (restart && !link_enable) begin
       restart = 1'b0;
       state_next = IDLE;
@@ -337,6 +347,7 @@ module mll_sequencer
       train_timer <= '0;
       step_timer <= '0;
       lock_seen <= 1'b0;
+      failed_trainings <= '0;
     end else begin
       state <= state_next;
       if (restart) begin
@@ -355,6 +366,11 @@ module mll_sequencer
         lock_seen <= 1'b0;
       end else if ((state == ALIGN) && (locked_candidate != '0) && (train_timer >= 13'd16)) begin
         lock_seen <= 1'b1;
+      end
+      if (!training_open) begin
+        failed_trainings <= '0;
+      end else if (restart) begin
+        failed_trainings <= failed_trainings + 2'd1;
       end
     end
   end
