@@ -22,9 +22,9 @@ clock of a partition is the mean over all its registers, which the internal regi
 Item                                                   ps
 =====================================================  ===========
 slice clock pin                                        120
-slice mean register clock                              212
-flit partition mean register clock                     240
-top crossbar, sequencer and reset registers            220
+slice mean register clock                              220
+flit partition mean register clock                     224
+top crossbar, sequencer and reset registers            200
 clock-to-output of an LVT port register, late          60
 clock-to-output of an LVT port register, early         38
 setup of a top register                                25
@@ -49,9 +49,9 @@ Derivation
 For an input counted from the mean, the maximum is the launch clock less the mean, plus the top's clock-to-output
 and wire. The minimum takes the early launch clock (the 5% early derate), the early clock-to-output and the shortest
 wire. For an output counted from the mean, the maximum leaves the top's capture register its setup and wire. The
-top captures 1,000 ps after its early clock, 1,000 + 209 - 30 - 25 = 1,154 ps from the top pin, and the output delay
+top captures 1,000 ps after its early clock, 1,000 + 190 - 30 - 25 = 1,135 ps from the top pin, and the output delay
 is 970 ps less the latest arrival at the partition pin, counted from the mean. The minimum keeps the top's
-capture register clear of hold: its late clock (231 ps), hold and uncertainty put the earliest arrival at 251 ps
+capture register clear of hold: its late clock (210 ps), hold and uncertainty put the earliest arrival at 230 ps
 at the top register.
 
 Each budget is the derived figure rounded away from the partition's favour, or a round figure beyond it where
@@ -68,8 +68,8 @@ Ports                                            Dir   From  Delay outside the p
 ===============================================  ====  ====  ===================================  ========  ======  =======  ======
 ``phy_rx_data``, ``phy_rx_lane_ok``              in    pin   PHY 650, port buffer 20 to 42        572       580     544      540
 ``phy_tx_data``, ``phy_lane_enable``             out   pin   port buffer 42 (44 late), PHY 650    814       815     none     0
-``xbar_tx_data``, ``seq_*``                      in    mean  register 60, band 40, sequencer 157  108, 225  400     40       30
-``xbar_rx_data``, ``xbar_rx_marker``, ``seq_*``  out   mean  band 42, sequencer 165, setup 25     70, 185   400     -24      -30
+``xbar_tx_data``, ``seq_*``                      in    mean  register 60, band 40, sequencer 157  80, 197   400     13       10
+``xbar_rx_data``, ``xbar_rx_marker``, ``seq_*``  out   mean  band 42, sequencer 165, setup 25     97, 212   400     5        0
 ``core_rst_n``, ``lane_base``                    in    mean  reset register and fan-out           225       400     none     0
 ``scan_en``, ``scan_in``, ``scan_out``           both  mean  tester, 40% of the period            400       400     0        0
 ===============================================  ====  ====  ===================================  ========  ======  =======  ======
@@ -81,15 +81,15 @@ leave the slice pin by 320 - 44 = 276 ps from the top pin, or 156 ps from the sl
 their clock-to-output and the slice's port buffer. The PHY side has no hold requirement that the slice could
 break, so the output minimum is 0.
 
-From the crossbar the input maximum is 220 - 212 + 60 + 40 = 108 ps, and from the sequencer 225 ps. The early
-launch is 0.95 x 220 + 38 + 5 = 252 ps from the top pin, 40 ps after the slice mean. The slice's crossbar-facing
-input registers are planned 18 ps after its mean, so the 30 ps minimum asks for a little hold delay at those
-inputs, inside the slice, as the Clock latency budget intends.
+From the crossbar the input maximum is 200 - 220 + 60 + 40 = 80 ps, and from the sequencer 197 ps. The early
+launch is 0.95 x 200 + 38 + 5 = 233 ps from the top pin, 13 ps after the slice mean, and the budget takes 10 ps.
+The slice's crossbar-facing input registers sit 8 ps before its mean (212 ps in the Clock latency budget), so the
+minimum asks for a little hold delay at those inputs, inside the slice, as the Clock latency budget intends.
 
-Towards the crossbar an output must reach the slice pin by 1,154 - 42 = 1,112 ps, 900 ps after the mean, which
-gives 970 - 900 = 70 ps, and 185 ps towards the sequencer. For hold it must leave the slice pin after 251 - 5 = 246
-ps, 34 ps after the mean, which is an output minimum of 10 - 34 = -24 ps. The slice's crossbar-facing registers
-launch after the top's crossbar registers capture, so this needs no hold buffers.
+Towards the crossbar an output must reach the slice pin by 1,135 - 42 = 1,093 ps, 873 ps after the mean, which
+gives 970 - 873 = 97 ps, and 212 ps towards the sequencer. For hold it must leave the slice pin after 230 - 5 = 225
+ps, 5 ps after the mean, which is an output minimum of 10 - 5 = 5 ps, and the budget takes 0. The slice's
+crossbar-facing registers launch 12 ps after the top's crossbar registers, so this needs no hold buffers.
 
 Flit partition
 ^^^^^^^^^^^^^^
@@ -98,26 +98,26 @@ Flit partition
 Ports                                                                        Dir   From  Delay outside the partition           Derived   Budget  Derived  Budget
                                                                                                                                maximum   max     minimum  min
 ===========================================================================  ====  ====  ====================================  ========  ======  =======  ======
-``ctrl_tx_valid``, ``ctrl_tx_payload``                                       in    mean  controller 450, port buffer 15 to 42  472       480     -16      -20
-``ctrl_tx_ready``, ``ctrl_rx_valid``, ``ctrl_rx_payload``, ``ctrl_link_up``  out   mean  port buffer 42, controller 450        523       530     24       0
-``xbar_rx_flit``, ``xbar_rx_valid``, ``xbar_tx_ready``, ``seq_*``            in    mean  register 60, band 74, sequencer 157   114, 197  400     12       0
-``xbar_tx_flit``, ``seq_*``                                                  out   mean  band 78, sequencer 165, setup 25      134, 221  400     9        0
+``ctrl_tx_valid``, ``ctrl_tx_payload``                                       in    mean  controller 450, port buffer 15 to 42  468       480     -19      -20
+``ctrl_tx_ready``, ``ctrl_rx_valid``, ``ctrl_rx_payload``, ``ctrl_link_up``  out   mean  port buffer 42, controller 450        526       530     29       0
+``xbar_rx_flit``, ``xbar_rx_valid``, ``xbar_tx_ready``, ``seq_*``            in    mean  register 60, band 74, sequencer 157   110, 193  400     9        0
+``xbar_tx_flit``, ``seq_*``                                                  out   mean  band 78, sequencer 165, setup 25      137, 224  400     14       0
 ``core_rst_n``                                                               in    mean  reset register and fan-out            197       400     none     0
 ``scan_en``, ``scan_in``, ``scan_out``                                       both  mean  tester, 40% of the period             400       400     0        0
 ===========================================================================  ====  ====  ====================================  ========  ======  =======  ======
 
-A controller input arrives 450 ps after the top's mean clock (220 ps) and 42 ps later at the partition pin, 220 +
-450 + 42 - 240 = 472 ps after the flit mean. Its earliest arrival is 0.95 x 220 + 15 = 224 ps, 16 ps before the
-mean. A controller output must reach the top pin 450 ps before the top's next early clock, 1,000 + 209 - 30 - 450 =
-729 ps, so it must leave the partition pin by 687 ps, 447 ps after the flit mean, and the output delay is 970 -
-447 = 523 ps. Its hold side needs it to leave after 241 - 15 = 226 ps, 14 ps before the mean, which an output
-minimum of 24 ps would cover. The budget takes 0.
+A controller input arrives 450 ps after the top's mean clock (200 ps) and 42 ps later at the partition pin, 200 +
+450 + 42 - 224 = 468 ps after the flit mean. Its earliest arrival is 0.95 x 200 + 15 = 205 ps, 19 ps before the
+mean. A controller output must reach the top pin 450 ps before the top's next early clock, 1,000 + 190 - 30 - 450 =
+710 ps, so it must leave the partition pin by 668 ps, 444 ps after the flit mean, and the output delay is 970 -
+444 = 526 ps. Its hold side needs it to leave after 220 - 15 = 205 ps, 19 ps before the mean, which an output
+minimum of 29 ps would cover. The budget takes 0, which asks more.
 
-From the crossbar the input maximum is 220 - 240 + 60 + 74 = 114 ps, and from the sequencer 197 ps. The early
-launch is 209 + 38 + 5 = 252 ps, 12 ps after the flit mean. Towards the crossbar an output must leave the partition
-pin by 1,154 - 78 = 1,076 ps, 836 ps after the mean, an output delay of 134 ps, and towards the sequencer 221 ps.
-For hold it must leave after 251 - 10 = 241 ps, 1 ps after the mean, an output minimum of 9 ps. Both minimum
-budgets are taken at 0.
+From the crossbar the input maximum is 200 - 224 + 60 + 74 = 110 ps, and from the sequencer 193 ps. The early
+launch is 190 + 38 + 5 = 233 ps, 9 ps after the flit mean. Towards the crossbar an output must leave the partition
+pin by 1,135 - 78 = 1,057 ps, 833 ps after the mean, an output delay of 137 ps, and towards the sequencer 224 ps.
+For hold it must leave after 230 - 10 = 220 ps, 4 ps before the mean, an output minimum of 14 ps. Both minimum
+budgets are taken at 0, which asks more than either.
 
 Where the budgets are used
 --------------------------

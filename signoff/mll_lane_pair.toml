@@ -40,14 +40,14 @@ against = "pin"
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_ns = [0.03, 0.40]
-output_ns = [-0.03, 0.40]
+input_ns = [0.01, 0.40]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "seq_*"
 modes = ["func"]
-input_ns = [0.03, 0.40]
-output_ns = [-0.03, 0.40]
+input_ns = [0.01, 0.40]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "*"

@@ -44,9 +44,9 @@ set core [at_mean_arrival core_clk]
 set from_top [get_ports -filter "direction == input" {xbar_* seq_*}]
 set to_top [get_ports -filter "direction == output" {xbar_* seq_*}]
 set_input_delay {*}$core -max 400 $from_top
-set_input_delay {*}$core -min 30 $from_top
+set_input_delay {*}$core -min 10 $from_top
 set_output_delay {*}$core -max 400 $to_top
-set_output_delay {*}$core -min -30 $to_top
+set_output_delay {*}$core -min 0 $to_top
 
 # reset and lane number from top registers
 set_input_delay {*}$core -max 400 [get_ports {core_rst_n lane_base[*]}]

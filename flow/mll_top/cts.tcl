@@ -50,13 +50,26 @@ foreach {first second} $slice_pins {
 
 # The flit partition's pin, the top's own registers and its clock gates
 # hang on the root through taps. The gates sit a level above the tree's
-# leaves, so that the registers behind them land with the rest.
-set flit_tap [clock_buffer flit_tap $tap_cell [iterm_x $flit_pin] [expr {$band_top - 3.0}] $root_net]
+# leaves, so that the registers behind them land with the rest. Delay
+# buffers ahead of the taps bring the top's registers and the flit partition
+# to their rows of the clock latency budget. Without them the flit
+# partition's replay SRAMs came 102 ps before the latest slice register in
+# flat timing, over the skew limit.
+set flit_net $root_net
+for {set stage 0} {$stage < $flit_delay_stages} {incr stage} {
+  set flit_delay [clock_buffer flit_delay_$stage $tap_cell [expr {[iterm_x $flit_pin] + 2.0 * $stage}] [expr {$band_top - 2.0}] $flit_net]
+  set flit_net [lindex $flit_delay 1]
+  lappend trunk_nets $flit_net
+  lappend hand_built flit_delay_$stage
+}
+set flit_tap [clock_buffer flit_tap $tap_cell [iterm_x $flit_pin] [expr {$band_top - 3.0}] $flit_net]
 move_sink $flit_pin [lindex $flit_tap 1]
-set register_tap [clock_buffer register_tap $tap_cell $pin_x [expr {($band_top + $band_bottom) / 2}] $root_net]
-set gate_tap [clock_buffer gate_tap $tap_cell [expr {$pin_x + 2.0}] [expr {($band_top + $band_bottom) / 2}] $root_net]
-lappend trunk_nets [lindex $flit_tap 1]
-lappend hand_built flit_tap register_tap gate_tap
+set middle_y [expr {($band_top + $band_bottom) / 2}]
+set register_delay [clock_buffer register_delay $tap_cell $pin_x [expr {$middle_y + 2.0}] $root_net]
+set register_tap [clock_buffer register_tap $tap_cell $pin_x $middle_y [lindex $register_delay 1]]
+set gate_tap [clock_buffer gate_tap $tap_cell [expr {$pin_x + 2.0}] $middle_y [lindex $register_delay 1]]
+lappend trunk_nets [lindex $flit_tap 1] [lindex $register_delay 1]
+lappend hand_built flit_tap register_delay register_tap gate_tap
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] in $hand_built || [[$inst getMaster] isBlock]} {

@@ -69,6 +69,7 @@ set macro_derate 0.10
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set spine_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
+set flit_delay_stages 2
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_route_layers M6-M7
 set setup_margin 0
