@@ -26,3 +26,22 @@ signoff-mll_top: signoff-mll_lane_pair signoff-mll_flit
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# The top's sign-off feeds its grid at the bump plan's points, kept in
+# signoff/mll_top.bumps.toml. They are generated from the grid and must
+# still lie on its M9 straps: make bumps writes them anew after a change to
+# the outline or the grid, and check-bumps fails when the file is stale.
+BUMPS_DEF ?= build/mll_top/2_pdn.def
+
+.PHONY: bumps check-bumps
+bumps: $(BUMPS_DEF)
+	$(PYTHON_EXE) scripts/bump_sources.py $(BUMPS_DEF) signoff/mll_top.bumps.toml
+
+check-bumps: $(BUMPS_DEF)
+	@mkdir -p build/mll_top
+	$(PYTHON_EXE) scripts/bump_sources.py $(BUMPS_DEF) build/mll_top/bumps.toml
+	@cmp -s signoff/mll_top.bumps.toml build/mll_top/bumps.toml \
+	  || { echo "FAIL check-bumps: signoff/mll_top.bumps.toml does not match the grid of $(BUMPS_DEF); run make bumps"; exit 1; }
+	@echo "PASS check-bumps"
+
+signoff-mll_top: check-bumps

@@ -1,4 +1,5 @@
-include = "signoff/mll_top.limits.toml"
+# the bump plan's feed points are generated from the top's grid (make check-bumps)
+include = ["signoff/mll_top.limits.toml", "signoff/mll_top.bumps.toml"]
 design = "design.json"
 
 # The layout stage whose DEF is judged names the variant: CI judges 4_place.

@@ -26,7 +26,7 @@ set pin_order {xbar_tx_flit 64 xbar_rx_flit 64}
 # power grid
 set grid_top_layer M6
 set m5_pitch 5.4
-set m6_pitch 5.4
+set m6_pitch 2.7
 
 # routing
 set signal_layers M2-M6

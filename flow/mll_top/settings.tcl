@@ -42,8 +42,8 @@ set m5_pitch 10.8
 set m6_pitch 5.4
 set m7_pitch 10.8
 set partition_m7_pitch 5.4
-set m8_pitch 10.0
-set m9_pitch 10.0
+set m8_pitch 5.4
+set m9_pitch 5.4
 
 # routing
 set signal_layers M2-M7
