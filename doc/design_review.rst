@@ -5,6 +5,10 @@ The plan was reviewed before design work from the requirements and the plan alon
 through it and recomputing its budgets. Each row gives the failing case, the fix now in the specification, and the
 testbench run (``+test=NAME``) or layout run that shows the fault gone, with its status.
 
+Rows DR-18 to DR-24 come from a reading of the first full layout and its sign-off. The protocol changes that
+followed (DR-22 to DR-24) were reviewed in the same way from the requirements and the changed sections alone, and
+that review's faults are rows DR-25 to DR-31.
+
 The testbench results are from one ``make sim`` of all twelve runs on the RTL of this commit, in which every run
 passed. The layout runs are named as in the run table, and each has its record in runs/.
 
@@ -55,8 +59,9 @@ passed. The layout runs are named as in the run table, and each has its record i
        DR-10).
      - Global route of the top floorplan, runs groute-mll_top-4 and -5: no overflow once the 4 um controller
        strip and the 2 um partition halo are in, with the band's centre at 97% and 99%. No detailed route has
-       been run. The sequencer is not held to the east flank by placement (place-mll_top-1 put it at
-       x = 133 um). ``+test=half_low`` and ``+test=half_high`` passes in the bench as of this commit.
+       been run. In the 3:1 outline the band is 54 um, and the sequencer's registers are held to the east flank
+       by a placement region (groute-mll_top-6 to -15: no overflow, about 1 ps of setup against free
+       placement). ``+test=half_low`` and ``+test=half_high`` pass in the bench.
    * - DR-5
      - high
      - At SS the PHY output path has 320 ps after output delay and uncertainty. An LVT output flop and two
@@ -173,3 +178,96 @@ passed. The layout runs are named as in the run table, and each has its record i
        and an all-one flit must both fail.
      - No run of its own. ``+test=crc_replay`` passes in the bench as of this commit with an all-zero and an all-one flit each answered by
        a nak, and every run checks the CRC vectors of the specification.
+   * - DR-18
+     - high
+     - The top came out 367 x 155 um, 2.4:1, not about 3:1: the slices stood at 2:1 and the flit partition's
+       height is set by its SRAMs.
+     - The slice core is 3:1 (99.6 x 33.2 um), which widens the die to 439 um. The band is 54 um, its M5 straps
+       10.8 um apart and the placement density 0.55, so the crossing wires route. Die 439.13 x 151.74 um,
+       66,634 um2, 2.89:1. The SRAMs of the flit partition were not turned, because the lower slice alone
+       reaches the ratio.
+     - place-mll_lane_pair-5, groute-mll_top-6 to -15, route-mll_top-5. The sign-off's goals check holds the
+       die area and aspect of every level.
+   * - DR-19
+     - high
+     - Static drop of 1.58% in the slice (share 1%) and 2.12% at the top (share 2%), 3.7% flat against 3%.
+     - The slice's regfiles get their own dense M5 straps with bar cuts, the row ends beside them a strap pair,
+       and the slice's and flit partition's M6 pins stand every 2.7 um. The top has M7 straps every 5.4 um over
+       the partitions (87 to 93% of its drop lay along a partition pin from the nearest M7 via), M8 and M9 every
+       5.4 um, and is fed at the bumps of the specification's plan.
+     - lp-ir-5 and signoff-mll_lane_pair-5 (0.34%), ir-top-2, and the top's sign-off in runs/signoff.csv.
+   * - DR-20
+     - medium
+     - Ten rows of the clock latency budget missed flat extracted timing by more than 25 ps, and the flit
+       partition's SRAMs came 102 ps before the latest slice register once the slices were 3:1.
+     - Delay buffers ahead of the top's register and flit taps. The budget's rows are the tree's figures, and
+       the partition port budgets are derived from them again.
+     - clock-budget-1: skew 82.1 ps, every row within 25 ps on route-mll_top-5 after the slice's internal row
+       was set to the middle of its span. ``make check-clock`` in the clean sign-off run gives the final figure.
+   * - DR-21
+     - medium
+     - The slice's PHY output setup margin was +2.0 ps, and a wider slice moves its PHY registers further from
+       its clock pin.
+     - The branch to the PHY output registers was kept. The margin was recorded at each stage of the new
+       outline: +59.5 ps at placement, +5.2 after the tree, +1.8 routed, +2.1 in sign-off.
+     - place-mll_lane_pair-5, route-mll_lane_pair-9, signoff-mll_lane_pair-5.
+   * - DR-22
+     - high
+     - When one end gives up, the other retrains every 8,192 cycles with ``ctrl_link_up`` high and no interrupt.
+     - The fourth failed training in a row ends in FAILED, which drops ``ctrl_link_up`` and raises the
+       interrupt (specification, Failed trainings).
+     - ``+test=far_give_up`` fails on the frozen RTL and passes after the change.
+   * - DR-23
+     - medium
+     - An ack during a replay did not move the replay pointer, while both protocol models moved it.
+     - The pointer loads A + 1 when an ack frees the entry it would read next. The pipeline model runs on the
+       design's rule and asserts the bound on leaving R3.
+     - The workload run's bound on flits sent after their ack fails on the frozen RTL (16 cycles against 15)
+       and passes after the change. ``make model`` (model-2) passes.
+   * - DR-24
+     - medium
+     - The retrain bound was not derived again for the SELECT state.
+     - Derived again from the states and counters: 1,734 + 5L cycles (specification, Retrain duration).
+     - A bench assertion on every retrain that both ends run on each other's markers, in every run.
+   * - DR-25
+     - high
+     - In the changed rule for an ack during a replay, an ack equal to ``acked_through`` met the condition for
+       moving the pointer, which would have stalled a replay at one flit per round trip.
+     - The pointer moves only on an ack inside the window that frees at least one entry. The RTL compares
+       against ``far_ack - acked`` with ack progress required.
+     - The workload run's ack bound, with acks during nak and timer replays.
+   * - DR-26
+     - medium
+     - With ``CTRL.link_enable`` at 0, a restart went to IDLE, where the count clears, and an end could stay in
+       IDLE with ``ctrl_link_up`` unstated.
+     - The fourth failed training goes to FAILED whatever ``link_enable`` is, and a restart into IDLE drops
+       ``ctrl_link_up`` (the RTL already did).
+     - No run of its own; the order of the two checks is in the sequencer's RTL.
+   * - DR-27
+     - medium
+     - Ends released up to 32,768 cycles apart could both give up, although the text allowed it.
+     - The release window is 32,768 - (1,734 + 5L) cycles.
+     - No run of its own.
+   * - DR-28
+     - medium
+     - The pin bound of an ack during a replay covered reused sequence numbers and acks that arrive after a
+       restart, so a correct design would fail a bench written from it.
+     - The bound covers acks taken after completion and flits numbered before the ack.
+     - The workload run's ack bound applies the stated conditions.
+   * - DR-29
+     - low
+     - A ``RETRAIN`` request in ACTIVE before completion, with three failed trainings counted, had two outcomes
+       in the text.
+     - Stated: it ends a failed training, so the end gives up.
+     - No run of its own.
+   * - DR-30
+     - low
+     - A failed fallback step above level 0 was not named as a failed training.
+     - Named in the list of causes.
+     - No run of its own.
+   * - DR-31
+     - low
+     - The retrain table's deskew row was 2 cycles short, and the bench assertion did not say which trainings it
+       covers.
+     - Row corrected (1,734 + 5L), and the assertion limited to retrains both ends run on each other's markers.
+     - The bench assertion of DR-24.

@@ -74,3 +74,16 @@ route-mll_lane_pair-8,2026-12-20,mll_lane_pair,route,1.7,0.0,8.2,0,0,1907,,514a8
 lp-ir-5,2026-12-20,mll_lane_pair,ir-trial,1.8,0.0,8.1,0,0,,,514a80a-dirty
 route-mll_lane_pair-9,2026-12-20,mll_lane_pair,route,1.8,0.0,8.1,0,0,1907,9682,514a80a-dirty
 signoff-mll_lane_pair-5,2026-12-20,mll_lane_pair,signoff,2.1,0.0,2.2,0,0,1426,9682,514a80a-dirty
+groute-mll_top-6,2026-12-20,mll_top,groute,23.5,0.0,7.6,11,,27971,,5a6a23e-dirty
+groute-mll_top-7,2026-12-20,mll_top,groute,40.5,0.0,,10,,27908,,5a6a23e-dirty
+groute-mll_top-8,2026-12-20,mll_top,groute,34.3,0.0,,2,,28109,,5a6a23e-dirty
+groute-mll_top-9,2026-12-20,mll_top,groute,27.6,0.0,,11,,,,5a6a23e-dirty
+groute-mll_top-10,2026-12-20,mll_top,groute,29.8,0.0,,1,,,,5a6a23e-dirty
+groute-mll_top-11,2026-12-20,mll_top,groute,24.7,0.0,,4,,27912,,5a6a23e-dirty
+groute-mll_top-12,2026-12-20,mll_top,groute,19.9,0.0,,1,,28008,,5a6a23e-dirty
+groute-mll_top-13,2026-12-20,mll_top,groute,19.9,0.0,,1,,28008,,5a6a23e-dirty
+groute-mll_top-14,2026-12-20,mll_top,groute,23.5,0.0,,0,,27998,,5a6a23e-dirty
+groute-mll_top-15,2026-12-20,mll_top,groute,22.6,0.0,,0,,27961,,5a6a23e-dirty
+route-top-dev-1,2026-12-20,mll_top,route,24.1,0.0,8.4,0,0,,,5a6a23e-dirty
+route-top-dev-3,2026-12-20,mll_top,route,26.4,0.0,8.3,0,0,,,524bc6a-dirty
+route-mll_top-5,2026-12-20,mll_top,route,29.7,0.0,8.3,0,0,,,03443c8

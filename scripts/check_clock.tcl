@@ -203,6 +203,21 @@ proc select_sinks {kind scope patterns} {
         }
       }
     }
+    partition_registers {
+      dict for {cell pin} $::sinks {
+        set copy [level_of $cell]
+        if {$copy eq "top" || ![string match $scope $copy]} {
+          continue
+        }
+        set local [expr {$::partition eq "" ? [regsub {^[^/]+/} $cell {}] : $cell}]
+        foreach pattern $patterns {
+          if {[string match $pattern $local]} {
+            lappend members $pin
+            break
+          }
+        }
+      }
+    }
     macros {
       dict for {pin cell} $::macro_sinks {
         if {[string match $scope [level_of $cell]]} {
