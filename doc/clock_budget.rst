@@ -2,116 +2,189 @@ Clock latency budget
 ====================
 
 ``core_clk`` enters ``mll_top`` at the middle of the north edge. The top's trunk runs on M7 over the flit partition
-to a spine in the crossbar band, which feeds the four slice clock pins at equal delay and the flit partition's clock
-pin on its south edge. The figures below are the insertion delays that each level's constraints assume, at SS
-(0.63 V, 100 C), from the ``core_clk`` pin of ``mll_top`` and, inside a partition, from the partition's own clock
-pin. Flat extracted timing across the hierarchy must land within 25 ps of every figure, except where the PHY output
-timing below leaves less room.
+to a root at the top of the crossbar band, and from there a spine feeds the four slice clock pins at equal delay,
+while taps feed the flit partition's clock pin and the top's own registers. The budget below gives the insertion
+delay that each level's constraints assume at SS (0.63 V, 100 C), from the ``core_clk`` pin of ``mll_top`` and,
+inside a partition, from the partition's clock pin. Flat extracted timing across the hierarchy must land within
+25 ps of every figure.
 
-The planned figures stand in the constraints. Beside them are the figures of the trial clock tree (runs
-clock-trial-7 and clock-trial-8), which built the top's trunk and the tree of one slice, ``u_lane_pair0``, on the
-first floorplan and timed them with delays estimated from the global route. Run 7 used the slice at
-``BYPASS_DEPTH`` 4 and run 8 the slice at 8, the depth in use. Nothing was routed in detail or extracted, so the
-measured figures are estimates too, and the flit partition's own tree was not built.
-
-PHY output registers
---------------------
-
-The PHY output path sets the earliest sinks. The PHY captures ``phy_tx_data`` against ``core_clk`` at the top-level
-pin with 650 ps of output delay.
-
-==================================================  =======  =========================
-Item                                                Planned  Measured, clock-trial-7
-==================================================  =======  =========================
-period                                              1,000
-setup uncertainty                                   -30
-output delay at the pin                             -650
-left for launch clock and data                      320
-output flop, SLVT, clock to output                  48       66.7 (``SDFHx1``, to QN)
-inverter after QN                                   none     9.9
-slice port buffer                                   22       24.3
-wire to the strip and top port buffer into 5 fF     42       33.2
-data part                                           112
-data part with the 5% late derate                   118      134.3
-latest launch clock, (320 - data part) / 1.05       192      177
-launch clock in the budget                          180
-==================================================  =======  =========================
-
-The measured items come from the derated path of run 7, so their sum compares with the planned data part after
-derate. The scan flop of the kit has only a QN output, so an inverter follows it, which the plan left out, and its
-clock-to-output into this load is 66.7 ps instead of 48. The data part is therefore 16 ps longer than planned, and
-the latest launch clock falls from 192 ps to about 177 ps, 3 ps before the budget's 180 ps. With the planned data
-part the budget kept 12 ps of clock in hand, and only those 12 ps of the 25 ps tolerance were usable above the
-figure. With the data part as measured the registers must come before 177 ps, so the budget's own figure no longer
-leaves room, and the 180 ps stands only until the data path is shortened.
-
-With LVT output flops and ``BUFx4`` port buffers the data part would be about 148 ps derated and the latest clock
-about 164 ps, which a tree over the 340 um path from the pin to the farthest slice cannot reach in LVT. The budget
-therefore takes SLVT output flops and port buffers and a dedicated branch of SLVT buffers on wide wires. The 180 ps
-figure is nominal, since the time left for the clock is divided by the late derate.
-
-===============================  =========  ======================  ======================
-PHY output registers             Planned    clock-trial-7,          clock-trial-8,
-                                            ``BYPASS_DEPTH`` 4      ``BYPASS_DEPTH`` 8
-===============================  =========  ======================  ======================
-slice clock pin, nominal         120        111.5                   122.4
-slice clock pin, late            126        117.0                   128.5
-PHY output registers, nominal    180        166.8 to 171.8          180.3 to 185.3
-PHY output registers, late       189        175.1 to 180.3
-slack to ``phy_tx_data``         +13        +6.2                    -8.5
-===============================  =========  ======================  ======================
-
-At ``BYPASS_DEPTH`` 4 the PHY output registers lie 8.2 to 13.2 ps before the budget and the path meets timing. At
-8 the slice is 83.7 um wide instead of 77.3 um, every arm of the trunk is longer, and the registers come up to
-5.3 ps after the budget, with -8.5 ps of slack (-55.0 ps in total). This is open. The trial record lists what was
-tried and what would help: SLVT ``BUFx4f`` port buffers at the top bring the slack to +2.0 ps without bringing the
-insertion under 180 ps, a register that holds the complement of ``phy_tx_data`` removes the inverter, and a
-shorter trunk (slices of a lower aspect ratio) would move the insertion.
-
-Planned insertion delay
------------------------
+Budget
+------
 
 .. csv-table::
    :file: clock_budget.csv
    :header-rows: 1
 
 The table is read from ``clock_budget.csv``, which the clock check compares with flat extracted timing, so each
-figure is typed once. The last column names the sinks that each row selects.
+figure is typed once. The last column names the sinks that each row selects. A partition row's figure at its own
+pin is its figure at the top pin less that of the partition's clock pin.
 
-Every ``core_clk`` sink lies between 180 and 240 ps, so skew across the core domain is 60 ps against the 100 ps
-limit and the largest insertion is 240 ps against 595 ps. Within each partition the port registers lie within
-50 ps of the partition's mean port-register arrival: the slice's port registers span 180 to 230 ps around a mean of
-about 212 ps, and the flit partition's 230 to 240 ps.
+Flat timing against the budget
+------------------------------
 
-The top's crossbar registers sit 10 ps before the partitions' crossbar-facing registers. Paths from a partition to
-the top then launch after the top captures, so the 512-bit receive bus from the slices and the 512-bit transmit bus
-from the flit partition carry no hold risk. The paths from the top into the partitions carry it, and it is fixed at
-the partitions' input registers, inside the partitions. Each memory's clock pin sits at or before the registers
-that write it, which gives its input hold some margin.
+The flat figures are from route-mll_top-5, read by ``make check-clock`` with the budget of commit f2eff5f. An
+arrival is taken midway between the early and the late arrival at SS with 5% derates, and the difference is the
+flat figure less the budget's, from the top pin. The last column gives the worst difference from the partition's
+clock pin, which the check holds to 25 ps as well.
 
-Insertion delay in the clock trial
-----------------------------------
+.. note::
 
-The trial gives the insertion delays below, nominal, from the top pin. The slice's sinks other than the PHY output
-registers are reported as one range, so the rows of the planned table are not checked one by one against the
-25 ps tolerance.
+   These figures will be replaced by those of the clean sign-off run, signoff-clean-1.
 
-==========================================  ===========  ======================  ======================
-Sinks                                       Planned, ps  clock-trial-7, ps       clock-trial-8, ps
-==========================================  ===========  ======================  ======================
-slice clock pin (``u_lane_pair0``)          120          111.5                   122.4
-slice PHY output registers (130)            180          166.8 to 171.8          180.3 to 185.3
-other slice sinks (1,418), regfiles         190 to 230   215.3 to 241.9          within 91.1 of the
-included                                                                         PHY output registers
-top's own ``core_clk`` registers (2,031)    220          194.5 to 211.8
-flit partition clock pin and sinks          150 to 240   not built               not built
-==========================================  ===========  ======================  ======================
+===============================================  ======  ======  ==============  ===============  ==========
+Sinks                                            Count   Budget  Flat at SS      Difference       Worst from
+                                                                                                  own pin
+===============================================  ======  ======  ==============  ===============  ==========
+slice clock pins, all four                       4       120     123.9 to 127.6  +3.9 to +7.6     +7.6
+flit partition clock pin                         1       95      98.8            +3.8             +3.8
+top crossbar registers                           1,109   200     198.4 to 210.0  -1.6 to +10.0    +10.0
+top sequencer and other ``core_clk`` registers   961     200     198.9 to 205.0  -1.1 to +5.0     +5.0
+slice PHY output registers                       520     180     181.1 to 190.8  +1.1 to +10.8    +3.3
+slice PHY input registers                        520     210     212.5 to 222.0  +2.5 to +12.0    +4.5
+slice deskew regfile clock pins                  16      195     194.3 to 208.7  -0.7 to +13.7    +6.2
+slice flop bypass delay-line registers           3,584   235     228.1 to 254.6  -6.9 to +19.6    +12.0
+slice internal registers                         2,136   212     212.0 to 223.8  0.0 to +11.8     +4.2
+slice crossbar- and sequencer-facing registers   1,464   212     212.2 to 223.6  +0.2 to +11.6    +4.0
+flit crossbar- and sequencer-facing registers    1,088   219     227.0 to 233.6  +8.0 to +14.6    +10.8
+flit replay SRAM clock pins                      2       171     172.4 to 174.4  +1.4 to +3.4     -2.4
+flit controller-facing registers                 1,345   225     231.3 to 240.4  +6.3 to +15.4    +11.6
+flit internal registers                          1,040   225     228.8 to 238.2  +3.8 to +13.2    +9.5
+===============================================  ======  ======  ==============  ===============  ==========
 
-In run 7 the sinks that were built span 75.1 ps, from 166.8 to 241.9 ps, against the 100 ps skew limit, and
-none is later than 595 ps. The latest slice sink lies 11.9 ps after the latest planned slice figure. The top's
-registers arrive 8.2 to 25.5 ps before their planned 220 ps, the earliest just outside the 25 ps tolerance, and
-still before every other slice sink, so the order that the hold plan above assumes holds in the trial. Hold was not
-repaired in the trial (-53.3 ps in the slice at its scan inputs).
+All figures are in ps. Every one of the 13,767 registers and 18 memory clock pins of the domain falls in a row,
+and each lands within 25 ps of its row. The largest difference is +19.6 ps, at the latest delay-line register of
+``u_lane_pair2``. The slice pins arrive 4 to 8 ps after their figure, and that lateness is carried into every
+slice row.
+
+===============================  ========  ===============
+Figure                           Limit     route-mll_top-5
+===============================  ========  ===============
+skew over the core domain        100 ps    82.1 ps
+insertion, latest late arrival   595 ps    275.3 ps
+===============================  ========  ===============
+
+The skew runs from the low replay SRAM's clock pin (``u_flit/u_tx.u_replay_ram.u_ram_low/clk``, 172.4 ps) to a
+delay-line register of ``u_lane_pair2`` (``u_lane_a.u_delay.g_stage[3].stage_q[53]``, 254.6 ps), which is also the
+latest late arrival.
+
+The budget's registers and memories lie between 171 and 235 ps, a spread of 64 ps, and in flat timing the spread
+is 82.1 ps. About half of it lies inside the slice. The delay-line registers of the flop bypass sit behind clock
+gates and arrive 104 to 127 ps after the slice pin, while the slice's other internal registers arrive at 88 to
+96 ps. One figure cannot hold both groups within 25 ps, so the budget gives each group a row.
+
+How the tree is built
+---------------------
+
+The top's tree is built by hand from the trunk down to the taps, and by the tree builder below them. The buffers
+are found and placed by query of the partitions and the clock port, and every one is an SLVT cell.
+
+=======================================  ============================  ===================================================
+Buffer                                   Cell                          Place and load
+=======================================  ============================  ===================================================
+``trunk_root``                           ``BUFx16f_ASAP7_75t_SL``      2 um under the flit partition, below the clock
+                                                                       pin, driving the spine buffers, ``flit_delay_0``
+                                                                       and ``register_delay``
+``spine_0``, ``spine_1``                 ``BUFx12f_ASAP7_75t_SL``      4 um above the slices, midway between the clock
+                                                                       pins of slices 0 and 1 and of slices 2 and 3
+``flit_delay_0``, ``flit_delay_1``       ``BUFx12f_ASAP7_75t_SL``      under the flit partition's clock pin, in series
+``flit_tap``                             ``BUFx12f_ASAP7_75t_SL``      3 um under the flit partition's clock pin
+``register_delay``                       ``BUFx12f_ASAP7_75t_SL``      middle of the band, below the clock pin
+``register_tap``, ``gate_tap``           ``BUFx12f_ASAP7_75t_SL``      beside it, feeding the top's registers and its
+                                                                       clock gates
+=======================================  ============================  ===================================================
+
+The nets from the clock pin to the slice pins, to the flit partition's pin and to the register and gate taps carry
+a rule of twice the width and spacing on M2 to M7, and the top's clocks route on M6 and M7. With the rule on M4 to
+M7 alone, the router took the spine to M2, at four times the resistance of M6. Below ``register_tap`` and on each
+clock gate's output the tree builder makes an ordinary tree of ``BUFx4``, ``BUFx8`` and ``BUFx12f`` SLVT buffers.
+The gates hang on a separate tap, a level above the tree's leaves, so that the registers behind them land with the
+rest.
+
+The delay buffers set the flit partition and the top's registers to their rows. The flit partition once hung on
+the root through its tap alone. Its replay SRAMs, which are clocked from near the partition's pin, were then the
+earliest sinks of the domain, and flat timing put them 102 ps before the latest slice register (route-top-dev-1),
+over the skew limit. One delay buffer ahead of the flit tap left 98.6 ps of skew, and two left 81.1 ps
+(route-top-dev-3), without touching the slices' branch. The number of stages is ``flit_delay_stages`` in the top's
+settings. One delay buffer ahead of the register and gate taps brings the top's registers to 200 ps (they were at
+169 to 177 ps in checks-1, before the buffer), next to the partitions' crossbar-facing registers that they
+exchange the 512-bit buses with. The hold delay that the partitions' crossbar inputs need then falls, as the
+Partition port budgets derive.
+
+Inside the slice four roots stand side by side at the clock pin. Two of them (``BUFx16f`` SLVT), one for each
+lane, form the PHY branch, each driving four ``BUFx12f`` SLVT leaves on wide wires at groups of 16 or 17 PHY
+output registers. The third feeds the ordinary tree and the fourth the clock gates. The flit partition has one
+tree from its pin through its seven clock gates, and each replay SRAM has a ``BUFx12f`` SLVT buffer of its own on
+the root net, so that the SRAM clock pins come before the registers that write them.
+
+PHY output registers
+--------------------
+
+The PHY output registers are the earliest registers of the domain, and their path sets their figure. The PHY
+captures ``phy_tx_data`` against ``core_clk`` at the top-level pin with 650 ps of output delay. The budget's
+figures carry the 5% derate where they are marked late, and the flat path is ``phy_lane_enable[4]``, the worst
+setup path of route-mll_top-5 at SS.
+
+==================================================  ==========  ========================
+Item                                                Budget      Flat, route-mll_top-5
+==================================================  ==========  ========================
+period                                              1,000       1,000
+setup uncertainty                                   -30         -30
+output delay at the pin                             -650        -650
+left for launch clock and data                      320         320
+output flop, SLVT, clock to ``QN``                  48          46.0 (``SDFHx4``)
+inverter after ``QN``                               none        6.5 (``INVx3``)
+slice port buffer                                   22          15.7 (``BUFx6f``)
+top port buffer and strip wire                      42          18.9 (``BUFx6f``)
+data part, late                                     118         87.2
+latest launch clock, late                           202         232.8
+launch clock at the register, late                  189         202.9
+slack                                               +13         +29.9
+==================================================  ==========  ========================
+
+The budget's data part is 112 ps nominal and 118 ps late. The latest launch clock is then 202 ps late, or 192 ps
+nominal, and the budget takes 180 ps, which keeps 12 ps in hand. The kit's scan flop has only a ``QN`` output, so
+the ``phy_tx_data`` registers store the complement of the data and need no inverter. The ``phy_lane_enable``
+registers store the true value and keep one. The clock tree stage swaps the 130 PHY output registers of each
+slice to ``SDFHx4_ASAP7_75t_SL``, whose output stage is the strongest, because the flow bars scan flops from
+sizing in repair.
+
+The margin that binds is the slice's. Its output budget of 815 ps from the slice pin assumes the slice pin at
+120 ps and the top's full 42 ps (44 ps late). Against it the slice keeps +2.1 ps at sign-off
+(signoff-mll_lane_pair-5, ``phy_tx_data[2]``), with 83.3 ps of clock and 70.0 ps of data from the slice pin in the
+flow (route-mll_lane_pair-9). In flat timing the top's port buffer and strip wire take 18.9 ps, so the path keeps
++29.9 ps. Inside the slice the same path sets hold at FF in scan shift (+2.2 ps), so the PHY output window is about
+4 ps wide, and a PHY branch made earlier for setup would take the same amount from that hold margin.
+
+With LVT output flops and ``BUFx4`` port buffers the data part would be about 148 ps late and the latest clock
+about 164 ps nominal, which a tree from the mid-north pin to the farthest slice cannot reach in LVT. The budget
+therefore takes SLVT output flops and port buffers and a dedicated branch of SLVT buffers on wide wires. The 180 ps
+figure is nominal, since the time left for the clock is divided by the late derate.
+
+Order for hold
+--------------
+
+The top's crossbar registers clock at 200 ps, before the slices' crossbar-facing registers at 212 ps and the flit
+partition's at 219 ps. Paths from a partition to the top then launch after the top captures, so the 512-bit
+receive bus from the slices and the 512-bit transmit bus from the flit partition carry no hold risk. The paths
+from the top into the partitions carry it, and it is fixed at the partitions' input registers, inside the
+partitions. Each memory's clock pin sits before the registers that write it (regfiles at 195 ps, replay SRAMs at
+171 ps), which gives its input hold some margin.
+
+The order holds in flat timing of route-mll_top-5 without overlap.
+
+=============================================  ===========  ==============
+Registers                                      Budget (ps)  Flat at SS (ps)
+=============================================  ===========  ==============
+top crossbar registers                         200          198.4 to 210.0
+slice crossbar- and sequencer-facing           212          212.2 to 223.6
+flit crossbar- and sequencer-facing            219          227.0 to 233.6
+=============================================  ===========  ==============
+
+Flat timing of the same layout meets hold with +8.1 ps at FF in both modes and setup with +29.9 ps at SS
+(clock-budget-1).
+
+APB clock
+---------
 
 ``apb_pclk`` is a separate domain with a small tree in the west flank. Its sinks are planned at 250 ps from the
 ``apb_pclk`` pin and are not balanced to ``core_clk``, since the two clocks are asynchronous and the APB budget is

@@ -25,29 +25,23 @@ three channels set the top's width and the top must be about three times as wide
 the core height but for 5.2 um, which leaves eleven full-width rows under their halos.
 
 The top's outline follows from the partitions' abstracts. Its width is four slices and three channels, and its
-height is the PHY strip, a slice, the crossbar band, the flit partition and the controller strip.
+height is the PHY strip, a slice, the crossbar band, the flit partition and the controller strip. The core width is
+snapped to the 0.054 um site and the core height to the 0.27 um row.
 
 ==============================  ===================================  ====================  ==================  =======================
 Level                           Area at the floorplan                Core (um)             Die (um)            Run
 ==============================  ===================================  ====================  ==================  =======================
-``mll_flit``                    2,235 um2 cells, 3,112 um2 SRAMs     205.90 x 49.95        208.06 x 52.11      place-mll_flit-3
-``mll_lane_pair``, depth 8      1,251 um2 cells, 468 um2 regfiles    99.58 x 33.21         101.74 x 35.37      place-mll_lane_pair-5
-``mll_lane_pair``, depth 4      1,009 um2 cells, 468 um2 regfiles    75.11 x 37.80         77.27 x 39.96       place-mll_lane_pair-4
-``mll_top``, depth 8            4 x 83.70 + 3 x 10 wide,             about 364.8 x 153.1   366.98 x 155.25     groute-mll_top-5
-                                4 + 42.93 + 50 + 52.11 + 4 high
+``mll_flit``                    2,238 um2 cells, 3,112 um2 SRAMs     205.96 x 49.95        208.12 x 52.11      route-mll_top-5
+``mll_lane_pair``               1,251 um2 cells, 468 um2 regfiles    99.58 x 33.21         101.74 x 35.37      place-mll_lane_pair-5
+``mll_top``                     4 x 101.74 + 3 x 10 wide,            436.97 x 149.58       439.13 x 151.74     route-mll_top-5
+                                4 + 35.37 + 54 + 52.11 + 4 high
 ==============================  ===================================  ====================  ==================  =======================
 
-``BYPASS_DEPTH`` is 8, so the depth-8 rows are the design as built. The depth-4 slice is kept because the placement
-and the clock trial of depth 4 were run on it. The depth-8 slice was routed and judged by sign-off on this outline
-in route-mll_lane_pair-9 and signoff-mll_lane_pair-5, with a die of 3,598 um2 against the limit of 3,750 um2. The
-top's row is still that of the former slice outline (83.70 x 42.93 um, ratio 2). On the new slice the same rule
-gives a top of about 439.1 x 147.7 um, a ratio of 3.0, which has not yet been built.
-
-The 3:1 aspect ratio of the requirements is not reached by the top as built (groute-mll_top-5): its die is 2.4:1.
-The partitions synthesise at about half their planned cell counts (12,332 and 7,738 cells against 22,000 and
-18,000, run synth-2), so the slice is 84 um wide instead of 111 um. The band keeps its 50 um, because the 1,024
-crossing wires set it and not the cell count, and the flit partition's height is set by its SRAM. The outline is
-derived again from every new netlist.
+The flit partition's row is the floorplan of the build under route-mll_top-5, with the RTL change after the freeze
+and its M6 pins at 2.7 um. The slice's row is the outline that route-mll_lane_pair-9 routed and
+signoff-mll_lane_pair-5 judged, with a die of 3,598 um2 against the limit of 3,750 um2. The top's die is 66,634 um2
+against its limit of 67,000 um2, at a ratio of 2.89 within the limits' 2.8 to 3.2. The outline is derived again
+from every new netlist.
 
 Top regions
 -----------
@@ -59,11 +53,30 @@ PHY strip             4 um        between the core's south edge and the slices; 
                                   buffers of the PHY lanes
 channels              10 um       between slices; their row pieces are under 14 um and are removed, so
                                   the channels hold wires only and need no taps
-crossbar band         50 um       between the slices' north edges and the flit partition
+crossbar band         54 um       between the slices' north edges and the flit partition
 controller strip      4 um        between the flit partition and the core's north edge; holds the top's
                                   port buffers of the controller ports
 partition halo        2 um        rows are cut this far round every partition
+sequencer region      110.4 x     from 4 um east of the flit partition to the core's east edge, and
+                      79.1 um     from half the band's height below the flit partition to its north
+                                  edge; holds the sequencer's registers
 ====================  ==========  ===================================================================
+
+The band's height is set by the wires that cross it and not by its cells. On a 50 um band the global route
+overflowed M4 by one track in 11 gcell edges, in a column at x = 222.3 um over the channel between slices 1 and 2,
+where the wires that cross the die at half width meet, and along the band's lower edge over the slices' crossbar
+pins (groute-mll_top-6). That column held a pair of the band's M5 straps, whose via stacks down to the rails take
+M4 tracks. The band is therefore 54 um high, the most that keeps the die under 67,000 um2, and its M5 straps stand
+10.8 um apart, twice the partitions' pitch, since they feed only the top's own cells. With both, one edge stayed
+over capacity near the foot of the sequencer's wires (groute-mll_top-12), where the crossbar packed into the band's
+lower half at a placement density of 0.62. A density of 0.55 spreads it and leaves no overflow, with setup WNS
++22.6 ps at global route (groute-mll_top-15). The route stage refuses detailed routing with any gcell edge over
+capacity.
+
+The sequencer's registers are held to the east flank by a placement region, so that its buses to the partitions
+stay out of the middle of the band, where the crossing lanes need every track. The region held 314 registers in
+the placement of route-mll_top-5, and the sequencer's gates follow them. Against free placement the region costs
+about 1 ps of setup at global route, and both route without overflow (groute-mll_top-13 and -14).
 
 The controller strip keeps the controller port buffers beside their pins. Without it they were placed at the top
 of the band, and every controller net crossed the flit partition twice on M7: the global route overflowed by
@@ -72,7 +85,7 @@ partition edge for pin access. At 1 um the gcell rows beside a slice's crossbar 
 those further in and one overflowed (groute-mll_top-3), and at 2 um none does (groute-mll_top-4 and -5).
 
 The slices are placed west to east in the order of their instance names (``u_lane_pair0`` to ``u_lane_pair3``), all
-in R0. The flit partition is centred on the north core edge in R0.
+in R0. The flit partition is centred on the north core edge in R0, which leaves flanks of about 114 um on each side.
 
 Macros
 ------
@@ -122,31 +135,48 @@ Level          Edge    Ports
 Power grid
 ----------
 
-=======  ==============  ==========  ============  =============================================
-Layer    Width (um)      Pitch (um)  Levels        Use
-=======  ==============  ==========  ============  =============================================
-M1, M2   0.018           0.54        all           rails on the rows
-M5       0.12            5.4         all           vertical straps, joined to the rails and, in
-                                                   the flit partition, to the SRAMs' M4 supply bars
-M5       0.216           1.08        slice         vertical straps over the regfiles, joined to
-                                                   their M4 supply bars and to M6
-M6       0.288           5.4         all           horizontal straps, the partitions' supply pins;
-                                                   in the slice 2.7 um apart
-M7       0.544           10.8        top           vertical straps over the whole die, joined to
-                                                   the partitions' M6 pins
-M8, M9   1.6             10.0        top           mesh; the M9 straps are the top's supply pins,
-                                                   where the bumps land
-=======  ==============  ==========  ============  =============================================
+=======  ==========  ==========  ==============  =============================================
+Layer    Width (um)  Pitch (um)  Levels          Use
+=======  ==========  ==========  ==============  =============================================
+M1, M2   0.018       0.54        all             rails on the rows
+M5       0.12        5.4         partitions      vertical straps, joined to the rails and, in
+                                                 the flit partition, to the SRAMs' M4 supply bars
+M5       0.216       1.08        slice           vertical straps over the regfiles, joined to
+                                                 their M4 supply bars and to M6
+M5       0.12        10.8        top             vertical straps over the top's own rows
+M6       0.288       2.7         partitions      horizontal straps, the partitions' supply pins
+M6       0.288       5.4         top             horizontal straps over the top's own rows
+M7       0.544       10.8        top             vertical straps over the band and the flanks
+M7       0.544       5.4         top, over the   vertical straps, joined to the partitions' M6
+                                 partitions      pins
+M8, M9   1.6         5.4         top             mesh; the M9 straps are the top's supply pins,
+                                                 where the bumps land
+=======  ==========  ==========  ==============  =============================================
+
+The pitch is that of each net's straps, and a VDD and a VSS strap stand side by side at every pitch.
 
 In the slice, each regfile draws about 10.7 mA a net at the workload, which one 0.12 um strap a net could not carry
 into its 0.096 um M4 bars (1.58% of drop, signoff-mll_lane_pair-4). The regfile straps are 0.216 um wide, so that
 each M4-M5 via is the kit's bar cut. The rows beside a regfile end at its halo, and where no regular strap pair
 stands within 1.08 um of that end, an extra pair is set 0.3 um inside it (beside lane b's regfile in the outline as
-built). The slice's static drop is then 0.34% on each rail (signoff-mll_lane_pair-5).
+built). Both partitions have their M6 supply pins 2.7 um apart, which doubles the places where the top's M7 meets
+them.
+
+Sign-off draws a partition's whole current at the middle of each of its M6 pins, so the drop builds up along the
+pin from the nearest M7 via. With M7 at 10.8 um over the partitions, 87 to 93% of the top's drop lay in that stretch
+of pin (ir-top-2). The top therefore gives the partitions their own M7 straps at 5.4 um, in a grid of their own
+whose offset counts from each instance's origin, so that every slice gets the same straps. The core's M7 straps stop
+at the 2 um halo round each partition. M8 and M9 stand 5.4 um apart, so that each 16 um bump landing of the
+specification's bump plan covers three straps a rail.
 
 The top's M5 and M6 straps stop at the partitions, whose abstracts block M1 to M6. Vias above M6 are given a cut
 pitch, because the default arrays break the cut spacing rules: 0.078 um between M6 and M7 and between M7 and M8,
 and 0.114 um between M8 and M9.
+
+The top's sign-off feeds each rail at the landings of the bump plan and not along every M9 strap. The feed points
+are written from the top's grid into ``signoff/mll_top.bumps.toml`` (24 bumps a rail, 360 points on VDD and 345 on
+VSS), and ``make check-bumps`` fails when that file no longer matches the grid. The static drop that results at
+each level is given in the specification, section Power grid.
 
 Scan chains
 -----------
@@ -161,9 +191,9 @@ never ends on a synchroniser's first stage.
 Level               Clock       Chains (``scan_in`` bits)        Longest (run)
 ==================  ==========  ===============================  =========================
 ``mll_flit``        core_clk    8 (0 to 7)                       435 (place-mll_flit-3)
-``mll_lane_pair``   core_clk    4 (0 to 3)                       386 (place-mll_lane_pair-4)
-``mll_top``         core_clk    7 (24 to 30)                     290 (place-mll_top-4)
-``mll_top``         apb_pclk    1 (31)                           118 (place-mll_top-4)
+``mll_lane_pair``   core_clk    4 (0 to 3)                       514 (place-mll_lane_pair-5)
+``mll_top``         core_clk    7 (24 to 30)                     296 (route-mll_top-5)
+``mll_top``         apb_pclk    1 (31)                           111 (route-mll_top-5)
 ==================  ==========  ===============================  =========================
 
 Top bits 0 to 15 reach the slices' chains (bits 4k to 4k+3 for ``u_lane_pair`` k) and bits 16 to 23 the flit

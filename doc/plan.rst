@@ -739,7 +739,7 @@ Floorplan
 The top is a rectangle, long along the PHY edge. Its width is set by the four slices in a row, and its height by
 the slice, the crossbar band and the flit partition stacked north of them. The sizes in the first table are the
 plan's first figures, estimated from the planned cell counts at 0.15 um2 a cell. The outlines as built are derived
-from the synthesised netlists and follow in the second table.
+from the synthesised netlists and are given under Outlines as built.
 
 ========================  =====================  ============================================================
 Region                    Size                   Derivation
@@ -782,51 +782,58 @@ Outlines as built
 ~~~~~~~~~~~~~~~~~
 
 Every partition outline is set at the floorplan from its synthesised netlist at 52% utilisation, with each plain
-flop counted at the area of its scan twin. The top adds a 4 um controller strip between the flit partition and the
-north edge, for the controller port buffers, and keeps cells 2 um from every partition edge, which leaves the rows
-beside the partition pins for pin access. Without the strip the controller nets crossed the flit partition twice
-on M7 and the global route overflowed by 39,857 tracks (groute-mll_top-2). Without the 2 um halo one gcell at a
-slice's crossbar edge overflowed (groute-mll_top-3). The floorplan document gives the rules and the scripts.
+flop counted at the area of its scan twin. The slice is sized at a width-to-height ratio of 3, so that four slices
+in a row give the top about 3:1. The top adds a 4 um controller strip between the flit partition and the north
+edge, for the controller port buffers, and keeps cells 2 um from every partition edge, which leaves the rows beside
+the partition pins for pin access. Without the strip the controller nets crossed the flit partition twice on M7 and
+the global route overflowed by 39,857 tracks (groute-mll_top-2). Without the 2 um halo one gcell at a slice's
+crossbar edge overflowed (groute-mll_top-3). The floorplan document gives the rules and the scripts.
 
 =========================  ==================  ===========================================================
 Region                     Size (um)           Run and derivation
 =========================  ==================  ===========================================================
-slice, ``BYPASS_DEPTH`` 8  83.70 x 42.93       7,738 cells at 52%, width twice the height
-                                               (groute-mll_top-5, clock-trial-8)
-flit partition             208.06 x 52.11      12,332 cells and two SRAMs at 52.2%, core height fixed by
-                                               the SRAM, its halo and four rows (place-mll_flit-3)
+slice                      101.74 x 35.37      the frozen netlist (7,502 cells) at 52.4%, width three times
+                                               the height (place-mll_lane_pair-5, signoff-mll_lane_pair-5)
+flit partition             208.12 x 52.11      2,238 um2 of cells and two SRAMs at 52%, core height fixed
+                                               by the SRAM, its halo and four rows (route-mll_top-5)
 channels between slices    10
 PHY strip                  4
-crossbar band              50                  unchanged, because the 1,024 crossing wires set it
+crossbar band              54                  the crossing wires and the band's M5 via stacks
+                                               (groute-mll_top-6 to -15)
 controller strip           4
-die                        366.98 x 155.25     groute-mll_top-5, ratio 2.4:1
+die                        439.13 x 151.74     66,634 um2 against 67,000 um2, ratio 2.89 (route-mll_top-5)
 =========================  ==================  ===========================================================
 
-The 3:1 aspect ratio of the requirements is not reached. The partitions synthesise at about half their planned
-size, so the slices are 84 um wide instead of 111 um, while the band and the flit partition's SRAM height keep the
-die about as tall as planned. The outline is derived again from every new netlist. The global route of the top at
-this outline has no overflow, and its fullest place is the band's centre at 99% (groute-mll_top-5).
+The die's width is 4 x 101.74 + 3 x 10 um of core and its height 4 + 35.37 + 54 + 52.11 + 4 um, each with the
+1.08 um core margins and snapped to the site and row. The band was planned at 50 um. At that height the global
+route overflowed M4 by one track in 11 gcell edges, over the channel between slices 1 and 2 where the wires that
+cross the die at half width meet, and along the band's lower edge (groute-mll_top-6). The via stacks of the band's
+M5 straps take M4 tracks from those wires. The band is therefore 54 um, the most that keeps the die under its
+area limit, its M5 straps stand 10.8 um apart, and the top is placed at a density of 0.55. The global route then
+has no overflow (groute-mll_top-15).
 
 The slices sit in lane order from west to east along the south edge, all in the same orientation, with PHY pins on
 their south edge and crossbar pins on their north edge. Each slice's two regfiles sit in its north-west and
-north-east corners, mirrored so that their pins face the lane logic. The flit partition sits in the middle of the north edge under the controller ports, with
-controller pins on its north edge and crossbar pins on its south edge in flit-slot order, so that slot n faces lane
-n as nearly as the narrower partition allows. Its two SRAMs sit at its west and east ends with their pin edges
-facing the logic, so the west SRAM is mirrored. The crossbar fills the band. The APB registers sit in the west flank
-beside the APB pins, and the sequencer and test logic in the east flank, away from the middle of the band. Each
-flank is 118.5 um wide beside the flit partition in the planned outline, and about 78 um in the outline as built.
-Macro positions, pins and blockages are placed by scripts that
-find objects by query.
+north-east corners, mirrored so that their pins face the lane logic. The flit partition sits in the middle of the
+north edge under the controller ports, with controller pins on its north edge and crossbar pins on its south edge
+in flit-slot order, so that slot n faces lane n as nearly as the narrower partition allows. Its two SRAMs sit at
+its west and east ends with their pin edges facing the logic, so the west SRAM is mirrored. The crossbar fills the
+band. The APB registers sit in the west flank beside the APB pins. The sequencer's registers are held by a
+placement region to the east flank and the upper half of the band east of the flit partition, away from the
+middle of the band. Each flank is 118.5 um wide beside the flit partition in the planned outline, and about 114 um
+in the outline as built. Macro positions, pins and blockages are placed by scripts that find objects by query.
 
 =====================  =====  ===================  ==================================
 Edge                   Pins   Length, planned      Interface
                               and as built
 =====================  =====  ===================  ==================================
-top, south             1,040  484 um, 367 um       PHY
+top, south             1,040  484 um, 439 um       PHY
 top, north             902    247 um, 208 um       controller and ``core_clk``
-top, west              84     161 um, 155 um       APB
-top, east              66     161 um, 155 um       test
+top, west              84     161 um, 152 um       APB
+top, east              66     161 um, 152 um       test
 =====================  =====  ===================  ==================================
+
+The north edge's length is the stretch over the flit partition, which holds the controller pins.
 
 Power grid
 ----------
@@ -861,8 +868,39 @@ pitch                            1.75 mV is reached at p = 55 um. The plan takes
 bumps                            about 30 a rail over the die, about 5 mA a bump
 ===============================  ==========================================================================
 
-The power figure is an estimate. The first power run replaces it, and the IR-drop run on the top with the assumed
-bumps as sources confirms the pitch.
+The power figure is an estimate, and sign-off reads 112.1 mW for the whole design on the workload
+(signoff-mll_top-2). The pitch was derived for M8 and M9 straps 10 um apart. The grid as built sets them 5.4 um
+apart, so that each 16 um landing covers three straps a rail, which only lowers the modelled figure. The bump
+plan places 24 bumps a rail on the die as built.
+
+The grid as built has these pitches, each the pitch of one net's straps:
+
+===========================  ==========  ===========================================================
+Straps                       Pitch (um)  Reason
+===========================  ==========  ===========================================================
+partitions' M6 supply pins   2.7         twice the places where the top's M7 meets a pin
+top's M7 over the            5.4         sign-off draws a partition's current at the middle of each
+partitions                               M6 pin, and with M7 at 10.8 um 87 to 93% of the top's drop
+                                         lay along that pin (ir-top-2)
+top's M7 elsewhere           10.8        over the band and flanks, which feed only the top's own cells
+M8 and M9                    5.4         three straps a rail under each landing
+===========================  ==========  ===========================================================
+
+The top's sign-off feeds each rail at the bump plan's landings, 360 points on VDD and 345 on VSS, which are written
+from the top's grid and checked against it by ``make check-bumps``. The static drop of each level is:
+
+=================  ======  ===============================================  ===========================
+Level              Share   Static drop                                      Run
+=================  ======  ===============================================  ===========================
+slice              1%      0.34% on each rail (2.4 mV)                      signoff-mll_lane_pair-5
+flit partition     1%      0.43%                                            signoff-mll_flit-5
+top                2%      1.11% on VDD (7.78 mV), 1.04% on VSS (7.28 mV)   ir-top-3
+=================  ======  ===============================================  ===========================
+
+Run ir-top-3 is sign-off's static drop check alone on route-mll_top-5, with the bump plan's feed points. The top's
+worst point on both rails is now the clock root buffer ``trunk_root`` under the flit partition, not a partition pin.
+The slice and the top together come to at most 1.45% against the 3% limit. The flit partition's figure was read
+with its M6 pins 5.4 um apart, before they moved to 2.7 um, and has not been read again.
 
 Layers and Vt
 -------------
@@ -888,11 +926,19 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* The clock latency budget and the top's tree disagree. In flat extracted timing (run checks-1) ten rows of the
-  budget miss by more than 25 ps, with the top's own registers about 45 ps and the flit partition's clock pin
-  83 ps earlier than planned. Setup and hold pass flat, and the slices' PHY registers keep to their rows.
-* Static drop exceeds its share in the slice (1.58% against 1%) and at the top (2.12% against 2%), runs
-  signoff-mll_lane_pair-4 and signoff-mll_top-2.
+* The top is not signed off. Its last whole sign-off (signoff-mll_top-4) judged the former outline, and
+  route-mll_top-5 has been judged for static drop alone (ir-top-3). The flit partition as built for it, with
+  the RTL change after the freeze and its M6 pins at 2.7 um, has not been signed off since signoff-mll_flit-5. The
+  clean ``make signoff`` run decides every level.
+* The slice's internal registers spread over 42 ps from its clock pin in flat timing (route-mll_top-5). The
+  delay-line registers of the flop bypass, behind their clock gates, arrive 104 to 127 ps after the pin and the
+  other internal registers at 88 to 96 ps. The Clock latency budget gives each group its own row, but the spread is
+  about half of the domain's skew of 82.1 ps, which leaves 17.9 ps to the 100 ps limit.
+* The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps at 10.8 um, one edge stayed
+  over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 was needed to clear it
+  (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
+* The PHY output path keeps +2.1 ps of setup in the slice (signoff-mll_lane_pair-5), and the same path sets the
+  slice's hold in scan shift at FF (+2.2 ps), so the window for the PHY branch is about 4 ps wide.
 
 RTL freeze
 ----------

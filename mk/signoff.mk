@@ -24,8 +24,11 @@ signoff: signoff-mll_top views
 
 signoff-mll_top: signoff-mll_lane_pair signoff-mll_flit
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The top's sign-off feeds its grid at the bump plan's points, kept in
 # signoff/mll_top.bumps.toml. They are generated from the grid and must

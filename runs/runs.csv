@@ -87,3 +87,4 @@ groute-mll_top-15,2026-12-20,mll_top,groute,22.6,0.0,,0,,27961,,5a6a23e-dirty
 route-top-dev-1,2026-12-20,mll_top,route,24.1,0.0,8.4,0,0,,,5a6a23e-dirty
 route-top-dev-3,2026-12-20,mll_top,route,26.4,0.0,8.3,0,0,,,524bc6a-dirty
 route-mll_top-5,2026-12-20,mll_top,route,29.7,0.0,8.3,0,0,,,03443c8
+ir-top-3,2026-12-20,mll_top,ir,29.7,0.0,8.3,0,0,,,03443c8
