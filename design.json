@@ -69,7 +69,7 @@
       "+test=apb_reset",
       "+test=offsets",
       "+test=far_retrain",
-      "+test=lane_drop"
+      "+test=far_give_up"
     ]
   },
   "spec": "doc/plan.rst",

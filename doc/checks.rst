@@ -154,6 +154,71 @@ every falling ``core_clk`` edge from 45 ns, when both resets have acted, and non
 unknown samples before 45 ns is printed, which shows that the run starts from unknown state. ``XPROP_INPUTS`` names
 a file of port values (``PORT VALUE`` a line) in place of the defaults.
 
+Top-level testbench
+-------------------
+
+The testbench in ``tb/`` drives ``mll_top`` against a behavioural far end built to the specification, through two
+lane channels that model flight, skew, bit offset, stuck bits and header corruption. ``make sim`` builds it in
+Verilator and runs each run below, ``make sim-4state`` runs the same runs in the four-state simulator, and sign-off
+runs the list in ``design.json`` and ``signoff/designs/*.json``, which is the same. Sign-off allows twelve runs, so
+``far_give_up`` begins with the lane drops of the former ``lane_drop`` run.
+
+================  ============================================================================================
+Run               Stimulus
+================  ============================================================================================
+``workload``      sustained traffic at full and half width: throughput and latency figures
+``crc_replay``    corrupted flits both ways, lost naks, bad flits, replay failures through fallback levels 1
+                  to 3 and the give-up, and the level's return to 0 after 65,536 cycles
+``ack_refresh``   replayed flits carry the ack of their own time, and acks held back until a timer or nak
+                  replay starts are let through at once, ahead of the replay pointer (full width)
+``core_reset``    core reset alone at three phases in mid-traffic, with a far end that abandons a training
+``lane_stuck``    stuck bits on each lane in turn
+``half_low``,     half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
+``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets
+``skew_deskew``   skew through the deskew buffer up to 48 cycles
+``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset
+``offsets``       every bit offset of both lanes of every slice, latency at skews within the bypass
+``far_retrain``   retrains from either end, a far end short of credit, ``CTRL.link_enable`` low, long channels
+``far_give_up``   a lane drops at either end, the far end falls silent under traffic, returns and is ignored
+                  until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
+================  ============================================================================================
+
+These checks act in every run:
+
+* Payloads both ways arrive exactly once, in order and intact (scoreboards), and no control output is unknown
+  after its reset.
+* Retrain duration. For every training that completes, S is the earlier of the two ends' last restarts (the near
+  end's from its first training word at the pins, at S + 4, and the far end's taken the same way). Each end is
+  complete 6 cycles after its PHY input samples the last bit of the far ACTIVE marker on the latest lane of the set,
+  and the later of the two must be at most S + 1,734 + 5L, with L = 8 + f and f the largest flight of either
+  direction. A training in which the second end restarts more than 134 + L cycles after S was started by one end
+  alone (``CTRL.link_enable`` low, a ``RETRAIN`` request after a give-up while the far end trains on) and is not
+  bounded. Each run prints how many trainings were bounded, their smallest margin, and how many were not.
+* Ack during a replay. Every far-end flit carries a mark on its last word through the up channel, so the edge at
+  which the PHY samples its last bit on the latest lane is known. No payload flit whose sequence number s has
+  ``(A - s) mod 256`` at most 63 may be sampled on ``phy_tx_data`` more than 12 cycles (full width) or 15 (half
+  width), 2 more through the deskew buffer, after that edge for an ack or nak A. Flits that the channel damaged
+  are not counted, nor are acks that reach the pins while this end trains or after a change of the channel's
+  timing. A far end whose nak names ``expected`` - 1 cannot ack ahead of the replay that its nak starts, so for
+  the nak replays of ``ack_refresh`` and the half-width runs the far end's nak names the ack that it holds back.
+  Each of these segments must see an ack 16 or more ahead of the last replayed flit on the pins, which is ahead of
+  the replay pointer at either width.
+
+``far_give_up`` checks the give-up of the interface, section Give-up, twice: against a far end held in reset and
+against a far end that gives up at fallback level 3 at edge F. From the restart R at the pins it requires
+``ctrl_link_up`` high and every candidate lane enabled up to edge G = R + 32,768, both low from G + 1 for 400
+cycles, ``apb_irq`` low before G and high by the fourth rising ``apb_pclk`` edge after G, exactly three more
+trainings whose first markers fall 8,192 cycles apart, ``STATUS`` with ``link_up`` 0, phase 7 and fallback 0,
+``RETRAINS`` 4 more than before R, and ``IRQ_STATUS[0]`` set and cleared by a write of 1. Against the far end at
+level 3 the first of the four trainings can end early, on too few lanes once the lane test meets the silent lanes,
+so G is taken from the fall of ``ctrl_link_up``, must be at most F + 32,768 and must fall 8,192 cycles after the
+last restart. A restart inside a training shows at the pins only through the next marker with count 1, so those
+restarts are checked to the marker slot (64 cycles), and R and G to the cycle.
+
+Each new check was seen to fail (run mutants-3): the give-up and ack checks on the RTL before the give-up and
+replay-pointer rules, and the retrain bound against a far end that waits 400 cycles more in CHECK
+(``+fault=slow_check``).
+
 Failing cases
 -------------
 
@@ -170,6 +235,10 @@ Check                   Case and command                                        
                         slice's internal registers at 59 ps in place of 95      'slice internal registers ...'
                         at their own pin: ``make check-clock                    gives 59 ps at its own pin, but
                         PARASITICS=estimate CLOCK_BUDGET=...``                  215 - 120 ps``
+``check-clock``         ``clock_budget_delay_line_row/clock_budget.csv``, the   ``FAIL budget slice, flop bypass
+                        slice's delay-line registers at 180 ps, a row that      delay-line registers: 3584 of
+                        selects partition registers by name: ``make             3584 sinks more than 25 ps from
+                        check-clock CLOCK_BUDGET=...`` on route-mll_top-5       180 ps``
 ``check-cells``         ``cells_slvt_and_hold/mll_top.def``, a small top with   ``FAIL mll_top: SLVT 44.4% of
                         four SLVT cells of nine and three hold buffers:         cells``, ``FAIL mll_top: hold
                         ``make check-cells LAYOUT=4_place                       buffers 28.30% of cell area``
@@ -242,3 +311,10 @@ Not checked
 * The reset run drives idle inputs only. It does not show that the outputs stay known under traffic.
 * Hold buffers are recognised by name. A buffer that another repair inserts on a hold path is not counted.
 * A top read from its DEF at global route has parasitics estimated from placement, not from its route guides.
+* The testbench judges round-trip samples by the near end's phase as its markers show it at the pins, which lags the
+  state by up to a marker period, so ``ROUND_TRIP`` is checked exactly only while every sample of a training is
+  equal, as it is on fixed wires.
+* No run takes acks in the cycles between a completion in DONE and the end's first flit on purpose. A slice mutant
+  reached that case and failed the ack check there (run mutants-3), and the design without it was never driven into
+  it.
+* The exact times of the restarts inside a training are checked only to the marker slot.

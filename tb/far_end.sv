@@ -10,6 +10,8 @@ module far_end
   output logic [7:0]   tx_lane_enable,
   output logic [7:0]   tx_tag_valid,
   output logic [31:0]  tx_tag_index,
+  output logic [7:0]   tx_mark_valid,
+  output logic [31:0]  tx_mark,
   input  logic [511:0] rx_data,
   input  logic [7:0]   rx_lane_ok,
 
@@ -28,6 +30,10 @@ module far_end
   int check_delay = CHECK_DELAY;
   int header_delay = HEADER_DELAY;
   int nak_delay = HEADER_DELAY;
+  int check_extra = 0;
+
+  // a nak that names the ack its header would carry, held back by header_delay, in place of expected - 1
+  bit nak_ack_lags = 0;
   int transmit_delay = TRANSMIT_DELAY;
   int marker_phase_offset = 0;
   logic [7:0] lane_disable = '0;
@@ -62,6 +68,8 @@ module far_end
   int largest_delay;
   int round_trip;
   int fallback_level;
+  int failed_trainings;
+  int give_ups = 0;
   bit gave_up;
   bit active_marker_sent;
   int link_inits = 0;
@@ -112,6 +120,7 @@ module far_end
   int tx_slot;
   logic [7:0] tx_marker_count;
   logic [30:0] tx_prbs;
+  logic [15:0] flit_serial;
   longint sent_time [256];
   logic [7:0] echo_count;
   longint first_lock_time;
@@ -126,6 +135,7 @@ module far_end
   bit tx_second_half;
   logic [511:0] tx_flit;
   bit tx_flit_payload;
+  bit tx_flit_good;
   int tx_flit_index;
   bit training_for_replay;
   logic [7:0] previous_lane_set;
@@ -237,9 +247,28 @@ module far_end
     note("link initialisation");
   endtask
 
+  task automatic give_up();
+    gave_up = 1;
+    link_up = 0;
+    phase = PHASE_ALIGN;
+    flits_on = 0;
+    training_done = 0;
+    failed_trainings = 0;
+    give_ups++;
+  endtask
+
+  // a restart before completion ends a failed training, and one from reset or a completed link none
   task automatic start_training(int reason);
     if (gave_up)
       return;
+    if (reason != 0 && !training_done) begin
+      failed_trainings++;
+      if (failed_trainings >= 4) begin
+        note("fourth failed training in a row, link given up");
+        give_up();
+        return;
+      end
+    end
     phase = PHASE_ALIGN;
     training_done = 0;
     retrain_reason = reason;
@@ -277,9 +306,11 @@ module far_end
     good_mask = '0;
     far_mask = '0;
     fallback_level = 0;
+    failed_trainings = 0;
     gave_up = 0;
     link_up = 0;
     init_flag = 1;
+    flit_serial = '0;
     tx_slot = marker_phase_offset % MARKER_PERIOD;
     tx_prbs = '1;
     largest_delay = 0;
@@ -423,6 +454,7 @@ module far_end
     logic [7:0] credit;
 
     tx_flit_payload = 0;
+    tx_flit_good = insert_bad_flits == 0;
     if (insert_bad_flits > 0) begin
       insert_bad_flits--;
       return bad_flit_pattern;
@@ -439,7 +471,8 @@ module far_end
     nak = 0;
     if (nak_pending && cycle >= nak_due) begin
       nak = 1;
-      ack = 8'(expected - 8'd1);
+      if (!nak_ack_lags)
+        ack = 8'(expected - 8'd1);
       nak_pending = 0;
       naks_sent++;
     end
@@ -477,6 +510,7 @@ module far_end
 
   task automatic training_complete();
     training_done = 1;
+    failed_trainings = 0;
     init_flag = 0;
     link_up = 1;
     active_cycles = 0;
@@ -508,6 +542,7 @@ module far_end
     logic [511:0] out_data;
     logic [7:0] out_enable;
     logic [7:0] out_tag;
+    logic [7:0] out_mark;
     logic [511:0] flit;
     timed_flit_t timed;
     timed_payload_t entry;
@@ -520,6 +555,8 @@ module far_end
       tx_lane_enable <= '0;
       tx_tag_valid <= '0;
       tx_tag_index <= '0;
+      tx_mark_valid <= '0;
+      tx_mark <= '0;
       host_tx_ready <= 0;
       host_rx_valid <= 0;
       host_rx_payload <= '0;
@@ -615,9 +652,9 @@ module far_end
         end
       end
 
-      // sequencer
+      // sequencer, stopped while the end has given up
       candidates = ~lane_disable;
-      case (phase)
+      case (gave_up ? 3'd7 : phase)
         PHASE_ALIGN: begin
           if ((locked & candidates) != 0) begin
             if (first_lock_time < 0)
@@ -635,7 +672,7 @@ module far_end
           end
         end
         PHASE_CHECK: begin
-          if (cycle - check_start >= CHECK_CYCLES) begin
+          if (cycle - check_start >= CHECK_CYCLES + check_extra) begin
             test_enable = 0;
 
             // lane delays from the CHECK markers, applied before MASK
@@ -650,7 +687,7 @@ module far_end
                 if (relative[l] > latest)
                   latest = relative[l];
               end
-            good_mask = locked & rx_lane_ok & ~lane_disable & ~test_error & fallback_mask(fallback_level);
+            good_mask = locked & rx_lane_ok & ~lane_disable & ~test_error;
             use_deskew = 0;
             largest_delay = 0;
             for (int l = 0; l < LANES; l++) begin
@@ -667,16 +704,17 @@ module far_end
                 largest_delay = delay[l];
             end
 
-            if (fallback_enable && training_for_replay && (good_mask & previous_lane_set) == previous_lane_set) begin
+            // the level rises when G, narrowed by the current level, still holds the last lane set, and
+            // the new level then narrows G
+            if (fallback_enable && training_for_replay
+                && (good_mask & fallback_mask(fallback_level) & previous_lane_set) == previous_lane_set) begin
               fallback_level++;
               note($sformatf("fallback level %0d", fallback_level));
-              good_mask = good_mask & fallback_mask(fallback_level);
             end
+            good_mask = good_mask & fallback_mask(fallback_level);
             training_for_replay = 0;
             if (fallback_level >= 3) begin
-              gave_up = 1;
-              link_up = 0;
-              phase = PHASE_ALIGN;
+              give_up();
               note("link given up");
             end else begin
               phase = PHASE_MASK;
@@ -782,9 +820,12 @@ module far_end
         start_training(1);
       if (retrain_request) begin
         retrain_request = 0;
-        gave_up = 0;
         fallback_level = 0;
-        if (phase == PHASE_ACTIVE)
+        failed_trainings = 0;
+        if (gave_up) begin
+          gave_up = 0;
+          start_training(0);
+        end else if (phase == PHASE_ACTIVE)
           start_training(3);
       end
       if (phase == PHASE_ACTIVE && training_done) begin
@@ -830,12 +871,14 @@ module far_end
       // transmit
       out_data = '0;
       out_tag = '0;
+      out_mark = '0;
       out_enable = gave_up ? 8'd0 : (active_marker_sent ? lane_set : ~lane_disable);
       if (flits_on) begin
         if (!half_width) begin
           tx_flit = build_flit();
           out_data = tx_flit;
           out_tag = tx_flit_payload ? lane_set : 8'd0;
+          out_mark = lane_set;
         end else if (!tx_second_half) begin
           tx_flit = build_flit();
           for (int k = 0; k < 4; k++)
@@ -845,6 +888,7 @@ module far_end
           for (int k = 0; k < 4; k++)
             out_data[64*lane_index[k] +: 64] = tx_flit[256 + 64*k +: 64];
           out_tag = tx_flit_payload ? lane_set : 8'd0;
+          out_mark = lane_set;
           tx_second_half = 0;
         end
       end else if (!gave_up) begin
@@ -881,6 +925,14 @@ module far_end
       tx_lane_enable <= out_enable;
       tx_tag_valid <= out_tag;
       tx_tag_index <= tx_flit_index;
+
+      // every flit is marked on its last word with its ack, nak and lane count, and whether it
+      // was built intact
+      tx_mark_valid <= out_mark;
+      if (out_mark != 0) begin
+        tx_mark <= {flit_serial, 2'd0, 4'(popcount8(lane_set)), tx_flit_good, tx_flit[2], tx_flit[23:16]};
+        flit_serial = 16'(flit_serial + 16'd1);
+      end
 
     end
   end

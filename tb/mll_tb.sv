@@ -53,6 +53,8 @@ module mll_tb;
   logic [7:0] far_tx_lane_enable;
   logic [7:0] far_tx_tag_valid;
   logic [31:0] far_tx_tag_index;
+  logic [7:0] far_tx_mark_valid;
+  logic [31:0] far_tx_mark;
   logic [511:0] far_rx_data;
   logic [7:0] far_rx_lane_ok = 8'hFF;
   logic far_host_tx_valid = 0;
@@ -63,8 +65,12 @@ module mll_tb;
   logic far_link_up;
   logic [7:0] up_tag_valid;
   logic [255:0] up_tag_index;
+  logic [7:0] up_mark_valid;
+  logic [255:0] up_mark;
   logic [7:0] down_tag_valid_unused;
   logic [255:0] down_tag_index_unused;
+  logic [7:0] down_mark_valid_unused;
+  logic [255:0] down_mark_unused;
   logic [511:0] down_gated;
 
   mll_top dut (
@@ -107,9 +113,13 @@ module mll_tb;
     .in_data(down_gated),
     .in_tag_valid(8'd0),
     .in_tag_index(32'd0),
+    .in_mark_valid(8'd0),
+    .in_mark(32'd0),
     .out_data(far_rx_data),
     .out_tag_valid(down_tag_valid_unused),
-    .out_tag_index(down_tag_index_unused)
+    .out_tag_index(down_tag_index_unused),
+    .out_mark_valid(down_mark_valid_unused),
+    .out_mark(down_mark_unused)
   );
 
   lane_channel #(.NAME("up")) up (
@@ -117,9 +127,13 @@ module mll_tb;
     .in_data(far_tx_data),
     .in_tag_valid(far_tx_tag_valid),
     .in_tag_index(far_tx_tag_index),
+    .in_mark_valid(far_tx_mark_valid),
+    .in_mark(far_tx_mark),
     .out_data(phy_rx_data),
     .out_tag_valid(up_tag_valid),
-    .out_tag_index(up_tag_index)
+    .out_tag_index(up_tag_index),
+    .out_mark_valid(up_mark_valid),
+    .out_mark(up_mark)
   );
 
   far_end #(.NAME("far")) far (
@@ -129,6 +143,8 @@ module mll_tb;
     .tx_lane_enable(far_tx_lane_enable),
     .tx_tag_valid(far_tx_tag_valid),
     .tx_tag_index(far_tx_tag_index),
+    .tx_mark_valid(far_tx_mark_valid),
+    .tx_mark(far_tx_mark),
     .rx_data(far_rx_data),
     .rx_lane_ok(far_rx_lane_ok),
     .host_tx_valid(far_host_tx_valid),
@@ -178,6 +194,13 @@ module mll_tb;
   bit core_checked = 0;
   bit apb_checked = 0;
 
+  // summaries of the retrain bound and the ack checks
+  int bound_checked = 0;
+  int bound_exempted = 0;
+  int bound_worst_margin = 1000000;
+  int acks_seen = 0;
+  int acks_ahead = 0;
+
   task automatic fail(string text);
     errors++;
     $display("BENCH FAIL %0t cycle %0d: %s", $time, cycle, text);
@@ -201,6 +224,9 @@ module mll_tb;
     note($sformatf("far end: %0d trainings, %0d link initialisations, %0d crc errors, %0d naks sent, %0d naks received, %0d replays",
                    far.trainings_started, far.link_inits, far.crc_errors, far.naks_sent,
                    far.naks_received, far.replays));
+    note($sformatf("retrain bound held on %0d trainings, smallest margin %0d cycles, %0d not bounded",
+                   bound_checked, bound_worst_margin, bound_exempted));
+    note($sformatf("%0d acks sampled at the pins, %0d of them ahead of a replay", acks_seen, acks_ahead));
     if (total_errors() == 0)
       $display("BENCH PASS");
     else
@@ -532,6 +558,333 @@ module mll_tb;
     end
   end
 
+  // near-end restarts at the pins, from the first training word at S + 4 (a marker with count 1 or the
+  // first filler word). That filler word also follows every marker, so right after a marker it starts
+  // a training only if the next marker has count 1, and S is then taken at its earliest.
+  localparam int RESTART_PINS = 4;
+  bit bound_watch = 0;
+  bit acks_blocked = 0;
+  bit acks_wait_restart = 0;
+  int up_changes_seen = 0;
+  longint near_restart = -1;
+  int near_restarts = 0;
+  longint near_restart_log [$];
+  longint marker_one_log [$];
+  longint ambiguous_start = -1;
+  bit start_since_marker = 0;
+  bit previous_marker = 0;
+  bit previous_enabled = 0;
+
+  task automatic near_restart_at(longint first_word);
+    near_restart = first_word - RESTART_PINS;
+    near_restarts++;
+    near_restart_log.push_back(near_restart);
+    bound_watch = 1;
+    acks_drop_from(near_restart - 1);
+    acks_blocked = 1;
+    acks_wait_restart = 0;
+    if (verbose)
+      note($sformatf("near end restarted at edge %0d", near_restart));
+  endtask
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    int lane;
+    bit marker;
+    lane = -1;
+    for (int l = LANES - 1; l >= 0; l--)
+      if (phy_lane_enable[l] === 1'b1)
+        lane = l;
+    marker = 0;
+    if (!core_checked || core_in_reset || lane < 0) begin
+      ambiguous_start = -1;
+      start_since_marker = 0;
+    end else begin
+      // lanes that come up from IDLE or the give-up start a training no later than their first word
+      if (!previous_enabled)
+        ambiguous_start = cycle;
+      word = phy_tx_data[64*lane +: 64];
+      if (word[31:0] == MARKER_SYNC) begin
+        marker = 1;
+        if (word[39:32] == 8'd1)
+          marker_one_log.push_back(cycle);
+        if (word[39:32] == 8'd1 && !start_since_marker)
+          near_restart_at(ambiguous_start >= 0 ? ambiguous_start : cycle);
+        start_since_marker = 0;
+        ambiguous_start = -1;
+      end else if (word == FIRST_FILLER) begin
+        if (!previous_marker) begin
+          near_restart_at(cycle);
+          start_since_marker = 1;
+          ambiguous_start = -1;
+        end else if (!start_since_marker)
+          ambiguous_start = cycle;
+      end
+    end
+    previous_marker = marker;
+    previous_enabled = core_checked && !core_in_reset && lane >= 0;
+  end
+
+  // far-end restarts, read half a cycle after the edge at which the model made them, with the first
+  // training word taken as sampled at S + 4 like the near end's
+  longint far_restart = -1;
+  int far_trainings_seen = 0;
+  longint far_give_up_edge = -1;
+  int far_give_ups_seen = 0;
+
+  always @(negedge core_clk) begin
+    if (far_rst_n !== 1'b1 || far.trainings_started != far_trainings_seen) begin
+      far_trainings_seen = far.trainings_started;
+      far_restart = cycle - RESTART_PINS;
+      bound_watch = 1;
+    end
+    if (far.give_ups != far_give_ups_seen) begin
+      far_give_ups_seen = far.give_ups;
+      far_give_up_edge = cycle - 1;
+    end
+  end
+
+  // retrain bound: from S, the earlier of the two ends' last restarts, each end is complete 6 edges
+  // after its PHY input samples the last bit of the far ACTIVE marker on the latest lane of the set.
+  // It holds only when the second end restarts within 134 + L cycles of S, because a training that
+  // one end starts alone is bounded by the time-out instead.
+  localparam int SECOND_ENTRY = 134;
+  localparam int COMPLETE_EDGES = 6;
+  bit bound_pending = 0;
+  longint bound_since;
+  int far_completions_seen = 0;
+  longint near_active_seen [LANES];
+  longint far_active_seen [LANES];
+  logic [63:0] near_rx_previous [LANES];
+  logic [63:0] far_rx_previous [LANES];
+
+  function automatic bit active_marker_ends(logic [63:0] current, logic [63:0] previous);
+    logic [127:0] window;
+    window = {current, previous};
+    for (int o = 0; o < 64; o++)
+      if (window[95 - o -: 32] == MARKER_SYNC)
+        return window[110 - o -: 3] == PHASE_ACTIVE;
+    return 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint start;
+    longint second;
+    longint near_done;
+    longint far_done;
+    longint finish;
+    int bound;
+    bit arrived;
+    if (bound_watch)
+      for (int l = 0; l < LANES; l++) begin
+        if (active_marker_ends(phy_rx_data[64*l +: 64], near_rx_previous[l]))
+          near_active_seen[l] = cycle;
+        if (active_marker_ends(far_rx_data[64*l +: 64], far_rx_previous[l]))
+          far_active_seen[l] = cycle;
+      end
+    for (int l = 0; l < LANES; l++) begin
+      near_rx_previous[l] = phy_rx_data[64*l +: 64];
+      far_rx_previous[l] = far_rx_data[64*l +: 64];
+    end
+    if (far.trainings_completed != far_completions_seen) begin
+      far_completions_seen = far.trainings_completed;
+      bound_pending = core_checked;
+      bound_since = cycle;
+    end
+    if (bound_pending) begin
+      start = near_restart < far_restart ? near_restart : far_restart;
+      second = near_restart < far_restart ? far_restart : near_restart;
+      arrived = 1;
+      near_done = -1;
+      far_done = -1;
+      for (int l = 0; l < LANES; l++)
+        if (far.lane_set[l]) begin
+          if (near_active_seen[l] <= start || far_active_seen[l] <= start)
+            arrived = 0;
+          if (near_active_seen[l] + COMPLETE_EDGES > near_done)
+            near_done = near_active_seen[l] + COMPLETE_EDGES;
+          if (far_active_seen[l] + COMPLETE_EDGES > far_done)
+            far_done = far_active_seen[l] + COMPLETE_EDGES;
+        end
+      if (arrived) begin
+        bound_pending = 0;
+        bound_watch = 0;
+        bound = retrain_bound();
+        finish = near_done > far_done ? near_done : far_done;
+        if (second - start > SECOND_ENTRY + retrain_latency()) begin
+          bound_exempted++;
+          note($sformatf("retrain from edge %0d complete at %0d, %0d cycles, not bounded: the %s end restarted %0d cycles later",
+                         start, finish, finish - start, near_restart < far_restart ? "far" : "near", second - start));
+        end else begin
+          bound_checked++;
+          if (int'(start + bound - finish) < bound_worst_margin)
+            bound_worst_margin = int'(start + bound - finish);
+          if (finish > start + bound)
+            fail($sformatf("retrain from edge %0d complete at %0d (near end %0d, far end %0d), %0d cycles against the bound of %0d",
+                           start, finish, near_done, far_done, finish - start, bound));
+          else if (verbose)
+            note($sformatf("retrain from edge %0d complete at %0d, %0d cycles, bound %0d", start, finish,
+                           finish - start, bound));
+        end
+      end else if (cycle - bound_since > 1000) begin
+        bound_pending = 0;
+        fail("far end completed a training but the ACTIVE markers never reached both ends on every lane of the set");
+      end
+    end
+  end
+
+  // acks at the PHY input: each flit of the far end carries a mark on its last word on every lane of
+  // its set, and the ack counts from the edge that samples it on the latest lane
+  typedef struct {
+    logic [7:0] ack;
+    longint pins;
+    int limit;
+    int take;
+  } ack_t;
+
+  ack_t acks_due [$];
+  ack_t ack_active;
+  bit ack_active_valid = 0;
+  int mark_lanes [int unsigned];
+  int replays_on_wire = 0;
+
+  // an ack this far ahead of the last replayed flit on the wire is ahead of the replay pointer at
+  // either width, whose reads lead the pins by at most 12 cycles
+  localparam int ACK_AHEAD = 16;
+  bit tx_seq_valid = 0;
+  logic [7:0] tx_newest;
+  logic [7:0] tx_replayed;
+  bit tx_replaying = 0;
+  int ack_far_inits_seen = 0;
+  logic [63:0] tx_previous [LANES];
+
+  task automatic acks_drop_from(longint first_edge);
+    while (acks_due.size() > 0 && acks_due[$].pins + acks_due[$].take >= first_edge)
+      void'(acks_due.pop_back());
+    if (ack_active_valid && ack_active.pins + ack_active.take >= first_edge)
+      ack_active_valid = 0;
+  endtask
+
+  function automatic int lowest_set_lane(logic [7:0] lanes);
+    for (int l = 0; l < LANES; l++)
+      if (lanes[l])
+        return l;
+    return 0;
+  endfunction
+
+  // the near end's receive path uses the deskew buffer when a lane of the set lags by BYPASS_DEPTH
+  function automatic bit near_deskew();
+    int earliest;
+    int latest;
+    earliest = 1000;
+    latest = -1;
+    for (int l = 0; l < LANES; l++)
+      if (far.lane_set[l]) begin
+        if (flight_up(l) < earliest)
+          earliest = flight_up(l);
+        if (flight_up(l) > latest)
+          latest = flight_up(l);
+      end
+    return latest - earliest >= BYPASS_DEPTH;
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [31:0] mark;
+    int unsigned serial;
+    logic [511:0] flit;
+    logic [7:0] enabled;
+    logic [7:0] seq;
+    int lane_index [4];
+    int found;
+    ack_t entry;
+    bit flit_now;
+
+    if (!core_checked || core_in_reset || far_rst_n !== 1'b1 || far.link_inits != ack_far_inits_seen) begin
+      ack_far_inits_seen = far.link_inits;
+      acks_due.delete();
+      ack_active_valid = 0;
+      mark_lanes.delete();
+      tx_seq_valid = 0;
+      tx_replaying = 0;
+    end
+
+    // no ack is taken in a training, until the far end's ACTIVE marker has arrived
+    if (up.setting_changes != up_changes_seen) begin
+      up_changes_seen = up.setting_changes;
+      acks_blocked = 1;
+      acks_wait_restart = 1;
+    end
+    if (acks_blocked && !acks_wait_restart && near_active_seen[lowest_set_lane(far.lane_set)] > near_restart)
+      acks_blocked = 0;
+
+    // acks in, counted once the mark has shown on every lane of the flit
+    for (int l = 0; l < LANES; l++)
+      if (up_mark_valid[l] && !acks_blocked) begin
+        mark = up_mark[32*l +: 32];
+        serial = mark[31:16];
+        mark_lanes[serial] = mark_lanes.exists(serial) ? mark_lanes[serial] + 1 : 1;
+        if (mark_lanes[serial] == int'(mark[13:10])) begin
+          mark_lanes.delete(serial);
+          if (mark[9]) begin
+            entry.ack = mark[7:0];
+            entry.pins = cycle;
+            entry.take = CHECK_DELAY + (near_deskew() ? DESKEW_EXTRA : 0);
+            entry.limit = (mark[13:10] == 4'd4 ? 15 : 12) + (near_deskew() ? DESKEW_EXTRA : 0);
+            acks_due.push_back(entry);
+            acks_seen++;
+            if (tx_replaying && 8'(entry.ack - tx_replayed) >= 8'(ACK_AHEAD) && 8'(entry.ack - tx_replayed) <= 8'd63)
+              acks_ahead++;
+          end
+        end
+      end
+    while (acks_due.size() > 0 && acks_due[0].pins + acks_due[0].limit < cycle) begin
+      ack_active = acks_due.pop_front();
+      ack_active_valid = 1;
+    end
+
+    // payload flits out, whole at full width and from two words on the lowest four lanes at half
+    enabled = phy_lane_enable;
+    found = 0;
+    for (int l = 0; l < LANES; l++)
+      if (enabled[l] === 1'b1 && found < 4) begin
+        lane_index[found] = l;
+        found++;
+      end
+    flit_now = 0;
+    if (enabled === 8'hFF) begin
+      flit = phy_tx_data;
+      flit_now = 1;
+    end else if (found == 4 && popcount8(enabled) == 4) begin
+      for (int k = 0; k < 4; k++) begin
+        flit[64*k +: 64] = tx_previous[lane_index[k]];
+        flit[256 + 64*k +: 64] = phy_tx_data[64*lane_index[k] +: 64];
+      end
+      flit_now = 1;
+    end
+    for (int l = 0; l < LANES; l++)
+      tx_previous[l] = phy_tx_data[64*l +: 64];
+    if (flit_now && flit[1:0] == TYPE_PAYLOAD && flit[7:3] == 5'd0 && payload_tagged(flit[479:32], DIR_TO_FAR)
+        && flit_crc_good(flit)) begin
+      seq = flit[15:8];
+      if (tx_seq_valid && !(8'(seq - tx_newest) >= 8'd1 && 8'(seq - tx_newest) <= 8'd64) && !tx_replaying)
+        replays_on_wire++;
+      tx_replaying = tx_seq_valid && !(8'(seq - tx_newest) >= 8'd1 && 8'(seq - tx_newest) <= 8'd64);
+      if (tx_replaying)
+        tx_replayed = seq;
+      else
+        tx_newest = seq;
+      tx_seq_valid = 1;
+
+      // an ack more than a window behind the newest flit has been overtaken by acks that were not
+      // counted, from damaged flits or from a training
+      if (ack_active_valid && 8'(tx_newest - ack_active.ack) > 8'd64)
+        ack_active_valid = 0;
+      if (ack_active_valid && 8'(ack_active.ack - seq) <= 8'd63)
+        fail($sformatf("payload flit seq %0d sent %0d cycles after ack %0d reached the pins, more than %0d",
+                       seq, cycle - ack_active.pins, ack_active.ack, ack_active.limit));
+    end
+  end
+
   // the near end's accepts become safe again once its link is up
   always @(posedge core_clk)
     if (dut_accepts_droppable && ctrl_link_up === 1'b1 && !awaiting_link)
@@ -769,8 +1122,19 @@ module mll_tb;
     return lane < 0 ? 0 : lane;
   endfunction
 
-  // the stated bound on a retrain is 1,728 + 5L, L being 7 cycles of pipeline plus the latest
-  // lane's flight
+  // 1,734 + 5L, with L 8 cycles of pipeline plus the latest flight of either direction
+  function automatic int retrain_latency();
+    int latest;
+    latest = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (flight_down(l) > latest)
+        latest = flight_down(l);
+      if (flight_up(l) > latest)
+        latest = flight_up(l);
+    end
+    return 8 + latest;
+  endfunction
+
   function automatic int retrain_bound();
     int latest;
     latest = 0;
@@ -780,7 +1144,7 @@ module mll_tb;
       if (flight_up(l) > latest)
         latest = flight_up(l);
     end
-    return 1728 + 5 * (7 + latest);
+    return 1734 + 5 * retrain_latency();
   endfunction
 
   task automatic set_skew(int lane, int cycles);
@@ -1107,6 +1471,41 @@ module mll_tb;
   endtask
 
   // a replayed flit carries the ack and credit of its own time
+  // acks held back until a replay starts, by the timer or by a nak that names the held-back ack, then
+  // let through at once, so that they free entries well ahead of the replay pointer
+  task automatic ack_jump_in_replay(bit nak_started, string what);
+    int ahead;
+    int naks;
+    int replays;
+    int trainings;
+    longint start;
+    ahead = acks_ahead;
+    naks = far.naks_sent;
+    replays = replays_on_wire;
+    trainings = near_trainings;
+    far.header_delay = 220;
+    wait_cycles(40);
+    if (nak_started) begin
+      far.nak_ack_lags = 1;
+      down.corrupt_mode = down.CORRUPT_PAYLOADS;
+      down.corrupt_count = 1;
+    end
+    start = cycle;
+    while (replays_on_wire == replays && cycle - start < 1000)
+      @(posedge core_clk);
+    far.header_delay = HEADER_DELAY;
+    far.nak_ack_lags = 0;
+    if (replays_on_wire == replays)
+      fail($sformatf("%s: no replay with the acks held back", what));
+    else if (nak_started && far.naks_sent == naks)
+      fail($sformatf("%s: the replay came before the nak", what));
+    wait_cycles(600);
+    if (acks_ahead == ahead)
+      fail($sformatf("%s: no ack arrived ahead of the replay", what));
+    if (near_trainings != trainings)
+      fail($sformatf("%s: the held-back acks led to a retrain", what));
+  endtask
+
   task automatic run_ack_refresh();
     int corrupted;
     int duplicates;
@@ -1153,6 +1552,8 @@ module mll_tb;
       fail("acks held back for 220 cycles brought no timer replay");
     if (near_trainings != 1)
       fail("acks held back for 220 cycles led to a retrain");
+    ack_jump_in_replay(0, "full width, timer replay");
+    ack_jump_in_replay(1, "full width, nak replay");
     drain();
     if (far.far_credit_steps_back != 0 || far.far_ack_steps_back != 0)
       fail("near end credit or ack stepped back while draining");
@@ -1228,8 +1629,6 @@ module mll_tb;
     int trainings;
     longint stuck_cycle;
     longint start;
-    longint finish;
-    int bound;
     start_up();
     wait_link(6000, "first training");
     far_init_expected = 0;
@@ -1243,14 +1642,9 @@ module mll_tb;
     up.stuck_value[5] = {62'd0, MARKER_SYNC[1:0]};
     wait_until_training(trainings, 8000, "retrain after lane 5 sticks");
     start = far.training_start;
-    bound = retrain_bound();
-    wait_retrain(bound + 200, "retrain without lane 5");
+    wait_retrain(retrain_bound() + 200, "retrain without lane 5");
     note($sformatf("lane 5 stuck at cycle %0d, retrain started at %0d and completed at %0d",
                    stuck_cycle, start, far.completed_cycle));
-    finish = far.completed_cycle;
-    if (far.active_marker_cycle + 1 + flight_up(7) + 7 > finish)
-      finish = far.active_marker_cycle + 1 + flight_up(7) + 7;
-    expect_at_most("retrain duration after lane 5 sticks", int'(finish - start), bound);
     expect_lanes(8'h0F, 1);
     check_status(8'h0F, 1, 0);
     if (near_mask != 8'hDF)
@@ -1317,6 +1711,8 @@ module mll_tb;
     end
     if (far.crc_errors - crc_errors != 12)
       fail($sformatf("far end saw %0d CRC errors for 12 corrupted flits at half width", far.crc_errors - crc_errors));
+    ack_jump_in_replay(0, "half width, timer replay");
+    ack_jump_in_replay(1, "half width, nak replay");
 
     // scattered lane sets stripe the same way
     for (int i = 0; i < 3; i++) begin
@@ -1628,6 +2024,8 @@ module mll_tb;
     wait_cycles(1500);
     if (near_trainings != trainings)
       fail("near end started a training with CTRL.link_enable low");
+    if (ctrl_link_up !== 1'b0)
+      fail("ctrl_link_up high with the restart held in IDLE by CTRL.link_enable");
     apb_write(REG_CTRL, 32'h1);
     wait_retrain(10000, "training once CTRL.link_enable is set again");
     wait_cycles(300);
@@ -1642,6 +2040,207 @@ module mll_tb;
       wait_cycles(200);
     end
     drain(6000);
+  endtask
+
+  // Against a silent far end the give-up edge G is exactly restart R + 32,768, and otherwise only
+  // G <= deadline is known, so G is taken from the fall of ctrl_link_up. The value sampled at an edge
+  // is the one after the edge before.
+  bit irq_must_be_low = 0;
+  realtime apb_edge_time = 0;
+
+  always @(posedge apb_pclk) begin
+    apb_edge_time = $realtime;
+    if (irq_must_be_low && apb_irq !== 1'b0)
+      fail("apb_irq high before the give-up");
+  end
+
+  task automatic expect_give_up(longint restart, bit exact, longint deadline, int retrains_before, string what);
+    longint give_up;
+    longint first_marker;
+    realtime give_up_time;
+    int apb_edges_passed;
+    int trainings;
+    logic [31:0] data;
+    give_up = exact ? restart + 4 * TRAINING_TIMEOUT : -1;
+    note($sformatf("%s: restart at edge %0d, give-up due %s edge %0d", what, restart, exact ? "at" : "by", exact ?
+                   give_up : deadline));
+    irq_must_be_low = 1;
+    while (give_up < 0 || cycle <= give_up + 1) begin
+      @(posedge core_clk);
+      if (!exact && give_up < 0 && ctrl_link_up === 1'b0 && cycle > restart + RESTART_PINS)
+        give_up = cycle - 2;
+      if (give_up < 0 && cycle > deadline + 2) begin
+        fail($sformatf("%s: ctrl_link_up still high at edge %0d, the give-up was due by %0d", what, cycle, deadline));
+        give_up = deadline;
+      end
+      if (cycle > restart + RESTART_PINS && (give_up < 0 || cycle <= give_up)) begin
+        if (ctrl_link_up !== 1'b1)
+          fail($sformatf("%s: ctrl_link_up low at edge %0d, before the give-up at %0d", what, cycle, give_up));
+        if (phy_lane_enable !== ~8'(regs.lane_disable))
+          fail($sformatf("%s: phy_lane_enable %02h at edge %0d in a training", what, phy_lane_enable, cycle));
+      end
+      if (give_up >= 0 && cycle == (exact ? give_up : give_up + 2)) begin
+        irq_must_be_low = 0;
+        give_up_time = $realtime - (cycle - give_up) * period_ns;
+        apb_edges_passed = apb_edge_time > give_up_time ? 1 : 0;
+        fork
+          begin
+            repeat (4 - apb_edges_passed) @(posedge apb_pclk);
+            #(pclk_period_ns / 10.0);
+            if (apb_irq !== 1'b1)
+              fail($sformatf("%s: apb_irq not high by the fourth apb_pclk edge after the give-up", what));
+          end
+        join_none
+      end
+    end
+    irq_must_be_low = 0;
+    if (!exact)
+      note($sformatf("%s: gave up at edge %0d, %0d cycles after the restart", what, give_up, give_up - restart));
+
+    // from edge G + 1 on, held until the next request
+    repeat (400) begin
+      @(posedge core_clk);
+      if (ctrl_link_up !== 1'b0 || phy_lane_enable !== 8'd0) begin
+        fail($sformatf("%s: ctrl_link_up %b and phy_lane_enable %02h at edge %0d, after the give-up at %0d", what,
+                       ctrl_link_up, phy_lane_enable, cycle, give_up));
+        break;
+      end
+    end
+
+    // a restart inside a training shows at the pins only as the next marker with count 1, sampled 4
+    // to 67 cycles after it, and the last of the four trainings ends on the time-out in either case
+    trainings = 0;
+    first_marker = -1;
+    foreach (marker_one_log[i])
+      if (marker_one_log[i] > restart + RESTART_PINS + MARKER_PERIOD - 1) begin
+        trainings++;
+        first_marker = marker_one_log[i];
+        if (exact && (marker_one_log[i] < restart + trainings * TRAINING_TIMEOUT + RESTART_PINS
+                      || marker_one_log[i] > restart + trainings * TRAINING_TIMEOUT + RESTART_PINS + MARKER_PERIOD - 1))
+          fail($sformatf("%s: first marker of a training at edge %0d, expected %0d to %0d", what, marker_one_log[i],
+                         restart + trainings * TRAINING_TIMEOUT + RESTART_PINS,
+                         restart + trainings * TRAINING_TIMEOUT + RESTART_PINS + MARKER_PERIOD - 1));
+      end
+    if (trainings != 3)
+      fail($sformatf("%s: %0d trainings after the one from edge %0d, expected 3", what, trainings, restart));
+    else if (first_marker < give_up - TRAINING_TIMEOUT + RESTART_PINS
+             || first_marker > give_up - TRAINING_TIMEOUT + RESTART_PINS + MARKER_PERIOD - 1)
+      fail($sformatf("%s: the last training's first marker at edge %0d does not fit its time-out at %0d", what,
+                     first_marker, give_up));
+
+    apb_read(REG_STATUS, data);
+    if (data[0] !== 1'b0 || data[6:4] !== 3'd7 || data[25:24] !== 2'd0)
+      fail($sformatf("%s: STATUS reads %08h after the give-up, expected link_up 0, phase 7, fallback 0", what, data));
+    apb_read(REG_RETRAINS, data);
+    if (data[15:0] !== 16'(retrains_before + 4))
+      fail($sformatf("%s: RETRAINS reads %0d after the give-up, expected %0d", what, data[15:0], retrains_before + 4));
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b1 || apb_irq !== 1'b1)
+      fail($sformatf("%s: IRQ_STATUS reads %08h and apb_irq is %b after the give-up", what, data, apb_irq));
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    apb_read(REG_IRQ_STATUS, data);
+    repeat (2) @(posedge apb_pclk);
+    if (data[0] !== 1'b0 || apb_irq !== 1'b0)
+      fail($sformatf("%s: IRQ_STATUS reads %08h and apb_irq is %b after a write of 1", what, data, apb_irq));
+  endtask
+
+  // lanes drop at either end, then the far end falls silent, and later gives up at fallback level 3,
+  // and each time this end must give up after four failed trainings
+  task automatic run_far_give_up();
+    longint restart;
+    longint silent;
+    int restarts;
+    int trainings;
+    int retrains;
+    logic [31:0] data;
+    run_lane_drop();
+    far_rx_lane_ok[1] = 1;
+    retrain_both();
+    wait_retrain(4000, "retrain with every lane back");
+    expect_lanes(8'hFF, 0);
+    apb_write(REG_CTRL, 32'h3);
+
+    // far end held in reset under traffic: the replays fail and this end retrains
+    apb_read(REG_RETRAINS, data);
+    retrains = int'(data[15:0]);
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(200);
+    far_init_expected = 1;
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    restarts = near_restarts;
+    @(negedge core_clk);
+    far_rst_n = 0;
+    from_far_on = 0;
+    silent = cycle;
+    while (near_restarts == restarts) begin
+      @(posedge core_clk);
+      if (cycle - silent > 4000) begin
+        fail("no retrain in 4,000 cycles after the far end fell silent under traffic");
+        finish_run();
+      end
+    end
+    to_far_on = 0;
+    restart = near_restart;
+    expect_give_up(restart, 1, 0, retrains, "silent far end");
+
+    // the far end comes back, and this end ignores it until a RETRAIN request
+    @(negedge core_clk);
+    far_rst_n = 1;
+    repeat (3000) begin
+      @(posedge core_clk);
+      if (ctrl_link_up !== 1'b0 || phy_lane_enable !== 8'd0) begin
+        fail("an end that gave up answered the far end's training");
+        break;
+      end
+    end
+    request_retrain();
+    wait_link(6000, "RETRAIN after the give-up");
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    check_status(8'hFF, 0, 0);
+    wait_cycles(300);
+
+    // the far end's replays fail three times with every lane good: lanes 0 to 3, lanes 4 to 7, give-up
+    from_far_on = 1;
+    for (int step = 1; step <= 3; step++) begin
+      if (step == 3) begin
+        apb_read(REG_RETRAINS, data);
+        retrains = int'(data[15:0]);
+      end
+      trainings = far.trainings_started;
+      restarts = near_restarts;
+      up.corrupt_mode = up.CORRUPT_PAYLOADS;
+      up.corrupt_count = 1000000;
+      wait_until_training(trainings, 6000, $sformatf("far end replay failure %0d", step));
+      up.corrupt_mode = up.CORRUPT_OFF;
+      if (step < 3) begin
+        wait_retrain(6000, $sformatf("retrain after far end replay failure %0d", step));
+        expect_lanes(step == 1 ? 8'h0F : 8'hF0, 1);
+        wait_cycles(500);
+      end
+    end
+    from_far_on = 0;
+    while (far.give_ups == 0 || far_give_up_edge < 0) begin
+      @(posedge core_clk);
+      if (far.trainings_started > trainings + 1) begin
+        fail("far end did not give up at fallback level 3");
+        finish_run();
+      end
+    end
+    if (near_restarts != restarts + 1)
+      fail($sformatf("%0d near-end restarts before the far end gave up, expected 1", near_restarts - restarts));
+    restart = near_restart;
+    note($sformatf("far end gave up at edge %0d", far_give_up_edge));
+    expect_give_up(restart, 0, far_give_up_edge + 4 * TRAINING_TIMEOUT, retrains, "far end at fallback level 3");
+
+    // both ends asked again
+    retrain_both();
+    wait_link(6000, "RETRAIN of both ends");
+    expect_lanes(8'hFF, 0);
+    check_status(8'hFF, 0, 0);
+    drain();
   endtask
 
   // the bench's own CRC and filler against the vectors of the specification
@@ -1667,7 +2266,7 @@ module mll_tb;
       fail("second filler word is wrong");
   end
 
-  // a far end broken on purpose, to see the scoreboard fail
+  // a far end broken on purpose, to see the scoreboard or the retrain bound fail
   initial begin
     string fault;
     if ($value$plusargs("fault=%s", fault)) begin
@@ -1675,6 +2274,7 @@ module mll_tb;
       far.fault_duplicate = fault == "duplicate";
       far.fault_drop = fault == "drop";
       far.fault_corrupt = fault == "corrupt";
+      far.check_extra = fault == "slow_check" ? 400 : 0;
     end
   end
 
@@ -1697,6 +2297,10 @@ module mll_tb;
       "offsets": run_offsets();
       "far_retrain": run_far_retrain();
       "lane_drop": run_lane_drop();
+      "far_give_up": begin
+        watchdog_cycles = 120000;
+        run_far_give_up();
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

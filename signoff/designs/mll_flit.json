@@ -71,7 +71,7 @@
       "+test=apb_reset",
       "+test=offsets",
       "+test=far_retrain",
-      "+test=lane_drop"
+      "+test=far_give_up"
     ],
     "instance": "dut.u_flit"
   },
