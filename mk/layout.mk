@@ -9,7 +9,7 @@ LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) mll_top
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place
 OPENROAD ?= openroad
 PICTURE_WIDTH ?= 1000
-ROUTE_COMMON := flow/common/corners.tcl flow/common/clock.tcl flow/common/ports.tcl
+ROUTE_COMMON := flow/common/corners.tcl flow/common/clock.tcl
 FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/eco.tcl flow/common/handoff.tcl $(ROUTE_COMMON),$(wildcard flow/common/*.tcl))
 
 # inputs of each level; a netlist given on the command line skips the synthesis target

@@ -32,3 +32,35 @@ proc buffer_bare_outputs {cell} {
   }
   puts "output buffers added: $count"
 }
+
+# Inputs that reach logic with no buffer between get one beside the port.
+proc buffer_bare_inputs {cell skipped} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $master input_buffer_$count]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input [odb::dbNet_create $block input_buffer_${count}_net]
+    $bterm disconnect
+    $bterm connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    incr count
+  }
+  puts "input buffers added: $count"
+}

@@ -3,6 +3,7 @@ source $flow_dir/common/liberty.tcl
 read_db $build_dir/3_scan.odb
 read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl
+source $flow_dir/common/ports.tcl
 set_max_fanout $max_fanout [current_design]
 
 # one buffer on each port, in the PHY strip for the PHY lanes
@@ -44,8 +45,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# setup repair for paths that placement alone leaves long
+# Setup repair may take an input's port buffer out again, which left
+# apb_paddr[5] wired straight to logic in one run, so bare inputs get theirs back.
 repair_timing -setup
+buffer_bare_inputs $port_buffer_cell [list core_clk apb_pclk]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -53,6 +53,7 @@ set clock_layers M4-M7
 # at 0.62 the crossbar packed into the lower half of the band and the middle overflowed
 set place_density 0.55
 set max_fanout 24
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set sequencer_pattern {u_sequencer.*}
 
 # scan: partitions' chains pass through scan_in[23:0] and scan_out[23:0]
