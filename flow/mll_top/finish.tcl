@@ -8,6 +8,17 @@ source $flow_dir/common/clock.tcl
 set_propagated_clock [all_clocks]
 
 # Fill without decaps: a decap placed after routing can break spacing to wires.
+# The sequencer's placement region has done its work. The placement check of
+# sign-off stops with an index error on a DEF that holds a region, so the
+# final database goes without it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
