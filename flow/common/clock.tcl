@@ -279,12 +279,14 @@ proc reorder_chains_by_leaf {} {
       lappend members $flop
       set flop [next_scan_flop [[$flop findITerm QN] getNet]]
     }
-    set tail_sink [path_to_port [[[lindex $members end] findITerm QN] getNet] $out_name]
-
+    # The last flop stays last. Repair may have buffered its output for
+    # functional loads and the scan output together, so moving the chain's
+    # end would rewire those loads to another flop.
+    set last [lindex $members end]
     set order {}
     set leaves {}
     set index 0
-    foreach inst $members {
+    foreach inst [lrange $members 0 end-1] {
       set leaf [[[$inst findITerm CLK] getNet] getName]
       if {![dict exists $leaves $leaf]} {
         dict set leaves $leaf [llength [dict keys $leaves]]
@@ -296,18 +298,7 @@ proc reorder_chains_by_leaf {} {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
       lappend sorted [lindex $item 2]
     }
-
-    # a chain must not end on a synchroniser's first stage
-    if {[string match *stage1* [[lindex $sorted end] getName]]} {
-      for {set position [expr {[llength $sorted] - 2}]} {$position >= 0} {incr position -1} {
-        set swap [lindex $sorted $position]
-        if {![string match *stage1* [$swap getName]]} {
-          set sorted [lreplace $sorted $position $position]
-          lappend sorted $swap
-          break
-        }
-      }
-    }
+    lappend sorted $last
 
     set net $head
     foreach inst $sorted {
@@ -316,8 +307,6 @@ proc reorder_chains_by_leaf {} {
       $si connect $net
       set net [[$inst findITerm QN] getNet]
     }
-    $tail_sink disconnect
-    $tail_sink connect $net
     incr hops [expr {[llength [dict keys $leaves]] - 1}]
     incr flops [llength $members]
     dict set lengths [$bterm getName] [llength $members]
