@@ -20,9 +20,11 @@ Target                 Script                           Limits, as the specifica
                                                         cell area
 ``check-scan``         ``check_scan.py``                every chain shifts its exact length
 ``check-xprop``        ``check_xprop.py``               no control output unknown after reset
+``check-nested-pins``  ``check_nested_pins.py``         every M4.W.3 marker of the top's sign-off lies on a
+                                                        pin of a memory that has no layout
 =====================  ===============================  ===================================================
 
-``make -k checks`` runs all five. Build products go to ``build/checks/``.
+``make -k checks`` runs all six. Build products go to ``build/checks/``.
 
 Inputs
 ------
@@ -85,16 +87,18 @@ A partition's own pin is taken at the first cells on its clock net inside the pa
 The budget figures are read from ``doc/clock_budget.csv`` and nowhere else. Each row gives the level, the sinks,
 the insertion delay from the top pin and from the level's own pin, and a selection that names the sinks.
 
-=============================  ================================================================================
-Selection                      Sinks
-=============================  ================================================================================
-``clock_pin C``                the clock pin of each partition copy that matches ``C``
-``registers P``                the top's registers whose names match ``P``
-``port_registers C P...``      the registers of copies ``C`` that drive or load the partition pins that match
-                               the patterns (``phy_tx_data*``)
-``macros C``                   the memory clock pins in copies ``C``
-``rest C``                     the registers of copies ``C`` (or ``top``) that no other row takes
-=============================  ================================================================================
+================================  =============================================================================
+Selection                         Sinks
+================================  =============================================================================
+``clock_pin C``                   the clock pin of each partition copy that matches ``C``
+``registers P``                   the top's registers whose names match ``P``
+``port_registers C P...``         the registers of copies ``C`` that drive or load the partition pins that match
+                                  the patterns (``phy_tx_data*``)
+``macros C``                      the memory clock pins in copies ``C``
+``partition_registers C P...``    the registers of copies ``C`` whose names inside the partition match the
+                                  patterns (``u_lane_*.u_delay.g_stage*``)
+``rest C``                        the registers of copies ``C`` (or ``top``) that no other row takes
+================================  =============================================================================
 
 Rows are matched in the order of the table. Every sink must belong to a row. Before the design is read, the check
 also holds each partition row's own-pin figure to its top-pin figure less that of the partition's clock pin, so a
@@ -318,3 +322,16 @@ Not checked
   reached that case and failed the ack check there (run mutants-3), and the design without it was never driven into
   it.
 * The exact times of the restarts inside a training are checked only to the marker slot.
+
+Memory pins inside the partitions
+---------------------------------
+
+The kit's memories (``fakeregfile_64x64``, ``fakeram7_64x256``) have no layout. A partition's own sign-off takes
+them as their LEF pins, so the vias of the partition's grid that land on their M4 supply bars merge with the bars.
+The top's sign-off reads the partitions' GDS, in which the memories are empty, and adds no pins for a memory nested
+in a partition, so each such via stands alone on M4, 0.096 um tall, and breaks M4.W.3 (an even multiple of the
+minimum width). ``check-nested-pins`` reads the sign-off's violation list of the top
+(``build/signoff/mll_top-final/drc/violations.txt``), places the memories' LEF pins through the partitions'
+final DEFs and the top's, and fails on any marker of the rule that lies off those pins. On the markers of
+route-mll_top-5 it passes with all 195 on regfile pins; given the flit partition's DEF and SRAM LEF alone, it
+fails with 195 of 195 off the pins.

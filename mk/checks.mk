@@ -45,9 +45,9 @@ FLAT_MODES ?= func shift
 flat_env = PARASITICS=$(any_estimate) BUDGET=$(CLOCK_BUDGET) \
   $(foreach l,$(CHECK_LEVELS),NETLIST_$l=$(call check_netlist,$l) SPEF_$l=$(call check_spef,$l))
 
-.PHONY: checks check-estimate check-flat-timing check-clock check-cells check-scan check-xprop
+.PHONY: checks check-estimate check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins
 
-checks: check-flat-timing check-clock check-cells check-scan check-xprop
+checks: check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins
 
 # netlist and estimated parasitics of each level, from its DEF
 check-estimate:
@@ -117,3 +117,14 @@ check-xprop: $(if $(filter synth,$(LAYOUT)),,$(if $(check_estimated),check-estim
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_xprop.py --out $(CHECK_DIR)/xprop --sim "$(SIM_NETLIST_RUN)" \
 	  $(foreach l,$(CHECK_LEVELS),--netlist $l=$(call xprop_netlist,$l)) $(if $(XPROP_INPUTS),--inputs $(XPROP_INPUTS)) \
 	  && echo "PASS check-xprop ($(xprop_label))" || { echo "FAIL check-xprop ($(xprop_label))"; exit 1; }
+
+# The top's deck sees no pin of a memory that has no layout once that memory
+# sits inside a partition, so the vias that land on the pin stand alone and
+# break the M4 width rule. Every such marker must lie on one of those pins.
+NESTED_PIN_RULE ?= M4.W.3
+NESTED_PIN_REPORT ?= build/signoff/mll_top-final/drc/violations.txt
+NESTED_PIN_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+check-nested-pins:
+	$(PYTHON) scripts/check_nested_pins.py $(NESTED_PIN_RULE) $(NESTED_PIN_REPORT) build/mll_top/final.def \
+	  build/mll_lane_pair/final.def build/mll_flit/final.def -- $(NESTED_PIN_LEFS)
