@@ -69,6 +69,10 @@ add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
+source $flow_dir/common/grid.tcl
+if {[llength [trim_bar_vias 96]] == 0} {
+  error "no via on the memories' supply bars"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
