@@ -64,3 +64,19 @@ proc buffer_bare_inputs {cell skipped} {
   }
   puts "input buffers added: $count"
 }
+
+# The buffer on each input port is held, so that later repair keeps it.
+proc hold_input_buffers {skipped} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped} {
+      continue
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "input buffers held: $held"
+}

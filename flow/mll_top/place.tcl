@@ -46,9 +46,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup repair may take an input's port buffer out again, which left
-# apb_paddr[5] wired straight to logic in one run, so bare inputs get theirs back.
+# apb_paddr[5] wired straight to logic in one run, so bare inputs get theirs
+# back and every input's buffer is held for the later stages.
 repair_timing -setup
 buffer_bare_inputs $port_buffer_cell [list core_clk apb_pclk]
+hold_input_buffers [list core_clk apb_pclk]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
