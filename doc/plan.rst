@@ -939,6 +939,13 @@ These points of the specification are not settled by the design as built.
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
 * The PHY output path keeps +2.1 ps of setup in the slice (signoff-mll_lane_pair-5), and the same path sets the
   slice's hold in scan shift at FF (+2.2 ps), so the window for the PHY branch is about 4 ps wide.
+* With a slice mutant that delays locking (``candidate_valid_q`` inverted on the b lanes), the near end completed
+  its training while still in DONE and took acks for about 100 cycles before its own ACTIVE marker, and its replay
+  then sent entries that an ack had already freed, past the bound of Transmit pipeline (mutants-3). No run of the
+  unchanged design reaches that timing, so whether the design keeps the bound there is not shown.
+* The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
+  design does not (Protocol models). Two mutants survive that no short run reaches: bit 7 of the flit
+  partition's replay offset stuck at 0, and the round-trip sample index near a phase change (mutants-3).
 
 RTL freeze
 ----------

@@ -88,3 +88,6 @@ route-top-dev-1,2026-12-20,mll_top,route,24.1,0.0,8.4,0,0,,,5a6a23e-dirty
 route-top-dev-3,2026-12-20,mll_top,route,26.4,0.0,8.3,0,0,,,524bc6a-dirty
 route-mll_top-5,2026-12-20,mll_top,route,29.7,0.0,8.3,0,0,,,03443c8
 ir-top-3,2026-12-20,mll_top,ir,29.7,0.0,8.3,0,0,,,03443c8
+so-flit-try,2026-12-20,mll_flit,signoff-partial,,,,,,,,03443c8
+so-top-layout,2026-12-20,mll_top,signoff-partial,20.1,,5.2,,195,2921,,03443c8
+so-top-drc-2,2026-12-20,mll_top,signoff-partial,,,,,,,,2d45dca
