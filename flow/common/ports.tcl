@@ -50,12 +50,15 @@ proc buffer_bare_inputs {cell skipped} {
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
-    set name [$bterm getName]
+    # The port keeps a net of its own name, since a netlist joins a port to
+    # the net that bears its name.
+    set name [$net getName]
     set buffer [odb::dbInst_create $block $master input_buffer_$count]
     lassign [$bterm getFirstPinLocation] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set input [odb::dbNet_create $block input_buffer_${count}_net]
+    $net rename input_buffer_${count}_net
+    set input [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $input
     [$buffer findITerm A] connect $input
