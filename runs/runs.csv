@@ -90,4 +90,6 @@ route-mll_top-5,2026-12-20,mll_top,route,29.7,0.0,8.3,0,0,,,03443c8
 ir-top-3,2026-12-20,mll_top,ir,29.7,0.0,8.3,0,0,,,03443c8
 so-flit-try,2026-12-20,mll_flit,signoff-partial,,,,,,,,03443c8
 so-top-layout,2026-12-20,mll_top,signoff-partial,20.1,,5.2,,195,2921,,03443c8
-so-top-drc-2,2026-12-20,mll_top,signoff-partial,,,,,,,,2d45dca
+so-top-drc-2,2026-12-20,mll_top,signoff-partial,,,,,0,,,2d45dca
+signoff-clean-1,2026-12-20,all,signoff-stopped,,,,,,,,2d45dca
+signoff-clean-2,2026-12-20,all,signoff-stopped,,,,,,,,0533b71

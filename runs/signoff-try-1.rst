@@ -56,7 +56,15 @@ Item                                        Before                   After
 flit partition equivalence                  4 registers differ       6 of 6 (clean runs)
 top placement check                         no verdict               see the clean run
 top inputs without a port buffer            1, then 4                0 in the final netlist
-top M4.W.3 markers (same drc windows)       195                      see so-top-drc-2 and the clean run
+top M4.W.3 markers (same drc windows)       195                      0, drc passes (so-top-drc-2)
+top placement check (so-top-drc-2)          no verdict               4 of 4 pass
 ==========================================  =======================  =================================
 
-The flit run's own drc, lvs and mutants were not read, since its netlist was wrong.
+Two clean runs were stopped in the top's sign-off to take these fixes: signoff-clean-1 at commit 2d45dca and
+signoff-clean-2 at 0533b71. The second found the four inputs that had got their buffer back driven twice in the
+structure check: the port had moved to a new net while the old net kept the
+port's name, and a netlist joins a port to the net of its name. The port's new net now takes the name, and the
+structure check passes. The slice and the flit partition gave SIGNOFF PASS in both runs.
+
+The flit run's own drc, lvs and mutants were not read, since its netlist was wrong. The top's drc took 69 minutes
+on 141 of its 704 windows.
