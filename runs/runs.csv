@@ -93,3 +93,5 @@ so-top-layout,2026-12-20,mll_top,signoff-partial,20.1,,5.2,,195,2921,,03443c8
 so-top-drc-2,2026-12-20,mll_top,signoff-partial,,,,,0,,,2d45dca
 signoff-clean-1,2026-12-20,all,signoff-stopped,,,,,,,,2d45dca
 signoff-clean-2,2026-12-20,all,signoff-stopped,,,,,,,,0533b71
+flit-hold-1,2026-12-20,mll_flit,hold-trial,92.4,0.0,8.2,0,,2713,,0c31f30
+flit-hold-2,2026-12-20,mll_flit,hold-trial,97.9,0.0,5.4,0,,2701,,0c31f30
