@@ -19,8 +19,14 @@ test:
 
 # Whole sign-off, partitions first: the top's levels check reads their runs
 # from the default folder. Each level is rebuilt to GDS by the layout targets.
-signoff: signoff-mll_top views
-	$(MAKE) --no-print-directory -k checks
+# The views and the own checks run even when a level fails, and the status
+# of all three steps is the result.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-mll_top || status=1; \
+	$(MAKE) --no-print-directory -k views || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 signoff-mll_top: signoff-mll_lane_pair signoff-mll_flit
 
