@@ -22,55 +22,51 @@ pin is its figure at the top pin less that of the partition's clock pin.
 Flat timing against the budget
 ------------------------------
 
-The flat figures are from route-mll_top-5, read by ``make check-clock`` with the budget of commit f2eff5f. An
-arrival is taken midway between the early and the late arrival at SS with 5% derates, and the difference is the
-flat figure less the budget's, from the top pin. The last column gives the worst difference from the partition's
-clock pin, which the check holds to 25 ps as well.
-
-.. note::
-
-   These figures will be replaced by those of the clean sign-off run, signoff-clean-1.
+The flat figures are from the clean sign-off run signoff-clean-3, built from a fresh checkout of commit 0c31f30 and
+read by ``make check-clock`` in that checkout once its sign-off step had ended, with the budget of that commit. An arrival is taken midway
+between the early and the late arrival at SS with 5% derates, and the difference is the flat figure less the
+budget's, from the top pin. The last column gives the worst difference from the partition's clock pin, which the
+check holds to 25 ps as well.
 
 ===============================================  ======  ======  ==============  ===============  ==========
 Sinks                                            Count   Budget  Flat at SS      Difference       Worst from
                                                                                                   own pin
 ===============================================  ======  ======  ==============  ===============  ==========
-slice clock pins, all four                       4       120     123.9 to 127.6  +3.9 to +7.6     +7.6
-flit partition clock pin                         1       95      98.8            +3.8             +3.8
-top crossbar registers                           1,109   200     198.4 to 210.0  -1.6 to +10.0    +10.0
-top sequencer and other ``core_clk`` registers   961     200     198.9 to 205.0  -1.1 to +5.0     +5.0
-slice PHY output registers                       520     180     181.1 to 190.8  +1.1 to +10.8    +3.3
-slice PHY input registers                        520     210     212.5 to 222.0  +2.5 to +12.0    +4.5
-slice deskew regfile clock pins                  16      195     194.3 to 208.7  -0.7 to +13.7    +6.2
-slice flop bypass delay-line registers           3,584   235     228.1 to 254.6  -6.9 to +19.6    +12.0
-slice internal registers                         2,136   212     212.0 to 223.8  0.0 to +11.8     +4.2
-slice crossbar- and sequencer-facing registers   1,464   212     212.2 to 223.6  +0.2 to +11.6    +4.0
-flit crossbar- and sequencer-facing registers    1,088   219     227.0 to 233.6  +8.0 to +14.6    +10.8
-flit replay SRAM clock pins                      2       171     172.4 to 174.4  +1.4 to +3.4     -2.4
-flit controller-facing registers                 1,345   225     231.3 to 240.4  +6.3 to +15.4    +11.6
-flit internal registers                          1,040   225     228.8 to 238.2  +3.8 to +13.2    +9.5
+slice clock pins, all four                       4       120     122.1 to 125.0  +2.1 to +5.0     +5.0
+flit partition clock pin                         1       95      96.2            +1.2             +1.2
+top crossbar registers                           1,109   200     191.6 to 199.0  -8.4 to -1.0     -8.4
+top sequencer and other ``core_clk`` registers   961     200     192.5 to 195.7  -7.5 to -4.3     -7.5
+slice PHY output registers                       520     180     178.7 to 188.0  -1.3 to +8.0     -3.4
+slice PHY input registers                        520     210     210.7 to 219.4  +0.7 to +9.4     +4.5
+slice deskew regfile clock pins                  16      195     191.7 to 205.9  -3.3 to +10.9    +6.0
+slice flop bypass delay-line registers           3,584   235     226.0 to 252.2  -9.0 to +17.2    +12.2
+slice internal registers                         2,136   212     209.9 to 220.8  -2.1 to +8.8     -4.1
+slice crossbar- and sequencer-facing registers   1,464   212     210.0 to 220.7  -2.0 to +8.7     -4.0
+flit crossbar- and sequencer-facing registers    1,088   219     223.9 to 230.7  +4.9 to +11.7    +10.5
+flit replay SRAM clock pins                      2       171     172.7 to 172.8  +1.7 to +1.8     +0.5
+flit controller-facing registers                 1,345   225     228.6 to 240.7  +3.6 to +15.7    +14.5
+flit internal registers                          1,040   225     225.9 to 233.3  +0.9 to +8.3     +7.0
 ===============================================  ======  ======  ==============  ===============  ==========
 
-All figures are in ps. Every one of the 13,767 registers and 18 memory clock pins of the domain falls in a row,
-and each lands within 25 ps of its row. The largest difference is +19.6 ps, at the latest delay-line register of
-``u_lane_pair2``. The slice pins arrive 4 to 8 ps after their figure, and that lateness is carried into every
+All figures are in ps. Every one of the 13,767 registers and 18 memory clock pins of the domain falls in a row, and
+each lands within 25 ps of its row. The largest difference is +17.2 ps, in the row of the slice flop bypass
+delay-line registers. The slice pins arrive 2 to 5 ps after their figure, and that lateness is carried into every
 slice row.
 
 ===============================  ========  ===============
-Figure                           Limit     route-mll_top-5
+Figure                           Limit     signoff-clean-3
 ===============================  ========  ===============
-skew over the core domain        100 ps    82.1 ps
-insertion, latest late arrival   595 ps    275.3 ps
+skew over the core domain        100 ps    79.5 ps
+insertion, latest late arrival   595 ps    272.9 ps
 ===============================  ========  ===============
 
-The skew runs from the low replay SRAM's clock pin (``u_flit/u_tx.u_replay_ram.u_ram_low/clk``, 172.4 ps) to a
-delay-line register of ``u_lane_pair2`` (``u_lane_a.u_delay.g_stage[3].stage_q[53]``, 254.6 ps), which is also the
-latest late arrival.
+The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (172.7 ps) to
+``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[3]`` (252.2 ps), which is also the latest late arrival.
 
-The budget's registers and memories lie between 171 and 235 ps, a spread of 64 ps, and in flat timing the spread
-is 82.1 ps. About half of it lies inside the slice. The delay-line registers of the flop bypass sit behind clock
-gates and arrive 104 to 127 ps after the slice pin, while the slice's other internal registers arrive at 88 to
-96 ps. One figure cannot hold both groups within 25 ps, so the budget gives each group a row.
+The budget's registers and memories lie between 171 and 235 ps, a spread of 64 ps, and in flat timing the spread is
+79.5 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 226.0 to 252.2 ps from
+the top pin, while the slice's other internal registers arrive at 209.9 to 220.8 ps. One figure cannot hold both
+groups within 25 ps, so the budget gives each group a row.
 
 How the tree is built
 ---------------------
@@ -170,18 +166,18 @@ from the top into the partitions carry it, and it is fixed at the partitions' in
 partitions. Each memory's clock pin sits before the registers that write it (regfiles at 195 ps, replay SRAMs at
 171 ps), which gives its input hold some margin.
 
-The order holds in flat timing of route-mll_top-5 without overlap.
+The order holds in flat timing of signoff-clean-3 without overlap.
 
 =============================================  ===========  ==============
 Registers                                      Budget (ps)  Flat at SS (ps)
 =============================================  ===========  ==============
-top crossbar registers                         200          198.4 to 210.0
-slice crossbar- and sequencer-facing           212          212.2 to 223.6
-flit crossbar- and sequencer-facing            219          227.0 to 233.6
+top crossbar registers                         200          191.6 to 199.0
+slice crossbar- and sequencer-facing           212          210.0 to 220.7
+flit crossbar- and sequencer-facing            219          223.9 to 230.7
 =============================================  ===========  ==============
 
-Flat timing of the same layout meets hold with +8.1 ps at FF in both modes and setup with +29.9 ps at SS
-(clock-budget-1).
+Flat timing of the same layout (``make check-flat-timing`` in signoff-clean-3) meets hold with +8.1 ps at FF in
+both modes and setup with +29.9 ps at SS.
 
 APB clock
 ---------

@@ -1,142 +1,182 @@
 Paonia-MLL integration notes
 ============================
 
-``mll_top`` is the host link layer of one eight-lane serial channel, hardened as one block in the ASAP7 kit at
-1.0 GHz. It holds four copies of the lane-pair slice ``mll_lane_pair`` along its south edge, the flit partition
-``mll_flit`` under its north edge, and the crossbar, sequencer and APB registers between them. The block talks to
-the PHY on its south edge, to the memory controller on its north edge, to APB on its west edge and to the tester
-on its east edge. The die in the last sign-off run of the top is 365.26 x 155.25 um (56,706 um2, run
-signoff-mll_top-4).
+``mll_top`` is the host link layer of one eight-lane serial channel, hardened as one block in the ASAP7 kit at 1.0
+GHz. It holds four copies of the lane-pair slice ``mll_lane_pair`` along its south edge, the flit partition
+``mll_flit`` under its north edge, and the crossbar, sequencer and APB registers in the 54 um crossbar band and the
+flanks between them. The block talks to the PHY on its south edge, to the memory controller on its north edge, to
+APB on its west edge and to the tester on its east edge. The die is 439.13 x 151.74 um (66,633 um2, 2.89:1) in the
+clean sign-off run signoff-clean-3, at commit 0c31f30.
 
-These notes give what the chip must provide at each edge of the block and what it may assume there. The ports and
-registers themselves are specified in the Paonia-MLL interface, and the floorplan, clocking and power grid in the
-Paonia-MLL specification.
+The ports and registers are specified in the Paonia-MLL interface, and the floorplan, clocking and power grid in the
+Paonia-MLL specification. These notes give what the chip must provide at each edge of the block and what it may
+assume there.
 
 Pins
 ----
 
 Every signal pin lies on the die edge. Pins on M4 and M5 are 0.024 um wide and 0.1 um deep, set on a track of
-their layer, and the two pins on M7 are 0.032 um wide and 0.128 um deep.
+their layer, and the two pins on M7 are 0.032 um wide and 0.128 um deep. The floorplan script places them from the
+partitions' pins and the die, and the positions below are those of signoff-clean-3, measured from the die's
+south-west corner.
 
 ======  =====  =====  ============================================================================================
 Edge    Pins   Layer  Ports and placement
 ======  =====  =====  ============================================================================================
 south   1,040  M5     ``phy_rx_data[511:0]``, ``phy_tx_data[511:0]``, ``phy_rx_lane_ok[7:0]``,
                       ``phy_lane_enable[7:0]``, each straight under the slice pin that it feeds, so the lanes
-                      run from 0 in the west to 7 in the east
+                      run from 0 in the west to 7 in the east (x = 2.27 to 436.86 um)
 north   900    M5     ``ctrl_tx_valid``, ``ctrl_tx_ready``, ``ctrl_tx_payload[447:0]``, ``ctrl_rx_valid``,
                       ``ctrl_rx_payload[447:0]``, ``ctrl_link_up``, each straight over its flit partition pin
-north   2      M7     ``core_clk`` and ``core_rst_n``, within 1 um of the middle of the edge
-west    84     M4     every ``apb_`` port, ``apb_pclk`` and ``apb_preset_n`` included, spread over the west flank
-                      from the middle of the crossbar band to 1 um below the north edge
+                      (x = 151.93 to 287.24 um)
+north   2      M7     ``core_clk`` (x = 219.34 um) and ``core_rst_n`` (x = 219.79 um), within 0.5 um of the
+                      middle of the edge
+west    84     M4     every ``apb_`` port, ``apb_pclk`` and ``apb_preset_n`` included, spread over the west
+                      flank from the middle of the crossbar band to 1 um below the north edge
+                      (y = 67.93 to 150.25 um)
 east    66     M4     ``scan_en``, ``scan_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``, spread over the same
-                      height of the east flank
+                      height of the east flank (y = 68.08 to 150.11 um)
 ======  =====  =====  ============================================================================================
 
-The exact positions are in the block's LEF. The partitions keep their pins on M5 and their supply pins on M6, on
-the edges below. They matter to the chip only where a partition is reused on its own.
+The exact positions are in the block's LEF. The partitions keep their signal pins on M5 and their supply pins on
+M6, one strap a net every 2.7 um, on the edges below. They matter to the chip only where a partition is reused on
+its own.
 
 ===================  ======  ==============================================================================
 Partition            Edge    Ports
 ===================  ======  ==============================================================================
 ``mll_lane_pair``    south   ``phy_`` ports, lane a in the west half and lane b in the east half
-``mll_lane_pair``    north   ``xbar_`` ports in the same halves; ``seq_``, ``lane_base``, clock, reset and
+``mll_lane_pair``    north   ``xbar_`` ports in the same halves. ``seq_``, ``lane_base``, clock, reset and
                              scan ports in the middle fifth
 ``mll_flit``         north   ``ctrl_`` ports over the logic between the SRAMs
-``mll_flit``         south   ``xbar_`` ports in flit-slot order; clock, reset and handshakes between slots 3
-                             and 4; ``seq_`` and scan ports under the east SRAM
+``mll_flit``         south   ``xbar_`` ports in flit-slot order. Clock, reset and handshakes between slots 3
+                             and 4, and ``seq_`` and scan ports under the east SRAM
 ===================  ======  ==============================================================================
 
 Layers over the block
 ---------------------
 
-The block routes signals on M1 to M7 and carries its supply on M8 and M9 over the whole die. Its LEF abstract
-obstructs M1 to M9 over the whole die, so the chip can route no wire across the block below the bump layer, and
-reaches every signal pin from outside the die edge on the pin's own layer. Only the bumps, or a redistribution
-layer above M9, may cross the block.
+The block routes signals on M2 to M7, with only M7 over the partitions. Its supply runs on M7 straps over the whole
+die and on a mesh of M8 and M9, and M9 is the supply layer on which the bumps land. The block's LEF abstract
+(signoff-clean-3) obstructs M1 to M9 over the whole die, and its supply pins are the M9 straps. The chip therefore
+routes nothing over the block below M9, and reaches every signal pin from outside the die edge on the pin's own
+layer. Only the bumps, or a redistribution layer above M9, may cross the block.
 
-=====  ===========  =========  ==========  ==========================================================
-Layer  Direction    Width, um  Pitch, um   Use
-=====  ===========  =========  ==========  ==========================================================
-M7     vertical     0.544      10.8        straps over the whole die, joined to the partitions' M6
-                                           supply pins
-M8     horizontal   1.6        10.0        mesh, each rail's straps 10 um apart
-M9     vertical     1.6        10.0        mesh and the block's supply pins ``VDD`` and ``VSS``; each
-                                           ``VSS`` strap lies 2.6 um west of a ``VDD`` strap
-=====  ===========  =========  ==========  ==========================================================
+=====  ==========  =========  =========  =================================================================
+Layer  Direction   Width, um  Pitch, um  Use
+=====  ==========  =========  =========  =================================================================
+M7     vertical    0.544      5.4        straps over the partitions, joined to their M6 supply pins
+M7     vertical    0.544      10.8       straps over the crossbar band and the flanks
+M8     horizontal  1.6        5.4        mesh over the whole die
+M9     vertical    1.6        5.4        mesh over the whole die, and the block's supply pins ``VDD`` and
+                                         ``VSS``. Each ``VSS`` strap lies 2.6 um west of a ``VDD`` strap
+=====  ==========  =========  =========  =================================================================
+
+The pitch is that of one net's straps. A ``VDD`` and a ``VSS`` strap stand side by side at every pitch.
 
 Supply
 ------
 
 The block has one power domain, with one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V typical. The chip
-feeds both from above, through bumps that land on the M9 straps. The Paonia-MLL specification (section Power grid)
-assumes a bump every 50 um on each rail, with the ``VDD`` and ``VSS`` grids offset by 25 um in both directions.
-Over the die of signoff-mll_top-4 that is about 22 bumps a rail.
+feeds both from above, through bumps that land on the M9 straps. Sign-off assumes the bump plan of the Paonia-MLL
+specification (section Power grid): a bump every 50 um on each rail in both directions, the ``VSS`` bumps offset
+from the ``VDD`` bumps by 25 um in both directions, and a 16 um landing for each bump. Over this die that is 24
+bumps a rail, in three rows of eight, and each landing covers three M9 straps of its rail.
 
-On the workload of the top-level testbench the block draws 112.1 mW at the typical corner (signoff-mll_top-4),
-which is 160 mA on each rail at 0.7 V and about 7 mA a bump. The partitions draw 102.6 mW of it: 19.4 mW in each
-slice and 24.8 mW in the flit partition (signoff-mll_lane_pair-4 and signoff-mll_flit-5). This is a static
-figure. No dynamic drop or peak current has been analysed.
+======  ==============================  ========================
+Rail    Bump centres, x (um)            y (um)
+======  ==============================  ========================
+VDD     57.06 to 407.06, every 50       13.37, 63.37, 113.37
+VSS     32.06 to 382.06, every 50       38.37, 88.37, 138.37
+======  ==============================  ========================
 
-The requirement of at most 3% static drop on each rail is taken wholly inside the block, from the M9 straps down,
-and shared as 2% at the top and 1% inside each partition, because the drops of the two levels add. Sign-off feeds
-each rail over the whole length of its M9 straps, so the chip must hold the straps at the supply. Its own package,
-bump and redistribution drop is not part of the 3%. The drop along the straps between bumps 50 um apart is
-modelled at 1.26 mV (0.18%) in the specification's power grid derivation, and is not in the sign-off figures
-below.
+The feed points under the landings (360 on ``VDD`` and 345 on ``VSS``, 4 um apart along each strap that a landing
+covers) stand in ``signoff/mll_top.bumps.toml``, which ``scripts/bump_sources.py`` writes from the top's grid.
+``make check-bumps`` fails when that file no longer matches the grid, and the top's sign-off target runs it first
+(it passed in signoff-clean-3). A chip bump plan that puts a bump of each rail over every one of these landings
+keeps the figures below. Any other plan needs its own feed points and a new run of the top's static drop check.
 
-=====================  =====  ===================================  ======================================
-Level                  Share  Static drop, VDD and VSS             Run
-=====================  =====  ===================================  ======================================
-top                    2%     2.12% (14.8 mV), 2.15% (15 mV)       signoff-mll_top-2 and signoff-mll_top-4
-``mll_lane_pair``      1%     1.58%, 1.59% (11.1 mV)               signoff-mll_lane_pair-2 to -4
-``mll_flit``           1%     0.43% (3.0 mV)                       signoff-mll_flit-5
-=====================  =====  ===================================  ======================================
+On the workload of the top-level testbench the block draws 112.7 mW at the typical corner, which is 161 mA on each
+rail at 0.7 V and about 6.7 mA a bump (signoff-clean-3). The partitions draw 102.7 mW of it, 19.4 mW in each slice
+and 24.9 mW in the flit partition. This is a static figure. No dynamic drop or peak current has been analysed.
 
-Both the top and the slice exceed their shares. The top's worst ``VSS`` point is at slice 3, whose own worst point
-is its lane b regfile, so the block's drop there is up to 3.74% against 3%.
+The limit of 3% static drop on each rail is taken wholly inside the block, from the bump landings down, and shared
+as 2% at the top and 1% inside each partition, because the drops of the two levels add. The chip's own package,
+bump and redistribution drop is not part of the 3%.
+
+=====================  =====  ===========================  ===========================  ==============
+Level                  Share  ``VDD``                      ``VSS``                      Run
+=====================  =====  ===========================  ===========================  ==============
+top                    2%     1.18% (8.24 mV)              1.22% (8.52 mV)              signoff-clean-3
+``mll_lane_pair``      1%     0.29% (2.02 mV)              0.32% (2.23 mV)              signoff-clean-3
+``mll_flit``           1%     0.41% (2.90 mV)              0.40% (2.77 mV)              signoff-clean-3
+top and slice          3%     1.47% (10.26 mV)             1.54% (10.75 mV)             sum of the above
+top and flit           3%     1.59% (11.14 mV)             1.61% (11.29 mV)             sum of the above
+=====================  =====  ===========================  ===========================  ==============
+
+The top stays within its share of 2%, with its worst point at ``u_lane_pair3`` on ``VDD`` and ``u_lane_pair1`` on
+``VSS``. The slice stays within its share of 1%, with its worst point at ``phy_branch_root1`` on ``VDD`` and
+``gate_root`` on ``VSS``. The flit partition stays within its share of 1%, with its worst point at
+``macro_clock_0``. The sum of the top's drop and a partition's, which takes both worst points as if they met, is at
+most 1.61% against the 3% limit.
 
 Clock
 -----
 
-``core_clk`` enters on M7 at the middle of the north edge. The block's tree runs a trunk on M7 over the flit
-partition to a root at the top of the crossbar band, and two spine buffers above the slices each feed a pair of
-slice clock pins. The block presents the insertion delays below, late, at SS, from its ``core_clk`` pin, as
-measured in flat timing with extracted parasitics (run checks-1). The timing views carry the tree's delays as
-well.
+``core_clk`` enters on M7 at the middle of the north edge. A trunk runs on M7 over the flit partition to the root
+buffer 2 um below it. From the root, two spine buffers above the slices each feed a pair of slice clock pins, two
+delay buffers in series feed the flit partition's tap, and one delay buffer feeds the taps of the top's registers
+and clock gates. The Clock latency budget gives the tree and the insertion delay that each level's constraints
+assume. The block presents the arrivals below at SS from its ``core_clk`` pin, each taken midway between the early
+and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-3,
+``make check-clock``). The timing views carry the tree's delays as well.
 
-=========================================================  ==================  =================
-Sinks                                                      Arrival, ps         Count
-=========================================================  ==================  =================
-flit partition clock pin                                   67.2                1
-slice clock pins                                           110.7 to 113.2      4
-replay SRAM clock pins, the earliest sinks                 142.5 to 144.6      2
-slice PHY output registers (``phy_tx_data``,               168.9 to 175.6      520
-``phy_lane_enable``)
-top's own ``core_clk`` registers                           169.2 to 176.8      2,068
-flit partition controller-facing port registers            189.3 to 204.2      1,345
-slice PHY input registers (``phy_rx_data``,                198.0 to 204.9      520
-``phy_rx_lane_ok``)
-latest sink                                                254.6               1
-=========================================================  ==================  =================
+====================================================================  ==============  =====
+Sinks                                                                 Arrival, ps     Count
+====================================================================  ==============  =====
+flit partition clock pin                                              96.2            1
+slice clock pins                                                      122.1 to 125.0  4
+replay SRAM clock pins                                                172.7 to 172.8  2
+slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     178.7 to 188.0  520
+top's own ``core_clk`` registers                                      191.6 to 199.0  2,070
+slice deskew regfile clock pins                                       191.7 to 205.9  16
+slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       210.7 to 219.4  520
+flit partition controller-facing port registers                       228.6 to 240.7  1,345
+latest sink, late arrival                                             272.9           1
+====================================================================  ==============  =====
 
-Skew across the whole ``core_clk`` domain is 92.2 ps, partitions and SRAMs included, against a limit of 100 ps
-(checks-1). ``apb_pclk`` enters on M4 on the west edge and has its own small tree in the west flank, with an
-insertion delay of (figure from run signoff-mll_top-N).
+Skew across the whole ``core_clk`` domain is 79.5 ps, partitions and memories included, against a limit of 100 ps,
+and the latest late arrival is 272.9 ps against 595 ps (signoff-clean-3).
+
+Sign-off takes a mean arrival for each clock, at the register nearest the mean of that clock's registers in the
+top, and the port delays below count from it.
+
+============  ========  ========  ========
+Clock         SS, ps    TT, ps    FF, ps
+============  ========  ========  ========
+``core_clk``  196.3     153.7     131.6
+``apb_pclk``  150.8     120.3     103.9
+============  ========  ========  ========
+
+``apb_pclk`` enters on M4 on the west edge and has its own small tree in the west flank. Its registers are not
+balanced to ``core_clk``, since the two clocks are asynchronous and the APB budget is 4 ns. Sign-off of
+signoff-clean-3 puts the mean ``apb_pclk`` arrival at 150.8 ps at SS, against the 250 ps planned in the Clock
+latency budget.
 
 The block's constraints give ``core_clk`` no source latency. They assume that the edge at the block's ``core_clk``
 pin is the edge at which the PHY launches and captures, and that the memory controller's registers are clocked at
-the mean arrival of the top's own registers. The clock uncertainty of 30 ps for setup and 10 ps for hold stands
-for jitter alone, so any skew between the block's pin and the PHY's or the controller's clock comes out of the
-port timing below.
+the mean ``core_clk`` arrival above. The clock uncertainty of 30 ps for setup and 10 ps for hold stands for jitter
+alone, so any skew between the block's pin and the PHY's or the controller's clock comes out of the port timing
+below.
 
 Port timing
 -----------
 
 These are the delays of ``constraints/mll_top/func.sdc``, in ps, outside the block. A reference at the mean arrival
-is the clock arrival at the register nearest the mean arrival of that clock's registers in the level being timed.
-At the top these are the top's own registers, which lie between 169.2 and 176.8 ps after the pin for ``core_clk``
-(checks-1). Flat timing across the levels counts the partitions' registers into the mean as well.
+is the clock arrival that sign-off takes as the mean of that clock's registers in the level being timed. At the top
+these are the top's own registers, which lie between 191.6 and 199.0 ps after the pin for ``core_clk``
+(signoff-clean-3, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
+mean as well.
 
 =======================================  ======  =========================  ==========  ===========
 Ports                                    Edge    Reference                  Input       Output
@@ -167,31 +207,32 @@ PHY interface
 ~~~~~~~~~~~~~
 
 The PHY launches late and captures early. Its launch is taken as a single point, 650 ps after the ``core_clk`` edge
-at the block pin, at every corner, so the minimum and maximum input delays are equal. Sign-off therefore checked
-hold at the PHY inputs only against a launch at 650 ps. The hold requirement at the slice's PHY input registers,
-counted from the edge at the block pin, is derived below from the latest of those registers at SS. At FF the clock
-arrives earlier, so the margin there is larger.
+at the block pin, at every corner, so the minimum and maximum input delays are equal and sign-off checks hold at
+the PHY inputs only against a launch at 650 ps. The hold requirement at the slice's PHY input registers, counted
+from the edge at the block pin, is derived below from the latest of those registers at SS. At FF the clock arrives
+earlier, so the margin there is larger.
 
-=============================================================  ========
-Item                                                           ps
-=============================================================  ========
-latest PHY input register clock, SS, nominal (checks-1)        204.9
-with the 5% late derate                                        215.1
-hold uncertainty                                               10
-hold time of the ``SDFH`` flop at SS                           below 0, counted as 0
-hold requirement, from the block pin edge                      225
-minimum input delay                                            650
-hold margin at the PHY inputs                                  425
-=============================================================  ========
+================================================================  ========================
+Item                                                              ps
+================================================================  ========================
+latest PHY input register clock, SS, nominal (signoff-clean-3)    219.4
+with the 5% late derate                                           230.4
+hold uncertainty                                                  10
+hold time of the ``SDFH`` flop at SS                              below 0, counted as 0
+hold requirement from the block pin edge, rounded up              241
+minimum input delay                                               650
+hold margin at the PHY inputs                                     409
+================================================================  ========================
 
 The top's port buffer and the wire to the slice only add to the margin and are not counted. The chip team must
 check against the PHY data sheet, with the skew between the PHY's clock and the block's ``core_clk`` pin and the
 wire between them included, that at every corner:
 
-* the PHY's latest launch reaches the block's pins no later than 650 ps after the edge at the block pin;
-* its earliest launch reaches them no earlier than 225 ps after that edge, which is the 425 ps margin below 650 ps;
+* the PHY's latest launch reaches the block's pins no later than 650 ps after the edge at the block pin,
+* its earliest launch reaches them no earlier than 241 ps after that edge,
+  which is the 409 ps margin below 650 ps,
 * it captures ``phy_tx_data`` and ``phy_lane_enable`` with at most 650 ps of setup before the next edge at the
-  block pin, since the block delivers them by 320 ps (1,000 - 650 - 30);
+  block pin, since the block delivers them by 320 ps (1,000 - 650 - 30),
 * its hold requirement at the block pin is 0 ps or less, since the output minimum is 0 and the 10 ps hold
   uncertainty is kept for jitter.
 
@@ -208,26 +249,27 @@ Scan
 ----
 
 The block has 32 scan chains, each within one level and one clock domain and each at most 1,000 flops long. Every
-flip-flop outside the reset synchronisers is on a chain.
+flip-flop outside the reset synchronisers is on a chain. The lengths are those that the scan shift simulation of
+signoff-clean-3 shifted through the top's final netlist (``make check-scan``: every chain shifts its exact length).
 
-==============================  ===========  ==========  ===============================
-Chains (``scan_in`` and         Level        Clock       Longest chain, flops (run)
+==============================  ===========  ==========  ==========================
+Chains (``scan_in`` and         Level        Clock       Length, flops
 ``scan_out`` bits)
-==============================  ===========  ==========  ===============================
-4k to 4k+3, slice k             slice        core_clk    386 (place-mll_lane_pair-4)
-16 to 23                        flit         core_clk    435 (place-mll_flit-3)
-24 to 30                        top          core_clk    290 (place-mll_top-4)
-31                              top          apb_pclk    118 (place-mll_top-4)
-==============================  ===========  ==========  ===============================
+==============================  ===========  ==========  ==========================
+4k to 4k+3, slice k             slice        core_clk    514
+16 to 23                        flit         core_clk    428 to 435
+24 to 30                        top          core_clk    292 to 296
+31                              top          apb_pclk    111
+==============================  ===========  ==========  ==========================
 
 In shift mode the tester drives both ``core_clk`` and ``apb_pclk`` at 100 MHz, with ``scan_en`` and ``scan_mode``
 at 1. Every port, scan ports included, then has 40% of the 10 ns period each way (0 to 4,000 ps) against the mean
 arrival of its domain, and each reset pin has one shift period. The constraints are
 ``constraints/mll_top/shift.sdc``. ``scan_en`` is also the test enable of every clock gate. ``scan_mode`` bypasses
-both reset synchronisers, so that each reset pin drives its domain's resets directly. The tester must therefore
-hold both reset pins steady while shifting. A ``scan_out`` bit holds the complement of its chain's data when the chain has an odd number of
-inversions, because the kit's scan flop has only a ``QN`` output. In the functional mode both ``scan_en`` and
-``scan_mode`` must be held at 0.
+both reset synchronisers, so that each reset pin drives its domain's resets directly, and the tester must hold both
+reset pins steady while shifting. A ``scan_out`` bit holds the complement of its chain's data when the chain has an
+odd number of inversions, because the kit's scan flop has only a ``QN`` output. In the functional mode both
+``scan_en`` and ``scan_mode`` must be held at 0.
 
 Resets
 ------
@@ -264,26 +306,27 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of every level, and ``make views-LEVEL`` those of one, into ``build/views/LEVEL/``
-for ``LEVEL`` of ``mll_lane_pair``, ``mll_flit`` and ``mll_top``. Each view is built from the level's final
-layout or its constraints, and rebuilt only when the content of its inputs changes. ``views-mll_lane_pair`` and ``views-mll_flit``
-also write the partition views in ``build/LEVEL/`` that the top is built on, and the hand-off folder takes copies of
-them, so the chip receives exactly the views the top was closed against.
+for ``LEVEL`` of ``mll_lane_pair``, ``mll_flit`` and ``mll_top``. Each view is built from the level's final layout
+or its constraints, and rebuilt only when the content of its inputs changes. ``views-mll_lane_pair`` and
+``views-mll_flit`` also write the partition views in ``build/LEVEL/`` that the top is built on, and the hand-off
+folder takes copies of them, so the chip receives the views that the top was closed against. ``make signoff``
+builds them as well. In signoff-clean-3 every view of the three levels was built from that run's final databases.
 
 ==========================  ========================================  ==========================================
 File                        Contents and source                       Read back by
 ==========================  ========================================  ==========================================
 ``LEVEL.gds``               merged layout with fill cells, the        sign-off (``make signoff-LEVEL``, from
-                            partitions' layouts merged at the top;    ``build/LEVEL/final.gds``; the top's run
+                            partitions' layouts merged at the top,    ``build/LEVEL/final.gds``. The top's run
                             a copy of ``build/LEVEL/final.gds``       reads the partitions' GDS as well)
                             from ``make gds-LEVEL``
 ``LEVEL.lef``               abstract. For a partition, a copy of      a partition's: the top's layout flow from
-                            ``build/LEVEL/LEVEL.lef``; for the top,   ``make floorplan-mll_top`` on, and the
+                            ``build/LEVEL/LEVEL.lef``. For the top,   ``make floorplan-mll_top`` on, and the
                             written by ``flow/common/handoff.tcl``    top's sign-off. The top's: not read back
 ``LEVEL_ss.lib``,           timing model of the functional mode,      a partition's: the top's layout flow (SS,
 ``LEVEL_tt.lib``,           one corner a session, from the            and FF from the clock tree on) and the
 ``LEVEL_ff.lib``            constraints without driving cells. For    top's sign-off (all three). The top's:
-                            a partition, copies of its own views;     not read back
-                            for the top, written by
+                            a partition, copies of its own views.     not read back
+                            For the top, written by
                             ``handoff.tcl`` on the partitions' views
                             of the same corner
 ``LEVEL.v``                 netlist without supply pins or fill and   ``make check-flat-timing``,
@@ -303,25 +346,9 @@ The kit's extraction rules hold one process model, so each level has one SPEF, n
 TT and FF alike. By default ``make check-flat-timing`` reads ``build/LEVEL/final.spef``, which the finish stage
 extracts from the same database with the same rules. The constraints source the sign-off command's helper
 ``/opt/signoff/sdc.tcl``, which provides ``at_mean_arrival``. A chip flow without it must replace the mean-arrival
-references with a clock and a fixed latency taken from the Clock section above.
+references with a clock and a fixed latency taken from the mean arrivals in the Clock section above.
 
-Open items
-----------
-
-The design is not signed off. These items stand open in the sign-off pending list.
-
-=========================  ====================================================================================
-Item                       Figure
-=========================  ====================================================================================
-slice static drop          1.58% on ``VDD`` and 1.59% on ``VSS`` against 1%, at the lane b deskew regfile
-                           (signoff-mll_lane_pair-2 to -4)
-top static drop            2.12% on ``VDD`` at ``u_flit`` and 2.15% on ``VSS`` at ``u_lane_pair3`` against 2%
-                           (signoff-mll_top-2 and signoff-mll_top-4)
-top levels check           open while the slice's own run does not pass (signoff-mll_top-4)
-clock latency budget       10 rows miss by more than 25 ps, with setup and hold passing flat (checks-1)
-=========================  ====================================================================================
-
-The hand-off views carry further limits:
+The views carry these limits:
 
 * The top's LEF and Liberty and every ``_pg.v`` netlist are read by no tool in the project. The chip's flow is the
   first to read them.
@@ -329,8 +356,69 @@ The hand-off views carry further limits:
   SPEF and the shift constraints.
 * The top's timing model cannot carry the exceptions that name end points, which are the bounds on the crossings
   between ``apb_pclk`` and ``core_clk``. An arc that depends on them comes out tighter than sign-off, never looser.
-* The views have been built only from the databases of ``mll_flit`` and ``mll_top`` in ``build/``, which are of an
-  earlier outline, and those of ``mll_lane_pair`` have not been built. No view has yet been built from the final
-  runs.
-* The outline set at RTL freeze asks for an aspect ratio of 2.8 to 3.2 and at most 67,000 um2, and the die of
-  signoff-mll_top-4 is 2.35:1, so the outline and the pin positions will change in the next layout runs.
+* The kit's memories (``fakeregfile_64x64``, ``fakeram7_64x256``) have no layout and a typical timing view only.
+  The block's GDS leaves them empty, and sign-off derates their timing by a further 10% at every corner, so every
+  figure that passes through a memory is an estimate.
+
+Sign-off status
+---------------
+
+Run signoff-clean-3 rebuilt every level from a fresh checkout of commit 0c31f30 with ``make signoff``, which runs
+sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave PASS for
+the slice, PASS for the flit partition and FAIL for the top. Setup is the worst over both modes at SS, TT and FF,
+hold likewise, and the drop is the worse rail.
+
+=================  =======  ===========  ===========  ===========  ==========  ===========
+Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   Die, um2
+                            ps           ps           drop, %
+=================  =======  ===========  ===========  ===========  ==========  ===========
+``mll_lane_pair``  PASS     +2.2         +2.5         0.32         19.4        3,598
+``mll_flit``       PASS     +114.8       +8.6         0.41         24.9        10,845
+top                FAIL     +22.2        +6.4         1.22         112.7       66,633
+=================  =======  ===========  ===========  ===========  ==========  ===========
+
+``make`` stopped at the top's failure in signoff-clean-3, before the views and the project's own checks, which
+were then run in the same checkout (``make -k views checks``). Flat timing, the clock check, the scan shift, the
+unknown-state check and the check of the memories' pins pass. ``check-cells`` fails on the flit partition's hold
+buffers, 8.34% of its cell area against 8%, while the whole design has 4.77% (run flit-hold-1). SLVT is 4.3%
+of the design's cells.
+
+Flat timing across the hierarchy, with every partition copy, extracted parasitics and 5% derates, gives these worst
+slacks (signoff-clean-3, ``make check-flat-timing``).
+
+================  ==========  ==========
+Mode, corner      Setup, ps   Hold, ps
+================  ==========  ==========
+func, SS          +29.9       +25.4
+func, FF          +118.9      +8.1
+shift, SS         +908.1      +25.4
+shift, FF         +1401.2     +8.1
+================  ==========  ==========
+
+Open items
+----------
+
+These rows stand in the sign-off pending list after signoff-clean-3.
+
+========================  ================================================================================
+Key                       Reason and figure
+========================  ================================================================================
+``mll_top:goals``         signoff-clean-3: the locked goal aspect_ratio is the formula width_um / height_um, and no run measures a figure of those names; the run measures die_width_um 439.13 and die_height_um 151.74, a ratio of 2.89 within the bounds of 2.8 to 3.2, and every other goal passes. The locked limit names figures that do not exist, so it cannot pass as written
+``cells``                 signoff-clean-3 (``make check-cells``): the flit partition's hold buffers are 8.34% of its cell area against 8%, while the whole design has 4.77% (flit-hold-1)
+========================  ================================================================================
+
+The Paonia-MLL specification, section Open points, keeps these points open:
+
+* The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps 10.8 um apart, one edge
+  stayed over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 clears it
+  (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
+* About half of the domain's skew lies inside the slice, between the delay-line registers of the flop bypass and
+  the slice's other registers. The skew is 79.5 ps in signoff-clean-3, 20.5 ps under the limit.
+* The slice keeps +2.2 ps of setup on its PHY output path at SS and +2.5 ps of hold on the same path in scan shift
+  at FF (signoff-clean-3), so the window for the PHY branch of the tree is about 5 ps wide.
+* With a slice mutant that delays locking, the near end took acks before its own ACTIVE marker and then replayed
+  entries that an ack had already freed (mutants-3). No run of the unchanged design reaches that timing, so whether
+  the design keeps the transmit bound there is not shown.
+* The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
+  design does not. Two mutants survive that no short run reaches, bit 7 of the flit partition's replay offset stuck
+  at 0 and the round-trip sample index near a phase change (mutants-3).

@@ -95,3 +95,4 @@ signoff-clean-1,2026-12-20,all,signoff-stopped,,,,,,,,2d45dca
 signoff-clean-2,2026-12-20,all,signoff-stopped,,,,,,,,0533b71
 flit-hold-1,2026-12-20,mll_flit,hold-trial,92.4,0.0,8.2,0,,2713,,0c31f30
 flit-hold-2,2026-12-20,mll_flit,hold-trial,97.9,0.0,5.4,0,,2701,,0c31f30
+signoff-clean-3,2026-12-21,all,signoff,22.2,0.0,6.4,0,0,,85086,0c31f30
