@@ -186,8 +186,9 @@ passed. The layout runs are named as in the run table, and each has its record i
        10.8 um apart and the placement density 0.55, so the crossing wires route. Die 439.13 x 151.74 um,
        66,634 um2, 2.89:1. The SRAMs of the flit partition were not turned, because the lower slice alone
        reaches the ratio.
-     - place-mll_lane_pair-5, groute-mll_top-6 to -15, route-mll_top-5. The sign-off's goals check holds the
-       die area and aspect of every level.
+     - place-mll_lane_pair-5, groute-mll_top-6 to -15, signoff-clean-3 (die area within every level's limit;
+       the locked aspect goal cannot be evaluated as written and stands in the pending list with the run's
+       2.89).
    * - DR-19
      - high
      - Static drop of 1.58% in the slice (share 1%) and 2.12% at the top (share 2%), 3.7% flat against 3%.
@@ -195,15 +196,15 @@ passed. The layout runs are named as in the run table, and each has its record i
        and the slice's and flit partition's M6 pins stand every 2.7 um. The top has M7 straps every 5.4 um over
        the partitions (87 to 93% of its drop lay along a partition pin from the nearest M7 via), M8 and M9 every
        5.4 um, and is fed at the bumps of the specification's plan.
-     - lp-ir-5 and signoff-mll_lane_pair-5 (0.34%), ir-top-2, and the top's sign-off in runs/signoff.csv.
+     - lp-ir-5, ir-top-2, ir-top-3 and signoff-clean-3: slice 0.32%, flit partition 0.41%, top 1.22%.
    * - DR-20
      - medium
      - Ten rows of the clock latency budget missed flat extracted timing by more than 25 ps, and the flit
        partition's SRAMs came 102 ps before the latest slice register once the slices were 3:1.
      - Delay buffers ahead of the top's register and flit taps. The budget's rows are the tree's figures, and
        the partition port budgets are derived from them again.
-     - clock-budget-1: skew 82.1 ps, every row within 25 ps on route-mll_top-5 after the slice's internal row
-       was set to the middle of its span. ``make check-clock`` in the clean sign-off run gives the final figure.
+     - clock-budget-1, and ``make check-clock`` on signoff-clean-3: skew 79.5 ps, insertion 272.9 ps, every row
+       within 25 ps once the slice's delay-line registers have a row of their own.
    * - DR-21
      - medium
      - The slice's PHY output setup margin was +2.0 ps, and a wider slice moves its PHY registers further from

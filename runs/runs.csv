@@ -96,3 +96,5 @@ signoff-clean-2,2026-12-20,all,signoff-stopped,,,,,,,,0533b71
 flit-hold-1,2026-12-20,mll_flit,hold-trial,92.4,0.0,8.2,0,,2713,,0c31f30
 flit-hold-2,2026-12-20,mll_flit,hold-trial,97.9,0.0,5.4,0,,2701,,0c31f30
 signoff-clean-3,2026-12-21,all,signoff,22.2,0.0,6.4,0,0,,85086,0c31f30
+release-mll_lane_pair-1,2026-12-21,mll_lane_pair,release,2.2,0.0,2.5,0,0,1422,9641,0c31f30
+release-mll_flit-1,2026-12-21,mll_flit,release,114.8,0.0,8.6,0,0,2722,19230,0c31f30

@@ -52,5 +52,8 @@ bumps                  PASS     the feed points match the top's grid
 =====================  =======  ================================================================================
 
 The hold-buffer share of the flit partition is recorded in flit-hold-1 with two trials; it stands in
-signoff/pending. The views of all three levels were built (``make views``). Not run: ``signoff run --release`` on
-the top.
+signoff/pending. The views of all three levels were built (``make views``).
+
+After the run, ``signoff run --release`` on the partitions of the same checkout, each into its own folder, gave
+SIGNOFF PASS with 29 groups passed for the slice (release-mll_lane_pair-1, 13.7 minutes) and for the flit partition
+(release-mll_flit-1, 15.4 minutes). It was not run on the top, which does not pass.
