@@ -26,6 +26,8 @@ for vt in LVT SLVT; do
   libs="$libs $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
   libs="$libs $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
 done
+# RVT only for the hold delay cells
+libs="$libs $kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
 libs="$libs $kit/fakeram7_64x256.lib $kit/fakeregfile_64x64.lib"
 
 lib_flags=""
