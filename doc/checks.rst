@@ -247,6 +247,9 @@ Check                   Case and command                                        
                         four SLVT cells of nine and three hold buffers:         cells``, ``FAIL mll_top: hold
                         ``make check-cells LAYOUT=4_place                       buffers 28.30% of cell area``
                         CELLS_DEFS=mll_top=...``
+``check-cells``         ``cells_rvt_hold/mll_top.def``, the same top in LVT     ``FAIL mll_top: hold buffers
+                        with three RVT hold buffers: ``make check-cells         35.59% of cell area``
+                        LAYOUT=4_place CELLS_DEFS=mll_top=...``
 ``check-scan``          ``scan_skipped_flop/edit.json``, a run-time copy of     ``FAIL trace mll_lane_pair chain 1:
                         the slice netlist in which the 12th flop of chain 1     2 scan loads after ...``,
                         takes the 11th flop's scan input: ``make check-scan     ``FAIL mll_lane_pair chain 1: 514

@@ -914,7 +914,8 @@ M8 and M9                  power only
 LVT                        default flavour, no limit
 SLVT                       at most 35% of cells at each level. Used first on the PHY output path (output
                            flops, port buffers) and on the clock branch to the slice PHY registers.
-RVT                        allowed where slack permits, for leakage
+RVT                        allowed where slack permits, for leakage. The flit partition's hold delay cells
+                           are RVT, which give about a fifth more delay than LVT in the same area
 hold buffers               under 8% of cell area at each level
 =========================  ============================================================================
 

@@ -112,8 +112,8 @@ check-floorplan: $(foreach l,$(LAYOUT_LEVELS),build/$l/4_place.odb)
 
 # clock tree and routing of the partitions
 PYTHON_EXE ?= python3
-KIT_GDS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-KIT_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS_mll_flit := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 MACRO_LEFS_mll_lane_pair := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 MACRO_GDS_mll_flit ?=

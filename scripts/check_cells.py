@@ -84,7 +84,7 @@ def measure(path, sizes, hold_prefix, site_height):
         area = sizes[master]
         if not FILL.match(master):
             figures["placed"] += area
-        if not master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) or PHYSICAL.match(master):
+        if not master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R")) or PHYSICAL.match(master):
             continue
         figures["cells"] += 1
         figures["logic_area"] += area
@@ -111,6 +111,7 @@ def main():
     platform = Path(args.platform)
     lefs = [platform / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef",
             platform / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef",
+            platform / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef",
             platform / "lef" / "fakeram7_64x256.lef",
             platform / "lef" / "fakeregfile_64x64.lef"]
     lefs += [Path(lef) for lef in args.block_lef]

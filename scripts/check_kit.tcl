@@ -3,7 +3,7 @@ set macro_masters {fakeram7_64x256 fakeregfile_64x64}
 
 proc read_kit_lefs {{block_lefs {}}} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
-  foreach tag {L SL} {
+  foreach tag {L SL R} {
     read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   foreach macro $::macro_masters {
@@ -29,6 +29,12 @@ proc read_kit_liberty {corner {block_libs {}}} {
       read_liberty [lindex $files 0]
     }
   }
+  # RVT holds only the hold delay cells
+  set files [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
+  if {[llength $files] != 1} {
+    error "no single INVBUF RVT library at $tag"
+  }
+  read_liberty [lindex $files 0]
   foreach macro $::macro_masters {
     read_liberty $::platform/lib/NLDM/$macro.lib
   }

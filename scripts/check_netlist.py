@@ -14,7 +14,7 @@ class NetlistError(Exception):
 
 
 def write_cell_models(out_dir):
-    """Writes the kit's cell models for the L and SL flavours from its R
+    """Writes the kit's cell models for the R, L and SL flavours from its R
     models. A UDP is defined once for all files. Sequential outputs get 10 ps
     of delay, because a zero-delay clock tree would otherwise let a flop see
     its neighbour's new value on the same edge."""
@@ -33,6 +33,7 @@ def write_cell_models(out_dir):
         raise NetlistError(f"no cell models read from {source}")
     body = "\n".join(bodies)
     text = "`timescale 1ns/10ps\n" + "\n".join(primitives.values()) + "\n"
+    text += body
     for flavour in ("L", "SL"):
         text += body.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}")
     out_dir = Path(out_dir)

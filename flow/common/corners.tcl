@@ -29,6 +29,8 @@ foreach corner $timing_corners {
       corner_liberty $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
     }
   }
+  # RVT for the hold delay cells alone (timing.tcl holds the rest back)
+  corner_liberty $corner [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*] 0]
 
   # the SRAM views are typical only, and serve every corner
   foreach macro $macro_masters {

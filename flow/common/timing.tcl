@@ -1,5 +1,7 @@
 source $flow_dir/common/rc.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# RVT cells serve only as hold delay cells, which each level frees in its
+# hold_cells list
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # SS with on-chip variation
 set_timing_derate -early [expr {1.0 - $derate}]
