@@ -56,15 +56,16 @@ Timing budget
 =======================  ======  ===============================  =================  =================
 Interface                Edge    Reference                        Input delay        Output delay
 =======================  ======  ===============================  =================  =================
-PHY (``phy_*``)          south   ``core_clk`` at the top pin      650 ps min and     650 ps min and
-                                                                  max                max
+PHY (``phy_*``)          south   ``core_clk`` at the top pin      650 ps min and     650 ps max, 0 ps
+                                                                  max                min
 controller (``ctrl_*``)  north   mean ``core_clk`` arrival at     0 to 450 ps        0 to 450 ps
                                  the port registers
 APB (``apb_*``)          west    mean ``apb_pclk`` arrival        0 to 4 ns          0 to 4 ns
 test (``scan_*``)        east    shift clock                      40% of 10 ns       40% of 10 ns
 =======================  ======  ===============================  =================  =================
 
-Every input is driven by a ``BUFx4`` and every output loaded with 5 fF. ``core_clk`` enters at the middle of the
+The PHY's output minimum of 0 ps asks the outputs to hold until the pin edge, which is stricter than the 650 ps
+that the interface names for both sides. Every input is driven by a ``BUFx4`` and every output loaded with 5 fF. ``core_clk`` enters at the middle of the
 north edge. The resets are asynchronous inputs, timed only as far as their synchronisers.
 
 Partition ports
