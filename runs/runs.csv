@@ -98,3 +98,5 @@ flit-hold-2,2026-12-20,mll_flit,hold-trial,97.9,0.0,5.4,0,,2701,,0c31f30
 signoff-clean-3,2026-12-21,all,signoff,22.2,0.0,6.4,0,0,,85086,0c31f30
 release-mll_lane_pair-1,2026-12-21,mll_lane_pair,release,2.2,0.0,2.5,0,0,1422,9641,0c31f30
 release-mll_flit-1,2026-12-21,mll_flit,release,114.8,0.0,8.6,0,0,2722,19230,0c31f30
+flit-hold-3,2026-12-21,mll_flit,route,63.9,0.0,8.5,0,,2691.6,18755,d4a06e2
+signoff-mll_flit-6,2026-12-21,mll_flit,signoff,78.8,0.0,8.5,0,0,2691.6,18755,d4a06e2
