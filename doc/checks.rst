@@ -164,8 +164,8 @@ Top-level testbench
 The testbench in ``tb/`` drives ``mll_top`` against a behavioural far end built to the specification, through two
 lane channels that model flight, skew, bit offset, stuck bits and header corruption. ``make sim`` builds it in
 Verilator and runs each run below, ``make sim-4state`` runs the same runs in the four-state simulator, and sign-off
-runs the list in ``design.json`` and ``signoff/designs/*.json``, which is the same. Sign-off allows twelve runs, so
-``far_give_up`` begins with the lane drops of the former ``lane_drop`` run.
+runs the list in ``design.json`` and ``signoff/designs/*.json``, which is the same except for ``done_ack``.
+Sign-off allows twelve runs, so ``far_give_up`` begins with the lane drops of the former ``lane_drop`` run.
 
 ================  ============================================================================================
 Run               Stimulus
@@ -185,6 +185,11 @@ Run               Stimulus
 ``far_retrain``   retrains from either end, a far end short of credit, ``CTRL.link_enable`` low, long channels
 ``far_give_up``   a lane drops at either end, the far end falls silent under traffic, returns and is ignored
                   until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
+``done_ack``      the far end retrains under traffic with its marker slots moved, so that this end is still in
+                  DONE when the far ACTIVE marker arrives and takes acks until its own ACTIVE marker. Once
+                  the ack bound has passed since the first flit that carried an ack, no payload flit
+                  numbered at or before it may be sent. The run fails on the current RTL, whose replay
+                  sends the entry that it read before that ack came
 ================  ============================================================================================
 
 These checks act in every run:

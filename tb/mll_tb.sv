@@ -788,6 +788,99 @@ module mll_tb;
     return latest - earliest >= BYPASS_DEPTH;
   endfunction
 
+  // acks taken before the near end's first flit: the bound runs from the first far flit that carries
+  // an ack, and once it has passed, no payload flit numbered at or before that ack may go out
+  localparam int MARKER_OUT_EDGES = 4;
+  localparam int MARKER_IN_EDGES = 4;
+
+  bit freed_watch = 0;
+  int freed_restarts_seen = 0;
+  longint freed_near_done = -1;
+  longint freed_near_active = -1;
+  longint freed_far_done = -1;
+  longint freed_far_active = -1;
+  ack_t freed_first;
+  bit freed_first_valid = 0;
+  logic [7:0] pins_ack;
+  bit pins_ack_valid = 0;
+  ack_t freed_pending [$];
+  ack_t freed_due;
+  bit freed_due_valid = 0;
+  int freed_resent = 0;
+  int freed_worst = 0;
+  logic [63:0] freed_rx_previous [LANES];
+
+  task automatic freed_clear();
+    freed_near_done = -1;
+    freed_near_active = -1;
+    freed_far_done = -1;
+    freed_far_active = -1;
+    freed_first_valid = 0;
+    freed_pending.delete();
+    freed_due_valid = 0;
+  endtask
+
+  // a far flit that repeats the last ack frees nothing, so only a new value is timed
+  task automatic freed_ack_in(ack_t entry);
+    if (freed_watch && (!pins_ack_valid || entry.ack != pins_ack)) begin
+      if (!freed_first_valid) begin
+        freed_first = entry;
+        freed_first_valid = 1;
+      end
+      freed_pending.push_back(entry);
+    end
+    pins_ack = entry.ack;
+    pins_ack_valid = 1;
+  endtask
+
+  task automatic freed_flit_out(logic [7:0] seq);
+    int late;
+    while (freed_pending.size() > 0 && freed_pending[0].pins + freed_pending[0].limit < cycle) begin
+      freed_due = freed_pending.pop_front();
+      freed_due_valid = 1;
+    end
+    if (freed_watch && freed_due_valid && 8'(freed_due.ack - seq) <= 8'd63) begin
+      late = int'(cycle - freed_due.pins);
+      freed_resent++;
+      if (late > freed_worst)
+        freed_worst = late;
+      fail($sformatf("payload flit seq %0d sent %0d cycles after ack %0d first reached the pins, more than %0d, so its entry was already free",
+                     seq, late, freed_due.ack, freed_due.limit));
+    end
+  endtask
+
+  // near markers on phy_tx_data and far markers at phy_rx_data in the near end's current training
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    logic [127:0] window;
+    int lane;
+    if (near_restarts != freed_restarts_seen) begin
+      freed_restarts_seen = near_restarts;
+      freed_clear();
+    end
+    lane = lowest_set_lane(phy_lane_enable);
+    word = phy_tx_data[64*lane +: 64];
+    if (freed_watch && phy_lane_enable[lane] === 1'b1 && word[31:0] == MARKER_SYNC) begin
+      if (word[46:44] == PHASE_DONE && freed_near_done < 0)
+        freed_near_done = cycle;
+      if (word[46:44] == PHASE_ACTIVE && freed_near_active < 0)
+        freed_near_active = cycle;
+    end
+    lane = latest_up_lane(phy_lane_enable);
+    window = {phy_rx_data[64*lane +: 64], freed_rx_previous[lane]};
+    for (int l = 0; l < LANES; l++)
+      freed_rx_previous[l] = phy_rx_data[64*l +: 64];
+    if (freed_watch && freed_far_active < 0)
+      for (int o = 0; o < 64; o++)
+        if (window[95 - o -: 32] == MARKER_SYNC) begin
+          if (window[110 - o -: 3] == PHASE_DONE)
+            freed_far_done = cycle;
+          else if (window[110 - o -: 3] == PHASE_ACTIVE)
+            freed_far_active = cycle;
+          break;
+        end
+  end
+
   always @(posedge core_clk) begin
     logic [31:0] mark;
     int unsigned serial;
@@ -831,6 +924,7 @@ module mll_tb;
             entry.take = CHECK_DELAY + (near_deskew() ? DESKEW_EXTRA : 0);
             entry.limit = (mark[13:10] == 4'd4 ? 15 : 12) + (near_deskew() ? DESKEW_EXTRA : 0);
             acks_due.push_back(entry);
+            freed_ack_in(entry);
             acks_seen++;
             if (tx_replaying && 8'(entry.ack - tx_replayed) >= 8'(ACK_AHEAD) && 8'(entry.ack - tx_replayed) <= 8'd63)
               acks_ahead++;
@@ -874,6 +968,7 @@ module mll_tb;
       else
         tx_newest = seq;
       tx_seq_valid = 1;
+      freed_flit_out(seq);
 
       // an ack more than a window behind the newest flit has been overtaken by acks that were not
       // counted, from damaged flits or from a training
@@ -1957,6 +2052,50 @@ module mll_tb;
     end
   endtask
 
+  // The far end retrains under traffic with its marker slots a little after the near end's, so the near
+  // end's DONE marker moves it to ACTIVE before its next slot and it sends no DONE marker that the near
+  // end could meet in DONE. The near end then completes in DONE on the far ACTIVE marker and takes acks
+  // until its own ACTIVE marker. No rule ties one end's marker slots to the other's, and either end may
+  // retrain on a RETRAIN request, so this far end is legal.
+  task automatic run_done_ack();
+    int far_slots [2] = '{24, 52};
+    string what;
+    bit in_done;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    for (int i = 0; i < 2; i++) begin
+      what = $sformatf("far marker slots %0d cycles on", far_slots[i]);
+
+      // the far end sends flits only, so its new slots show first in the retrain
+      far.marker_phase_offset = far_slots[i];
+      freed_resent = 0;
+      freed_worst = 0;
+      freed_watch = 1;
+      far.retrain_request = 1;
+      wait_retrain(4000, what);
+      wait_cycles(300);
+      freed_watch = 0;
+
+      // a far DONE marker that acts before the near end decides its own DONE marker cannot end DONE
+      in_done = freed_near_done >= 0 && freed_far_active > freed_near_done
+                && freed_far_done + MARKER_IN_EDGES < freed_near_done - MARKER_OUT_EDGES;
+      if (!in_done)
+        fail($sformatf("%s: the near end was not in DONE at the far ACTIVE marker (near DONE marker at %0d, last far DONE marker at %0d, far ACTIVE marker at %0d)",
+                       what, freed_near_done, freed_far_done, freed_far_active));
+      else if (!freed_first_valid || freed_near_active < 0 || freed_first.pins + freed_first.limit >= freed_near_active + 1)
+        fail($sformatf("%s: no ack reached the pins more than the bound before the near end's first flit", what));
+      else
+        note($sformatf("%s: far ACTIVE marker at %0d with the near end in DONE, ack %0d first at %0d, near ACTIVE marker at %0d, %0d payload flits sent after their entry was freed (latest %0d cycles after its ack)",
+                       what, freed_far_active, freed_first.ack, freed_first.pins, freed_near_active, freed_resent,
+                       freed_worst));
+    end
+    drain();
+  endtask
+
   // retrains from either end while the other is idle, and a far end short of credit
   task automatic run_far_retrain();
     int long_up_flights [4] = '{35, 55, 85, 105};
@@ -2296,6 +2435,7 @@ module mll_tb;
       "apb_reset": run_apb_reset();
       "offsets": run_offsets();
       "far_retrain": run_far_retrain();
+      "done_ack": run_done_ack();
       "lane_drop": run_lane_drop();
       "far_give_up": begin
         watchdog_cycles = 120000;
