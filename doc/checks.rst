@@ -188,8 +188,8 @@ Run               Stimulus
 ``done_ack``      the far end retrains under traffic with its marker slots moved, so that this end is still in
                   DONE when the far ACTIVE marker arrives and takes acks until its own ACTIVE marker. Once
                   the ack bound has passed since the first flit that carried an ack, no payload flit
-                  numbered at or before it may be sent. The run fails on the current RTL, whose replay
-                  sends the entry that it read before that ack came
+                  numbered at or before it may be sent. The run failed on the frozen RTL, whose replay
+                  sent the entry that it had read before that ack came (DR-32)
 ================  ============================================================================================
 
 These checks act in every run:

@@ -7,9 +7,10 @@ testbench run (``+test=NAME``) or layout run that shows the fault gone, with its
 
 Rows DR-18 to DR-24 come from a reading of the first full layout and its sign-off. The protocol changes that
 followed (DR-22 to DR-24) were reviewed in the same way from the requirements and the changed sections alone, and
-that review's faults are rows DR-25 to DR-31.
+that review's faults are rows DR-25 to DR-31. Row DR-32 comes from a bench run written afterwards for an ack taken
+before this end's own ACTIVE marker.
 
-The testbench results are from one ``make sim`` of all twelve runs on the RTL of this commit, in which every run
+The testbench results are from one ``make sim`` of all thirteen runs on the RTL of this commit, in which every run
 passed. The layout runs are named as in the run table, and each has its record in runs/.
 
 .. list-table::
@@ -272,3 +273,13 @@ passed. The layout runs are named as in the run table, and each has its record i
        covers.
      - Row corrected (1,734 + 5L), and the assertion limited to retrains both ends run on each other's markers.
      - The bench assertion of DR-24.
+   * - DR-32
+     - medium
+     - An end that completes its training in DONE, on the far end's ACTIVE marker, is in ACTIVE but sends no flit
+       until its own ACTIVE marker, up to 64 cycles later. A replay read issued in that wait kept its data for R2,
+       an ack then freed the entry, and the flit went out 28 to 56 cycles after the ack against the bound of 12.
+       The read rule allowed a read whenever no earlier data waited, while the bound assumed that R2 advances at
+       the next edge.
+     - A replay read is issued only at an edge at which R2 advances (Transmit pipeline). The pipeline model takes
+       the same rule.
+     - ``done_ack``: failed on the frozen RTL (seq 22 sent 28 cycles after ack 27), passes after the fix.

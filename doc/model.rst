@@ -180,10 +180,9 @@ The replay read and the ack follow the design edge by edge. At each edge the
 model first decides whether a nak or the timer starts a replay, and issues no
 read at that edge. Otherwise a read is issued while a replay is active, R2 held
 no unwritten payload before the edge, the replay pointer differs from the next
-sequence number, and no earlier data waits for an R2 that does not move. At
-half width the reads after a replay's first one are therefore issued at the
-edges at which R2 moves, and their data waits one edge in the read data
-register. A replay decided at an edge at which R2 does not move drops the data
+sequence number, and R2 moves at that edge. At half width the reads are
+therefore issued at the edges at which R2 moves, and their data waits one edge
+in the read data register. A replay decided at an edge at which R2 does not move drops the data
 that waits.
 
 The ack is taken after the read of its edge, so that read addresses the entry
@@ -236,8 +235,8 @@ The models fix these rules, which the plan leaves open.
      - The write of a new payload (on its move from R2 to R3) has priority. A
        read is never issued while R2 holds a new payload, because that payload
        has a sequence number but is not yet written, nor at the edge that
-       decides a replay. Read data waits in the read data register until R2
-       moves.
+       decides a replay. A read is issued only at an edge at which R2 moves,
+       and its data waits in the read data register until R2 moves again.
    * - replay priority
      - While a replay is pending no new payload enters R2. A replayed flit
        enters R2 from the read data register and gets its ack and credit fields
@@ -251,8 +250,7 @@ The models fix these rules, which the plan leaves open.
        end drops it as a duplicate.
    * - ``xbar_tx_ready``
      - The crossbar takes R3 at every edge at full width and at every second
-       edge at half width. A read waits for the take only when earlier data
-       still waits for R2.
+       edge at half width. A read is issued only at an edge with a take.
 
 Findings
 --------

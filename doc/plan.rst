@@ -209,7 +209,8 @@ The replay buffer is a single-port SRAM, so a cycle writes one entry or reads on
 * A new payload is written in the cycle it moves from R2 to R3.
 * A replay read is issued only while a replay is active and the link is active, not at the edge that decides a
   replay, only while R2 holds no payload that is still to be written, only while the replay pointer differs from
-  ``next_seq``, and only when no earlier read waits for R2 or R2 advances at that edge.
+  ``next_seq``, and only at an edge at which R2 advances. Read data therefore never waits while R2 stands still,
+  as it does in ACTIVE until this end's own ACTIVE marker has been sent.
 * The read data enters R2 at the next edge at which R2 advances, and the SRAM holds it until then.
 
 Because no new payload enters R2 from the decision of a replay until its last read, the only write a replay can
@@ -940,10 +941,6 @@ These points of the specification are not settled by the design as built.
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
 * The PHY output path keeps +2.1 ps of setup in the slice (signoff-mll_lane_pair-5), and the same path sets the
   slice's hold in scan shift at FF (+2.2 ps), so the window for the PHY branch is about 4 ps wide.
-* With a slice mutant that delays locking (``candidate_valid_q`` inverted on the b lanes), the near end completed
-  its training while still in DONE and took acks for about 100 cycles before its own ACTIVE marker, and its replay
-  then sent entries that an ack had already freed, past the bound of Transmit pipeline (mutants-3). No run of the
-  unchanged design reaches that timing, so whether the design keeps the bound there is not shown.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not (Protocol models). Two mutants survive that no short run reaches: bit 7 of the flit
   partition's replay offset stuck at 0, and the round-trip sample index near a phase change (mutants-3).

@@ -289,7 +289,6 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
   var
     take: boolean;
     unwritten: boolean;
-    read_waiting: boolean;
     loaded: flit_t;
     issue_read: boolean;
     pointer: seq_t;
@@ -321,7 +320,6 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
 
     -- R2 before the edge, for the read below
     unwritten := header_stage.kind = NEW;
-    read_waiting := read_valid;
 
     -- header stage into the output register, with the replay write
     if take then
@@ -389,10 +387,10 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
 
     -- replay read
     -- no read at the edge that decides a replay, while R2 held a new payload
-    -- before the edge (numbered but not yet written), or while earlier data
-    -- waits for a header stage that does not move
+    -- before the edge (numbered but not yet written), or at an edge at which
+    -- the header stage does not move
     issue_read := replaying & !decided & !unwritten & replay_seq != next_seq
-                  & (!read_waiting | take);
+                  & take;
     if replaying then
       pointer := replay_seq;
     else

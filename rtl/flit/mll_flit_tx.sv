@@ -252,8 +252,10 @@ module mll_flit_tx
   // decision until its last read, so the only collision is that write against the
   // replay's first read. The read waits until R2 holds no unwritten payload, which
   // also keeps the address select off the crossbar ready.
+  // A read is issued only at an edge at which R2 advances, so that its data never
+  // waits while an ack frees its entry, as before this end's own ACTIVE marker.
   assign write_now = r2_unwritten & advance;
-  assign read_now = replay_active & link_active & !replay_trigger & !r2_unwritten & (replay_seq != next_seq) & (!read_pending | advance);
+  assign read_now = replay_active & link_active & !replay_trigger & !r2_unwritten & (replay_seq != next_seq) & advance;
   assign read_pending_next = read_now | (read_pending & !advance);
 
   // an ack that frees the entry at the pointer moves the pointer to the ack plus one,
