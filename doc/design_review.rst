@@ -8,7 +8,8 @@ testbench run (``+test=NAME``) or layout run that shows the fault gone, with its
 Rows DR-18 to DR-24 come from a reading of the first full layout and its sign-off. The protocol changes that
 followed (DR-22 to DR-24) were reviewed in the same way from the requirements and the changed sections alone, and
 that review's faults are rows DR-25 to DR-31. Row DR-32 comes from a bench run written afterwards for an ack taken
-before this end's own ACTIVE marker.
+before this end's own ACTIVE marker, and rows DR-33 to DR-36 from a review of the changed read rule from the
+requirements and the changed sections alone.
 
 The testbench results are from one ``make sim`` of all thirteen runs on the RTL of this commit, in which every run
 passed. The layout runs are named as in the run table, and each has its record in runs/.
@@ -283,3 +284,28 @@ passed. The layout runs are named as in the run table, and each has its record i
      - A replay read is issued only at an edge at which R2 advances (Transmit pipeline). The pipeline model takes
        the same rule.
      - ``done_ack``: failed on the frozen RTL (seq 22 sent 28 cycles after ack 27), passes after the fix.
+   * - DR-33
+     - medium
+     - A nak inside the window during a replay that frees every outstanding entry was said to start a replay from
+       A + 1 in any case, while Flits says that a nak leaving nothing to replay starts none. The two texts gave
+       different replay-failure counts.
+     - A nak that leaves flits to replay, or a timer expiry, restarts the replay from ``acked_through`` + 1 as it
+       stands after the edge.
+     - No run of its own.
+   * - DR-34
+     - low
+     - At half width, read data waits one edge for R2, which the changed rule's sentence denied.
+     - The data waits at most until the next edge at which R2 advances.
+     - No run of its own. The half-width runs keep the bound of 15.
+   * - DR-35
+     - low
+     - The interface said a replay reads one entry in every cycle that the crossbar takes a flit, while the plan
+       reads none at the edge that decides the replay, which puts a null flit ahead of the first replayed one.
+     - At most one entry in each such cycle, none at the deciding edge or during the write ahead of it.
+     - No run of its own.
+   * - DR-36
+     - low
+     - The interface's order on ``phy_tx_data`` left out the flits already read when a nak restarts a replay
+       during a replay.
+     - They are still sent, ahead of the new replay.
+     - No run of its own.

@@ -271,8 +271,9 @@ Replay buffer access
 ~~~~~~~~~~~~~~~~~~~~
 
 The replay buffer is a single-port SRAM, so a cycle either writes one entry or reads one. A new payload is written
-in the cycle it leaves the header stage for the flit output register. A replay reads one entry in each cycle that
-the crossbar takes a flit, and each read flit passes again through the header stage.
+in the cycle it leaves the header stage for the flit output register. A replay reads at most one entry in each cycle
+that the crossbar takes a flit, none at the edge that decides the replay and none while the payload in the header
+stage is written, and each read flit passes again through the header stage.
 
 Let edge N be the edge at which a replay is decided: for a nak, the edge that completes the check of the flit
 carrying it, and for the timer, the edge at which it expires. Then:
@@ -286,6 +287,9 @@ carrying it, and for the timer, the edge at which it expires. Then:
 * on ``phy_tx_data`` the order is therefore: at most one new flit written ahead of the replay, the replayed
   flits A + 1 to ``next_seq`` - 1 in order with current ack, credit and CRC, then the waiting payloads with new
   sequence numbers. No new payload appears between replayed flits.
+
+When a nak or a timer expiry decides a new replay during a replay, the flits already read, or already in the
+header stage or beyond, are still sent, ahead of the new replay.
 
 A flit written ahead of the replay falls within the replay range, so the far end drops it as newer than expected
 and receives it again in the replay. Every entry read holds exactly what was last written for its sequence number.

@@ -209,8 +209,8 @@ The replay buffer is a single-port SRAM, so a cycle writes one entry or reads on
 * A new payload is written in the cycle it moves from R2 to R3.
 * A replay read is issued only while a replay is active and the link is active, not at the edge that decides a
   replay, only while R2 holds no payload that is still to be written, only while the replay pointer differs from
-  ``next_seq``, and only at an edge at which R2 advances. Read data therefore never waits while R2 stands still,
-  as it does in ACTIVE until this end's own ACTIVE marker has been sent.
+  ``next_seq``, and only at an edge at which R2 advances. Read data therefore waits for R2 at most until the next
+  edge at which R2 advances, and never through the wait in ACTIVE for this end's own ACTIVE marker.
 * The read data enters R2 at the next edge at which R2 advances, and the SRAM holds it until then.
 
 Because no new payload enters R2 from the decision of a replay until its last read, the only write a replay can
@@ -222,8 +222,9 @@ bit on its latest lane, or 8 through the deskew buffer. Let P be the replay poin
 active and no replay is decided at E, the pointer loads A + 1 at E when the ack is inside the window, frees at
 least one entry and frees entry P, that is when ``(P - acked_through - 1) mod 256`` is less than
 ``(A - acked_through) mod 256``, with ``acked_through`` taken before E. An ack equal to ``acked_through`` frees
-nothing and leaves the pointer alone. Otherwise the pointer moves as before, on by one when a read is issued at E. A nak or a timer expiry at E
-starts its replay from A + 1 in any case. The replay ends at E when the new pointer equals ``next_seq`` and no
+nothing and leaves the pointer alone. Otherwise the pointer moves as before, on by one when a read is issued at E.
+A nak inside the window that leaves flits to replay, or a timer expiry, at E restarts the replay from
+``acked_through`` + 1 as it stands after E, whatever the pointer was. The replay ends at E when the new pointer equals ``next_seq`` and no
 read data waits for R2 after E, and otherwise at the edge at which its last read enters R2.
 
 The ack removes nothing from the pipeline. A read issued at E still addresses entry P, and its data, the flits in R2
