@@ -20,12 +20,17 @@ write_spef $build_dir/6_eco_before.spef
 read_spef $build_dir/6_eco_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+free_test_ports
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+hold_test_ports
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load misses" \
+  $setup_before $hold_before $slew_before $cap_before]
 
 # A routed database that meets timing passes through unchanged. Otherwise the
 # misses are repaired in place, only new and resized cells move, and the
 # router patches the nets that changed.
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $cap_before > 0} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -35,6 +40,9 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
 
   global_route -start_incremental
+  if {$slew_before > 0 || $cap_before > 0} {
+    repair_design_all_nets
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 
@@ -59,7 +67,12 @@ if {$setup_before < 0 || $hold_before < 0} {
   read_spef $build_dir/6_eco.spef
 }
 
-puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+free_test_ports
+set slew_after [sta::max_slew_violation_count]
+set cap_after [sta::max_capacitance_violation_count]
+hold_test_ports
+puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load misses" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $slew_after $cap_after]
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -corner [fast_corner] -group_path_count 3 -digits 1
 report_tns -digits 1

@@ -12,3 +12,26 @@ set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 foreach macro $macro_masters {
   set_timing_derate -cell_delay -late [expr {1.0 + $macro_derate}] [get_lib_cells */$macro]
 }
+
+# The modes hold the test ports by case analysis, and timing computes no slew
+# on a constant net, so the scan enable tree would go unrepaired while sign-off
+# checks its slew. Electrical repair and its check therefore free the test
+# ports, and the functional mode holds them again afterwards.
+proc free_test_ports {} {
+  foreach port [get_ports -quiet {scan_en scan_mode}] {
+    unset_case_analysis $port
+  }
+}
+
+proc hold_test_ports {} {
+  foreach port [get_ports -quiet {scan_en scan_mode}] {
+    set_case_analysis 0 $port
+  }
+}
+
+proc repair_design_all_nets {args} {
+  free_test_ports
+  repair_design {*}$args
+  hold_test_ports
+}
+

@@ -41,7 +41,7 @@ foreach {clock bits} $scan_chains {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 detailed_placement
 estimate_parasitics -placement
 

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 
 # repair on the global route's parasitics
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
