@@ -23,7 +23,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion.rpt
 estimate_parasitics -global_routing

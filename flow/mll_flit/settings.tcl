@@ -61,6 +61,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # routing
 set layer_adjustment 0.25
 set top_routing_layer M6
+# A margin just under 0 at global route leaves out the repair's padding of
+# endpoints that meet hold narrowly, which the routed round covers on
+# extracted wires with its own margin.
+set groute_hold_margin -0.1
 set routed_hold_margin 3
 
 # finish
