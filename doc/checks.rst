@@ -170,7 +170,9 @@ Sign-off allows twelve runs, so ``far_give_up`` begins with the lane drops of th
 ================  ============================================================================================
 Run               Stimulus
 ================  ============================================================================================
-``workload``      sustained traffic at full and half width: throughput and latency figures
+``workload``      sustained traffic at full and half width: throughput and latency figures, and a far end
+                  that grants 130 credits too many at full rate, against which the near end must keep the
+                  payload it holds and send none
 ``crc_replay``    corrupted flits both ways, lost naks, bad flits, replay failures through fallback levels 1
                   to 3 and the give-up, and the level's return to 0 after 65,536 cycles
 ``ack_refresh``   replayed flits carry the ack of their own time, and acks held back until a timer or nak
@@ -182,7 +184,8 @@ Run               Stimulus
 ``skew_deskew``   skew through the deskew buffer up to 48 cycles
 ``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset
 ``offsets``       every bit offset of both lanes of every slice, latency at skews within the bypass
-``far_retrain``   retrains from either end, a far end short of credit, ``CTRL.link_enable`` low, long channels
+``far_retrain``   retrains from either end, a far end short of credit and then granting 130 credits too many,
+                  ``CTRL.link_enable`` low, long channels
 ``far_give_up``   a lane drops at either end, the far end falls silent under traffic, returns and is ignored
                   until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
 ``done_ack``      the far end retrains under traffic with its marker slots moved, so that this end is still in

@@ -32,6 +32,9 @@ module far_end
   int nak_delay = HEADER_DELAY;
   int check_extra = 0;
 
+  // added to every credit field sent; above 127 it breaks the credit rule on purpose
+  int credit_overgrant = 0;
+
   // a nak that names the ack its header would carry, held back by header_delay, in place of expected - 1
   bit nak_ack_lags = 0;
   int transmit_delay = TRANSMIT_DELAY;
@@ -466,7 +469,7 @@ module far_end
     if (credit_history[header_delay] > last_credit_total)
       last_credit_total = credit_history[header_delay];
     ack = 8'(last_ack_total - 1);
-    credit = 8'(last_credit_total);
+    credit = 8'(last_credit_total + credit_overgrant);
     last_ack_sent = ack;
     nak = 0;
     if (nak_pending && cycle >= nak_due) begin
@@ -499,7 +502,8 @@ module far_end
       seq = 8'd0;
       payload = '0;
     end
-    credit_sent = credit;
+    // the arrival check holds the near end to the credits really granted
+    credit_sent = 8'(last_credit_total);
     credit_sent_valid = 1;
     if (kind == TYPE_PAYLOAD) begin
       tx_flit_payload = 1;

@@ -1277,6 +1277,7 @@ module mll_tb;
   task automatic run_workload();
     int tx;
     int rx;
+    int held;
     start_up();
     wait_link(6000, "first training");
     far_init_expected = 0;
@@ -1298,6 +1299,21 @@ module mll_tb;
     if (rx_latency_min != rx_latency_max || tx_latency_min != tx_latency_max)
       fail($sformatf("latency varies: receive %0d to %0d, transmit %0d to %0d", rx_latency_min,
                      rx_latency_max, tx_latency_min, tx_latency_max));
+
+    // A far end that grants more than 127 credits ahead breaks the credit rule. At full rate the
+    // near end holds a payload in its input register when the field arrives, and it must keep it,
+    // since (C - payloads_sent) mod 256 then lies above 127.
+    far.credit_overgrant = 130;
+    wait_cycles(300);
+    held = to_far.outstanding();
+    wait_cycles(500);
+    if (held == 0 || to_far.outstanding() != held)
+      fail($sformatf("credit field 130 too high: %0d payloads held after 300 cycles and %0d after 800",
+                     held, to_far.outstanding()));
+    else
+      note($sformatf("credit field 130 too high: %0d payloads held and none sent", held));
+    far.credit_overgrant = 0;
+    wait_cycles(300);
 
     // lane 7 disabled, so the retrain ends at half width on lanes 0 to 3
     apb_write(REG_LANE_DISABLE, 32'h80);
@@ -2104,6 +2120,8 @@ module mll_tb;
     int tx;
     int rx;
     int trainings;
+    longint accepted;
+    int overflows;
     logic [31:0] replays;
     logic [31:0] data;
     far.credit_init = 4;
@@ -2122,6 +2140,23 @@ module mll_tb;
     expect_at_least("receive flits per 1,000 cycles while the far end is starved", rx, 1000);
     if (far.overflows != 0)
       fail("far end receive buffer overflowed");
+
+    // A far end that grants more than 127 credits ahead breaks the credit rule. The near end's
+    // room, (C - payloads_sent) mod 256, then lies above 127 and it must send no new payload.
+    far.credit_overgrant = 130;
+    wait_cycles(300);
+    accepted = far.accepted_total;
+    overflows = far.overflows;
+    wait_cycles(1000);
+    if (far.accepted_total != accepted || far.overflows != overflows)
+      fail($sformatf("%0d payloads sent and %0d overflows while the far end granted 130 credits too many",
+                     far.accepted_total - accepted, far.overflows - overflows));
+    else
+      note("no payload sent while the far end granted 130 credits too many");
+    far.credit_overgrant = 0;
+    wait_cycles(300);
+    measure(2000, tx, rx);
+    expect_at_least("transmit flits per 1,000 cycles once the credit field is back in the window", tx, 100);
 
     // an idle link has nothing to replay
     to_far_on = 0;
