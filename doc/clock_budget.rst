@@ -22,50 +22,49 @@ pin is its figure at the top pin less that of the partition's clock pin.
 Flat timing against the budget
 ------------------------------
 
-The flat figures are from the clean sign-off run signoff-clean-3, built from a fresh checkout of commit 0c31f30 and
-read by ``make check-clock`` in that checkout once its sign-off step had ended, with the budget of that commit. An arrival is taken midway
-between the early and the late arrival at SS with 5% derates, and the difference is the flat figure less the
-budget's, from the top pin. The last column gives the worst difference from the partition's clock pin, which the
-check holds to 25 ps as well.
+The flat figures are from the clean sign-off run signoff-clean-6, built from a fresh checkout of commit be66e19 and
+read by ``make check-clock`` in that checkout once its sign-off step had ended, with the budget of that commit. An
+arrival is taken midway between the early and the late arrival at SS with 5% derates, and the difference is the flat
+figure less the budget's, from the top pin. The last column gives the worst difference from the partition's clock
+pin, which the check holds to 25 ps as well.
 
 ===============================================  ======  ======  ==============  ===============  ==========
 Sinks                                            Count   Budget  Flat at SS      Difference       Worst from
                                                                                                   own pin
 ===============================================  ======  ======  ==============  ===============  ==========
-slice clock pins, all four                       4       120     122.1 to 125.0  +2.1 to +5.0     +5.0
-flit partition clock pin                         1       95      96.2            +1.2             +1.2
-top crossbar registers                           1,109   200     191.6 to 199.0  -8.4 to -1.0     -8.4
-top sequencer and other ``core_clk`` registers   961     200     192.5 to 195.7  -7.5 to -4.3     -7.5
-slice PHY output registers                       520     180     178.7 to 188.0  -1.3 to +8.0     -3.4
-slice PHY input registers                        520     210     210.7 to 219.4  +0.7 to +9.4     +4.5
-slice deskew regfile clock pins                  16      195     191.7 to 205.9  -3.3 to +10.9    +6.0
-slice flop bypass delay-line registers           3,584   235     226.0 to 252.2  -9.0 to +17.2    +12.2
-slice internal registers                         2,136   212     209.9 to 220.8  -2.1 to +8.8     -4.1
-slice crossbar- and sequencer-facing registers   1,464   212     210.0 to 220.7  -2.0 to +8.7     -4.0
-flit crossbar- and sequencer-facing registers    1,088   219     223.9 to 230.7  +4.9 to +11.7    +10.5
-flit replay SRAM clock pins                      2       171     172.7 to 172.8  +1.7 to +1.8     +0.5
-flit controller-facing registers                 1,345   225     228.6 to 240.7  +3.6 to +15.7    +14.5
-flit internal registers                          1,040   225     225.9 to 233.3  +0.9 to +8.3     +7.0
+slice clock pins, all four                       4       120     121.9 to 128.8  +1.9 to +8.8     +8.8
+flit partition clock pin                         1       95      95.2            +0.2             +0.2
+top crossbar registers                           1,109   200     208.5 to 216.6  +8.5 to +16.6    +16.6
+top sequencer and other ``core_clk`` registers   961     200     209.6 to 215.3  +9.6 to +15.3    +15.3
+slice PHY output registers                       520     180     179.2 to 193.0  -0.8 to +13.0    +4.2
+slice PHY input registers                        520     210     211.5 to 222.5  +1.5 to +12.5    +3.7
+slice deskew regfile clock pins                  16      195     193.4 to 210.3  -1.6 to +15.3    +6.5
+slice flop bypass delay-line registers           3,584   235     224.5 to 249.0  -10.5 to +14.0   -12.4
+slice internal registers                         2,136   212     210.8 to 222.5  -1.2 to +10.5    -3.1
+slice crossbar- and sequencer-facing registers   1,464   212     211.8 to 222.8  -0.2 to +10.8    -2.1
+flit crossbar- and sequencer-facing registers    1,088   219     210.3 to 221.5  -8.7 to +2.5     -9.0
+flit replay SRAM clock pins                      2       171     168.5 to 169.2  -2.5 to -1.8     -2.8
+flit controller-facing registers                 1,345   225     216.3 to 226.4  -8.7 to +1.4     -8.9
+flit internal registers                          1,040   225     212.2 to 223.0  -12.8 to -2.0    -13.1
 ===============================================  ======  ======  ==============  ===============  ==========
 
 All figures are in ps. Every one of the 13,767 registers and 18 memory clock pins of the domain falls in a row, and
-each lands within 25 ps of its row. The largest difference is +17.2 ps, in the row of the slice flop bypass
-delay-line registers. The slice pins arrive 2 to 5 ps after their figure, and that lateness is carried into every
-slice row.
+each lands within 25 ps of its row. The largest difference is +16.6 ps, in the row of the top's crossbar registers.
+The slice pins arrive 2 to 9 ps after their figure, and that lateness is carried into every slice row.
 
 ===============================  ========  ===============
-Figure                           Limit     signoff-clean-3
+Figure                           Limit     signoff-clean-6
 ===============================  ========  ===============
-skew over the core domain        100 ps    79.5 ps
-insertion, latest late arrival   595 ps    272.9 ps
+skew over the core domain        100 ps    80.5 ps
+insertion, latest late arrival   595 ps    269.5 ps
 ===============================  ========  ===============
 
-The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (172.7 ps) to
-``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[3]`` (252.2 ps), which is also the latest late arrival.
+The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (168.5 ps) to
+``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[39]`` (249.0 ps), which is also the latest late arrival.
 
 The budget's registers and memories lie between 171 and 235 ps, a spread of 64 ps, and in flat timing the spread is
-79.5 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 226.0 to 252.2 ps from
-the top pin, while the slice's other internal registers arrive at 209.9 to 220.8 ps. One figure cannot hold both
+80.5 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 224.5 to 249.0 ps from
+the top pin, while the slice's other internal registers arrive at 210.8 to 222.5 ps. One figure cannot hold both
 groups within 25 ps, so the budget gives each group a row.
 
 How the tree is built
@@ -166,18 +165,23 @@ from the top into the partitions carry it, and it is fixed at the partitions' in
 partitions. Each memory's clock pin sits before the registers that write it (regfiles at 195 ps, replay SRAMs at
 171 ps), which gives its input hold some margin.
 
-The order holds in flat timing of signoff-clean-3 without overlap.
+In flat timing of signoff-clean-6 the order no longer holds without overlap. The top's registers arrive 8 to 17 ps
+after their figure, and their latest lies 4.8 ps after the earliest slice register and 6.3 ps after the earliest
+flit register of the rows below. The tree stage already shows it: the top's registers sit 20 ps later than in
+signoff-clean-3 (mean 234.9 ps against 215.1 ps, late at SS), while the partitions' clock pins moved by less than
+1 ps, so the change lies in the register branch below the taps. Its cause has not been traced.
 
 =============================================  ===========  ==============
 Registers                                      Budget (ps)  Flat at SS (ps)
 =============================================  ===========  ==============
-top crossbar registers                         200          191.6 to 199.0
-slice crossbar- and sequencer-facing           212          210.0 to 220.7
-flit crossbar- and sequencer-facing            219          223.9 to 230.7
+top crossbar registers                         200          208.5 to 216.6
+slice crossbar- and sequencer-facing           212          211.8 to 222.8
+flit crossbar- and sequencer-facing            219          210.3 to 221.5
 =============================================  ===========  ==============
 
-Flat timing of the same layout (``make check-flat-timing`` in signoff-clean-3) meets hold with +8.1 ps at FF in
-both modes and setup with +29.9 ps at SS.
+Flat timing of the same layout (``make check-flat-timing`` in signoff-clean-6) still meets hold with +8.2 ps at FF
+in both modes and setup with +14.9 ps at SS, so the overlap costs no hold miss, but the margin that the order was
+meant to give the partition-to-top paths is not kept.
 
 APB clock
 ---------

@@ -6,7 +6,7 @@ GHz. It holds four copies of the lane-pair slice ``mll_lane_pair`` along its sou
 ``mll_flit`` under its north edge, and the crossbar, sequencer and APB registers in the 54 um crossbar band and the
 flanks between them. The block talks to the PHY on its south edge, to the memory controller on its north edge, to
 APB on its west edge and to the tester on its east edge. The die is 439.13 x 151.74 um (66,633 um2, 2.89:1) in the
-clean sign-off run signoff-clean-3, at commit 0c31f30.
+clean sign-off run signoff-clean-6, at commit be66e19.
 
 The ports and registers are specified in the Paonia-MLL interface, and the floorplan, clocking and power grid in the
 Paonia-MLL specification. These notes give what the chip must provide at each edge of the block and what it may
@@ -17,7 +17,7 @@ Pins
 
 Every signal pin lies on the die edge. Pins on M4 and M5 are 0.024 um wide and 0.1 um deep, set on a track of
 their layer, and the two pins on M7 are 0.032 um wide and 0.128 um deep. The floorplan script places them from the
-partitions' pins and the die, and the positions below are those of signoff-clean-3, measured from the die's
+partitions' pins and the die, and the positions below are those of signoff-clean-6, measured from the die's
 south-west corner.
 
 ======  =====  =====  ============================================================================================
@@ -58,7 +58,7 @@ Layers over the block
 
 The block routes signals on M2 to M7, with only M7 over the partitions. Its supply runs on M7 straps over the whole
 die and on a mesh of M8 and M9, and M9 is the supply layer on which the bumps land. The block's LEF abstract
-(signoff-clean-3) obstructs M1 to M9 over the whole die, and its supply pins are the M9 straps. The chip therefore
+(signoff-clean-6) obstructs M1 to M9 over the whole die, and its supply pins are the M9 straps. The chip therefore
 routes nothing over the block below M9, and reaches every signal pin from outside the die edge on the pin's own
 layer. Only the bumps, or a redistribution layer above M9, may cross the block.
 
@@ -93,11 +93,11 @@ VSS     32.06 to 382.06, every 50       38.37, 88.37, 138.37
 The feed points under the landings (360 on ``VDD`` and 345 on ``VSS``, 4 um apart along each strap that a landing
 covers) stand in ``signoff/mll_top.bumps.toml``, which ``scripts/bump_sources.py`` writes from the top's grid.
 ``make check-bumps`` fails when that file no longer matches the grid, and the top's sign-off target runs it first
-(it passed in signoff-clean-3). A chip bump plan that puts a bump of each rail over every one of these landings
+(it passed in signoff-clean-6). A chip bump plan that puts a bump of each rail over every one of these landings
 keeps the figures below. Any other plan needs its own feed points and a new run of the top's static drop check.
 
-On the workload of the top-level testbench the block draws 112.7 mW at the typical corner, which is 161 mA on each
-rail at 0.7 V and about 6.7 mA a bump (signoff-clean-3). The partitions draw 102.7 mW of it, 19.4 mW in each slice
+On the workload of the top-level testbench the block draws 112.2 mW at the typical corner, which is 160 mA on each
+rail at 0.7 V and about 6.7 mA a bump (signoff-clean-6). The partitions draw 102.2 mW of it, 19.3 mW in each slice
 and 24.9 mW in the flit partition. This is a static figure. No dynamic drop or peak current has been analysed.
 
 The limit of 3% static drop on each rail is taken wholly inside the block, from the bump landings down, and shared
@@ -107,18 +107,17 @@ bump and redistribution drop is not part of the 3%.
 =====================  =====  ===========================  ===========================  ==============
 Level                  Share  ``VDD``                      ``VSS``                      Run
 =====================  =====  ===========================  ===========================  ==============
-top                    2%     1.18% (8.24 mV)              1.22% (8.52 mV)              signoff-clean-3
-``mll_lane_pair``      1%     0.29% (2.02 mV)              0.32% (2.23 mV)              signoff-clean-3
-``mll_flit``           1%     0.41% (2.90 mV)              0.40% (2.77 mV)              signoff-clean-3
-top and slice          3%     1.47% (10.26 mV)             1.54% (10.75 mV)             sum of the above
-top and flit           3%     1.59% (11.14 mV)             1.61% (11.29 mV)             sum of the above
+top                    2%     1.33% (9.32 mV)              1.21% (8.46 mV)              signoff-clean-6
+``mll_lane_pair``      1%     0.25% (1.77 mV)              0.34% (2.35 mV)              signoff-clean-6
+``mll_flit``           1%     0.40% (2.83 mV)              0.39% (2.70 mV)              signoff-clean-6
+top and slice          3%     1.58% (11.09 mV)             1.55% (10.81 mV)             sum of the above
+top and flit           3%     1.73% (12.15 mV)             1.60% (11.16 mV)             sum of the above
 =====================  =====  ===========================  ===========================  ==============
 
-The top stays within its share of 2%, with its worst point at ``u_lane_pair3`` on ``VDD`` and ``u_lane_pair1`` on
-``VSS``. The slice stays within its share of 1%, with its worst point at ``phy_branch_root1`` on ``VDD`` and
-``gate_root`` on ``VSS``. The flit partition stays within its share of 1%, with its worst point at
+The top stays within its share of 2%. The slice stays within its share of 1%, with its worst point at
+``phy_branch_root0`` on ``VSS``. The flit partition stays within its share of 1%, with its worst point at
 ``macro_clock_0``. The sum of the top's drop and a partition's, which takes both worst points as if they met, is at
-most 1.61% against the 3% limit.
+most 1.73% against the 3% limit.
 
 Clock
 -----
@@ -128,28 +127,29 @@ buffer 2 um below it. From the root, two spine buffers above the slices each fee
 delay buffers in series feed the flit partition's tap, and one delay buffer feeds the taps of the top's registers
 and clock gates. The Clock latency budget gives the tree and the insertion delay that each level's constraints
 assume. The block presents the arrivals below at SS from its ``core_clk`` pin, each taken midway between the early
-and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-3,
+and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-6,
 ``make check-clock``). The timing views carry the tree's delays as well.
 
 ====================================================================  ==============  =====
 Sinks                                                                 Arrival, ps     Count
 ====================================================================  ==============  =====
-flit partition clock pin                                              96.2            1
-slice clock pins                                                      122.1 to 125.0  4
-replay SRAM clock pins                                                172.7 to 172.8  2
-slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     178.7 to 188.0  520
-top's own ``core_clk`` registers                                      191.6 to 199.0  2,070
-slice deskew regfile clock pins                                       191.7 to 205.9  16
-slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       210.7 to 219.4  520
-flit partition controller-facing port registers                       228.6 to 240.7  1,345
-latest sink, late arrival                                             272.9           1
+flit partition clock pin                                              95.2            1
+slice clock pins                                                      121.9 to 128.8  4
+replay SRAM clock pins                                                168.5 to 169.2  2
+slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     179.2 to 193.0  520
+slice deskew regfile clock pins                                       193.4 to 210.3  16
+top's own ``core_clk`` registers                                      208.5 to 216.6  2,070
+slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       211.5 to 222.5  520
+flit partition controller-facing port registers                       216.3 to 226.4  1,345
+latest sink, late arrival                                             269.5           1
 ====================================================================  ==============  =====
 
-Skew across the whole ``core_clk`` domain is 79.5 ps, partitions and memories included, against a limit of 100 ps,
-and the latest late arrival is 272.9 ps against 595 ps (signoff-clean-3).
+Skew across the whole ``core_clk`` domain is 80.5 ps, partitions and memories included, against a limit of 100 ps,
+and the latest late arrival is 269.5 ps against 595 ps (signoff-clean-6).
 
 Sign-off takes a mean arrival for each clock, at the register nearest the mean of that clock's registers in the
-top, and the port delays below count from it.
+top, and the port delays below count from it. The figures below are of signoff-clean-3 (Release 1.0) and were not
+read again for signoff-clean-6, in which the top's ``core_clk`` registers arrive 8 to 18 ps later at SS.
 
 ============  ========  ========  ========
 Clock         SS, ps    TT, ps    FF, ps
@@ -174,8 +174,8 @@ Port timing
 
 These are the delays of ``constraints/mll_top/func.sdc``, in ps, outside the block. A reference at the mean arrival
 is the clock arrival that sign-off takes as the mean of that clock's registers in the level being timed. At the top
-these are the top's own registers, which lie between 191.6 and 199.0 ps after the pin for ``core_clk``
-(signoff-clean-3, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
+these are the top's own registers, which lie between 208.5 and 216.6 ps after the pin for ``core_clk``
+(signoff-clean-6, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
 mean as well.
 
 =======================================  ======  =========================  ==========  ===========
@@ -215,13 +215,13 @@ earlier, so the margin there is larger.
 ================================================================  ========================
 Item                                                              ps
 ================================================================  ========================
-latest PHY input register clock, SS, nominal (signoff-clean-3)    219.4
-with the 5% late derate                                           230.4
+latest PHY input register clock, SS, nominal (signoff-clean-6)    222.5
+with the 5% late derate                                           233.6
 hold uncertainty                                                  10
 hold time of the ``SDFH`` flop at SS                              below 0, counted as 0
-hold requirement from the block pin edge, rounded up              241
+hold requirement from the block pin edge, rounded up              244
 minimum input delay                                               650
-hold margin at the PHY inputs                                     409
+hold margin at the PHY inputs                                     406
 ================================================================  ========================
 
 The top's port buffer and the wire to the slice only add to the margin and are not counted. The chip team must
@@ -250,7 +250,7 @@ Scan
 
 The block has 32 scan chains, each within one level and one clock domain and each at most 1,000 flops long. Every
 flip-flop outside the reset synchronisers is on a chain. The lengths are those that the scan shift simulation of
-signoff-clean-3 shifted through the top's final netlist (``make check-scan``: every chain shifts its exact length).
+signoff-clean-6 shifted through the top's final netlist (``make check-scan``: every chain shifts its exact length).
 
 ==============================  ===========  ==========  ==========================
 Chains (``scan_in`` and         Level        Clock       Length, flops
@@ -310,7 +310,7 @@ for ``LEVEL`` of ``mll_lane_pair``, ``mll_flit`` and ``mll_top``. Each view is b
 or its constraints, and rebuilt only when the content of its inputs changes. ``views-mll_lane_pair`` and
 ``views-mll_flit`` also write the partition views in ``build/LEVEL/`` that the top is built on, and the hand-off
 folder takes copies of them, so the chip receives the views that the top was closed against. ``make signoff``
-builds them as well. In signoff-clean-3 every view of the three levels was built from that run's final databases.
+builds them as well. In signoff-clean-6 every view of the three levels was built from that run's final databases.
 
 ==========================  ========================================  ==========================================
 File                        Contents and source                       Read back by
@@ -363,62 +363,62 @@ The views carry these limits:
 Sign-off status
 ---------------
 
-Run signoff-clean-3 rebuilt every level from a fresh checkout of commit 0c31f30 with ``make signoff``, which runs
+Run signoff-clean-6 rebuilt every level from a fresh checkout of commit be66e19 with ``make signoff``, which runs
 sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave PASS for
-the slice, PASS for the flit partition and FAIL for the top. Setup is the worst over both modes at SS, TT and FF,
-hold likewise, and the drop is the worse rail.
+the slice, PASS for the flit partition and OPEN (28 groups pass, and the goals group is open on its pending row) for the top. Setup is the worst over both modes at SS, TT and
+FF, hold likewise, and the drop is the worse rail.
 
 =================  =======  ===========  ===========  ===========  ==========  ===========
 Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   Die, um2
                             ps           ps           drop, %
 =================  =======  ===========  ===========  ===========  ==========  ===========
-``mll_lane_pair``  PASS     +2.2         +2.5         0.32         19.4        3,598
-``mll_flit``       PASS     +114.8       +8.6         0.41         24.9        10,845
-top                FAIL     +22.2        +6.4         1.22         112.7       66,633
+``mll_lane_pair``  PASS     +2.4         +2.7         0.34         19.3        3,598
+``mll_flit``       PASS     +128.5       +9.0         0.40         24.9        10,845
+top                OPEN     +4.1         +6.9         1.33         112.2       66,633
 =================  =======  ===========  ===========  ===========  ==========  ===========
 
-``make`` stopped at the top's failure in signoff-clean-3, before the views and the project's own checks, which
-were then run in the same checkout (``make -k views checks``). Flat timing, the clock check, the scan shift, the
-unknown-state check and the check of the memories' pins pass. ``check-cells`` fails on the flit partition's hold
-buffers, 8.34% of its cell area against 8%, while the whole design has 4.77% (run flit-hold-1). SLVT is 4.3%
-of the design's cells.
+The project's own checks pass: flat timing, the clock check, the cell check, the scan shift, the unknown-state
+check and the check of the memories' pins. The flit partition's hold buffers are 7.42% of its cell area against
+8%, and 4.20% over the design. SLVT is 3.9% of the design's cells.
 
 Flat timing across the hierarchy, with every partition copy, extracted parasitics and 5% derates, gives these worst
-slacks (signoff-clean-3, ``make check-flat-timing``).
+slacks (signoff-clean-6, ``make check-flat-timing``).
 
 ================  ==========  ==========
 Mode, corner      Setup, ps   Hold, ps
 ================  ==========  ==========
-func, SS          +29.9       +25.4
-func, FF          +118.9      +8.1
-shift, SS         +908.1      +25.4
-shift, FF         +1401.2     +8.1
+func, SS          +14.9       +25.4
+func, FF          +110.7      +8.2
+shift, SS         +833.2      +25.4
+shift, FF         +1374.4     +8.2
 ================  ==========  ==========
 
 Open items
 ----------
 
-These rows stand in the sign-off pending list after signoff-clean-3.
+This row stands in the sign-off pending list after signoff-clean-6.
 
 ========================  ================================================================================
 Key                       Reason and figure
 ========================  ================================================================================
-``mll_top:goals``         signoff-clean-3: the locked goal aspect_ratio is the formula width_um / height_um, and no run measures a figure of those names; the run measures die_width_um 439.13 and die_height_um 151.74, a ratio of 2.89 within the bounds of 2.8 to 3.2, and every other goal passes. The locked limit names figures that do not exist, so it cannot pass as written
-``cells``                 signoff-clean-3 (``make check-cells``): the flit partition's hold buffers are 8.34% of its cell area against 8%, while the whole design has 4.77% (flit-hold-1)
+``mll_top:goals``         the locked goal aspect_ratio is the formula width_um / height_um, and no run measures a figure of those names; the run measures die_width_um 439.13 and die_height_um 151.74, a ratio of 2.89 within the bounds of 2.8 to 3.2, and every other goal passes. The locked limit names figures that do not exist, so it cannot pass as written
 ========================  ================================================================================
 
 The Paonia-MLL specification, section Open points, keeps these points open:
 
+* The flit partition's hold-buffer share moved between 6.0% and 8.9% with small changes of its layout and repair
+  margins (flit-hold-3, flit-hold-4). It is 7.42% now, so a later change to the partition can take it over 8%.
+* The top's crossbar registers arrive at 208.5 to 216.6 ps, after the earliest port registers of the partitions,
+  so the clock order that the hold plan relies on overlaps by up to 6.3 ps. Flat hold is met at +8.2 ps (FF).
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps 10.8 um apart, one edge
   stayed over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 clears it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
 * About half of the domain's skew lies inside the slice, between the delay-line registers of the flop bypass and
-  the slice's other registers. The skew is 79.5 ps in signoff-clean-3, 20.5 ps under the limit.
-* The slice keeps +2.2 ps of setup on its PHY output path at SS and +2.5 ps of hold on the same path in scan shift
-  at FF (signoff-clean-3), so the window for the PHY branch of the tree is about 5 ps wide.
-* With a slice mutant that delays locking, the near end took acks before its own ACTIVE marker and then replayed
-  entries that an ack had already freed (mutants-3). No run of the unchanged design reaches that timing, so whether
-  the design keeps the transmit bound there is not shown.
+  the slice's other registers. The skew is 80.5 ps in signoff-clean-6, 19.5 ps under the limit.
+* The slice keeps +2.4 ps of setup on its PHY output path at SS and +2.7 ps of hold on the same path in scan shift
+  at FF (signoff-clean-6), so the window for the PHY branch of the tree is about 5 ps wide.
+* The top keeps +4.1 ps of setup at SS in its own sign-off, and +14.9 ps in flat timing.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
-  design does not. Two mutants survive that no short run reaches, bit 7 of the flit partition's replay offset stuck
-  at 0 and the round-trip sample index near a phase change (mutants-3).
+  design does not. Mutants that no short run reaches survive: bit 7 of the flit partition's replay offset stuck at
+  0, the round-trip sample index near a phase change, and reset values that a later load overwrites before they
+  reach an output (mutants-3, signoff-clean-5).

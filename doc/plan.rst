@@ -929,22 +929,34 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* The top is not signed off. Its last whole sign-off (signoff-mll_top-4) judged the former outline, and
-  route-mll_top-5 has been judged for static drop alone (ir-top-3). The flit partition as built for it, with
-  the RTL change after the freeze and its M6 pins at 2.7 um, has not been signed off since signoff-mll_flit-5. The
-  clean ``make signoff`` run decides every level.
-* The slice's internal registers spread over 42 ps from its clock pin in flat timing (route-mll_top-5). The
-  delay-line registers of the flop bypass, behind their clock gates, arrive 104 to 127 ps after the pin and the
-  other internal registers at 88 to 96 ps. The Clock latency budget gives each group its own row, but the spread is
-  about half of the domain's skew of 82.1 ps, which leaves 17.9 ps to the 100 ps limit.
+* The top is not signed off. Its locked goal ``aspect_ratio`` names figures that no run measures, and stands in the
+  sign-off pending list with the die's measured ratio (2.89 to 1, within 2.8 to 3.2). The top has had no
+  ``--release`` run.
+* The flit partition's hold buffers are 7.42% of its cell area against 8% (signoff-clean-6). Their share moved
+  between 6.0% and 8.9% with small changes of the layout and of the repair margins (flit-hold-3, flit-hold-4), so a
+  later change to the partition can take it over the limit again. Nearly all of the need lies behind the controller
+  and crossbar input ports, whose budgets arrive before the gated port registers are clocked.
+* The slice's internal registers spread over about 40 ps from its clock pin in flat timing. The delay-line
+  registers of the flop bypass, behind their clock gates, arrive latest. The Clock latency budget gives each group
+  its own row, but the spread is about half of the domain's skew of 80.5 ps (signoff-clean-6), which leaves 19.5 ps
+  to the 100 ps limit.
+* The clock order that the hold plan relies on, the top's crossbar registers before the partitions' port
+  registers, overlaps in flat timing of signoff-clean-6: the top's registers arrive at 208.5 to 216.6 ps against
+  their figure of 200, while the slices' crossbar-facing registers start at 211.8 ps and the flit partition's at
+  210.3 ps. Flat hold is still met (+8.2 ps at FF). The cause has not been traced.
+* The top keeps +4.1 ps of setup at SS in its own sign-off (signoff-clean-6), against +22.2 ps in signoff-clean-3,
+  and +14.9 ps in flat timing.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps at 10.8 um, one edge stayed
   over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 was needed to clear it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
-* The PHY output path keeps +2.1 ps of setup in the slice (signoff-mll_lane_pair-5), and the same path sets the
-  slice's hold in scan shift at FF (+2.2 ps), so the window for the PHY branch is about 4 ps wide.
+* The PHY output path keeps +2.4 ps of setup in the slice (signoff-clean-5), and the same path sets the slice's
+  hold in scan shift at FF (+2.7 ps), so the window for the PHY branch is about 5 ps wide.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
-  design does not (Protocol models). Two mutants survive that no short run reaches: bit 7 of the flit
-  partition's replay offset stuck at 0, and the round-trip sample index near a phase change (mutants-3).
+  design does not (Protocol models).
+* Mutants that no short run reaches survive in the flit partition and the top: bit 7 of the replay offset stuck
+  at 0, the round-trip sample index near a phase change, and reset values that the next link initialisation or a
+  register load overwrites before they reach an output (``replay_timeout``, ``nak_pending``, ``expected_seq``;
+  mutants-3, signoff-clean-5).
 
 RTL freeze
 ----------

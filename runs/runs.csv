@@ -103,3 +103,4 @@ signoff-mll_flit-6,2026-12-21,mll_flit,signoff,78.8,0.0,8.5,0,0,2691.6,18755,d4a
 flit-hold-4,2026-12-21,mll_flit,route,115.9,0.0,5.6,0,,2696.0,18640,c764d05
 signoff-clean-4,2026-12-21,all,signoff,2.6,0.0,1.8,0,,,,0abf22d
 signoff-clean-5,2026-12-21,all,signoff,2.4,0.0,2.7,0,,,83061,c764d05
+signoff-clean-6,2026-12-21,all,signoff,4.1,0.0,2.7,0,0,,83061,be66e19

@@ -17,18 +17,18 @@ mll_flit-final,bench_offsets3_rx_latency_cycles,7
 mll_flit-final,bench_offsets3_tx_latency_cycles,6
 mll_flit-final,bench_rx_latency_cycles,7
 mll_flit-final,bench_tx_latency_cycles,6
-mll_flit-final,cell_area_um2,2722.12
+mll_flit-final,cell_area_um2,2696
 mll_flit-final,core_area_um2,10287.5
 mll_flit-final,die_area_um2,10844.9
 mll_flit-final,excepted_endpoints,0
 mll_flit-final,exceptions,2
-mll_flit-final,hold_slack_ns,0.008588
+mll_flit-final,hold_slack_ns,0.008952
 mll_flit-final,period_ns,1
-mll_flit-final,power_mw,24.9419
-mll_flit-final,setup_slack_ns,0.114812
-mll_flit-final,synth_cells,12332
+mll_flit-final,power_mw,24.9434
+mll_flit-final,setup_slack_ns,0.128503
+mll_flit-final,synth_cells,12330
 mll_flit-final,timed_endpoints,16852
-mll_flit-final,wire_length_um,213506
+mll_flit-final,wire_length_um,210990
 mll_lane_pair-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_lane_pair-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_lane_pair-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -47,18 +47,18 @@ mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
 mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
 mll_lane_pair-final,bench_rx_latency_cycles,7
 mll_lane_pair-final,bench_tx_latency_cycles,6
-mll_lane_pair-final,cell_area_um2,1421.94
+mll_lane_pair-final,cell_area_um2,1417.21
 mll_lane_pair-final,core_area_um2,3306.92
 mll_lane_pair-final,die_area_um2,3598.4
 mll_lane_pair-final,excepted_endpoints,0
 mll_lane_pair-final,exceptions,2
-mll_lane_pair-final,hold_slack_ns,0.002477
+mll_lane_pair-final,hold_slack_ns,0.00267
 mll_lane_pair-final,period_ns,1
-mll_lane_pair-final,power_mw,19.4459
-mll_lane_pair-final,setup_slack_ns,0.002173
+mll_lane_pair-final,power_mw,19.327
+mll_lane_pair-final,setup_slack_ns,0.002372
 mll_lane_pair-final,synth_cells,7500
 mll_lane_pair-final,timed_endpoints,9236
-mll_lane_pair-final,wire_length_um,58534.9
+mll_lane_pair-final,wire_length_um,58412.6
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_top-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -77,16 +77,16 @@ mll_top-final,bench_offsets3_rx_latency_cycles,7
 mll_top-final,bench_offsets3_tx_latency_cycles,6
 mll_top-final,bench_rx_latency_cycles,7
 mll_top-final,bench_tx_latency_cycles,6
-mll_top-final,cell_area_um2,3010.48
+mll_top-final,cell_area_um2,2905.12
 mll_top-final,core_area_um2,65361.7
 mll_top-final,die_area_um2,66633.3
 mll_top-final,excepted_endpoints,380
 mll_top-final,exceptions,16
-mll_top-final,hold_slack_ns,0.006411
+mll_top-final,hold_slack_ns,0.006882
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
-mll_top-final,power_mw,112.743
-mll_top-final,setup_slack_ns,0.022186
+mll_top-final,power_mw,112.195
+mll_top-final,setup_slack_ns,0.004085
 mll_top-final,synth_cells,10281
 mll_top-final,timed_endpoints,15280
-mll_top-final,wire_length_um,352044
+mll_top-final,wire_length_um,355801
