@@ -348,6 +348,10 @@ extracts from the same database with the same rules. The constraints source the 
 ``/opt/signoff/sdc.tcl``, which provides ``at_mean_arrival``. A chip flow without it must replace the mean-arrival
 references with a clock and a fixed latency taken from the mean arrivals in the Clock section above.
 
+Each Liberty view is written in a session that loads only its own corner, because with several corners loaded the
+fast view takes the slow corner's clock-to-output and hides hold misses at the chip. In signoff-clean-6 the flit
+partition's clock-to-output arcs span 127 to 357 ps in its FF view and 215 to 623 ps in its SS view.
+
 The views carry these limits:
 
 * The top's LEF and Liberty and every ``_pg.v`` netlist are read by no tool in the project. The chip's flow is the
