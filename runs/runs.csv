@@ -104,3 +104,4 @@ flit-hold-4,2026-12-21,mll_flit,route,115.9,0.0,5.6,0,,2696.0,18640,c764d05
 signoff-clean-4,2026-12-21,all,signoff,2.6,0.0,1.8,0,,,,0abf22d
 signoff-clean-5,2026-12-21,all,signoff,2.4,0.0,2.7,0,,,83061,c764d05
 signoff-clean-6,2026-12-21,all,signoff,4.1,0.0,2.7,0,0,,83061,be66e19
+release-mll_flit-2,2026-12-21,mll_flit,release,128.5,0.0,9.0,0,0,2696.0,18640,be66e19

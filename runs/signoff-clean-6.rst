@@ -52,4 +52,6 @@ In flat timing the top's crossbar registers arrive at 208.5 to 216.6 ps, 8 to 17
 the earliest port registers of both partitions, so the clock order of the hold plan overlaps (Clock latency
 budget). Flat hold is met. The top's setup in its own sign-off is +4.1 ps, against +22.2 ps in signoff-clean-3.
 
-No ``--release`` run was made on this commit.
+After the run, ``signoff run --release`` on the flit partition in the same checkout, into its own folder, gave
+SIGNOFF PASS with 29 groups passed (release-mll_flit-2, 24 minutes). The same run on the slice was stopped
+unfinished for time and gave no verdict. The top's was not run.
