@@ -90,6 +90,6 @@ max = 67000
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 2.8
 max = 3.2
