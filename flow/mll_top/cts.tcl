@@ -86,14 +86,23 @@ foreach name $hand_built {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# ordinary trees below the taps and on apb_pclk, the gates' outputs included
+# Ordinary trees below the taps and on apb_pclk, the gates' outputs included.
+# The leaves' cell and sink count are given. Left to the tree builder, the
+# register branch switched with a small change of placement from 60 BUFx12f
+# leaves of about 35 registers to 182 leaves, mostly BUFx4, of about 11,
+# which put the top's registers 17 ps later at the tree and 20 ps later at the
+# stage's end (signoff-clean-3 against signoff-clean-6). A bound on the count
+# alone still let it take BUFx8 leaves of about 24 on the placement with SLVT
+# PHY port buffers (6 ps later). With both, the three placements gave
+# branches of 105.8 to 111.2, 109.6 to 114.3 and 110.4 to 115.9 ps below the
+# register tap at SS.
 set tree_nets [list [[lindex $register_tap 1] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -apply_ndr full
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -sink_clustering_size $tree_leaf_sinks -sink_clustering_buffer $tree_leaf_cell -apply_ndr full
 detailed_placement
 
 # Trunk nets at twice the width and spacing on every layer: with the rule on

@@ -6,8 +6,54 @@ source $flow_dir/common/timing.tcl
 source $flow_dir/common/ports.tcl
 set_max_fanout $max_fanout [current_design]
 
-# one buffer on each port, in the PHY strip for the PHY lanes
+# The buffer that buffer_ports put on each port whose name matches a pattern
+# takes the given cell, the input's only load or the output's driver, and is
+# held, since repair otherwise sizes buffers with slack down (to BUFx2 LVT on
+# the PHY outputs in signoff-clean-6).
+proc size_port_buffers {patterns cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {([$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal]) ||
+          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      error "no port buffer on $name"
+    }
+    $buffer swapMaster $master
+    $buffer setDoNotTouch 1
+    incr count
+  }
+  puts "port buffers sized to $cell: $count"
+}
+
+# one buffer on each port, in the PHY strip for the PHY lanes; those of the
+# PHY ports are SLVT, as the PHY output budget takes them (a BUFx2 LVT buffer
+# took 31.7 ps on the top's binding output path in signoff-clean-6)
 buffer_ports
+size_port_buffers {phy_*} $phy_port_buffer_cell
 
 # The sequencer's registers are held to the east flank beside the flit
 # partition, so that its buses to the partitions stay out of the middle of

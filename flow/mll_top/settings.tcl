@@ -54,6 +54,7 @@ set clock_layers M4-M7
 set place_density 0.55
 set max_fanout 24
 set port_buffer_cell BUFx2_ASAP7_75t_L
+set phy_port_buffer_cell BUFx6f_ASAP7_75t_SL
 set sequencer_pattern {u_sequencer.*}
 
 # scan: partitions' chains pass through scan_in[23:0] and scan_out[23:0]
@@ -72,6 +73,8 @@ set spine_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 set flit_delay_stages 2
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_leaf_sinks 36
+set tree_leaf_cell BUFx12f_ASAP7_75t_SL
 set clock_route_layers M6-M7
 set setup_margin 0
 set hold_margin 3
