@@ -15,7 +15,8 @@ Target                 Script                           Limits, as the specifica
 ``check-flat-timing``  ``check_flat_timing.tcl``        setup and hold slack not negative at SS and FF, in
                                                         ``func`` and ``shift``
 ``check-clock``        ``check_clock.tcl``              insertion at most 595 ps, skew at most 100 ps,
-                                                        every clock latency budget figure within 25 ps
+                                                        every clock latency budget figure within 25 ps,
+                                                        the order for hold with its margin
 ``check-cells``        ``check_cells.py``               SLVT at most 35% of cells, hold buffers under 8% of
                                                         cell area
 ``check-scan``         ``check_scan.py``                every chain shifts its exact length
@@ -63,7 +64,9 @@ parasitics fails. Each session judges these items:
 * setup WNS is not negative,
 * hold WNS is not negative.
 
-TNS is printed beside each WNS. The worst paths are in ``build/checks/flat_timing/MODE_CORNER.log``.
+TNS is printed beside each WNS. Each session's log, ``build/checks/flat_timing/MODE_CORNER.log``, lists the five
+worst setup paths of each path group by start point, end point and slack (``worst setup paths:``), then the worst
+setup and hold paths in full.
 
 Clock tree and latency budget
 -----------------------------
@@ -80,6 +83,8 @@ insertion      the latest late arrival at any sink, derates included
 skew           the spread of the arrivals midway between early and late, over all sinks
 budget         each sink's midway arrival against the figure of its budget row, from the top pin and from its
                partition's own pin
+order          for each row of ``doc/clock_order.csv``, the earliest midway arrival of the later budget row less
+               the latest of the earlier row, at least the row's margin (flat timing only)
 =============  ================================================================================================
 
 A partition's own pin is taken at the first cells on its clock net inside the partition.
@@ -99,6 +104,11 @@ Selection                         Sinks
                                   patterns (``u_lane_*.u_delay.g_stage*``)
 ``rest C``                        the registers of copies ``C`` (or ``top``) that no other row takes
 ================================  =============================================================================
+
+The order for hold is read from ``doc/clock_order.csv``: each row names two budget rows as ``level: sinks`` and
+a margin in ps. It holds the top's crossbar and sequencer registers at least 5 ps ahead of the crossbar- and
+sequencer-facing registers of both partitions (Clock latency budget, Order for hold). A row that names no budget row
+fails before the design is read.
 
 Rows are matched in the order of the table. Every sink must belong to a row. Before the design is read, the check
 also holds each partition row's own-pin figure to its top-pin figure less that of the partition's clock pin, so a
@@ -234,7 +244,8 @@ replay-pointer rules, and the retrain bound against a far end that waits 400 cyc
 Failing cases
 -------------
 
-Each check was run once on a bad input from ``tests/cases/`` and failed, in run checks-1.
+Each check was run once on a bad input from ``tests/cases/`` and failed, in run checks-1 (the order check in run
+top-tree-1).
 
 ======================  ======================================================  ====================================
 Check                   Case and command                                        Result
@@ -251,6 +262,11 @@ Check                   Case and command                                        
                         slice's delay-line registers at 180 ps, a row that      delay-line registers: 3584 of
                         selects partition registers by name: ``make             3584 sinks more than 25 ps from
                         check-clock CLOCK_BUDGET=...`` on route-mll_top-5       180 ps``
+``check-clock``         ``clock_order_reversed/clock_order.csv``, the slice's   ``FAIL order slice: crossbar- and
+                        crossbar-facing registers asked to come 5 ps before     sequencer-facing port registers (latest
+                        the top's crossbar registers: ``make check-clock        218.3 ps) before top: crossbar registers
+                        CLOCK_ORDER=...`` on top-tree-1                         (earliest 193.9 ps): -24.4 ps, at least 5
+                                                                                ps``
 ``check-cells``         ``cells_slvt_and_hold/mll_top.def``, a small top with   ``FAIL mll_top: SLVT 44.4% of
                         four SLVT cells of nine and three hold buffers:         cells``, ``FAIL mll_top: hold
                         ``make check-cells LAYOUT=4_place                       buffers 28.30% of cell area``

@@ -38,11 +38,12 @@ close := )
 estimate_arms = $(foreach l,$(CHECK_LEVELS),$l$(close) dir=$(call estimate_dir,$l) def=build/$l/$(LAYOUT_$l).def;;)
 
 CLOCK_BUDGET ?= doc/clock_budget.csv
+CLOCK_ORDER ?= doc/clock_order.csv
 FLAT_SDC_func ?= constraints/mll_top/func.sdc
 FLAT_SDC_shift ?= constraints/mll_top/shift.sdc
 FLAT_CORNERS ?= ss ff
 FLAT_MODES ?= func shift
-flat_env = PARASITICS=$(any_estimate) BUDGET=$(CLOCK_BUDGET) \
+flat_env = PARASITICS=$(any_estimate) BUDGET=$(CLOCK_BUDGET) ORDER=$(CLOCK_ORDER) \
   $(foreach l,$(CHECK_LEVELS),NETLIST_$l=$(call check_netlist,$l) SPEF_$l=$(call check_spef,$l))
 
 .PHONY: checks check-estimate check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins

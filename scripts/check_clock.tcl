@@ -5,7 +5,8 @@ set budget_file $::env(BUDGET)
 set tolerance 25.0
 set insertion_limit 595.0
 set skew_limit 100.0
-require_files $budget_file
+set order_file $::env(ORDER)
+require_files [list $budget_file $order_file]
 
 set rows {}
 set handle [open $budget_file]
@@ -20,6 +21,37 @@ while {[gets $handle line] >= 0} {
     exit 1
   }
   lappend rows [list $level $what $top_ps $own_ps {*}$selection]
+}
+close $handle
+
+# Order for hold: each row names two budget rows ("level: sinks") and the
+# margin by which the first row's latest sink must come before the second
+# row's earliest, in flat timing.
+set orders {}
+set handle [open $order_file]
+gets $handle
+while {[gets $handle line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign [csv::split $line] earlier later margin
+  if {![string is double -strict $margin] || $earlier eq "" || $later eq ""} {
+    puts "FAIL check_clock: order row not understood: $line"
+    exit 1
+  }
+  foreach name [list $earlier $later] {
+    set known 0
+    foreach row $rows {
+      if {"[lindex $row 0]: [lindex $row 1]" eq $name} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      puts "FAIL check_clock: order row names no budget row '$name'"
+      exit 1
+    }
+  }
+  lappend orders [list $earlier $later $margin]
 }
 close $handle
 
@@ -289,6 +321,7 @@ foreach pass {first rest} {
 # each sink against its row, from the top pin and from the partition's own pin
 puts "clock pins: [join [lmap {copy value} $pin_arrival {format "%s %.1f" $copy $value}] {, }] ps"
 puts [format "%-6s %-52s %6s %6s %6s %7s %7s %6s" level sinks count budget min max own_err outside]
+set ranges {}
 set index 0
 foreach row $rows {
   set patterns [lassign $row level what top_ps own_ps kind scope]
@@ -334,6 +367,7 @@ foreach row $rows {
       incr outside
     }
   }
+  dict set ranges "$level: $what" [list $low $high]
   puts [format "%-6s %-52s %6d %6.0f %6.1f %7.1f %+7.1f %6d" $level [string range $what 0 51] \
     [llength $values] [expr {$partition eq "" ? $top_ps : $own_ps}] $low $high $own_worst $outside]
   if {$partition eq ""} {
@@ -344,6 +378,22 @@ foreach row $rows {
       $level $what $outside [llength $values] $tolerance $own_ps]
   }
   incr index
+}
+
+# order of rows for hold, in flat timing only
+if {$partition eq ""} {
+  foreach order $orders {
+    lassign $order earlier later margin
+    if {![dict exists $ranges $earlier] || ![dict exists $ranges $later]} {
+      verdict 0 "order '$earlier' before '$later': a row has no sinks"
+      continue
+    }
+    set latest [lindex [dict get $ranges $earlier] 1]
+    set earliest [lindex [dict get $ranges $later] 0]
+    verdict [expr {$earliest - $latest >= $margin}] [format \
+      "order %s (latest %.1f ps) before %s (earliest %.1f ps): %+.1f ps, at least %.0f ps" \
+      $earlier $latest $later $earliest [expr {$earliest - $latest}] $margin]
+  }
 }
 
 # sinks that no row names

@@ -73,6 +73,9 @@ foreach {kind sense} {setup max hold min} {
     puts "PASS $session $kind: WNS $wns_ps ps, TNS $tns_ps ps"
   }
 }
+# the five worst setup paths, start and end, for the run records
+puts "worst setup paths:"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format summary -digits 1
 report_checks -path_delay max -digits 1 -fields {slew cap}
 report_checks -path_delay min -digits 1
 if {$failed > 0} {
