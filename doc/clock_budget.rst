@@ -22,49 +22,48 @@ pin is its figure at the top pin less that of the partition's clock pin.
 Flat timing against the budget
 ------------------------------
 
-The flat figures are from the clean sign-off run signoff-clean-6, built from a fresh checkout of commit be66e19 and
-read by ``make check-clock`` in that checkout once its sign-off step had ended, with the budget of that commit. An
-arrival is taken midway between the early and the late arrival at SS with 5% derates, and the difference is the flat
-figure less the budget's, from the top pin. The last column gives the worst difference from the partition's clock
-pin, which the check holds to 25 ps as well.
+The flat figures are from run top-tree-2, the top rebuilt at commit 2437efa inside the partitions of
+signoff-clean-6, read by ``make check-clock``. An arrival is taken midway between the early and the late arrival at
+SS with 5% derates, and the difference is the flat figure less the budget's, from the top pin. The last column
+gives the worst difference from the partition's clock pin, which the check holds to 25 ps as well.
 
 ===============================================  ======  ======  ==============  ===============  ==========
 Sinks                                            Count   Budget  Flat at SS      Difference       Worst from
                                                                                                   own pin
 ===============================================  ======  ======  ==============  ===============  ==========
-slice clock pins, all four                       4       120     121.9 to 128.8  +1.9 to +8.8     +8.8
-flit partition clock pin                         1       95      95.2            +0.2             +0.2
-top crossbar registers                           1,109   200     208.5 to 216.6  +8.5 to +16.6    +16.6
-top sequencer and other ``core_clk`` registers   961     200     209.6 to 215.3  +9.6 to +15.3    +15.3
-slice PHY output registers                       520     180     179.2 to 193.0  -0.8 to +13.0    +4.2
-slice PHY input registers                        520     210     211.5 to 222.5  +1.5 to +12.5    +3.7
-slice deskew regfile clock pins                  16      195     193.4 to 210.3  -1.6 to +15.3    +6.5
-slice flop bypass delay-line registers           3,584   235     224.5 to 249.0  -10.5 to +14.0   -12.4
-slice internal registers                         2,136   212     210.8 to 222.5  -1.2 to +10.5    -3.1
-slice crossbar- and sequencer-facing registers   1,464   212     211.8 to 222.8  -0.2 to +10.8    -2.1
-flit crossbar- and sequencer-facing registers    1,088   219     210.3 to 221.5  -8.7 to +2.5     -9.0
-flit replay SRAM clock pins                      2       171     168.5 to 169.2  -2.5 to -1.8     -2.8
-flit controller-facing registers                 1,345   225     216.3 to 226.4  -8.7 to +1.4     -8.9
-flit internal registers                          1,040   225     212.2 to 223.0  -12.8 to -2.0    -13.1
+slice clock pins, all four                       4       120     121.8 to 125.3  +1.8 to +5.3     +5.3
+flit partition clock pin                         1       95      98.3            +3.3             +3.3
+top crossbar registers                           1,109   200     191.0 to 196.4  -9.0 to -3.6     -9.0
+top sequencer and other ``core_clk`` registers   961     200     191.1 to 195.5  -8.9 to -4.5     -8.9
+slice PHY output registers                       520     180     179.1 to 189.4  -0.9 to +9.4     +4.1
+slice PHY input registers                        520     210     211.4 to 218.9  +1.4 to +8.9     +3.6
+slice deskew regfile clock pins                  16      195     193.3 to 206.7  -1.7 to +11.7    +6.4
+slice flop bypass delay-line registers           3,584   235     224.4 to 245.3  -10.6 to +10.3   -12.3
+slice internal registers                         2,136   212     210.8 to 218.8  -1.2 to +6.8     -3.0
+slice crossbar- and sequencer-facing registers   1,464   212     211.7 to 219.2  -0.3 to +7.2     -2.1
+flit crossbar- and sequencer-facing registers    1,088   219     213.5 to 224.7  -5.5 to +5.7     -8.9
+flit replay SRAM clock pins                      2       171     171.6 to 172.4  +0.6 to +1.4     -2.7
+flit controller-facing registers                 1,345   225     219.5 to 229.6  -5.5 to +4.6     -8.8
+flit internal registers                          1,040   225     215.4 to 226.2  -9.6 to +1.2     -13.0
 ===============================================  ======  ======  ==============  ===============  ==========
 
 All figures are in ps. Every one of the 13,767 registers and 18 memory clock pins of the domain falls in a row, and
-each lands within 25 ps of its row. The largest difference is +16.6 ps, in the row of the top's crossbar registers.
-The slice pins arrive 2 to 9 ps after their figure, and that lateness is carried into every slice row.
+each lands within 25 ps of its row. The largest difference is -13.0 ps, in the flit partition's internal registers
+from its own pin.
 
-===============================  ========  ===============
-Figure                           Limit     signoff-clean-6
-===============================  ========  ===============
-skew over the core domain        100 ps    80.5 ps
-insertion, latest late arrival   595 ps    269.5 ps
-===============================  ========  ===============
+===============================  ========  ==========
+Figure                           Limit     top-tree-2
+===============================  ========  ==========
+skew over the core domain        100 ps    73.7 ps
+insertion, latest late arrival   595 ps    265.7 ps
+===============================  ========  ==========
 
-The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (168.5 ps) to
-``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[39]`` (249.0 ps), which is also the latest late arrival.
+The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (171.6 ps) to
+``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[39]`` (245.3 ps), which is also the latest late arrival.
 
 The budget's registers and memories lie between 171 and 235 ps, a spread of 64 ps, and in flat timing the spread is
-80.5 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 224.5 to 249.0 ps from
-the top pin, while the slice's other internal registers arrive at 210.8 to 222.5 ps. One figure cannot hold both
+73.7 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 224.4 to 245.3 ps from
+the top pin, while the slice's other internal registers arrive at 210.8 to 218.8 ps. One figure cannot hold both
 groups within 25 ps, so the budget gives each group a row.
 
 How the tree is built
@@ -91,9 +90,12 @@ Buffer                                   Cell                          Place and
 The nets from the clock pin to the slice pins, to the flit partition's pin and to the register and gate taps carry
 a rule of twice the width and spacing on M2 to M7, and the top's clocks route on M6 and M7. With the rule on M4 to
 M7 alone, the router took the spine to M2, at four times the resistance of M6. Below ``register_tap`` and on each
-clock gate's output the tree builder makes an ordinary tree of ``BUFx4``, ``BUFx8`` and ``BUFx12f`` SLVT buffers.
-The gates hang on a separate tap, a level above the tree's leaves, so that the registers behind them land with the
-rest.
+clock gate's output the tree builder makes an ordinary tree of ``BUFx4``, ``BUFx8`` and ``BUFx12f`` SLVT buffers,
+whose leaves are ``BUFx12f`` with at most 36 registers each (``tree_leaf_cell`` and ``tree_leaf_sinks`` in the
+top's settings). Left to choose them, the tree builder followed the placement: 60 ``BUFx12f`` leaves of about 35
+registers in signoff-clean-3, 182 mostly ``BUFx4`` leaves of about 11 in signoff-clean-6, which put the top's
+registers 20 ps later (runs/top-tree-1.rst). The gates hang on a separate tap, a level above the tree's leaves, so
+that the registers behind them land with the rest.
 
 The delay buffers set the flit partition and the top's registers to their rows. The flit partition once hung on
 the root through its tap alone. Its replay SRAMs, which are clocked from near the partition's pin, were then the
@@ -115,26 +117,30 @@ PHY output registers
 --------------------
 
 The PHY output registers are the earliest registers of the domain, and their path sets their figure. The PHY
-captures ``phy_tx_data`` against ``core_clk`` at the top-level pin with 650 ps of output delay. The budget's
-figures carry the 5% derate where they are marked late, and the flat path is ``phy_lane_enable[4]``, the worst
-setup path of route-mll_top-5 at SS.
+captures ``phy_tx_data`` against ``core_clk`` with 650 ps of output delay, counted from the reference edge of the
+top's constraints (Integration notes, PHY interface). The budget's figures carry the 5% derate where they are
+marked late. The flat column is the worst PHY output path of flat timing in top-tree-2, ``phy_lane_enable[4]``
+(``make check-flat-timing``, which prints it), and the last column the same path in the top's own sign-off of
+top-tree-2, where the slice is its timing view.
 
-==================================================  ==========  ========================
-Item                                                Budget      Flat, route-mll_top-5
-==================================================  ==========  ========================
-period                                              1,000       1,000
-setup uncertainty                                   -30         -30
-output delay at the pin                             -650        -650
-left for launch clock and data                      320         320
-output flop, SLVT, clock to ``QN``                  48          46.0 (``SDFHx4``)
-inverter after ``QN``                               none        6.5 (``INVx3``)
-slice port buffer                                   22          15.7 (``BUFx6f``)
-top port buffer and strip wire                      42          18.9 (``BUFx6f``)
-data part, late                                     118         87.2
-latest launch clock, late                           202         232.8
-launch clock at the register, late                  189         202.9
-slack                                               +13         +29.9
-==================================================  ==========  ========================
+==================================================  ==========  ======================  ======================
+Item                                                Budget      Flat, top-tree-2        Top's sign-off,
+                                                                                        top-tree-2
+==================================================  ==========  ======================  ======================
+period                                              1,000       1,000                   1,000
+setup uncertainty                                   -30         -30                     -30
+output delay at the pin                             -650        -650                    -650
+left for launch clock and data                      320         320                     320
+clock at the slice pin, late                                    the register's below    144.9
+output flop, SLVT, clock to ``QN``                  48          46.6 (``SDFHx4``)       136.1 from the slice
+inverter after ``QN``                               none        6.0 (``INVx3``)         pin to its port, the
+slice port buffer                                   22          15.4 (``BUFx6f``)       view's arc
+top port buffer and strip wire                      42          18.9 (``BUFx6f``)       18.8 (``BUFx6f``)
+data part, late                                     118         87.1
+latest launch clock, late                           202         232.9
+launch clock at the register, late                  189         201.2
+slack                                               +13         +31.7                   +20.2
+==================================================  ==========  ======================  ======================
 
 The budget's data part is 112 ps nominal and 118 ps late. The latest launch clock is then 202 ps late, or 192 ps
 nominal, and the budget takes 180 ps, which keeps 12 ps in hand. The kit's scan flop has only a ``QN`` output, so
@@ -143,12 +149,18 @@ registers store the true value and keep one. The clock tree stage swaps the 130 
 slice to ``SDFHx4_ASAP7_75t_SL``, whose output stage is the strongest, because the flow bars scan flops from
 sizing in repair.
 
-The margin that binds is the slice's. Its output budget of 815 ps from the slice pin assumes the slice pin at
-120 ps and the top's full 42 ps (44 ps late). Against it the slice keeps +2.1 ps at sign-off
-(signoff-mll_lane_pair-5, ``phy_tx_data[2]``), with 83.3 ps of clock and 70.0 ps of data from the slice pin in the
-flow (route-mll_lane_pair-9). In flat timing the top's port buffer and strip wire take 18.9 ps, so the path keeps
-+29.9 ps. Inside the slice the same path sets hold at FF in scan shift (+2.2 ps), so the PHY output window is about
-4 ps wide, and a PHY branch made earlier for setup would take the same amount from that hold margin.
+The top's PHY port buffers are the budget's SLVT cells: all 1,040 (520 outputs and 520 inputs) are
+``BUFx6f_ASAP7_75t_SL`` (``phy_port_buffer_cell`` in the top's settings), held against repair. Until commit
+2437efa they were the ``BUFx3`` SLVT cells that ``buffer_ports`` inserts, which repair sized down where they had
+slack: in signoff-clean-6 the binding buffer ``output1514`` was a ``BUFx2_ASAP7_75t_L`` at 31.7 ps, and the top's
+own setup +4.1 ps (runs/top-tree-1.rst).
+
+The margin that binds is the slice's. Its output budget of 815 ps from the slice's reference edge assumes the slice
+pin at 120 ps and the top's full 42 ps (44 ps late). Against it the slice keeps +2.4 ps at sign-off
+(signoff-clean-6, ``phy_tx_data[2]``). In flat timing the top's port buffer and strip wire take 18.9 ps and the
+slice's pin edge lies 17.5 ps after its reference edge (Integration notes), so the path keeps +31.7 ps. Inside the
+slice the same path sets hold at FF in scan shift (+2.7 ps), so the PHY output window is about 5 ps wide, and a
+PHY branch made earlier for setup would take the same amount from that hold margin.
 
 With LVT output flops and ``BUFx4`` port buffers the data part would be about 148 ps late and the latest clock
 about 164 ps nominal, which a tree from the mid-north pin to the farthest slice cannot reach in LVT. The budget
@@ -165,23 +177,21 @@ from the top into the partitions carry it, and it is fixed at the partitions' in
 partitions. Each memory's clock pin sits before the registers that write it (regfiles at 195 ps, replay SRAMs at
 171 ps), which gives its input hold some margin.
 
-In flat timing of signoff-clean-6 the order no longer holds without overlap. The top's registers arrive 8 to 17 ps
-after their figure, and their latest lies 4.8 ps after the earliest slice register and 6.3 ps after the earliest
-flit register of the rows below. The tree stage already shows it: the top's registers sit 20 ps later than in
-signoff-clean-3 (mean 234.9 ps against 215.1 ps, late at SS), while the partitions' clock pins moved by less than
-1 ps, so the change lies in the register branch below the taps. Its cause has not been traced.
+The plan keeps a margin of 5 ps: in flat timing the latest of the top's crossbar and sequencer registers must come
+at least 5 ps before the earliest crossbar- and sequencer-facing register of either partition. ``make check-clock``
+holds it from ``doc/clock_order.csv``. In signoff-clean-6 the order was broken by up to 6.3 ps, because the top's
+register branch had switched to small leaves (runs/top-tree-1.rst); with the leaves given, top-tree-2 keeps it
+with 15.3 ps.
 
-=============================================  ===========  ==============
-Registers                                      Budget (ps)  Flat at SS (ps)
-=============================================  ===========  ==============
-top crossbar registers                         200          208.5 to 216.6
-slice crossbar- and sequencer-facing           212          211.8 to 222.8
-flit crossbar- and sequencer-facing            219          210.3 to 221.5
-=============================================  ===========  ==============
-
-Flat timing of the same layout (``make check-flat-timing`` in signoff-clean-6) still meets hold with +8.2 ps at FF
-in both modes and setup with +14.9 ps at SS, so the overlap costs no hold miss, but the margin that the order was
-meant to give the partition-to-top paths is not kept.
+=============================================  ===========  ===============  ==============
+Registers                                      Budget (ps)  signoff-clean-6  top-tree-2
+=============================================  ===========  ===============  ==============
+top crossbar registers                         200          208.5 to 216.6   191.0 to 196.4
+top sequencer and other registers              200          209.6 to 215.3   191.1 to 195.5
+slice crossbar- and sequencer-facing           212          211.8 to 222.8   211.7 to 219.2
+flit crossbar- and sequencer-facing            219          210.3 to 221.5   213.5 to 224.7
+least order margin (at least 5)                             -6.3             +15.3
+=============================================  ===========  ===============  ==============
 
 APB clock
 ---------

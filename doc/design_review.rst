@@ -9,7 +9,8 @@ Rows DR-18 to DR-24 come from a reading of the first full layout and its sign-of
 followed (DR-22 to DR-24) were reviewed in the same way from the requirements and the changed sections alone, and
 that review's faults are rows DR-25 to DR-31. Row DR-32 comes from a bench run written afterwards for an ack taken
 before this end's own ACTIVE marker, and rows DR-33 to DR-36 from a review of the changed read rule from the
-requirements and the changed sections alone.
+requirements and the changed sections alone. Rows DR-37 to DR-43 come from a reading of the landed repository at
+commit 4a5d925 beside a clean sign-off of it.
 
 The testbench results are from one ``make sim`` of all thirteen runs on the RTL of this commit, in which every run
 passed. The layout runs are named as in the run table, and each has its record in runs/.
@@ -188,9 +189,8 @@ passed. The layout runs are named as in the run table, and each has its record i
        10.8 um apart and the placement density 0.55, so the crossing wires route. Die 439.13 x 151.74 um,
        66,634 um2, 2.89:1. The SRAMs of the flit partition were not turned, because the lower slice alone
        reaches the ratio.
-     - place-mll_lane_pair-5, groute-mll_top-6 to -15, signoff-clean-3 (die area within every level's limit;
-       the locked aspect goal cannot be evaluated as written and stands in the pending list with the run's
-       2.89).
+     - place-mll_lane_pair-5, groute-mll_top-6 to -15, signoff-clean-3 (die area within every level's limit),
+       signoff-goals-1 (the corrected locked aspect goal passes at 2.894 on the signoff-clean-6 layout).
    * - DR-19
      - high
      - Static drop of 1.58% in the slice (share 1%) and 2.12% at the top (share 2%), 3.7% flat against 3%.
@@ -309,3 +309,61 @@ passed. The layout runs are named as in the run table, and each has its record i
        during a replay.
      - They are still sent, ahead of the new replay.
      - No run of its own.
+   * - DR-37
+     - high
+     - The top's registers sat 20 ps later at the tree stage in signoff-clean-6 than in signoff-clean-3, 8 to 17 ps
+       after their 200 ps row in flat timing and up to 6.3 ps after the partitions' earliest crossbar-facing
+       registers, against the order of the hold plan. The top's own setup fell from +22.2 to +4.1 ps. The tree
+       builder chose the register branch's leaves from the placement: 60 ``BUFx12f`` of about 35 registers on
+       clean-3's, 182 mostly ``BUFx4`` of about 11 on clean-6's. The RVT library read into the top's database
+       for the flit partition's hold cells had moved the global placement.
+     - The tree stage gives the leaves' cell (``BUFx12f`` SLVT) and at most 36 registers each. The clock order
+       check holds the top's registers 5 ps ahead of both partitions' crossbar- and sequencer-facing registers
+       (doc/clock_order.csv).
+     - top-tree-1 (trace and fix), top-tree-2 and the clean run of the release commit: top registers on their
+       row and the order met with its margin; the reversed case of the order check fails.
+   * - DR-38
+     - medium
+     - The README named a tag ``v1.0`` on 0c31f30 that the landed repository does not carry, so nothing in it
+       pointed at the release but the README's text.
+     - Each release has a record in runs/ (release-1.0.rst, release-1.1.rst) with its commit, clean run,
+       ``--release`` verdicts with run times, and open items. The README points to the newest record and relies
+       on no tag.
+     - No run of its own.
+   * - DR-39
+     - low
+     - runs/route-mll_top.rst described route-mll_top-4 of the first full pass (366.98 x 155.25 um, worst path
+       in ``u_lane_timing``), beside a picture of the 3:1 layout.
+     - The record describes the run that drew its picture: die, utilisation, overflow, worst setup and hold paths
+       and commit.
+     - The clean run of the release commit.
+   * - DR-40
+     - low
+     - doc/integration.rst gave two sets of figures for the PHY inputs: 244 and 406 ps in the table, 241 and
+       409 ps in the list below it.
+     - One set, from one named run, in both places.
+     - The clean run of the release commit.
+   * - DR-41
+     - medium
+     - The three thinnest margins (the slice's PHY output setup at SS and shift hold at FF, the flit partition's
+       hold-buffer share) were not recorded at every deciding run, so a change could trade one for another
+       unseen.
+     - Each run record that decides something gives all three.
+     - top-tree-1 and the clean run of the release commit.
+   * - DR-42
+     - medium
+     - The top's binding path ran through a ``BUFx2`` LVT port buffer (31.7 ps), while the budget's PHY output
+       table takes SLVT port buffers and showed a ``BUFx6f`` from an old run. ``buffer_ports`` puts ``BUFx3``
+       SLVT cells on the ports, and repair sized those with slack down.
+     - The 1,040 PHY port buffers of the top are ``BUFx6f`` SLVT, held against repair, and the budget's table is
+       refilled from the release run.
+     - top-tree-2: the top's own setup +20.2 ps against +4.1; the clean run of the release commit.
+   * - DR-43
+     - low
+     - The integration notes counted the PHY's 650 ps from the edge "at the block pin", while every level's
+       constraints put a ``BUFx4`` driving cell on the clock port too, so the edge at the pin lands 18.8 ps
+       (top) and 17.5 ps (slice) after the edge that the port delays count from, at SS.
+     - The notes name the reference edge as signed off, give the driving cell's delay at each corner, and state
+       the chip team's check in terms of the edge at the pin. The driving cells stay.
+     - No run of its own; the delays are read from the clean run's timing reports.
+

@@ -174,16 +174,16 @@ Port timing
 
 These are the delays of ``constraints/mll_top/func.sdc``, in ps, outside the block. A reference at the mean arrival
 is the clock arrival that sign-off takes as the mean of that clock's registers in the level being timed. At the top
-these are the top's own registers, which lie between 208.5 and 216.6 ps after the pin for ``core_clk``
-(signoff-clean-6, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
+these are the top's own registers, which lie between 191.0 and 196.4 ps after the reference edge for ``core_clk``
+(top-tree-2, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
 mean as well.
 
 =======================================  ======  =========================  ==========  ===========
 Ports                                    Edge    Reference                  Input       Output
                                                                             min, max    min, max
 =======================================  ======  =========================  ==========  ===========
-``phy_rx_data``, ``phy_rx_lane_ok``      south   ``core_clk`` at the pin    650, 650
-``phy_tx_data``, ``phy_lane_enable``     south   ``core_clk`` at the pin                0, 650
+``phy_rx_data``, ``phy_rx_lane_ok``      south   ``core_clk`` reference     650, 650
+``phy_tx_data``, ``phy_lane_enable``     south   ``core_clk`` reference                 0, 650
 ``ctrl_tx_valid``, ``ctrl_tx_payload``   north   mean ``core_clk`` arrival  0, 450
 ``ctrl_tx_ready``, ``ctrl_rx_valid``,    north   mean ``core_clk`` arrival              0, 450
 ``ctrl_rx_payload``, ``ctrl_link_up``
@@ -206,35 +206,73 @@ block.
 PHY interface
 ~~~~~~~~~~~~~
 
-The PHY launches late and captures early. Its launch is taken as a single point, 650 ps after the ``core_clk`` edge
-at the block pin, at every corner, so the minimum and maximum input delays are equal and sign-off checks hold at
-the PHY inputs only against a launch at 650 ps. The hold requirement at the slice's PHY input registers, counted
-from the edge at the block pin, is derived below from the latest of those registers at SS. At FF the clock arrives
-earlier, so the margin there is larger.
+**Which edge.** Every level's constraints define ``core_clk`` on the clock port and give that port, like every
+other input, a ``BUFx4_ASAP7_75t_L`` driving cell. Sign-off and the flow therefore count every port delay from a
+reference edge at the driving cell's input, and the edge at the block's ``core_clk`` pin comes later by that cell's
+delay into the pin's load. The 650 ps of the PHY ports, the 320 ps by which the block delivers its PHY outputs and
+the hold requirement below all count from that reference edge, not from the edge at the pin. Inside the slice the
+same holds: its 815 ps output delay and its PHY input delays count from the slice's reference edge, 17.5 ps at SS
+(10.0 ps at FF) before the edge at the slice's own pin, which leaves the slice's sign-off that much stricter than
+the top's budget on the output path. The driving cells stay, as the port budgets require them of clocks too.
+
+=======  ==============================  ==============================
+Corner   Driving cell at the top's       Driving cell at the slice's
+         ``core_clk`` pin, late / early  ``core_clk`` pin, late / early
+=======  ==============================  ==============================
+SS       18.9 / 16.1 ps                  17.5 / 12.4 ps
+TT       14.1 / 12.0 ps                  12.7 / 9.4 ps
+FF       11.2 / 9.6 ps                   10.0 / 7.6 ps
+=======  ==============================  ==============================
+
+The top's figures are read from the clock paths of the top's own sign-off in top-tree-2, the slice's from the
+slice's sign-off in signoff-clean-6 (``core_clk (in)`` in the setup and hold reports of each corner).
+
+The PHY launches late and captures early. Its launch is taken as a single point, 650 ps after the reference edge,
+at every corner, so the minimum and maximum input delays are equal and sign-off checks hold at the PHY inputs only
+against a launch at 650 ps. The hold requirement at the slice's PHY input registers, counted from the reference
+edge, is derived below from the latest of those registers at SS, from run top-tree-2 (``make check-clock``). At FF
+the clock arrives earlier, so the requirement there is smaller and the margin larger.
 
 ================================================================  ========================
 Item                                                              ps
 ================================================================  ========================
-latest PHY input register clock, SS, nominal (signoff-clean-6)    222.5
-with the 5% late derate                                           233.6
+latest PHY input register clock, SS, nominal (top-tree-2)         218.9
+with the 5% late derate                                           229.8
 hold uncertainty                                                  10
 hold time of the ``SDFH`` flop at SS                              below 0, counted as 0
-hold requirement from the block pin edge, rounded up              244
+hold requirement from the reference edge, rounded up              240
 minimum input delay                                               650
-hold margin at the PHY inputs                                     406
+hold margin at the PHY inputs                                     410
 ================================================================  ========================
 
 The top's port buffer and the wire to the slice only add to the margin and are not counted. The chip team must
 check against the PHY data sheet, with the skew between the PHY's clock and the block's ``core_clk`` pin and the
-wire between them included, that at every corner:
+wire between them included, that at every corner, counted from the reference edge:
 
-* the PHY's latest launch reaches the block's pins no later than 650 ps after the edge at the block pin,
-* its earliest launch reaches them no earlier than 241 ps after that edge,
-  which is the 409 ps margin below 650 ps,
-* it captures ``phy_tx_data`` and ``phy_lane_enable`` with at most 650 ps of setup before the next edge at the
-  block pin, since the block delivers them by 320 ps (1,000 - 650 - 30),
-* its hold requirement at the block pin is 0 ps or less, since the output minimum is 0 and the 10 ps hold
+* the PHY's latest launch reaches the block's pins no later than 650 ps after the reference edge,
+* its earliest launch reaches them no earlier than 240 ps after it, the hold requirement above, which leaves the
+  410 ps of margin below 650 ps,
+* it captures ``phy_tx_data`` and ``phy_lane_enable`` with at most 650 ps of setup before the next reference edge,
+  since the block delivers them by 320 ps (1,000 - 650 - 30),
+* its hold requirement is 0 ps or less from the reference edge, since the output minimum is 0 and the 10 ps hold
   uncertainty is kept for jitter.
+
+Counted from the edge at the block's ``core_clk`` pin, as a data sheet and the chip's clock tree give it, each
+figure moves by the driving cell's delay: the input bounds come earlier and the output bounds later. With the
+chip's clock reaching the pin as a ``BUFx4`` would drive it:
+
+======================================================  ==========  ==========
+Bound, from the edge at the top's ``core_clk`` pin      SS          FF
+======================================================  ==========  ==========
+PHY input, latest arrival at the pins (650 - late)      631.1 ps    638.8 ps
+PHY input, earliest arrival at the pins (240 - early)   223.9 ps    230.4 ps
+PHY output, valid at the pins by (320 - late)           301.1 ps    308.8 ps
+PHY hold requirement at the pins, at most (0 - early)   -16.1 ps    -9.6 ps
+======================================================  ==========  ==========
+
+The earliest arrival at FF keeps the SS requirement, which is larger. A chip whose clock reaches the pin slower or
+faster than the driving cell moves these bounds one for one, so the chip team takes its own delay from the
+reference edge to the pin in place of the table's.
 
 Controller and APB
 ~~~~~~~~~~~~~~~~~~
@@ -400,28 +438,23 @@ shift, FF         +1374.4     +8.2
 Open items
 ----------
 
-This row stands in the sign-off pending list after signoff-clean-6.
-
-========================  ================================================================================
-Key                       Reason and figure
-========================  ================================================================================
-``mll_top:goals``         the locked goal aspect_ratio is the formula width_um / height_um, and no run measures a figure of those names; the run measures die_width_um 439.13 and die_height_um 151.74, a ratio of 2.89 within the bounds of 2.8 to 3.2, and every other goal passes. The locked limit names figures that do not exist, so it cannot pass as written
-========================  ================================================================================
+The sign-off pending list is empty: the locked aspect-ratio goal, which stood there until signoff-clean-6, now
+names the figures that the run measures and passes at 2.894 (signoff-goals-1).
 
 The Paonia-MLL specification, section Open points, keeps these points open:
 
 * The flit partition's hold-buffer share moved between 6.0% and 8.9% with small changes of its layout and repair
   margins (flit-hold-3, flit-hold-4). It is 7.42% now, so a later change to the partition can take it over 8%.
-* The top's crossbar registers arrive at 208.5 to 216.6 ps, after the earliest port registers of the partitions,
-  so the clock order that the hold plan relies on overlaps by up to 6.3 ps. Flat hold is met at +8.2 ps (FF).
+* The top's register branch follows the tree builder's levels above its given leaves and moved by up to 6 ps over
+  the placements tried. The clock order of the hold plan is checked with a 5 ps margin and kept 15.3 ps in
+  top-tree-2.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps 10.8 um apart, one edge
   stayed over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 clears it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
 * About half of the domain's skew lies inside the slice, between the delay-line registers of the flop bypass and
-  the slice's other registers. The skew is 80.5 ps in signoff-clean-6, 19.5 ps under the limit.
+  the slice's other registers. The skew is 73.7 ps in top-tree-2, 26.3 ps under the limit.
 * The slice keeps +2.4 ps of setup on its PHY output path at SS and +2.7 ps of hold on the same path in scan shift
   at FF (signoff-clean-6), so the window for the PHY branch of the tree is about 5 ps wide.
-* The top keeps +4.1 ps of setup at SS in its own sign-off, and +14.9 ps in flat timing.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not. Mutants that no short run reaches survive: bit 7 of the flit partition's replay offset stuck at
   0, the round-trip sample index near a phase change, and reset values that a later load overwrites before they

@@ -929,28 +929,25 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* The top is not signed off. Its locked goal ``aspect_ratio`` names figures that no run measures, and stands in the
-  sign-off pending list with the die's measured ratio (2.89 to 1, within 2.8 to 3.2). The top has had no
-  ``--release`` run.
 * The flit partition's hold buffers are 7.42% of its cell area against 8% (signoff-clean-6). Their share moved
   between 6.0% and 8.9% with small changes of the layout and of the repair margins (flit-hold-3, flit-hold-4), so a
   later change to the partition can take it over the limit again. Nearly all of the need lies behind the controller
   and crossbar input ports, whose budgets arrive before the gated port registers are clocked.
 * The slice's internal registers spread over about 40 ps from its clock pin in flat timing. The delay-line
   registers of the flop bypass, behind their clock gates, arrive latest. The Clock latency budget gives each group
-  its own row, but the spread is about half of the domain's skew of 80.5 ps (signoff-clean-6), which leaves 19.5 ps
+  its own row, but the spread is about half of the domain's skew of 73.7 ps (top-tree-2), which leaves 26.3 ps
   to the 100 ps limit.
-* The clock order that the hold plan relies on, the top's crossbar registers before the partitions' port
-  registers, overlaps in flat timing of signoff-clean-6: the top's registers arrive at 208.5 to 216.6 ps against
-  their figure of 200, while the slices' crossbar-facing registers start at 211.8 ps and the flit partition's at
-  210.3 ps. Flat hold is still met (+8.2 ps at FF). The cause has not been traced.
-* The top keeps +4.1 ps of setup at SS in its own sign-off (signoff-clean-6), against +22.2 ps in signoff-clean-3,
-  and +14.9 ps in flat timing.
+* The top's register branch follows the tree builder's leaves, which switched with a change of placement in
+  signoff-clean-6 (runs/top-tree-1.rst). Its leaves' cell and count are now given, and the order for hold is
+  checked with a 5 ps margin (15.3 ps in top-tree-2), but the levels above the leaves are still the builder's, and
+  the branch moved by up to 6 ps over the placements tried.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps at 10.8 um, one edge stayed
   over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 was needed to clear it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
-* The PHY output path keeps +2.4 ps of setup in the slice (signoff-clean-5), and the same path sets the slice's
-  hold in scan shift at FF (+2.7 ps), so the window for the PHY branch is about 5 ps wide.
+* The PHY output path keeps +2.4 ps of setup in the slice (signoff-clean-6), and the same path sets the slice's
+  hold in scan shift at FF (+2.7 ps), so the window for the PHY branch is about 5 ps wide. The slice's sign-off
+  counts the 815 ps output delay from its reference edge, 17.5 ps before the edge at its pin at SS, so flat timing
+  keeps more on that path (+31.7 ps in top-tree-2).
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not (Protocol models).
 * Mutants that no short run reaches survive in the flit partition and the top: bit 7 of the replay offset stuck

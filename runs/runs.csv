@@ -105,3 +105,6 @@ signoff-clean-4,2026-12-21,all,signoff,2.6,0.0,1.8,0,,,,0abf22d
 signoff-clean-5,2026-12-21,all,signoff,2.4,0.0,2.7,0,,,83061,c764d05
 signoff-clean-6,2026-12-21,all,signoff,4.1,0.0,2.7,0,0,,83061,be66e19
 release-mll_flit-2,2026-12-21,mll_flit,release,128.5,0.0,9.0,0,0,2696.0,18640,be66e19
+signoff-goals-1,2026-12-21,mll_top,signoff-goals,,,,,,,,52a0a06
+top-tree-1,2026-12-21,mll_top,route,10.7,0.0,,0,0,,,2437efa-partial
+top-tree-2,2026-12-21,mll_top,route,20.2,0.0,4.7,0,0,3009.1,,2437efa

@@ -77,16 +77,16 @@ mll_top-final,bench_offsets3_rx_latency_cycles,7
 mll_top-final,bench_offsets3_tx_latency_cycles,6
 mll_top-final,bench_rx_latency_cycles,7
 mll_top-final,bench_tx_latency_cycles,6
-mll_top-final,cell_area_um2,2905.12
+mll_top-final,cell_area_um2,3009.12
 mll_top-final,core_area_um2,65361.7
 mll_top-final,die_area_um2,66633.3
 mll_top-final,excepted_endpoints,380
 mll_top-final,exceptions,16
-mll_top-final,hold_slack_ns,0.006882
+mll_top-final,hold_slack_ns,0.004697
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
 mll_top-final,power_mw,112.195
-mll_top-final,setup_slack_ns,0.004085
+mll_top-final,setup_slack_ns,0.020188
 mll_top-final,synth_cells,10281
 mll_top-final,timed_endpoints,15280
-mll_top-final,wire_length_um,355801
+mll_top-final,wire_length_um,356317

@@ -77,6 +77,9 @@ foreach {kind sense} {setup max hold min} {
 puts "worst setup paths:"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format summary -digits 1
 report_checks -path_delay max -digits 1 -fields {slew cap}
+# the worst path to a PHY output, for the PHY output table of the clock budget
+puts "worst PHY output path:"
+report_checks -path_delay max -to [get_ports {phy_tx_data[*] phy_lane_enable[*]}] -digits 1 -format full_clock_expanded
 report_checks -path_delay min -digits 1
 if {$failed > 0} {
   puts "FAIL check_flat_timing $session: $failed items failed"
