@@ -22,8 +22,8 @@ pin is its figure at the top pin less that of the partition's clock pin.
 Flat timing against the budget
 ------------------------------
 
-The flat figures are from run top-tree-2, the top rebuilt at commit 2437efa inside the partitions of
-signoff-clean-6, read by ``make check-clock``. An arrival is taken midway between the early and the late arrival at
+The flat figures are from the clean sign-off run signoff-clean-7, built from a fresh checkout of commit 35b4f9e
+and read by ``make check-clock`` in that checkout (the same as in top-tree-2, whose layout it rebuilt). An arrival is taken midway between the early and the late arrival at
 SS with 5% derates, and the difference is the flat figure less the budget's, from the top pin. The last column
 gives the worst difference from the partition's clock pin, which the check holds to 25 ps as well.
 
@@ -51,12 +51,12 @@ All figures are in ps. Every one of the 13,767 registers and 18 memory clock pin
 each lands within 25 ps of its row. The largest difference is -13.0 ps, in the flit partition's internal registers
 from its own pin.
 
-===============================  ========  ==========
-Figure                           Limit     top-tree-2
-===============================  ========  ==========
+===============================  ========  ===============
+Figure                           Limit     signoff-clean-7
+===============================  ========  ===============
 skew over the core domain        100 ps    73.7 ps
 insertion, latest late arrival   595 ps    265.7 ps
-===============================  ========  ==========
+===============================  ========  ===============
 
 The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (171.6 ps) to
 ``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[39]`` (245.3 ps), which is also the latest late arrival.
@@ -119,13 +119,13 @@ PHY output registers
 The PHY output registers are the earliest registers of the domain, and their path sets their figure. The PHY
 captures ``phy_tx_data`` against ``core_clk`` with 650 ps of output delay, counted from the reference edge of the
 top's constraints (Integration notes, PHY interface). The budget's figures carry the 5% derate where they are
-marked late. The flat column is the worst PHY output path of flat timing in top-tree-2, ``phy_lane_enable[4]``
-(``make check-flat-timing``, which prints it), and the last column the same path in the top's own sign-off of
-top-tree-2, where the slice is its timing view.
+marked late. The flat column is the worst PHY output path of flat timing in signoff-clean-7,
+``phy_lane_enable[4]`` (``make check-flat-timing``, which prints it), and the last column the same path in the
+top's release run release-mll_top-1, where the slice is its timing view.
 
 ==================================================  ==========  ======================  ======================
-Item                                                Budget      Flat, top-tree-2        Top's sign-off,
-                                                                                        top-tree-2
+Item                                                Budget      Flat, signoff-clean-7   Top's release run,
+                                                                                        release-mll_top-1
 ==================================================  ==========  ======================  ======================
 period                                              1,000       1,000                   1,000
 setup uncertainty                                   -30         -30                     -30
@@ -153,7 +153,20 @@ The top's PHY port buffers are the budget's SLVT cells: all 1,040 (520 outputs a
 ``BUFx6f_ASAP7_75t_SL`` (``phy_port_buffer_cell`` in the top's settings), held against repair. Until commit
 2437efa they were the ``BUFx3`` SLVT cells that ``buffer_ports`` inserts, which repair sized down where they had
 slack: in signoff-clean-6 the binding buffer ``output1514`` was a ``BUFx2_ASAP7_75t_L`` at 31.7 ps, and the top's
-own setup +4.1 ps (runs/top-tree-1.rst).
+own setup +4.1 ps (runs/top-tree-1.rst). The top's binding path in its own sign-off, at SS in ``func``:
+
+==================================  ========================  ========================  ========================
+Item (ps)                           signoff-clean-3           signoff-clean-6           release-mll_top-1
+==================================  ========================  ========================  ========================
+port                                ``phy_lane_enable[6]``    ``phy_lane_enable[4]``    ``phy_lane_enable[4]``
+clock at the slice pin, late        140.4                     148.0                     144.9
+slice view, pin to port             134.7                     135.4                     136.1
+top port buffer                     22.2 (``BUFx3`` SLVT)     31.7 (``BUFx2`` LVT)      18.0 (``BUFx6f`` SLVT)
+slack                               +22.2                     +4.1                      +20.2
+==================================  ========================  ========================  ========================
+
+The clock at the slice pin differs by up to 7.6 ps between the runs (signoff-clean-3's path leaves slice 3, the
+others slice 2); the port buffer makes the rest of the difference.
 
 The margin that binds is the slice's. Its output budget of 815 ps from the slice's reference edge assumes the slice
 pin at 120 ps and the top's full 42 ps (44 ps late). Against it the slice keeps +2.4 ps at sign-off
@@ -180,18 +193,18 @@ partitions. Each memory's clock pin sits before the registers that write it (reg
 The plan keeps a margin of 5 ps: in flat timing the latest of the top's crossbar and sequencer registers must come
 at least 5 ps before the earliest crossbar- and sequencer-facing register of either partition. ``make check-clock``
 holds it from ``doc/clock_order.csv``. In signoff-clean-6 the order was broken by up to 6.3 ps, because the top's
-register branch had switched to small leaves (runs/top-tree-1.rst); with the leaves given, top-tree-2 keeps it
-with 15.3 ps.
+register branch had switched to small leaves (runs/top-tree-1.rst); with the leaves given, signoff-clean-7 keeps
+it with 15.3 ps, as top-tree-2 did.
 
-=============================================  ===========  ===============  ==============
-Registers                                      Budget (ps)  signoff-clean-6  top-tree-2
-=============================================  ===========  ===============  ==============
+=============================================  ===========  ===============  ===============
+Registers                                      Budget (ps)  signoff-clean-6  signoff-clean-7
+=============================================  ===========  ===============  ===============
 top crossbar registers                         200          208.5 to 216.6   191.0 to 196.4
 top sequencer and other registers              200          209.6 to 215.3   191.1 to 195.5
 slice crossbar- and sequencer-facing           212          211.8 to 222.8   211.7 to 219.2
 flit crossbar- and sequencer-facing            219          210.3 to 221.5   213.5 to 224.7
 least order margin (at least 5)                             -6.3             +15.3
-=============================================  ===========  ===============  ==============
+=============================================  ===========  ===============  ===============
 
 APB clock
 ---------

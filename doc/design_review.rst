@@ -320,8 +320,8 @@ passed. The layout runs are named as in the run table, and each has its record i
      - The tree stage gives the leaves' cell (``BUFx12f`` SLVT) and at most 36 registers each. The clock order
        check holds the top's registers 5 ps ahead of both partitions' crossbar- and sequencer-facing registers
        (doc/clock_order.csv).
-     - top-tree-1 (trace and fix), top-tree-2 and the clean run of the release commit: top registers on their
-       row and the order met with its margin; the reversed case of the order check fails.
+     - top-tree-1 (trace and fix), top-tree-2 and signoff-clean-7: top registers at 191.0 to 196.4 ps against
+       their row of 200, the order met by 15.3 ps; the reversed case of the order check fails.
    * - DR-38
      - medium
      - The README named a tag ``v1.0`` on 0c31f30 that the landed repository does not carry, so nothing in it
@@ -336,20 +336,21 @@ passed. The layout runs are named as in the run table, and each has its record i
        in ``u_lane_timing``), beside a picture of the 3:1 layout.
      - The record describes the run that drew its picture: die, utilisation, overflow, worst setup and hold paths
        and commit.
-     - The clean run of the release commit.
+     - signoff-clean-7 (runs/route-mll_top.rst).
    * - DR-40
      - low
      - doc/integration.rst gave two sets of figures for the PHY inputs: 244 and 406 ps in the table, 241 and
        409 ps in the list below it.
-     - One set, from one named run, in both places.
-     - The clean run of the release commit.
+     - One set, from one named run, in both places: 240 ps of requirement and 410 ps of margin, counted from
+       the reference edge (DR-43).
+     - signoff-clean-7.
    * - DR-41
      - medium
      - The three thinnest margins (the slice's PHY output setup at SS and shift hold at FF, the flit partition's
        hold-buffer share) were not recorded at every deciding run, so a change could trade one for another
        unseen.
      - Each run record that decides something gives all three.
-     - top-tree-1 and the clean run of the release commit.
+     - top-tree-1, signoff-clean-7 and the release record: +2.4 ps, +2.7 ps and 7.42% at each.
    * - DR-42
      - medium
      - The top's binding path ran through a ``BUFx2`` LVT port buffer (31.7 ps), while the budget's PHY output
@@ -357,7 +358,7 @@ passed. The layout runs are named as in the run table, and each has its record i
        SLVT cells on the ports, and repair sized those with slack down.
      - The 1,040 PHY port buffers of the top are ``BUFx6f`` SLVT, held against repair, and the budget's table is
        refilled from the release run.
-     - top-tree-2: the top's own setup +20.2 ps against +4.1; the clean run of the release commit.
+     - top-tree-2 and signoff-clean-7: the top's own setup +20.2 ps against +4.1.
    * - DR-43
      - low
      - The integration notes counted the PHY's 650 ps from the edge "at the block pin", while every level's
@@ -365,5 +366,5 @@ passed. The layout runs are named as in the run table, and each has its record i
        (top) and 17.5 ps (slice) after the edge that the port delays count from, at SS.
      - The notes name the reference edge as signed off, give the driving cell's delay at each corner, and state
        the chip team's check in terms of the edge at the pin. The driving cells stay.
-     - No run of its own; the delays are read from the clean run's timing reports.
+     - No run of its own; the delays are read from the timing reports of signoff-clean-7.
 

@@ -5,8 +5,8 @@ Paonia-MLL integration notes
 GHz. It holds four copies of the lane-pair slice ``mll_lane_pair`` along its south edge, the flit partition
 ``mll_flit`` under its north edge, and the crossbar, sequencer and APB registers in the 54 um crossbar band and the
 flanks between them. The block talks to the PHY on its south edge, to the memory controller on its north edge, to
-APB on its west edge and to the tester on its east edge. The die is 439.13 x 151.74 um (66,633 um2, 2.89:1) in the
-clean sign-off run signoff-clean-6, at commit be66e19.
+APB on its west edge and to the tester on its east edge. The die is 439.13 x 151.74 um (66,633 um2, 2.894:1) in the
+clean sign-off run signoff-clean-7, at commit 35b4f9e.
 
 The ports and registers are specified in the Paonia-MLL interface, and the floorplan, clocking and power grid in the
 Paonia-MLL specification. These notes give what the chip must provide at each edge of the block and what it may
@@ -17,8 +17,8 @@ Pins
 
 Every signal pin lies on the die edge. Pins on M4 and M5 are 0.024 um wide and 0.1 um deep, set on a track of
 their layer, and the two pins on M7 are 0.032 um wide and 0.128 um deep. The floorplan script places them from the
-partitions' pins and the die, and the positions below are those of signoff-clean-6, measured from the die's
-south-west corner.
+partitions' pins and the die, and the positions below are those of signoff-clean-7 (as in signoff-clean-6),
+measured from the die's south-west corner.
 
 ======  =====  =====  ============================================================================================
 Edge    Pins   Layer  Ports and placement
@@ -58,7 +58,7 @@ Layers over the block
 
 The block routes signals on M2 to M7, with only M7 over the partitions. Its supply runs on M7 straps over the whole
 die and on a mesh of M8 and M9, and M9 is the supply layer on which the bumps land. The block's LEF abstract
-(signoff-clean-6) obstructs M1 to M9 over the whole die, and its supply pins are the M9 straps. The chip therefore
+(signoff-clean-7) obstructs M1 to M9 over the whole die, and its supply pins are the M9 straps. The chip therefore
 routes nothing over the block below M9, and reaches every signal pin from outside the die edge on the pin's own
 layer. Only the bumps, or a redistribution layer above M9, may cross the block.
 
@@ -93,11 +93,11 @@ VSS     32.06 to 382.06, every 50       38.37, 88.37, 138.37
 The feed points under the landings (360 on ``VDD`` and 345 on ``VSS``, 4 um apart along each strap that a landing
 covers) stand in ``signoff/mll_top.bumps.toml``, which ``scripts/bump_sources.py`` writes from the top's grid.
 ``make check-bumps`` fails when that file no longer matches the grid, and the top's sign-off target runs it first
-(it passed in signoff-clean-6). A chip bump plan that puts a bump of each rail over every one of these landings
+(it passed in signoff-clean-7). A chip bump plan that puts a bump of each rail over every one of these landings
 keeps the figures below. Any other plan needs its own feed points and a new run of the top's static drop check.
 
-On the workload of the top-level testbench the block draws 112.2 mW at the typical corner, which is 160 mA on each
-rail at 0.7 V and about 6.7 mA a bump (signoff-clean-6). The partitions draw 102.2 mW of it, 19.3 mW in each slice
+On the workload of the top-level testbench the block draws 112.6 mW at the typical corner, which is 161 mA on each
+rail at 0.7 V and about 6.7 mA a bump (signoff-clean-7). The partitions draw 102.3 mW of it, 19.3 mW in each slice
 and 24.9 mW in the flit partition. This is a static figure. No dynamic drop or peak current has been analysed.
 
 The limit of 3% static drop on each rail is taken wholly inside the block, from the bump landings down, and shared
@@ -107,17 +107,17 @@ bump and redistribution drop is not part of the 3%.
 =====================  =====  ===========================  ===========================  ==============
 Level                  Share  ``VDD``                      ``VSS``                      Run
 =====================  =====  ===========================  ===========================  ==============
-top                    2%     1.33% (9.32 mV)              1.21% (8.46 mV)              signoff-clean-6
-``mll_lane_pair``      1%     0.25% (1.77 mV)              0.34% (2.35 mV)              signoff-clean-6
-``mll_flit``           1%     0.40% (2.83 mV)              0.39% (2.70 mV)              signoff-clean-6
-top and slice          3%     1.58% (11.09 mV)             1.55% (10.81 mV)             sum of the above
-top and flit           3%     1.73% (12.15 mV)             1.60% (11.16 mV)             sum of the above
+top                    2%     1.22% (8.56 mV)              1.21% (8.49 mV)              signoff-clean-7
+``mll_lane_pair``      1%     0.25% (1.77 mV)              0.34% (2.35 mV)              signoff-clean-7
+``mll_flit``           1%     0.40% (2.83 mV)              0.39% (2.70 mV)              signoff-clean-7
+top and slice          3%     1.48% (10.33 mV)             1.55% (10.84 mV)             sum of the above
+top and flit           3%     1.63% (11.39 mV)             1.60% (11.19 mV)             sum of the above
 =====================  =====  ===========================  ===========================  ==============
 
 The top stays within its share of 2%. The slice stays within its share of 1%, with its worst point at
 ``phy_branch_root0`` on ``VSS``. The flit partition stays within its share of 1%, with its worst point at
 ``macro_clock_0``. The sum of the top's drop and a partition's, which takes both worst points as if they met, is at
-most 1.73% against the 3% limit.
+most 1.63% against the 3% limit.
 
 Clock
 -----
@@ -127,29 +127,30 @@ buffer 2 um below it. From the root, two spine buffers above the slices each fee
 delay buffers in series feed the flit partition's tap, and one delay buffer feeds the taps of the top's registers
 and clock gates. The Clock latency budget gives the tree and the insertion delay that each level's constraints
 assume. The block presents the arrivals below at SS from its ``core_clk`` pin, each taken midway between the early
-and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-6,
+and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-7,
 ``make check-clock``). The timing views carry the tree's delays as well.
 
 ====================================================================  ==============  =====
 Sinks                                                                 Arrival, ps     Count
 ====================================================================  ==============  =====
-flit partition clock pin                                              95.2            1
-slice clock pins                                                      121.9 to 128.8  4
-replay SRAM clock pins                                                168.5 to 169.2  2
-slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     179.2 to 193.0  520
-slice deskew regfile clock pins                                       193.4 to 210.3  16
-top's own ``core_clk`` registers                                      208.5 to 216.6  2,070
-slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       211.5 to 222.5  520
-flit partition controller-facing port registers                       216.3 to 226.4  1,345
-latest sink, late arrival                                             269.5           1
+flit partition clock pin                                              98.3            1
+slice clock pins                                                      121.8 to 125.3  4
+replay SRAM clock pins                                                171.6 to 172.4  2
+slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     179.1 to 189.4  520
+top's own ``core_clk`` registers                                      191.0 to 196.4  2,070
+slice deskew regfile clock pins                                       193.3 to 206.7  16
+slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       211.4 to 218.9  520
+flit partition controller-facing port registers                       219.5 to 229.6  1,345
+latest sink, late arrival                                             265.7           1
 ====================================================================  ==============  =====
 
-Skew across the whole ``core_clk`` domain is 80.5 ps, partitions and memories included, against a limit of 100 ps,
-and the latest late arrival is 269.5 ps against 595 ps (signoff-clean-6).
+Skew across the whole ``core_clk`` domain is 73.7 ps, partitions and memories included, against a limit of 100 ps,
+and the latest late arrival is 265.7 ps against 595 ps (signoff-clean-7).
 
 Sign-off takes a mean arrival for each clock, at the register nearest the mean of that clock's registers in the
 top, and the port delays below count from it. The figures below are of signoff-clean-3 (Release 1.0) and were not
-read again for signoff-clean-6, in which the top's ``core_clk`` registers arrive 8 to 18 ps later at SS.
+read again. In signoff-clean-7 the top's ``core_clk`` registers arrive within about 3 ps of signoff-clean-3 at SS
+(191.0 to 196.4 ps against 191.6 to 199.0 ps); in signoff-clean-6 they had arrived 8 to 18 ps later.
 
 ============  ========  ========  ========
 Clock         SS, ps    TT, ps    FF, ps
@@ -175,7 +176,7 @@ Port timing
 These are the delays of ``constraints/mll_top/func.sdc``, in ps, outside the block. A reference at the mean arrival
 is the clock arrival that sign-off takes as the mean of that clock's registers in the level being timed. At the top
 these are the top's own registers, which lie between 191.0 and 196.4 ps after the reference edge for ``core_clk``
-(top-tree-2, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
+(signoff-clean-7, ``make check-clock``). Flat timing across the levels counts the partitions' registers into the
 mean as well.
 
 =======================================  ======  =========================  ==========  ===========
@@ -224,19 +225,19 @@ TT       14.1 / 12.0 ps                  12.7 / 9.4 ps
 FF       11.2 / 9.6 ps                   10.0 / 7.6 ps
 =======  ==============================  ==============================
 
-The top's figures are read from the clock paths of the top's own sign-off in top-tree-2, the slice's from the
-slice's sign-off in signoff-clean-6 (``core_clk (in)`` in the setup and hold reports of each corner).
+Both are read from the clock paths of each level's own sign-off in signoff-clean-7 (``core_clk (in)`` in the
+setup and hold reports of each corner).
 
 The PHY launches late and captures early. Its launch is taken as a single point, 650 ps after the reference edge,
 at every corner, so the minimum and maximum input delays are equal and sign-off checks hold at the PHY inputs only
 against a launch at 650 ps. The hold requirement at the slice's PHY input registers, counted from the reference
-edge, is derived below from the latest of those registers at SS, from run top-tree-2 (``make check-clock``). At FF
+edge, is derived below from the latest of those registers at SS, from run signoff-clean-7 (``make check-clock``). At FF
 the clock arrives earlier, so the requirement there is smaller and the margin larger.
 
 ================================================================  ========================
 Item                                                              ps
 ================================================================  ========================
-latest PHY input register clock, SS, nominal (top-tree-2)         218.9
+latest PHY input register clock, SS, nominal (signoff-clean-7)    218.9
 with the 5% late derate                                           229.8
 hold uncertainty                                                  10
 hold time of the ``SDFH`` flop at SS                              below 0, counted as 0
@@ -288,7 +289,7 @@ Scan
 
 The block has 32 scan chains, each within one level and one clock domain and each at most 1,000 flops long. Every
 flip-flop outside the reset synchronisers is on a chain. The lengths are those that the scan shift simulation of
-signoff-clean-6 shifted through the top's final netlist (``make check-scan``: every chain shifts its exact length).
+signoff-clean-7 shifted through the top's final netlist (``make check-scan``: every chain shifts its exact length).
 
 ==============================  ===========  ==========  ==========================
 Chains (``scan_in`` and         Level        Clock       Length, flops
@@ -348,7 +349,7 @@ for ``LEVEL`` of ``mll_lane_pair``, ``mll_flit`` and ``mll_top``. Each view is b
 or its constraints, and rebuilt only when the content of its inputs changes. ``views-mll_lane_pair`` and
 ``views-mll_flit`` also write the partition views in ``build/LEVEL/`` that the top is built on, and the hand-off
 folder takes copies of them, so the chip receives the views that the top was closed against. ``make signoff``
-builds them as well. In signoff-clean-6 every view of the three levels was built from that run's final databases.
+builds them as well. In signoff-clean-7 every view of the three levels was built from that run's final databases.
 
 ==========================  ========================================  ==========================================
 File                        Contents and source                       Read back by
@@ -387,8 +388,8 @@ extracts from the same database with the same rules. The constraints source the 
 references with a clock and a fixed latency taken from the mean arrivals in the Clock section above.
 
 Each Liberty view is written in a session that loads only its own corner, because with several corners loaded the
-fast view takes the slow corner's clock-to-output and hides hold misses at the chip. In signoff-clean-6 the flit
-partition's clock-to-output arcs span 127 to 357 ps in its FF view and 215 to 623 ps in its SS view.
+fast view takes the slow corner's clock-to-output and hides hold misses at the chip. In signoff-clean-6 and -7 the
+flit partition's clock-to-output arcs span 127 to 357 ps in its FF view and 215 to 623 ps in its SS view.
 
 The views carry these limits:
 
@@ -405,10 +406,10 @@ The views carry these limits:
 Sign-off status
 ---------------
 
-Run signoff-clean-6 rebuilt every level from a fresh checkout of commit be66e19 with ``make signoff``, which runs
-sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave PASS for
-the slice, PASS for the flit partition and OPEN (28 groups pass, and the goals group is open on its pending row) for the top. Setup is the worst over both modes at SS, TT and
-FF, hold likewise, and the drop is the worse rail.
+Run signoff-clean-7 rebuilt every level from a fresh checkout of commit 35b4f9e with ``make signoff``, which runs
+sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave PASS at all
+three levels. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the drop is the worse rail.
+The release runs of the same checkout also give SIGNOFF PASS at all three levels (runs/release-1.1.rst).
 
 =================  =======  ===========  ===========  ===========  ==========  ===========
 Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   Die, um2
@@ -416,23 +417,23 @@ Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   D
 =================  =======  ===========  ===========  ===========  ==========  ===========
 ``mll_lane_pair``  PASS     +2.4         +2.7         0.34         19.3        3,598
 ``mll_flit``       PASS     +128.5       +9.0         0.40         24.9        10,845
-top                OPEN     +4.1         +6.9         1.33         112.2       66,633
+top                PASS     +20.2        +4.7         1.22         112.6       66,633
 =================  =======  ===========  ===========  ===========  ==========  ===========
 
-The project's own checks pass: flat timing, the clock check, the cell check, the scan shift, the unknown-state
-check and the check of the memories' pins. The flit partition's hold buffers are 7.42% of its cell area against
-8%, and 4.20% over the design. SLVT is 3.9% of the design's cells.
+The project's own checks pass: flat timing, the clock check with the order for hold, the cell check, the scan
+shift, the unknown-state check and the check of the memories' pins. The flit partition's hold buffers are 7.42% of
+its cell area against 8%, and 4.23% over the design. SLVT is 4.7% of the design's cells.
 
 Flat timing across the hierarchy, with every partition copy, extracted parasitics and 5% derates, gives these worst
-slacks (signoff-clean-6, ``make check-flat-timing``).
+slacks (signoff-clean-7, ``make check-flat-timing``).
 
 ================  ==========  ==========
 Mode, corner      Setup, ps   Hold, ps
 ================  ==========  ==========
-func, SS          +14.9       +25.4
-func, FF          +110.7      +8.2
-shift, SS         +833.2      +25.4
-shift, FF         +1374.4     +8.2
+func, SS          +26.6       +25.4
+func, FF          +119.0      +8.1
+shift, SS         +743.4      +25.4
+shift, FF         +1328.3     +8.1
 ================  ==========  ==========
 
 Open items
@@ -447,14 +448,14 @@ The Paonia-MLL specification, section Open points, keeps these points open:
   margins (flit-hold-3, flit-hold-4). It is 7.42% now, so a later change to the partition can take it over 8%.
 * The top's register branch follows the tree builder's levels above its given leaves and moved by up to 6 ps over
   the placements tried. The clock order of the hold plan is checked with a 5 ps margin and kept 15.3 ps in
-  top-tree-2.
+  signoff-clean-7.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps 10.8 um apart, one edge
   stayed over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 clears it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
 * About half of the domain's skew lies inside the slice, between the delay-line registers of the flop bypass and
-  the slice's other registers. The skew is 73.7 ps in top-tree-2, 26.3 ps under the limit.
+  the slice's other registers. The skew is 73.7 ps in signoff-clean-7, 26.3 ps under the limit.
 * The slice keeps +2.4 ps of setup on its PHY output path at SS and +2.7 ps of hold on the same path in scan shift
-  at FF (signoff-clean-6), so the window for the PHY branch of the tree is about 5 ps wide.
+  at FF (signoff-clean-7), so the window for the PHY branch of the tree is about 5 ps wide.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not. Mutants that no short run reaches survive: bit 7 of the flit partition's replay offset stuck at
   0, the round-trip sample index near a phase change, and reset values that a later load overwrites before they

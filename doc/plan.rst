@@ -929,31 +929,32 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* The flit partition's hold buffers are 7.42% of its cell area against 8% (signoff-clean-6). Their share moved
+* The flit partition's hold buffers are 7.42% of its cell area against 8% (signoff-clean-6 and -7). Their share moved
   between 6.0% and 8.9% with small changes of the layout and of the repair margins (flit-hold-3, flit-hold-4), so a
   later change to the partition can take it over the limit again. Nearly all of the need lies behind the controller
   and crossbar input ports, whose budgets arrive before the gated port registers are clocked.
 * The slice's internal registers spread over about 40 ps from its clock pin in flat timing. The delay-line
   registers of the flop bypass, behind their clock gates, arrive latest. The Clock latency budget gives each group
-  its own row, but the spread is about half of the domain's skew of 73.7 ps (top-tree-2), which leaves 26.3 ps
+  its own row, but the spread is about half of the domain's skew of 73.7 ps (signoff-clean-7), which leaves 26.3 ps
   to the 100 ps limit.
 * The top's register branch follows the tree builder's leaves, which switched with a change of placement in
   signoff-clean-6 (runs/top-tree-1.rst). Its leaves' cell and count are now given, and the order for hold is
-  checked with a 5 ps margin (15.3 ps in top-tree-2), but the levels above the leaves are still the builder's, and
+  checked with a 5 ps margin (15.3 ps in signoff-clean-7), but the levels above the leaves are still the builder's, and
   the branch moved by up to 6 ps over the placements tried.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps at 10.8 um, one edge stayed
   over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 was needed to clear it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
-* The PHY output path keeps +2.4 ps of setup in the slice (signoff-clean-6), and the same path sets the slice's
+* The PHY output path keeps +2.4 ps of setup in the slice (signoff-clean-7), and the same path sets the slice's
   hold in scan shift at FF (+2.7 ps), so the window for the PHY branch is about 5 ps wide. The slice's sign-off
   counts the 815 ps output delay from its reference edge, 17.5 ps before the edge at its pin at SS, so flat timing
-  keeps more on that path (+31.7 ps in top-tree-2).
+  keeps more on that path (+31.7 ps in signoff-clean-7).
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not (Protocol models).
 * Mutants that no short run reaches survive in the flit partition and the top: bit 7 of the replay offset stuck
   at 0, the round-trip sample index near a phase change, and reset values that the next link initialisation or a
   register load overwrites before they reach an output (``replay_timeout``, ``nak_pending``, ``expected_seq``;
-  mutants-3, signoff-clean-5).
+  mutants-3, signoff-clean-5; ``decay_timer`` and ``next_seq`` in signoff-clean-7). A test enable of a delay-line
+  clock gate stuck at 1 also survives at the top: it only keeps that gate open, which no bench run observes.
 
 RTL freeze
 ----------

@@ -108,3 +108,7 @@ release-mll_flit-2,2026-12-21,mll_flit,release,128.5,0.0,9.0,0,0,2696.0,18640,be
 signoff-goals-1,2026-12-21,mll_top,signoff-goals,,,,,,,,52a0a06
 top-tree-1,2026-12-21,mll_top,route,10.7,0.0,,0,0,,,2437efa-partial
 top-tree-2,2026-12-21,mll_top,route,20.2,0.0,4.7,0,0,3009.1,,2437efa
+signoff-clean-7,2026-12-21,all,signoff,2.4,0.0,2.7,0,0,,83541,35b4f9e
+release-mll_lane_pair-2,2026-12-21,mll_lane_pair,release,2.4,0.0,2.7,0,0,1417.2,9478,35b4f9e
+release-mll_flit-3,2026-12-21,mll_flit,release,128.5,0.0,9.0,0,0,2696.0,18640,35b4f9e
+release-mll_top-1,2026-12-21,mll_top,release,20.2,0.0,4.7,0,0,3009.1,26989,35b4f9e

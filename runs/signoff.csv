@@ -59,6 +59,7 @@ mll_lane_pair-final,setup_slack_ns,0.002372
 mll_lane_pair-final,synth_cells,7500
 mll_lane_pair-final,timed_endpoints,9236
 mll_lane_pair-final,wire_length_um,58412.6
+mll_top-final,aspect_ratio,2.89395
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_top-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -85,7 +86,7 @@ mll_top-final,exceptions,16
 mll_top-final,hold_slack_ns,0.004697
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
-mll_top-final,power_mw,112.195
+mll_top-final,power_mw,112.636
 mll_top-final,setup_slack_ns,0.020188
 mll_top-final,synth_cells,10281
 mll_top-final,timed_endpoints,15280
