@@ -335,8 +335,11 @@ passed. The layout runs are named as in the run table, and each has its record i
      - runs/route-mll_top.rst described route-mll_top-4 of the first full pass (366.98 x 155.25 um, worst path
        in ``u_lane_timing``), beside a picture of the 3:1 layout.
      - The record describes the run that drew its picture: die, utilisation, overflow, worst setup and hold paths
-       and commit.
-     - signoff-clean-7 (runs/route-mll_top.rst).
+       and commit. The partitions' route records and every level's placement record had the same fault, since
+       their pictures had been redrawn or their runs superseded; each picture is now drawn from signoff-clean-7
+       and its record says so, with that run's figures.
+     - signoff-clean-7 (runs/route-mll_top.rst, route-mll_flit.rst, route-mll_lane_pair.rst and the three
+       place records).
    * - DR-40
      - low
      - doc/integration.rst gave two sets of figures for the PHY inputs: 244 and 406 ps in the table, 241 and

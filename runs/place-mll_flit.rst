@@ -10,6 +10,12 @@ parasitics. The replay SRAMs have a typical view only, so paths through them are
 
 .. image:: place-mll_flit.png
 
+The picture shows the placed flit partition of signoff-clean-7 (commit 35b4f9e; ``4_place.def``, drawn by ``make
+picture-mll_flit``), not a run of this record: die 208.116 x 52.11 um, 54% of the core in cells and memories at
+placement, the placer's routing estimate 1.12 of the target in its fullest 1% of gcells, and at placement a worst
+setup slack of +123.8 ps at SS with ideal clocks (hold is repaired after the tree). The runs below are of the first
+placement, on an earlier netlist.
+
 Results
 -------
 

@@ -9,6 +9,12 @@ ideal clocks and placement parasitics. The regfiles have a typical view only, so
 
 .. image:: place-mll_lane_pair.png
 
+The picture shows the placed slice of signoff-clean-7 (commit 35b4f9e; ``4_place.def``, drawn by ``make
+picture-mll_lane_pair``), not a run of this record: die 101.736 x 35.37 um, 55% of the core in cells and memories at
+placement, the placer's routing estimate 1.05 of the target in its fullest 1% of gcells, and at placement a worst
+setup slack of +58.4 ps at SS with ideal clocks (hold is repaired after the tree). The runs below are of the first
+placement, on an earlier netlist and outline.
+
 Regfile placement
 -----------------
 

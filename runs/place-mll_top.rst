@@ -10,6 +10,12 @@ the partition pins, so the paths inside the partitions are counted only through 
 
 .. image:: place-mll_top.png
 
+The picture shows the placed top of signoff-clean-7 (commit 35b4f9e; ``4_place.def``, drawn by ``make
+picture-mll_top``), not a run of this record: die 439.128 x 151.74 um, 43% of the core in cells and partitions at
+placement, the placer's routing estimate 1.05 of the target in its fullest 1% of gcells, and at placement a worst
+setup slack of +62.8 ps at SS with ideal clocks (hold is repaired after the tree). The grey block east of the flit
+partition is the sequencer's region. The runs below are of the first placement, on the earlier 341 um outline.
+
 Setup repair
 ------------
 

@@ -11,8 +11,13 @@ slack,clocks,electrical,placement,macros,grid,routing`` into ``build/signoff-mll
 
 .. image:: route-mll_flit.png
 
-The picture shows run 6 with its fill, drawn by ``make build/mll_flit/mll_flit_route.png`` from ``final.def``. The
-replay SRAMs stand at the west and east ends.
+The picture shows the flit partition of signoff-clean-7 (commit 35b4f9e, whose final DEF equals that of
+signoff-clean-6) with its fill, drawn by ``make build/mll_flit/mll_flit_route.png`` from ``final.def``. The replay
+SRAMs stand at the west and east ends. That layout has a die of 208.116 x 52.11 um (10,845 um2), 56.7% utilisation
+(``make check-cells``), a global route that ends with no gcell edge short of tracks, no router violation, a worst
+setup path of +128.5 ps at SS (``u_tx.next_seq[0]`` to ``u_tx.replay_active``) and a worst hold path of +9.0 ps at
+FF (``u_rx.r6_payload[245]`` to ``u_rx.ctrl_rx_payload[245]``) in its own sign-off. The runs below are those of the
+first full pass and describe the stages; their figures are not those of the picture.
 
 Clock tree
 ----------

@@ -11,8 +11,13 @@ slack,clocks,electrical,placement,macros,grid,routing`` into ``build/signoff-mll
 
 .. image:: route-mll_lane_pair.png
 
-The picture is drawn by ``make build/mll_lane_pair/mll_lane_pair_route.png`` from ``final.def`` and now shows
-route-mll_lane_pair-9, on the outline of ratio 3. The deskew regfiles stand in the north corners.
+The picture shows the slice of signoff-clean-7 (commit 35b4f9e, whose final DEF equals that of signoff-clean-6),
+drawn by ``make build/mll_lane_pair/mll_lane_pair_route.png`` from ``final.def``, on the outline of ratio 3. The
+deskew regfiles stand in the north corners. That layout has a die of 101.736 x 35.37 um (3,598 um2), 57.4%
+utilisation (``make check-cells``), a global route that ends with no gcell edge short of tracks, no router
+violation, a worst setup path of +2.4 ps at SS (``u_lane_a.tx_inverted_q[2]`` to ``phy_tx_data[2]``) and a worst
+hold path of +2.7 ps at FF in scan shift (``u_lane_b.tx_inverted_q[11]`` to ``phy_tx_data[75]``) in its own
+sign-off. The runs below describe the stages; their figures are not those of the picture.
 
 Clock tree
 ----------
