@@ -28,7 +28,10 @@ partition_view_dir = $(if $(filter placed,$(PARTITION_VIEW)),build/$1/placed,bui
 TOP_BLOCK_LEFS := $(foreach p,$(LAYOUT_PARTITIONS),$(call partition_view_dir,$p)/$p.lef)
 TOP_BLOCK_LIBS := $(foreach p,$(LAYOUT_PARTITIONS),$(call partition_view_dir,$p)/$p_ss.lib)
 
-layout_env = LEVEL=$1 BUILD_DIR=build/$1 NETLIST=$(NETLIST_$1) SDC=$(SDC_$1) \
+SPARES ?= doc/spares.csv
+SPARE_CELLS ?= doc/spare_cells.csv
+
+layout_env = LEVEL=$1 BUILD_DIR=build/$1 NETLIST=$(NETLIST_$1) SDC=$(SDC_$1) SPARES=$(SPARES) SPARE_CELLS=$(SPARE_CELLS) \
   $(if $(filter mll_top,$1),BLOCK_LEFS="$(TOP_BLOCK_LEFS)" BLOCK_LIBS="$(TOP_BLOCK_LIBS)")
 
 # Content stamps: a stage reruns when the sha256 of its inputs changes, not
@@ -54,6 +57,7 @@ previous_2_pdn = build/$1/1_floorplan.odb
 previous_3_scan = build/$1/2_pdn.odb
 previous_4_place = build/$1/3_scan.odb
 inputs_1_floorplan = $(NETLIST_$1)
+inputs_4_place = $(SPARES) $(SPARE_CELLS)
 block_views = $(if $(filter mll_top,$1),$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS))
 
 define layout_stage

@@ -312,13 +312,13 @@ proc reorder_chains_by_leaf {} {
     dict set lengths [$bterm getName] [llength $members]
   }
 
-  # repeaters left driving nothing
+  # repeaters left driving nothing, spares aside
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![is_repeater $inst]} {
+      if {![is_repeater $inst] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

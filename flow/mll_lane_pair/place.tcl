@@ -15,9 +15,14 @@ foreach {clock bits} $scan_chains {
   scan_stitch $clock $bits $scan_max_length
 }
 
+# spare groups, on no scan chain
+source $flow_dir/common/spares.tcl
+insert_spares $design $::env(SPARES) $::env(SPARE_CELLS)
+
 estimate_parasitics -placement
 repair_design_all_nets
 detailed_placement
+fix_spares
 estimate_parasitics -placement
 
 # setup repair for paths that placement alone leaves long
