@@ -46,9 +46,10 @@ FLAT_MODES ?= func shift
 flat_env = PARASITICS=$(any_estimate) BUDGET=$(CLOCK_BUDGET) ORDER=$(CLOCK_ORDER) \
   $(foreach l,$(CHECK_LEVELS),NETLIST_$l=$(call check_netlist,$l) SPEF_$l=$(call check_spef,$l))
 
-.PHONY: checks check-estimate check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins
+.PHONY: checks check-estimate check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins \
+  check-spares
 
-checks: check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins
+checks: check-flat-timing check-clock check-cells check-scan check-xprop check-nested-pins check-spares
 
 # netlist and estimated parasitics of each level, from its DEF
 check-estimate:
@@ -101,6 +102,18 @@ check-cells:
 	  $(foreach l,$(TOP_BLOCK_LEFS),--block-lef $l) \
 	  $(foreach l,$(CHECK_LEVELS),--def $l=build/$l/$(LAYOUT_$l).def) $(foreach d,$(CELLS_DEFS),--def $d) \
 	  && echo "PASS check-cells ($(stage_label))" || { echo "FAIL check-cells ($(stage_label))"; exit 1; }
+
+# spare groups of every level against their plan
+SPARES_PLAN ?= doc/spares.csv
+SPARE_CELLS ?= doc/spare_cells.csv
+SPARES_LEVELS ?= $(CHECK_LEVELS)
+SPARES_DEFS ?=
+spares_label = $(if $(SPARES_DEFS),$(SPARES_DEFS),$(stage_label))
+check-spares:
+	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_spares.py --plan $(SPARES_PLAN) --cells $(SPARE_CELLS) \
+	  --platform $(FLOW_HOME)/platforms/asap7 $(foreach l,$(TOP_BLOCK_LEFS),--block-lef $l) \
+	  $(foreach l,$(SPARES_LEVELS),--def $l=build/$l/$(LAYOUT_$l).def) $(foreach d,$(SPARES_DEFS),--def $d) \
+	  && echo "PASS check-spares ($(spares_label))" || { echo "FAIL check-spares ($(spares_label))"; exit 1; }
 
 # scan shift through every chain, with the kit's cell models
 SCAN_EDIT ?=

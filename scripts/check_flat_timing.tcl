@@ -44,13 +44,23 @@ if {$unannotated != 0} {
   puts "PASS $session parasitics: every loaded net carries them"
 }
 
-# a register without a clock would be left out of both figures
+# A register without a clock would be left out of both figures. Spare
+# flip-flops whose clock the plan ties are the only exception.
 set registers [all_registers -clock_pins]
 set unclocked 0
+set tied_spares 0
 foreach pin $registers {
   if {[llength [get_property $pin clocks]] == 0} {
-    incr unclocked
+    if {[regexp {(^|/)spare[0-9][0-9]_(flop|dff)_[0-9]+/CLK$} [get_full_name $pin]]
+        && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr tied_spares
+    } else {
+      incr unclocked
+    }
   }
+}
+if {$tied_spares > 0} {
+  puts "NOTE $session: $tied_spares spare flip-flops with a tied clock left out"
 }
 if {$unclocked > 0 || [llength $registers] == 0} {
   incr failed

@@ -16,6 +16,7 @@ PARTITIONS = ("mll_lane_pair", "mll_flit")
 TOP_COPIES = {"u_lane_pair0": ("mll_lane_pair", 0), "u_lane_pair1": ("mll_lane_pair", 4),
               "u_lane_pair2": ("mll_lane_pair", 8), "u_lane_pair3": ("mll_lane_pair", 12),
               "u_flit": ("mll_flit", 16)}
+SPARE_FLOP = re.compile(r"spare\d\d_flop_\d+")
 CHAIN_LINE = re.compile(r"^scan chain (\d+) on (\w+) from the \w+ edge: (\d+) flops$")
 EXTRA_CYCLES = 48
 HALF_PERIOD_NS = 5
@@ -103,7 +104,9 @@ def trace_level(level, modules, partition_chains):
         except CheckError as error:
             faults.append(str(error))
 
-    own = {name for name, (cell, _) in module.instances.items() if cell.startswith("SDF")}
+    # spare flops stay off the chains until a metal change uses them
+    own = {name for name, (cell, _) in module.instances.items()
+           if cell.startswith("SDF") and not SPARE_FLOP.fullmatch(name)}
     chained = {flop for _, _, flops in chains.values() for flop in flops}
     missing = own - chained
     if missing and not faults:
