@@ -215,12 +215,24 @@ MACRO_LEFS_mll_top := $(TOP_BLOCK_LEFS)
 MACRO_GDS_mll_top := $(foreach p,$(LAYOUT_PARTITIONS),build/$p/final.gds)
 $(eval $(call layout_finish,mll_top))
 
-build/mll_top/mll_top_route.png: build/mll_top/final.def
-	LEVEL=mll_top DEF=build/mll_top/final.def WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) PICTURE=build/mll_top/mll_top_route_full.png \
-	  BLOCK_LEFS="$(TOP_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
-	  > build/mll_top/picture_route.log 2>&1 || (tail -20 build/mll_top/picture_route.log; exit 1)
-	$(CONVERT) build/mll_top/mll_top_route_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@
+# Route pictures of the top, drawn with KLayout from the final DEF: the whole
+# die, and four panels of one stretch of the crossbar band. The memories are
+# found in the partitions' own DEFs, since the top knows the partitions only
+# by their abstracts. Both are drawn large and reduced, so that a cell under
+# a pixel still shows as shading.
+BAND_PICTURE_WIDTH ?= 1200
+TOP_PICTURE_VIEWS := $(KIT_LEFS) $(TOP_BLOCK_LEFS) $(MACRO_LEFS_mll_flit) $(MACRO_LEFS_mll_lane_pair) \
+  $(foreach p,$(LAYOUT_PARTITIONS),build/$p/final.def)
+
+build/mll_top/mll_top_route.png build/mll_top/mll_top_band.png &: build/mll_top/final.def $(TOP_PICTURE_VIEWS) \
+  flow/common/picture_top.py
+	WIDTH=$$(( 4 * $(PICTURE_WIDTH) )) BAND_WIDTH=$$(( 2 * $(BAND_PICTURE_WIDTH) )) CONVERT=$(CONVERT) \
+	  $(PYTHON_EXE) flow/common/picture_top.py build/mll_top/final.def build/mll_top/mll_top_route_full.png \
+	  build/mll_top/mll_top_band_full.png $(TOP_PICTURE_VIEWS) > build/mll_top/picture_route.log 2>&1 \
+	  || (tail -20 build/mll_top/picture_route.log; exit 1)
+	$(CONVERT) build/mll_top/mll_top_route_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:build/mll_top/mll_top_route.png
+	$(CONVERT) build/mll_top/mll_top_band_full.png -resize $(BAND_PICTURE_WIDTH)x -colors 64 PNG8:build/mll_top/mll_top_band.png
 
 .PHONY: gds-mll_top picture-route-mll_top
 gds-mll_top: build/mll_top/final.gds build/mll_top/final.v
-picture-route-mll_top: build/mll_top/mll_top_route.png
+picture-route-mll_top: build/mll_top/mll_top_route.png build/mll_top/mll_top_band.png
