@@ -111,7 +111,7 @@ SPARES_DEFS ?=
 spares_label = $(if $(SPARES_DEFS),$(SPARES_DEFS),$(stage_label))
 check-spares:
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_spares.py --plan $(SPARES_PLAN) --cells $(SPARE_CELLS) \
-	  --platform $(FLOW_HOME)/platforms/asap7 $(foreach l,$(TOP_BLOCK_LEFS),--block-lef $l) \
+	  --platform $(FLOW_HOME)/platforms/asap7 $(if $(filter mll_top,$(SPARES_LEVELS)),$(foreach l,$(TOP_BLOCK_LEFS),--block-lef $l)) \
 	  $(foreach l,$(SPARES_LEVELS),--def $l=build/$l/$(LAYOUT_$l).def) $(foreach d,$(SPARES_DEFS),--def $d) \
 	  && echo "PASS check-spares ($(spares_label))" || { echo "FAIL check-spares ($(spares_label))"; exit 1; }
 

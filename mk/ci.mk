@@ -5,7 +5,7 @@ CI_LEVEL := mll_flit
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
-CI_STEPS := bench early-mll_top early-mll_lane_pair place layout equiv early-mll_flit floorplan
+CI_STEPS := bench early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -35,6 +35,10 @@ ci-place:
 # endpoints and constraints that match nothing fail the early step below
 ci-layout: ci-place
 	$(SIGNOFF) run signoff/$(CI_LEVEL).toml --only placement,macros,grid -D layout=4_place --out build/ci/signoff-layout
+
+# spare groups of the placed partition against their plan
+ci-spares: ci-place
+	$(MAKE) --no-print-directory check-spares LAYOUT=4_place SPARES_LEVELS=$(CI_LEVEL)
 
 # placed netlist against the RTL, scan held off
 ci-equiv: ci-place
