@@ -47,6 +47,8 @@ module far_end
   // one-shot requests
   bit retrain_request = 0;
   bit fail_next_training = 0;
+  bit stale_active_marker = 0;
+  bit done_copies = 0;
   int insert_bad_flits = 0;
   logic [511:0] bad_flit_pattern = '0;
 
@@ -896,7 +898,21 @@ module far_end
           tx_second_half = 0;
         end
       end else if (!gave_up) begin
-        if (tx_slot == 0) begin
+        // in place of its ACTIVE marker, a marker of an abandoned training with phase CHECK and echo 1
+        if (tx_slot == 0 && active_marker_pending && stale_active_marker) begin
+          stale_active_marker = 0;
+          for (int l = 0; l < LANES; l++)
+            out_data[64*l +: 64] = make_marker(tx_marker_count, 3'(l), init_flag, PHASE_CHECK, 8'd0, 8'd1);
+          note("stale CHECK marker with echo 1 in place of the ACTIVE marker");
+          start_training(6);
+          tx_prbs = '1;
+        // two cycles after each MASK or DONE marker a copy with phase DONE, and the filler starts again
+        end else if (tx_slot == 2 && done_copies && (phase == PHASE_MASK || phase == PHASE_DONE)) begin
+          for (int l = 0; l < LANES; l++)
+            out_data[64*l +: 64] = make_marker(8'(tx_marker_count - 8'd1), 3'(l), init_flag, PHASE_DONE, good_mask,
+                                               echo_count);
+          tx_prbs = '1;
+        end else if (tx_slot == 0) begin
           sent_time[tx_marker_count] = cycle;
           for (int l = 0; l < LANES; l++)
             out_data[64*l +: 64] = make_marker(tx_marker_count, 3'(l), init_flag, phase,

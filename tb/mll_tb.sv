@@ -380,7 +380,19 @@ module mll_tb;
   int round_trip_samples = 0;
   int round_trip_lane = 0;
   logic [7:0] far_previous_echo = '0;
+  longint far_marker_cycle = -1000;
   logic [63:0] rx_previous [LANES];
+
+  // A near marker with echo 0 shows that no far marker has been received in the training, so the
+  // far markers before it were not received and none of them is the previous one. A far marker
+  // that arrived less than ECHO_SETTLE cycles before it may not show in it yet.
+  localparam int ECHO_SETTLE = 16;
+
+  // the sample of a far marker with echo 1, then one cycle taken off the up channel
+  bit early_watch = 0;
+  int early_sample = -1;
+  int later_sample = -1;
+  longint shorten_at = -1;
 
   initial void'($value$plusargs("verbose=%d", verbose));
 
@@ -405,6 +417,8 @@ module mll_tb;
             near_sent_cycle[c] = -1;
         end else if (word[46:44] < near_phase)
           fail($sformatf("near marker phase fell from %0d to %0d within a training", near_phase, word[46:44]));
+        if (word[62:55] == 8'd0 && cycle - far_marker_cycle >= ECHO_SETTLE)
+          far_previous_echo = '0;
         near_phase = word[46:44];
         near_count = word[39:32];
         near_sent_cycle[word[39:32]] = cycle;
@@ -436,13 +450,26 @@ module mll_tb;
         round_trip_samples++;
         if (sample > near_round_trip)
           near_round_trip = sample;
+        if (early_watch && early_sample >= 0 && sample > later_sample)
+          later_sample = sample;
+        if (early_watch && early_sample < 0 && echo == 8'd1) begin
+          early_sample = sample;
+          shorten_at = cycle + MARKER_PERIOD - 2;
+        end
         if (verbose)
           note($sformatf("round trip sample %0d on lane %0d, echo %0d, near count %0d", sample,
                          round_trip_lane, echo, near_count));
       end
       far_previous_echo = echo;
+      far_marker_cycle = cycle;
     end
   end
+
+  // The up channel loses one word as the next far marker is due, the last filler word before it,
+  // which the lane test skips. Every later sample is then one cycle shorter.
+  always @(negedge core_clk)
+    if (cycle == shorten_at)
+      up.flight = up.flight - 1;
 
   // outputs are never unknown once each domain has been reset
 
@@ -525,6 +552,33 @@ module mll_tb;
     if (!core_in_reset && ctrl_link_up === 1'b1)
       awaiting_link = 0;
     link_up_before = ctrl_link_up === 1'b1;
+  end
+
+  // After a core reset the first flit carries ack 255 and no nak, unless a far payload was delivered
+  // before it (specification, State after initialisation). Its header is on the lowest enabled lane in
+  // the cycle after the ACTIVE marker, at either width.
+  bit first_flit_due = 0;
+  bit first_flit_next = 0;
+  int first_flits_checked = 0;
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    word = phy_tx_data[64*lowest_set_lane(phy_lane_enable) +: 64];
+    if (core_in_reset) begin
+      first_flit_due = 1;
+      first_flit_next = 0;
+    end else if (first_flit_due && core_checked) begin
+      if (ctrl_rx_valid === 1'b1)
+        first_flit_due = 0;
+      else if (first_flit_next) begin
+        first_flit_due = 0;
+        first_flits_checked++;
+        if (word[23:16] !== 8'hFF || word[2] !== 1'b0)
+          fail($sformatf("first flit after a core reset carries ack %0d and nak %b, expected 255 and 0",
+                         word[23:16], word[2]));
+      end else if (phy_lane_enable !== 8'd0 && word[31:0] == MARKER_SYNC && word[46:44] == PHASE_ACTIVE)
+        first_flit_next = 1;
+    end
   end
 
   // a lane outside the lane set carries zeros from the cycle after the ACTIVE marker until the
@@ -879,6 +933,54 @@ module mll_tb;
             freed_far_active = cycle;
           break;
         end
+  end
+
+  // the near end's entry to ACTIVE, from the pins. It enters on a far marker with phase DONE or ACTIVE,
+  // 4 edges after its PHY input samples the marker's last bit on the lane listened to, and decides its
+  // ACTIVE marker in the first slot after the entry, 4 edges before the PHY samples it. Far markers come
+  // 64 cycles apart, so exactly one of them acts in the 64 edges before that decision.
+  longint far_late_markers [$];
+  longint near_active_entry = -1;
+  int entry_restarts_seen = 0;
+  logic [63:0] entry_rx_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    logic [127:0] window;
+    longint decided;
+    int lane;
+    int found;
+    if (near_restarts != entry_restarts_seen) begin
+      entry_restarts_seen = near_restarts;
+      far_late_markers.delete();
+      near_active_entry = -1;
+    end
+    lane = latest_up_lane(phy_lane_enable);
+    window = {phy_rx_data[64*lane +: 64], entry_rx_previous[lane]};
+    for (int l = 0; l < LANES; l++)
+      entry_rx_previous[l] = phy_rx_data[64*l +: 64];
+    for (int o = 0; o < 64; o++)
+      if (window[95 - o -: 32] == MARKER_SYNC) begin
+        if (window[110 - o -: 3] inside {PHASE_DONE, PHASE_ACTIVE})
+          far_late_markers.push_back(cycle);
+        break;
+      end
+    lane = lowest_set_lane(phy_lane_enable);
+    word = phy_tx_data[64*lane +: 64];
+    if (core_checked && near_active_entry == -1 && phy_lane_enable[lane] === 1'b1 && word[31:0] == MARKER_SYNC
+        && word[46:44] == PHASE_ACTIVE) begin
+      decided = cycle - MARKER_OUT_EDGES;
+      found = 0;
+      foreach (far_late_markers[i])
+        if (far_late_markers[i] + MARKER_IN_EDGES >= decided - 64 && far_late_markers[i] + MARKER_IN_EDGES < decided) begin
+          near_active_entry = far_late_markers[i] + MARKER_IN_EDGES;
+          found++;
+        end
+      if (found != 1)
+        near_active_entry = -2;
+      if (verbose)
+        note($sformatf("near ACTIVE marker decided at edge %0d, entry to ACTIVE at %0d", decided, near_active_entry));
+    end
   end
 
   always @(posedge core_clk) begin
@@ -1330,6 +1432,30 @@ module mll_tb;
     drain();
   endtask
 
+  // a restart at either of the last two edges before the level returns to 0
+  localparam int KEEP_CYCLES = FALLBACK_CLEAR_CYCLES - 2;
+
+  // lane status low for 8 cycles from edge first, or from the next edge, and the restart it causes
+  task automatic lane_status_drop(int lane, longint first, output longint dropped, output longint restarted);
+    int restarts;
+    restarts = near_restarts;
+    @(negedge core_clk);
+    while (cycle < first)
+      @(negedge core_clk);
+    dropped = cycle;
+    phy_rx_lane_ok[lane] = 0;
+    repeat (8) @(negedge core_clk);
+    phy_rx_lane_ok[lane] = 1;
+    while (near_restarts == restarts) begin
+      @(posedge core_clk);
+      if (cycle - dropped > 200) begin
+        fail($sformatf("no restart within 200 cycles of the drop of lane %0d status", lane));
+        finish_run();
+      end
+    end
+    restarted = near_restart;
+  endtask
+
   // corrupted flits both ways, lost naks, bad flits and a replay failure
   task automatic run_crc_replay();
     int naks;
@@ -1341,6 +1467,10 @@ module mll_tb;
     int unsigned lost_index;
     logic [7:0] lost_seq;
     longint lost_cycle;
+    longint dropped;
+    longint restarted;
+    longint entry;
+    int status_latency;
     logic [31:0] data;
     start_up(8'h00, 32'h1, 32'd300);
     wait_link(6000, "first training");
@@ -1531,6 +1661,29 @@ module mll_tb;
     down.corrupt_mode = down.CORRUPT_OFF;
     wait_retrain(6000, "retrain to lanes 0 to 3");
     check_status(8'h0F, 1, 1);
+
+    // A restart after 65,534 cycles in ACTIVE keeps the level. The specification gives no latency
+    // from phy_rx_lane_ok to the restart, so a first drop measures it, and the second is timed
+    // from the entry to ACTIVE of the training that the first one started.
+    lane_status_drop(0, 0, dropped, restarted);
+    status_latency = int'(restarted - dropped);
+    wait_retrain(6000, "retrain after a drop of lane 0 at level 1");
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 1);
+    entry = near_active_entry;
+    if (entry < 0)
+      fail("the entry to ACTIVE is not known from the markers at the pins");
+    else begin
+      lane_status_drop(0, entry + KEEP_CYCLES - status_latency, dropped, restarted);
+      note($sformatf("lane 0 status dropped at edge %0d, %0d edges before the restart at %0d, %0d cycles after the entry to ACTIVE at %0d",
+                     dropped, status_latency, restarted, restarted - entry, entry));
+      if (restarted - entry < KEEP_CYCLES || restarted - entry >= FALLBACK_CLEAR_CYCLES)
+        fail($sformatf("restart %0d cycles after the entry to ACTIVE, outside %0d to %0d", restarted - entry,
+                       KEEP_CYCLES, FALLBACK_CLEAR_CYCLES - 1));
+      wait_retrain(6000, "retrain just before the level returns to 0");
+      expect_lanes(8'h0F, 1);
+      check_status(8'h0F, 1, 1);
+    end
     wait_cycles(FALLBACK_CLEAR_CYCLES + 200);
     check_status(8'h0F, 1, 0);
     trainings = near_trainings;
@@ -1672,30 +1825,50 @@ module mll_tb;
 
   // core reset alone at several phases, with the far end running on
   task automatic run_core_reset();
-    real phase_fraction [3] = '{0.2, 0.5, 0.85};
+    real phase_fraction [4] = '{0.2, 0.5, 0.85, 0.5};
+    // The fourth reset is held longer, because with 15 cycles its restart from IDLE falls just after a
+    // marker slot, and the marker decided in IDLE then reaches the newly enabled lanes with count 1.
+    int hold_cycles [4] = '{12, 13, 14, 20};
     int inits;
     int trainings_at_reset;
+    longint reset_edge;
     logic [31:0] data;
     bit error;
     start_up();
     wait_link(6000, "first training");
     far_init_expected = 0;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       to_far_on = 1;
       from_far_on = 1;
       wait_cycles(400 + 53 * round);
       inits = far.link_inits;
 
-      // the far end abandons the first training after the last reset
+      // the far end abandons the first training after the third reset
       if (round == 2)
         far.fail_next_training = 1;
+
+      // After the fourth, a DONE marker follows each far MASK or DONE marker by two cycles, so this end
+      // enters ACTIVE one cycle after DONE, before its initialisation has cleared the header state.
+      far.done_copies = round == 3;
       if (round == 1) begin
         apb_write(REG_CREDIT_INIT, 32'd24);
         far.drain_interval = 3;
       end else
         far.drain_interval = 1;
-      @(posedge core_clk);
-      #(period_ns * phase_fraction[round]);
+      // The fourth reset acts at the edge that checks a corrupted far flit, S + 3 = P + 6 with P the
+      // edge at which the PHY samples it, so that the reset meets a nak request.
+      if (round == 3) begin
+        up.corrupt_mode = up.CORRUPT_PAYLOADS;
+        up.corrupt_count = 1;
+        wait (up.corrupt_mode == up.CORRUPT_OFF);
+        reset_edge = cycle + flight_up(up.header_lane) + CHECK_DELAY - (RESET_ENTRY_EDGES - 1);
+        @(negedge core_clk);
+        while (cycle < reset_edge)
+          @(negedge core_clk);
+      end else begin
+        @(posedge core_clk);
+        #(period_ns * phase_fraction[round]);
+      end
       to_far.mark_all_droppable();
       from_far.mark_all_droppable();
       dut_accepts_droppable = 1;
@@ -1706,9 +1879,9 @@ module mll_tb;
       trainings_at_reset = near_trainings;
       note($sformatf("core reset asserted at %0.2f of the cycle%s", phase_fraction[round],
                      round == 0 ? ", synchronisers bypassed" : ""));
-      wait_cycles(12 + round);
+      wait_cycles(hold_cycles[round]);
       @(posedge core_clk);
-      #(period_ns * phase_fraction[2 - round]);
+      #(period_ns * phase_fraction[3 - round]);
       core_rst_n = 1;
       wait_cycles(4);
       scan_mode = 0;
@@ -1720,7 +1893,12 @@ module mll_tb;
         fail("core register read with pslverr did not return 0");
       if (!error && data[0])
         fail("STATUS shows the link up right after a core reset");
-      wait_link(round == 2 ? 16000 : 6000, "training after core reset");
+      // that training fails, since this end sends no DONE marker, and the next one has no copies
+      if (round == 3) begin
+        wait (!first_flit_due);
+        far.done_copies = 0;
+      end
+      wait_link(round >= 2 ? 16000 : 6000, "training after core reset");
       if (far.link_inits == inits)
         fail("far end did not initialise its link state after the core reset");
       far_init_expected = 0;
@@ -1730,6 +1908,8 @@ module mll_tb;
                        far.first_far_credit, regs.credit_init));
       check_counters_clear(near_trainings - trainings_at_reset - 1);
     end
+    if (first_flits_checked < 5)
+      fail($sformatf("%0d first flits after a core reset checked, expected 5", first_flits_checked));
     drain();
   endtask
 
@@ -2112,6 +2292,34 @@ module mll_tb;
     drain();
   endtask
 
+  function automatic bit near_restarted_at(longint restart);
+    foreach (near_restart_log[i])
+      if (near_restart_log[i] == restart)
+        return 1;
+    return 0;
+  endfunction
+
+  // a far marker with phase CHECK and echo 1 on the lane listened to
+  bit stale_watch = 0;
+  longint stale_arrival = -1;
+  logic [63:0] stale_rx_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [127:0] window;
+    int lane;
+    lane = latest_up_lane(phy_lane_enable);
+    window = {phy_rx_data[64*lane +: 64], stale_rx_previous[lane]};
+    for (int l = 0; l < LANES; l++)
+      stale_rx_previous[l] = phy_rx_data[64*l +: 64];
+    if (stale_watch && stale_arrival < 0)
+      for (int o = 0; o < 64; o++)
+        if (window[95 - o -: 32] == MARKER_SYNC) begin
+          if (window[110 - o -: 3] == PHASE_CHECK && window[126 - o -: 8] == 8'd1)
+            stale_arrival = cycle;
+          break;
+        end
+  end
+
   // retrains from either end while the other is idle, and a far end short of credit
   task automatic run_far_retrain();
     int long_up_flights [4] = '{35, 55, 85, 105};
@@ -2202,6 +2410,59 @@ module mll_tb;
       fail("ctrl_link_up high with the restart held in IDLE by CTRL.link_enable");
     apb_write(REG_CTRL, 32'h1);
     wait_retrain(10000, "training once CTRL.link_enable is set again");
+    wait_cycles(300);
+
+    // The far end abandons a training in place of its ACTIVE marker and leaves a marker with phase
+    // CHECK and echo 1 on the lane listened to. The near end restarts on it, 4 edges after the marker's
+    // last bit, and its next round trip holds only samples of far markers that arrive in that training.
+    stale_arrival = -1;
+    stale_watch = 1;
+    far.stale_active_marker = 1;
+    far.retrain_request = 1;
+    wait_retrain(8000, "retrain after a stale far marker");
+    stale_watch = 0;
+    if (far.stale_active_marker)
+      fail("the far end never came to send its ACTIVE marker");
+    else if (stale_arrival < 0)
+      fail("the stale far marker never reached the lane listened to");
+    else if (!near_restarted_at(stale_arrival + MARKER_IN_EDGES))
+      fail($sformatf("the near end did not restart 4 edges after the stale far marker at %0d", stale_arrival));
+    else
+      note($sformatf("stale far marker at edge %0d, near end restarted at %0d", stale_arrival,
+                     stale_arrival + MARKER_IN_EDGES));
+    wait_cycles(300);
+
+    // The far end abandons a training in DONE while the sync field of up lane 0, the lane listened
+    // to, is stuck, so the near end stays in DONE and the far end trains again on its DONE markers.
+    // Once lane 0 is clean the near end restarts on a far CHECK marker. The far end keeps its lock and
+    // echoes the near end's first marker, which the long down channel delays until the near end is
+    // in CHECK with three markers sent, and that sample must be the largest of the training.
+    up.flight = 20;
+    down.flight = 100;
+    retrain_both();
+    wait_retrain(6000, "retrain with 20 cycles of flight up and 100 down");
+    wait_cycles(300);
+    far.fail_next_training = 1;
+    far.retrain_request = 1;
+    wait_cycles(2);
+    wait (far.phase == PHASE_DONE);
+    up.stuck_mask[0] = 64'h2;
+    up.stuck_value[0] = 64'h2;
+    wait (far.fail_next_training == 0);
+    wait_cycles(2);
+    wait (far.phase == PHASE_CHECK);
+    wait_cycles(100);
+    up.stuck_mask[0] = '0;
+    early_sample = -1;
+    later_sample = -1;
+    early_watch = 1;
+    wait_retrain(9000, "retrain after a far end abandoned its training");
+    early_watch = 0;
+    if (early_sample < 0 || later_sample < 0 || early_sample <= later_sample)
+      fail($sformatf("round trip sample of the far marker with echo 1 is %0d, the largest after it %0d", early_sample,
+                     later_sample));
+    else
+      note($sformatf("round trip sample %0d with echo 1, later samples at most %0d", early_sample, later_sample));
     wait_cycles(300);
 
     // long channels and moved far marker slots, so that the echo lags one to three markers
@@ -2458,7 +2719,7 @@ module mll_tb;
     case (test_name)
       "workload": run_workload();
       "crc_replay": begin
-        watchdog_cycles = 120000;
+        watchdog_cycles = 200000;
         run_crc_replay();
       end
       "ack_refresh": run_ack_refresh();
