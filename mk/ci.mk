@@ -5,7 +5,7 @@ CI_LEVEL := mll_flit
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
-CI_STEPS := bench early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit floorplan
+CI_STEPS := bench prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -27,6 +27,11 @@ ci:
 # testbench on the RTL
 ci-bench:
 	$(SIGNOFF) run signoff/mll_top.toml --only $(CI_BENCH_CHECKS) --out build/ci/signoff-bench
+
+# the replay offset's bound, and the wrong bit that must fail
+ci-prove:
+	$(MAKE) --no-print-directory prove
+	! $(MAKE) --no-print-directory prove PROVE_TASK=wrong_bit
 
 ci-place:
 	$(MAKE) --no-print-directory place-$(CI_LEVEL)
