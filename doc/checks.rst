@@ -4,10 +4,10 @@ Project checks
 Paonia-MLL is signed off level by level. Sign-off times each level alone, reads a partition at the top through its
 timing view, and counts utilisation over the bounding box and clock figures over one level's registers. The
 project's own checks measure the design as a whole: flat timing across the hierarchy, the ``core_clk`` tree from
-the top pin to every sink, utilisation, Vt mix and hold buffers of every level, the scan chains and the state of the
-control outputs after reset. Each check is a make target in ``mk/checks.mk`` and a script in ``scripts/``. It prints
-a PASS or FAIL line for each item and a last line for the whole check, and exits non-zero on a miss. A missing input
-file, a report line that is not understood, a crash or a time-out fails the check.
+the top pin to every sink, utilisation, Vt mix and hold buffers of every level, the scan chains, the state of the
+control outputs after reset and the spare cells. Each check is a make target in ``mk/checks.mk`` and a script in
+``scripts/``. It prints a PASS or FAIL line for each item and a last line for the whole check, and exits non-zero on
+a miss. A missing input file, a report line that is not understood, a crash or a time-out fails the check.
 
 =====================  ===============================  ===================================================
 Target                 Script                           Limits, as the specification names them
@@ -23,9 +23,11 @@ Target                 Script                           Limits, as the specifica
 ``check-xprop``        ``check_xprop.py``               no control output unknown after reset
 ``check-nested-pins``  ``check_nested_pins.py``         every M4.W.3 marker of the top's sign-off lies on a
                                                         pin of a memory that has no layout
+``check-spares``       ``check_spares.py``              every planned spare group placed, tied, unloaded and
+                                                        within its planned reach
 =====================  ===============================  ===================================================
 
-``make -k checks`` runs all six. Build products go to ``build/checks/``.
+``make -k checks`` runs all seven. Build products go to ``build/checks/``.
 
 Inputs
 ------
@@ -137,6 +139,51 @@ hold buffers    area of the instances named ``hold*``, the names that ``repair_t
 Each figure is given for every level and, with each partition counted once for every copy, for the whole design.
 The limits apply to both.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells for metal-only fixes. The plan sets them in two tables:
+``doc/spares.csv`` gives each group's level, two-digit number, centre in die coordinates, clock domain and
+whether its flip-flops hang on that domain's tree or are tied (``Flop clock``), and
+``doc/spare_cells.csv`` gives the kinds of cell in every group of a level, their library cell, how many a group
+holds and their reach. A spare is named ``spareGG_KIND_i`` at the top of its level (``spare03_nand2_1``,
+``spare12_flop_0``), with ``i`` counted from 0 within the group and kind. Any other ``spare*`` name fails.
+
+``check-spares`` reads the DEF of each level as ``check-cells`` does (``LAYOUT`` and ``LAYOUT_LEVEL`` select the
+stage) with the LEF of the kit's cells, the memories and the partitions' abstracts. It judges these items:
+
+==============  ================================================================================================
+Item            Rule
+==============  ================================================================================================
+groups          every planned group holds every kind in its planned count and cell, each cell within 15 um of
+                the group's centre. A ``spare*`` instance that the plan does not name fails, as does a level
+                with no group planned.
+tied inputs     every input pin of a spare other than the ``CLK`` of a flip-flop on the tree is on a net driven by
+                a tie cell of its own group (``L`` of ``TIELOx1``, ``H`` of ``TIEHIx1``). The clock gate's
+                ``CLK`` is tied like any other input, as are the ``CLK`` pins of a group whose flip-flops are
+                planned tied.
+clock pins      the ``CLK`` pin of each ``flop`` and ``dff`` spare of a group on the tree is traced back through
+                buffers, inverters
+                (``BUF*``, ``INV*``, ``CKINV*``, ``HB*``) and clock gates (``ICG*``, ``GCLK`` to ``CLK``)
+                to the clock port that its group names
+free outputs    no spare output is loaded. It is unconnected, or on a net with no other pin and no port.
+                A tie cell loads only spare inputs of its own group.
+reach           for each kind other than the tie cells, the distance from every standard cell of the level to
+                the nearest spare of that kind is at most the kind's reach. Fill, decap and tap cells, the
+                spares themselves, memories and partitions are left out.
+==============  ================================================================================================
+
+Distances are straight lines between cell centres. The 15 um allow for legalisation, which moves the cells of a
+group off the three short rows in which the placement script sets them. For each level the check prints the
+largest distance for each kind and the cell where it occurs, then one summary line with the groups and cells
+found, their area and its share of the standard-cell area as ``check-cells`` counts it (fill, decap and tap cells
+left out, spares included), and the largest reach against its limit.
+
+The check judges the plan alone. Timing, connectivity in general, placement legality and DRC of the spares are
+left to sign-off. ``SPARES_PLAN``, ``SPARE_CELLS``, ``SPARES_LEVELS`` and ``SPARES_DEFS`` (``LEVEL=FILE``, as
+``CELLS_DEFS``) name other inputs. On the top's routed DEF (1.2 million components) the check took 3.3 s to 3.7 s
+in run checks-spares-1.
+
 Scan chains
 -----------
 
@@ -184,10 +231,13 @@ Run               Stimulus
                   that grants 130 credits too many at full rate, against which the near end must keep the
                   payload it holds and send none
 ``crc_replay``    corrupted flits both ways, lost naks, bad flits, replay failures through fallback levels 1
-                  to 3 and the give-up, and the level's return to 0 after 65,536 cycles
+                  to 3 and the give-up, a restart 65,534 cycles into ACTIVE that keeps level 1, and the
+                  level's return to 0 after 65,536 cycles
 ``ack_refresh``   replayed flits carry the ack of their own time, and acks held back until a timer or nak
                   replay starts are let through at once, ahead of the replay pointer (full width)
-``core_reset``    core reset alone at three phases in mid-traffic, with a far end that abandons a training
+``core_reset``    core reset alone at three phases in mid-traffic, with a far end that abandons a training,
+                  and a fourth at the check of a corrupted far flit, after which a far DONE marker follows
+                  each far MASK or DONE marker by two cycles
 ``lane_stuck``    stuck bits on each lane in turn
 ``half_low``,     half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
 ``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets
@@ -195,7 +245,8 @@ Run               Stimulus
 ``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset
 ``offsets``       every bit offset of both lanes of every slice, latency at skews within the bypass
 ``far_retrain``   retrains from either end, a far end short of credit and then granting 130 credits too many,
-                  ``CTRL.link_enable`` low, long channels
+                  ``CTRL.link_enable`` low, a stale far marker in place of the ACTIVE marker, a far end that
+                  abandons DONE and echoes this end's first marker late, long channels
 ``far_give_up``   a lane drops at either end, the far end falls silent under traffic, returns and is ignored
                   until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
 ``done_ack``      the far end retrains under traffic with its marker slots moved, so that this end is still in
@@ -216,6 +267,15 @@ These checks act in every run:
   direction. A training in which the second end restarts more than 134 + L cycles after S was started by one end
   alone (``CTRL.link_enable`` low, a ``RETRAIN`` request after a give-up while the far end trains on) and is not
   bounded. Each run prints how many trainings were bounded, their smallest margin, and how many were not.
+* Round trip. After every training ``ROUND_TRIP`` must equal the largest valid sample, each the edge at which the
+  PHY input samples a far marker's last bit on the latest lane less the edge at which ``phy_tx_data`` carried the
+  marker it echoes, plus 7 cycles of marker pipeline. The rules of the specification (Round trip) are judged at
+  the pins, with this end's phase taken from its last marker there. A marker of this end with echo 0 shows that it
+  has received no far marker in the training, so the far markers that arrived 16 or more cycles before it do not
+  count as the previous far marker.
+* First flit after a core reset. The first flit that this end sends after a core reset must carry ack 255 and
+  nak 0 (specification, State after initialisation), unless a far payload was delivered to the controller before
+  it. Its header is on the lowest enabled lane in the cycle after this end's ACTIVE marker, at either width.
 * Ack during a replay. Every far-end flit carries a mark on its last word through the up channel, so the edge at
   which the PHY samples its last bit on the latest lane is known. No payload flit whose sequence number s has
   ``(A - s) mod 256`` at most 63 may be sampled on ``phy_tx_data`` more than 12 cycles (full width) or 15 (half
@@ -237,15 +297,47 @@ so G is taken from the fall of ``ctrl_link_up``, must be at most F + 32,768 and 
 last restart. A restart inside a training shows at the pins only through the next marker with count 1, so those
 restarts are checked to the marker slot (64 cycles), and R and G to the cycle.
 
+``crc_replay`` times a restart against the fallback level's return to 0 after 65,536 cycles in ACTIVE
+(specification, Fallback). The entry to ACTIVE, edge A, is taken from the pins. An end enters ACTIVE 4 edges after
+its PHY input samples the last bit of a far marker with phase DONE or ACTIVE on the lane it listens to, and decides
+its ACTIVE marker in the first slot after the entry, 4 edges before the PHY samples it, so exactly one far marker
+falls in the 64 edges that this leaves. The specification gives no latency from ``phy_rx_lane_ok`` to the
+restart, so at level 1 a first drop of lane 0's status for 8 cycles measures it (1 cycle in run mutants-4), and a
+second is timed to restart the training at A + 65,534. The restart must fall at A + 65,534 or A + 65,535, and the
+training after it must end on lanes 0 to 3 at half width with ``STATUS.fallback`` 1.
+
+The fourth reset of ``core_reset`` takes the flit partition's header state at a moment where it is still read.
+The up channel corrupts one far flit, and ``core_rst_n`` is sampled low first at edge S = P + 3, with P the edge
+at which the PHY samples that flit, so that the reset acts at S + 3, the edge that checks the flit and requests a
+nak. In the training that follows, the far end sends a copy of each MASK or DONE marker with phase DONE two cycles
+after it, so this end enters ACTIVE one cycle after DONE. Its first flit then carries the header built before the
+initialisation, which must hold ack 255 and nak 0. That training fails, because this end sends no DONE marker, and
+the next one completes without copies. The reset is held 20 cycles, where the others are held 12 to 14 (see Not
+checked).
+
+``far_retrain`` adds two far ends that break off a training:
+
+* In place of its ACTIVE marker the far end sends a marker with phase CHECK and echo 1 and starts a new training.
+  This end, in DONE or in ACTIVE before completion, must restart 4 edges after its PHY input samples that marker's
+  last bit, and the next ``ROUND_TRIP`` must hold only samples of the far markers of the new training.
+* The far end abandons a training in DONE while a stuck bit spoils the sync field on up lane 0, the lane listened
+  to, and trains again on this end's DONE markers. Once lane 0 is clean this end restarts on a far CHECK marker,
+  and the far end, still locked, echoes this end's first marker. With 20 cycles of flight up and 100 down that far
+  marker arrives after this end has entered CHECK with three markers sent, and its sample must count (151 cycles
+  in run mutants-4). One cycle is then taken off the up channel as the next far marker is due, which drops the
+  last filler word before it, so the later samples are one cycle shorter and ``ROUND_TRIP`` must equal the first.
+
 Each new check was seen to fail (run mutants-3): the give-up and ack checks on the RTL before the give-up and
 replay-pointer rules, and the retrain bound against a far end that waits 400 cycles more in CHECK
-(``+fault=slow_check``).
+(``+fault=slow_check``). The checks of run mutants-4 fail on the mutants they were written for, and the restart
+check fails on the design when the second drop is moved two cycles later, to A + 65,536, where the level has
+returned to 0.
 
 Failing cases
 -------------
 
 Each check was run once on a bad input from ``tests/cases/`` and failed, in run checks-1 (the order check in run
-top-tree-1).
+top-tree-1, the spare checks in run checks-spares-1).
 
 ======================  ======================================================  ====================================
 Check                   Case and command                                        Result
@@ -281,7 +373,28 @@ Check                   Case and command                                        
 ``check-xprop``         ``xprop_unknown_lane_data/inputs.txt``, unknown         ``FAIL ctrl_link_up: unknown at 278
                         ``phy_rx_data``: ``make check-xprop LAYOUT=synth        falling edges, first at 182.0 ns``
                         XPROP_INPUTS=...``                                      and three more outputs
+``check-spares``        ``spares_group_missing/spares.csv``, the plan of        ``FAIL mll_top group 03: group
+                        ``spares_good`` with a third group that its layout      missing, none of its 6 cells
+                        lacks: ``make check-spares SPARES_LEVELS=mll_top        placed``
+                        SPARES_PLAN=... SPARE_CELLS=... SPARES_DEFS=...``
+``check-spares``        ``spares_input_floating/mll_top.def``, the layout of    ``FAIL mll_top spare02_nand2_1 B:
+                        ``spares_good`` with input ``B`` of one NAND taken      unconnected``
+                        off its tie net: ``make check-spares
+                        SPARES_LEVELS=mll_top SPARES_PLAN=... SPARE_CELLS=...
+                        SPARES_DEFS=...``
 ======================  ======================================================  ====================================
+
+``spares_good`` is a small top with two groups of six spares, one on ``core_clk`` behind a clock gate and one on
+``apb_pclk``, and its own table of kinds with a reach of 8 um. It passes in run checks-spares-1 with a largest reach
+of 6.5 um. The three spare cases run as::
+
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv \
+     SPARE_CELLS=tests/cases/spares_good/spare_cells.csv SPARES_DEFS=mll_top=tests/cases/spares_good/mll_top.def
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_group_missing/spares.csv \
+     SPARE_CELLS=tests/cases/spares_good/spare_cells.csv SPARES_DEFS=mll_top=tests/cases/spares_good/mll_top.def
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv \
+     SPARE_CELLS=tests/cases/spares_good/spare_cells.csv \
+     SPARES_DEFS=mll_top=tests/cases/spares_input_floating/mll_top.def
 
 The budget comparison itself failed on real layouts in run checks-2 (below), which a wrong figure in the table
 would also cause.
@@ -293,6 +406,8 @@ Run checks-1 read the levels as placed, with estimated parasitics, and each rout
 check. It found no routed top for the default inputs.
 Run checks-2 read the two routed partitions with their extracted SPEF and the top at global route, after its clock
 tree, with parasitics estimated from placement.
+Run checks-spares-1 read the routed DEFs of signoff-clean-7, which were laid out before the spare groups were
+planned.
 
 =====================  ===========================================================================================
 Check                  Result
@@ -331,6 +446,10 @@ Check                  Result
                        chains 0 to 23 their exact length (its own chains are stitched only in the layout).
 ``check-xprop``        checks-2, checks-1 on the synthesised and on the placed netlists: PASS. Routed inputs in
                        checks-1: FAIL, no final top netlist.
+``check-spares``       checks-spares-1: FAIL, as expected of layouts without spares. Every group is missing (6 in
+                       the slice, 10 in the flit partition, 18 at the top), and no reach can be measured. The
+                       standard-cell area is 1,417 um2, 2,696 um2 and 3,009 um2, as ``check-cells`` counts it. The
+                       three levels take 5.0 s together.
 =====================  ===========================================================================================
 
 Not checked
@@ -343,12 +462,20 @@ Not checked
 * Hold buffers are recognised by name. A buffer that another repair inserts on a hold path is not counted.
 * A top read from its DEF at global route has parasitics estimated from placement, not from its route guides.
 * The testbench judges round-trip samples by the near end's phase as its markers show it at the pins, which lags the
-  state by up to a marker period, so ``ROUND_TRIP`` is checked exactly only while every sample of a training is
-  equal, as it is on fixed wires.
+  state by up to a marker period. ``ROUND_TRIP`` is therefore checked exactly only where the samples of a training
+  are equal, as on fixed wires, or the largest arrives after this end's markers show CHECK, as in ``far_retrain``.
+* A marker that the sequencer decides in IDLE reaches ``phy_tx_data`` on the lanes that the restart from IDLE
+  enables, when the restart comes right after a marker slot. It carries count 1 and phase ALIGN, just before
+  the first training word, and the training then shows count 1 twice. ``core_reset`` met it with the fourth
+  reset held 15 cycles, where the count of trainings at the pins no longer matched ``RETRAINS`` (run mutants-4).
+  The run holds that reset 20 cycles instead, and no check judges the pins between the enable and the first
+  training word.
 * No run takes acks in the cycles between a completion in DONE and the end's first flit on purpose. A slice mutant
   reached that case and failed the ack check there (run mutants-3), and the design without it was never driven into
   it.
 * The exact times of the restarts inside a training are checked only to the marker slot.
+* Reach is a straight line between cell centres, not a routed length, and the check does not ask whether a spare
+  can be reached on the free routing tracks.
 
 Memory pins inside the partitions
 ---------------------------------

@@ -924,6 +924,200 @@ hold buffers               under 8% of cell area at each level
 Utilisation, skew, insertion delay, Vt mix and hold-buffer area are measured by the project's own scripts, since the
 sign-off figures count the bounding box and one level's registers.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells in its base layers, so that a small logic change after tape-out can be
+made in metal and vias alone. ``doc/spares.csv`` places the groups, ``doc/spare_cells.csv`` fills them, and
+``flow/common/spares.tcl`` creates them in the placement stage. ``make check-spares`` judges the result.
+
+Group
+~~~~~
+
+A group holds the cells that a small change at its level needs, taken from the level's own netlist. The levels
+register everything in ``SDFHx1``, and the top's reset synchronisers in ``DFFHQNx1``. No level uses a flip-flop
+with an asynchronous reset, since every reset is synchronous (Resets): a changed register with a reset takes a
+spare gate on its D input, as the synthesised ones do.
+
+==============  ==========  ==========  ===  ==============================================================
+Kind            Cell        Partitions  Top  Reason
+==============  ==========  ==========  ===  ==============================================================
+``flop``        SDFHx1      4           3    the scan flop of every register
+``dff``         DFFHQNx1    0           1    the top's synchroniser flop, for a new crossing
+``nand2``       NAND2x1     2           2
+``nor2``        NOR2x1      2           2
+``inv``         INVx1       3           3    one of them turns ``ao22`` into a mux
+``aoi21``       AOI21x1     1           1
+``oai21``       OAI21x1     1           1
+``aoi22``       AOI22x1     1           1
+``oai22``       OAI22x1     1           1
+``ao22``        AO22x1      1           1    two-input mux with an inverter on the select, since the kit
+                                             has no mux cell
+``xor2``        XOR2x2      1           1    the levels' XOR drive, smaller than XOR2x1
+``xnor2``       XNOR2x2     1           1
+``buf``         BUFx4f      1           1    drives a wire of the reach (below)
+``icg``         ICGx2       1           0    the partitions' clock gate; the top has none
+``tielo``       TIELOx1     1           1    ties the flops and the clock gate
+``tiehi``       TIEHIx1     1           1    ties the gates
+==============  ==========  ==========  ===  ==============================================================
+
+A group is 22 cells and 3.40 um2 in a partition, and 21 cells and 3.05 um2 at the top, all LVT. A change of the
+usual size, about a dozen registers and three dozen gates in one unit, takes three neighbouring groups: 12
+flip-flops and 45 to 48 gates.
+
+Spread and reach
+~~~~~~~~~~~~~~~~
+
+The reach is the largest distance from any standard cell of the level to the nearest spare of each kind. A metal
+change routes on M2 to M6, and the cost of the reach is given for M4 at SS with the LVT library, for a
+``NAND2x1`` input at the far end (run spare-reach-1, ``flow/trial/spare_reach.py``).
+
+=================  ======  =====================================================  =======  ==========================
+Level              Groups  Places (centres, um)                                   Reach    Wire at SS behind
+                                                                                           ``BUFx4f``, ``NAND2x1``
+=================  ======  =====================================================  =======  ==========================
+``mll_lane_pair``  6       two rows of three between the regfiles, x 21, 51       30 um    12.4 ps, 31.6 ps
+                           and 81, y 17 and 28
+``mll_flit``       10      two rows of five between the SRAMs, x 50 to 158        30 um    12.4 ps, 31.6 ps
+                           every 27, y 13 and 38
+``mll_top``        18      twelve in the crossbar band, x 36 to 401 every 73,     70 um    30.4 ps, 72.9 ps
+                           y 58 and 82; two in the west flank and two in the
+                           east flank at y 122; two in the controller strip
+                           over the flit partition, x 165 and 275
+=================  ======  =====================================================  =======  ==========================
+
+The slice's rows keep 15 um from the PHY edge, clear of the PHY output registers and their clock branch at its
+foot. Rows at y 12 and 14 left those registers in place but moved their port buffers and drivers at legalisation
+and repair, and cost the PHY output path up to 1.6 ps of setup and 1.1 ps of hold (run spares-slice-1). The band's
+columns leave out the channel column at x = 222 um, where the crossing wires meet, and its rows stand clear of its
+foot over the slices' crossbar pins, where the global route comes closest to capacity. With the lower row at 52 um
+one gcell edge at the foot went over capacity, as it did with rows at 62 and 84 um, while rows at 58 and 82 um left
+none (run spares-top-1). That margin stays one edge wide. The east flank's groups and the
+band's two eastern columns lie in the sequencer's placement region and join its group, as any cell placed there
+must. No group lies in a channel between slices, which has no rows, in a halo, or in the PHY strip, whose port
+buffers are held. The top's farthest cells are PHY port buffers in that strip, where 70 um costs a buffered spare
+30 ps.
+
+The outlines and the partitions' starting utilisation are those of release 1.1. The groups add 20.4 um2 to the
+slice (1.4% of its cell area), 34.0 um2 to the flit partition (1.3%) and 54.9 um2 to the top (1.8%).
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied through its group's tie cells and no spare output is loaded. Gates and tie cells are
+dont_touch, as are the two tie nets, which the flow's fanout limit of 24 would otherwise buffer, so that neither
+repair, resizing nor a later power recovery touches them. The flip-flops are left free, since the tree builder
+stops on a dont_touch sink.
+
+In the partitions the spare flip-flops hang on the ``core_clk`` tree, so that a later use needs no clock wiring.
+They count in the clock figures as sinks, 24 in a slice and 40 in the flit partition. At the top they are tied,
+and ``doc/spares.csv`` names the domain that a later use joins: ``apb_pclk`` for the two west-flank groups beside
+the APB registers, ``core_clk`` for the rest. Hung on the top's register branch, the 64 ``core_clk`` spares spread
+that branch over the flanks and the controller strip. Its registers then arrived 115.6 to 137.0 ps below the tap
+against 105.9 to 112.3, and the top's registers came 2.7 ps after the slices' port registers, against the order
+for hold's 5 ps ahead (run spares-top-1). A later use at the top takes a wire from the nearest leaf net of the
+tree, which is a metal change as well. The spare clock gate's own clock input is tied, because an unused gate on
+the tree would be an empty branch to balance, and its use takes the same wire.
+
+Spare flops are on no scan chain, and the scan check leaves them out. A flop that a later change uses stays off the
+chains, so its fault coverage is lost and capture in shift mode does not reach it, unless the same change rewires a
+chain through it in metal; the scan check and the patterns must then be run again.
+
+Stage
+~~~~~
+
+``place.tcl`` of each level creates the groups after global placement and scan stitching, three rows a group round
+its centre, and the first detailed placement legalises them. They are then fixed, so that later legalisation and
+repair leave them where the check expects them (within 15 um of the centre). The finish stage fills round them;
+the fill is part of the base layers.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change starts from the base of its release: the final DEF, GDS and netlist of each level that the release's
+clean run built, whose SHA-256 sums the release record lists. The project commits no netlist or database, so the
+base is built again from the release commit. The flow is deterministic (signoff-clean-7 rebuilt the work build's
+DEFs exactly), and a rebuild whose sums differ from the record is no base.
+
+The change itself is made in four steps, none of which is built yet:
+
+1. The changed RTL is synthesised. The base netlist and the new one are compared cone by cone, and the changed
+   registers' fan-in cones are mapped onto spares of the groups within reach by a patch script, committed with
+   the change, that names each spare and each new connection.
+2. An ECO stage reads the base ``final.odb``, applies the patch, routes the touched nets incrementally and writes
+   the level's final DEF, GDS and netlist as the release flow does.
+3. A make target ``base-LEVEL`` builds the base from the release commit in ``build/base/LEVEL`` (from a worktree
+   of that commit, with the same thread count), and fails unless its sums equal the record's.
+4. The level's sign-off configuration gains a ``[frozen]`` entry with ``start = "build/base/LEVEL/final.def"`` and
+   ``keep = ["base_layers"]``, so that the sign-off proves that only metal and vias changed, and ``equiv`` compares
+   the final netlist with the new synthesis.
+
+Verification
+------------
+
+The self-checking top-level testbench drives ``mll_top`` against a far end built to this specification, and the
+sign-off's mutation check runs it on mutants of the RTL. A mutant that no run catches gets a better test, unless no
+sequence at the top's ports that keeps this specification can make it change an output. Those mutants are listed
+here with the reason and its limits. Each reason holds for the partitions as ``mll_top`` instantiates them, which
+is how the testbench drives them. A partition driven alone, with ``seq_link_init`` and ``seq_link_active`` free,
+does not have these properties.
+
+Replay offset
+~~~~~~~~~~~~~
+
+Bit 7 of ``replay_offset`` in ``mll_flit_tx`` (``replay_seq - acked_seq - 1``) is read only through
+``ack_passes_replay``, which also needs ``replay_active``. Each edge that sets ``replay_active`` (a replay decision,
+or any edge while the registered ``link_active`` is low and entries are outstanding) loads ``replay_seq`` with
+``acked_seq_next + 1``, so the offset starts at 0. While the replay runs, ``take_new`` is low, so ``next_seq`` is constant. A read steps the
+pointer only while it differs from ``next_seq``, an ack that frees the entry at the pointer sets the offset to 0,
+and an ack that frees only entries behind it lowers the offset by as much as it lowers the outstanding count. The
+offset therefore never exceeds the outstanding count, which the entry rule holds at 64 at most, and bit 7 is 0
+whenever it is read. A k-induction proof of both bounds on ``mll_flit_tx`` with free inputs passes
+(``make prove``, ``tests/formal/replay_offset.sby``, run mutants-4), and the same proof of bit 6 fails, since an
+offset of 64 is reachable (``make prove PROVE_TASK=wrong_bit``).
+
+Reset values overwritten by an initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset resets the sequencer and the flit partition on the same edge and sets the init flag, which clears only
+at completion. ACTIVE is entered only from DONE and DONE only from SELECT, and the edge D that enters DONE with the
+flag set raises ``link_init_q``. The partition registers it once more, so the edge D + 2 clears ``next_seq``,
+``acked_seq``, ``far_limit`` and the replay state. The reset value of ``next_seq`` reaches no port before then:
+
+* ``ctrl_tx_ready`` needs ``seq_link_active``, and is held low while ``link_init`` is high;
+* ``take_new``, ``read_now``, the replay trigger and the count of the replay timer need the registered
+  ``link_active``, which rises at D + 2 at the earliest, and the timer reloads at every edge while it is low;
+* ``replay_active``, which a wrong ``next_seq`` can raise while the link is out of flit mode, is read only
+  together with ``seq_link_active`` or the registered ``link_active``, and is cleared at D + 2;
+* a null flit's header carries sequence number 0, not ``next_seq``.
+
+The partition's ``replay_timeout`` register loads ``seq_replay_timeout`` at every edge, and its reset value is read
+only by the replay timer's reloads while the link is out of flit mode. The reset value of the sequencer's
+``decay_timer`` is replaced at the first edge after the reset, because the timer loads 0 at every edge outside
+ACTIVE.
+
+The same does not hold for ``nak_pending`` and ``expected_seq``. They reach the header register R3, which reloads at
+every edge until the registered ``link_active`` rises. If DONE lasts one cycle, because a far DONE marker follows
+the MASK marker by two cycles on the lane listened to, R3 takes its last header at D + 2 from their values before
+the initialisation, and the first flit carries them. The testbench run ``core_reset`` checks that flit.
+
+Delay-line clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stages of the flop bypass (``g_stage`` in ``mll_lane_delay``) are plain flip-flops on the output of their
+clock gate, with no enable of their own, in the RTL and in the synthesised netlist of the slice (``DFFHQNx1`` on
+the gate's ``GCLK``, data from the previous stage through an inverter). With the test enable stuck at 1 a stage
+loads at every edge. Its content then differs only in the first ``BYPASS_DEPTH`` - 1 cycles after its gate's
+enable rises, that is after the slice takes a new ``seq_rx_delay`` or ``seq_use_deskew``, which the sequencer
+changes only at the step from CHECK to MASK. The delayed words feed only the receive crossbar, which ignores them
+until it is armed in DONE and then starts flit mode only on an ACTIVE marker on every lane of the set. DONE is
+entered 2 edges after MASK at the earliest, and a far end of this design sends its ACTIVE marker only after it has
+received this end's DONE marker, more than 2L cycles later. The stale words that the design shows instead are
+words of the previous CHECK, which hold no ACTIVE phase. In ``shift`` the test enable is 1 in both. The argument
+needs a far end that keeps the order and spacing of the training words. One that sends an ACTIVE marker on every
+lane within ``BYPASS_DEPTH`` cycles of this end's step to MASK, right behind a MASK marker, could tell the two
+apart.
+
 Open points
 -----------
 
@@ -950,11 +1144,16 @@ These points of the specification are not settled by the design as built.
   keeps more on that path (+31.7 ps in signoff-clean-7).
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not (Protocol models).
-* Mutants that no short run reaches survive in the flit partition and the top: bit 7 of the replay offset stuck
-  at 0, the round-trip sample index near a phase change, and reset values that the next link initialisation or a
-  register load overwrites before they reach an output (``replay_timeout``, ``nak_pending``, ``expected_seq``;
-  mutants-3, signoff-clean-5; ``decay_timer`` and ``next_seq`` in signoff-clean-7). A test enable of a delay-line
-  clock gate stuck at 1 also survives at the top: it only keeps that gate open, which no bench run observes.
+* The mutants shown equivalent in Verification stay survivors in the sign-off's mutation check, which cannot tell
+  them from a missed fault: bit 7 of the replay offset, the reset values of ``next_seq`` and ``replay_timeout`` in
+  the flit partition and of ``decay_timer`` in the sequencer, and the test enable of a delay-line clock gate. Only
+  the replay offset has a proof. The reset values rest on the argument alone, and it holds only for the flit
+  partition inside ``mll_top``. The clock gate's argument also needs a far end that keeps the spacing of the
+  training words, and no run drives one that does not.
+* The specification does not say whether the far marker that completes a lock counts as received, for the echo
+  field and for the round-trip rule's previous far marker. The design takes far markers only on the lane it
+  listens to, which it chooses one cycle after the lock, so it never takes that marker. The testbench infers which
+  far markers were received from the echo field of this end's markers (run mutants-4).
 
 RTL freeze
 ----------
