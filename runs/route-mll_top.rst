@@ -9,9 +9,28 @@ table (runs/runs.csv) and in the git history of this file.
 
 .. image:: route-mll_top.png
 
-The picture is drawn by ``make picture-route-mll_top`` from the final DEF of signoff-clean-7, with its fill. The
-flit partition stands at the north, the four slices along the PHY edge, and the crossbar and sequencer logic in the
-54 um band between them.
+The picture shows the top of signoff-clean-7, drawn with KLayout by ``make picture-route-mll_top``
+(``flow/common/picture_top.py``) from that run's final DEF, with the memories placed from the partitions' final DEFs
+of the same run. The flit partition stands at the north, the four slices along the PHY edge, and the crossbar and
+sequencer logic in the 54 um band between them. The partitions are blue outlines with their instance names, and their
+M5 signal pins show red along their north and south edges, as do the top's own ports on the die edges. Each memory is
+shaded orange and named by the first level of its instance path that sets it apart in its partition (``u_ram_low`` and
+``u_ram_high`` in ``u_flit``, and the regfiles of ``u_lane_a`` and ``u_lane_b`` in each slice). The top's cells are
+green, shaded by their density, and its taps light grey. Of the top's signal wires only M6 (light purple) and M7
+(teal) are drawn, and of the grid only the M7 straps (light grey), 10.8 um apart over the band and the flanks and
+5.4 um apart over the partitions. Fill cells, the M2 to M5 wires, vias, the rails, the M5 and M6 straps and the M8 and
+M9 mesh are left out. The black frame marks the stretch of the band shown below.
+
+.. image:: route-mll_top-band.png
+
+The second picture comes from the same command and run. It shows 30 x 20 um of the band (x = 204.6 to 234.6 um,
+y = 57.5 to 77.5 um), centred over the channel between slices 1 and 2 at half the band's height, which holds the
+column at x = 222.3 um where the wires that cross the die at half width meet. The four panels show the same area. The
+first holds the cells (green, taps dark grey), the M1 rails (grey) and the straps on M5 (blue, 10.8 um), M6 (purple,
+5.4 um) and M7 (teal, 10.8 um), each a VDD and VSS pair. The others hold the signal wires two layers at a time over
+faint cells: M2 (green) and M3 (brown), M4 (orange) and M5 (blue), M6 (purple) and M7 (teal). Every wire is drawn at
+least one pixel wide, and the M2 to M5 tracks lie less than a pixel apart at this scale, so these layers look solid
+where they are full. Fill cells, vias and the M8 and M9 mesh are left out.
 
 Stages
 ------
