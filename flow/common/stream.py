@@ -58,6 +58,10 @@ for info in list(merged.layer_infos()):
             copied += 1
 print(f"pin shapes copied to drawing layers: {copied}")
 
-merged.write(gds_path)
+# without timestamps, a rebuild writes the same bytes, and its checksum can be
+# compared with a release's
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(gds_path, save)
 print(f"wrote {gds_path}")
 sys.exit(1 if errors else 0)
