@@ -10,7 +10,8 @@ followed (DR-22 to DR-24) were reviewed in the same way from the requirements an
 that review's faults are rows DR-25 to DR-31. Row DR-32 comes from a bench run written afterwards for an ack taken
 before this end's own ACTIVE marker, and rows DR-33 to DR-36 from a review of the changed read rule from the
 requirements and the changed sections alone. Rows DR-37 to DR-43 come from a reading of the landed repository at
-commit 4a5d925 beside a clean sign-off of it.
+commit 4a5d925 beside a clean sign-off of it, and rows DR-44 to DR-49 from a reading of release 1.1 at commit
+84ebddb.
 
 The testbench results are from one ``make sim`` of all thirteen runs on the RTL of this commit, in which every run
 passed. The layout runs are named as in the run table, and each has its record in runs/.
@@ -370,4 +371,54 @@ passed. The layout runs are named as in the run table, and each has its record i
      - The notes name the reference edge as signed off, give the driving cell's delay at each corner, and state
        the chip team's check in terms of the edge at the pin. The driving cells stay.
      - No run of its own; the delays are read from the timing reports of signoff-clean-7.
-
+   * - DR-44
+     - high
+     - No level carries a spare cell, so any logic change found after tape-out needs every mask.
+     - Every level carries spare groups in its base layers (specification, section Spare cells): 6 in the slice,
+       10 in the flit partition and 18 at the top, each with flip-flops, NAND, NOR, inverters, AOI, OAI, an AO22
+       as mux, XOR, XNOR, a buffer, the partitions' clock gate and two tie cells, placed after global placement,
+       tied, unloaded and held against repair. ``make check-spares`` judges groups, ties, free outputs and reach.
+       The places were moved until the slice's PHY window, the band's global route and the order for hold were
+       no worse than in release 1.1.
+     - spares-1 (trials), checks-spares-1 (failing cases), signoff-clean-8 and the release runs
+       (runs/release-1.2.rst).
+   * - DR-45
+     - medium
+     - Mutants survived two releases as ones that no short run reaches: bit 7 of the replay offset, the round-trip
+       sample near a phase change, ``far_seen_q`` stuck at 1, ``far_info_q[23]`` inverted, the reset values of
+       ``replay_timeout``, ``nak_pending``, ``expected_seq``, ``decay_timer`` and ``next_seq``, and a delay-line
+       clock gate's test enable stuck at 1.
+     - New checks in ``far_retrain`` (round trip read back against the markers at the pins, a stale far marker),
+       ``core_reset`` (a reset on the check of a corrupted flit, the first flit's ack and nak) and ``crc_replay``
+       (a restart 65,534 cycles into ACTIVE) catch five of them. The replay offset's bound is proved
+       (``make prove``), and the other reset values and the test enable are argued equivalent in the
+       specification, section Verification. The design was not changed.
+     - mutants-4: the top's and the flit partition's draws rise from 26 to 29 of 30; each caught mutant's
+       failing line is in the record.
+   * - DR-46
+     - low
+     - The top's route picture was a grey mass, from which nothing of the floorplan could be read.
+     - ``flow/common/picture_top.py`` draws the partitions with their pins and memories, the top's cells, two
+       signal layers, the M7 straps at their pitch and the spare groups, and a second picture shows four panels
+       of the band.
+     - signoff-clean-8 (runs/route-mll_top.rst).
+   * - DR-47
+     - low
+     - The integration notes' mean-arrival table was from signoff-clean-3.
+     - Refilled from the sign-off's timing facts of the release's clean run, at each corner.
+     - signoff-clean-8.
+   * - DR-48
+     - medium
+     - Sign-off's DRC runs on a sample of windows (the top: 141 of 704), and every record named only the default
+       draw.
+     - The release's top GDS ran the DRC on further draws (``--seed``), each recorded with its verdict and time.
+       A marker in any draw would be a violation to fix.
+     - runs/release-1.2.rst.
+   * - DR-49
+     - medium
+     - A run of mutants-4 showed a training marker decided while the sequencer is in IDLE reaching
+       ``phy_tx_data`` on lanes that a restart right after a marker slot has just enabled, so the pins show a
+       marker with count 1 twice in one training, while the specification sends nothing in IDLE.
+     - None yet. The RTL is frozen and the case did no harm in the run, where the far end trained on; the
+       ``core_reset`` run holds that reset 20 cycles to stay clear of it. It is listed under Open points.
+     - mutants-4; no run checks it.
