@@ -1068,8 +1068,9 @@ Replay offset
 Bit 7 of ``replay_offset`` in ``mll_flit_tx`` (``replay_seq - acked_seq - 1``) is read only through
 ``ack_passes_replay``, which also needs ``replay_active``. Each edge that sets ``replay_active`` (a replay decision,
 or any edge while the registered ``link_active`` is low and entries are outstanding) loads ``replay_seq`` with
-``acked_seq_next + 1``, so the offset starts at 0. While the replay runs, ``take_new`` is low, so ``next_seq`` is constant. A read steps the
-pointer only while it differs from ``next_seq``, an ack that frees the entry at the pointer sets the offset to 0,
+``acked_seq_next + 1``, so the offset starts at 0. While the replay runs, ``take_new`` is low, so ``next_seq`` is
+constant. A read steps the pointer only while it differs from ``next_seq``, an ack that frees the entry at the
+pointer sets the offset to 0,
 and an ack that frees only entries behind it lowers the offset by as much as it lowers the outstanding count. The
 offset therefore never exceeds the outstanding count, which the entry rule holds at 64 at most, and bit 7 is 0
 whenever it is read. A k-induction proof of both bounds on ``mll_flit_tx`` with free inputs passes
@@ -1123,23 +1124,28 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* The flit partition's hold buffers are 7.42% of its cell area against 8% (signoff-clean-6 and -7). Their share moved
-  between 6.0% and 8.9% with small changes of the layout and of the repair margins (flit-hold-3, flit-hold-4), so a
-  later change to the partition can take it over the limit again. Nearly all of the need lies behind the controller
+* The flit partition's hold buffers are 6.82% of its cell area against 8% (signoff-clean-8; 7.42% in signoff-clean-6
+  and -7). Their share moved between 6.0% and 8.9% with small changes of the layout and of the repair margins
+  (flit-hold-3, flit-hold-4), so a later change to the partition can take it over the limit again. Nearly all of the need lies behind the controller
   and crossbar input ports, whose budgets arrive before the gated port registers are clocked.
 * The slice's internal registers spread over about 40 ps from its clock pin in flat timing. The delay-line
   registers of the flop bypass, behind their clock gates, arrive latest. The Clock latency budget gives each group
-  its own row, but the spread is about half of the domain's skew of 73.7 ps (signoff-clean-7), which leaves 26.3 ps
+  its own row, but the spread is about half of the domain's skew of 76.8 ps (signoff-clean-8), which leaves 23.2 ps
   to the 100 ps limit.
 * The top's register branch follows the tree builder's leaves, which switched with a change of placement in
   signoff-clean-6 (runs/top-tree-1.rst). Its leaves' cell and count are now given, and the order for hold is
-  checked with a 5 ps margin (15.3 ps in signoff-clean-7), but the levels above the leaves are still the builder's, and
-  the branch moved by up to 6 ps over the placements tried.
+  checked with a 5 ps margin (12.5 ps in signoff-clean-8), but the levels above the leaves are still the builder's.
+  The branch moved by up to 6 ps over the placements tried for release 1.1, and flipped between two builds about
+  13 ps apart (101.8 to 109.2 ps and 114.8 to 121.7 ps below the tap) with the places of the spare groups
+  (runs/spares-1.rst).
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps at 10.8 um, one edge stayed
   over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 was needed to clear it
-  (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
-* The PHY output path keeps +2.4 ps of setup in the slice (signoff-clean-7), and the same path sets the slice's
-  hold in scan shift at FF (+2.7 ps), so the window for the PHY branch is about 5 ps wide. The slice's sign-off
+  (groute-mll_top-15). The band cannot grow without taking the die over its area limit. With the spare groups,
+  rows at 52 and 62 um each left one edge over capacity at the band's foot, and only rows at 58 um left none
+  (runs/spares-1.rst).
+* The PHY output path keeps +2.6 ps of setup in the slice (signoff-clean-8; +2.4 ps in signoff-clean-7), and the
+  same path sets the slice's hold in scan shift at FF (+3.1 ps; +2.7 ps), so the window for the PHY branch is
+  about 6 ps wide. The spare groups' places moved both slacks by up to 1.6 ps (runs/spares-1.rst). The slice's sign-off
   counts the 815 ps output delay from its reference edge, 17.5 ps before the edge at its pin at SS, so flat timing
   keeps more on that path (+31.7 ps in signoff-clean-7).
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
@@ -1154,6 +1160,15 @@ These points of the specification are not settled by the design as built.
   field and for the round-trip rule's previous far marker. The design takes far markers only on the lane it
   listens to, which it chooses one cycle after the lock, so it never takes that marker. The testbench infers which
   far markers were received from the echo field of this end's markers (run mutants-4).
+
+* A training marker decided while the sequencer is in IDLE can reach ``phy_tx_data`` on lanes that a restart
+  right after a marker slot has just enabled, so the pins show a marker with count 1 twice in one training,
+  while this specification sends nothing in IDLE (DR-49, found in run mutants-4). No run checks it yet.
+* The top's spare flip-flops are tied, so a later use takes a wire from the nearest leaf of the register
+  branch, and its arrival then follows that leaf and the wire. A used spare flip-flop of any level is on no scan
+  chain unless the same change rewires one in metal. The top's reach of 70 um is set by its PHY port buffers,
+  which a metal change is unlikely to touch, and costs a spare ``NAND2x1`` 73 ps at SS against 30 ps behind the
+  spare buffer.
 
 RTL freeze
 ----------

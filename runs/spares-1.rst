@@ -63,7 +63,7 @@ the order for hold:
 
 The top's spare flip-flops are tied from T3 on. In T3 and T4 one gcell edge at the foot of the band went over
 capacity, at (292.4, 43.9) and (205.8, 45.6) um, over the slices' crossbar pins. T5 left none and put the register
-branch 4 ps earlier than release 1.1, and is the plan. The branch still moves between two builds of about 7 ps
+branch 4 ps earlier than release 1.1, and is the plan. The branch still moves between two builds about 13 ps
 apart with the placement (T3 against T5), which is the weakness of the tree builder's upper levels that release
 1.1 listed, and the band keeps a margin of one edge.
 
@@ -91,6 +91,23 @@ NAND2x1    0.5 um          28.4              0
 NAND2x1    30 um           60.0              31.6
 NAND2x1    70 um           101.3             72.9
 =========  ==============  ================  ================
+
+Thin margins of the kept layouts
+--------------------------------
+
+The layouts kept (C, the flit partition's first build and T5) were checked in the work build with ``make checks``
+and with ``signoff run ... --only slack`` and the other groups but the bench's, each into a folder of its own:
+
+======================================================  ==================  ==========================
+Margin                                                  Release 1.1         With spares
+======================================================  ==================  ==========================
+slice PHY output path, setup at SS                      +2.4 ps             +2.6 ps
+slice PHY output path, hold at FF in shift              +2.7 ps             +3.1 ps
+flit partition's hold buffers, share of cell area       7.42%               6.82%
+top's own hold, its sign-off                            +4.7 ps             +6.5 ps
+crossbar band at the top's global route                 0 edges over        0 edges over
+order for hold, top registers before the partitions'    +15.3 ps            +12.5 ps
+======================================================  ==================  ==========================
 
 Not run: the trials' layouts were not taken through the whole sign-off; the kept layouts were, in the release's
 clean run (runs/release-1.2.rst).
