@@ -407,7 +407,8 @@ check. It found no routed top for the default inputs.
 Run checks-2 read the two routed partitions with their extracted SPEF and the top at global route, after its clock
 tree, with parasitics estimated from placement.
 Run checks-spares-1 read the routed DEFs of signoff-clean-7, which were laid out before the spare groups were
-planned.
+planned. In signoff-clean-8, the clean run of release 1.2, every check passes; its figures are in
+runs/release-1.2.rst.
 
 =====================  ===========================================================================================
 Check                  Result
@@ -449,7 +450,9 @@ Check                  Result
 ``check-spares``       checks-spares-1: FAIL, as expected of layouts without spares. Every group is missing (6 in
                        the slice, 10 in the flit partition, 18 at the top), and no reach can be measured. The
                        standard-cell area is 1,417 um2, 2,696 um2 and 3,009 um2, as ``check-cells`` counts it. The
-                       three levels take 5.0 s together.
+                       three levels take 5.0 s together. signoff-clean-8: PASS, 6, 10 and 18 groups of 132, 220
+                       and 378 cells (1.41%, 1.25% and 1.78% of cell area), largest reach 27.2, 22.2 and 68.1 um
+                       against 30, 30 and 70 um.
 =====================  ===========================================================================================
 
 Not checked

@@ -127,42 +127,41 @@ buffer 2 um below it. From the root, two spine buffers above the slices each fee
 delay buffers in series feed the flit partition's tap, and one delay buffer feeds the taps of the top's registers
 and clock gates. The Clock latency budget gives the tree and the insertion delay that each level's constraints
 assume. The block presents the arrivals below at SS from its ``core_clk`` pin, each taken midway between the early
-and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-7,
+and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-8,
 ``make check-clock``). The timing views carry the tree's delays as well.
 
 ====================================================================  ==============  =====
 Sinks                                                                 Arrival, ps     Count
 ====================================================================  ==============  =====
-flit partition clock pin                                              98.3            1
-slice clock pins                                                      121.8 to 125.3  4
-replay SRAM clock pins                                                171.6 to 172.4  2
-slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     179.1 to 189.4  520
-top's own ``core_clk`` registers                                      191.0 to 196.4  2,070
-slice deskew regfile clock pins                                       193.3 to 206.7  16
-slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       211.4 to 218.9  520
-flit partition controller-facing port registers                       219.5 to 229.6  1,345
-latest sink, late arrival                                             265.7           1
+flit partition clock pin                                              95.3            1
+slice clock pins                                                      120.3 to 124.4  4
+replay SRAM clock pins                                                168.1 to 168.3  2
+slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     177.1 to 188.0  520
+top's own ``core_clk`` registers                                      187.2 to 195.4  2,070
+slice deskew regfile clock pins                                       195.3 to 206.5  16
+slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       209.3 to 217.0  520
+flit partition controller-facing port registers                       227.7 to 239.6  1,345
+latest sink, late arrival                                             265.2           1
 ====================================================================  ==============  =====
 
-Skew across the whole ``core_clk`` domain is 73.7 ps, partitions and memories included, against a limit of 100 ps,
-and the latest late arrival is 265.7 ps against 595 ps (signoff-clean-7).
+The top's 72 spare flip-flops are tied and are no sinks; the partitions' spares are counted with their internal
+registers. Skew across the whole ``core_clk`` domain is 76.8 ps, partitions and memories included, against a limit
+of 100 ps, and the latest late arrival is 265.2 ps against 595 ps (signoff-clean-8).
 
 Sign-off takes a mean arrival for each clock, at the register nearest the mean of that clock's registers in the
-top, and the port delays below count from it. The figures below are of signoff-clean-3 (Release 1.0) and were not
-read again. In signoff-clean-7 the top's ``core_clk`` registers arrive within about 3 ps of signoff-clean-3 at SS
-(191.0 to 196.4 ps against 191.6 to 199.0 ps); in signoff-clean-6 they had arrived 8 to 18 ps later.
+top, and the port delays below count from it. The figures below are those that the top's sign-off of
+signoff-clean-8 took at each corner (its timing facts, ``timing/func/CORNER/sta.tsv``, rows ``reference``).
 
 ============  ========  ========  ========
 Clock         SS, ps    TT, ps    FF, ps
 ============  ========  ========  ========
-``core_clk``  196.3     153.7     131.6
-``apb_pclk``  150.8     120.3     103.9
+``core_clk``  193.3     150.9     129.0
+``apb_pclk``  130.6     104.9     91.6
 ============  ========  ========  ========
 
 ``apb_pclk`` enters on M4 on the west edge and has its own small tree in the west flank. Its registers are not
-balanced to ``core_clk``, since the two clocks are asynchronous and the APB budget is 4 ns. Sign-off of
-signoff-clean-3 puts the mean ``apb_pclk`` arrival at 150.8 ps at SS, against the 250 ps planned in the Clock
-latency budget.
+balanced to ``core_clk``, since the two clocks are asynchronous and the APB budget is 4 ns. The mean ``apb_pclk``
+arrival of 130.6 ps at SS lies well inside the 250 ps planned in the Clock latency budget.
 
 The block's constraints give ``core_clk`` no source latency. They assume that the edge at the block's ``core_clk``
 pin is the edge at which the PHY launches and captures, and that the memory controller's registers are clocked at
@@ -381,6 +380,12 @@ File                        Contents and source                       Read back 
                                                                       (the top's, both modes)
 ==========================  ========================================  ==========================================
 
+Every level's views carry its spare cells (Paonia-MLL specification, section Spare cells). The netlists hold them
+with their tie cells, as instances named ``spareGG_KIND_i`` at the top of each level, and the layouts hold them
+placed and filled round. They change neither the LEF's pins nor the Liberty's function: in signoff-clean-8 every
+level's LEF has the same pins, shapes and outline as in signoff-clean-7, and every Liberty view the same pins,
+buses and count of timing arcs. A later change that uses a spare is made in metal on these views' layouts.
+
 The kit's extraction rules hold one process model, so each level has one SPEF, named ``nominal``, which serves SS,
 TT and FF alike. By default ``make check-flat-timing`` reads ``build/LEVEL/final.spef``, which the finish stage
 extracts from the same database with the same rules. The constraints source the sign-off command's helper
@@ -406,34 +411,34 @@ The views carry these limits:
 Sign-off status
 ---------------
 
-Run signoff-clean-7 rebuilt every level from a fresh checkout of commit 35b4f9e with ``make signoff``, which runs
-sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave PASS at all
-three levels. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the drop is the worse rail.
-The release runs of the same checkout also give SIGNOFF PASS at all three levels (runs/release-1.1.rst).
+Run signoff-clean-8 rebuilt every level from a fresh checkout of commit 1b66b75 (release 1.2) with ``make signoff``,
+which runs sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave
+PASS at all three levels. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the drop is the
+worse rail. The release runs of the same checkout are in runs/release-1.2.rst.
 
 =================  =======  ===========  ===========  ===========  ==========  ===========
 Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   Die, um2
                             ps           ps           drop, %
 =================  =======  ===========  ===========  ===========  ==========  ===========
-``mll_lane_pair``  PASS     +2.4         +2.7         0.34         19.3        3,598
-``mll_flit``       PASS     +128.5       +9.0         0.40         24.9        10,845
-top                PASS     +20.2        +4.7         1.22         112.6       66,633
+``mll_lane_pair``  PASS     +2.6         +3.1         0.34         19.4        3,598
+``mll_flit``       PASS     +64.8        +8.3         0.41         25.1        10,845
+top                PASS     +24.3        +6.5         1.25         113.4       66,633
 =================  =======  ===========  ===========  ===========  ==========  ===========
 
 The project's own checks pass: flat timing, the clock check with the order for hold, the cell check, the scan
-shift, the unknown-state check and the check of the memories' pins. The flit partition's hold buffers are 7.42% of
-its cell area against 8%, and 4.23% over the design. SLVT is 4.7% of the design's cells.
+shift, the unknown-state check, the check of the memories' pins and the spare-cell check. The flit partition's
+hold buffers are 6.82% of its cell area against 8%, and 4.27% over the design. SLVT is 5.2% of the design's cells.
 
 Flat timing across the hierarchy, with every partition copy, extracted parasitics and 5% derates, gives these worst
-slacks (signoff-clean-7, ``make check-flat-timing``).
+slacks (signoff-clean-8, ``make check-flat-timing``).
 
 ================  ==========  ==========
 Mode, corner      Setup, ps   Hold, ps
 ================  ==========  ==========
-func, SS          +26.6       +25.4
-func, FF          +119.0      +8.1
-shift, SS         +743.4      +25.4
-shift, FF         +1328.3     +8.1
+func, SS          +32.9       +25.5
+func, FF          +120.2      +8.0
+shift, SS         +833.8      +25.5
+shift, FF         +1376.1     +8.0
 ================  ==========  ==========
 
 Open items
@@ -445,18 +450,25 @@ names the figures that the run measures and passes at 2.894 (signoff-goals-1).
 The Paonia-MLL specification, section Open points, keeps these points open:
 
 * The flit partition's hold-buffer share moved between 6.0% and 8.9% with small changes of its layout and repair
-  margins (flit-hold-3, flit-hold-4). It is 7.42% now, so a later change to the partition can take it over 8%.
+  margins (flit-hold-3, flit-hold-4). It is 6.82% now, so a later change to the partition can take it over 8%.
 * The top's register branch follows the tree builder's levels above its given leaves and moved by up to 6 ps over
-  the placements tried. The clock order of the hold plan is checked with a 5 ps margin and kept 15.3 ps in
-  signoff-clean-7.
+  the placements tried for release 1.1, and by about 13 ps with the places of the spare groups. The clock order of
+  the hold plan is checked with a 5 ps margin and kept 12.5 ps in signoff-clean-8.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps 10.8 um apart, one edge
   stayed over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 clears it
   (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
 * About half of the domain's skew lies inside the slice, between the delay-line registers of the flop bypass and
-  the slice's other registers. The skew is 73.7 ps in signoff-clean-7, 26.3 ps under the limit.
-* The slice keeps +2.4 ps of setup on its PHY output path at SS and +2.7 ps of hold on the same path in scan shift
-  at FF (signoff-clean-7), so the window for the PHY branch of the tree is about 5 ps wide.
+  the slice's other registers. The skew is 76.8 ps in signoff-clean-8, 23.2 ps under the limit.
+* The slice keeps +2.6 ps of setup on its PHY output path at SS and +3.1 ps of hold on the same path in scan shift
+  at FF (signoff-clean-8), so the window for the PHY branch of the tree is about 6 ps wide.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
-  design does not. Mutants that no short run reaches survive: bit 7 of the flit partition's replay offset stuck at
-  0, the round-trip sample index near a phase change, and reset values that a later load overwrites before they
-  reach an output (mutants-3, signoff-clean-5).
+  design does not.
+* A training marker decided while the sequencer is in IDLE can reach ``phy_tx_data`` on lanes that a restart right
+  after a marker slot has just enabled, so the PHY can see a marker with count 1 twice in one training (DR-49). The
+  far end of the testbench trains on regardless.
+* Mutants that sign-off draws and no run catches, each argued equivalent in the specification's Verification
+  section: bit 7 of the flit partition's replay offset (proved), the reset values of ``next_seq``,
+  ``replay_timeout`` and ``decay_timer``, and a delay-line clock gate's test enable. The flit partition's draw in
+  signoff-clean-8 also leaves ``take_new``'s enable stuck at 1, and the slice's draw four mutants of its lane
+  logic (``lock_confirm`` stuck at 0, ``marker_now`` stuck at 1, ``align_clear`` stuck at 0 and a delay stage's
+  clock-gate enable stuck at 1), for which no run has been written yet. Both draws pass their bars.

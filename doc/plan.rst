@@ -986,6 +986,9 @@ Level              Groups  Places (centres, um)                                 
                            over the flit partition, x 165 and 275
 =================  ======  =====================================================  =======  ==========================
 
+As built in signoff-clean-8, the largest distance from a cell to the nearest spare of any kind is 27.2 um in the
+slice, 22.2 um in the flit partition and 68.1 um at the top (``make check-spares``).
+
 The slice's rows keep 15 um from the PHY edge, clear of the PHY output registers and their clock branch at its
 foot. Rows at y 12 and 14 left those registers in place but moved their port buffers and drivers at legalisation
 and repair, and cost the PHY output path up to 1.6 ps of setup and 1.1 ps of hold (run spares-slice-1). The band's
@@ -1155,7 +1158,10 @@ These points of the specification are not settled by the design as built.
   the flit partition and of ``decay_timer`` in the sequencer, and the test enable of a delay-line clock gate. Only
   the replay offset has a proof. The reset values rest on the argument alone, and it holds only for the flit
   partition inside ``mll_top``. The clock gate's argument also needs a far end that keeps the spacing of the
-  training words, and no run drives one that does not.
+  training words, and no run drives one that does not. The draws of signoff-clean-8 leave survivors that no run
+  has been written for: ``take_new``'s enable stuck at 1 in the flit partition, and in the slice ``lock_confirm``
+  stuck at 0, ``marker_now`` stuck at 1, ``align_clear`` stuck at 0 and a delay stage's clock-gate enable stuck at
+  1. Both draws pass their bars (28 and 19 of 30 and 20 in the flit partition, 29 and 17 in the slice).
 * The specification does not say whether the far marker that completes a lock counts as received, for the echo
   field and for the round-trip rule's previous far marker. The design takes far markers only on the lane it
   listens to, which it chooses one cycle after the lock, so it never takes that marker. The testbench infers which

@@ -112,3 +112,9 @@ signoff-clean-7,2026-12-21,all,signoff,2.4,0.0,2.7,0,0,,83541,35b4f9e
 release-mll_lane_pair-2,2026-12-21,mll_lane_pair,release,2.4,0.0,2.7,0,0,1417.2,9478,35b4f9e
 release-mll_flit-3,2026-12-21,mll_flit,release,128.5,0.0,9.0,0,0,2696.0,18640,35b4f9e
 release-mll_top-1,2026-12-21,mll_top,release,20.2,0.0,4.7,0,0,3009.1,26989,35b4f9e
+mutants-4,2026-12-21,all,bench,,,,,,,,0db3b95
+checks-spares-1,2026-12-21,all,checks,,,,,,,,65a7c4c
+spare-reach-1,2026-12-21,none,trial,,,,,,,,3bca243
+spares-1-C,2026-12-21,mll_lane_pair,signoff slack,2.6,0.0,3.1,0,,1448.2,9759,3bca243
+spares-1-T5,2026-12-21,mll_top,global route,24.4,0.0,,0,,,,3bca243
+signoff-clean-8,2026-12-21,all,signoff,2.6,0.0,3.1,0,0,,84981,1b66b75

@@ -17,18 +17,18 @@ mll_flit-final,bench_offsets3_rx_latency_cycles,7
 mll_flit-final,bench_offsets3_tx_latency_cycles,6
 mll_flit-final,bench_rx_latency_cycles,7
 mll_flit-final,bench_tx_latency_cycles,6
-mll_flit-final,cell_area_um2,2696
+mll_flit-final,cell_area_um2,2712.26
 mll_flit-final,core_area_um2,10287.5
 mll_flit-final,die_area_um2,10844.9
 mll_flit-final,excepted_endpoints,0
 mll_flit-final,exceptions,2
-mll_flit-final,hold_slack_ns,0.008952
+mll_flit-final,hold_slack_ns,0.008262
 mll_flit-final,period_ns,1
-mll_flit-final,power_mw,24.9434
-mll_flit-final,setup_slack_ns,0.128503
+mll_flit-final,power_mw,25.0592
+mll_flit-final,setup_slack_ns,0.064802
 mll_flit-final,synth_cells,12330
 mll_flit-final,timed_endpoints,16852
-mll_flit-final,wire_length_um,210990
+mll_flit-final,wire_length_um,211751
 mll_lane_pair-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_lane_pair-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_lane_pair-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -47,18 +47,18 @@ mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
 mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
 mll_lane_pair-final,bench_rx_latency_cycles,7
 mll_lane_pair-final,bench_tx_latency_cycles,6
-mll_lane_pair-final,cell_area_um2,1417.21
+mll_lane_pair-final,cell_area_um2,1448.17
 mll_lane_pair-final,core_area_um2,3306.92
 mll_lane_pair-final,die_area_um2,3598.4
 mll_lane_pair-final,excepted_endpoints,0
 mll_lane_pair-final,exceptions,2
-mll_lane_pair-final,hold_slack_ns,0.00267
+mll_lane_pair-final,hold_slack_ns,0.003116
 mll_lane_pair-final,period_ns,1
-mll_lane_pair-final,power_mw,19.327
-mll_lane_pair-final,setup_slack_ns,0.002372
+mll_lane_pair-final,power_mw,19.4212
+mll_lane_pair-final,setup_slack_ns,0.002611
 mll_lane_pair-final,synth_cells,7500
 mll_lane_pair-final,timed_endpoints,9236
-mll_lane_pair-final,wire_length_um,58412.6
+mll_lane_pair-final,wire_length_um,58418.7
 mll_top-final,aspect_ratio,2.89395
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
@@ -78,16 +78,16 @@ mll_top-final,bench_offsets3_rx_latency_cycles,7
 mll_top-final,bench_offsets3_tx_latency_cycles,6
 mll_top-final,bench_rx_latency_cycles,7
 mll_top-final,bench_tx_latency_cycles,6
-mll_top-final,cell_area_um2,3009.12
+mll_top-final,cell_area_um2,3085.16
 mll_top-final,core_area_um2,65361.7
 mll_top-final,die_area_um2,66633.3
 mll_top-final,excepted_endpoints,380
 mll_top-final,exceptions,16
-mll_top-final,hold_slack_ns,0.004697
+mll_top-final,hold_slack_ns,0.006471
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
-mll_top-final,power_mw,112.636
-mll_top-final,setup_slack_ns,0.020188
+mll_top-final,power_mw,113.432
+mll_top-final,setup_slack_ns,0.024268
 mll_top-final,synth_cells,10281
 mll_top-final,timed_endpoints,15280
-mll_top-final,wire_length_um,356317
+mll_top-final,wire_length_um,361220
