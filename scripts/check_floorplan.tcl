@@ -379,9 +379,10 @@ foreach {clock count} [dict get $target chains] {
   set found [expr {[dict exists $chain_counts $clock] ? [dict get $chain_counts $clock] : 0}]
   verdict [expr {$found == $count}] "$found chains on $clock, $count wanted"
 }
+# spare flops stay off the chains until a metal change uses them
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp {^spare[0-9][0-9]_flop_[0-9]+$} [$inst getName]]} {
     incr scan_flops
   }
 }
