@@ -378,8 +378,9 @@ passed. The layout runs are named as in the run table, and each has its record i
        10 in the flit partition and 18 at the top, each with flip-flops, NAND, NOR, inverters, AOI, OAI, an AO22
        as mux, XOR, XNOR, a buffer, the partitions' clock gate and two tie cells, placed after global placement,
        tied, unloaded and held against repair. ``make check-spares`` judges groups, ties, free outputs and reach.
-       The places were moved until the slice's PHY window, the band's global route and the order for hold were
-       no worse than in release 1.1.
+       The places were moved until the slice's PHY window, the flit partition's hold-buffer share, the top's own
+       hold and the band's global route were no worse than in release 1.1, and the order for hold passed its
+       5 ps margin (12.5 ps, against 15.3 ps before).
      - spares-1 (trials), checks-spares-1 (failing cases), signoff-clean-8 and the release runs
        (runs/release-1.2.rst).
    * - DR-45

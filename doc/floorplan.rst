@@ -185,7 +185,8 @@ Plain flops become ``SDFH`` scan flops of the same drive and Vt after the power 
 The reset synchronisers' own flops stay plain. After global placement the flops of each clock are stitched by
 location. They are cut into one band for each chain across the edge that holds the scan ports, and each chain runs
 away from that edge in one half of its band and back in the other, so that both its ends lie near the ports. A chain
-never ends on a synchroniser's first stage.
+never ends on a synchroniser's first stage. The spare flip-flops, created after the chains are stitched, are on
+no chain (Paonia-MLL specification, section Spare cells).
 
 ==================  ==========  ===============================  =========================
 Level               Clock       Chains (``scan_in`` bits)        Longest (run)
@@ -212,4 +213,5 @@ Checks
 utilisation of a partition is off 52% by more than 1.5 points, a row lies within a macro's halo, a port lies on
 another edge than its interface's, a lane or flit-slot bus is out of order, a memory's pins face away from its
 logic, a partition's interfaces are on the wrong side, a chain is missing, over 1,000 flops, of two clocks, or ends
-on a synchroniser's first stage, a scan flop is on no chain, or a layer lies above the level's limit.
+on a synchroniser's first stage, a scan flop other than a spare is on no chain, or a layer lies above the level's
+limit.
