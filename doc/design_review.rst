@@ -414,7 +414,7 @@ passed. The layout runs are named as in the run table, and each has its record i
        draw.
      - The release's top GDS ran the DRC on further draws (``--seed``), each recorded with its verdict and time.
        A marker in any draw would be a violation to fix.
-     - runs/release-1.2.rst.
+     - runs/release-1.2.rst: the default draw and seeds 12 to 15 each passed on 141 windows with no marker.
    * - DR-49
      - medium
      - A run of mutants-4 showed a training marker decided while the sequencer is in IDLE reaching

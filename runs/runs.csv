@@ -118,3 +118,10 @@ spare-reach-1,2026-12-21,none,trial,,,,,,,,3bca243
 spares-1-C,2026-12-21,mll_lane_pair,signoff slack,2.6,0.0,3.1,0,,1448.2,9759,3bca243
 spares-1-T5,2026-12-21,mll_top,global route,24.4,0.0,,0,,,,3bca243
 signoff-clean-8,2026-12-21,all,signoff,2.6,0.0,3.1,0,0,,84981,1b66b75
+release-mll_lane_pair-3,2026-12-21,mll_lane_pair,release,2.6,0.0,3.1,0,0,1448.2,9759,1b66b75
+release-mll_flit-4,2026-12-21,mll_flit,release,64.8,0.0,8.3,0,0,2712.3,18612,1b66b75
+release-mll_top-2,2026-12-21,mll_top,release,24.3,0.0,6.5,0,0,3085.2,27333,1b66b75
+drc-seed-12,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
+drc-seed-13,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
+drc-seed-14,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
+drc-seed-15,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
