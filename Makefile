@@ -20,4 +20,7 @@ help:
 	@echo "make checks          own checks: flat timing, clock, cells, scan, X after reset"
 	@echo "make views           hand-off views of every level into build/views/LEVEL"
 	@echo "make signoff         every level from a clean build to GDS, then sign-off and own checks"
+	@echo "make base-LEVEL      release 1.2's layout of a level rebuilt from its commit, checked against its record"
+	@echo "make check-base-LEVEL  build/LEVEL's final DEF, GDS and netlist against release 1.2's record"
+	@echo "TOP_FLOW=full        the top from the RTL through every stage, in place of the metal-only change"
 	@echo "THREADS=$(THREADS); tool commands are in tools/tools.mk"
