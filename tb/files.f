@@ -4,4 +4,5 @@ tb/lane_channel.sv
 tb/payload_scoreboard.sv
 tb/apb_master.sv
 tb/register_model.sv
+tb/retrain_checks.sv
 tb/mll_tb.sv

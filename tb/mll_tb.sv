@@ -158,6 +158,7 @@ module mll_tb;
   payload_scoreboard #(.NAME("to_far"), .DIRECTION(DIR_TO_FAR)) to_far ();
   payload_scoreboard #(.NAME("from_far"), .DIRECTION(DIR_FROM_FAR)) from_far ();
   register_model regs ();
+  retrain_checks checks (.*);
 
   apb_master apb (
     .pclk(apb_pclk),
@@ -1821,6 +1822,7 @@ module mll_tb;
     drain();
     if (far.far_credit_steps_back != 0 || far.far_ack_steps_back != 0)
       fail("near end credit or ack stepped back while draining");
+    checks.held_payload(0);
   endtask
 
   // core reset alone at several phases, with the far end running on
@@ -1966,6 +1968,7 @@ module mll_tb;
     expect_lanes(8'hFF, 0);
     if (near_mask != 8'hFF)
       fail($sformatf("near end advertised %02h with every lane clean", near_mask));
+    checks.late_lock(1);
     drain();
   endtask
 

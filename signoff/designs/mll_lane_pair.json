@@ -54,6 +54,7 @@
       "tb/payload_scoreboard.sv",
       "tb/apb_master.sv",
       "tb/register_model.sv",
+      "tb/retrain_checks.sv",
       "tb/mll_tb.sv"
     ],
     "inc": [],
