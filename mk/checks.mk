@@ -19,7 +19,9 @@ PARASITICS ?= extracted
 LAYOUT ?= $(if $(filter estimate,$(PARASITICS)),4_place,final)
 $(foreach l,$(CHECK_LEVELS),$(eval LAYOUT_$l ?= $$(LAYOUT)))
 $(foreach l,$(CHECK_LEVELS),$(eval PARASITICS_$l ?= $$(PARASITICS)))
-$(foreach l,$(CHECK_LEVELS),$(eval SPEF_$l ?= build/$l/$$(LAYOUT_$l).spef))
+$(foreach l,$(CHECK_LEVELS),$(eval SPEF_$l ?= $$(call level_dir,$l)/$$(LAYOUT_$l).spef))
+# the ECO keeps the chains of its base, whose placement reported them
+SCAN_REPORT_mll_top ?= $(if $(filter eco,$(RELEASE_TOP)),$(BASE_TREE)/build/mll_top/4_place.log,build/mll_top/4_place.log)
 $(foreach l,$(CHECK_LEVELS),$(eval SCAN_REPORT_$l ?= build/$l/4_place.log))
 
 # A level other than a routed one with extracted parasitics is read from its
@@ -28,7 +30,7 @@ estimate_dir = $(CHECK_DIR)/estimate/$(LAYOUT_$1)
 level_estimated = $(filter estimate,$(PARASITICS_$1))$(filter-out final,$(LAYOUT_$1))
 estimated_levels = $(foreach l,$(CHECK_LEVELS),$(if $(call level_estimated,$l),$l))
 check_estimated = $(strip $(estimated_levels))
-check_netlist = $(if $(call level_estimated,$1),$(call estimate_dir,$1)/$1.v,build/$1/$(LAYOUT_$1).v)
+check_netlist = $(if $(call level_estimated,$1),$(call estimate_dir,$1)/$1.v,$(call level_dir,$1)/$(LAYOUT_$1).v)
 check_spef = $(if $(filter estimate,$(PARASITICS_$1)),$(call estimate_dir,$1)/$1.spef,$(SPEF_$1))
 any_estimate = $(if $(strip $(foreach l,$(CHECK_LEVELS),$(filter estimate,$(PARASITICS_$l)))),estimate,extracted)
 layout_note = $(foreach l,$(CHECK_LEVELS),$l:$(LAYOUT_$l):$(PARASITICS_$l))
@@ -100,19 +102,21 @@ CELLS_DEFS ?=
 check-cells:
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_cells.py --layout $(LAYOUT) --platform $(FLOW_HOME)/platforms/asap7 \
 	  $(foreach l,$(TOP_BLOCK_LEFS),--block-lef $l) \
-	  $(foreach l,$(CHECK_LEVELS),--def $l=build/$l/$(LAYOUT_$l).def) $(foreach d,$(CELLS_DEFS),--def $d) \
+	  $(foreach l,$(CHECK_LEVELS),--def $l=$(call level_dir,$l)/$(LAYOUT_$l).def) $(foreach d,$(CELLS_DEFS),--def $d) \
 	  && echo "PASS check-cells ($(stage_label))" || { echo "FAIL check-cells ($(stage_label))"; exit 1; }
 
 # spare groups of every level against their plan
 SPARES_PLAN ?= doc/spares.csv
 SPARE_CELLS ?= doc/spare_cells.csv
+SPARES_USED ?= $(if $(filter eco,$(RELEASE_TOP)),doc/spares_used.csv)
 SPARES_LEVELS ?= $(CHECK_LEVELS)
 SPARES_DEFS ?=
 spares_label = $(if $(SPARES_DEFS),$(SPARES_DEFS),$(stage_label))
 check-spares:
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_spares.py --plan $(SPARES_PLAN) --cells $(SPARE_CELLS) \
 	  --platform $(FLOW_HOME)/platforms/asap7 $(if $(filter mll_top,$(SPARES_LEVELS)),$(foreach l,$(TOP_BLOCK_LEFS),--block-lef $l)) \
-	  $(foreach l,$(SPARES_LEVELS),--def $l=build/$l/$(LAYOUT_$l).def) $(foreach d,$(SPARES_DEFS),--def $d) \
+	  $(foreach l,$(SPARES_LEVELS),--def $l=$(call level_dir,$l)/$(LAYOUT_$l).def) $(foreach d,$(SPARES_DEFS),--def $d) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  && echo "PASS check-spares ($(spares_label))" || { echo "FAIL check-spares ($(spares_label))"; exit 1; }
 
 # scan shift through every chain, with the kit's cell models
@@ -136,9 +140,9 @@ check-xprop: $(if $(filter synth,$(LAYOUT)),,$(if $(check_estimated),check-estim
 # sits inside a partition, so the vias that land on the pin stand alone and
 # break the M4 width rule. Every such marker must lie on one of those pins.
 NESTED_PIN_RULE ?= M4.W.3
-NESTED_PIN_REPORT ?= build/signoff/mll_top-final/drc/violations.txt
+NESTED_PIN_REPORT ?= build/signoff/$(if $(filter eco,$(RELEASE_TOP)),mll_top-eco,mll_top-final)/drc/violations.txt
 NESTED_PIN_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 check-nested-pins:
-	$(PYTHON) scripts/check_nested_pins.py $(NESTED_PIN_RULE) $(NESTED_PIN_REPORT) build/mll_top/final.def \
+	$(PYTHON) scripts/check_nested_pins.py $(NESTED_PIN_RULE) $(NESTED_PIN_REPORT) $(call level_dir,mll_top)/final.def \
 	  build/mll_lane_pair/final.def build/mll_flit/final.def -- $(NESTED_PIN_LEFS)

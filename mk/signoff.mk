@@ -17,13 +17,15 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
 test:
 	$(SIGNOFF) run signoff/mll_top.toml --only lock,design,bench --out build/signoff-test
 
-# Whole sign-off, partitions first: the top's levels check reads their runs
-# from the default folder. Each level is rebuilt to GDS by the layout targets.
-# The views and the own checks run even when a level fails, and the status
-# of all three steps is the result.
+# Whole sign-off of the release, partitions first: the top's levels check
+# reads their runs from the default folder. Each level is rebuilt to GDS by
+# the layout targets, and the release's top is the ECO of mk/top_eco.mk
+# (RELEASE_TOP=frozen signs off the tree's own top instead). The views and
+# the own checks run even when a level fails, and the status of all three
+# steps is the result.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-mll_top || status=1; \
+	$(MAKE) --no-print-directory -k $(if $(filter eco,$(RELEASE_TOP)),signoff-eco,signoff-mll_top) || status=1; \
 	$(MAKE) --no-print-directory -k views || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
@@ -54,3 +56,9 @@ check-bumps: $(BUMPS_DEF)
 	@echo "PASS check-bumps"
 
 signoff-mll_top: check-bumps
+
+# Release 1.3's top, the ECO on release 1.2's, after the partitions, which it
+# first holds to release 1.2's files.
+.PHONY: signoff-eco
+signoff-eco: signoff-mll_lane_pair signoff-mll_flit check-bumps check-base-mll_lane_pair check-base-mll_flit gds-eco
+	$(SIGNOFF) run signoff/mll_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -20,7 +20,7 @@ view_scripts = $(HANDOFF_SCRIPT) flow/$1/settings.tcl $(FLOW_COMMON) $(ROUTE_COM
 # corner, whatever PARTITION_VIEW says: BLOCK_LIBS names the SS views, and
 # corners.tcl swaps in those of the session's corner.
 top_view_libs = $(foreach p,$(LAYOUT_PARTITIONS),build/$p/$p_$1.lib)
-view_env = LEVEL=$1 BUILD_DIR=build/$1 SDC=$(SDC_$1) VIEWS_DIR=$(VIEWS_DIR)/$1 \
+view_env = LEVEL=$1 BUILD_DIR=$(call level_dir,$1) SDC=$(SDC_$1) VIEWS_DIR=$(VIEWS_DIR)/$1 \
   $(if $(filter mll_top,$1),BLOCK_LIBS="$(call top_view_libs,ss)")
 
 # copies of the layout's own files and of the constraints sign-off reads
@@ -35,7 +35,7 @@ endef
 view_lef = $(if $(filter mll_top,$1),$(VIEWS_DIR)/$1/$1.lef)
 
 define view_layout
-$(call layout_stamp,views_work/$1,layout,build/$1/final.odb $(call view_scripts,$1),build/$1/final.odb)
+$(call layout_stamp,views_work/$1,layout,$(call level_dir,$1)/final.odb $(call view_scripts,$1),$(call level_dir,$1)/final.odb)
 $(VIEWS_DIR)/$1/$1_pg.v $(VIEWS_DIR)/$1/$1_nominal.spef $(call view_lef,$1) &: $(call view_work,$1)/layout.inputs.sha256
 	@mkdir -p $(VIEWS_DIR)/$1
 	$(call view_env,$1) $(if $(call view_lef,$1),VIEW_LEF=$(call view_lef,$1)) $(PNR_RUN) $(HANDOFF_SCRIPT) \
@@ -44,17 +44,17 @@ endef
 
 # the top's timing view of one corner, in a session of its own
 define view_liberty
-$(call layout_stamp,views_work/mll_top,liberty_$1,build/mll_top/final.odb $(VIEWS_DIR)/mll_top/mll_top_nominal.spef \
+$(call layout_stamp,views_work/mll_top,liberty_$1,$(call level_dir,mll_top)/final.odb $(VIEWS_DIR)/mll_top/mll_top_nominal.spef \
   $(SDC_mll_top) $(call top_view_libs,$1) $(call view_scripts,mll_top),\
-  build/mll_top/final.odb $(VIEWS_DIR)/mll_top/mll_top_nominal.spef $(call top_view_libs,$1))
+  $(call level_dir,mll_top)/final.odb $(VIEWS_DIR)/mll_top/mll_top_nominal.spef $(call top_view_libs,$1))
 $(VIEWS_DIR)/mll_top/mll_top_$1.lib: $(call view_work,mll_top)/liberty_$1.inputs.sha256
 	SDC_NO_DRIVERS=1 VIEW_CORNER=$1 $(call view_env,mll_top) $(PNR_RUN) $(HANDOFF_SCRIPT) \
 	  > $(call view_work,mll_top)/liberty_$1.log 2>&1 || (tail -20 $(call view_work,mll_top)/liberty_$1.log; exit 1)
 endef
 
 # every level
-$(foreach l,$(VIEW_LEVELS),$(eval $(call view_copy,$l,$l.gds,build/$l/final.gds)))
-$(foreach l,$(VIEW_LEVELS),$(eval $(call view_copy,$l,$l.v,build/$l/final.v)))
+$(foreach l,$(VIEW_LEVELS),$(eval $(call view_copy,$l,$l.gds,$(call level_dir,$l)/final.gds)))
+$(foreach l,$(VIEW_LEVELS),$(eval $(call view_copy,$l,$l.v,$(call level_dir,$l)/final.v)))
 $(foreach l,$(VIEW_LEVELS),$(foreach m,$(VIEW_MODES),$(eval $(call view_copy,$l,$l_$m.sdc,constraints/$l/$m.sdc))))
 $(foreach l,$(VIEW_LEVELS),$(eval $(call view_layout,$l)))
 

@@ -82,6 +82,17 @@ def read_plan(groups_file, cells_file):
     return groups, kinds
 
 
+def read_used(path):
+    used = defaultdict(dict)
+    for row in read_table(path, ("Level", "Cell", "Release", "Use")):
+        if not NAME.match(row["Cell"]) or not row["Release"] or not row["Use"]:
+            raise CheckError(f"{path}: row {row} not understood")
+        if row["Cell"] in used[row["Level"]]:
+            raise CheckError(f"{path}: {row['Level']} {row['Cell']} given twice")
+        used[row["Level"]][row["Cell"]] = row["Use"]
+    return used
+
+
 def read_lefs(paths, standard):
     masters = {}
     for path in paths:
@@ -287,9 +298,29 @@ def check_groups(level, groups, kinds, spares, failures):
                                 f"of {plan['count']} cells")
 
 
-def check_connections(level, groups, kinds, spares, failures):
+def in_use(level, instance, spares):
+    master = level.masters[level.cells[instance][0]]
+    for pin, item in master["pins"].items():
+        net = level.pin_net.get((instance, pin))
+        if net is None:
+            continue
+        if item["direction"] == "OUTPUT":
+            if any(other != (instance, pin) for other in level.net_pins.get(net, [])):
+                return True
+        elif item["direction"] == "INPUT":
+            if any(driver[0] not in spares for driver in level.drivers(net)):
+                return True
+    return False
+
+
+def check_connections(level, groups, kinds, spares, used, failures):
+    for instance in sorted(used):
+        if instance not in spares:
+            failures.append(f"{level.name} {instance}: listed as used, but not a spare of the plan")
+        elif not in_use(level, instance, spares):
+            failures.append(f"{level.name} {instance}: listed as used, but its inputs are tied and its outputs free")
     for instance, (group, kind, _) in sorted(spares.items()):
-        if group not in groups:
+        if group not in groups or instance in used:
             continue
         master = level.masters[level.cells[instance][0]]
 
@@ -303,6 +334,8 @@ def check_connections(level, groups, kinds, spares, failures):
                     if (other, other_pin) == (instance, pin):
                         continue
                     load = spares.get(other)
+                    if other in used:
+                        continue
                     if load is None or load[0] != group or level.direction(other, other_pin) != "INPUT":
                         failures.append(f"{level.name} {instance} {pin}: loads {level.describe(other, other_pin)}, "
                                         f"not a spare input of group {group}")
@@ -347,7 +380,7 @@ def check_connections(level, groups, kinds, spares, failures):
                                 f"not a tie cell of group {group}")
 
 
-def check_reach(level, kinds, spares, failures, report):
+def check_reach(level, kinds, spares, used, failures, report):
     logic = [(x, y, name) for name, (master, x, y) in level.cells.items()
              if level.masters[master]["standard"] and name not in spares]
     if not logic:
@@ -358,7 +391,8 @@ def check_reach(level, kinds, spares, failures, report):
     for kind, plan in kinds.items():
         if plan["tie"]:
             continue
-        placed = numpy.array([level.cells[instance][1:] for instance, item in spares.items() if item[1] == kind])
+        placed = numpy.array([level.cells[instance][1:] for instance, item in spares.items()
+                              if item[1] == kind and instance not in used])
         if not len(placed):
             failures.append(f"{level.name} reach {kind}: no spare placed")
             continue
@@ -377,7 +411,7 @@ def check_reach(level, kinds, spares, failures, report):
     return worst
 
 
-def judge(name, path, masters, groups, kinds, failures):
+def judge(name, path, masters, groups, kinds, used, failures):
     if not groups:
         failures.append(f"{name}: no spare group planned")
         return []
@@ -392,9 +426,9 @@ def judge(name, path, masters, groups, kinds, failures):
     level = Level(name, *read_def(path, masters), masters)
     spares = name_spares(level, kinds, failures)
     check_groups(level, groups, kinds, spares, failures)
-    check_connections(level, groups, kinds, spares, failures)
+    check_connections(level, groups, kinds, spares, used, failures)
     report = []
-    worst = check_reach(level, kinds, spares, failures, report)
+    worst = check_reach(level, kinds, spares, used, failures, report)
 
     def area(master):
         width, height = masters[master]["size"]
@@ -405,7 +439,9 @@ def judge(name, path, masters, groups, kinds, failures):
     placed = len({group for group, _, _ in spares.values() if group in groups})
     share = spare_area / cell_area if cell_area else 0.0
     reach = f"reach {worst[0]:.1f} um ({worst[1]}, limit {worst[2]:g} um)" if worst else "reach not measured"
-    report.append(f"spares {name}: {placed} of {len(groups)} groups, {len(spares)} cells, {spare_area:.2f} um2 "
+    free = len(spares) - len(used)
+    report.append(f"spares {name}: {placed} of {len(groups)} groups, {len(spares)} cells ({free} free, "
+                  f"{len(used)} used), {spare_area:.2f} um2 "
                   f"({share:.2%} of {cell_area:.0f} um2 of standard cells, fill, decap and taps "
                   f"left out), {reach}")
     return report
@@ -418,6 +454,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--block-lef", action="append", default=[], help="abstract of a partition")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=FILE")
+    parser.add_argument("--used", help="spares that a change has taken, which are spares no more")
     args = parser.parse_args()
 
     failures = []
@@ -431,6 +468,7 @@ def main():
         masters = read_lefs(other_lefs, False)
         masters.update(read_lefs(cell_lefs, True))
         groups, kinds = read_plan(args.plan, args.cells)
+        used = read_used(args.used) if args.used else {}
         if not args.defs:
             raise CheckError("no DEF given")
         layouts = dict(item.split("=", 1) for item in args.defs)
@@ -445,7 +483,7 @@ def main():
         try:
             if not Path(path).exists():
                 raise CheckError(f"missing input {path}")
-            report = judge(name, path, masters, groups.get(name, {}), kinds.get(name, {}), findings)
+            report = judge(name, path, masters, groups.get(name, {}), kinds.get(name, {}), used.get(name, {}), findings)
         except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
             findings.append(f"{name}: {error}")
         for finding in findings:
