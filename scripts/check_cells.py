@@ -79,7 +79,7 @@ def read_def(path, sizes, site_height):
 def measure(path, sizes, hold_prefix, site_height):
     core, components = read_def(path, sizes, site_height)
     figures = {"core": core, "placed": 0.0, "cells": 0, "slvt": 0, "logic_area": 0.0,
-               "hold_area": 0.0, "hold_count": 0}
+               "hold_area": 0.0, "hold_count": 0, "delay_area": 0.0}
     for name, master in components:
         area = sizes[master]
         if not FILL.match(master):
@@ -90,6 +90,8 @@ def measure(path, sizes, hold_prefix, site_height):
         figures["logic_area"] += area
         if master.endswith("_SL"):
             figures["slvt"] += 1
+        if master.startswith("HB"):
+            figures["delay_area"] += area
         if name.split("/")[-1].startswith(hold_prefix):
             figures["hold_area"] += area
             figures["hold_count"] += 1
@@ -138,10 +140,11 @@ def main():
             failed += 1
             print(f"FAIL {level}: {error}")
 
-    print(f"hold buffers are instances named {args.hold_prefix}*")
+    print(f"hold buffers are instances named {args.hold_prefix}*; delay cells are the kit's HB cells under any "
+          f"name, which resizing also chooses for port and repair buffers (reported, not judged)")
     print(f"{'level':<14} {'copies':>6} {'core um2':>10} {'util':>6} {'cells':>7} {'SLVT':>6} "
-          f"{'hold bufs':>9} {'hold area':>9}")
-    total = {"cells": 0, "slvt": 0, "logic_area": 0.0, "hold_area": 0.0}
+          f"{'hold bufs':>9} {'hold area':>9} {'delay area':>10}")
+    total = {"cells": 0, "slvt": 0, "logic_area": 0.0, "hold_area": 0.0, "delay_area": 0.0}
     for level, copies in COPIES.items():
         if level not in results:
             continue
@@ -149,8 +152,9 @@ def main():
         utilisation = figures["placed"] / figures["core"]
         slvt = figures["slvt"] / figures["cells"]
         hold = figures["hold_area"] / figures["logic_area"]
+        delay = figures["delay_area"] / figures["logic_area"]
         print(f"{level:<14} {copies:>6} {figures['core']:>10.0f} {utilisation:>6.1%} {figures['cells']:>7} "
-              f"{slvt:>6.1%} {figures['hold_count']:>9} {hold:>9.2%}")
+              f"{slvt:>6.1%} {figures['hold_count']:>9} {hold:>9.2%} {delay:>10.2%}")
         for key in total:
             total[key] += copies * figures[key]
         if slvt > SLVT_LIMIT:
@@ -165,7 +169,9 @@ def main():
         return 1
     slvt = total["slvt"] / total["cells"]
     hold = total["hold_area"] / total["logic_area"]
-    print(f"{'whole design':<14} {'':>6} {'':>10} {'':>6} {total['cells']:>7} {slvt:>6.1%} {'':>9} {hold:>9.2%}")
+    delay = total["delay_area"] / total["logic_area"]
+    print(f"{'whole design':<14} {'':>6} {'':>10} {'':>6} {total['cells']:>7} {slvt:>6.1%} {'':>9} {hold:>9.2%} "
+          f"{delay:>10.2%}")
     if slvt > SLVT_LIMIT:
         failed += 1
         print(f"FAIL whole design: SLVT {slvt:.1%} of cells, limit {SLVT_LIMIT:.0%}")
