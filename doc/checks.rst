@@ -29,11 +29,17 @@ Target                 Script                           Limits, as the specifica
 
 ``make -k checks`` runs all seven. Build products go to ``build/checks/``.
 
+``check-base-LEVEL`` (``check_base.py``) holds a level's final DEF, GDS and netlist to the SHA-256 sums of a
+release record, runs/release-1.2.rst by default. ``make signoff`` runs it on the partitions that the release's ECO
+leaves alone, and ``make base-LEVEL`` on the base that it rebuilds.
+
 Inputs
 ------
 
 The checks read the routed layouts by default: ``build/LEVEL/final.v``, ``final.def`` and ``final.spef``, which the
-finishing stage of the layout flow writes. ``LAYOUT`` names another stage. ``PARASITICS=estimate`` times the placed
+finishing stage of the layout flow writes. The top is the release's ECO in ``build/mll_top_eco`` (written by its
+metal-only stage, and its scan chains reported by its base's placement), unless ``RELEASE_TOP=frozen`` names the
+tree's own top in ``build/mll_top``. ``LAYOUT`` names another stage. ``PARASITICS=estimate`` times the placed
 databases (``LAYOUT`` then defaults to ``4_place``). For every stage other than ``final``, ``check-estimate`` reads
 each level's DEF in OpenROAD, writes its netlist without physical cells and, with ``estimate_parasitics
 -placement`` and the flow's wire RC, a SPEF of estimated parasitics (``build/checks/estimate/LAYOUT/``). Without
@@ -134,6 +140,8 @@ utilisation     area of the cells, taps and macros (no fill or decap cells) over
 SLVT share      cells whose names end in ``_SL`` over all standard cells other than taps, fill and decaps
 hold buffers    area of the instances named ``hold*``, the names that ``repair_timing -hold`` gives its buffers,
                 over the area of the same standard cells
+delay cells     area of all the kit's delay cells (``HB*``) under any name, over the same area. Resizing also
+                chooses them for port and repair buffers. Reported, not judged.
 ==============  ================================================================================================
 
 Each figure is given for every level and, with each partition counted once for every copy, for the whole design.
@@ -178,6 +186,11 @@ group off the three short rows in which the placement script sets them. For each
 largest distance for each kind and the cell where it occurs, then one summary line with the groups and cells
 found, their area and its share of the standard-cell area as ``check-cells`` counts it (fill, decap and tap cells
 left out, spares included), and the largest reach against its limit.
+
+A spare that a change has taken is a spare no more. ``doc/spares_used.csv`` (``SPARES_USED``, for the release's
+ECO only) names each with its level, release and use. Such a cell must be in use, with an input off its group's ties
+or a loaded output, and is left out of the rules for tied inputs and free outputs and out of the reach, which the
+remaining spares must keep.
 
 The check judges the plan alone. Timing, connectivity in general, placement legality and DRC of the spares are
 left to sign-off. ``SPARES_PLAN``, ``SPARE_CELLS``, ``SPARES_LEVELS`` and ``SPARES_DEFS`` (``LEVEL=FILE``, as
@@ -382,19 +395,29 @@ Check                   Case and command                                        
                         off its tie net: ``make check-spares
                         SPARES_LEVELS=mll_top SPARES_PLAN=... SPARE_CELLS=...
                         SPARES_DEFS=...``
+``check-spares``        ``spares_used_still_tied/spares_used.csv``, a list      ``FAIL mll_top spare01_nand2_0:
+                        that takes a NAND of ``spares_good`` as used while      listed as used, but its inputs
+                        it is still tied: ``make check-spares ...               are tied and its outputs free``
+                        SPARES_USED=...``
+``check-base-cases``    ``base_sums_wrong/record.rst``, a release record        ``FAIL mll_flit/final.gds: ...``,
+                        whose sum of ``final.gds`` differs in its last digit    and ``base_good`` passes
+                        from three made-up files
 ======================  ======================================================  ====================================
 
 ``spares_good`` is a small top with two groups of six spares, one on ``core_clk`` behind a clock gate and one on
 ``apb_pclk``, and its own table of kinds with a reach of 8 um. It passes in run checks-spares-1 with a largest reach
-of 6.5 um. The three spare cases run as::
+of 6.5 um. The four spare cases run as::
 
-   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv \
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv SPARES_USED= \
      SPARE_CELLS=tests/cases/spares_good/spare_cells.csv SPARES_DEFS=mll_top=tests/cases/spares_good/mll_top.def
-   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_group_missing/spares.csv \
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_group_missing/spares.csv SPARES_USED= \
      SPARE_CELLS=tests/cases/spares_good/spare_cells.csv SPARES_DEFS=mll_top=tests/cases/spares_good/mll_top.def
-   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv \
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv SPARES_USED= \
      SPARE_CELLS=tests/cases/spares_good/spare_cells.csv \
      SPARES_DEFS=mll_top=tests/cases/spares_input_floating/mll_top.def
+   make check-spares SPARES_LEVELS=mll_top SPARES_PLAN=tests/cases/spares_good/spares.csv \
+     SPARE_CELLS=tests/cases/spares_good/spare_cells.csv SPARES_DEFS=mll_top=tests/cases/spares_good/mll_top.def \
+     SPARES_USED=tests/cases/spares_used_still_tied/spares_used.csv
 
 The budget comparison itself failed on real layouts in run checks-2 (below), which a wrong figure in the table
 would also cause.

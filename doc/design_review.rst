@@ -10,8 +10,8 @@ followed (DR-22 to DR-24) were reviewed in the same way from the requirements an
 that review's faults are rows DR-25 to DR-31. Row DR-32 comes from a bench run written afterwards for an ack taken
 before this end's own ACTIVE marker, and rows DR-33 to DR-36 from a review of the changed read rule from the
 requirements and the changed sections alone. Rows DR-37 to DR-43 come from a reading of the landed repository at
-commit 4a5d925 beside a clean sign-off of it, and rows DR-44 to DR-49 from a reading of release 1.1 at commit
-84ebddb.
+commit 4a5d925 beside a clean sign-off of it, rows DR-44 to DR-49 from a reading of release 1.1 at commit
+84ebddb, and rows DR-50 to DR-54 from a reading of release 1.2 at commit 1f41cc6.
 
 The testbench results are from one ``make sim`` of all thirteen runs on the RTL of this commit, in which every run
 passed. The layout runs are named as in the run table, and each has its record in runs/.
@@ -420,6 +420,62 @@ passed. The layout runs are named as in the run table, and each has its record i
      - A run of mutants-4 showed a training marker decided while the sequencer is in IDLE reaching
        ``phy_tx_data`` on lanes that a restart right after a marker slot has just enabled, so the pins show a
        marker with count 1 twice in one training, while the specification sends nothing in IDLE.
-     - None yet. The RTL is frozen and the case did no harm in the run, where the far end trained on; the
-       ``core_reset`` run holds that reset 20 cycles to stay clear of it. It is listed under Open points.
-     - mutants-4; no run checks it.
+     - The sequencer decides a marker only in a training state, so IDLE and FAILED decide none, and a restart
+       from either state in the cycle after a marker slot brings the lanes up on a filler word, with the
+       training's first marker, count 1, one slot later. The tree's RTL is release 1.2's and keeps the fault.
+       The fix is the ECO ``eco/dr49`` of release 1.3, made in metal on four spares of group 11 (specification,
+       Metal-only changes), and ``core_reset`` takes its fourth reset at 15 cycles again.
+     - ``core_reset`` of the ECO's bench: after its four resets it restarts the end from IDLE three times, timed
+       so that the lanes come up on a marker slot, with ``LANE_DISABLE`` at F0, 0F and 00, and a check in every
+       run fails on a marker in the first enabled cycle after all lanes were low and on a count that repeats or
+       skips. The run fails on release 1.2's sequencer in RTL and in release 1.2's top netlist and passes on the
+       ECO (dr49-bench-1); the sign-off of the ECO plants release 1.2's sequencer as a fault in every run.
+   * - DR-50
+     - medium
+     - The draws of signoff-clean-8 left survivors for which no run was written: in the flit partition
+       ``link_active & !link_init`` stuck at 1 in ``take_new``, which moves a payload held in R1 into R2 while the
+       link trains, and in the slice ``lock_confirm`` stuck at 0 in ``marker_now``, ``marker_now`` stuck at 1 as
+       the load of ``marker_info_q``, ``align_clear`` stuck at 0 in the logic of ``candidate_q`` and a delay
+       stage's clock-gate enable stuck at 1.
+     - New checks in ``ack_refresh`` (a payload transferred at the restart edge with nothing outstanding is the
+       third flit after this end's ACTIVE marker) and ``lane_stuck`` (a lane dark until late in ALIGN locks in
+       CHECK on one marker before G is sampled, and must be advertised, with the link at full width) catch the
+       first two. The other three change no output of ``mll_top`` for any input, and the specification,
+       section Verification, gives the reasons and their limits. The design was not changed.
+     - mutants-5: each caught mutant fails only its run, and the draws give 30 of 30 and 17 of 20 in the slice
+       and 29 of 30 and 20 of 20 in the flit partition.
+   * - DR-51
+     - low
+     - The README and the release record of 1.2 said that the commits after 1b66b75 add only documents and run
+       records, but 2456c65 changed the floorplan check, after CI had failed at the release commit on the top's
+       spare flops.
+     - Both now name 2456c65 and what it changed. From release 1.3 on, ``make ci`` passes in a fresh clone of
+       the release commit, with an empty HOME, before the release runs start, and the release record says so.
+     - runs/release-1.3.rst.
+   * - DR-52
+     - low
+     - The flit partition's worst setup path at release 1.2 runs from ``core_rst_n`` through a hold-repair delay
+       cell, and the partition's setup margin fell from +128.5 to +64.8 ps with it.
+     - The integration notes, section Resets, say why the reset input gets hold repair (a minimum input delay
+       of 0 ps against the partition's mean register clock, while the top's reset register drives the pin
+       more than 60 ps later at FF) and count the delay cells on reset nets: 53 of 2,594, of which two are
+       there for the reset. No layout change in this release; it is an input to a later power and area
+       recovery.
+     - reset-trace-1 on the databases of signoff-clean-8.
+   * - DR-53
+     - medium
+     - The sign-off's DRC report names neither the windows that a draw took nor its seed, so the share of the
+       top that the recorded draws checked was not known.
+     - ``scripts/drc_windows.py`` finds each draw's windows from the clips that the draw leaves, on the die's
+       grid of 704 windows. The release records give the union of all draws.
+     - drc-windows-1: the five draws of release 1.2 cover 324 of 704 windows (46.0%); runs/release-1.3.rst adds
+       the draws of release 1.3.
+   * - DR-54
+     - low
+     - The cell check counted as hold buffers only the cells that hold repair named ``hold*``, while resizing
+       had also turned port and repair buffers into the kit's delay cells. Counted by cell type, the flit
+       partition's delay cells are 10.54% of its cell area, against the 8% that the check holds each level to
+       (7.22% over the design).
+     - The check now reports the delay cells of every level beside the hold buffers, not judged. The share by
+       type stays open in the specification's Open points; the layout is release 1.2's in this release.
+     - make check-cells on the ECO's build (release 1.3).

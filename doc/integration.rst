@@ -340,6 +340,46 @@ this order:
 #. ``core_rst_n`` is released. The core starts the first training after its second configuration load, so a value
    written before or during the core reset is the one the first training uses.
 
+Reset into the flit partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flit partition's ``core_rst_n`` pin is driven by ``core_rst_q_n``, the register after the top's core reset
+synchroniser, through an inverter, two ``BUFx3`` and a ``BUFx6f``. Inside the partition the pin feeds an input
+buffer and a tree of 11 buffers, inverters and delay cells, at most ten deep, which ends at 64 gates that merge the
+reset into the next state of 117 registers.
+
+The partition's constraints give ``core_rst_n`` a minimum input delay of 0 ps against the partition's mean register
+clock in both modes, as for its other inputs from the top (Partition port budgets). The partition's own timing
+therefore launches the reset at its reference register's clock, with no clock-to-output time and no wire. At FF the
+first registers that it resets are clocked 14.9 ps after that register's early clock, so with the 10 ps hold
+uncertainty and a 5.8 ps hold time the path through the input buffer and one gate keeps only about 6 ps. Hold
+repair therefore put two delay cells on the reset: ``hold5979`` at the clock-tree stage, in front of
+``u_rx.r6_valid``, and ``hold7385`` in the routed round, between the pin and the input buffer, where it delays
+every reset path. The top delivers the reset much later than the budget assumes, so in flat timing every reset path
+keeps more than 70 ps of hold slack without either cell.
+
+==============================================================  ===============  ===============
+Reset timing at FF, func                                        Partition alone  Flat
+==============================================================  ===============  ===============
+early clock of the partition's reference register               87.8 ps          136.9 ps
+reset at the partition's first cell, earliest                   88.2 ps          209.5 ps
+worst hold slack of a reset path                                +31.6 ps         +106.9 ps
+the same without ``hold7385`` and ``hold5979``, by subtraction  +6.2 ps          +70.8 ps
+==============================================================  ===============  ===============
+
+Times count from the ``core_clk`` pin of the level being timed. The partition-alone slack is that of
+signoff-clean-8, and the other figures come from reset-trace-1 on the databases of release 1.2, whose sums equal the
+record's. Of the partition's 2,594 hold buffers in release 1.2, 53 sit on nets that carry the reset, 52
+``HB1xp67`` and one ``HB2xp67``, 3.106 um2 or 1.68% of the hold buffers' 184.87 um2. A cell is counted for the input
+whose path through it is the worst for hold, and only two of the 53 are there for the reset. The other 51 stand
+between a reset gate and its register and pad the sequencer and crossbar inputs that the same gates take.
+
+``hold7385`` (27.9 ps at SS) is on the partition's worst setup path at release 1.2, from ``core_rst_n`` to
+``replay_timeout[8]`` (func, SS, +64.8 ps in signoff-clean-8). Release 1.1 had no hold buffer on the reset tree,
+and its worst reset path kept +161.5 ps (signoff-clean-7). A minimum input delay for ``core_rst_n`` taken from the
+top's driver would keep the repair off the reset. It is an input to a later power and area recovery and is not
+made in release 1.3, whose partitions are release 1.2's.
+
 Hand-off views
 --------------
 

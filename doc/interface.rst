@@ -27,7 +27,10 @@ Name                  Dir    Width  Clock        Description
 ``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
                                                  lanes whose ``phy_lane_enable`` is high. A lane outside the
                                                  lane set carries zeros from the cycle after the ACTIVE
-                                                 marker until the next training starts
+                                                 marker until the next training starts. No marker leaves
+                                                 while the end is in IDLE or FAILED; after a restart from
+                                                 either, the lanes come up on filler words and the first
+                                                 marker has count 1
 ``phy_rx_lane_ok``    in     8      core_clk     PHY lane status, quasi-static
 ``phy_lane_enable``   out    8      core_clk     lane enable to the PHY (register)
 ``apb_pclk``          in     1      clock        APB clock, 100 MHz, asynchronous to ``core_clk``

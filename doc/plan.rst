@@ -328,7 +328,8 @@ Training words
 ~~~~~~~~~~~~~~
 
 During training every enabled lane carries a marker every 64 cycles, on all lanes in the same cycle, and 63 filler
-words between markers.
+words between markers. No marker reaches ``phy_tx_data`` while the end is in IDLE or FAILED, whatever the lane
+enables, and a marker count never repeats within one training.
 
 ======  ===========  =========================================================================================
 Bits    Field        Meaning
@@ -401,7 +402,10 @@ Each end runs the same states and sends its phase in every marker. Candidate lan
 ``LANE_DISABLE`` when the training starts, and ``phy_lane_enable`` is high for them throughout the training. A
 training starts (a restart) with a pulse on ``seq_align_clear``, the marker count back at 1 and the lane timing
 cleared. A restart while ``CTRL.link_enable`` is 0 goes to IDLE instead of ALIGN, and ``ctrl_link_up`` falls with
-it, because an end in IDLE sends nothing. The link state is kept, and the training that follows once
+it, because an end in IDLE sends nothing. A marker is decided in a marker slot only while the sequencer is in ALIGN
+to ACTIVE. In IDLE and FAILED no marker is decided, the lanes are disabled and carry filler words, and the first
+marker of the training that a restart starts, with count 1, is the one decided in the first slot after the
+restart's cycle. The link state is kept, and the training that follows once
 ``CTRL.link_enable`` is 1 again is a retrain. The time-out is 8,192 cycles
 from the restart. A training that ends in a restart before it completes has failed, and the fourth failed training
 in a row ends in FAILED instead (Failed trainings).
@@ -1022,6 +1026,10 @@ for hold's 5 ps ahead (run spares-top-1). A later use at the top takes a wire fr
 tree, which is a metal change as well. The spare clock gate's own clock input is tied, because an unused gate on
 the tree would be an empty branch to balance, and its use takes the same wire.
 
+A spare that a change takes is a spare no more. ``doc/spares_used.csv`` names it with the release and the use,
+and the spare check then requires it to be in use and leaves it out of the group's connection rules and of the
+reach, which the remaining spares must still keep.
+
 Spare flops are on no scan chain, and the scan check leaves them out. A flop that a later change uses stays off the
 chains, so its fault coverage is lost and capture in shift mode does not reach it, unless the same change rewires a
 chain through it in metal; the scan check and the patterns must then be run again.
@@ -1039,21 +1047,63 @@ Metal-only changes
 
 A later change starts from the base of its release: the final DEF, GDS and netlist of each level that the release's
 clean run built, whose SHA-256 sums the release record lists. The project commits no netlist or database, so the
-base is built again from the release commit. The flow is deterministic (signoff-clean-7 rebuilt the work build's
-DEFs exactly), and a rebuild whose sums differ from the record is no base.
+base is built again from the release commit. The flow is deterministic, and a rebuild whose sums differ from the
+record is no base.
 
-The change itself is made in four steps, none of which is built yet:
+A change asked for as an ECO leaves the tree's RTL and scripts as they are, so that make still rebuilds the base.
+Its RTL and bench changes are patches in ``eco/NAME/``, which make applies to a copy in ``build/eco/src``, its
+layout change is a script on the base database, and it has its own sign-off configuration with the same limits.
+A metal-only ECO of a level is built in four steps.
 
-1. The changed RTL is synthesised. The base netlist and the new one are compared cone by cone, and the changed
-   registers' fan-in cones are mapped onto spares of the groups within reach by a patch script, committed with
-   the change, that names each spare and each new connection.
-2. An ECO stage reads the base ``final.odb``, applies the patch, routes the touched nets incrementally and writes
-   the level's final DEF, GDS and netlist as the release flow does.
-3. A make target ``base-LEVEL`` builds the base from the release commit in ``build/base/LEVEL`` (from a worktree
-   of that commit, with the same thread count), and fails unless its sums equal the record's.
-4. The level's sign-off configuration gains a ``[frozen]`` entry with ``start = "build/base/LEVEL/final.def"`` and
-   ``keep = ["base_layers"]``, so that the sign-off proves that only metal and vias changed, and ``equiv`` compares
-   the final netlist with the new synthesis.
+1. ``make base-LEVEL`` builds the level from the release commit in a worktree (``build/base/worktree``), copies
+   its final files to ``build/base/LEVEL`` and fails unless their sums equal the record's. ``make
+   check-base-LEVEL`` holds a level of the current build to the same sums, for the levels that the ECO leaves
+   alone.
+2. ``make eco-src`` applies the patches to the copy, and the patched top is synthesised as usual into
+   ``build/mll_top_eco/synth.v``, the sign-off's ``files.synth``. The changed registers' next-state cones are
+   mapped onto spares of the groups within reach by a patch script (``eco/NAME/patch.tcl``) that names each
+   spare, each connection and each base net it reads, and checks the drivers of those nets in the base before it
+   connects anything. Nothing is added, removed, moved or resized.
+3. The ECO stage (``eco/metal.tcl``) reads the base database, runs the patch script, destroys the wires of every
+   net whose pins changed and routes those nets again, with global-route guides on the layers that
+   ``metal_signal_layers`` allows (``eco/NAME/settings.tcl``). Each layer of ``metal_held_layers`` is blocked on
+   its free tracks round the patched cells for the routing alone (``eco/hold_layer.py``). The stage then writes
+   the final database, DEF, netlist and parasitics as the finish stage does, and the GDS is streamed as for any
+   build. Timing is not repaired, so the change must close by its choice of spares and routes. The base and final
+   GDS are compared layer by layer (``scripts/compare_layers.py``, ``build/mll_top_eco/layers.txt``).
+4. The ECO's sign-off configuration includes the level's limits, takes its design file from the copy, and adds
+   ``[frozen]`` with the base DEF as ``start``, ``keep`` with the base layers, pins, pin order, outline, ports and
+   clock tree, and ``layers`` with every mask that the comparison shows unchanged. ``equiv`` compares the final
+   netlist with the new synthesis and ``rtl`` with the patched RTL. Its own targets allow no cell to be added,
+   removed, resized or moved, and a planted fault takes the RTL patch back out and must make the bench fail.
+
+Release 1.3 is the ECO ``eco/dr49`` of the top, for DR-49 (``make gds-eco``, ``signoff/mll_top_eco.toml``).
+``make signoff`` builds and signs off the partitions from the tree, checks that they still equal release 1.2's
+files, and then builds and signs off the ECO, whose views and own checks stand for the top. ``make signoff
+RELEASE_TOP=frozen`` signs off the tree's own top instead, which is release 1.2's. For the next all-layer
+tape-out, ``make eco-apply`` applies the patches to the tree, and the commit that keeps the result removes them,
+after which ``make signoff RELEASE_TOP=frozen`` builds every level, the top included, from the fixed RTL through
+every stage.
+
+The change takes four spares of group 11, which stands 1 to 4 um from the registers and gates that it joins:
+
+==================  =====================================================================================
+Spare               Function
+==================  =====================================================================================
+``xnor2_0``         ``state[0]`` equals ``state[1]``, from the inverted outputs of the state register
+``xor2_0``          ``state[1]`` differs from ``state[2]``
+``nand2_0``         its complement, with input B left on the group's high tie
+``ao22_0``          ``_11575_`` or both compares, with B2 left on the high tie, into the inverter ``_19673_``
+                    that drives ``u_sequencer.tx_marker_q``
+==================  =====================================================================================
+
+``_11575_`` is the OR of the slot, train and flow terms, which the inverter read before. The compares are 1 in IDLE
+(000) and FAILED (111), so the register's next state is 0 there. ``state[1]`` is taken from its buffered copy
+``net16994``, because its own net runs on M4 and M5, and the inverter keeps its route to the register, so that no
+net with wires above M3 is routed again. No base gate is left unloaded. The routes of the nine nets touched M1 to
+M3, V1 and V2, and every other mask is held. The global route's guides alone still let the router jog on M4 where
+the group's M2 tracks are taken, so M4 is blocked on its free tracks within 3 um of the patched cells while the
+nets are routed.
 
 Verification
 ------------
@@ -1122,6 +1172,39 @@ needs a far end that keeps the order and spacing of the training words. One that
 lane within ``BYPASS_DEPTH`` cycles of this end's step to MASK, right behind a MASK marker, could tell the two
 apart.
 
+A stage's clock-gate enable stuck at 1 (``delay >= k`` for stage k) has the same effect on the bypass path alone.
+The stage then loads at every edge, but it is read only while the lane's delay is k or more, and from the first
+edge after the gate's enable rises the design loads it at every edge too. The receive word differs in one cycle at
+most, within ``BYPASS_DEPTH`` - k cycles after the slice takes a delay of k or more from a smaller one, or a fall of
+``seq_use_deskew``. The sequencer changes both only at the step from CHECK to MASK (edge M), the slice takes them at
+M + 1, and the receive crossbar is armed at M + 2 at the earliest. The argument and its limits are those of the test
+enable.
+
+Marker register of a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its load enable stuck at 1, ``marker_info_q`` in ``mll_lane`` loads the aligned word's bits 63:32 at every
+edge. ``marker_seen_q`` keeps its own logic, and at every edge at which it loads 1 both registers take the same word,
+so ``seq_marker_info`` differs only in cycles in which ``seq_marker_seen`` is low. The top reads it only in
+``mll_lane_timing``. A lane's arrival register loads only when that lane's ``marker_seen`` is high, and the
+far-marker register only when ``marker_seen`` of the listened lane is high, while ``listen`` is one-hot or zero. No
+input of ``mll_top`` makes the change reach an output, within this specification or outside it. A reader of
+``seq_marker_info`` that does not qualify it with ``seq_marker_seen`` would see it.
+
+Search candidate at a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``align_clear`` stuck at 0 in the logic of ``candidate_q`` alone (``mll_sync_search``), a clear that meets an
+unlocked lane with a sync match in that cycle loads the lowest match into ``candidate_q``, where the design holds the
+old candidate. The clear still drops the candidate and the lock, and nothing but the alignment offset reads
+``candidate_q`` while no candidate is valid. The next candidate taken loads the same value in both, and the lane
+locks only on a second match 64 cycles later. Until then the marker report and the lane test, which need the lock,
+are unchanged, and the lane test's generator restarts on the marker that confirms the lock. The receive crossbar
+reads a lane only while it is armed in DONE or ACTIVE and the lane is in the lane set. It is disarmed from the edge
+after each restart, one edge before the clear reaches the search, and a lane joins the lane set only if it was
+locked when G was sampled. The deskew buffer reads no word older than 50 cycles. No input of ``mll_top`` makes the
+change reach an output. A slice driven alone shows it on ``xbar_rx_data``.
+
 Open points
 -----------
 
@@ -1158,18 +1241,29 @@ These points of the specification are not settled by the design as built.
   the flit partition and of ``decay_timer`` in the sequencer, and the test enable of a delay-line clock gate. Only
   the replay offset has a proof. The reset values rest on the argument alone, and it holds only for the flit
   partition inside ``mll_top``. The clock gate's argument also needs a far end that keeps the spacing of the
-  training words, and no run drives one that does not. The draws of signoff-clean-8 leave survivors that no run
-  has been written for: ``take_new``'s enable stuck at 1 in the flit partition, and in the slice ``lock_confirm``
-  stuck at 0, ``marker_now`` stuck at 1, ``align_clear`` stuck at 0 and a delay stage's clock-gate enable stuck at
-  1. Both draws pass their bars (28 and 19 of 30 and 20 in the flit partition, 29 and 17 in the slice).
+  training words, and no run drives one that does not. Of the survivors that the draws of signoff-clean-8
+  left without a run, ``take_new``'s enable stuck at 1 in the flit partition is caught by ``ack_refresh`` and
+  ``lock_confirm`` stuck at 0 in the slice by ``lane_stuck`` (mutants-5). The marker register's load enable, the
+  search candidate at a clear and a delay stage's clock-gate enable are argued above and stay survivors.
+  ``lane_stuck`` kills ``lock_confirm`` on lane 1 only, by 6 cycles: a change that samples G 6 or more cycles later
+  after the first lock would let the mutant survive again.
+* The Paonia-MLL interface lets an initialisation that the far end asks for discard payloads, but does not say
+  whether a payload transferred before it and still held in R1 is discarded. The design sends it after the
+  initialisation as sequence number 0. No run checks the case.
+* The testbench runs lane 0 of ``u_lane_pair0`` on the flop bypass only at delays 0 and 1, because ``offsets``
+  makes lane 0 the latest lane in every skew set, so stages 2 to 7 of that lane carry no word that the crossbar
+  reads in any run, while the slice's mutation draws mutate that instance alone.
+* The flit partition's delay cells, counted by cell type, are 10.54% of its cell area (7.22% over the design,
+  release 1.3's build). The hold buffers that the check judges, the cells that hold repair inserted, are 6.82%.
+  Resizing turned 1,768 of the partition's port and repair buffers into the kit's delay cells, because the clock
+  tree stage frees those cells for its setup repair (DR-54).
 * The specification does not say whether the far marker that completes a lock counts as received, for the echo
   field and for the round-trip rule's previous far marker. The design takes far markers only on the lane it
   listens to, which it chooses one cycle after the lock, so it never takes that marker. The testbench infers which
   far markers were received from the echo field of this end's markers (run mutants-4).
 
-* A training marker decided while the sequencer is in IDLE can reach ``phy_tx_data`` on lanes that a restart
-  right after a marker slot has just enabled, so the pins show a marker with count 1 twice in one training,
-  while this specification sends nothing in IDLE (DR-49, found in run mutants-4). No run checks it yet.
+* The tree's RTL is release 1.2's and keeps DR-49, which release 1.3 fixes as the ECO ``eco/dr49`` until the
+  next all-layer tape-out applies it to the tree (Metal-only changes).
 * The top's spare flip-flops are tied, so a later use takes a wire from the nearest leaf of the register
   branch, and its arrival then follows that leaf and the wire. A used spare flip-flop of any level is on no scan
   chain unless the same change rewires one in metal. The top's reach of 70 um is set by its PHY port buffers,
@@ -1181,3 +1275,9 @@ RTL freeze
 
 The RTL is frozen at commit 1d3ce92. Every later change to rtl/ needs a reason from a sign-off report, a review
 row or a failing test, named in its commit.
+
+Release 1.3 changes ``mll_sequencer`` alone, for DR-49: a marker is decided only in a training state, so none
+decided in IDLE or FAILED can reach the lanes that a restart enables. The next state of ``tx_marker_q`` is the only
+one that changes. The change is the patch ``eco/dr49/mll_sequencer.patch``, with the bench case in
+``eco/dr49/mll_tb.patch``, and the tree's RTL stays release 1.2's until the next all-layer tape-out (Metal-only
+changes).

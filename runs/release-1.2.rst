@@ -3,8 +3,10 @@ Release 1.2
 
 Release 1.2 is commit 1b66b75. It adds spare cells to every level (Paonia-MLL specification, section Spare cells),
 the bench checks and the proof that settle the mutants which had survived release 1.1, and a readable route picture
-of the top. The commits after 1b66b75 add only documents and run records, this one among them, and
-runs/signoff.csv as the clean run renewed it.
+of the top. CI failed at 1b66b75, in its floorplan step, which counted the top's spare flip-flops as flops left
+off the chains. Commit 2456c65 changed that check script alone to leave them out, and ``make ci`` then passed in
+fresh clones of 2456c65 and of 1f41cc6. The other commits after 1b66b75 add documents and run records, this one
+among them, and runs/signoff.csv as the clean run renewed it.
 
 Clean run
 ---------
