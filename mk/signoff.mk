@@ -44,6 +44,9 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
 # the outline or the grid, and check-bumps fails when the file is stale.
 BUMPS_DEF ?= build/mll_top/2_pdn.def
 
+# the grid stage writes its DEF beside its database
+build/mll_top/2_pdn.def: build/mll_top/2_pdn.odb ;
+
 .PHONY: bumps check-bumps
 bumps: $(BUMPS_DEF)
 	$(PYTHON_EXE) scripts/bump_sources.py $(BUMPS_DEF) signoff/mll_top.bumps.toml

@@ -132,7 +132,8 @@ seed 15                         3        PASS, 0 markers  work build            
 
 Each draw ran the deck on 141 of the 704 windows. The markers in the rules that stock blocks break too, which
 sign-off does not judge, were 127,990 to 137,155 a draw. Seed 11 had passed on the clean build of 84ebddb, which
-had no spares, and does not count here. The draws overlap, and no record lists which windows two draws share.
+had no spares, and does not count here. The report names no window, but run drc-windows-1 found each draw's
+windows from its clips: the five draws together took 324 of the 704.
 
 A draw that left markers would be a violation to fix, not a sample to skip; none did. Each draw also checks that
 the GDS holds every wire, via, pin and cell of the database. Together the draws do not check the whole die, and
