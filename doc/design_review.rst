@@ -13,8 +13,8 @@ requirements and the changed sections alone. Rows DR-37 to DR-43 come from a rea
 commit 4a5d925 beside a clean sign-off of it, rows DR-44 to DR-49 from a reading of release 1.1 at commit
 84ebddb, and rows DR-50 to DR-54 from a reading of release 1.2 at commit 1f41cc6.
 
-The testbench results are from one ``make sim`` of all thirteen runs on the RTL of this commit, in which every run
-passed. The layout runs are named as in the run table, and each has its record in runs/.
+The testbench results are from one ``make sim`` of all thirteen runs on the tree's RTL of this commit, in which every
+run passed, and for DR-49 from the sign-off's bench check on the ECO's patched copy in signoff-clean-9. The layout runs are named as in the run table, and each has its record in runs/.
 
 .. list-table::
    :header-rows: 1

@@ -388,7 +388,8 @@ for ``LEVEL`` of ``mll_lane_pair``, ``mll_flit`` and ``mll_top``. Each view is b
 or its constraints, and rebuilt only when the content of its inputs changes. ``views-mll_lane_pair`` and
 ``views-mll_flit`` also write the partition views in ``build/LEVEL/`` that the top is built on, and the hand-off
 folder takes copies of them, so the chip receives the views that the top was closed against. ``make signoff``
-builds them as well. In signoff-clean-7 every view of the three levels was built from that run's final databases.
+builds them as well. In release 1.3 the top is the ECO of DR-49, so its views come from the ECO's final database in
+``build/mll_top_eco``, and the partitions' views are release 1.2's. In signoff-clean-7 every view of the three levels was built from that run's final databases.
 
 ==========================  ========================================  ==========================================
 File                        Contents and source                       Read back by
@@ -451,10 +452,12 @@ The views carry these limits:
 Sign-off status
 ---------------
 
-Run signoff-clean-8 rebuilt every level from a fresh checkout of commit 1b66b75 (release 1.2) with ``make signoff``,
-which runs sign-off on each level, builds the hand-off views and then runs the project's own checks. Sign-off gave
-PASS at all three levels. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the drop is the
-worse rail. The release runs of the same checkout are in runs/release-1.2.rst.
+Run signoff-clean-9 rebuilt every level from a fresh checkout of commit 09cde37 (release 1.3) with ``make signoff``,
+which runs sign-off on each level, the top being the ECO of DR-49 on release 1.2's, builds the hand-off views and
+then runs the project's own checks. Sign-off gave PASS at all three levels, and the top's ``frozen`` check holds
+it to release 1.2's base layers. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the drop is
+the worse rail. The figures equal those of release 1.2 (signoff-clean-8). The release runs of the same checkout are
+in runs/release-1.3.rst.
 
 =================  =======  ===========  ===========  ===========  ==========  ===========
 Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   Die, um2
@@ -466,11 +469,12 @@ top                PASS     +24.3        +6.5         1.25         113.4       6
 =================  =======  ===========  ===========  ===========  ==========  ===========
 
 The project's own checks pass: flat timing, the clock check with the order for hold, the cell check, the scan
-shift, the unknown-state check, the check of the memories' pins and the spare-cell check. The flit partition's
+shift, the unknown-state check, the check of the memories' pins and the spare-cell check, which leaves out the four
+spares that the ECO uses. The flit partition's
 hold buffers are 6.82% of its cell area against 8%, and 4.27% over the design. SLVT is 5.2% of the design's cells.
 
 Flat timing across the hierarchy, with every partition copy, extracted parasitics and 5% derates, gives these worst
-slacks (signoff-clean-8, ``make check-flat-timing``).
+slacks (signoff-clean-9, ``make check-flat-timing``).
 
 ================  ==========  ==========
 Mode, corner      Setup, ps   Hold, ps

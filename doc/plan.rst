@@ -1100,7 +1100,9 @@ Spare               Function
 ``_11575_`` is the OR of the slot, train and flow terms, which the inverter read before. The compares are 1 in IDLE
 (000) and FAILED (111), so the register's next state is 0 there. ``state[1]`` is taken from its buffered copy
 ``net16994``, because its own net runs on M4 and M5, and the inverter keeps its route to the register, so that no
-net with wires above M3 is routed again. No base gate is left unloaded. The routes of the nine nets touched M1 to
+net with wires above M3 is routed again. No base gate is left unloaded: the OR3's net ``_11575_`` drives the AO22
+in place of the inverter, the inverter takes the AO22's output, the state register's nets gain one load each, and
+the group's high tie loses the eight spare inputs that the patch takes. The routes of the nine nets touched M1 to
 M3, V1 and V2, and every other mask is held. The global route's guides alone still let the router jog on M4 where
 the group's M2 tracks are taken, so M4 is blocked on its free tracks within 3 um of the patched cells while the
 nets are routed.

@@ -73,3 +73,9 @@ hold from ``state[0]`` through XNOR2 and AO22          FF      +53.8
 =====================================================  ======  ===========
 
 These are the ECO stage's figures. The sign-off's are in runs/release-1.3.rst.
+
+.. image:: eco-dr49-1.png
+   :width: 600
+
+The picture (``make picture-eco``, from signoff-clean-9's build, equal to this run's) shows the top's routing in
+13 x 13 um round spare group 11, with every shape that differs from release 1.2's in red.

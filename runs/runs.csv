@@ -125,3 +125,16 @@ drc-seed-12,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
 drc-seed-13,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
 drc-seed-14,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
 drc-seed-15,2026-12-21,mll_top,drc,,,,,0,,,1b66b75
+mutants-5,2026-12-21,all,bench,,,,,,,,dfb8d61
+dr49-bench-1,2026-12-21,mll_top,bench,,,,,,,,4909d94
+eco-dr49-1,2026-12-21,mll_top,metal ECO,32.7,0.0,8.0,0,0,3085.2,27333,4909d94
+reset-trace-1,2026-12-21,mll_flit,flat timing,,,,,,,,1b66b75
+drc-windows-1,2026-12-21,mll_top,drc,,,,,,,,1b66b75
+eco-all-layer-1,2026-12-21,mll_top,signoff slack,22.2,0.0,7.9,0,0,,,52a4a01
+signoff-clean-9,2026-12-21,all,signoff,2.6,0.0,3.1,0,0,,84981,09cde37
+drc-seed-16,2026-12-22,mll_top,drc,,,,,0,,,09cde37
+drc-seed-17,2026-12-22,mll_top,drc,,,,,0,,,09cde37
+drc-seed-18,2026-12-22,mll_top,drc,,,,,0,,,09cde37
+release-mll_lane_pair-4,2026-12-22,mll_lane_pair,release,2.6,0.0,3.1,0,0,1448.2,9759,09cde37
+release-mll_flit-5,2026-12-22,mll_flit,release,64.8,0.0,8.3,0,0,2712.3,18612,09cde37
+release-mll_top-3,2026-12-22,mll_top,release,24.3,0.0,6.5,0,0,3085.2,27333,09cde37

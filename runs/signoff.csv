@@ -59,6 +59,38 @@ mll_lane_pair-final,setup_slack_ns,0.002611
 mll_lane_pair-final,synth_cells,7500
 mll_lane_pair-final,timed_endpoints,9236
 mll_lane_pair-final,wire_length_um,58418.7
+mll_top-eco,aspect_ratio,2.89395
+mll_top-eco,bench_deskew48_rx_flits_per_kcycle,491
+mll_top-eco,bench_deskew48_tx_flits_per_kcycle,484
+mll_top-eco,bench_envelope_rx_flits_per_kcycle,1000
+mll_top-eco,bench_envelope_tx_flits_per_kcycle,1000
+mll_top-eco,bench_full_rx_flits_per_kcycle,1000
+mll_top-eco,bench_full_tx_flits_per_kcycle,1000
+mll_top-eco,bench_half_rx_flits_per_kcycle,500
+mll_top-eco,bench_half_tx_flits_per_kcycle,500
+mll_top-eco,bench_offsets0_rx_latency_cycles,7
+mll_top-eco,bench_offsets0_tx_latency_cycles,6
+mll_top-eco,bench_offsets1_rx_latency_cycles,7
+mll_top-eco,bench_offsets1_tx_latency_cycles,6
+mll_top-eco,bench_offsets2_rx_latency_cycles,7
+mll_top-eco,bench_offsets2_tx_latency_cycles,6
+mll_top-eco,bench_offsets3_rx_latency_cycles,7
+mll_top-eco,bench_offsets3_tx_latency_cycles,6
+mll_top-eco,bench_rx_latency_cycles,7
+mll_top-eco,bench_tx_latency_cycles,6
+mll_top-eco,cell_area_um2,3085.16
+mll_top-eco,core_area_um2,65361.7
+mll_top-eco,die_area_um2,66633.3
+mll_top-eco,excepted_endpoints,380
+mll_top-eco,exceptions,16
+mll_top-eco,hold_slack_ns,0.006471
+mll_top-eco,max_delays_ns,11
+mll_top-eco,period_ns,1
+mll_top-eco,power_mw,113.432
+mll_top-eco,setup_slack_ns,0.024268
+mll_top-eco,synth_cells,10398
+mll_top-eco,timed_endpoints,15280
+mll_top-eco,wire_length_um,361234
 mll_top-final,aspect_ratio,2.89395
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
