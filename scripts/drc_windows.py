@@ -52,6 +52,8 @@ def clip_centre(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die")
+    parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="an area in um, such as a change's, whose windows are listed with the draws that took them")
     parser.add_argument("draws", nargs="+", help="NAME=FOLDER of a sign-off run's drc folder")
     args = parser.parse_args()
 
@@ -60,6 +62,7 @@ def main():
     pitch_x, pitch_y = width / columns, height / rows
     print(f"die {width:.3f} x {height:.3f} um, {columns} x {rows} = {columns * rows} windows")
     union = set()
+    taken = {}
     for item in args.draws:
         name, folder = item.split("=", 1)
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -74,11 +77,19 @@ def main():
             windows.add((column, row))
         if len(windows) != len(clips):
             sys.exit(f"drc_windows: {name} has {len(clips)} clips in {len(windows)} windows")
+        taken[name] = windows
         new = len(windows - union)
         union |= windows
         print(f"{name:<24} {len(clips):>4} windows, {new:>4} new, union {len(union):>4} "
               f"({len(union) / (columns * rows):.1%}), clip centres within {worst:.2f} of a window's pitch")
     print(f"union of {len(args.draws)} draws: {len(union)} of {columns * rows} windows")
+    if args.box:
+        x0, y0, x1, y1 = args.box
+        for column in range(int(x0 // pitch_x), int(x1 // pitch_x) + 1):
+            for row in range(int(y0 // pitch_y), int(y1 // pitch_y) + 1):
+                names = [name for name, windows in taken.items() if (column, row) in windows]
+                print(f"window {column},{row} ({column * pitch_x:.1f} to {(column + 1) * pitch_x:.1f} um, "
+                      f"{row * pitch_y:.1f} to {(row + 1) * pitch_y:.1f} um): {', '.join(names) or 'no draw'}")
 
 
 if __name__ == "__main__":
