@@ -16,6 +16,10 @@ before the clean run. The clean run of 52a4a01 stopped on the top's grid DEF, wh
 (``check-bumps``), and 09cde37 adds that rule and nothing else that CI or ``make signoff`` builds. Partition release
 runs started once before that CI run and were stopped unfinished.
 
+The commits after 09cde37 add documents, run records, this one among them, and runs/signoff.csv as the clean run
+renewed it, and one script change: 10d3143 adds the ``--box`` option of ``scripts/drc_windows.py``, which neither
+``make signoff`` nor CI runs.
+
 Clean run
 ---------
 
