@@ -1,7 +1,9 @@
 # base of a metal-only change, rebuilt from the release commit
 
-BASE_COMMIT ?= 1b66b75
-BASE_RECORD ?= runs/release-1.2.rst
+# the base release's commit and record, given on the command line for a
+# metal-only change (release 1.3 took 1b66b75 and runs/release-1.2.rst)
+BASE_COMMIT ?=
+BASE_RECORD ?=
 BASE_JOBS ?= 2
 BASE_DIR := build/base
 BASE_TREE := $(BASE_DIR)/worktree
@@ -14,25 +16,27 @@ base_check = $(base_script) --record $(BASE_RECORD)
 
 # A worktree left by an emptied build folder is pruned first. One that is
 # present must be a clean checkout of the release commit.
-define base_worktree
+# $(call worktree_setup,TREE,COMMIT)
+define worktree_setup
 git worktree prune || exit 1; \
-commit=$$(git rev-parse -q --verify '$(BASE_COMMIT)^{commit}') \
-  || { echo "FAIL base: $(BASE_COMMIT) is not a commit of this repository"; exit 1; }; \
-if [ ! -e $(BASE_TREE) ]; then \
-  git worktree add --detach $(BASE_TREE) $$commit || exit 1; \
+commit=$$(git rev-parse -q --verify '$(2)^{commit}') \
+  || { echo "FAIL worktree: $(2) is not a commit of this repository"; exit 1; }; \
+if [ ! -e $(1) ]; then \
+  git worktree add --detach $(1) $$commit || exit 1; \
 fi; \
 common=$$(git rev-parse --path-format=absolute --git-common-dir); \
-[ "$$(git -C $(BASE_TREE) rev-parse --path-format=absolute --git-common-dir 2>/dev/null)" = "$$common" ] \
-  && [ "$$(cd $(BASE_TREE) && git rev-parse --show-toplevel)" = "$$(cd $(BASE_TREE) && pwd -P)" ] \
-  || { echo "FAIL base: $(BASE_TREE) is not a worktree of this repository; remove it"; exit 1; }; \
-head=$$(git -C $(BASE_TREE) rev-parse HEAD); \
+[ "$$(git -C $(1) rev-parse --path-format=absolute --git-common-dir 2>/dev/null)" = "$$common" ] \
+  && [ "$$(cd $(1) && git rev-parse --show-toplevel)" = "$$(cd $(1) && pwd -P)" ] \
+  || { echo "FAIL worktree: $(1) is not a worktree of this repository; remove it"; exit 1; }; \
+head=$$(git -C $(1) rev-parse HEAD); \
 [ "$$head" = "$$commit" ] \
-  || { echo "FAIL base: $(BASE_TREE) is at $$head, not $(BASE_COMMIT) ($$commit); remove it with git worktree remove"; exit 1; }; \
-[ -z "$$(git -C $(BASE_TREE) status --porcelain)" ] \
-  || { echo "FAIL base: $(BASE_TREE) has changes against $(BASE_COMMIT)"; git -C $(BASE_TREE) status --short | head -20; exit 1; }; \
-[ ! -L $(BASE_TREE)/build ] || { echo "FAIL base: $(BASE_TREE)/build is a link, not a folder"; exit 1; }; \
-mkdir -p $(BASE_TREE)/build
+  || { echo "FAIL worktree: $(1) is at $$head, not $(2) ($$commit); remove it with git worktree remove"; exit 1; }; \
+[ -z "$$(git -C $(1) status --porcelain)" ] \
+  || { echo "FAIL worktree: $(1) has changes against $(2)"; git -C $(1) status --short | head -20; exit 1; }; \
+[ ! -L $(1)/build ] || { echo "FAIL worktree: $(1)/build is a link, not a folder"; exit 1; }; \
+mkdir -p $(1)/build
 endef
+base_worktree = $(call worktree_setup,$(BASE_TREE),$(BASE_COMMIT))
 
 # The release build is run with none of this make's flags or command-line
 # variables, any of which could change what it builds, and as a plain make
@@ -42,6 +46,8 @@ endef
 .PHONY: $(BASE_LEVELS:%=base-%) $(BASE_LEVELS:%=check-base-%)
 
 $(BASE_LEVELS:%=base-%): base-%:
+	@[ -n "$(BASE_COMMIT)" ] && [ -n "$(BASE_RECORD)" ] \
+	  || { echo "FAIL base $*: give BASE_COMMIT and BASE_RECORD, the base release's commit and record"; exit 1; }
 	@mkdir -p $(BASE_DIR)/$*
 	@if ! (cd $(BASE_DIR)/$* && sha256sum --status --strict -c base.sha256 2> /dev/null) \
 	    || ! $(base_check) --level $* --dir $(BASE_DIR)/$* > /dev/null; then \
@@ -60,6 +66,7 @@ $(BASE_LEVELS:%=base-%): base-%:
 	@cd $(BASE_DIR)/$* && { [ -f base.sha256 ] || sha256sum $(BASE_FILES) > base.sha256; }
 
 $(BASE_LEVELS:%=check-base-%): check-base-%:
+	@[ -n "$(BASE_RECORD)" ] || { echo "FAIL check-base-$*: give BASE_RECORD, the base release's record"; exit 1; }
 	@$(base_check) --level $* --dir build/$*
 
 # A release record with one wrong sum must fail, and the matching one pass,
@@ -79,4 +86,6 @@ check-base-cases:
 	  || { echo "FAIL check-base-cases: base_sums_wrong failed without naming final.gds"; exit 1; }
 	@$(base_script) --record tests/cases/base_good/record.rst --level mll_flit --dir $(BASE_CASE_DIR) \
 	  || { echo "FAIL check-base-cases: base_good failed"; exit 1; }
-	@echo "PASS check-base-cases: base_sums_wrong failed, base_good passed"
+	@$(base_script) --record tests/cases/base_good_note/record.rst --level mll_flit --dir $(BASE_CASE_DIR) \
+	  || { echo "FAIL check-base-cases: base_good_note failed"; exit 1; }
+	@echo "PASS check-base-cases: base_sums_wrong failed, base_good and base_good_note passed"

@@ -9,7 +9,8 @@ from pathlib import Path
 FILES = ("final.def", "final.gds", "final.v")
 HEADER = ["File", "SHA-256"]
 BORDER = re.compile(r"^=+(?: +=+)+ *$")
-ROW = re.compile(r"^(\S+) +([0-9a-fA-F]{64}) *$")
+# further columns after the sum (a note such as 'equal') are allowed
+ROW = re.compile(r"^(\S+) +([0-9a-fA-F]{64})(?: +\S.*)? *$")
 
 
 class CheckError(Exception):
@@ -22,7 +23,7 @@ def read_record(path):
         raise CheckError(f"missing record {path}")
     lines = Path(path).read_text().splitlines()
     headers = [index for index in range(1, len(lines) - 1)
-               if lines[index].split() == HEADER and BORDER.match(lines[index - 1]) and BORDER.match(lines[index + 1])]
+               if lines[index].split()[:2] == HEADER and BORDER.match(lines[index - 1]) and BORDER.match(lines[index + 1])]
     if len(headers) != 1:
         raise CheckError(f"{path}: {len(headers)} tables headed {' '.join(HEADER)}, expected exactly 1")
 
