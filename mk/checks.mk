@@ -108,7 +108,7 @@ check-cells:
 # spare groups of every level against their plan
 SPARES_PLAN ?= doc/spares.csv
 SPARE_CELLS ?= doc/spare_cells.csv
-SPARES_USED ?= $(if $(filter eco,$(RELEASE_TOP)),doc/spares_used.csv)
+SPARES_USED ?= $(if $(filter eco,$(RELEASE_TOP)),$(ECO_DIR)/spares_used.csv)
 SPARES_LEVELS ?= $(CHECK_LEVELS)
 SPARES_DEFS ?=
 spares_label = $(if $(SPARES_DEFS),$(SPARES_DEFS),$(stage_label))

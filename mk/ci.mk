@@ -2,10 +2,11 @@ LEVELS ?= mll_lane_pair mll_flit mll_top
 
 # the main partition is placed in CI
 CI_LEVEL := mll_flit
-CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+# faults plants release 1.2's sequencer (DR-49), which the bench must catch
+CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage,faults
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
-CI_STEPS := bench eco-bench base-cases prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
+CI_STEPS := bench base-cases prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
   floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -28,11 +29,6 @@ ci:
 # testbench on the RTL
 ci-bench:
 	$(SIGNOFF) run signoff/mll_top.toml --only $(CI_BENCH_CHECKS) --out build/ci/signoff-bench
-
-# the ECO's patches on a copy, its bench, and release 1.2's sequencer planted as a fault that the bench must catch
-ci-eco-bench:
-	$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run signoff/mll_top_eco.toml --only design,bench,faults --out build/ci/signoff-eco-bench
 
 # the base check against a wrong and a matching record
 ci-base-cases:

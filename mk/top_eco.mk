@@ -1,13 +1,18 @@
-# Release 1.3: DR-49's fix as an ECO on release 1.2's top. The tree's RTL and
-# scripts stay those of the frozen design, so make rebuilds its database. The
-# ECO's RTL and bench changes are patches in eco/, applied to a copy, and its
-# metal-only change is a script on the rebuilt database.
+# Metal-only change on a released top (release 1.3 was DR-49's fix on release
+# 1.2's top, built so at commit 09cde37; make rebuild-1.3 builds it again).
+# The tree's RTL and scripts stay those of the base release, so make rebuilds
+# its database (make base-LEVEL with BASE_COMMIT and BASE_RECORD). The
+# change's RTL and bench edits are patches in eco/NAME, applied to a copy,
+# and its layout change is eco/NAME/patch.tcl on the rebuilt database, run
+# with ECO=NAME and RELEASE_TOP=eco. No ECO is open in this tree.
 
 ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-ECO ?= dr49
+ECO ?=
+
+ifneq ($(ECO),)
 ECO_DIR := eco/$(ECO)
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_SRC := build/eco/src
@@ -89,18 +94,23 @@ eco-apply:
 	@for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	@echo "eco-apply: $(ECO_PATCHES) applied to the tree; remove them from $(ECO_DIR) with the commit that keeps the result"
 
-# The release's top is the ECO; RELEASE_TOP=frozen takes the tree's own top
-# in build/mll_top for views and checks instead.
-RELEASE_TOP ?= eco
+endif
+
+# The release's top is the tree's own, in build/mll_top; RELEASE_TOP=eco takes
+# the ECO's top in build/mll_top_eco for views and checks instead.
+RELEASE_TOP ?= tree
+ECO_LEVEL := build/mll_top_eco
 level_dir = $(if $(and $(filter mll_top,$1),$(filter eco,$(RELEASE_TOP))),$(ECO_LEVEL),build/$1)
 
-# the partitions that the ECO leaves alone must still be release 1.2's
+ifneq ($(ECO),)
+
+# the partitions that the ECO leaves alone must still be the base release's
 check-base-mll_lane_pair: gds-mll_lane_pair
 check-base-mll_flit: gds-mll_flit
 
-# picture of the routing round the patch, changed shapes in red (um, round
-# spare group 11 and the cells that the patch joins)
-ECO_PICTURE_BOX ?= 321 76 334 89
+# picture of the routing round the patch, changed shapes in red: the box in
+# um, x0 y0 x1 y1, round the spares and cells that the patch joins
+ECO_PICTURE_BOX ?=
 CONVERT ?= convert
 
 $(ECO_LEVEL)/eco.png: $(ECO_LEVEL)/final.gds eco/picture.py
@@ -109,3 +119,5 @@ $(ECO_LEVEL)/eco.png: $(ECO_LEVEL)/final.gds eco/picture.py
 
 .PHONY: picture-eco
 picture-eco: $(ECO_LEVEL)/eco.png
+
+endif

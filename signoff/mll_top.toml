@@ -13,3 +13,11 @@ synth = "build/mll_top/synth.v"
 def = "build/mll_top/$layout.def"
 gds = "build/mll_top/final.gds"
 
+
+# DR-49: release 1.2's sequencer decided a training marker in IDLE and
+# FAILED. Planted back, it must fail the bench's core_reset run, which holds
+# the case.
+[[fault]]
+name = "release_1_2_sequencer"
+patch = "tests/faults/release_1_2_sequencer.patch"
+fails = "bench:run/test=core_reset"
