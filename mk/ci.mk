@@ -6,7 +6,7 @@ CI_LEVEL := mll_flit
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage,faults
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
-CI_STEPS := bench base-cases prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
+CI_STEPS := bench base-cases report-cases prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
   floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -29,6 +29,10 @@ ci:
 # testbench on the RTL
 ci-bench:
 	$(SIGNOFF) run signoff/mll_top.toml --only $(CI_BENCH_CHECKS) --out build/ci/signoff-bench
+
+# the power and area report against a made-up level with an unknown cell
+ci-report-cases:
+	$(MAKE) --no-print-directory check-power-area-cases
 
 # the base check against a wrong and a matching record
 ci-base-cases:

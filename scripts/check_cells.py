@@ -7,6 +7,7 @@ from pathlib import Path
 
 SLVT_LIMIT = 0.35
 HOLD_LIMIT = 0.08
+DELAY_LIMIT = 0.08
 COPIES = {"mll_lane_pair": 4, "mll_flit": 1, "mll_top": 1}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -141,7 +142,7 @@ def main():
             print(f"FAIL {level}: {error}")
 
     print(f"hold buffers are instances named {args.hold_prefix}*; delay cells are the kit's HB cells under any "
-          f"name, which resizing also chooses for port and repair buffers (reported, not judged)")
+          f"name; each is judged against {DELAY_LIMIT:.0%} of cell area")
     print(f"{'level':<14} {'copies':>6} {'core um2':>10} {'util':>6} {'cells':>7} {'SLVT':>6} "
           f"{'hold bufs':>9} {'hold area':>9} {'delay area':>10}")
     total = {"cells": 0, "slvt": 0, "logic_area": 0.0, "hold_area": 0.0, "delay_area": 0.0}
@@ -163,6 +164,9 @@ def main():
         if hold > HOLD_LIMIT:
             failed += 1
             print(f"FAIL {level}: hold buffers {hold:.2%} of cell area, limit {HOLD_LIMIT:.0%}")
+        if delay > DELAY_LIMIT:
+            failed += 1
+            print(f"FAIL {level}: delay cells {delay:.2%} of cell area, limit {DELAY_LIMIT:.0%}")
 
     if len(results) < len(COPIES):
         print(f"FAIL check_cells: {failed} items failed; the whole design needs every level")
@@ -178,11 +182,15 @@ def main():
     if hold > HOLD_LIMIT:
         failed += 1
         print(f"FAIL whole design: hold buffers {hold:.2%} of cell area, limit {HOLD_LIMIT:.0%}")
+    if delay > DELAY_LIMIT:
+        failed += 1
+        print(f"FAIL whole design: delay cells {delay:.2%} of cell area, limit {DELAY_LIMIT:.0%}")
 
     if failed:
         print(f"FAIL check_cells: {failed} items over their limits")
         return 1
-    print(f"PASS check_cells: SLVT {slvt:.1%} of cells, hold buffers {hold:.2%} of cell area")
+    print(f"PASS check_cells: SLVT {slvt:.1%} of cells, hold buffers {hold:.2%} and delay cells {delay:.2%} "
+          f"of cell area")
     return 0
 
 

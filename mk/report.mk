@@ -1,0 +1,46 @@
+# cell area by function, leakage at SS by threshold voltage and clock-gate coverage of every level
+
+LAYOUT ?= final
+PYTHON ?= python3
+REPORT_DIR := build/report
+POWER_AREA_DIR := $(REPORT_DIR)/power_area
+POWER_AREA_LEVELS := mll_lane_pair mll_flit mll_top
+REPORT_DEFS ?=
+
+power_area = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/power_area.py --platform $(FLOW_HOME)/platforms/asap7
+
+.PHONY: report-power-area check-power-area-cases
+
+report-power-area:
+	@mkdir -p $(POWER_AREA_DIR)
+	@rm -f $(POWER_AREA_DIR)/*.csv $(POWER_AREA_DIR)/power_area.txt
+	@$(power_area) $(foreach l,$(POWER_AREA_LEVELS),--def $l=$(call level_dir,$l)/$(LAYOUT).def) \
+	  $(foreach d,$(REPORT_DEFS),--def $d) --csv $(POWER_AREA_DIR) > $(POWER_AREA_DIR)/power_area.txt; \
+	status=$$?; cat $(POWER_AREA_DIR)/power_area.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL report-power-area ($(LAYOUT))"; exit 1; fi
+
+# A level with a master that no Liberty holds must fail. The good case must
+# pass with the gated counts and ungated groups worked out by hand.
+POWER_AREA_CASE_DIR := $(REPORT_DIR)/power_area_cases
+POWER_AREA_GOOD := tests/cases/power_area_good
+power_area_partitions = $(foreach l,mll_lane_pair mll_flit,--def $l=$(POWER_AREA_GOOD)/$l.def)
+
+check-power-area-cases:
+	@mkdir -p $(POWER_AREA_CASE_DIR)
+	@rm -rf $(POWER_AREA_CASE_DIR)/good
+	@if $(power_area) $(power_area_partitions) --def mll_top=tests/cases/power_area_unknown_master/mll_top.def \
+	    > $(POWER_AREA_CASE_DIR)/unknown_master.log 2>&1; then \
+	  cat $(POWER_AREA_CASE_DIR)/unknown_master.log; \
+	  echo "FAIL check-power-area-cases: power_area_unknown_master passed"; exit 1; \
+	fi; \
+	grep '^FAIL' $(POWER_AREA_CASE_DIR)/unknown_master.log; \
+	grep -q '^FAIL power_area: .*no leakage in the Liberty read for NAND2x9_ASAP7_75t_L' \
+	  $(POWER_AREA_CASE_DIR)/unknown_master.log \
+	  || { echo "FAIL check-power-area-cases: power_area_unknown_master failed without naming its master"; exit 1; }
+	@$(power_area) $(power_area_partitions) --def mll_top=$(POWER_AREA_GOOD)/mll_top.def --csv $(POWER_AREA_CASE_DIR)/good > $(POWER_AREA_CASE_DIR)/good.log 2>&1 \
+	  || { cat $(POWER_AREA_CASE_DIR)/good.log; echo "FAIL check-power-area-cases: power_area_good failed"; exit 1; }
+	@for table in gating.csv ungated_groups.csv; do \
+	  diff $(POWER_AREA_GOOD)/$$table $(POWER_AREA_CASE_DIR)/good/$$table \
+	    || { echo "FAIL check-power-area-cases: power_area_good $$table differs"; exit 1; }; \
+	done
+	@echo "PASS check-power-area-cases: power_area_unknown_master failed, power_area_good passed"
