@@ -19,15 +19,13 @@ mkdir -p "$work/in"
 
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=""
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   libs="$libs $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
   libs="$libs $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
   libs="$libs $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
   libs="$libs $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
   libs="$libs $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
 done
-# RVT only for the hold delay cells
-libs="$libs $kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
 libs="$libs $kit/fakeram7_64x256.lib $kit/fakeregfile_64x64.lib"
 
 lib_flags=""
