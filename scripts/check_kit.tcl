@@ -1,5 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_64x256 fakeregfile_64x64}
+# the platform's releases of each library; the kit holds two of RVT SIMPLE at FF
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
 proc read_kit_lefs {{block_lefs {}}} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
@@ -20,21 +22,15 @@ proc read_kit_liberty {corner {block_libs {}}} {
   if {[info commands suppress_message] ne ""} {
     source $::platform/liberty_suppressions.tcl
   }
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set files [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+      set files [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_[dict get $::library_dates $group].lib*]
       if {[llength $files] != 1} {
         error "no single $group $vt library at $tag"
       }
       read_liberty [lindex $files 0]
     }
   }
-  # RVT holds only the hold delay cells
-  set files [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
-  if {[llength $files] != 1} {
-    error "no single INVBUF RVT library at $tag"
-  }
-  read_liberty [lindex $files 0]
   foreach macro $::macro_masters {
     read_liberty $::platform/lib/NLDM/$macro.lib
   }

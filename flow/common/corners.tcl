@@ -1,5 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+# The kit holds two releases of the RVT SIMPLE library at FF. These are the
+# releases that the platform names.
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 source $platform/liberty_suppressions.tcl
 
 # Setup is judged at SS and hold at FF, both in one session from the clock
@@ -24,13 +27,13 @@ proc corner_liberty {corner file} {
 
 foreach corner $timing_corners {
   set tag [string toupper $corner]
-  foreach vt {LVT SLVT} {
+  # RVT serves the hold delay cells and the Vt stage after routing, and
+  # timing.tcl holds it back from every other repair
+  foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      corner_liberty $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
+      corner_liberty $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_[dict get $library_dates $group].lib*] 0]
     }
   }
-  # RVT for the hold delay cells alone (timing.tcl holds the rest back)
-  corner_liberty $corner [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*] 0]
 
   # the SRAM views are typical only, and serve every corner
   foreach macro $macro_masters {
