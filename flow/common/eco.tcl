@@ -11,7 +11,6 @@ if {$level eq "mll_top"} {
 } else {
   set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [all_inputs -no_clocks]
 }
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # timing on the routed wires
@@ -44,7 +43,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $cap_before > 0
     repair_design_all_nets
   }
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 
   foreach name $locked {
     set inst [$block findInst $name]

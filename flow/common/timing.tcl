@@ -29,6 +29,14 @@ proc hold_test_ports {} {
   }
 }
 
+# The kit's delay cells serve hold repair alone. Freed for every repair, they
+# replaced port and repair buffers by the smallest buffer of the kit.
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
 proc repair_design_all_nets {args} {
   free_test_ports
   repair_design {*}$args

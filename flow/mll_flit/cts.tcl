@@ -37,9 +37,6 @@ read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl
 set_propagated_clock [all_clocks]
 
-# Hold repair may use the kit's delay cells, which the cells to avoid hold
-# back at placement.
-unset_dont_use $hold_cells
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -48,7 +45,7 @@ write_db $build_dir/5_cts_tree.odb
 
 # setup at SS, then hold at FF with a margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

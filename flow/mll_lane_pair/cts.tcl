@@ -124,9 +124,6 @@ set_propagated_clock [all_clocks]
 # given that bound as well.
 set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [all_inputs -no_clocks]
 
-# Hold repair may use the kit's delay cells, which the cells to avoid hold
-# back at placement.
-unset_dont_use $hold_cells
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -135,7 +132,7 @@ write_db $build_dir/5_cts_tree.odb
 
 # setup at SS, then hold at FF with a margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

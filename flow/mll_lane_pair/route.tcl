@@ -12,9 +12,6 @@ set_propagated_clock [all_clocks]
 # given that bound as well.
 set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [all_inputs -no_clocks]
 
-# Hold repair may use the kit's delay cells, which the cells to avoid hold
-# back at placement.
-unset_dont_use $hold_cells
 
 # global route, with a share of every layer held back for the detailed router
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
@@ -28,7 +25,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion.rpt
 estimate_parasitics -global_routing
@@ -53,7 +50,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1

@@ -7,7 +7,6 @@ source $flow_dir/common/timing.tcl
 source $flow_dir/common/clock.tcl
 set_propagated_clock [all_clocks]
 source $flow_dir/mll_top/shift_bound.tcl
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
@@ -21,7 +20,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1

@@ -8,9 +8,6 @@ source $flow_dir/common/clock.tcl
 set_propagated_clock [all_clocks]
 source $flow_dir/mll_top/shift_bound.tcl
 
-# Hold repair may use the kit's delay cells, as in the partitions.
-unset_dont_use $hold_cells
-
 # global route, with a share of every layer held back for the detailed router
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -23,7 +20,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 file delete $build_dir/6_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion.rpt
