@@ -54,7 +54,8 @@ proc is_clock_gate {inst} {
 proc detach_macro_clocks {net} {
   set detached {}
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_macro_clock_gate $inst]} {
       lappend detached $iterm
       $iterm disconnect
     }
@@ -62,15 +63,62 @@ proc detach_macro_clocks {net} {
   return $detached
 }
 
+# clock gate whose output clocks macros alone
+proc is_macro_clock_gate {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  set macros 0
+  foreach iterm [$gated getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    if {![[$sink getMaster] isBlock]} {
+      return 0
+    }
+    incr macros
+  }
+  return [expr {$macros > 0}]
+}
+
 # Each macro gets a clock buffer of its own beside its clock pins, fed from
 # the given net near the root. The memory is then clocked well ahead of the
 # registers that write it, which covers its long hold time (50 ps in its
 # view) without buffers on its data pins, and its pin load and wire stay off
-# the register tree.
+# the register tree. A clock gate that clocks macros alone takes the place of
+# that buffer, on the same net.
 proc hang_macro_clocks {iterms tap_net cell} {
   set by_inst {}
   foreach iterm $iterms {
-    dict lappend by_inst [[$iterm getInst] getName] $iterm
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set sum_x 0
+      set sum_y 0
+      set pins 0
+      foreach sink [$gated getITerms] {
+        if {[$sink getInst] eq $inst} {
+          continue
+        }
+        set box [$sink getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr pins
+      }
+      $inst swapMaster [[ord::get_db] findMaster $::macro_clock_gate_cell]
+      $inst setLocation [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]
+      $inst setPlacementStatus PLACED
+      $iterm connect $tap_net
+      puts [format "macro clock gate %s (%s) beside its macro, from %s" [$inst getName] \
+        $::macro_clock_gate_cell [$tap_net getName]]
+      continue
+    }
+    dict lappend by_inst [$inst getName] $iterm
   }
   set count 0
   dict for {name pins} $by_inst {

@@ -61,6 +61,8 @@ set tree_root_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_route_layers M5-M6
 set macro_clock_cell BUFx12f_ASAP7_75t_SL
+# the regfile's own clock gate stands in for its clock buffer
+set macro_clock_gate_cell ICGx4_ASAP7_75t_SL
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set setup_margin 0
 set hold_margin 0

@@ -66,6 +66,7 @@ module mll_lane_delay
   // read and write enables follow the path select, so the regfile idles on the bypass path
   deskew_ram u_deskew_ram (
     .clk(core_clk),
+    .test_enable(scan_en),
     .write_enable(use_deskew),
     .write_addr(write_addr_q),
     .write_data(aligned_word),
