@@ -10,7 +10,7 @@ LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place
 OPENROAD ?= openroad
 PICTURE_WIDTH ?= 1000
 ROUTE_COMMON := flow/common/corners.tcl flow/common/clock.tcl
-FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/eco.tcl flow/common/handoff.tcl $(ROUTE_COMMON),$(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/eco.tcl flow/common/vt.tcl flow/common/handoff.tcl $(ROUTE_COMMON),$(wildcard flow/common/*.tcl))
 
 # inputs of each level; a netlist given on the command line skips the synthesis target
 NETLIST_mll_flit ?= build/mll_flit/synth/synth.v
@@ -135,17 +135,23 @@ inputs_6_route = $(ROUTE_COMMON)
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach stage,5_cts 6_route,$(eval $(call layout_stage,$(level),$(stage)))))
 
 # ECO on the routed database: timing on extracted wires, repaired in place
-# where it misses, then fill, the final database, DEF and netlist, and the
-# GDS merged from the kit's cell layouts and any macro layouts by path.
+# where it misses, then Vt by slack, fill, the final database, DEF and
+# netlist, and the GDS merged from the kit's cell layouts and any macro
+# layouts by path.
 ECO_SCRIPT := flow/common/eco.tcl
+VT_SCRIPT := flow/common/vt.tcl
 
 define layout_finish
 $(call layout_stamp,$1,6_eco,build/$1/6_route.odb $(SDC_$1) $(ECO_SCRIPT) flow/$1/settings.tcl \
   $(FLOW_COMMON) $(ROUTE_COMMON) $(if $(filter mll_top,$1),$(TOP_SHIFT_BOUND)),build/$1/6_route.odb)
 build/$1/6_eco.odb: build/$1/6_eco.inputs.sha256
 	$(call layout_env,$1) $(PNR_RUN) $(ECO_SCRIPT) > build/$1/6_eco.log 2>&1 || (tail -20 build/$1/6_eco.log; exit 1)
-$(call layout_stamp,$1,7_finish,build/$1/6_eco.odb $(SDC_$1) flow/$1/finish.tcl flow/$1/settings.tcl \
-  $(FLOW_COMMON) $(ROUTE_COMMON),build/$1/6_eco.odb)
+$(call layout_stamp,$1,6_vt,build/$1/6_eco.odb $(SDC_$1) $(VT_SCRIPT) flow/$1/settings.tcl \
+  $(FLOW_COMMON) $(ROUTE_COMMON) $(if $(filter mll_top,$1),$(TOP_SHIFT_BOUND)),build/$1/6_eco.odb)
+build/$1/6_vt.odb: build/$1/6_vt.inputs.sha256
+	$(call layout_env,$1) $(PNR_RUN) $(VT_SCRIPT) > build/$1/6_vt.log 2>&1 || (tail -20 build/$1/6_vt.log; exit 1)
+$(call layout_stamp,$1,7_finish,build/$1/6_vt.odb $(SDC_$1) flow/$1/finish.tcl flow/$1/settings.tcl \
+  $(FLOW_COMMON) $(ROUTE_COMMON),build/$1/6_vt.odb)
 build/$1/final.odb build/$1/final.def build/$1/final.v &: build/$1/7_finish.inputs.sha256
 	$(call layout_env,$1) $(PNR_RUN) flow/$1/finish.tcl > build/$1/7_finish.log 2>&1 || (tail -20 build/$1/7_finish.log; exit 1)
 build/$1/final.gds: build/$1/final.def flow/common/stream.py $(MACRO_GDS_$1)

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/corners.tcl
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl

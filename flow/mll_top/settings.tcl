@@ -87,6 +87,17 @@ set top_routing_layer M7
 set groute_wns_limit -5
 set routed_hold_margin 3
 
+# Vt by slack after routing: cells with this much setup slack at SS take
+# the next higher Vt, any whose path then falls under the kept slack go back,
+# and hold at FF may fall to the kept hold slack at most
+set vt_swap_slack_ps 60
+set vt_keep_slack_ps 40
+set vt_keep_hold_ps 20
+set vt_keep {spare*}
+# The top's registers keep their Vt: a swapped register's hold time and its
+# leaf's clock move the top's own hold, which has a few ps to spare.
+set vt_registers 0
+
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set netlist_skip_cells {FILLER* TAPCELL*}
