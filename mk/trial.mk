@@ -89,3 +89,17 @@ $(TRIAL_CLOCK)/whatif/whatif.log: $(TRIAL_CLOCK)/slice/slice_clock.odb flow/tria
 trial-clock: $(TRIAL_CLOCK)/slice/clock.png $(TRIAL_CLOCK)/whatif/whatif.log
 	@cat $(TRIAL_CLOCK)/top/trunk.rpt
 	@grep -E '^(trunk at|late, derated|nominal)|slack \(' $(TRIAL_CLOCK)/slice/slice.log
+
+# earliest flat arrival at every partition input group, from the partition's
+# mean register clock, at FF in both modes (trial only)
+.PHONY: trial-port-minima
+PORT_MINIMA_MODES ?= func shift
+trial-port-minima:
+	@mkdir -p $(TRIAL_DIR)/port_minima
+	@for mode in func shift; do \
+	  case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
+	  CORNER=ff MODE=$$mode SDC=$$sdc OUT=$(TRIAL_DIR)/port_minima/$$mode.csv $(flat_env) \
+	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/trial/port_minima.tcl \
+	    > $(TRIAL_DIR)/port_minima/$$mode.log 2>&1 || { tail -5 $(TRIAL_DIR)/port_minima/$$mode.log; exit 1; }; \
+	  echo "$$mode:"; grep ' from the mean' $(TRIAL_DIR)/port_minima/$$mode.log; \
+	done

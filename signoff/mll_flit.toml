@@ -33,20 +33,53 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[timing.port]]
 name = "ctrl_*"
 modes = ["func"]
-input_ns = [-0.02, 0.48]
+input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.012, 0.40]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "seq_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.012, 0.40]
 output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.12, 0.40]
+
+# the top's registers drive these in scan shift too
+[[timing.port]]
+name = "xbar_*"
+modes = ["shift"]
+input_ns = [0.012, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.012, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.12, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.067, 0.40]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.067, 4.0]
 
 [[timing.port]]
 name = "*"

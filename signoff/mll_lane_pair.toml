@@ -50,6 +50,49 @@ input_ns = [0.01, 0.40]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
+name = "lane_base*"
+modes = ["func"]
+input_ns = [0.01, 0.40]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.085, 0.40]
+
+# the top's registers drive these in scan shift too
+[[timing.port]]
+name = "xbar_*"
+modes = ["shift"]
+input_ns = [0.01, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.01, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "lane_base*"
+modes = ["shift"]
+input_ns = [0.01, 4.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.085, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.013, 0.40]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.013, 4.0]
+
+[[timing.port]]
 name = "*"
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]

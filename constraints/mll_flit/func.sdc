@@ -36,20 +36,25 @@ set core [at_mean_arrival core_clk]
 
 # memory controller, through the top's port buffers
 set_input_delay {*}$core -max 480 [get_ports {ctrl_tx_valid ctrl_tx_payload[*]}]
-set_input_delay {*}$core -min -20 [get_ports {ctrl_tx_valid ctrl_tx_payload[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ctrl_tx_valid ctrl_tx_payload[*]}]
 set_output_delay {*}$core -max 530 [get_ports {ctrl_tx_ready ctrl_rx_valid ctrl_rx_payload[*] ctrl_link_up}]
 set_output_delay {*}$core -min 0 [get_ports {ctrl_tx_ready ctrl_rx_valid ctrl_rx_payload[*] ctrl_link_up}]
 
 # crossbar and sequencer
-set from_top [get_ports -filter "direction == input" {core_rst_n xbar_* seq_*}]
+set from_top [get_ports -filter "direction == input" {xbar_* seq_*}]
 set to_top [get_ports -filter "direction == output" {xbar_* seq_*}]
 set_input_delay {*}$core -max 400 $from_top
-set_input_delay {*}$core -min 0 $from_top
+set_input_delay {*}$core -min 12 $from_top
 set_output_delay {*}$core -max 400 $to_top
 set_output_delay {*}$core -min 0 $to_top
 
+# reset from the top's reset register
+set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+set_input_delay {*}$core -min 120 [get_ports core_rst_n]
+
 # test
 set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min 67 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -37,3 +37,9 @@ set_input_delay {*}$core -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# The crossbar, sequencer, reset and scan inputs come from the top's
+# registers and chains in scan shift too, so they keep their functional minima.
+set_input_delay {*}$core -min 12 [get_ports -filter "direction == input" {xbar_* seq_*}]
+set_input_delay {*}$core -min 120 [get_ports core_rst_n]
+set_input_delay {*}$core -min 67 [get_ports {scan_in[*]}]

@@ -50,10 +50,12 @@ set_output_delay {*}$core -min 0 $to_top
 
 # reset and lane number from top registers
 set_input_delay {*}$core -max 400 [get_ports {core_rst_n lane_base[*]}]
-set_input_delay {*}$core -min 0 [get_ports {core_rst_n lane_base[*]}]
+set_input_delay {*}$core -min 85 [get_ports core_rst_n]
+set_input_delay {*}$core -min 10 [get_ports {lane_base[*]}]
 
 # test
 set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min 13 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -37,3 +37,10 @@ set_input_delay {*}$core -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# The crossbar, sequencer, lane number, reset and scan inputs come from the
+# top's registers and chains in scan shift too, so they keep their
+# functional minima.
+set_input_delay {*}$core -min 10 [get_ports -filter "direction == input" {xbar_* seq_* lane_base*}]
+set_input_delay {*}$core -min 13 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 85 [get_ports core_rst_n]

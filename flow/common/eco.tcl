@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 if {$level eq "mll_top"} {
   source $flow_dir/mll_top/shift_bound.tcl
 } else {
-  set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [all_inputs -no_clocks]
+  if {[llength $shift_bound_inputs]} {
+    set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [get_ports $shift_bound_inputs]
+  }
 }
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 

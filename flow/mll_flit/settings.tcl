@@ -67,6 +67,10 @@ set top_routing_layer M6
 set groute_hold_margin -0.1
 set routed_hold_margin 3
 
+# inputs whose minimum in scan shift, 0 from the mean clock, lies below the
+# functional one: none
+set shift_bound_inputs {}
+
 # Vt by slack after routing: cells with this much setup slack at SS take
 # the next higher Vt, any whose path then falls under the kept slack go back,
 # and hold at FF may fall to the kept hold slack at most

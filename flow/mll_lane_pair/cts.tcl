@@ -119,10 +119,10 @@ read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl
 set_propagated_clock [all_clocks]
 
-# Scan shift times every input from the mean clock with a minimum of 0, below
-# the functional minimum of the PHY and crossbar inputs, so hold repair is
-# given that bound as well.
-set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [all_inputs -no_clocks]
+# Scan shift times the PHY inputs from the mean clock with a minimum of 0,
+# below their functional minimum, so hold repair is given that bound as well.
+# The inputs from the top's registers and chains keep their minimum in shift.
+set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [get_ports $shift_bound_inputs]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -7,10 +7,8 @@ source $flow_dir/common/timing.tcl
 source $flow_dir/common/clock.tcl
 set_propagated_clock [all_clocks]
 
-# Scan shift times every input from the mean clock with a minimum of 0, below
-# the functional minimum of the PHY and crossbar inputs, so hold repair is
-# given that bound as well.
-set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [all_inputs -no_clocks]
+# the shift bound, as at the clock tree
+set_input_delay -min -add_delay 0 {*}[at_mean_arrival core_clk] [get_ports $shift_bound_inputs]
 
 
 # global route, with a share of every layer held back for the detailed router

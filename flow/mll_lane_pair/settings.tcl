@@ -74,6 +74,10 @@ set layer_adjustment 0.25
 set top_routing_layer M6
 set routed_hold_margin 3
 
+# inputs whose minimum in scan shift, 0 from the mean clock, lies below the
+# functional one
+set shift_bound_inputs {phy_rx_*}
+
 # Vt by slack after routing: cells with this much setup slack at SS take
 # the next higher Vt, any whose path then falls under the kept slack go back,
 # and hold at FF may fall to the kept hold slack at most
