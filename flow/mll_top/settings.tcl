@@ -79,7 +79,8 @@ set clock_route_layers M6-M7
 set setup_margin 0
 set hold_margin 3
 set hold_buffer_percent 40
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# RVT delay cells give about a fifth more delay than LVT in the same area
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 set layer_adjustment 0.25
