@@ -64,7 +64,9 @@ set macro_clock_cell BUFx12f_ASAP7_75t_SL
 # the regfile's own clock gate stands in for its clock buffer
 set macro_clock_gate_cell ICGx4_ASAP7_75t_SL
 set port_buffer_cell BUFx3_ASAP7_75t_SL
-set setup_margin 0
+# The PHY output paths end a few ps inside their budget, so setup repair
+# leaves 5 ps there, which a new placement would otherwise take.
+set setup_margin 5
 set hold_margin 0
 set hold_buffer_percent 40
 # RVT delay cells give about a fifth more delay than LVT in the same area
