@@ -50,10 +50,13 @@ proc size_port_buffers {patterns cell} {
 }
 
 # one buffer on each port, in the PHY strip for the PHY lanes; those of the
-# PHY ports are SLVT, as the PHY output budget takes them (a BUFx2 LVT buffer
-# took 31.7 ps on the top's binding output path in signoff-clean-6)
+# PHY outputs are SLVT, as the PHY output budget takes them (a BUFx2 LVT buffer
+# took 31.7 ps on the top's binding output path in signoff-clean-6). The PHY
+# inputs keep about 270 ps of setup slack at SS and need hold delay in scan
+# shift, so theirs are the plain port buffer.
 buffer_ports
-size_port_buffers {phy_*} $phy_port_buffer_cell
+size_port_buffers {phy_tx_* phy_lane_enable*} $phy_port_buffer_cell
+size_port_buffers {phy_rx_*} $port_buffer_cell
 
 # The sequencer's registers are held to the east flank beside the flit
 # partition, so that its buses to the partitions stay out of the middle of

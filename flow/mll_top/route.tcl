@@ -25,17 +25,26 @@ detailed_placement
 file delete $build_dir/6_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion.rpt
 
-# The incremental pass can leave a few gcell edges a track over the adjusted
-# capacity at the crossbar's mouth, so a full route is run once more then.
+# The congestion report also lists edges at or under their capacity, so only
+# those whose usage exceeds it are counted. An entry without figures counts.
 proc overflow_edges {file} {
   if {![file exists $file]} {
     return 0
   }
   set channel [open $file]
-  set count [regexp -all {violation type} [read $channel]]
+  set text [read $channel]
   close $channel
+  set count 0
+  foreach entry [lrange [split [string map {"violation type" \x01} $text] \x01] 1 end] {
+    if {![regexp {capacity:(\d+) usage:(\d+)} $entry -> capacity usage] || $usage > $capacity} {
+      incr count
+    }
+  }
   return $count
 }
+
+# The incremental pass can leave a few gcell edges a track over the adjusted
+# capacity at the crossbar's mouth, so a full route is run once more then.
 if {[overflow_edges $build_dir/6_congestion.rpt] > 0} {
   file delete $build_dir/6_congestion.rpt
   global_route -congestion_report_file $build_dir/6_congestion.rpt -guide_file $build_dir/6_route.guide -verbose

@@ -72,7 +72,9 @@ set trunk_cell BUFx16f_ASAP7_75t_SL
 set spine_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 set flit_delay_stages 2
-set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Every level of the register tree is a BUFx12f, as its leaves are. Given a
+# BUFx8 for one level, the tree builder put the registers 20 ps later.
+set tree_cells {BUFx12f_ASAP7_75t_SL}
 set tree_leaf_sinks 36
 set tree_leaf_cell BUFx12f_ASAP7_75t_SL
 set clock_route_layers M6-M7
