@@ -30,9 +30,10 @@ ci:
 ci-bench:
 	$(SIGNOFF) run signoff/mll_top.toml --only $(CI_BENCH_CHECKS) --out build/ci/signoff-bench
 
-# the power and area report against a made-up level with an unknown cell
+# the power, area and hold-group reports against made-up levels with an unknown cell
 ci-report-cases:
 	$(MAKE) --no-print-directory check-power-area-cases
+	$(MAKE) --no-print-directory check-hold-groups-cases
 
 # the base check against a wrong and a matching record
 ci-base-cases:

@@ -44,3 +44,43 @@ check-power-area-cases:
 	    || { echo "FAIL check-power-area-cases: power_area_good $$table differs"; exit 1; }; \
 	done
 	@echo "PASS check-power-area-cases: power_area_unknown_master failed, power_area_good passed"
+
+HOLD_GROUPS_DIR := $(REPORT_DIR)/hold_groups
+HOLD_GROUPS_LEVELS := mll_lane_pair mll_flit mll_top
+
+hold_groups = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/hold_groups.py --platform $(FLOW_HOME)/platforms/asap7
+
+.PHONY: report-hold-groups check-hold-groups-cases
+
+report-hold-groups:
+	@mkdir -p $(HOLD_GROUPS_DIR)
+	@rm -f $(HOLD_GROUPS_DIR)/hold_groups.csv $(HOLD_GROUPS_DIR)/hold_groups.txt
+	@$(hold_groups) $(foreach l,$(HOLD_GROUPS_LEVELS),--def $l=$(call level_dir,$l)/$(LAYOUT).def) \
+	  $(foreach d,$(REPORT_DEFS),--def $d) --csv $(HOLD_GROUPS_DIR) > $(HOLD_GROUPS_DIR)/hold_groups.txt; \
+	status=$$?; cat $(HOLD_GROUPS_DIR)/hold_groups.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL report-hold-groups ($(LAYOUT))"; exit 1; fi
+
+# A hold cell whose master no LEF holds must fail. The good case must pass
+# with every group's counts and areas worked out by hand.
+HOLD_GROUPS_CASE_DIR := $(HOLD_GROUPS_DIR)/cases
+HOLD_GROUPS_GOOD := tests/cases/hold_groups_good
+hold_groups_partitions = $(foreach l,mll_lane_pair mll_flit,--def $l=$(HOLD_GROUPS_GOOD)/$l.def)
+
+check-hold-groups-cases:
+	@mkdir -p $(HOLD_GROUPS_CASE_DIR)
+	@rm -rf $(HOLD_GROUPS_CASE_DIR)/good
+	@if $(hold_groups) $(hold_groups_partitions) --def mll_top=tests/cases/hold_groups_unknown_master/mll_top.def \
+	    > $(HOLD_GROUPS_CASE_DIR)/unknown_master.log 2>&1; then \
+	  cat $(HOLD_GROUPS_CASE_DIR)/unknown_master.log; \
+	  echo "FAIL check-hold-groups-cases: hold_groups_unknown_master passed"; exit 1; \
+	fi; \
+	grep '^FAIL' $(HOLD_GROUPS_CASE_DIR)/unknown_master.log; \
+	grep -q '^FAIL hold_groups: .*no LEF for HB9xp67_ASAP7_75t_L (used by hold4)' \
+	  $(HOLD_GROUPS_CASE_DIR)/unknown_master.log \
+	  || { echo "FAIL check-hold-groups-cases: hold_groups_unknown_master failed without naming its master"; exit 1; }
+	@$(hold_groups) $(hold_groups_partitions) --def mll_top=$(HOLD_GROUPS_GOOD)/mll_top.def \
+	  --csv $(HOLD_GROUPS_CASE_DIR)/good > $(HOLD_GROUPS_CASE_DIR)/good.log 2>&1 \
+	  || { cat $(HOLD_GROUPS_CASE_DIR)/good.log; echo "FAIL check-hold-groups-cases: hold_groups_good failed"; exit 1; }
+	@diff $(HOLD_GROUPS_GOOD)/hold_groups.csv $(HOLD_GROUPS_CASE_DIR)/good/hold_groups.csv \
+	  || { echo "FAIL check-hold-groups-cases: hold_groups_good hold_groups.csv differs"; exit 1; }
+	@echo "PASS check-hold-groups-cases: hold_groups_unknown_master failed, hold_groups_good passed"
