@@ -18,22 +18,22 @@ Assumptions
 The insertion delays come from the Clock latency budget, counted from the top's ``core_clk`` pin. The mean register
 clock of a partition is the mean over all its registers, which the internal registers dominate.
 
-=====================================================  ===========
-Item                                                   ps
-=====================================================  ===========
-slice clock pin                                        120
-slice mean register clock                              220
-flit partition mean register clock                     224
-top crossbar, sequencer and reset registers            200
-clock-to-output of an LVT port register, late          60
-clock-to-output of an LVT port register, early         38
-setup of a top register                                25
-top port buffer and strip wire on a PHY port           42 late, 20 early
-top port buffer and wire on a controller port          42 late, 15 early
-crossbar band to a slice's north pins                  40 late, 5 early
-crossbar band to the flit partition's south pins       74 late, 10 early
-sequencer (east flank) to the farthest partition pin   157 late, 5 early
-=====================================================  ===========
+====================================================  =================
+Item                                                  ps
+====================================================  =================
+slice clock pin                                       120
+slice mean register clock                             220
+flit partition mean register clock                    224
+top crossbar, sequencer and reset registers           200
+clock-to-output of an LVT port register, late         60
+clock-to-output of an LVT port register, early        38
+setup of a top register                               25
+top port buffer and strip wire on a PHY port          42 late, 20 early
+top port buffer and wire on a controller port         42 late, 15 early
+crossbar band to a slice's north pins                 40 late, 5 early
+crossbar band to the flit partition's south pins      74 late, 10 early
+sequencer (east flank) to the farthest partition pin  157 late, 5 early
+====================================================  =================
 
 The wire figures are estimates for the planned floorplan: about 50 um from a crossbar register to the slice under
 it, up to 120 um along the band to the narrower flit partition, and up to 450 um from the sequencer to slice 0. They
@@ -62,17 +62,19 @@ is timed against the partitions' timing views, not against these budgets, and fl
 Lane-pair slice
 ^^^^^^^^^^^^^^^
 
-===============================================  ====  ====  ===================================  ========  ======  =======  ======
-Ports                                            Dir   From  Delay outside the partition          Derived   Budget  Derived  Budget
-                                                                                                  maximum   max     minimum  min
-===============================================  ====  ====  ===================================  ========  ======  =======  ======
-``phy_rx_data``, ``phy_rx_lane_ok``              in    pin   PHY 650, port buffer 20 to 42        572       580     544      540
-``phy_tx_data``, ``phy_lane_enable``             out   pin   port buffer 42 (44 late), PHY 650    814       815     none     0
-``xbar_tx_data``, ``seq_*``                      in    mean  register 60, band 40, sequencer 157  80, 197   400     13       10
-``xbar_rx_data``, ``xbar_rx_marker``, ``seq_*``  out   mean  band 42, sequencer 165, setup 25     97, 212   400     5        0
-``core_rst_n``, ``lane_base``                    in    mean  reset register and fan-out           225       400     none     0
-``scan_en``, ``scan_in``, ``scan_out``           both  mean  tester, 40% of the period            400       400     0        0
-===============================================  ====  ====  ===================================  ========  ======  =======  ======
+===============================================  ====  ====  ===================================  =======  ======  =======  ======
+Ports                                            Dir   From  Delay outside the partition          Derived  Budget  Derived  Budget
+                                                                                                  maximum  max     minimum  min
+===============================================  ====  ====  ===================================  =======  ======  =======  ======
+``phy_rx_data``, ``phy_rx_lane_ok``              in    pin   PHY 650, port buffer 20 to 42        572      580     544      540
+``phy_tx_data``, ``phy_lane_enable``             out   pin   port buffer 42 (44 late), PHY 650    814      815     none     0
+``xbar_tx_data``, ``seq_*``                      in    mean  register 60, band 40, sequencer 157  80, 197  400     13       10
+``xbar_rx_data``, ``xbar_rx_marker``, ``seq_*``  out   mean  band 42, sequencer 165, setup 25     97, 212  400     5        0
+``core_rst_n``                                   in    mean  reset register and fan-out           225      400     90 (FF)  85
+``lane_base``                                    in    mean  top register                         225      400     12 (FF)  10
+``scan_in``                                      in    mean  top chains, 40% of the period        400      400     18 (FF)  13
+``scan_en``, ``scan_out``                        both  mean  tester, 40% of the period            400      400     0        0
+===============================================  ====  ====  ===================================  =======  ======  =======  ======
 
 The PHY input maximum is 650 + 42 - 120 = 572 ps counted from the slice pin, and the minimum 650 + 20 - 126 =
 544 ps with the slice pin late. The PHY output must reach the top pin by 1,000 - 650 - 30 = 320 ps, so it must
@@ -94,17 +96,18 @@ crossbar-facing registers launch 12 ps after the top's crossbar registers, so th
 Flit partition
 ^^^^^^^^^^^^^^
 
-===========================================================================  ====  ====  ====================================  ========  ======  =======  ======
-Ports                                                                        Dir   From  Delay outside the partition           Derived   Budget  Derived  Budget
-                                                                                                                               maximum   max     minimum  min
-===========================================================================  ====  ====  ====================================  ========  ======  =======  ======
-``ctrl_tx_valid``, ``ctrl_tx_payload``                                       in    mean  controller 450, port buffer 15 to 42  468       480     -19      -20
-``ctrl_tx_ready``, ``ctrl_rx_valid``, ``ctrl_rx_payload``, ``ctrl_link_up``  out   mean  port buffer 42, controller 450        526       530     29       0
-``xbar_rx_flit``, ``xbar_rx_valid``, ``xbar_tx_ready``, ``seq_*``            in    mean  register 60, band 74, sequencer 157   110, 193  400     9        0
-``xbar_tx_flit``, ``seq_*``                                                  out   mean  band 78, sequencer 165, setup 25      137, 224  400     14       0
-``core_rst_n``                                                               in    mean  reset register and fan-out            197       400     none     0
-``scan_en``, ``scan_in``, ``scan_out``                                       both  mean  tester, 40% of the period             400       400     0        0
-===========================================================================  ====  ====  ====================================  ========  ======  =======  ======
+===========================================================================  ====  ====  ====================================  ========  ======  ========  ======
+Ports                                                                        Dir   From  Delay outside the partition           Derived   Budget  Derived   Budget
+                                                                                                                               maximum   max     minimum   min
+===========================================================================  ====  ====  ====================================  ========  ======  ========  ======
+``ctrl_tx_valid``, ``ctrl_tx_payload``                                       in    mean  controller 450, port buffer 15 to 42  468       480     5 (FF)    0
+``ctrl_tx_ready``, ``ctrl_rx_valid``, ``ctrl_rx_payload``, ``ctrl_link_up``  out   mean  port buffer 42, controller 450        526       530     29        0
+``xbar_rx_flit``, ``xbar_rx_valid``, ``xbar_tx_ready``, ``seq_*``            in    mean  register 60, band 74, sequencer 157   110, 193  400     17 (FF)   12
+``xbar_tx_flit``, ``seq_*``                                                  out   mean  band 78, sequencer 165, setup 25      137, 224  400     14        0
+``core_rst_n``                                                               in    mean  reset register and fan-out            197       400     128 (FF)  120
+``scan_in``                                                                  in    mean  top chains, 40% of the period         400       400     72 (FF)   67
+``scan_en``, ``scan_out``                                                    both  mean  tester, 40% of the period             400       400     0         0
+===========================================================================  ====  ====  ====================================  ========  ======  ========  ======
 
 A controller input arrives 450 ps after the top's mean clock (200 ps) and 42 ps later at the partition pin, 200 +
 450 + 42 - 224 = 468 ps after the flit mean. Its earliest arrival is 0.95 x 200 + 15 = 205 ps, 19 ps before the
@@ -118,6 +121,33 @@ launch is 190 + 38 + 5 = 233 ps, 9 ps after the flit mean. Towards the crossbar 
 pin by 1,135 - 78 = 1,057 ps, 833 ps after the mean, an output delay of 137 ps, and towards the sequencer 224 ps.
 For hold it must leave after 230 - 10 = 220 ps, 4 ps before the mean, an output minimum of 14 ps. Both minimum
 budgets are taken at 0, which asks more than either.
+
+Minima at the fast corner
+-------------------------
+
+The derived minima above are SS figures, but hold is checked at FF, where the top's drivers and the partitions'
+trees are faster in different measure. An input minimum is therefore taken from flat timing at FF: the earliest
+arrival at the partition pin, over every copy and both modes, counted from that copy's mean register clock, less a
+margin of 5 ps and rounded down to a whole ps. A minimum must never lie above the flat figure, since the
+partition would then leave a hold miss for the top. Run port-minima-1 (``make trial-port-minima`` on a work build
+of the flow just before the change) gave, in ps:
+
+=========  ====================================  ==========  ===========  ======  ======
+Partition  Inputs                                Flat, func  Flat, shift  Budget  Before
+=========  ====================================  ==========  ===========  ======  ======
+flit       ``ctrl_tx_*``                         +9.1        +5.7         0       -20
+flit       ``xbar_*``, ``seq_*``                 +17.0       +17.2        12      0
+flit       ``core_rst_n``                        +128.1      +128.3       120     0
+flit       ``scan_in``                           +76.1       +72.7        67      0
+slice      ``xbar_*``, ``seq_*``, ``lane_base``  +12.0       +16.9        10      10, 0
+slice      ``core_rst_n``                        +90.4       +95.2        85      0
+slice      ``scan_in``                           +18.3       +19.5        13      0
+=========  ====================================  ==========  ===========  ======  ======
+
+The slice's crossbar inputs keep their 10 ps, 2 ps under the flat figure of the slice copy nearest the top's
+crossbar registers, which the clock order check keeps at least 5 ps apart at SS. The same minima stand in scan
+shift, because the top's registers and chains drive these inputs there too. The slice's PHY inputs keep 0 in
+shift, and the flow gives their hold repair that bound (``shift_bound_inputs``).
 
 Where the budgets are used
 --------------------------

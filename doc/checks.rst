@@ -17,8 +17,8 @@ Target                 Script                           Limits, as the specifica
 ``check-clock``        ``check_clock.tcl``              insertion at most 595 ps, skew at most 100 ps,
                                                         every clock latency budget figure within 25 ps,
                                                         the order for hold with its margin
-``check-cells``        ``check_cells.py``               SLVT at most 35% of cells, hold buffers under 8% of
-                                                        cell area
+``check-cells``        ``check_cells.py``               SLVT at most 35% of cells, hold buffers and delay
+                                                        cells by type each under 8% of cell area
 ``check-scan``         ``check_scan.py``                every chain shifts its exact length
 ``check-xprop``        ``check_xprop.py``               no control output unknown after reset
 ``check-nested-pins``  ``check_nested_pins.py``         every M4.W.3 marker of the top's sign-off lies on a
@@ -30,8 +30,15 @@ Target                 Script                           Limits, as the specifica
 ``make -k checks`` runs all seven. Build products go to ``build/checks/``.
 
 ``check-base-LEVEL`` (``check_base.py``) holds a level's final DEF, GDS and netlist to the SHA-256 sums of a
-release record, runs/release-1.2.rst by default. ``make signoff`` runs it on the partitions that the release's ECO
-leaves alone, and ``make base-LEVEL`` on the base that it rebuilds.
+release record (``BASE_RECORD``). A metal-only change runs it on the partitions that its ECO leaves alone, and
+``make base-LEVEL`` on the base that it rebuilds. ``make rebuild-1.3`` holds every level of release 1.3, rebuilt from
+its commits, to runs/release-1.3.rst in the same way. The sums table may carry a note column after the sum.
+
+Two reports measure power and area without a verdict, and fail on a file or cell that they cannot read:
+``make report-power-area`` (``power_area.py``) gives each level's and the design's cell area by function,
+leakage at SS by Vt flavour and the share of registers behind a clock gate, and ``make report-hold-groups``
+(``hold_groups.py``) counts each level's delay cells by the path group that they serve. The specification's
+section Power and area gives their rules.
 
 Inputs
 ------
@@ -140,8 +147,8 @@ utilisation     area of the cells, taps and macros (no fill or decap cells) over
 SLVT share      cells whose names end in ``_SL`` over all standard cells other than taps, fill and decaps
 hold buffers    area of the instances named ``hold*``, the names that ``repair_timing -hold`` gives its buffers,
                 over the area of the same standard cells
-delay cells     area of all the kit's delay cells (``HB*``) under any name, over the same area. Resizing also
-                chooses them for port and repair buffers. Reported, not judged.
+delay cells     area of all the kit's delay cells (``HB*``) under any name, over the same area. Hold repair may
+                resize port buffers into them as well as insert them.
 ==============  ================================================================================================
 
 Each figure is given for every level and, with each partition counted once for every copy, for the whole design.
@@ -379,6 +386,19 @@ Check                   Case and command                                        
 ``check-cells``         ``cells_rvt_hold/mll_top.def``, the same top in LVT     ``FAIL mll_top: hold buffers
                         with three RVT hold buffers: ``make check-cells         35.59% of cell area``
                         LAYOUT=4_place CELLS_DEFS=mll_top=...``
+``check-cells``         ``cells_delay_other_names/mll_top.def``, the same       ``FAIL mll_top: delay cells
+                        top in LVT whose three HB cells are named               34.48% of cell area``, while hold
+                        ``input7``, ``rebuffer12`` and ``split3``:              buffers read 0.00%
+                        ``check_cells.py`` with it as every level's DEF
+``check-base``          ``base_sums_wrong/record.rst`` (``make                  ``FAIL mll_flit/final.gds: ...``
+                        check-base-cases``, in CI); ``base_good`` and
+                        ``base_good_note``, with a note column, pass
+``report-power-area``   ``power_area_unknown_master/mll_top.def``, a            ``FAIL power_area: ... no leakage
+                        master that no LEF or Liberty has (``make               in the Liberty read for
+                        check-power-area-cases``, in CI)                        NAND2x9_ASAP7_75t_L``
+``report-hold-groups``  ``hold_groups_unknown_master/mll_top.def``, a           ``FAIL hold_groups: ... no LEF for
+                        hold cell of a master that no LEF has (``make           HB9xp67_ASAP7_75t_L``
+                        check-hold-groups-cases``, in CI)
 ``check-scan``          ``scan_skipped_flop/edit.json``, a run-time copy of     ``FAIL trace mll_lane_pair chain 1:
                         the slice netlist in which the 12th flop of chain 1     2 scan loads after ...``,
                         takes the 11th flop's scan input: ``make check-scan     ``FAIL mll_lane_pair chain 1: 514
@@ -485,7 +505,8 @@ Not checked
   OpenSTA reports as setup and hold.
 * The scan simulation is functional. Shift timing is left to flat timing in ``shift``.
 * The reset run drives idle inputs only. It does not show that the outputs stay known under traffic.
-* Hold buffers are recognised by name. A buffer that another repair inserts on a hold path is not counted.
+* Hold buffers are recognised by name. A buffer that another repair inserts on a hold path is counted only among
+  the delay cells, if it is one.
 * A top read from its DEF at global route has parasitics estimated from placement, not from its route guides.
 * The testbench judges round-trip samples by the near end's phase as its markers show it at the pins, which lags the
   state by up to a marker period. ``ROUND_TRIP`` is therefore checked exactly only where the samples of a training

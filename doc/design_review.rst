@@ -11,10 +11,12 @@ that review's faults are rows DR-25 to DR-31. Row DR-32 comes from a bench run w
 before this end's own ACTIVE marker, and rows DR-33 to DR-36 from a review of the changed read rule from the
 requirements and the changed sections alone. Rows DR-37 to DR-43 come from a reading of the landed repository at
 commit 4a5d925 beside a clean sign-off of it, rows DR-44 to DR-49 from a reading of release 1.1 at commit
-84ebddb, and rows DR-50 to DR-54 from a reading of release 1.2 at commit 1f41cc6.
+84ebddb, rows DR-50 to DR-54 from a reading of release 1.2 at commit 1f41cc6, and rows DR-55 to DR-58 from a
+reading of release 1.3's records up to commit 29acd22.
 
-The testbench results are from one ``make sim`` of all thirteen runs on the tree's RTL of this commit, in which every
-run passed, and for DR-49 from the sign-off's bench check on the ECO's patched copy in signoff-clean-9. The layout runs are named as in the run table, and each has its record in runs/.
+The testbench results are from the sign-off's bench check of all runs on the tree's RTL in the release's clean run,
+in which every run passed, and for DR-49 and DR-55 also from the planted fault of release 1.2's sequencer. The layout
+runs are named as in the run table, and each has its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +425,9 @@ run passed, and for DR-49 from the sign-off's bench check on the ECO's patched c
      - The sequencer decides a marker only in a training state, so IDLE and FAILED decide none, and a restart
        from either state in the cycle after a marker slot brings the lanes up on a filler word, with the
        training's first marker, count 1, one slot later. The tree's RTL is release 1.2's and keeps the fault.
-       The fix is the ECO ``eco/dr49`` of release 1.3, made in metal on four spares of group 11 (specification,
-       Metal-only changes), and ``core_reset`` takes its fourth reset at 15 cycles again.
+       The fix was the ECO ``eco/dr49`` of release 1.3, made in metal on four spares of group 11, and
+       ``core_reset`` takes its fourth reset at 15 cycles again. From release 1.4 the fix is in the tree's RTL
+       (DR-55).
      - ``core_reset`` of the ECO's bench: after its four resets it restarts the end from IDLE three times, timed
        so that the lanes come up on a marker slot, with ``LANE_DISABLE`` at F0, 0F and 00, and a check in every
        run fails on a marker in the first enabled cycle after all lanes were low and on a count that repeats or
@@ -476,6 +479,48 @@ run passed, and for DR-49 from the sign-off's bench check on the ECO's patched c
        had also turned port and repair buffers into the kit's delay cells. Counted by cell type, the flit
        partition's delay cells are 10.54% of its cell area, against the 8% that the check holds each level to
        (7.22% over the design).
-     - The check now reports the delay cells of every level beside the hold buffers, not judged. The share by
-       type stays open in the specification's Open points; the layout is release 1.2's in this release.
+     - The check reported the delay cells of every level beside the hold buffers, not judged, in release 1.3,
+       whose layout was release 1.2's. Release 1.4 judges them (DR-56).
      - make check-cells on the ECO's build (release 1.3).
+   * - DR-55
+     - high
+     - From release 1.3 on, the tree's RTL held DR-49 and the bench that signed the release off existed only as a
+       patch, so a derivative built from ``rtl/`` would have shipped the fault.
+     - ``make eco-apply`` took both patches into ``rtl/`` and ``tb/`` in one commit, and ``eco/dr49`` left the
+       tree. ``tb/`` equals the locked bench, which the sign-off's lock check compares, and the main top
+       configuration plants release 1.2's sequencer as a fault (``tests/faults/release_1_2_sequencer.patch``).
+       Release 1.3 is rebuilt from its commits by ``make rebuild-1.3``.
+     - ``signoff run signoff/mll_top.toml --only lock,design,bench,faults``: lock 3 of 3, bench 16 of 16, and the
+       planted sequencer fails ``core_reset`` on a marker decided while the near end was not training.
+       rebuild-1.3-1 gives release 1.3's sums at every level.
+   * - DR-56
+     - medium
+     - The 8% rule of the cell check counted the cells that hold repair named ``hold*``, while resizing had made
+       1,768 of the flit partition's port and repair buffers the kit's delay cells, which came to 10.54% of its
+       cell area by type.
+     - The flow frees the delay cells for hold repair alone (``repair_hold``), and ``check-cells`` judges the
+       delay cells by type, under any name, at 8% on every level and the design, beside the hold buffers by
+       name.
+     - The case ``cells_delay_other_names`` (three HB cells named ``input7``, ``rebuffer12`` and ``split3``)
+       fails the check at 34.48% while its hold buffers read 0%; release 1.4's levels are under 8% by type
+       (runs/release-1.4.rst).
+   * - DR-57
+     - medium
+     - Several partition minimum input delays lay below what any top driver delivers: the reset at 0 ps, the
+       flit partition's crossbar inputs at 0 and controller inputs at -20 ps, the scan inputs at 0. The hold
+       repair that they asked for cost area and power, and the flit partition's worst setup path at release 1.2
+       ran through it.
+     - Each minimum is now the earliest arrival in flat timing at FF, in both modes, less 5 ps (Partition port
+       budgets, rows at FF): flit controller 0, crossbar 12, reset 120, scan in 67 ps; slice reset 85, scan in
+       13, lane number 10 ps. The slice's crossbar inputs keep 10 ps, 2 ps under their flat figure. The flow's
+       scan shift bound covers only the slice's PHY inputs.
+     - port-minima-1 gives the flat figures; flat hold at FF in func and shift passes in the release's clean
+       run (runs/release-1.4.rst).
+   * - DR-58
+     - medium
+     - The sign-off's DRC draw weighs windows by their signal wiring, so further seeds on one GDS add few
+       windows (25, 25 and 20 new of 141 at release 1.3), and the windows that no draw takes stay unchecked.
+     - Release 1.4's GDS is new at every level. Its record gives, for each level, the windows of the die and
+       those that its draws took, and for the top the union of its draws by window and by share of its signal
+       wiring, with seeds added until a draw adds fewer than 10 new windows, and what stays unchecked.
+     - runs/release-1.4.rst, section DRC draws.

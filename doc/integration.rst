@@ -377,8 +377,9 @@ between a reset gate and its register and pad the sequencer and crossbar inputs 
 ``hold7385`` (27.9 ps at SS) is on the partition's worst setup path at release 1.2, from ``core_rst_n`` to
 ``replay_timeout[8]`` (func, SS, +64.8 ps in signoff-clean-8). Release 1.1 had no hold buffer on the reset tree,
 and its worst reset path kept +161.5 ps (signoff-clean-7). A minimum input delay for ``core_rst_n`` taken from the
-top's driver would keep the repair off the reset. It is an input to a later power and area recovery and is not
-made in release 1.3, whose partitions are release 1.2's.
+top's driver would keep the repair off the reset. From release 1.4 the partitions' reset minimum is taken so from
+flat timing at FF: 120 ps in the flit partition and 85 ps in the slice, each 5 ps under the earliest arrival
+(Partition port budgets, Minima at the fast corner).
 
 Hand-off views
 --------------
@@ -388,8 +389,8 @@ for ``LEVEL`` of ``mll_lane_pair``, ``mll_flit`` and ``mll_top``. Each view is b
 or its constraints, and rebuilt only when the content of its inputs changes. ``views-mll_lane_pair`` and
 ``views-mll_flit`` also write the partition views in ``build/LEVEL/`` that the top is built on, and the hand-off
 folder takes copies of them, so the chip receives the views that the top was closed against. ``make signoff``
-builds them as well. In release 1.3 the top is the ECO of DR-49, so its views come from the ECO's final database in
-``build/mll_top_eco``, and the partitions' views are release 1.2's. In signoff-clean-7 every view of the three levels was built from that run's final databases.
+builds them as well. In release 1.4 every view of the three levels is built from the clean run's final databases.
+In release 1.3 the top was the ECO of DR-49, whose views came from the ECO's database in ``build/mll_top_eco``.
 
 ==========================  ========================================  ==========================================
 File                        Contents and source                       Read back by

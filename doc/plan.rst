@@ -920,9 +920,11 @@ M8 and M9                  power only
 LVT                        default flavour, no limit
 SLVT                       at most 35% of cells at each level. Used first on the PHY output path (output
                            flops, port buffers) and on the clock branch to the slice PHY registers.
-RVT                        allowed where slack permits, for leakage. The flit partition's hold delay cells
-                           are RVT, which give about a fifth more delay than LVT in the same area
-hold buffers               under 8% of cell area at each level
+RVT                        hold delay cells at every level, which give about a fifth more delay than LVT
+                           in the same area, and every cell that the Vt stage swaps after routing
+hold buffers               under 8% of cell area at each level, by the name that hold repair gives
+delay cells                the kit's HB cells under any name, under 8% of cell area at each level; the
+                           flow gives them to hold repair alone
 =========================  ============================================================================
 
 Utilisation, skew, insertion delay, Vt mix and hold-buffer area are measured by the project's own scripts, since the
@@ -1026,8 +1028,8 @@ for hold's 5 ps ahead (run spares-top-1). A later use at the top takes a wire fr
 tree, which is a metal change as well. The spare clock gate's own clock input is tied, because an unused gate on
 the tree would be an empty branch to balance, and its use takes the same wire.
 
-A spare that a change takes is a spare no more. ``doc/spares_used.csv`` names it with the release and the use,
-and the spare check then requires it to be in use and leaves it out of the group's connection rules and of the
+A spare that a change takes is a spare no more. The change's ``eco/NAME/spares_used.csv`` names it with the
+release and the use, and the spare check then requires it to be in use and leaves it out of the group's connection rules and of the
 reach, which the remaining spares must still keep.
 
 Spare flops are on no scan chain, and the scan check leaves them out. A flop that a later change uses stays off the
@@ -1053,12 +1055,13 @@ record is no base.
 A change asked for as an ECO leaves the tree's RTL and scripts as they are, so that make still rebuilds the base.
 Its RTL and bench changes are patches in ``eco/NAME/``, which make applies to a copy in ``build/eco/src``, its
 layout change is a script on the base database, and it has its own sign-off configuration with the same limits.
-A metal-only ECO of a level is built in four steps.
+The ECO rules of ``mk/top_eco.mk`` are active only with ``ECO=NAME``, and ``RELEASE_TOP=eco`` makes the views and
+own checks take the ECO's top. A metal-only ECO of a level is built in four steps.
 
-1. ``make base-LEVEL`` builds the level from the release commit in a worktree (``build/base/worktree``), copies
-   its final files to ``build/base/LEVEL`` and fails unless their sums equal the record's. ``make
-   check-base-LEVEL`` holds a level of the current build to the same sums, for the levels that the ECO leaves
-   alone.
+1. ``make base-LEVEL BASE_COMMIT=... BASE_RECORD=...`` builds the level from the release commit in a worktree
+   (``build/base/worktree``), copies its final files to ``build/base/LEVEL`` and fails unless their sums equal the
+   record's. ``make check-base-LEVEL`` holds a level of the current build to the same sums, for the levels that the
+   ECO leaves alone.
 2. ``make eco-src`` applies the patches to the copy, and the patched top is synthesised as usual into
    ``build/mll_top_eco/synth.v``, the sign-off's ``files.synth``. The changed registers' next-state cones are
    mapped onto spares of the groups within reach by a patch script (``eco/NAME/patch.tcl``) that names each
@@ -1071,41 +1074,112 @@ A metal-only ECO of a level is built in four steps.
    the final database, DEF, netlist and parasitics as the finish stage does, and the GDS is streamed as for any
    build. Timing is not repaired, so the change must close by its choice of spares and routes. The base and final
    GDS are compared layer by layer (``scripts/compare_layers.py``, ``build/mll_top_eco/layers.txt``).
-4. The ECO's sign-off configuration includes the level's limits, takes its design file from the copy, and adds
-   ``[frozen]`` with the base DEF as ``start``, ``keep`` with the base layers, pins, pin order, outline, ports and
-   clock tree, and ``layers`` with every mask that the comparison shows unchanged. ``equiv`` compares the final
-   netlist with the new synthesis and ``rtl`` with the patched RTL. Its own targets allow no cell to be added,
-   removed, resized or moved, and a planted fault takes the RTL patch back out and must make the bench fail.
+4. The ECO's sign-off configuration (``signoff/mll_top_eco.toml``) includes the level's limits, takes its design
+   file from the copy, and adds ``[frozen]`` with the base DEF as ``start``, ``keep`` with the base layers, pins,
+   pin order, outline, ports and clock tree, and ``layers`` with every mask that the comparison shows unchanged.
+   ``equiv`` compares the final netlist with the new synthesis and ``rtl`` with the patched RTL. Its own targets
+   allow no cell to be added, removed, resized or moved, and a planted fault takes the RTL patch back out and must
+   make the bench fail. The spares that the change takes are listed in ``eco/NAME/spares_used.csv``, which
+   ``check-spares`` reads with ``RELEASE_TOP=eco``.
 
-Release 1.3 is the ECO ``eco/dr49`` of the top, for DR-49 (``make gds-eco``, ``signoff/mll_top_eco.toml``).
-``make signoff`` builds and signs off the partitions from the tree, checks that they still equal release 1.2's
-files, and then builds and signs off the ECO, whose views and own checks stand for the top. ``make signoff
-RELEASE_TOP=frozen`` signs off the tree's own top instead, which is release 1.2's. For the next all-layer
-tape-out, ``make eco-apply`` applies the patches to the tree, and the commit that keeps the result removes them,
-after which ``make signoff RELEASE_TOP=frozen`` builds every level, the top included, from the fixed RTL through
-every stage.
+Release 1.3 was the ECO ``eco/dr49`` of the top, for DR-49, on four spares of group 11 of release 1.2's top. Its
+patches, patch script and sign-off configuration are in the tree at commit 09cde37, and ``make rebuild-1.3``
+checks that commit out in a worktree, whose make builds both partitions and the ECO on release 1.2's top, which it
+rebuilds in turn from 1b66b75, and holds every level's final DEF, GDS and netlist to the sums of
+runs/release-1.3.rst. Release 1.4 is the next all-layer tape-out: ``make eco-apply`` took the patches into the tree,
+``eco/dr49`` left it, and ``make signoff`` builds and signs off every level from the fixed RTL.
 
-The change takes four spares of group 11, which stands 1 to 4 um from the registers and gates that it joins:
+The next metal-only change starts from release 1.4's base: ``BASE_COMMIT`` is release 1.4's commit and
+``BASE_RECORD`` runs/release-1.4.rst, whose sums table holds every level. Its patches, patch script and
+settings go into ``eco/NAME/``, and its sign-off configuration is written after release 1.3's.
 
-==================  =====================================================================================
-Spare               Function
-==================  =====================================================================================
-``xnor2_0``         ``state[0]`` equals ``state[1]``, from the inverted outputs of the state register
-``xor2_0``          ``state[1]`` differs from ``state[2]``
-``nand2_0``         its complement, with input B left on the group's high tie
-``ao22_0``          ``_11575_`` or both compares, with B2 left on the high tie, into the inverter ``_19673_``
-                    that drives ``u_sequencer.tx_marker_q``
-==================  =====================================================================================
+Power and area
+--------------
 
-``_11575_`` is the OR of the slot, train and flow terms, which the inverter read before. The compares are 1 in IDLE
-(000) and FAILED (111), so the register's next state is 0 there. ``state[1]`` is taken from its buffered copy
-``net16994``, because its own net runs on M4 and M5, and the inverter keeps its route to the register, so that no
-net with wires above M3 is routed again. No base gate is left unloaded: the OR3's net ``_11575_`` drives the AO22
-in place of the inverter, the inverter takes the AO22's output, the state register's nets gain one load each, and
-the group's high tie loses the eight spare inputs that the patch takes. The routes of the nine nets touched M1 to
-M3, V1 and V2, and every other mask is held. The global route's guides alone still let the router jog on M4 where
-the group's M2 tracks are taken, so M4 is blocked on its free tracks within 3 um of the patched cells while the
-nets are routed.
+Power is the sign-off's figure on the workload, the bench's ``workload`` run on the final netlist at the typical
+corner, with each hardened partition counted at its own run's figure. Leakage at SS (0.63 V, 100 C) and cell area by
+function are those of ``make report-power-area``, from each level's final DEF, the kit's LEFs and the SS Liberty,
+each cell at the leakage of its unconditioned ``leakage_power`` group. The memories have typical views only, so
+their leakage is given apart and does not count towards the SS figure. Delay cells by path group are those of
+``make report-hold-groups``. The design is four slices, the flit partition and the top's own cells.
+
+Release 1.3 as baseline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run baseline-1 measured release 1.3 on the databases that ``make rebuild-1.3`` built, whose final files equal
+signoff-clean-9's. Power in mW, the top's own cells apart from its partitions:
+
+=======  ======  ========  =========  =======  =====  ==========  =============  =====
+Level    Total   Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
+=======  ======  ========  =========  =======  =====  ==========  =============  =====
+slice    19.42   13.64     1.50       0.28     0.90   2.37        1.13           15.02
+flit     25.06   10.56     4.22       0.28     1.40   4.05        3.96           15.65
+top own  10.69   6.06      4.55       0.08     1.54   2.95        6.19           0
+design   113.43
+=======  ======  ========  =========  =======  =====  ==========  =============  =====
+
+The memories take most of it: each slice's two regfiles 11.0 mW from their views and 4.0 mW from their
+``macro_mw``, and the flit partition's two SRAMs 5.4 and 10.0 mW. A regfile's view charges 1.345 pJ on each edge of
+each of its two clock pins, enabled or not, and the workload never selects the deskew path, so its eight regfiles
+spend 43 mW on a clock that does nothing. The standard cells of the design take about 38 mW.
+
+Leakage at SS in uW and cell area in um2, a slice per copy and the design with every copy:
+
+==========================  =======  ======  ======  =======
+Figure                      Slice    Flit    Top     Design
+==========================  =======  ======  ======  =======
+leakage, LVT cells          119.6    221.9   337.3   1037.5
+leakage, RVT cells          0        2.8     0       2.8
+leakage, SLVT cells         112.3    53.8    488.2   991.1
+leakage, standard cells     231.9    278.5   825.5   2031.5
+leakage, memories (typ.)    257.8    257.8   0       1289.0
+area, registers             761.1    1265.9  795.4   5105.7
+area, clock gates and tree  27.5     28.3    23.9    162.2
+area, hold repair by name   54.0     184.9   94.3    495.3
+area, port buffers          43.8     119.7   223.2   518.1
+area, spares                20.4     34.0    54.8    170.4
+area, logic                 541.4    1079.5  1893.5  5138.5
+area, standard cells        1448.2   2712.3  3085.2  11590.1
+delay cells by type         6.0%     10.5%   6.6%    7.2%
+registers behind a gate     43.6%    96.6%   0%      50.0%
+==========================  =======  ======  ======  =======
+
+SLVT is half the leakage on 5% of the cells: the top's PHY port buffers, the clock trees and the slices' PHY
+registers. The widest ungated registers are the slices' 64-bit lane registers (``aligned_q``, ``lane_q``, ``rx_q``,
+``tx_inverted_q``, the delay line's ``rx_data_q`` and the search's ``match_q``, in each lane) and the top's
+crossbar registers (``u_xbar_rx.flit_q`` and ``u_xbar_tx.lane_q``, 512 bits each), which take new data on every
+cycle of the workload. Of the delay cells, the flit partition's 288 um2 serve its controller inputs (115 um2) and
+crossbar inputs (68 um2) and the top's 1,545 hold cells the PHY inputs in scan shift (baseline-1).
+
+Recoveries
+~~~~~~~~~~
+
+Each recovery starts at its cause. The thin margins that it could spend are release 1.3's: the slice's PHY output
+path (+2.6 ps setup at SS, +3.1 ps hold at FF in shift), the top's own hold (+6.5 ps), the clock order (+12.5 ps
+against 5), flat timing (+32.9 ps at SS, +8.0 ps at FF), insertion (265.2 ps), skew (76.8 ps), the budget rows
+within 25 ps, and the static drop.
+
+==================================  ==============================================  =====================================
+Recovery                            Expected gain                                   Margin at risk
+==================================  ==============================================  =====================================
+gate the regfiles' clocks           about 40 mW on the workload                     the regfile's hold, its budget row
+delay cells for hold alone          the flit partition under 8% by type             port buffers' delay in hold repair
+minimum input delays at FF          20 to 40 ps less hold delay on 1,500 bits        flat hold at FF, the top's own hold
+RVT delay cells at every level      a sixth of the slice's and top's hold area      setup through hold-padded paths
+plain PHY input buffers in the top  about 40 um2 and SLVT leakage                   the PHY input budget (270 ps slack)
+Vt by slack after routing           a third of the leakage at SS                    every setup path, the top's own hold
+sizing down off critical paths      a few percent of logic area                     setup
+==================================  ==============================================  =====================================
+
+The regfile's clock gate (specification, RTL freeze) hangs beside its memory in place of the memory's clock
+buffer, and the memory is clocked with the registers (235 ps from the top pin at SS in the Clock latency budget,
+195 before). The flow frees the kit's delay cells for hold repair alone. The minimum input delays are taken from
+flat timing at FF (Partition port budgets, Minima at the fast corner). The Vt stage (``flow/common/vt.tcl``) swaps
+a cell to the next higher Vt where its worst setup path at SS keeps 60 ps, swaps it back where its path then keeps
+less than 40 ps, and holds the clock network, spares, ties, the cells between a partition's ports and its first
+registers, the neighbours of paths under 40 ps and, in the top, every register. The footprints are equal, so the
+routing stands. Sizing down was tried as the router's power recovery on the placed partitions and took nothing
+(runs/recovery-1.rst).
 
 Verification
 ------------
@@ -1264,8 +1338,6 @@ These points of the specification are not settled by the design as built.
   listens to, which it chooses one cycle after the lock, so it never takes that marker. The testbench infers which
   far markers were received from the echo field of this end's markers (run mutants-4).
 
-* The tree's RTL is release 1.2's and keeps DR-49, which release 1.3 fixes as the ECO ``eco/dr49`` until the
-  next all-layer tape-out applies it to the tree (Metal-only changes).
 * The top's spare flip-flops are tied, so a later use takes a wire from the nearest leaf of the register
   branch, and its arrival then follows that leaf and the wire. A used spare flip-flop of any level is on no scan
   chain unless the same change rewires one in metal. The top's reach of 70 um is set by its PHY port buffers,
@@ -1278,8 +1350,12 @@ RTL freeze
 The RTL is frozen at commit 1d3ce92. Every later change to rtl/ needs a reason from a sign-off report, a review
 row or a failing test, named in its commit.
 
-Release 1.3 changes ``mll_sequencer`` alone, for DR-49: a marker is decided only in a training state, so none
-decided in IDLE or FAILED can reach the lanes that a restart enables. The next state of ``tx_marker_q`` is the only
-one that changes. The change is the patch ``eco/dr49/mll_sequencer.patch``, with the bench case in
-``eco/dr49/mll_tb.patch``, and the tree's RTL stays release 1.2's until the next all-layer tape-out (Metal-only
-changes).
+Release 1.3 changed ``mll_sequencer`` alone, for DR-49: a marker is decided only in a training state, so none
+decided in IDLE or FAILED can reach the lanes that a restart enables. Release 1.3 made the change in metal, and
+release 1.4 takes it into the tree.
+
+Release 1.4 changes ``deskew_ram`` for power: the regfile's clock now runs through a ``clock_gate`` enabled while
+either port is enabled, with the scan enable as its test enable. The reason is the power run of release 1.3's
+slice (baseline-1), in which the regfile's clock pins took 5.38 mW each, 43 mW of the design's 113.4 mW, although
+the deskew path was never selected. ``mll_lane_delay`` passes its scan enable to the new port. Nothing at the
+regfile's pins changes while its enables are low, since it then neither writes nor reads.
