@@ -84,3 +84,39 @@ check-hold-groups-cases:
 	@diff $(HOLD_GROUPS_GOOD)/hold_groups.csv $(HOLD_GROUPS_CASE_DIR)/good/hold_groups.csv \
 	  || { echo "FAIL check-hold-groups-cases: hold_groups_good hold_groups.csv differs"; exit 1; }
 	@echo "PASS check-hold-groups-cases: hold_groups_unknown_master failed, hold_groups_good passed"
+
+# A wiring line that cannot be read must fail. The good case must pass with
+# each window's wire length and every share worked out by hand. Its clips are
+# kept as GDS text and streamed out here.
+DRC_WINDOWS_CASE_DIR := $(REPORT_DIR)/drc_windows_cases
+DRC_WINDOWS_GOOD := tests/cases/drc_windows_wiring
+DRC_WINDOWS_DRAWS := first second
+STRM2GDS ?= strm2gds
+
+drc_windows = PYTHONDONTWRITEBYTECODE=1 $(PYTHON_EXE) scripts/drc_windows.py --wiring \
+  $(foreach d,$(DRC_WINDOWS_DRAWS),$d=$(DRC_WINDOWS_CASE_DIR)/$d)
+
+.PHONY: check-drc-windows-cases
+
+check-drc-windows-cases:
+	@rm -rf $(DRC_WINDOWS_CASE_DIR)
+	@for draw in $(DRC_WINDOWS_DRAWS); do \
+	  mkdir -p $(DRC_WINDOWS_CASE_DIR)/$$draw; \
+	  for clip in $(DRC_WINDOWS_GOOD)/$$draw/window*.txt; do \
+	    $(STRM2GDS) $$clip $(DRC_WINDOWS_CASE_DIR)/$$draw/$$(basename $$clip .txt).gds \
+	      || { echo "FAIL check-drc-windows-cases: $$clip was not streamed out"; exit 1; }; \
+	  done; \
+	done
+	@if $(drc_windows) --def tests/cases/drc_windows_malformed_point/wiring_case.def \
+	    > $(DRC_WINDOWS_CASE_DIR)/malformed_point.log 2>&1; then \
+	  cat $(DRC_WINDOWS_CASE_DIR)/malformed_point.log; \
+	  echo "FAIL check-drc-windows-cases: drc_windows_malformed_point passed"; exit 1; \
+	fi; \
+	grep '^FAIL' $(DRC_WINDOWS_CASE_DIR)/malformed_point.log; \
+	grep -q '^FAIL drc_windows: .* line 29: .*( \* 17O00 )$$' $(DRC_WINDOWS_CASE_DIR)/malformed_point.log \
+	  || { echo "FAIL check-drc-windows-cases: drc_windows_malformed_point failed without naming its line"; exit 1; }
+	@$(drc_windows) --def $(DRC_WINDOWS_GOOD)/wiring_case.def > $(DRC_WINDOWS_CASE_DIR)/good.log 2>&1 \
+	  || { cat $(DRC_WINDOWS_CASE_DIR)/good.log; echo "FAIL check-drc-windows-cases: drc_windows_wiring failed"; exit 1; }
+	@diff $(DRC_WINDOWS_GOOD)/expected.txt $(DRC_WINDOWS_CASE_DIR)/good.log \
+	  || { echo "FAIL check-drc-windows-cases: drc_windows_wiring output differs"; exit 1; }
+	@echo "PASS check-drc-windows-cases: drc_windows_malformed_point failed, drc_windows_wiring passed"
