@@ -38,7 +38,9 @@ Two reports measure power and area without a verdict, and fail on a file or cell
 ``make report-power-area`` (``power_area.py``) gives each level's and the design's cell area by function,
 leakage at SS by Vt flavour and the share of registers behind a clock gate, and ``make report-hold-groups``
 (``hold_groups.py``) counts each level's delay cells by the path group that they serve. The specification's
-section Power and area gives their rules.
+section Power and area gives their rules. ``scripts/drc_windows.py`` finds the windows that each of sign-off's DRC
+draws took from the clips that it leaves, and with ``--wiring`` each draw's share of the signal wire length, split
+at the window boundaries (cases in ``make check-drc-windows-cases``).
 
 Inputs
 ------
