@@ -1286,30 +1286,36 @@ Open points
 
 These points of the specification are not settled by the design as built.
 
-* The flit partition's hold buffers are 6.82% of its cell area against 8% (signoff-clean-8; 7.42% in signoff-clean-6
-  and -7). Their share moved between 6.0% and 8.9% with small changes of the layout and of the repair margins
-  (flit-hold-3, flit-hold-4), so a later change to the partition can take it over the limit again. Nearly all of the need lies behind the controller
-  and crossbar input ports, whose budgets arrive before the gated port registers are clocked.
-* The slice's internal registers spread over about 40 ps from its clock pin in flat timing. The delay-line
-  registers of the flop bypass, behind their clock gates, arrive latest. The Clock latency budget gives each group
-  its own row, but the spread is about half of the domain's skew of 76.8 ps (signoff-clean-8), which leaves 23.2 ps
-  to the 100 ps limit.
-* The top's register branch follows the tree builder's leaves, which switched with a change of placement in
-  signoff-clean-6 (runs/top-tree-1.rst). Its leaves' cell and count are now given, and the order for hold is
-  checked with a 5 ps margin (12.5 ps in signoff-clean-8), but the levels above the leaves are still the builder's.
-  The branch moved by up to 6 ps over the placements tried for release 1.1, and flipped between two builds about
-  13 ps apart (101.8 to 109.2 ps and 114.8 to 121.7 ps below the tap) with the places of the spare groups
-  (runs/spares-1.rst).
+* The regfiles' clock gate takes 43 mW off the workload because the workload never selects the deskew path. With
+  deskew in use, each regfile whose lane uses it is clocked every cycle again, at 5.38 mW from its view. Sign-off
+  measures one workload, and no run measures power with deskew in use.
+* Leakage at SS is measured on the standard cells. The memories have typical views only, and their leakage (1,289 uW
+  over the design from those views) is neither reduced nor counted in the SS figure.
+* The Vt stage holds every register of the top, the cells between a partition's ports and its first registers, and
+  the neighbours of every path under 40 ps, because swapping them moved the top's own hold, a slice scan path in
+  flat timing and the worst paths by up to 5 ps (runs/recovery-1.rst). Those cells keep their leakage. Sizing down
+  off the critical paths was not done.
+* The controller inputs' hold delay now sits partly in the top: the flit partition's gated port registers are
+  clocked about 25 ps after its mean, and the data from the top's controller ports must wait for them. Clocking
+  them earlier would move the need onto their paths into R2.
+* The slice's crossbar inputs keep a minimum of 10 ps, 2 ps under their earliest arrival in flat timing at FF
+  (port-minima-1), where the other minima keep 5 ps. The clock order check keeps the top's crossbar registers at
+  least 5 ps ahead at SS; flat hold at FF is the check at FF.
+* Release 1.4's layouts moved three of release 1.3's clock figures against it, which the recoveries' layouts set:
+  the latest insertion, the skew across the domain and the order for hold (runs/release-1.4.rst gives the figures
+  and their cause). The slice's delay-line registers, behind their clock gates, still arrive latest.
+* The top's register branch: its leaves' cell and count are given, and from release 1.4 every level of the tree is
+  a BUFx12f, after one placement gave a BUFx8 level and put the registers 20 ps later (runs/recovery-1.rst). The
+  branch still follows the tree builder's clustering.
 * The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps at 10.8 um, one edge stayed
   over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 was needed to clear it
-  (groute-mll_top-15). The band cannot grow without taking the die over its area limit. With the spare groups,
-  rows at 52 and 62 um each left one edge over capacity at the band's foot, and only rows at 58 um left none
-  (runs/spares-1.rst).
-* The PHY output path keeps +2.6 ps of setup in the slice (signoff-clean-8; +2.4 ps in signoff-clean-7), and the
-  same path sets the slice's hold in scan shift at FF (+3.1 ps; +2.7 ps), so the window for the PHY branch is
-  about 6 ps wide. The spare groups' places moved both slacks by up to 1.6 ps (runs/spares-1.rst). The slice's sign-off
-  counts the 815 ps output delay from its reference edge, 17.5 ps before the edge at its pin at SS, so flat timing
-  keeps more on that path (+31.7 ps in signoff-clean-7).
+  (groute-mll_top-15). In release 1.4's work builds one to three edges came a track over the adjusted capacity in
+  some placements, all with free tracks, and none in the release's. The band cannot grow without taking the die
+  over its area limit.
+* The PHY output path keeps +2.6 ps of setup in the slice (2.597 ps; 2.611 ps in release 1.3), and the same path
+  sets the slice's hold in scan shift at FF, so the window for the PHY branch is about 6 ps wide. Setup repair now
+  aims at 5 ps on the slice's paths, which this path cannot reach. The slice's sign-off counts the 815 ps output
+  delay from its reference edge, 17.5 ps before the edge at its pin at SS, so flat timing keeps more on that path.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not (Protocol models).
 * The mutants shown equivalent in Verification stay survivors in the sign-off's mutation check, which cannot tell
@@ -1328,21 +1334,19 @@ These points of the specification are not settled by the design as built.
   initialisation as sequence number 0. No run checks the case.
 * The testbench runs lane 0 of ``u_lane_pair0`` on the flop bypass only at delays 0 and 1, because ``offsets``
   makes lane 0 the latest lane in every skew set, so stages 2 to 7 of that lane carry no word that the crossbar
-  reads in any run, while the slice's mutation draws mutate that instance alone.
-* The flit partition's delay cells, counted by cell type, are 10.54% of its cell area (7.22% over the design,
-  release 1.3's build). The hold buffers that the check judges, the cells that hold repair inserted, are 6.82%.
-  Resizing turned 1,768 of the partition's port and repair buffers into the kit's delay cells, because the clock
-  tree stage frees those cells for its setup repair (DR-54).
+  reads in any run, while the slice's mutation draws mutate that instance alone. No run drives the regfile's new
+  clock gate with its enables low while its test enable is high.
 * The specification does not say whether the far marker that completes a lock counts as received, for the echo
   field and for the round-trip rule's previous far marker. The design takes far markers only on the lane it
   listens to, which it chooses one cycle after the lock, so it never takes that marker. The testbench infers which
   far markers were received from the echo field of this end's markers (run mutants-4).
-
 * The top's spare flip-flops are tied, so a later use takes a wire from the nearest leaf of the register
   branch, and its arrival then follows that leaf and the wire. A used spare flip-flop of any level is on no scan
   chain unless the same change rewires one in metal. The top's reach of 70 um is set by its PHY port buffers,
   which a metal change is unlikely to touch, and costs a spare ``NAND2x1`` 73 ps at SS against 30 ps behind the
   spare buffer.
+* The sign-off's DRC draws check part of each level's windows (runs/release-1.4.rst, DRC draws); the windows that no
+  draw took are unchecked.
 
 RTL freeze
 ----------
