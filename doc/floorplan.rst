@@ -32,15 +32,16 @@ snapped to the 0.054 um site and the core height to the 0.27 um row.
 Level                           Area at the floorplan                Core (um)             Die (um)            Run
 ==============================  ===================================  ====================  ==================  =======================
 ``mll_flit``                    2,238 um2 cells, 3,112 um2 SRAMs     205.96 x 49.95        208.12 x 52.11      route-mll_top-5
-``mll_lane_pair``               1,251 um2 cells, 468 um2 regfiles    99.58 x 33.21         101.74 x 35.37      place-mll_lane_pair-5
-``mll_top``                     4 x 101.74 + 3 x 10 wide,            436.97 x 149.58       439.13 x 151.74     route-mll_top-5
+``mll_lane_pair``               1,250 um2 cells, 468 um2 regfiles    99.47 x 33.21         101.63 x 35.37      release 1.4
+``mll_top``                     4 x 101.63 + 3 x 10 wide,            436.54 x 149.58       438.70 x 151.74     release 1.4
                                 4 + 35.37 + 54 + 52.11 + 4 high
 ==============================  ===================================  ====================  ==================  =======================
 
 The flit partition's row is the floorplan of the build under route-mll_top-5, with the RTL change after the freeze
-and its M6 pins at 2.7 um. The slice's row is the outline that route-mll_lane_pair-9 routed and
-signoff-mll_lane_pair-5 judged, with a die of 3,598 um2 against the limit of 3,750 um2. The top's die is 66,634 um2
-against its limit of 67,000 um2, at a ratio of 2.89 within the limits' 2.8 to 3.2. The outline is derived again
+and its M6 pins at 2.7 um. The slice's and the top's rows are release 1.4's, whose slice netlist gained the
+regfiles' clock gates: the slice's die is 3,595 um2 against the limit of 3,750 um2 (101.74 x 35.37 um, 3,598 um2,
+in releases 1.1 to 1.3), and the top's is 66,568 um2 against its limit of 67,000 um2, at a ratio of 2.89 within the
+limits' 2.8 to 3.2. The outline is derived again
 from every new netlist.
 
 Top regions

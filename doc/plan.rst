@@ -798,8 +798,9 @@ crossbar edge overflowed (groute-mll_top-3). The floorplan document gives the ru
 =========================  ==================  ===========================================================
 Region                     Size (um)           Run and derivation
 =========================  ==================  ===========================================================
-slice                      101.74 x 35.37      the frozen netlist (7,502 cells) at 52.4%, width three times
-                                               the height (place-mll_lane_pair-5, signoff-mll_lane_pair-5)
+slice                      101.63 x 35.37      the netlist with the regfiles' clock gates (7,473 cells) at
+                                               52%, width three times the height (release 1.4; 101.74 in
+                                               releases 1.1 to 1.3)
 flit partition             208.12 x 52.11      2,238 um2 of cells and two SRAMs at 52%, core height fixed
                                                by the SRAM, its halo and four rows (route-mll_top-5)
 channels between slices    10
@@ -807,10 +808,11 @@ PHY strip                  4
 crossbar band              54                  the crossing wires and the band's M5 via stacks
                                                (groute-mll_top-6 to -15)
 controller strip           4
-die                        439.13 x 151.74     66,634 um2 against 67,000 um2, ratio 2.89 (route-mll_top-5)
+die                        438.70 x 151.74     66,568 um2 against 67,000 um2, ratio 2.89 (release 1.4;
+                                               439.13 wide before)
 =========================  ==================  ===========================================================
 
-The die's width is 4 x 101.74 + 3 x 10 um of core and its height 4 + 35.37 + 54 + 52.11 + 4 um, each with the
+The die's width is 4 x 101.63 + 3 x 10 um of core and its height 4 + 35.37 + 54 + 52.11 + 4 um, each with the
 1.08 um core margins and snapped to the site and row. The band was planned at 50 um. At that height the global
 route overflowed M4 by one track in 11 gcell edges, over the channel between slices 1 and 2 where the wires that
 cross the die at half width meet, and along the band's lower edge (groute-mll_top-6). The via stacks of the band's
