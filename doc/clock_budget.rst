@@ -22,48 +22,49 @@ pin is its figure at the top pin less that of the partition's clock pin.
 Flat timing against the budget
 ------------------------------
 
-The flat figures are from the clean sign-off run signoff-clean-7, built from a fresh checkout of commit 35b4f9e
-and read by ``make check-clock`` in that checkout (the same as in top-tree-2, whose layout it rebuilt). An arrival is taken midway between the early and the late arrival at
-SS with 5% derates, and the difference is the flat figure less the budget's, from the top pin. The last column
-gives the worst difference from the partition's clock pin, which the check holds to 25 ps as well.
+The flat figures are from the clean sign-off run signoff-clean-11, built from a fresh checkout of commit 0a5614c
+and read by ``make check-clock`` in that checkout. An arrival is taken midway between the early and the late
+arrival at SS with 5% derates, and the difference is the flat figure less the budget's, from the top pin. The last
+column gives the worst difference from the partition's clock pin, which the check holds to 25 ps as well.
 
-===============================================  ======  ======  ==============  ===============  ==========
-Sinks                                            Count   Budget  Flat at SS      Difference       Worst from
-                                                                                                  own pin
-===============================================  ======  ======  ==============  ===============  ==========
-slice clock pins, all four                       4       120     121.8 to 125.3  +1.8 to +5.3     +5.3
-flit partition clock pin                         1       95      98.3            +3.3             +3.3
-top crossbar registers                           1,109   200     191.0 to 196.4  -9.0 to -3.6     -9.0
-top sequencer and other ``core_clk`` registers   961     200     191.1 to 195.5  -8.9 to -4.5     -8.9
-slice PHY output registers                       520     180     179.1 to 189.4  -0.9 to +9.4     +4.1
-slice PHY input registers                        520     210     211.4 to 218.9  +1.4 to +8.9     +3.6
-slice deskew regfile clock pins                  16      195     193.3 to 206.7  -1.7 to +11.7    +6.4
-slice flop bypass delay-line registers           3,584   235     224.4 to 245.3  -10.6 to +10.3   -12.3
-slice internal registers                         2,136   212     210.8 to 218.8  -1.2 to +6.8     -3.0
-slice crossbar- and sequencer-facing registers   1,464   212     211.7 to 219.2  -0.3 to +7.2     -2.1
-flit crossbar- and sequencer-facing registers    1,088   219     213.5 to 224.7  -5.5 to +5.7     -8.9
-flit replay SRAM clock pins                      2       171     171.6 to 172.4  +0.6 to +1.4     -2.7
-flit controller-facing registers                 1,345   225     219.5 to 229.6  -5.5 to +4.6     -8.8
-flit internal registers                          1,040   225     215.4 to 226.2  -9.6 to +1.2     -13.0
-===============================================  ======  ======  ==============  ===============  ==========
+==============================================  =====  ======  ==============  ==============  ==========
+Sinks                                           Count  Budget  Flat at SS      Difference      Worst from
+                                                                                               own pin
+==============================================  =====  ======  ==============  ==============  ==========
+slice clock pins, all four                      4      120     120.1 to 122.7  +0.1 to +2.7    +2.7
+flit partition clock pin                        1      95      98.5            +3.5            +3.5
+top crossbar registers                          1,109  200     191.0 to 198.8  -9.0 to -1.2    -9.0
+top sequencer and other ``core_clk`` registers  961    200     190.5 to 194.2  -9.5 to -5.8    -9.5
+slice PHY output registers                      520    180     176.8 to 186.2  -3.2 to +6.2    +3.6
+slice PHY input registers                       520    210     210.3 to 216.5  +0.3 to +6.5    +3.9
+slice deskew regfile clock pins                 16     235     227.6 to 239.4  -7.4 to +4.4    -7.4
+slice flop bypass delay-line registers          3,584  235     223.1 to 248.0  -11.9 to +13.0  -12.0
+slice internal registers                        2,232  212     209.4 to 217.6  -2.6 to +5.6    +3.0
+slice crossbar- and sequencer-facing registers  1,464  212     209.6 to 217.6  -2.4 to +5.6    +3.0
+flit crossbar- and sequencer-facing registers   1,088  219     231.1 to 240.2  +12.1 to +21.2  +17.7
+flit replay SRAM clock pins                     2      171     165.8 to 167.7  -5.2 to -3.3    -8.6
+flit controller-facing registers                1,345  225     229.7 to 242.9  +4.7 to +17.9   +14.4
+flit internal registers                         1,080  225     232.2 to 246.7  +7.2 to +21.7   +18.2
+==============================================  =====  ======  ==============  ==============  ==========
 
-All figures are in ps. Every one of the 13,767 registers and 18 memory clock pins of the domain falls in a row, and
-each lands within 25 ps of its row. The largest difference is -13.0 ps, in the flit partition's internal registers
-from its own pin.
+All figures are in ps. Every one of the 13,903 registers and 18 memory clock pins of the domain falls in a row, and
+each lands within 25 ps of its row. The largest difference is +21.7 ps, in the flit partition's internal registers
+from the top pin. The regfiles' row moved from 195 to 235 ps in release 1.4, when their clock gates (specification,
+RTL freeze) took the place of their clock buffers.
 
-===============================  ========  ===============
-Figure                           Limit     signoff-clean-7
-===============================  ========  ===============
-skew over the core domain        100 ps    73.7 ps
-insertion, latest late arrival   595 ps    265.7 ps
-===============================  ========  ===============
+===============================  ========  ===============  ================
+Figure                           Limit     signoff-clean-7  signoff-clean-11
+===============================  ========  ===============  ================
+skew over the core domain        100 ps    73.7 ps          82.2 ps
+insertion, latest late arrival   595 ps    265.7 ps         268.2 ps
+===============================  ========  ===============  ================
 
-The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (171.6 ps) to
-``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[39]`` (245.3 ps), which is also the latest late arrival.
+The skew runs from ``u_flit/u_tx.u_replay_ram.u_ram_low/clk`` (165.8 ps) to
+``u_lane_pair2/u_lane_a.u_delay.g_stage[3].stage_q[55]`` (248.0 ps), which is also the latest late arrival.
 
 The budget's registers and memories lie between 171 and 235 ps, a spread of 64 ps, and in flat timing the spread is
-73.7 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 224.4 to 245.3 ps from
-the top pin, while the slice's other internal registers arrive at 210.8 to 218.8 ps. One figure cannot hold both
+82.2 ps. The delay-line registers of the flop bypass sit behind clock gates and arrive at 223.1 to 248.0 ps from
+the top pin, while the slice's other internal registers arrive at 209.4 to 217.6 ps. One figure cannot hold both
 groups within 25 ps, so the budget gives each group a row.
 
 How the tree is built
@@ -187,14 +188,18 @@ The top's crossbar registers clock at 200 ps, before the slices' crossbar-facing
 partition's at 219 ps. Paths from a partition to the top then launch after the top captures, so the 512-bit
 receive bus from the slices and the 512-bit transmit bus from the flit partition carry no hold risk. The paths
 from the top into the partitions carry it, and it is fixed at the partitions' input registers, inside the
-partitions. Each memory's clock pin sits before the registers that write it (regfiles at 195 ps, replay SRAMs at
-171 ps), which gives its input hold some margin.
+partitions. The replay SRAMs' clock pins sit before the registers that write them (171 ps), which gives their input
+hold some margin. The regfiles, behind their clock gates, are clocked with the registers at 235 ps, so their 55 ps
+hold time is met by hold delay cells on their inputs, about 35 more a slice than with the regfiles clocked at 195
+ps.
 
 The plan keeps a margin of 5 ps: in flat timing the latest of the top's crossbar and sequencer registers must come
 at least 5 ps before the earliest crossbar- and sequencer-facing register of either partition. ``make check-clock``
 holds it from ``doc/clock_order.csv``. In signoff-clean-6 the order was broken by up to 6.3 ps, because the top's
 register branch had switched to small leaves (runs/top-tree-1.rst); with the leaves given, signoff-clean-7 keeps
-it with 15.3 ps, as top-tree-2 did.
+it with 15.3 ps, as top-tree-2 did. In release 1.4 every level of the register tree is a BUFx12f as well, after a
+placement in which the tree builder chose a BUFx8 level and the top's registers came 20 ps later, and
+signoff-clean-11 keeps the order with 10.8 ps.
 
 =============================================  ===========  ===============  ===============
 Registers                                      Budget (ps)  signoff-clean-6  signoff-clean-7

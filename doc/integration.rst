@@ -5,8 +5,8 @@ Paonia-MLL integration notes
 GHz. It holds four copies of the lane-pair slice ``mll_lane_pair`` along its south edge, the flit partition
 ``mll_flit`` under its north edge, and the crossbar, sequencer and APB registers in the 54 um crossbar band and the
 flanks between them. The block talks to the PHY on its south edge, to the memory controller on its north edge, to
-APB on its west edge and to the tester on its east edge. The die is 439.13 x 151.74 um (66,633 um2, 2.894:1) in the
-clean sign-off run signoff-clean-7, at commit 35b4f9e.
+APB on its west edge and to the tester on its east edge. The die is 438.70 x 151.74 um (66,568 um2, 2.891:1) in the
+clean sign-off run signoff-clean-11, at commit 0a5614c (439.13 um wide until release 1.3).
 
 The ports and registers are specified in the Paonia-MLL interface, and the floorplan, clocking and power grid in the
 Paonia-MLL specification. These notes give what the chip must provide at each edge of the block and what it may
@@ -127,36 +127,36 @@ buffer 2 um below it. From the root, two spine buffers above the slices each fee
 delay buffers in series feed the flit partition's tap, and one delay buffer feeds the taps of the top's registers
 and clock gates. The Clock latency budget gives the tree and the insertion delay that each level's constraints
 assume. The block presents the arrivals below at SS from its ``core_clk`` pin, each taken midway between the early
-and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-8,
+and the late arrival with 5% derates, in flat timing with extracted parasitics (signoff-clean-11,
 ``make check-clock``). The timing views carry the tree's delays as well.
 
 ====================================================================  ==============  =====
 Sinks                                                                 Arrival, ps     Count
 ====================================================================  ==============  =====
-flit partition clock pin                                              95.3            1
-slice clock pins                                                      120.3 to 124.4  4
-replay SRAM clock pins                                                168.1 to 168.3  2
-slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     177.1 to 188.0  520
-top's own ``core_clk`` registers                                      187.2 to 195.4  2,070
-slice deskew regfile clock pins                                       195.3 to 206.5  16
-slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       209.3 to 217.0  520
-flit partition controller-facing port registers                       227.7 to 239.6  1,345
-latest sink, late arrival                                             265.2           1
+flit partition clock pin                                              98.5            1
+slice clock pins                                                      120.1 to 122.7  4
+replay SRAM clock pins                                                165.8 to 167.7  2
+slice PHY output registers (``phy_tx_data``, ``phy_lane_enable``)     176.8 to 186.2  520
+top's own ``core_clk`` registers                                      190.5 to 198.8  2,070
+slice PHY input registers (``phy_rx_data``, ``phy_rx_lane_ok``)       210.3 to 216.5  520
+slice deskew regfile clock pins, behind their clock gates             227.6 to 239.4  16
+flit partition controller-facing port registers                       229.7 to 242.9  1,345
+latest sink, late arrival                                             268.2           1
 ====================================================================  ==============  =====
 
 The top's 72 spare flip-flops are tied and are no sinks; the partitions' spares are counted with their internal
-registers. Skew across the whole ``core_clk`` domain is 76.8 ps, partitions and memories included, against a limit
-of 100 ps, and the latest late arrival is 265.2 ps against 595 ps (signoff-clean-8).
+registers. Skew across the whole ``core_clk`` domain is 82.2 ps, partitions and memories included, against a limit
+of 100 ps, and the latest late arrival is 268.2 ps against 595 ps (signoff-clean-11).
 
 Sign-off takes a mean arrival for each clock, at the register nearest the mean of that clock's registers in the
 top, and the port delays below count from it. The figures below are those that the top's sign-off of
-signoff-clean-8 took at each corner (its timing facts, ``timing/func/CORNER/sta.tsv``, rows ``reference``).
+signoff-clean-11 took at each corner (its figures ``clock_arrival_CLOCK_func_CORNER_ns``).
 
 ============  ========  ========  ========
 Clock         SS, ps    TT, ps    FF, ps
 ============  ========  ========  ========
-``core_clk``  193.3     150.9     129.0
-``apb_pclk``  130.6     104.9     91.6
+``core_clk``  198.1     155.0     132.8
+``apb_pclk``  135.1     109.1     95.5
 ============  ========  ========  ========
 
 ``apb_pclk`` enters on M4 on the west edge and has its own small tree in the west flank. Its registers are not
@@ -453,67 +453,60 @@ The views carry these limits:
 Sign-off status
 ---------------
 
-Run signoff-clean-9 rebuilt every level from a fresh checkout of commit 09cde37 (release 1.3) with ``make signoff``,
-which runs sign-off on each level, the top being the ECO of DR-49 on release 1.2's, builds the hand-off views and
-then runs the project's own checks. Sign-off gave PASS at all three levels, and the top's ``frozen`` check holds
-it to release 1.2's base layers. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the drop is
-the worse rail. The figures equal those of release 1.2 (signoff-clean-8). The release runs of the same checkout are
-in runs/release-1.3.rst.
+Run signoff-clean-11 rebuilt every level from a fresh checkout of commit 0a5614c (release 1.4) with ``make
+signoff``, which runs sign-off on each level, builds the hand-off views and then runs the project's own checks.
+Sign-off gave PASS at all three levels. Setup is the worst over both modes at SS, TT and FF, hold likewise, and the
+drop is the worse rail. The release runs of the same checkout are in runs/release-1.4.rst, with release 1.3's
+figures beside these.
 
 =================  =======  ===========  ===========  ===========  ==========  ===========
 Level              Verdict  Setup WNS,   Hold WNS,    Static       Power, mW   Die, um2
                             ps           ps           drop, %
 =================  =======  ===========  ===========  ===========  ==========  ===========
-``mll_lane_pair``  PASS     +2.6         +3.1         0.34         19.4        3,598
-``mll_flit``       PASS     +64.8        +8.3         0.41         25.1        10,845
-top                PASS     +24.3        +6.5         1.25         113.4       66,633
+``mll_lane_pair``  PASS     +2.6         +3.3         0.39         8.4         3,595
+``mll_flit``       PASS     +55.2        +4.7         0.40         24.9        10,845
+top                PASS     +22.8        +5.2         1.26         68.2        66,568
 =================  =======  ===========  ===========  ===========  ==========  ===========
 
 The project's own checks pass: flat timing, the clock check with the order for hold, the cell check, the scan
-shift, the unknown-state check, the check of the memories' pins and the spare-cell check, which leaves out the four
-spares that the ECO uses. The flit partition's
-hold buffers are 6.82% of its cell area against 8%, and 4.27% over the design. SLVT is 5.2% of the design's cells.
+shift, the unknown-state check, the check of the memories' pins and the spare-cell check. Hold buffers are 3.37% of
+the design's cell area and the kit's delay cells 4.47%, each under 8% at every level. SLVT is 4.0% of the design's
+cells.
 
 Flat timing across the hierarchy, with every partition copy, extracted parasitics and 5% derates, gives these worst
-slacks (signoff-clean-9, ``make check-flat-timing``).
+slacks (signoff-clean-11, ``make check-flat-timing``).
 
 ================  ==========  ==========
 Mode, corner      Setup, ps   Hold, ps
 ================  ==========  ==========
-func, SS          +32.9       +25.5
-func, FF          +120.2      +8.0
-shift, SS         +833.8      +25.5
-shift, FF         +1376.1     +8.0
+func, SS          +33.9       +25.6
+func, FF          +121.6      +8.1
+shift, SS         +659.2      +25.6
+shift, FF         +1346.1     +8.1
 ================  ==========  ==========
 
 Open items
 ----------
 
 The sign-off pending list is empty: the locked aspect-ratio goal, which stood there until signoff-clean-6, now
-names the figures that the run measures and passes at 2.894 (signoff-goals-1).
+names the figures that the run measures and passes at 2.891 in signoff-clean-11 (2.894 in signoff-goals-1).
 
 The Paonia-MLL specification, section Open points, keeps these points open:
 
-* The flit partition's hold-buffer share moved between 6.0% and 8.9% with small changes of its layout and repair
-  margins (flit-hold-3, flit-hold-4). It is 6.82% now, so a later change to the partition can take it over 8%.
-* The top's register branch follows the tree builder's levels above its given leaves and moved by up to 6 ps over
-  the placements tried for release 1.1, and by about 13 ps with the places of the spare groups. The clock order of
-  the hold plan is checked with a 5 ps margin and kept 12.5 ps in signoff-clean-8.
-* The crossbar band routes with one gcell edge of margin. At 54 um with its M5 straps 10.8 um apart, one edge
-  stayed over capacity at a placement density of 0.62 (groute-mll_top-12), and a density of 0.55 clears it
-  (groute-mll_top-15). The band cannot grow without taking the die over its area limit.
+* The regfiles' clock gates take their 43 mW off the workload because the workload never selects the deskew path;
+  with deskew in use each regfile of that lane is clocked every cycle again.
+* The top's register branch follows the tree builder's clustering below its given BUFx12f levels and leaves. The
+  clock order of the hold plan is checked with a 5 ps margin and kept 10.8 ps in signoff-clean-11.
+* The crossbar band routes with one gcell edge of margin, and the band cannot grow without taking the die over its
+  area limit.
 * About half of the domain's skew lies inside the slice, between the delay-line registers of the flop bypass and
-  the slice's other registers. The skew is 76.8 ps in signoff-clean-8, 23.2 ps under the limit.
-* The slice keeps +2.6 ps of setup on its PHY output path at SS and +3.1 ps of hold on the same path in scan shift
-  at FF (signoff-clean-8), so the window for the PHY branch of the tree is about 6 ps wide.
+  the slice's other registers. The skew is 82.2 ps in signoff-clean-11, 17.8 ps under the limit.
+* The slice keeps +2.6 ps of setup on its PHY output path at SS and +3.3 ps of hold on the same path in scan shift
+  at FF, so the window for the PHY branch of the tree is about 6 ps wide.
+* The top's own hold keeps +5.2 ps, on a crossbar register into a slice's crossbar input.
 * The transmit pipeline model lets a new payload take a sequence number at the edge of a nak decision, which the
   design does not.
-* A training marker decided while the sequencer is in IDLE can reach ``phy_tx_data`` on lanes that a restart right
-  after a marker slot has just enabled, so the PHY can see a marker with count 1 twice in one training (DR-49). The
-  far end of the testbench trains on regardless.
 * Mutants that sign-off draws and no run catches, each argued equivalent in the specification's Verification
   section: bit 7 of the flit partition's replay offset (proved), the reset values of ``next_seq``,
-  ``replay_timeout`` and ``decay_timer``, and a delay-line clock gate's test enable. The flit partition's draw in
-  signoff-clean-8 also leaves ``take_new``'s enable stuck at 1, and the slice's draw four mutants of its lane
-  logic (``lock_confirm`` stuck at 0, ``marker_now`` stuck at 1, ``align_clear`` stuck at 0 and a delay stage's
-  clock-gate enable stuck at 1), for which no run has been written yet. Both draws pass their bars.
+  ``replay_timeout`` and ``decay_timer``, a delay-line clock gate's test enable, the marker register's load
+  enable and the search candidate at a clear.

@@ -17,18 +17,18 @@ mll_flit-final,bench_offsets3_rx_latency_cycles,7
 mll_flit-final,bench_offsets3_tx_latency_cycles,6
 mll_flit-final,bench_rx_latency_cycles,7
 mll_flit-final,bench_tx_latency_cycles,6
-mll_flit-final,cell_area_um2,2712.26
+mll_flit-final,cell_area_um2,2618.06
 mll_flit-final,core_area_um2,10287.5
 mll_flit-final,die_area_um2,10844.9
 mll_flit-final,excepted_endpoints,0
 mll_flit-final,exceptions,2
-mll_flit-final,hold_slack_ns,0.008262
+mll_flit-final,hold_slack_ns,0.00467
 mll_flit-final,period_ns,1
-mll_flit-final,power_mw,25.0592
-mll_flit-final,setup_slack_ns,0.064802
+mll_flit-final,power_mw,24.8626
+mll_flit-final,setup_slack_ns,0.055198
 mll_flit-final,synth_cells,12330
 mll_flit-final,timed_endpoints,16852
-mll_flit-final,wire_length_um,211751
+mll_flit-final,wire_length_um,213509
 mll_lane_pair-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_lane_pair-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_lane_pair-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -47,18 +47,18 @@ mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
 mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
 mll_lane_pair-final,bench_rx_latency_cycles,7
 mll_lane_pair-final,bench_tx_latency_cycles,6
-mll_lane_pair-final,cell_area_um2,1448.17
-mll_lane_pair-final,core_area_um2,3306.92
-mll_lane_pair-final,die_area_um2,3598.4
+mll_lane_pair-final,cell_area_um2,1432.5
+mll_lane_pair-final,core_area_um2,3303.33
+mll_lane_pair-final,die_area_um2,3594.58
 mll_lane_pair-final,excepted_endpoints,0
 mll_lane_pair-final,exceptions,2
-mll_lane_pair-final,hold_slack_ns,0.003116
+mll_lane_pair-final,hold_slack_ns,0.003339
 mll_lane_pair-final,period_ns,1
-mll_lane_pair-final,power_mw,19.4212
-mll_lane_pair-final,setup_slack_ns,0.002611
-mll_lane_pair-final,synth_cells,7500
-mll_lane_pair-final,timed_endpoints,9236
-mll_lane_pair-final,wire_length_um,58418.7
+mll_lane_pair-final,power_mw,8.44549
+mll_lane_pair-final,setup_slack_ns,0.002597
+mll_lane_pair-final,synth_cells,7473
+mll_lane_pair-final,timed_endpoints,9240
+mll_lane_pair-final,wire_length_um,58435.3
 mll_top-eco,aspect_ratio,2.89395
 mll_top-eco,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-eco,bench_deskew48_tx_flits_per_kcycle,484
@@ -91,7 +91,7 @@ mll_top-eco,setup_slack_ns,0.024268
 mll_top-eco,synth_cells,10398
 mll_top-eco,timed_endpoints,15280
 mll_top-eco,wire_length_um,361234
-mll_top-final,aspect_ratio,2.89395
+mll_top-final,aspect_ratio,2.8911
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_top-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -110,16 +110,16 @@ mll_top-final,bench_offsets3_rx_latency_cycles,7
 mll_top-final,bench_offsets3_tx_latency_cycles,6
 mll_top-final,bench_rx_latency_cycles,7
 mll_top-final,bench_tx_latency_cycles,6
-mll_top-final,cell_area_um2,3085.16
-mll_top-final,core_area_um2,65361.7
-mll_top-final,die_area_um2,66633.3
+mll_top-final,cell_area_um2,2824.7
+mll_top-final,core_area_um2,65297.1
+mll_top-final,die_area_um2,66567.7
 mll_top-final,excepted_endpoints,380
 mll_top-final,exceptions,16
-mll_top-final,hold_slack_ns,0.006471
+mll_top-final,hold_slack_ns,0.005153
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
-mll_top-final,power_mw,113.432
-mll_top-final,setup_slack_ns,0.024268
-mll_top-final,synth_cells,10281
+mll_top-final,power_mw,68.1641
+mll_top-final,setup_slack_ns,0.022757
+mll_top-final,synth_cells,10398
 mll_top-final,timed_endpoints,15280
-mll_top-final,wire_length_um,361220
+mll_top-final,wire_length_um,355495
