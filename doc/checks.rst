@@ -46,9 +46,9 @@ Inputs
 ------
 
 The checks read the routed layouts by default: ``build/LEVEL/final.v``, ``final.def`` and ``final.spef``, which the
-finishing stage of the layout flow writes. The top is the release's ECO in ``build/mll_top_eco`` (written by its
-metal-only stage, and its scan chains reported by its base's placement), unless ``RELEASE_TOP=frozen`` names the
-tree's own top in ``build/mll_top``. ``LAYOUT`` names another stage. ``PARASITICS=estimate`` times the placed
+finishing stage of the layout flow writes. The top is the tree's own in ``build/mll_top``, unless
+``RELEASE_TOP=eco`` names a metal-only change's top in ``build/mll_top_eco`` (written by its metal-only stage, and its
+scan chains reported by its base's placement). ``LAYOUT`` names another stage. ``PARASITICS=estimate`` times the placed
 databases (``LAYOUT`` then defaults to ``4_place``). For every stage other than ``final``, ``check-estimate`` reads
 each level's DEF in OpenROAD, writes its netlist without physical cells and, with ``estimate_parasitics
 -placement`` and the flow's wire RC, a SPEF of estimated parasitics (``build/checks/estimate/LAYOUT/``). Without
@@ -196,8 +196,8 @@ largest distance for each kind and the cell where it occurs, then one summary li
 found, their area and its share of the standard-cell area as ``check-cells`` counts it (fill, decap and tap cells
 left out, spares included), and the largest reach against its limit.
 
-A spare that a change has taken is a spare no more. ``doc/spares_used.csv`` (``SPARES_USED``, for the release's
-ECO only) names each with its level, release and use. Such a cell must be in use, with an input off its group's ties
+A spare that a change has taken is a spare no more. The change's ``eco/NAME/spares_used.csv`` (``SPARES_USED``,
+with ``RELEASE_TOP=eco`` only) names each with its level, release and use. Such a cell must be in use, with an input off its group's ties
 or a loaded output, and is left out of the rules for tied inputs and free outputs and out of the reach, which the
 remaining spares must keep.
 
