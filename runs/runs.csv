@@ -138,3 +138,22 @@ drc-seed-18,2026-12-22,mll_top,drc,,,,,0,,,09cde37
 release-mll_lane_pair-4,2026-12-22,mll_lane_pair,release,2.6,0.0,3.1,0,0,1448.2,9759,09cde37
 release-mll_flit-5,2026-12-22,mll_flit,release,64.8,0.0,8.3,0,0,2712.3,18612,09cde37
 release-mll_top-3,2026-12-22,mll_top,release,24.3,0.0,6.5,0,0,3085.2,27333,09cde37
+rebuild-1.3-1,2026-12-22,all,rebuild,,,,,,,,2bb9253
+baseline-1,2026-12-22,all,power and area,,,,,,11590.1,84981,09cde37
+port-minima-1,2026-12-22,all,flat FF minima,,,,,,,,b3909f3
+recovery-1,2026-12-22,all,work builds,33.9,0.0,8.1,0,,11172.8,79639,8988048
+signoff-clean-10,2026-12-22,all,signoff,,,,,,,,e87bc56
+signoff-clean-11,2026-12-22,all,signoff,2.6,0.0,3.3,0,0,11172.8,79639,0a5614c
+release-mll_lane_pair-5,2026-12-22,mll_lane_pair,release,2.6,0.0,3.3,0,0,1432.5,9573,0a5614c
+release-mll_flit-6,2026-12-22,mll_flit,release,55.2,0.0,4.7,0,0,2618.1,17379,0a5614c
+release-mll_top-4,2026-12-22,mll_top,release,22.8,0.0,5.2,0,0,2824.7,23968,0a5614c
+drc-seed-21,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-22,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-23,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-24,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-25,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-mll_lane_pair-21,2026-12-22,mll_lane_pair,drc,,,,,0,,,0a5614c
+drc-seed-mll_flit-21,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
+drc-seed-mll_flit-22,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
+drc-seed-26,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-27,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
