@@ -1183,6 +1183,14 @@ registers, the neighbours of paths under 40 ps and, in the top, every register. 
 routing stands. Sizing down was tried as the router's power recovery on the placed partitions and took nothing
 (runs/recovery-1.rst).
 
+Release 1.4 as built
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4's clean run (signoff-clean-11, runs/release-1.4.rst) the design takes 68.16 mW on the workload
+(113.43), the slice 8.45 mW (19.42), the flit partition 24.86 mW (25.06) and the top's own cells 9.52 mW (10.69).
+The standard cells leak 1,203 uW at SS (2,032), and their area is 11,172.8 um2 (11,590.1): slice 1,432.5, flit
+partition 2,618.1, top 2,824.7. Delay cells by type are 4.69%, 5.05% and 3.49% of the three levels' cell area.
+
 Verification
 ------------
 
