@@ -93,6 +93,18 @@ of every path under 40 ps, the registers on their leaves and, in the top, every 
 swaps back along the worst setup and hold paths. A partition's port paths are held too: with its delay cells swapped,
 a slice scan input path ran 20 ps under the flat margin of release 1.3.
 
+Scan hops
+---------
+
+The chains have been reordered by clock leaf at the clock tree stage (``reorder_chains_by_leaf``) since the first
+routed layouts (b2b8db8), so that a hop joins registers of one leaf. In the release's layouts the delay cells on
+scan hops are 4.4, 4.0 and 5.0 um2 (slice, flit partition, top; 0.3% of each level or less), and
+nothing was changed for them. In the same layouts the delay cells by path group are, in um2: slice crossbar inputs
+7.8, PHY inputs 15.6, register pairs 24.0 (nearly all on the delay line's stage-to-stage paths, one of which
+keeps 31.6 ps of hold at FF with its cell; which corner or round asked for them was not traced); flit controller
+inputs 52.5, crossbar inputs 40.0, register pairs 23.9; top controller inputs 36.3, PHY inputs 56.3 (scan shift),
+reset none.
+
 Sizing
 ------
 
