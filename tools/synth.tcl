@@ -44,9 +44,16 @@ set blackboxes {}
 foreach module $env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
 }
-read_rtl -top $top {*}$blackboxes {*}$env(SYNTH_FILES)
+set includes {}
+if {[info exists env(SYNTH_INCDIRS)]} {
+  foreach dir $env(SYNTH_INCDIRS) {
+    lappend includes -include $dir
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$includes {*}$env(SYNTH_FILES)
 
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# a level's constraints may source another level's from the same folder
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $env(SYNTH_SDC)]]] $env(SYNTH_SDC)
 
 synthesize -stages [file join $out stages]
 
