@@ -25,7 +25,10 @@
     "rtl/top/mll_xbar_rx.sv",
     "rtl/top/mll_xbar_tx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/flit",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "core_clk",
@@ -55,7 +58,10 @@
       "tb/retrain_checks.sv",
       "tb/mll_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/flit",
+      "rtl/top"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

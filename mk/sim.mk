@@ -13,14 +13,14 @@ SIM_BENCH := $(shell cat tb/files.f)
 SIM_FILES = $(RTL_mll_top) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 VERILATOR ?= verilator
-SIM_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-                       --top-module mll_tb
+SIM_VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS))
 
 .PHONY: sim sim-4state sim-build
 
 sim-build: $(SIM_DIR)/verilator/mll_tb
 
-$(SIM_DIR)/verilator/mll_tb: $(SIM_FILES) tb/files.f mk/sim.mk
+$(SIM_DIR)/verilator/mll_tb: $(SIM_FILES) $(RTL_INCLUDES) tb/files.f mk/sim.mk
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(SIM_VERILATOR_FLAGS) -Mdir $(SIM_DIR)/verilator -o mll_tb $(SIM_FILES) \
 	  > $(SIM_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(SIM_DIR)/build.log | head -40; exit 1; }
@@ -47,7 +47,7 @@ sim: $(SIM_DIR)/verilator/mll_tb
 # the same runs in the four-state simulator of tools/tools.mk
 sim-4state:
 	@mkdir -p $(SIM_DIR)/4state
-	@printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/4state/files.f
+	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCDIRS)) $(SIM_FILES) > $(SIM_DIR)/4state/files.f
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 	  timeout 1200 $(SIM_RUN) -f $(SIM_DIR)/4state/files.f --timescale 1ns/1ps --top mll_tb --seed $(SIM_SEED) \

@@ -1,13 +1,6 @@
-# the top's modes, macros, crossings and exceptions, shared by the frozen
-# design's configuration and the ECO's
-[[mode]]
-name = "func"
-sdc = ["constraints/mll_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mll_top/shift.sdc"]
-
+# the top's macros, crossings and exceptions, shared by the base top's
+# configuration and the extended-reach top's, which add their modes and flit
+# partition
 # SRAMs inside the partitions
 [[macro]]
 name = "fakeram7_64x256"
@@ -17,20 +10,13 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# hardened partitions, each signed off at its own level
+# the lane-pair slice, signed off at its own level and placed by both tops
 [[macro]]
 name = "mll_lane_pair"
 lef = "build/mll_lane_pair/mll_lane_pair.lef"
 gds = "build/mll_lane_pair/final.gds"
 report = "build/signoff/mll_lane_pair-final/report.json"
 lib = { slow = "build/mll_lane_pair/mll_lane_pair_ss.lib", typical = "build/mll_lane_pair/mll_lane_pair_tt.lib", fast = "build/mll_lane_pair/mll_lane_pair_ff.lib" }
-
-[[macro]]
-name = "mll_flit"
-lef = "build/mll_flit/mll_flit.lef"
-gds = "build/mll_flit/final.gds"
-report = "build/signoff/mll_flit-final/report.json"
-lib = { slow = "build/mll_flit/mll_flit_ss.lib", typical = "build/mll_flit/mll_flit_tt.lib", fast = "build/mll_flit/mll_flit_ff.lib" }
 
 # resets
 [[crossing]]

@@ -13,6 +13,22 @@ synth = "build/mll_top/synth.v"
 def = "build/mll_top/$layout.def"
 gds = "build/mll_top/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/mll_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mll_top/shift.sdc"]
+
+# the base flit partition, signed off at its own level
+[[macro]]
+name = "mll_flit"
+lef = "build/mll_flit/mll_flit.lef"
+gds = "build/mll_flit/final.gds"
+report = "build/signoff/mll_flit-final/report.json"
+lib = { slow = "build/mll_flit/mll_flit_ss.lib", typical = "build/mll_flit/mll_flit_tt.lib", fast = "build/mll_flit/mll_flit_ff.lib" }
+
 
 # DR-49: release 1.2's sequencer decided a training marker in IDLE and
 # FAILED. Planted back, it must fail the bench's core_reset run, which holds

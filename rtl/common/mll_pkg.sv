@@ -11,9 +11,6 @@ package mll_pkg;
   // flop bypass depth in core cycles, set from the first synthesis (2 to 8)
   localparam int BYPASS_DEPTH = 8;
 
-  // replay buffer
-  localparam int REPLAY_ENTRIES = 64;
-
   // header fields
   localparam logic [1:0] FLIT_PAYLOAD = 2'b01;
   localparam logic [1:0] FLIT_NULL = 2'b10;

@@ -1,7 +1,9 @@
 module mll_flit_tx
   import mll_pkg::*;
   import mll_flit_crc_pkg::*;
-(
+#(
+  parameter int REPLAY_DEPTH = 64
+) (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
   input  logic                    scan_en,
@@ -32,6 +34,9 @@ module mll_flit_tx
   localparam int ENTRY_SEQ = PAYLOAD_BITS;
   localparam int ENTRY_CRC = PAYLOAD_BITS + 8;
   localparam int ENTRY_USED = PAYLOAD_BITS + 8 + CRC_BITS;
+  localparam int ADDR_BITS = $clog2(REPLAY_DEPTH);
+  // at 128 the far end may grant a room of 128, the whole window
+  localparam bit ROOM_128 = REPLAY_DEPTH > 64;
 
   logic                    link_active;
   logic                    advance;
@@ -94,7 +99,7 @@ module mll_flit_tx
   logic                    send_new;
 
   logic                    ram_enable;
-  logic [5:0]              ram_addr;
+  logic [ADDR_BITS-1:0]    ram_addr;
   logic [FLIT_BITS-1:0]    ram_write_data;
   logic [FLIT_BITS-1:0]    ram_read_data;
 
@@ -138,8 +143,8 @@ module mll_flit_tx
   // drain is stopped by a replay, an initialisation or the link dropping into training.
   assign advance_expected = !xbar_tx_ready | xbar_tx_ready_q;
   assign payloads_needed = 2'd1 + {1'b0, send_new} + {1'b0, r1_valid_next};
-  assign credit_allows = !credit_room[7] & (credit_room >= {6'd0, payloads_needed});
-  assign entry_allows = outstanding <= 8'(REPLAY_ENTRIES) - {6'd0, payloads_needed};
+  assign credit_allows = (!credit_room[7] | (ROOM_128 & (credit_room == 8'd128))) & (credit_room >= {6'd0, payloads_needed});
+  assign entry_allows = outstanding <= 8'(REPLAY_DEPTH) - {6'd0, payloads_needed};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -183,8 +188,8 @@ module mll_flit_tx
   // credit and replay window
   assign outstanding = next_seq - acked_seq - 8'd1;
   assign credit_room = far_limit - next_seq;
-  assign credit_ok = (credit_room != 8'd0) & !credit_room[7];
-  assign entry_ok = outstanding < 8'(REPLAY_ENTRIES);
+  assign credit_ok = (credit_room != 8'd0) & (!credit_room[7] | (ROOM_128 & (credit_room == 8'd128)));
+  assign entry_ok = outstanding < 8'(REPLAY_DEPTH);
 
   // ack and nak from the far end
   assign ack_offset = far_ack - acked_seq;
@@ -297,10 +302,12 @@ module mll_flit_tx
   end
 
   assign ram_enable = write_now | read_now;
-  assign ram_addr = r2_unwritten ? r2_seq[5:0] : replay_seq[5:0];
+  assign ram_addr = r2_unwritten ? r2_seq[ADDR_BITS-1:0] : replay_seq[ADDR_BITS-1:0];
   assign ram_write_data = {{(FLIT_BITS - ENTRY_USED){1'b0}}, r2_crc, r2_seq, r2_payload};
 
-  replay_ram u_replay_ram (
+  replay_ram #(
+    .DEPTH(REPLAY_DEPTH)
+  ) u_replay_ram (
     .clk(core_clk),
     .enable(ram_enable),
     .write_enable(write_now),

@@ -1,6 +1,11 @@
 module mll_apb_regs
   import mll_pkg::*;
-(
+#(
+  parameter logic [31:0] ID_VALUE = 32'h4D4C_4C01,
+  parameter int CREDIT_BITS = 7,
+  parameter int CREDIT_RESET = 64,
+  parameter int CREDIT_MAX = 127
+) (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
   input  logic        apb_psel,
@@ -15,7 +20,7 @@ module mll_apb_regs
 
   input  logic        core_rst_n,
   output logic        config_request,
-  output logic [32:0] config_hold,
+  output logic [CREDIT_BITS+25:0] config_hold,
   input  logic        config_acknowledge,
   output logic        status_request,
   output logic [2:0]  status_select,
@@ -23,8 +28,6 @@ module mll_apb_regs
   input  logic [25:0] status_data,
   input  logic        give_up
 );
-
-  localparam logic [31:0] ID_VALUE = 32'h4D4C_4C01;
 
   logic        core_running;
   logic        config_acknowledge_sync;
@@ -35,14 +38,14 @@ module mll_apb_regs
   logic        irq_enable_q;
   logic [7:0]  lane_disable_q;
   logic [15:0] replay_timer_q;
-  logic [6:0]  credit_init_q;
+  logic [CREDIT_BITS-1:0] credit_init_q;
   logic        retrain_pending_q;
   logic        irq_status_q;
   logic        give_up_q;
 
   logic        config_request_q;
   logic        config_staged_q;
-  logic [32:0] config_hold_q;
+  logic [CREDIT_BITS+25:0] config_hold_q;
 
   logic        status_request_q;
   logic [2:0]  status_select_q;
@@ -131,7 +134,7 @@ module mll_apb_regs
       local_data[15:0] = replay_timer_q;
     end
     if (hit_credit_init) begin
-      local_data[6:0] = credit_init_q;
+      local_data[CREDIT_BITS-1:0] = credit_init_q;
     end
     if (hit_irq_status) begin
       local_data[0] = irq_status_q;
@@ -156,7 +159,7 @@ module mll_apb_regs
       irq_enable_q <= 1'b0;
       lane_disable_q <= '0;
       replay_timer_q <= 16'd64;
-      credit_init_q <= 7'd64;
+      credit_init_q <= CREDIT_BITS'(CREDIT_RESET);
     end else if (write_now) begin
       if (hit_ctrl) begin
         link_enable_q <= apb_pwdata[0];
@@ -169,7 +172,11 @@ module mll_apb_regs
         replay_timer_q <= apb_pwdata[15:0];
       end
       if (hit_credit_init) begin
-        credit_init_q <= apb_pwdata[7] ? 7'd127 : apb_pwdata[6:0];
+        if (CREDIT_BITS == 7) begin
+          credit_init_q <= apb_pwdata[7] ? 7'd127 : apb_pwdata[6:0];
+        end else begin
+          credit_init_q <= (apb_pwdata[7:0] > 8'(CREDIT_MAX)) ? CREDIT_BITS'(CREDIT_MAX) : apb_pwdata[CREDIT_BITS-1:0];
+        end
       end
     end
   end
@@ -198,7 +205,7 @@ module mll_apb_regs
     if (!apb_rst_n) begin
       config_request_q <= 1'b0;
       config_staged_q <= 1'b0;
-      config_hold_q <= {1'b0, 7'd64, 16'd64, 8'd0, 1'b1};
+      config_hold_q <= {1'b0, CREDIT_BITS'(CREDIT_RESET), 16'd64, 8'd0, 1'b1};
       retrain_pending_q <= 1'b0;
     end else begin
       if (config_staged_q) begin

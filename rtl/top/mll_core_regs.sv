@@ -1,11 +1,14 @@
 module mll_core_regs
   import mll_pkg::*;
-(
+#(
+  parameter int CREDIT_BITS = 7,
+  parameter int CREDIT_RESET = 64
+) (
   input  logic             core_clk,
   input  logic             core_rst_n,
 
   input  logic             config_request,
-  input  logic [32:0]      config_hold,
+  input  logic [CREDIT_BITS+25:0] config_hold,
   output logic             config_acknowledge,
   input  logic             status_request,
   input  logic [2:0]       status_select,
@@ -37,7 +40,7 @@ module mll_core_regs
   logic        config_acknowledge_q;
   logic        config_loaded_q;
   logic        config_valid_q;
-  logic [31:0] config_q;
+  logic [CREDIT_BITS+24:0] config_q;
   logic        status_request_sync;
   logic        status_acknowledge_q;
   logic [25:0] status_data_q;
@@ -69,14 +72,14 @@ module mll_core_regs
       config_acknowledge_q <= 1'b0;
       config_loaded_q <= 1'b0;
       config_valid_q <= 1'b0;
-      config_q <= {7'd64, 16'd64, 8'd0, 1'b1};
+      config_q <= {CREDIT_BITS'(CREDIT_RESET), 16'd64, 8'd0, 1'b1};
       retrain_q <= 1'b0;
     end else if (config_request_sync != config_acknowledge_q) begin
       config_acknowledge_q <= config_request_sync;
       config_loaded_q <= 1'b1;
       config_valid_q <= config_loaded_q;
-      config_q <= config_hold[31:0];
-      retrain_q <= config_hold[32];
+      config_q <= config_hold[CREDIT_BITS+24:0];
+      retrain_q <= config_hold[CREDIT_BITS+25];
     end else begin
       retrain_q <= 1'b0;
     end
@@ -87,7 +90,7 @@ module mll_core_regs
   assign link_enable = config_q[0];
   assign lane_disable = config_q[8:1];
   assign replay_margin = config_q[24:9];
-  assign credit_init = {1'b0, config_q[31:25]};
+  assign credit_init = 8'(config_q[CREDIT_BITS+24:25]);
 
   assign retrain_request = retrain_q;
 

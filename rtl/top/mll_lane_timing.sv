@@ -1,6 +1,8 @@
 module mll_lane_timing
   import mll_pkg::*;
-(
+#(
+  parameter int MARKERS_KEPT = 4
+) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   input  logic                 clear,
@@ -22,6 +24,7 @@ module mll_lane_timing
 );
 
   localparam int MAX_DESKEW = 48;
+  localparam int KEPT_BITS = $clog2(MARKERS_KEPT);
 
   // a valid flag and a value offset by 64, so that plain unsigned compares order them
   typedef struct packed {
@@ -67,8 +70,8 @@ module mll_lane_timing
   logic                   far_seen_q;
   logic [31:0]            far_info_q;
   logic [31:0]            far_info_next;
-  logic [3:0][13:0]       sent_time_q;
-  logic [3:0]             sent_valid_q;
+  logic [MARKERS_KEPT-1:0][13:0] sent_time_q;
+  logic [MARKERS_KEPT-1:0]       sent_valid_q;
   logic [7:0]             last_count_q;
   logic [7:0]             echo;
   logic [7:0]             echo_age;
@@ -211,12 +214,12 @@ module mll_lane_timing
     end
   end
 
-  // round trip from the echo field, over the last four markers sent. A sample is taken only when the
+  // round trip from the echo field, over the last markers sent (four in the base). A sample is taken only when the
   // echo is one more than in the previous far marker, because a repeated or jumping echo comes from
   // an end that has just locked and may be stale. Samples count only once both ends have left ALIGN.
   always_ff @(posedge core_clk) begin
     if (marker_sent) begin
-      sent_time_q[sent_count[1:0]] <= cycle_count;
+      sent_time_q[sent_count[KEPT_BITS-1:0]] <= cycle_count;
     end
   end
 
@@ -225,14 +228,14 @@ module mll_lane_timing
       sent_valid_q <= '0;
       last_count_q <= '0;
     end else if (marker_sent) begin
-      sent_valid_q[sent_count[1:0]] <= 1'b1;
+      sent_valid_q[sent_count[KEPT_BITS-1:0]] <= 1'b1;
       last_count_q <= sent_count;
     end
   end
 
   assign echo = far_info_q[30:23];
   assign echo_age = last_count_q - echo;
-  assign sample = cycle_count - sent_time_q[echo[1:0]];
+  assign sample = cycle_count - sent_time_q[echo[KEPT_BITS-1:0]];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || clear) begin
@@ -241,7 +244,7 @@ module mll_lane_timing
       previous_echo_q <= '0;
       round_trip_q <= '0;
     end else begin
-      sample_valid_q <= measure && far_seen_q && (far_info_q[14:12] != PHASE_ALIGN) && (echo == previous_echo_q + 8'd1) && sent_valid_q[echo[1:0]] && (echo_age < 8'd4);
+      sample_valid_q <= measure && far_seen_q && (far_info_q[14:12] != PHASE_ALIGN) && (echo == previous_echo_q + 8'd1) && sent_valid_q[echo[KEPT_BITS-1:0]] && (echo_age < 8'(MARKERS_KEPT));
       if (far_seen_q) begin
         previous_echo_q <= echo;
       end

@@ -12,7 +12,10 @@
     "rtl/flit/mll_flit_rx.sv",
     "rtl/flit/mll_flit_tx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/flit",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "core_clk",
@@ -57,7 +60,10 @@
       "tb/retrain_checks.sv",
       "tb/mll_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/flit",
+      "rtl/top"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

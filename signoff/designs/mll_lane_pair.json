@@ -15,7 +15,10 @@
     "rtl/lane_pair/mll_prbs31.sv",
     "rtl/lane_pair/mll_sync_search.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/flit",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "core_clk",
@@ -57,7 +60,10 @@
       "tb/retrain_checks.sv",
       "tb/mll_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/flit",
+      "rtl/top"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -1,0 +1,2 @@
+# The extended-reach flit partition has the base's ports, clocks and budgets.
+source constraints/mll_flit/shift.sdc

@@ -1,0 +1,8 @@
+# the flit partition's power with every lane on the deskew path, from the
+# bench's skew_deskew run
+# This file takes the partition's name with its configuration, so every run of
+# it needs an --out of its own: the default folder is the partition's sign-off.
+include = "signoff/mll_flit.toml"
+
+[power]
+workload = "test=skew_deskew"

@@ -1,0 +1,8 @@
+# the slice's power and static drop with its lanes on the deskew path, the
+# regfiles' clocks running, from the bench's skew_deskew run
+# This file takes the slice's name with its configuration, so every run of it
+# needs an --out of its own: the default folder is the slice's sign-off.
+include = "signoff/mll_lane_pair.toml"
+
+[power]
+workload = "test=skew_deskew"
