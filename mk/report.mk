@@ -86,15 +86,19 @@ check-hold-groups-cases:
 	@echo "PASS check-hold-groups-cases: hold_groups_unknown_master failed, hold_groups_good passed"
 
 # A wiring line that cannot be read must fail. The good case must pass with
-# each window's wire length and every share worked out by hand. Its clips are
-# kept as GDS text and streamed out here.
+# each window's wire length and every share worked out by hand. A clip beside
+# a macro, in which no layer spans the window, must still be placed, and a
+# clip that reaches two windows alike must fail. The clips are kept as GDS
+# text and streamed out here.
 DRC_WINDOWS_CASE_DIR := $(REPORT_DIR)/drc_windows_cases
 DRC_WINDOWS_GOOD := tests/cases/drc_windows_wiring
 DRC_WINDOWS_DRAWS := first second
+DRC_WINDOWS_EDGE := tests/cases/drc_windows_edge_clip
+DRC_WINDOWS_AMBIGUOUS := tests/cases/drc_windows_ambiguous_clip
 STRM2GDS ?= strm2gds
 
-drc_windows = PYTHONDONTWRITEBYTECODE=1 $(PYTHON_EXE) scripts/drc_windows.py --wiring \
-  $(foreach d,$(DRC_WINDOWS_DRAWS),$d=$(DRC_WINDOWS_CASE_DIR)/$d)
+drc_windows_script = PYTHONDONTWRITEBYTECODE=1 $(PYTHON_EXE) scripts/drc_windows.py
+drc_windows = $(drc_windows_script) --wiring $(foreach d,$(DRC_WINDOWS_DRAWS),$d=$(DRC_WINDOWS_CASE_DIR)/$d)
 
 .PHONY: check-drc-windows-cases
 
@@ -104,6 +108,13 @@ check-drc-windows-cases:
 	  mkdir -p $(DRC_WINDOWS_CASE_DIR)/$$draw; \
 	  for clip in $(DRC_WINDOWS_GOOD)/$$draw/window*.txt; do \
 	    $(STRM2GDS) $$clip $(DRC_WINDOWS_CASE_DIR)/$$draw/$$(basename $$clip .txt).gds \
+	      || { echo "FAIL check-drc-windows-cases: $$clip was not streamed out"; exit 1; }; \
+	  done; \
+	done
+	@for case in $(DRC_WINDOWS_EDGE) $(DRC_WINDOWS_AMBIGUOUS); do \
+	  mkdir -p $(DRC_WINDOWS_CASE_DIR)/$$(basename $$case); \
+	  for clip in $$case/draw/window*.txt; do \
+	    $(STRM2GDS) $$clip $(DRC_WINDOWS_CASE_DIR)/$$(basename $$case)/$$(basename $$clip .txt).gds \
 	      || { echo "FAIL check-drc-windows-cases: $$clip was not streamed out"; exit 1; }; \
 	  done; \
 	done
@@ -119,4 +130,18 @@ check-drc-windows-cases:
 	  || { cat $(DRC_WINDOWS_CASE_DIR)/good.log; echo "FAIL check-drc-windows-cases: drc_windows_wiring failed"; exit 1; }
 	@diff $(DRC_WINDOWS_GOOD)/expected.txt $(DRC_WINDOWS_CASE_DIR)/good.log \
 	  || { echo "FAIL check-drc-windows-cases: drc_windows_wiring output differs"; exit 1; }
-	@echo "PASS check-drc-windows-cases: drc_windows_malformed_point failed, drc_windows_wiring passed"
+	@$(drc_windows_script) --def $(DRC_WINDOWS_EDGE)/edge_case.def --box 0 0 26 16 \
+	  edge=$(DRC_WINDOWS_CASE_DIR)/drc_windows_edge_clip > $(DRC_WINDOWS_CASE_DIR)/edge_clip.log 2>&1 \
+	  || { cat $(DRC_WINDOWS_CASE_DIR)/edge_clip.log; echo "FAIL check-drc-windows-cases: drc_windows_edge_clip failed"; exit 1; }
+	@diff $(DRC_WINDOWS_EDGE)/expected.txt $(DRC_WINDOWS_CASE_DIR)/edge_clip.log \
+	  || { echo "FAIL check-drc-windows-cases: drc_windows_edge_clip output differs"; exit 1; }
+	@if $(drc_windows_script) --def $(DRC_WINDOWS_AMBIGUOUS)/ambiguous_case.def \
+	    ambiguous=$(DRC_WINDOWS_CASE_DIR)/drc_windows_ambiguous_clip > $(DRC_WINDOWS_CASE_DIR)/ambiguous_clip.log 2>&1; then \
+	  cat $(DRC_WINDOWS_CASE_DIR)/ambiguous_clip.log; \
+	  echo "FAIL check-drc-windows-cases: drc_windows_ambiguous_clip passed"; exit 1; \
+	fi; \
+	grep '^drc_windows:' $(DRC_WINDOWS_CASE_DIR)/ambiguous_clip.log; \
+	grep -q '^drc_windows: .*/window0.gds reaches windows 0,0 and 1,0 alike$$' $(DRC_WINDOWS_CASE_DIR)/ambiguous_clip.log \
+	  || { echo "FAIL check-drc-windows-cases: drc_windows_ambiguous_clip failed without naming both windows"; exit 1; }
+	@echo "PASS check-drc-windows-cases: drc_windows_malformed_point and drc_windows_ambiguous_clip failed," \
+	  "drc_windows_wiring and drc_windows_edge_clip passed"

@@ -157,3 +157,6 @@ drc-seed-mll_flit-21,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
 drc-seed-mll_flit-22,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
 drc-seed-26,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
 drc-seed-27,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
+drc-seed-mll_flit-23,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
+drc-seed-mll_flit-24,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
+drc-windows-2,2026-12-22,mll_flit,drc,,,,,,,,0a5614c

@@ -4,9 +4,12 @@
 The sign-off's DRC report does not name its windows. Each draw leaves one clip
 of the GDS a window (drc/windowN.gds), and the window is found from where the
 clip lies: the die is divided into equal windows, as many as 10 um steps need
-along each side, and the clip's centre falls in one of them.
+along each side, and the clip's centre falls in one of them. A clip in which
+no layer spans the window, such as one beside a macro that has no layout, is
+placed by its shapes instead.
 """
 import argparse
+import collections
 import glob
 import math
 import os
@@ -16,6 +19,7 @@ import sys
 import klayout.db as db
 
 WINDOW_UM = 10.0
+MARGIN_UM = 0.6
 DIE_LAYER = (235, 0)
 ROUTING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 NET_ATTRIBUTES = {"USE", "SOURCE", "WEIGHT", "PROPERTY", "NONDEFAULTRULE", "SHIELDNET", "XTALK", "FIXEDBUMP",
@@ -55,9 +59,38 @@ def clip_centre(path):
         # layers that the clip cut show the window; a layer with a few shapes inside it does not
         if 0.8 * WINDOW_UM < box.width() < 1.25 * WINDOW_UM and 0.8 * WINDOW_UM < box.height() < 1.25 * WINDOW_UM:
             frame = box if frame is None else frame + box
-    if frame is None:
-        sys.exit(f"drc_windows: no clipped layer in {path}")
-    return frame.center()
+    return None if frame is None else frame.center()
+
+
+def window_by_shapes(path, columns, rows, pitch_x, pitch_y):
+    # A clip holds every shape that comes within 0.6 um of its window, whole, and also the nearest tap wherever it
+    # lies, so its window is the one whose surround the most shapes reach.
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cells()[0]
+    spans = collections.Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == DIE_LAYER:
+            continue
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            box = polygon.bbox().to_dtype(layout.dbu)
+            spans[(max(0, math.ceil((box.left - MARGIN_UM) / pitch_x) - 1),
+                   min(columns - 1, math.floor((box.right + MARGIN_UM) / pitch_x)),
+                   max(0, math.ceil((box.bottom - MARGIN_UM) / pitch_y) - 1),
+                   min(rows - 1, math.floor((box.top + MARGIN_UM) / pitch_y)))] += 1
+    votes = collections.Counter()
+    for (first_column, last_column, first_row, last_row), count in spans.items():
+        for column in range(first_column, last_column + 1):
+            for row in range(first_row, last_row + 1):
+                votes[(column, row)] += count
+    ranked = votes.most_common(2)
+    if not ranked:
+        sys.exit(f"drc_windows: no shapes in {path}")
+    if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+        (first, _), (second, _) = ranked
+        sys.exit(f"drc_windows: {path} reaches windows {first[0]},{first[1]} and {second[0]},{second[1]} alike")
+    return ranked[0][0]
 
 
 def wiring_by_window(def_path, columns, rows):
@@ -257,18 +290,28 @@ def main():
             sys.exit(f"drc_windows: no window clips in {folder}")
         windows = set()
         worst = 0.0
+        by_shapes = 0
         for path in clips:
             centre = clip_centre(path)
-            column, row = int(centre.x // pitch_x), int(centre.y // pitch_y)
-            worst = max(worst, abs(centre.x / pitch_x - column - 0.5), abs(centre.y / pitch_y - row - 0.5))
+            if centre is None:
+                column, row = window_by_shapes(path, columns, rows, pitch_x, pitch_y)
+                by_shapes += 1
+            else:
+                column, row = int(centre.x // pitch_x), int(centre.y // pitch_y)
+                worst = max(worst, abs(centre.x / pitch_x - column - 0.5), abs(centre.y / pitch_y - row - 0.5))
             windows.add((column, row))
         if len(windows) != len(clips):
             sys.exit(f"drc_windows: {name} has {len(clips)} clips in {len(windows)} windows")
         taken[name] = windows
         new = len(windows - union)
         union |= windows
+        placing = f"clip centres within {worst:.2f} of a window's pitch"
+        if by_shapes == len(clips):
+            placing = "every clip placed by its shapes"
+        elif by_shapes:
+            placing += f", {by_shapes} placed by {'its' if by_shapes == 1 else 'their'} shapes"
         print(f"{name:<24} {len(clips):>4} windows, {new:>4} new, union {len(union):>4} "
-              f"({len(union) / (columns * rows):.1%}), clip centres within {worst:.2f} of a window's pitch")
+              f"({len(union) / (columns * rows):.1%}), {placing}")
         if args.wiring:
             drawn = sum(wire.get(window, 0.0) for window in windows)
             covered = sum(wire.get(window, 0.0) for window in union)
