@@ -216,6 +216,24 @@ line of its own. A retrain requested after a configuration write therefore reach
 write or after it, and the training it starts uses the new configuration. The core acts on the request in ACTIVE
 and in the give-up state, and ignores it otherwise.
 
+Registers of the extended-reach derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mll_top_rt`` has the same registers, addresses, access and timing as ``mll_top``, except these:
+
+=======  ================  ======  ======  ===========  =====================================================
+Address  Name              Access  Domain  Reset        Fields
+=======  ================  ======  ======  ===========  =====================================================
+0x000    ``ID``            RO      APB     0x4D4C5201   [31:0] identification of the extended-reach top
+0x010    ``CREDIT_INIT``   RW      APB     0x00000080   [7:0] credits granted at initialisation. A write above
+                                                        128 stores 128
+=======  ================  ======  ======  ===========  =====================================================
+
+``ROUND_TRIP`` keeps its 14 bits and reads samples of up to 511 cycles, since the derivative keeps the send times
+of eight markers. The ports of ``mll_flit_rt`` are those of ``mll_flit``, and it clamps ``seq_credit_init`` to 128
+instead of 127. Its ``ctrl_tx_ready`` follows the derivative's rules, a credit room of 1 to 128 and fewer than 128
+flits outstanding.
+
 Controller port
 ---------------
 
@@ -314,6 +332,9 @@ Width  Flop bypass  Deskew buffer
 full   12           14
 half   15           17
 =====  ===========  =============
+
+In the extended-reach derivative the bound holds with the same N for every s with ``(A - s) mod 256`` at most 127,
+since 128 flits may be outstanding.
 
 Give-up
 -------

@@ -160,3 +160,4 @@ drc-seed-27,2026-12-22,mll_top,drc,,,,,0,,,0a5614c
 drc-seed-mll_flit-23,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
 drc-seed-mll_flit-24,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
 drc-windows-2,2026-12-22,mll_flit,drc,,,,,,,,0a5614c
+base-rebuild-1,2026-12-22,mll_top,gds,,,,,,,,2114279
