@@ -1191,6 +1191,140 @@ In release 1.4's clean run (signoff-clean-11, runs/release-1.4.rst) the design t
 The standard cells leak 1,203 uW at SS (2,032), and their area is 11,172.8 um2 (11,590.1): slice 1,432.5, flit
 partition 2,618.1, top 2,824.7. Delay cells by type are 4.69%, 5.05% and 3.49% of the three levels' cell area.
 
+Extended-reach derivative
+-------------------------
+
+A channel whose lanes pass through a retimer on the board has a loop longer than the base's 64-entry replay buffer
+covers. With the near end on its deskew buffer, the base holds full rate only while the external part of the loop
+stays within 48 cycles, and it moves 64 flits per loop past that, 500 flits per 1,000 cycles at a loop of 128
+cycles. The extended-reach derivative doubles the replay buffer so that full rate holds to a loop of 128 cycles. It
+is a second configuration of the same design, built and signed off beside the base, which stays as released.
+
+Levels and parameters
+~~~~~~~~~~~~~~~~~~~~~
+
+========================  =================  ====================================================================
+Level                     Module             Change from the base
+========================  =================  ====================================================================
+extended-reach flit       ``mll_flit_rt``    replay buffer of 128 flits in four ``fakeram7_64x256``, two banks of
+partition                 (``u_flit``)       64 x 512 bits at address ``seq[6:0]``; credit room up to 128
+extended-reach top        ``mll_top_rt``     instantiates ``mll_flit_rt`` and the released ``mll_lane_pair``;
+                                             ``CREDIT_INIT`` 8 bits, clamped at 128 and reset to 128; the round
+                                             trip keeps the send times of the last eight markers
+lane-pair slice           ``mll_lane_pair``  none, the released slice is placed with its final files unchanged
+========================  =================  ====================================================================
+
+Each unit takes the derivative's values as parameters: ``mll_flit_tx`` and ``replay_ram`` the replay depth,
+``mll_lane_timing`` the number of kept marker times, and ``mll_apb_regs`` and ``mll_core_regs`` the width, reset and
+largest value of the credit allowance. A hardened block is instantiated with no parameter override, so each
+configuration has top modules of its own. ``mll_flit`` and ``mll_flit_rt`` share their body
+(``rtl/flit/mll_flit_body.svh``) and differ only in ``REPLAY_DEPTH`` (64 and 128). ``mll_top`` and ``mll_top_rt``
+share ``rtl/top/mll_top_body.svh`` and differ in the flit partition they place, the depth, the kept markers (4 and
+8), the allowance (7 bits to 127, and 8 bits to 128) and the ``ID`` register (``0x4D4C4C01`` and ``0x4D4C5201``).
+At depth 64 every unit's logic is the base's.
+
+Window at 128
+~~~~~~~~~~~~~
+
+The header's sequence, ack and credit fields keep their 8 bits, and every sequence number, offset and count is an
+8-bit difference taken modulo 256. At depth 128 the transmitter holds at most 128 unacknowledged flits, so the
+numbers in flight lie within 128 consecutive values. With ``expected`` at the receiver:
+
+* a duplicate is a flit that was accepted and is sent again by a replay. The oldest is ``acked_through`` + 1, at
+  most 128 behind ``expected``, so ``(expected - seq) mod 256`` lies in 1 to 128;
+* a flit that follows a loss lies ahead of ``expected`` within the window, so ``(seq - expected) mod 256`` lies in
+  1 to 127;
+* an ack A from the far end is within the window when ``(A - acked_through) mod 256`` is at most the outstanding
+  count (128 at most). An ack from an older header is 1 to 127 behind ``acked_through`` when the window is full, and
+  more when it is not, so it falls outside and is ignored.
+
+The receiver's table under Receiver already uses these ranges, so it is the same in both configurations. The three
+ranges and 0 use all 256 codes, so 128 is the largest depth that 8-bit fields allow, and a depth of 129 would make
+a duplicate 129 behind read as a flit 127 ahead.
+
+Only the SRAM address grows, to ``seq[6:0]``, with bit 6 as the bank. The outstanding count, the replay pointer's
+offset and the credit room stay 8 bits. A count widened to 9 bits would be a difference of 8-bit numbers taken
+modulo 512, and would read 256 once the sequence had wrapped with everything acknowledged (DR-62).
+
+Credit room and allowance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new flit needs both a credit and a free entry, so full rate at a loop of 128 cycles needs a credit allowance of
+128 at the far end. The base takes a credit room ``(C - payloads_sent) mod 256`` of 128 or more as negative, and
+caps its allowance at 127, which would give 127 flits per loop, 992 flits per 1,000 cycles at 128 cycles (DR-59).
+The derivative's transmitter accepts a credit room of 1 to 128, so the codes 0 to 128 keep their meaning and 129 to
+255 read as no room. The entry rule allows a new payload while fewer than 128 are outstanding.
+
+``CREDIT_INIT`` is 8 bits in the derivative and resets to 128 (``0x80``). A write above 128 stores 128, and the flit
+partition clamps ``seq_credit_init`` to 128 again. No end grants more than 128 credits ahead of the payloads it has
+received.
+
+Round trip and the largest loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps the send times of its last eight markers. A sample counts only when its echo is one of those
+eight, so every sample of up to 448 cycles counts and none above 511 (7 and 8 marker periods of 64 cycles, plus the
+time since the latest marker was sent). The sample includes up to 63 cycles of the far end's wait for a marker slot
+and is not longer than the flit loop (at half width and a loop of 256 cycles it is 243 cycles plus the wait), so a
+loop of up to 384 cycles is measured at every phase of the two ends' markers. That is the largest supported loop.
+Past it the replay timer may load ``REPLAY_TIMER`` alone and fire before the ack returns. The base keeps four send
+times, which stops samples at 256 cycles and leaves the half-width loop of 256 cycles without a sample for most
+phases (DR-60).
+
+Replay read
+~~~~~~~~~~~
+
+Each bank holds the base's split of 256 low and 256 high bits in two SRAMs, so the four SRAMs are bank 0 low and
+high (``u_ram_low``, ``u_ram_high``) and bank 1 low and high (``u_bank1_low``, ``u_bank1_high``). A write enables
+the bank that ``seq[6]`` names. A read enables the same bank, and ``seq[6]`` is registered with the read, so that
+the select is stable while the SRAM holds its data for R2. The bank multiplexer lies after the SRAMs' outputs and
+before R2's input, in the same cycle, and each half's multiplexer stays local to that half of the partition. The
+read and write rules under Transmit pipeline hold unchanged.
+
+Full-rate envelope of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The near end's part of the loop is that of the base (14 cycles on the bypass path, 16 through the deskew buffer),
+so with 128 entries and an allowance of 128:
+
+=============================  ============  ==============================  ==================================
+Path at the near end           Loop T        External part X                 Rate past the envelope
+=============================  ============  ==============================  ==================================
+full width, bypass path        at most 128   at most 114                     128,000 / T flits per 1,000 cycles
+full width, deskew buffer      at most 128   at most 112                     128,000 / T
+half width                     at most 256   T less the near end's part      128,000 / T, against 500
+=============================  ============  ==============================  ==================================
+
+Full rate is 1,000 flits per 1,000 cycles at full width and 500 at half width. For example, at a loop of 192
+cycles at full width the link moves 667 flits per 1,000 cycles. With a far end of this design on its deskew
+buffer (turnaround 14 cycles) and the near end on its own, the two flights together may take 98 cycles.
+
+Latency on the bypass path is unchanged, 7 cycles receive and 6 transmit, because the bank multiplexer takes no
+stage. The deskew buffer adds its 2 cycles as in the base.
+
+Far end
+~~~~~~~
+
+For full rate at a loop of 128 cycles the far end must grant an allowance of 128 and return an ack in the header
+of every flit it sends. It must keep the receiver's window above (a duplicate up to 128 behind, a flit after a loss
+up to 127 ahead), hold 128 unacknowledged flits itself for full rate in its own direction, and echo marker numbers
+as under Round trip. A far end of the base, with its allowance at 127 and 64 entries, works with the derivative at
+its own lower rate: 127,000 / T toward it and 64,000 / T from it.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mll_top_rt`` keeps the base top's outline (438.70 x 151.74 um), pin positions, power grid and bump feed points,
+and its four slices keep their places, so that a chip can place either top in the same slot. The flit partition
+keeps its height and its place in the middle of the north edge and grows in width. At 52% of its first synthesis
+(8,546 um2 with its four SRAMs, run synth-rt-1) the core is 8,546 / 0.52 / 49.95 = 329 um wide, which leaves flanks
+of about 53 um for the APB registers and the sequencer, against 115 um in the base.
+
+Every signal pin of the SRAM lies on one 46.8 um edge on M4, and the macro blocks M1 to M4. Two SRAMs side by side
+at one end, both facing the logic, would send the outer one's 521 nets over the inner one on M5 and M6 (DR-61).
+The two SRAMs of each half therefore face each other across a column that holds that half's replay data path (the
+write data, the bank multiplexer and the R2 stage of its bits), and only payload bits and controls cross a macro.
+
 Verification
 ------------
 

@@ -161,3 +161,5 @@ drc-seed-mll_flit-23,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
 drc-seed-mll_flit-24,2026-12-22,mll_flit,drc,,,,,0,,,0a5614c
 drc-windows-2,2026-12-22,mll_flit,drc,,,,,,,,0a5614c
 base-rebuild-1,2026-12-22,mll_top,gds,,,,,,,,2114279
+synth-rt-1,2026-12-22,mll_flit_rt,synthesis,-38.8,-53.3,,,,8546.0,15472,cc830c3
+synth-rt-1,2026-12-22,mll_top_rt,synthesis,-26.7,-281.3,,,,1524.8,10613,cc830c3
