@@ -22,3 +22,6 @@ EQUIV_RUN = $(EQUIV_TOOL)
 
 # netlist against the RTL with scan taken out: $(EQUIV_PROVE) WORK TOP NETLIST STAGES RTL...
 EQUIV_PROVE = THREADS=$(THREADS) tools/equiv.sh
+
+# one level's RTL against another tree's, both ways: $(EQUIV_RTL_PROVE) WORK TOP GOLDEN_TREE CANDIDATE_TREE
+EQUIV_RTL_PROVE = THREADS=$(THREADS) tools/equiv_rtl.sh
