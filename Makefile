@@ -22,6 +22,7 @@ help:
 	@echo "make signoff         every level of the release from a clean build to GDS, then sign-off and own checks"
 	@echo "make rebuild-1.3     release 1.3 rebuilt from its commits and held to the sums of its record"
 	@echo "make base-LEVEL      a base release's layout of a level rebuilt from BASE_COMMIT, checked against BASE_RECORD"
+	@echo "make equiv-base      the base's RTL of mll_flit and mll_top against release 1.4's (equiv-base-cases: copies that must differ)"
 	@echo "make check-base-LEVEL  build/LEVEL's final DEF, GDS and netlist against BASE_RECORD"
 	@echo "make gds-eco ECO=NAME  a metal-only change eco/NAME on the base release's top, into build/mll_top_eco"
 	@echo "THREADS=$(THREADS); tool commands are in tools/tools.mk"

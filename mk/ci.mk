@@ -6,7 +6,7 @@ CI_LEVEL := mll_flit
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage,faults
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
-CI_STEPS := bench base-cases report-cases prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
+CI_STEPS := bench base-cases report-cases equiv-base prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
   floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -38,6 +38,11 @@ ci-report-cases:
 # the base check against a wrong and a matching record
 ci-base-cases:
 	$(MAKE) --no-print-directory check-base-cases
+
+# the base's RTL against release 1.4's, and the changed copies that must differ
+ci-equiv-base:
+	$(MAKE) --no-print-directory equiv-base
+	$(MAKE) --no-print-directory equiv-base-cases
 
 # the replay offset's bound, and the wrong bit that must fail
 ci-prove:
