@@ -163,3 +163,6 @@ drc-windows-2,2026-12-22,mll_flit,drc,,,,,,,,0a5614c
 base-rebuild-1,2026-12-22,mll_top,gds,,,,,,,,2114279
 synth-rt-1,2026-12-22,mll_flit_rt,synthesis,-38.8,-53.3,,,,8546.0,15472,cc830c3
 synth-rt-1,2026-12-22,mll_top_rt,synthesis,-26.7,-281.3,,,,1524.8,10613,cc830c3
+trial-top-rt-1,2026-12-22,mll_top_rt,place,66.9,0.0,13.5,,,35222,20391,262f0e7-dirty
+trial-top-rt-1,2026-12-22,mll_top_rt,groute,29.1,0.0,7.6,0,,35492,25018,262f0e7-dirty
+flit-rt-1,2026-12-22,mll_flit_rt,signoff,22.0,0.0,8.3,0,0,3418.7,15468,fe326a8-dirty

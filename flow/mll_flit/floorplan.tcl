@@ -19,26 +19,41 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# replay SRAMs at the two ends, pins facing the logic between them
+# replay SRAMs at the two ends, pins facing the logic or the column between a pair
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
+set west_ram_right $core_left
+set east_ram_left $core_right
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  if {[string match *u_ram_low* [$inst getName]]} {
-    place_macro -macro_name [$inst getName] -location [list $core_left $core_bottom] -orientation MY
-    set west_ram_right [expr {$core_left + $width}]
-  } elseif {[string match *u_ram_high* [$inst getName]]} {
-    place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $core_bottom] -orientation R0
-    set east_ram_left [expr {$core_right - $width}]
-  } else {
+  set place {}
+  foreach {pattern side slot orientation} $sram_places {
+    if {[string match $pattern [$inst getName]]} {
+      set place [list $side $slot $orientation]
+    }
+  }
+  if {$place eq {}} {
     error "unexpected macro [$inst getName]"
   }
+  lassign $place side slot orientation
+  set step [expr {$slot * ($width + $sram_column)}]
+  if {$side eq "west"} {
+    set x [expr {$slot == 0 ? $core_left : $core_left + $step}]
+    set west_ram_right [expr {max($west_ram_right, $x + $width)}]
+  } else {
+    set x [expr {$slot == 0 ? $core_right - $width : $core_right - $width - $step}]
+    set east_ram_left [expr {min($east_ram_left, $x)}]
+    if {$slot == 0} {
+      set east_outer_left $x
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orientation
 }
 set logic_left [expr {$west_ram_right + $macro_halo}]
 set logic_right [expr {$east_ram_left - $macro_halo}]
@@ -54,7 +69,13 @@ foreach tx [bus_bits ctrl_tx_payload 0 447] rx [bus_bits ctrl_rx_payload 0 447] 
   lappend north $tx $rx
 }
 lappend north ctrl_rx_valid ctrl_link_up
-spread_pins $north top $logic_left $logic_right $pin_layer_vertical
+set north_span [list $logic_left $logic_right]
+if {[info exists top_north_span]} {
+  # straight under the top's controller pins, with the partition centred in the top
+  set offset [expr {($top_width - $die_width) / 2}]
+  set north_span [list [expr {[lindex $top_north_span 0] - $offset}] [expr {[lindex $top_north_span 1] - $offset}]]
+}
+spread_pins $north top {*}$north_span $pin_layer_vertical
 
 # crossbar pins south in flit-slot order, clock and reset between slots 3 and 4
 set centre [expr {($logic_left + $logic_right) / 2}]
@@ -74,7 +95,7 @@ spread_pins {xbar_tx_ready core_clk core_rst_n xbar_rx_valid} bottom \
 
 # sequencer and scan pins under the east SRAM, toward the sequencer's flank
 spread_pins [concat [ports_matching seq_*] scan_en [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]] bottom \
-  $east_ram_left [expr {$core_right - 1.0}] $pin_layer_vertical
+  $east_outer_left [expr {$core_right - 1.0}] $pin_layer_vertical
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_design_area

@@ -12,6 +12,12 @@ set tap_distance 25
 set row_min_width 14
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+# pattern, end, place from that end, orientation (MY and R0 turn the pins east and west)
+set sram_places {
+  *u_ram_low* west 0 MY
+  *u_ram_high* east 0 R0
+}
+set sram_column 0
 set pin_sides {
   ctrl_* top
   xbar_* bottom
