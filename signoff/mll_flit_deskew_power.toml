@@ -6,3 +6,7 @@ include = "signoff/mll_flit.toml"
 
 [power]
 workload = "test=skew_deskew"
+# The slices select the deskew path 1,278 ns into the run, during the first
+# training, and keep it to the end, so the regfiles' clocks run from the next
+# edge on.
+from_ns = 1300

@@ -1,8 +1,7 @@
 # power of the design with every lane on the deskew path, from the bench's
 # skew_deskew run
-# The partitions count at their own sign-off reports, which hold the workload's
-# figures; the design's figure adds the top's own cells to the partitions'
-# runs of mll_lane_pair_deskew_power and mll_flit_deskew_power.
+# This file cannot include mll_top.toml, whose name it would override, so it
+# repeats that file's modes and flit partition.
 include = ["signoff/mll_top.limits.toml", "signoff/mll_top.bumps.toml", "signoff/mll_top.common.toml"]
 design = "design.json"
 name = "mll_top_deskew_power-$layout"
@@ -15,5 +14,28 @@ synth = "build/mll_top/synth.v"
 def = "build/mll_top/$layout.def"
 gds = "build/mll_top/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/mll_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mll_top/shift.sdc"]
+
+[[macro]]
+name = "mll_flit"
+lef = "build/mll_flit/mll_flit.lef"
+gds = "build/mll_flit/final.gds"
+report = "build/signoff/mll_flit-final/report.json"
+lib = { slow = "build/mll_flit/mll_flit_ss.lib", typical = "build/mll_flit/mll_flit_tt.lib", fast = "build/mll_flit/mll_flit_ff.lib" }
+
 [power]
 workload = "test=skew_deskew"
+# The slices select the deskew path 1,278 ns into the run, during the first
+# training, and keep it to the end, so the regfiles' clocks run from the next
+# edge on.
+from_ns = 1300
+# Each partition counts at its own power on this run, which its report in the
+# sign-off folder does not hold: the figures are those of the partitions'
+# deskew configurations on release 1.4's layouts (run power-deskew-1).
+macro_mw = { mll_lane_pair = 18.588, mll_flit = 26.066 }
