@@ -2,9 +2,23 @@
 -- returns null flits carrying ack, nak and credit
 
 const
-  SEQ_SPACE: 8;
-  WINDOW: 2;
-  CREDIT_INIT: 2;
+  -- set by make model: 64 for the base, 128 for the derivative, and 129,
+  -- one past the bound that 8-bit fields allow, which must fail
+  REPLAY_DEPTH: 64;
+
+  -- the space is scaled from 256 and keeps the depth's share of it
+  SEQ_SPACE: (REPLAY_DEPTH = 64) ? 8 : 4;
+  WINDOW: (REPLAY_DEPTH = 129) ? 3 : 2;
+  CREDIT_INIT: WINDOW;
+  ID_SPACE: 8;
+
+  -- largest credit room read as credit: the base takes 128 and up as
+  -- negative, the derivative takes a room of the whole window
+  ROOM_LIMIT: (REPLAY_DEPTH = 64) ? SEQ_SPACE / 2 - 1 : WINDOW;
+
+  -- a window of 3 does not divide a space of 4, so that model keeps an entry
+  -- for every sequence number and fails on the window rules alone
+  ENTRIES: (REPLAY_DEPTH = 129) ? SEQ_SPACE : WINDOW;
   CHANNEL_DEPTH: 2;
   RESET_LIMIT: 2;
   REPLAY_LIMIT: 2;
@@ -16,16 +30,18 @@ const
 type
   seq_t: 0..SEQ_SPACE-1;
   distance_t: 0..SEQ_SPACE;
+  id_t: 0..ID_SPACE-1;
+  id_distance_t: 0..ID_SPACE;
   count_t: 0..CHANNEL_DEPTH;
   slot_t: 0..CHANNEL_DEPTH-1;
-  entry_t: 0..WINDOW-1;
+  entry_t: 0..ENTRIES-1;
   phase_t: enum { ACTIVE, TRAINING };
   kind_t: enum { PAYLOAD, NULL_FLIT, BAD };
 
   data_flit_t: record
     kind: kind_t;
     seq: seq_t;
-    id: seq_t;
+    id: id_t;
   end;
 
   header_flit_t: record
@@ -41,14 +57,14 @@ var
   tx_init: boolean;
   tx_next_seq: seq_t;
   tx_acked: seq_t;
-  tx_buffer: array [entry_t] of seq_t;
+  tx_buffer: array [entry_t] of id_t;
   tx_replaying: boolean;
   tx_replay_seq: seq_t;
   tx_credit_known: boolean;
   tx_far_credit: seq_t;
   tx_sent: seq_t;
   tx_replay_starts: 0..REPLAY_LIMIT-1;
-  tx_next_id: seq_t;
+  tx_next_id: id_t;
 
   -- receiver end
   rx_phase: phase_t;
@@ -58,7 +74,7 @@ var
   rx_nak_due: boolean;
   rx_held: 0..CREDIT_INIT;
   rx_granted: seq_t;
-  rx_expected_id: seq_t;
+  rx_expected_id: id_t;
 
   -- channels
   to_rx: array [slot_t] of data_flit_t;
@@ -78,6 +94,21 @@ begin
   return (s + 1) % SEQ_SPACE;
 end;
 
+function id_distance(origin: id_t; target: id_t): id_distance_t;
+begin
+  return (target + ID_SPACE - origin) % ID_SPACE;
+end;
+
+function next_id(i: id_t): id_t;
+begin
+  return (i + 1) % ID_SPACE;
+end;
+
+function entry(s: seq_t): entry_t;
+begin
+  return s % ENTRIES;
+end;
+
 function unacked(): distance_t;
 begin
   return distance(next(tx_acked), tx_next_seq);
@@ -87,11 +118,11 @@ function credit_available(): boolean;
 begin
   return tx_credit_known
        & distance(tx_sent, tx_far_credit) >= 1
-       & distance(tx_sent, tx_far_credit) < SEQ_SPACE / 2;
+       & distance(tx_sent, tx_far_credit) <= ROOM_LIMIT;
 end;
 
 -- channel handling
-procedure push_data(kind: kind_t; seq: seq_t; id: seq_t);
+procedure push_data(kind: kind_t; seq: seq_t; id: id_t);
 begin
   to_rx[to_rx_count].kind := kind;
   if kind = PAYLOAD then
@@ -196,20 +227,20 @@ rule "sender new payload"
   & unacked() < WINDOW & credit_available()
 ==>
 begin
-  tx_buffer[tx_next_seq % WINDOW] := tx_next_id;
+  tx_buffer[entry(tx_next_seq)] := tx_next_id;
   push_data(PAYLOAD, tx_next_seq, tx_next_id);
   tx_next_seq := next(tx_next_seq);
   tx_sent := next(tx_sent);
-  tx_next_id := next(tx_next_id);
+  tx_next_id := next_id(tx_next_id);
 end;
 
 rule "sender replay"
   tx_phase = ACTIVE & tx_replaying & to_rx_count < CHANNEL_DEPTH
 ==>
 begin
-  assert !isundefined(tx_buffer[tx_replay_seq % WINDOW])
+  assert !isundefined(tx_buffer[entry(tx_replay_seq)])
     "replay reads a freed entry";
-  push_data(PAYLOAD, tx_replay_seq, tx_buffer[tx_replay_seq % WINDOW]);
+  push_data(PAYLOAD, tx_replay_seq, tx_buffer[entry(tx_replay_seq)]);
   tx_replay_seq := next(tx_replay_seq);
   if tx_replay_seq = tx_next_seq then
     tx_replaying := false;
@@ -251,11 +282,11 @@ begin
     if flit.ack != tx_acked then
       while tx_acked != flit.ack do
         tx_acked := next(tx_acked);
-        assert distance(tx_buffer[tx_acked % WINDOW], rx_expected_id) >= 1
-               & distance(tx_buffer[tx_acked % WINDOW], rx_expected_id)
-                 <= distance(tx_buffer[tx_acked % WINDOW], tx_next_id)
+        assert id_distance(tx_buffer[entry(tx_acked)], rx_expected_id) >= 1
+               & id_distance(tx_buffer[entry(tx_acked)], rx_expected_id)
+                 <= id_distance(tx_buffer[entry(tx_acked)], tx_next_id)
           "payload acknowledged before delivery";
-        undefine tx_buffer[tx_acked % WINDOW];
+        undefine tx_buffer[entry(tx_acked)];
       end;
       tx_replay_starts := 0;
       if tx_replaying
@@ -297,12 +328,22 @@ begin
     end;
     if flit.kind = PAYLOAD then
       ahead := distance(rx_expected, flit.seq);
+
+      -- identities are not scaled with the sequence numbers, so they tell a
+      -- true duplicate from a flit after a loss
+      if ahead != 0 then
+        assert (ahead >= SEQ_SPACE / 2)
+               = (id_distance(flit.id, rx_expected_id) >= 1
+                  & id_distance(flit.id, rx_expected_id) <= ID_SPACE / 2)
+          "duplicate and flit after a loss told apart wrongly";
+      end;
+
       if ahead = 0 then
         assert flit.id = rx_expected_id "payload lost, repeated or out of order";
         assert rx_held < CREDIT_INIT "receiver buffer overrun";
         rx_held := rx_held + 1;
         rx_expected := next(rx_expected);
-        rx_expected_id := next(rx_expected_id);
+        rx_expected_id := next_id(rx_expected_id);
         rx_nak_outstanding := false;
       elsif ahead >= SEQ_SPACE / 2 then
         assert SEQ_SPACE - ahead <= WINDOW "duplicate older than the window";

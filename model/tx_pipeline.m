@@ -1,9 +1,14 @@
 -- one rule firing is one core clock edge of the transmit flit unit
 
 const
-  SEQ_SPACE: 8;
+  -- set by make model: 64 for the base, 128 for the derivative
+  REPLAY_DEPTH: 64;
+
+  -- the space is scaled from 256 and keeps the depth's share of it
+  SEQ_SPACE: (REPLAY_DEPTH = 64) ? 8 : 4;
   WINDOW: 2;
   CREDIT_INIT: 2;
+  ID_SPACE: 8;
   TIMER_LOAD: 2;
   FIELD_SPACE: 4;
 
@@ -19,6 +24,8 @@ type
   seq_t: 0..SEQ_SPACE-1;
   field_t: 0..FIELD_SPACE-1;
   distance_t: 0..SEQ_SPACE;
+  id_t: 0..ID_SPACE-1;
+  id_distance_t: 0..ID_SPACE;
   entry_t: 0..WINDOW-1;
   kind_t: enum { NULL_FLIT, NEW, REPLAY };
   width_t: enum { FULL, HALF };
@@ -28,7 +35,7 @@ type
   flit_t: record
     kind: kind_t;
     seq: seq_t;
-    id: seq_t;
+    id: id_t;
     ack: field_t;
     credit: field_t;
     first: boolean;
@@ -38,7 +45,7 @@ type
 
   entry_record_t: record
     seq: seq_t;
-    id: seq_t;
+    id: id_t;
     ack: field_t;
     credit: field_t;
   end;
@@ -49,7 +56,7 @@ var
 
   -- input register and its skid entry
   input_count: 0..2;
-  input_id: array [0..1] of seq_t;
+  input_id: array [0..1] of id_t;
   ctrl_tx_ready: boolean;
 
   -- header stage and flit output register
@@ -74,12 +81,12 @@ var
   rx_credit: field_t;
 
   -- checker state
-  accept_id: seq_t;
+  accept_id: id_t;
   entry_valid: array [entry_t] of boolean;
   far_expected: seq_t;
-  new_seq: seq_t;
-  new_id: seq_t;
-  last_seq: seq_t;
+  new_id: id_t;
+  acked_id: id_t;
+  last_id: id_t;
   last_ack: field_t;
   last_credit: field_t;
   replay_fresh: boolean;
@@ -99,6 +106,16 @@ begin
   return (target + FIELD_SPACE - origin) % FIELD_SPACE;
 end;
 
+function id_distance(origin: id_t; target: id_t): id_distance_t;
+begin
+  return (target + ID_SPACE - origin) % ID_SPACE;
+end;
+
+function next_id(i: id_t): id_t;
+begin
+  return (i + 1) % ID_SPACE;
+end;
+
 function previous(s: seq_t): seq_t;
 begin
   return (s + SEQ_SPACE - 1) % SEQ_SPACE;
@@ -115,7 +132,7 @@ end;
 -- before the take at full width and two at half width
 procedure check_output(flit: flit_t);
 var
-  base: seq_t;
+  base: id_t;
   age: distance_t;
 begin
   age := (width = FULL) ? 1 : 2;
@@ -135,26 +152,27 @@ begin
     -- the far end holds everything through the ack, so a flit may follow
     -- either the previous flit or the ack, and only the first flit of a
     -- replay may step back
-    if distance(acked, new_seq) < distance(last_seq, new_seq) then
-      base := acked;
+    -- The order is checked on identities, which are not scaled with the
+    -- sequence numbers, because at a window of half the space a gap and a
+    -- step back have the same sequence distance.
+    if id_distance(acked_id, new_id) < id_distance(last_id, new_id) then
+      base := acked_id;
     else
-      base := last_seq;
+      base := last_id;
     end;
-    if flit.seq != next(base) & flit.seq != next(last_seq) then
-      assert flit.kind = REPLAY & flit.first & distance(flit.seq, base) <= WINDOW
+    if flit.id != next_id(base) & flit.id != next_id(last_id) then
+      assert flit.kind = REPLAY & flit.first & id_distance(flit.id, base) <= WINDOW
         "sequence gap or unrequested replay";
     end;
-    assert distance(flit.seq, new_seq) <= WINDOW & flit.seq != new_seq
-           | flit.seq = new_seq & flit.kind = NEW
+    assert id_distance(flit.id, new_id) <= WINDOW & flit.id != new_id
+           | flit.id = new_id & flit.kind = NEW
       "flit ahead of the payloads accepted";
-    assert (new_id + SEQ_SPACE - distance(flit.seq, new_seq)) % SEQ_SPACE
-           = flit.id
+    assert flit.seq = flit.id % SEQ_SPACE
       "payload does not match its sequence number";
-    if flit.seq = new_seq then
-      new_seq := next(new_seq);
-      new_id := next(new_id);
+    if flit.id = new_id then
+      new_id := next_id(new_id);
     end;
-    last_seq := flit.seq;
+    last_id := flit.id;
   end;
 end;
 
@@ -218,9 +236,9 @@ begin
     entry_valid[e] := false;
   end;
   far_expected := 0;
-  new_seq := 0;
   new_id := 0;
-  last_seq := SEQ_SPACE - 1;
+  acked_id := ID_SPACE - 1;
+  last_id := ID_SPACE - 1;
   last_ack := 0;
   last_credit := 0;
   replay_fresh := false;
@@ -257,9 +275,9 @@ begin
     entry_valid[e] := false;
   end;
   far_expected := 0;
-  new_seq := 0;
   new_id := 0;
-  last_seq := SEQ_SPACE - 1;
+  acked_id := ID_SPACE - 1;
+  last_id := ID_SPACE - 1;
   last_ack := 0;
   last_credit := 0;
   replay_fresh := false;
@@ -418,6 +436,7 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
     if progress then
       while acked != far_value do
         acked := next(acked);
+        acked_id := next_id(acked_id);
         entry_valid[acked % WINDOW] := false;
         undefine replay_buffer[acked % WINDOW];
       end;
@@ -469,7 +488,7 @@ ruleset ctrl_tx_valid: boolean; far: far_t; far_value: seq_t;
     if ctrl_tx_valid & ctrl_tx_ready then
       assert count_next < 2 "accepted payload has no register";
       input_id[count_next] := accept_id;
-      accept_id := next(accept_id);
+      accept_id := next_id(accept_id);
       count_next := count_next + 1;
     end;
     input_count := count_next;
@@ -491,4 +510,4 @@ invariant "window within the replay buffer"
   distance(next(acked), next_seq) <= WINDOW;
 
 invariant "accepted payloads within reach of the sequence space"
-  distance(new_id, accept_id) <= 4;
+  id_distance(new_id, accept_id) <= 4;

@@ -1,10 +1,12 @@
-module replay_ram (
-  input  logic         clk,
-  input  logic         enable,
-  input  logic         write_enable,
-  input  logic [5:0]   addr,
-  input  logic [511:0] write_data,
-  output logic [511:0] read_data
+module replay_ram #(
+  parameter int DEPTH = 64
+) (
+  input  logic                     clk,
+  input  logic                     enable,
+  input  logic                     write_enable,
+  input  logic [$clog2(DEPTH)-1:0] addr,
+  input  logic [511:0]             write_data,
+  output logic [511:0]             read_data
 );
 endmodule
 
