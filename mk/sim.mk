@@ -13,8 +13,12 @@ SIM_BENCH := $(shell cat tb/files.f)
 SIM_FILES = $(RTL_mll_top) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 VERILATOR ?= verilator
-SIM_VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS))
+# the generated C++ is compiled without optimisation: at -Os its build takes about 21 minutes, at
+# -O0 about one, and the runs take about three times as long
+SIM_CXX_OPT ?= -O0
+SIM_VERILATOR_FLAGS = --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS)) \
+                       -MAKEFLAGS "OPT_FAST=$(SIM_CXX_OPT) OPT_SLOW=$(SIM_CXX_OPT) OPT_GLOBAL=$(SIM_CXX_OPT)"
 
 .PHONY: sim sim-4state sim-build
 
