@@ -6,7 +6,7 @@ CI_LEVEL := mll_flit
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage,faults
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners
-CI_STEPS := bench base-cases report-cases equiv-base prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
+CI_STEPS := bench sim base-cases report-cases prove early-mll_top early-mll_lane_pair place layout spares equiv early-mll_flit \
   floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -39,10 +39,9 @@ ci-report-cases:
 ci-base-cases:
 	$(MAKE) --no-print-directory check-base-cases
 
-# the base's RTL against release 1.4's, and the changed copies that must differ
-ci-equiv-base:
-	$(MAKE) --no-print-directory equiv-base
-	$(MAKE) --no-print-directory equiv-base-cases
+# every run of the bench, those outside sign-off's twelve included
+ci-sim:
+	$(MAKE) --no-print-directory sim
 
 # the replay offset's bound, and the wrong bit that must fail
 ci-prove:

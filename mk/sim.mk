@@ -24,7 +24,8 @@ SIM_VERILATOR_FLAGS = --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --t
 
 sim-build: $(SIM_DIR)/verilator/mll_tb
 
-$(SIM_DIR)/verilator/mll_tb: $(SIM_FILES) $(RTL_INCLUDES) tb/files.f mk/sim.mk
+# mk/synth.mk, which lists the RTL, is read after this file, so the build depends on every RTL file
+$(SIM_DIR)/verilator/mll_tb: $(wildcard rtl/*/*.sv rtl/*/*.svh) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH) tb/files.f mk/sim.mk
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(SIM_VERILATOR_FLAGS) -Mdir $(SIM_DIR)/verilator -o mll_tb $(SIM_FILES) \
 	  > $(SIM_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(SIM_DIR)/build.log | head -40; exit 1; }
