@@ -339,10 +339,10 @@ since 128 flits may be outstanding.
 Give-up
 -------
 
-An end gives up at fallback level 3, when replay failures with no failing lane recur after the fallback has stepped
-to lanes 0 to 3 and then to lanes 4 to 7, or when four trainings in a row end without completing (specification,
-Fallback and Failed trainings). Both set ``IRQ_STATUS[0]``, and ``STATUS.fallback`` tells them apart. If edge G is
-the core edge of the give-up:
+An end gives up at fallback level 3, when replay failures with no failing lane and no init from the far end recur
+after the fallback has stepped to lanes 0 to 3 and then to lanes 4 to 7, or when four trainings in a row end without
+completing (specification, Fallback and Failed trainings). Both set ``IRQ_STATUS[0]``, and ``STATUS.fallback`` tells
+them apart. If edge G is the core edge of the give-up:
 
 =====================  ================================================================================
 Port or register       After the give-up at edge G

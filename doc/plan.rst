@@ -507,13 +507,21 @@ Fallback
 
 At the end of CHECK in a training entered for replay failures, the fallback level rises when G, narrowed by the
 current level, contains every lane of the previous lane set, that is when the lane test found no failing lane
-among the lanes in use. The new level is one above the higher of the current level and the level of the previous
-lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0). Both ends therefore step from the lane set they
-shared, and their levels agree even when only one end saw the replay failures. The level then narrows G.
+among the lanes in use. It does not rise when a far marker with init has arrived in the training, because the far
+end has then lost its state, which explains the failures. The new level is one above the higher of the current
+level and the level of the previous lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0), so either end
+steps from the lane set that both shared. The level then narrows G.
 
-A level above 0 that leaves fewer than four lanes, in G at MASK or in G and F at SELECT, counts as a failed step.
-The level rises in the same way and the training restarts. At level 0, too few lanes only restart the training,
-and the restart counts as a failed training.
+An end steps only on its own replay failures. The other end enters training on its markers and keeps its own level,
+which narrows nothing at level 0. When G and F share fewer than four lanes at SELECT, and F lies within lanes 0 to 3
+or within lanes 4 to 7 and so shows a level (1 or 2) other than the end's own, only one end has stepped. The end
+then takes the higher of the two levels and the training restarts without a step, so that both ends train again at
+the same level. Replay failures at one end and then at the other therefore move the link from lanes 0 to 3 to lanes
+4 to 7, with both ends at level 2.
+
+Otherwise a level above 0 that leaves fewer than four lanes, in G at MASK or in G and F at SELECT, counts as a
+failed step. The level rises in the same way and the training restarts. At level 0, too few lanes only restart the
+training, and the restart counts as a failed training.
 
 =====  ===============================================================================================
 Level  Effect
@@ -532,8 +540,8 @@ Failed trainings
 ~~~~~~~~~~~~~~~~
 
 A training fails when it ends in a restart before it completes, whatever the cause: the time-out, too few lanes at
-level 0, a failed fallback step above level 0, a far marker that ends DONE, a ``RETRAIN`` request, or any cause in
-ACTIVE before completion. A restart from a completed link,
+level 0 or against a far mask that shows another level, a failed fallback step above level 0, a far marker that
+ends DONE, a ``RETRAIN`` request, or any cause in ACTIVE before completion. A restart from a completed link,
 from IDLE or from FAILED begins a training and ends none. The sequencer counts failed trainings in a row in a 2-bit
 count. The count returns to 0 when a training completes, while the sequencer is in IDLE or FAILED, and at a core
 reset, and nothing else clears it.

@@ -209,6 +209,48 @@ module far_end
     endcase
   endfunction
 
+  // level of a lane set: 1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0
+  function automatic int set_level(logic [7:0] lanes);
+    return lanes == 8'h0F ? 1 : (lanes == 8'hF0 ? 2 : 0);
+  endfunction
+
+  // level that a far mask within one half shows
+  function automatic int mask_level(logic [7:0] mask);
+    if (mask != 8'd0 && (mask & 8'hF0) == 8'd0)
+      return 1;
+    if (mask != 8'd0 && (mask & 8'h0F) == 8'd0)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic int next_level();
+    return (fallback_level > set_level(previous_lane_set) ? fallback_level : set_level(previous_lane_set)) + 1;
+  endfunction
+
+  // Too few lanes at SELECT. A far mask that shows another level means that only one end stepped, so
+  // this end takes the higher of the two levels and trains again without a step. Otherwise a level above
+  // 0 counts a failed step.
+  task automatic select_failed();
+    int shown;
+    shown = mask_level(far_mask);
+    if (fallback_enable && shown != 0 && shown != fallback_level) begin
+      if (shown > fallback_level)
+        fallback_level = shown;
+      note($sformatf("too few lanes at select, far mask %02h, level %0d", far_mask, fallback_level));
+      start_training(5);
+    end else if (fallback_enable && fallback_level > 0) begin
+      fallback_level = next_level();
+      note($sformatf("failed fallback step, level %0d", fallback_level));
+      if (fallback_level >= 3)
+        give_up();
+      else
+        start_training(5);
+    end else begin
+      note("too few lanes at select");
+      start_training(5);
+    end
+  endtask
+
   function automatic int unacked();
     return int'(8'(next_seq - 8'(acked_through + 8'd1)));
   endfunction
@@ -714,7 +756,7 @@ module far_end
             // the new level then narrows G
             if (fallback_enable && training_for_replay
                 && (good_mask & fallback_mask(fallback_level) & previous_lane_set) == previous_lane_set) begin
-              fallback_level++;
+              fallback_level = next_level();
               note($sformatf("fallback level %0d", fallback_level));
             end
             good_mask = good_mask & fallback_mask(fallback_level);
@@ -734,8 +776,12 @@ module far_end
             if (phase == PHASE_MASK && marker_now[l] && good_mask[l] && aligned[l][46:44] >= PHASE_MASK
                 && aligned[l][46:44] <= PHASE_ACTIVE) begin
               far_mask = aligned[l][54:47];
-              phase = PHASE_DONE;
-              note($sformatf("done, far mask %02h", far_mask));
+              if (popcount8(good_mask & far_mask) < 4)
+                select_failed();
+              else begin
+                phase = PHASE_DONE;
+                note($sformatf("done, far mask %02h", far_mask));
+              end
             end
         end
         PHASE_DONE: begin

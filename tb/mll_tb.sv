@@ -2814,6 +2814,183 @@ module mll_tb;
     drain();
   endtask
 
+  // a training completed by the far end after the given count and the link up at both ends, or a
+  // failure that lets the run go on to its next case
+  task automatic wait_link_or_fail(int limit, string what, output bit linked, input int completions = -1);
+    longint start;
+    start = cycle;
+    linked = 1;
+    while (!(ctrl_link_up === 1'b1 && far.training_done && far.link_up && far.trainings_completed > completions)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("link not up after %0d cycles (%s)", limit, what));
+        linked = 0;
+        return;
+      end
+    end
+    note($sformatf("link up after %0d cycles (%s), lanes %02h, %s width", cycle - start, what, far.lane_set,
+                   far.half_width ? "half" : "full"));
+  endtask
+
+  // Both ends reset together, so that each starts again on level 0 whatever an earlier case left. A
+  // RETRAIN request would not do, because a retrain from ACTIVE keeps the level.
+  task automatic fresh_link(string what);
+    to_far_on = 0;
+    from_far_on = 0;
+    wait_cycles(4);
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    dut_accepts_droppable = 1;
+    far_init_expected = 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    far_rst_n = 0;
+    wait_cycles(16);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    far_rst_n = 1;
+    wait_link(8000, what);
+    far_init_expected = 0;
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+  endtask
+
+  // every payload flit of one end lost at the other until the first end retrains, then the link
+  task automatic replay_failure(bit near_end, string what, int limit, output bit linked);
+    int trainings;
+    int completions;
+    completions = far.trainings_completed;
+    if (near_end) begin
+      trainings = near_trainings;
+      down.corrupt_mode = down.CORRUPT_PAYLOADS;
+      down.corrupt_count = 1000000;
+      wait_near_training(trainings, 6000, what);
+      down.corrupt_mode = down.CORRUPT_OFF;
+    end else begin
+      trainings = far.trainings_started;
+      up.corrupt_mode = up.CORRUPT_PAYLOADS;
+      up.corrupt_count = 1000000;
+      wait_until_training(trainings, 6000, what);
+      up.corrupt_mode = up.CORRUPT_OFF;
+    end
+    wait_link_or_fail(limit, what, linked, completions);
+  endtask
+
+  // no give-up at either end, and the near level read back against the far end's
+  task automatic expect_no_give_up(int far_give_ups, string what);
+    logic [31:0] data;
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: IRQ_STATUS[0] set, the near end gave up with every lane healthy", what));
+    if (far.give_ups != far_give_ups)
+      fail($sformatf("%s: the far end gave up with every lane healthy", what));
+  endtask
+
+  task automatic expect_levels_agree(string what);
+    logic [31:0] data;
+    apb_read(REG_STATUS, data);
+    note($sformatf("%s: STATUS %08h, far end on level %0d", what, data, far.fallback_level));
+    if (data[0] !== 1'b1 || data[6:4] !== PHASE_ACTIVE)
+      fail($sformatf("%s: STATUS reads %08h, no link on healthy lanes", what, data));
+    if (int'(data[25:24]) != far.fallback_level)
+      fail($sformatf("%s: fallback levels differ, near %0d and far %0d", what, data[25:24], far.fallback_level));
+  endtask
+
+  // A far-end core reset held past four replay timer periods, with payloads outstanding, makes the
+  // near end's replays fail. The far end comes back with init, and its lost state explains the
+  // failures, so no lane has failed and the link must come back at full width on level 0, three times
+  // within one level period. Then replay failures at each end in turn, in both orders: the end that
+  // steps is not the end that stepped before, and the link must come back on good lanes with the two
+  // levels equal.
+  localparam int FAR_RESET_CYCLES = 700;
+
+  task automatic run_replay_level();
+    int far_give_ups;
+    int restarts;
+    int inits;
+    bit linked;
+    string what;
+    logic [31:0] data;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    far_give_ups = far.give_ups;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+
+    for (int round = 1; round <= 3; round++) begin
+      what = $sformatf("far-end reset %0d of 3 with payloads outstanding", round);
+      restarts = near_restarts;
+      inits = far.link_inits;
+      far_init_expected = 1;
+      @(negedge core_clk);
+      to_far_on = 0;
+      far_rst_n = 0;
+      wait_cycles(2);
+      to_far.mark_all_droppable();
+      from_far.mark_all_droppable();
+      wait_cycles(FAR_RESET_CYCLES - 2);
+      if (near_restarts == restarts)
+        fail($sformatf("%s: no near-end retrain while the far end was held in reset for %0d cycles", what,
+                       FAR_RESET_CYCLES));
+      @(negedge core_clk);
+      far_rst_n = 1;
+      wait_link_or_fail(8000, what, linked, 0);
+      if (!linked)
+        break;
+      far_init_expected = 0;
+      expect_lanes(8'hFF, 0);
+      apb_read(REG_STATUS, data);
+      if (data[1] !== 1'b0 || data[15:8] !== 8'hFF || data[25:24] !== 2'd0)
+        fail($sformatf("%s: STATUS reads %08h, expected full width on lanes ff at fallback level 0, since no lane failed",
+                       what, data));
+      expect_no_give_up(far_give_ups, what);
+      to_far_on = 1;
+      from_far_on = 1;
+      wait_cycles(400);
+    end
+
+    // near end first, then the far end on the lanes 0 to 3 that the near end's step left
+    fresh_link("reset of both ends before the replay failures");
+    far_give_ups = far.give_ups;
+    what = "replay failures at the near end, then at the far end";
+    replay_failure(1, "replay failures at the near end", 8000, linked);
+    if (linked) begin
+      expect_lanes(8'h0F, 1);
+      wait_cycles(300);
+      replay_failure(0, what, 12000, linked);
+    end
+    if (linked) begin
+      wait_cycles(300);
+      expect_levels_agree(what);
+    end
+    expect_no_give_up(far_give_ups, what);
+
+    // the far end first, then the near end
+    fresh_link("reset of both ends before the replay failures in the other order");
+    far_give_ups = far.give_ups;
+    what = "replay failures at the far end, then at the near end";
+    replay_failure(0, "replay failures at the far end", 8000, linked);
+    if (linked) begin
+      expect_lanes(8'h0F, 1);
+      wait_cycles(300);
+      replay_failure(1, what, 12000, linked);
+    end
+    if (linked) begin
+      wait_cycles(300);
+      expect_levels_agree(what);
+    end else begin
+      apb_read(REG_STATUS, data);
+      note($sformatf("%s: STATUS reads %08h", what, data));
+    end
+    expect_no_give_up(far_give_ups, what);
+    if (linked)
+      drain();
+  endtask
+
   // the bench's own CRC and filler against the vectors of the specification
   initial begin
     logic [479:0] message;
@@ -2869,6 +3046,7 @@ module mll_tb;
       "far_retrain": run_far_retrain();
       "done_ack": run_done_ack();
       "lane_drop": run_lane_drop();
+      "replay_level": run_replay_level();
       "far_give_up": begin
         watchdog_cycles = 120000;
         run_far_give_up();

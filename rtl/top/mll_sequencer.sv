@@ -147,6 +147,8 @@ module mll_sequencer
   logic                 fallback_short;
   logic [1:0]           shared_level;
   logic [1:0]           raise_from;
+  logic [1:0]           far_level;
+  logic                 far_level_differs;
   logic                 cause_replay;
   logic [LANES-1:0]     disable_q;
   logic [1:0]           fallback_q;
@@ -241,14 +243,29 @@ module mll_sequencer
 
   assign raise_from = (fallback_q > shared_level) ? fallback_q : shared_level;
 
-  // end of CHECK in a training for replay failures: the level rises when the test failed no lane in use
+  // end of CHECK in a training for replay failures: the level rises when the test failed no lane in use,
+  // unless the far end sent init, because its lost state then explains the failures
   assign covers_previous = ((lane_set_q & ~(good_base_q & fallback_lanes)) == '0);
-  assign check_raise = cause_replay && covers_previous;
+  assign check_raise = cause_replay && covers_previous && !far_init_seen;
   assign check_level = check_raise ? (raise_from + 2'd1) : fallback_q;
 
-  // a fallback step that leaves fewer than four lanes counts as failed, so the next step is tried
+  // level shown by a far mask within one half
+  always_comb begin
+    if ((far_good_q != '0) && ((far_good_q & 8'hF0) == '0)) begin
+      far_level = 2'd1;
+    end else if ((far_good_q != '0) && ((far_good_q & 8'h0F) == '0)) begin
+      far_level = 2'd2;
+    end else begin
+      far_level = 2'd0;
+    end
+  end
+
+  assign far_level_differs = (state == SELECT) && (far_level != 2'd0) && (far_level != fallback_q);
+
+  // A fallback step that leaves fewer than four lanes counts as failed, so the next step is tried. When F
+  // shows another level, only one end stepped, so the training restarts at the higher level without a step.
   assign lanes_short = ((state == MASK) && good_short) || ((state == SELECT) && shared_short);
-  assign fallback_short = lanes_short && (fallback_q != 2'd0);
+  assign fallback_short = lanes_short && (fallback_q != 2'd0) && !far_level_differs;
 
   // phase exits
   assign timeout = (train_timer == '1);
@@ -427,6 +444,8 @@ module mll_sequencer
         fallback_q <= check_level;
       end else if (fallback_short) begin
         fallback_q <= raise_from + 2'd1;
+      end else if (lanes_short && far_level_differs && (far_level > fallback_q)) begin
+        fallback_q <= far_level;
       end else if ((state == FAILED) && (state_next != FAILED)) begin
         fallback_q <= '0;
       end else if ((state == ACTIVE) && (decay_timer == '1)) begin
