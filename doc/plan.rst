@@ -367,9 +367,10 @@ Each slice searches a 128-bit window W of two PHY words, the previous word in W[
 W[127:64], at all 64 offsets at once. The lane word at offset o (0 to 63) is W[127-o:64-o], so every candidate ends
 in the current PHY word, and its sync field is W[95-o:64-o]. A lane locks after two sync matches at the same offset
 exactly 64 cycles apart, and keeps the lock until ``seq_align_clear``. When several offsets match in one cycle, the
-lowest is taken. If the second match fails, the search takes a new candidate from the matches of that cycle. A
-locked lane reports every marker found at its offset on ``seq_marker_seen`` with the marker's bits 63:32, the marker
-that confirms the lock included.
+lowest is taken. The candidate is dropped unless the second lane word after its match, at its offset, is the second
+filler word, because payload data can carry the sync pattern. If that word or the second match fails, the search
+takes a new candidate from the matches of that cycle. A locked lane reports every marker found at its offset on
+``seq_marker_seen`` with the marker's bits 63:32, the marker that confirms the lock included.
 
 Arrival, delay and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,7 +436,8 @@ DONE       DONE    To ACTIVE at the first far marker with phase DONE or ACTIVE, 
                    later training.
 ACTIVE     DONE,   One marker with phase ACTIVE at the next marker slot, and flits from the cycle after it.
            ACTIVE  Restart on any cause in Entry from ACTIVE. Before completion, restart also on the time-out
-                   or on a far marker with phase ALIGN or CHECK.
+                   or on a far marker with phase ALIGN or CHECK that comes before the far end's ACTIVE
+                   marker, because the far end's flits follow that marker.
 FAILED     none    The end has given up, at fallback level 3 or after four failed trainings, and ignores far
                    markers. To ALIGN on a ``RETRAIN`` request, or to IDLE on a core reset.
 =========  ======  ============================================================================================
@@ -470,8 +472,12 @@ from DONE to ACTIVE, and on a lane with zero delay the far end's first flit foll
 initialisation on entry to ACTIVE could clear the receiver as that flit arrives.
 
 While an end's own flag is set or a far marker with init has arrived in the training, ``ctrl_link_up`` is low
-outside ACTIVE. An end whose link is up drops ``ctrl_link_up`` when a far marker with init arrives, because the far
-end has lost its state, and payloads then held in the replay buffer are discarded.
+outside ACTIVE. Far markers count for the flag and for the echo from 16 cycles after the restart, like locks,
+because a lock held until ``seq_align_clear`` reaches the slices can still report flit words. An end whose link is
+up drops ``ctrl_link_up`` when it enters training on two far markers (Entry from ACTIVE) and the far marker on the
+lane listened to carries init, because the far end has lost its state, and payloads then held in the replay buffer
+are discarded. A single word at a locked offset that carries the sync pattern while the lanes carry flits can be
+payload data, so it changes neither the flag nor ``ctrl_link_up``.
 
 The flag clears at completion, when the far end's ACTIVE marker is received. The message model clears it on the
 first good flit received in ACTIVE instead (Protocol models, Decisions). Both events show that the far end reached

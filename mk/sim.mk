@@ -2,7 +2,7 @@
 
 SIM_DIR := build/sim
 SIM_RUNS := workload crc_replay ack_refresh core_reset lane_stuck half_low half_high skew_deskew apb_reset \
-            offsets far_retrain far_give_up done_ack replay_level
+            offsets far_retrain far_give_up done_ack replay_level payload_sync echo_phases apb_irq
 SIM_PERIOD_NS ?= 1
 SIM_SEED ?= 1
 
@@ -39,10 +39,15 @@ sim_verdict = last=$$(grep -v '^- \|^[a-z]*: ' $(1) | tail -1); \
     failed=$$((failed + 1)); echo "FAIL $$run ($(1)):"; grep -m 5 'BENCH FAIL\|%Error\|Assertion' $(1) | sed 's/^/    /'; \
   fi
 
+# apb_irq powers up with every register at 1, the nearest a two-state simulator comes to X
+SIM_ARGS_apb_irq := +verilator+rand+reset+1
+
 sim: $(SIM_DIR)/verilator/mll_tb
 	@passed=0; failed=0; \
+	$(foreach run,$(SIM_RUNS),args_$(run)='$(SIM_ARGS_$(run))';) \
 	for run in $(SIM_RUNS); do \
-	  timeout 120 $(SIM_DIR)/verilator/mll_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1; \
+	  eval args=\$$args_$$run; \
+	  timeout 120 $(SIM_DIR)/verilator/mll_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) $$args > $(SIM_DIR)/$$run.log 2>&1; \
 	  rc=$$?; \
 	  $(call sim_verdict,$(SIM_DIR)/$$run.log); \
 	done; \

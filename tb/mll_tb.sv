@@ -289,6 +289,8 @@ module mll_tb;
   int unsigned from_far_index = 0;
   longint from_far_deliveries = 0;
   bit far_accepts_droppable = 0;
+  int from_far_gap = 0;
+  int from_far_gap_count = 0;
 
   always @(posedge core_clk) begin
     int unsigned next_index;
@@ -296,10 +298,12 @@ module mll_tb;
     if (far_host_tx_valid && far_host_tx_ready) begin
       from_far.accept(from_far_index, cycle, far_accepts_droppable);
       next_index++;
-    end
+      from_far_gap_count = from_far_gap;
+    end else if (from_far_gap_count > 0)
+      from_far_gap_count--;
     from_far_index <= next_index;
-    far_host_tx_valid <= from_far_on && far_rst_n;
-    far_host_tx_payload <= make_payload(DIR_FROM_FAR, next_index);
+    far_host_tx_valid <= from_far_on && far_rst_n && from_far_gap_count == 0;
+    far_host_tx_payload <= from_far.expected_payload(next_index);
   end
 
   // deliveries, judged only once both ends have been reset
@@ -365,6 +369,8 @@ module mll_tb;
   // near-end markers at its pins: trainings start with count 1, the phase never falls within a
   // training, and the mask is the one sent in MASK
   bit verbose = 0;
+  longint first_marker_cycles [$];
+  logic [7:0] first_marker_echoes [$];
   logic [23:0] last_marker_info = '1;
   int near_trainings = 0;
   logic [7:0] near_mask = '0;
@@ -407,6 +413,8 @@ module mll_tb;
       word = phy_tx_data[64*l +: 64];
       if (core_checked && phy_lane_enable[l] === 1'b1 && word[31:0] == MARKER_SYNC) begin
         if (word[39:32] == 8'd1) begin
+          first_marker_cycles.push_back(cycle);
+          first_marker_echoes.push_back(word[62:55]);
           near_trainings++;
           near_training_cycle = cycle;
           near_round_trip = 0;
@@ -500,7 +508,6 @@ module mll_tb;
   // apb_preset_n low to the second edge that samples it high
   int apb_low_edges = 0;
   int apb_high_edges = 3;
-
   always @(posedge apb_pclk) begin
     if (apb_preset_n === 1'b0) begin
       apb_low_edges++;
@@ -514,6 +521,30 @@ module mll_tb;
     if (apb_preset_n === 1'b1 && apb_high_edges >= 3)
       apb_low_edges = 0;
   end
+
+  // ctrl_link_up must stay high while link_hold names the event under way
+  string link_hold = "";
+  bit link_hold_broken = 0;
+
+  always @(posedge core_clk)
+    if (link_hold != "" && !link_hold_broken && ctrl_link_up !== 1'b1) begin
+      link_hold_broken = 1;
+      fail($sformatf("ctrl_link_up fell during %s, with no far marker with init, give-up or restart to IDLE", link_hold));
+    end
+
+  // The same at power-up, in a run that asks for it. Compared with 0, not tested for X, so that a
+  // register still unknown in the four-state simulator fails, and so does one that powers up at 1 in
+  // a two-state one.
+  bit apb_powerup_check = 0;
+  int apb_powerup_edges = 0;
+
+  always @(posedge apb_pclk)
+    if (apb_powerup_check && !apb_checked && apb_preset_n === 1'b0) begin
+      apb_powerup_edges++;
+      if (apb_powerup_edges >= 4 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_irq !== 1'b0))
+        fail($sformatf("power-up: apb_pready %b, apb_pslverr %b and apb_irq %b at rising edge %0d after the one that first sampled apb_preset_n low, all low from edge 2 on",
+                       apb_pready, apb_pslverr, apb_irq, apb_powerup_edges - 1));
+    end
 
   // core reset: nothing moves at the controller port from edge S + 4 until the link is up again
   int reset_low_edges = 0;
@@ -2991,6 +3022,215 @@ module mll_tb;
       drain();
   endtask
 
+  // both ends reset together, so that both initialise
+  task automatic reset_both_ends(string what);
+    to_far_on = 0;
+    from_far_on = 0;
+    wait_cycles(4);
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    dut_accepts_droppable = 1;
+    far_init_expected = 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    far_rst_n = 0;
+    wait_cycles(12);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    far_rst_n = 1;
+    wait_link(6000, what);
+    far_init_expected = 0;
+  endtask
+
+  // Far payloads whose lane words look like training words. Lane 5 comes last, so this end listens
+  // for far markers there.
+  localparam int LISTEN_LANE = 5;
+
+  task automatic run_payload_sync();
+    int unsigned index;
+    longint seen;
+    longint handshakes;
+    int restarts;
+    int trainings;
+    int delivered;
+    up.skew[LISTEN_LANE] = 2;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+
+    // one far flit whose word on the lane listened to is a marker with init
+    restarts = near_restarts;
+    trainings = far.trainings_started;
+    handshakes = to_far_handshakes;
+    delivered = from_far.arrived;
+    index = from_far_index + 4;
+    from_far.fill_word = make_marker(8'd23, 3'(LISTEN_LANE), 1'b1, PHASE_ACTIVE, 8'hFF, 8'd0);
+    from_far.fill_lanes = 8'(1 << LISTEN_LANE);
+    from_far.fill_first = index;
+    from_far.fill_last = index;
+    link_hold = $sformatf("far payload %0d, whose lane %0d word is a marker with init", index, LISTEN_LANE);
+    link_hold_broken = 0;
+    seen = -1;
+    repeat (600) begin
+      @(posedge core_clk);
+      if (seen < 0 && phy_rx_data[64*LISTEN_LANE +: 64] == from_far.fill_word)
+        seen = cycle;
+    end
+    link_hold = "";
+    if (seen < 0)
+      fail($sformatf("the marker word of far payload %0d never reached lane %0d at the pins", index, LISTEN_LANE));
+    else
+      note($sformatf("marker word of far payload %0d sampled on lane %0d at edge %0d", index, LISTEN_LANE, seen));
+    if (near_restarts != restarts || far.trainings_started != trainings)
+      fail("a far payload word that looks like a marker started a training");
+    if (to_far_handshakes - handshakes < 300 || from_far.arrived - delivered < 300)
+      fail($sformatf("traffic slowed around a far payload that looks like a marker: %0d sent and %0d delivered in 600 cycles",
+                     to_far_handshakes - handshakes, from_far.arrived - delivered));
+    reset_both_ends("both ends reset");
+
+    // far payloads repeat a rotated marker word on lanes 1 to 6, so that every lane but 0 and 7 can
+    // lock on them, then on lanes 2 to 4 alone, so that the training can still complete
+    fill_retrain(8'h7E);
+    reset_both_ends("both ends reset again");
+    fill_retrain(8'h1C);
+    drain();
+  endtask
+
+  // Far payloads repeat a marker word with init, rotated by 8 bits, on the given lanes, one payload
+  // every two cycles so that they span more than a marker period after the restart. Then lane 7
+  // status drops.
+  task automatic fill_retrain(logic [7:0] lanes);
+    logic [63:0] marker;
+    longint dropped;
+    longint restarted;
+    int restarts;
+    int sent;
+    int delivered;
+    to_far_on = 1;
+    from_far_on = 1;
+    marker = make_marker(8'd1, 3'd0, 1'b1, PHASE_ALIGN, 8'd0, 8'd0);
+    from_far.fill_word = {marker[55:0], marker[63:56]};
+    from_far.fill_lanes = lanes;
+    from_far.fill_first = from_far_index + 4;
+    from_far.fill_last = '1;
+    from_far_gap = 1;
+    wait_cycles(300);
+    restarts = near_restarts;
+    link_hold = $sformatf("a retrain on the loss of lane 7 status, far payloads carrying a rotated marker word with init on lanes %02h",
+                          lanes);
+    link_hold_broken = 0;
+    lane_status_drop(7, cycle + 1, dropped, restarted);
+    wait_retrain(12000, $sformatf("retrain on the loss of lane 7 status, fill on lanes %02h", lanes));
+    wait_cycles(20);
+    link_hold = "";
+    if (near_restarts - restarts != 1)
+      fail($sformatf("%0d near-end trainings for one loss of lane 7 status, far payloads carrying a rotated marker word on lanes %02h, expected 1",
+                     near_restarts - restarts, lanes));
+    expect_lanes(8'hFF, 0);
+
+    // both ends still agree on sequence numbers
+    sent = to_far.arrived;
+    delivered = from_far.arrived;
+    wait_cycles(500);
+    if (to_far.arrived == sent || from_far.arrived == delivered)
+      fail($sformatf("after the retrain %0d payloads reached the far end and %0d this end in 500 cycles, so the ends disagree on sequence numbers",
+                     to_far.arrived - sent, from_far.arrived - delivered));
+    from_far_gap = 0;
+  endtask
+
+  // A restart at each phase of this end's marker slot, from the loss of a lane's status in ACTIVE. The
+  // first marker of a training is decided within 63 cycles of its restart, before any lane can lock,
+  // so it must echo 0.
+  task automatic run_echo_phases();
+    logic [63:0] covered;
+    longint slot;
+    longint first;
+    longint dropped;
+    longint restarted;
+    int phase;
+    bit found;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    covered = '0;
+    for (int step = 0; step < MARKER_PERIOD; step++) begin
+      slot = marker_pins_cycle;
+      first = cycle + 1;
+      first += ((step - (first - slot)) % MARKER_PERIOD + MARKER_PERIOD) % MARKER_PERIOD;
+      lane_status_drop(2, first, dropped, restarted);
+      phase = int'(((restarted + RESTART_PINS - slot) % MARKER_PERIOD + MARKER_PERIOD) % MARKER_PERIOD);
+      covered[phase] = 1;
+      wait_retrain(4000, $sformatf("retrain from phase %0d of the marker slot", phase));
+      found = 0;
+      foreach (first_marker_cycles[i])
+        if (!found && first_marker_cycles[i] > restarted) begin
+          found = 1;
+          if (first_marker_echoes[i] != 8'd0)
+            fail($sformatf("restart at edge %0d, phase %0d of the marker slot: its count-1 marker at edge %0d echoes %0d, expected 0",
+                           restarted, phase, first_marker_cycles[i], first_marker_echoes[i]));
+        end
+      if (!found)
+        fail($sformatf("no marker with count 1 after the restart at edge %0d", restarted));
+    end
+    if (covered != '1)
+      fail($sformatf("restarts fell on phases %016h of the marker slot, not all 64", covered));
+  endtask
+
+  // apb_irq at power-up, then at an APB reset after a give-up with the interrupt enabled
+  task automatic run_apb_irq();
+    logic [31:0] data;
+    longint start;
+    int edges;
+    apb_powerup_check = 1;
+    repeat (6) @(posedge apb_pclk);
+
+    // three candidate lanes, so that every training fails
+    start_up(8'h1F, 32'h3);
+    start = cycle;
+    while (apb_irq !== 1'b1) begin
+      @(posedge core_clk);
+      if (cycle - start > 4 * TRAINING_TIMEOUT + 2000) begin
+        fail("no give-up with three candidate lanes");
+        finish_run();
+      end
+    end
+    note($sformatf("apb_irq high %0d cycles after the core reset", cycle - start));
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("IRQ_STATUS reads %08h with apb_irq high", data));
+    apb_read(REG_STATUS, data);
+    if (data[0] !== 1'b0 || data[6:4] !== 3'd7)
+      fail($sformatf("STATUS reads %08h after the give-up", data));
+
+    // APB reset, held for six edges
+    @(posedge apb_pclk);
+    #(pclk_period_ns / 3.0);
+    apb_preset_n = 0;
+    regs.apb_reset();
+    note("APB reset asserted");
+    edges = 0;
+    repeat (6) begin
+      @(posedge apb_pclk);
+      edges++;
+      if (edges >= 4 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_irq !== 1'b0))
+        fail($sformatf("apb_pready %b, apb_pslverr %b and apb_irq %b at rising edge %0d after the one that sampled apb_preset_n low, all low from edge 2 on",
+                       apb_pready, apb_pslverr, apb_irq, edges - 1));
+    end
+    #(pclk_period_ns / 3.0);
+    apb_preset_n = 1;
+    note("APB reset released");
+    repeat (8) begin
+      @(posedge apb_pclk);
+      if (apb_irq !== 1'b0)
+        fail("apb_irq high after the APB reset cleared CTRL.irq_enable");
+    end
+    apb_check(REG_CTRL);
+    apb_check(REG_LANE_DISABLE);
+  endtask
+
   // the bench's own CRC and filler against the vectors of the specification
   initial begin
     logic [479:0] message;
@@ -3047,6 +3287,12 @@ module mll_tb;
       "done_ack": run_done_ack();
       "lane_drop": run_lane_drop();
       "replay_level": run_replay_level();
+      "payload_sync": run_payload_sync();
+      "echo_phases": begin
+        watchdog_cycles = 200000;
+        run_echo_phases();
+      end
+      "apb_irq": run_apb_irq();
       "far_give_up": begin
         watchdog_cycles = 120000;
         run_far_give_up();

@@ -18,6 +18,23 @@ module payload_scoreboard
   int errors = 0;
   longint last_arrival_cycle = -1;
 
+  // payloads fill_first to fill_last carry fill_word in the lane words set in fill_lanes (1 to 6,
+  // the lanes that hold payload bits alone)
+  logic [63:0] fill_word = '0;
+  logic [7:0] fill_lanes = '0;
+  int unsigned fill_first = 1;
+  int unsigned fill_last = 0;
+
+  function automatic logic [447:0] expected_payload(int unsigned index);
+    logic [447:0] payload;
+    payload = make_payload(DIRECTION, index);
+    if (index >= fill_first && index <= fill_last)
+      for (int l = 1; l < LANES - 1; l++)
+        if (fill_lanes[l])
+          payload[64*l - 32 +: 64] = fill_word;
+    return payload;
+  endfunction
+
   task automatic report_error(string text);
     errors++;
     $display("BENCH FAIL %0t %s: %s", $time, NAME, text);
@@ -43,12 +60,11 @@ module payload_scoreboard
     index = payload[31:0];
     arrived++;
     last_arrival_cycle = cycle;
-    if (!payload_tagged(payload, DIRECTION)) begin
-      report_error($sformatf("payload that was never sent: %h", payload[63:0]));
-      return;
-    end
-    if (payload != make_payload(DIRECTION, index)) begin
-      report_error($sformatf("payload %0d arrived corrupted", index));
+    if (payload != expected_payload(index)) begin
+      if (payload_tagged(payload, DIRECTION) || (index >= fill_first && index <= fill_last))
+        report_error($sformatf("payload %0d arrived corrupted", index));
+      else
+        report_error($sformatf("payload that was never sent: %h", payload[63:0]));
       return;
     end
     while (pending.size() > 0 && pending[0].index != index && pending[0].droppable) begin

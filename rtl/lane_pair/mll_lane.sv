@@ -61,6 +61,7 @@ module mll_lane
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .search_window(window[94:0]),
+    .aligned_word(aligned_q),
     .align_clear(align_clear),
     .offset(offset),
     .locked(locked),

@@ -4,11 +4,14 @@ module mll_sync_search
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [94:0] search_window,
+  input  logic [63:0] aligned_word,
   input  logic        align_clear,
   output logic [5:0]  offset,
   output logic        locked,
   output logic        lock_confirm
 );
+
+  localparam logic [63:0] SECOND_FILLER = 64'h0FFF_0000_1C70_0000;
 
   logic [63:0] match;
   logic [63:0] match_q;
@@ -18,6 +21,7 @@ module mll_sync_search
   logic [5:0]  count_q;
   logic        locked_q;
   logic        check;
+  logic        filler_miss;
   logic        take;
 
   // sync compare at every offset, offset 0 being the current word
@@ -41,10 +45,14 @@ module mll_sync_search
     end
   end
 
+  // a candidate is dropped unless the second word after its match is the second filler word, because
+  // payload data can carry the sync pattern at a steady offset
+  assign filler_miss = candidate_valid_q && (count_q == 6'd1) && (aligned_word != SECOND_FILLER);
+
   // second match 64 cycles after the first confirms the candidate
   assign check = candidate_valid_q && (count_q == 6'd63);
   assign lock_confirm = check && match_q[candidate_q];
-  assign take = !locked_q && (!candidate_valid_q || (check && !lock_confirm)) && (match_q != '0);
+  assign take = !locked_q && (!candidate_valid_q || (check && !lock_confirm) || filler_miss) && (match_q != '0);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -62,7 +70,7 @@ module mll_sync_search
       candidate_valid_q <= 1'b1;
       candidate_q <= lowest_match;
       count_q <= '0;
-    end else if (check) begin
+    end else if (check || filler_miss) begin
       candidate_valid_q <= 1'b0;
     end else if (candidate_valid_q) begin
       count_q <= count_q + 6'd1;

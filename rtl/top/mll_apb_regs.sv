@@ -196,7 +196,8 @@ module mll_apb_regs
     end
   end
 
-  assign apb_irq = irq_status_q && irq_enable_q;
+  // gated by the reset like apb_pready, because the registers clear one edge later
+  assign apb_irq = apb_rst_n && irq_status_q && irq_enable_q;
 
   // configuration loop: stage a copy, then toggle the request once the core has taken the last one.
   // A retrain request waits for the next copy, so it reaches the core after the configuration

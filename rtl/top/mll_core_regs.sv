@@ -138,8 +138,9 @@ module mll_core_regs
     endcase
   end
 
-  // bits 31:26 are 0 in every register and do not cross; the data register has no reset, so a
-  // core reset cannot change a word the bus is about to take
+  // bits 31:26 are 0 in every register and do not cross
+  // the apb side sees a core reset only through its two-flop synchroniser, so a reset shorter than three
+  // apb_pclk periods (30 core_clk cycles at the rated clocks) can reload this word while the bus takes it
   always_ff @(posedge core_clk) begin
     if (status_request_sync && !status_acknowledge_q) begin
       status_data_q <= status_next[25:0];

@@ -154,6 +154,8 @@ module mll_sequencer
   logic [1:0]           fallback_q;
   logic                 init_pending;
   logic                 far_init_seen;
+  logic                 far_current;
+  logic                 far_active_q;
   logic                 far_at_mask;
   logic                 far_at_done;
   logic                 far_restarted;
@@ -222,6 +224,10 @@ module mll_sequencer
   assign far_at_done = far_seen && (far_info[14:12] >= PHASE_DONE) && (far_info[14:12] <= PHASE_ACTIVE);
   assign far_restarted = far_seen && (far_info[14:12] < PHASE_MASK);
   assign far_mask_changed = far_seen && (far_info[22:15] != far_good_q);
+
+  // like locks, far markers count from 16 cycles after the restart, because a lock held until
+  // seq_align_clear reaches the slices can still report the far end's flit words
+  assign far_current = far_seen && (train_timer >= 13'd16);
 
   // lane masks
   assign candidate = ~disable_q;
@@ -330,10 +336,12 @@ module mll_sequencer
           state_next = ACTIVE;
         end
       end
+      // after the far ACTIVE marker the lane words are flits, which reach far_seen ahead of receive
+      // flit mode through the deskew buffer, so they must not restart the training
       ACTIVE: begin
         if (retrain_trigger) begin
           restart = 1'b1;
-        end else if (!rx_flit_mode && (timeout || far_restarted)) begin
+        end else if (!rx_flit_mode && (timeout || (far_restarted && !far_active_q))) begin
           restart = 1'b1;
         end
       end
@@ -474,14 +482,23 @@ module mll_sequencer
       end
       if (restart || ((state == ACTIVE) && rx_flit_mode)) begin
         far_init_seen <= 1'b0;
-      end else if (far_seen && far_info[11] && (state != ACTIVE)) begin
+      end else if (far_current && far_info[11] && (state != ACTIVE)) begin
         far_init_seen <= 1'b1;
       end
       if (restart) begin
         echo_q <= '0;
-      end else if (far_seen) begin
+      end else if (far_current) begin
         echo_q <= far_info[7:0];
       end
+    end
+  end
+
+  // far ACTIVE marker of this training
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      far_active_q <= 1'b0;
+    end else begin
+      far_active_q <= ((state_next == DONE) || (state_next == ACTIVE)) && (far_active_q || (far_seen && (far_info[14:12] == PHASE_ACTIVE)));
     end
   end
 
@@ -542,7 +559,8 @@ module mll_sequencer
       tx_info_q[3] <= init_pending;
       tx_info_q[6:4] <= marker_phase;
       tx_mask_valid_q <= (marker_phase >= PHASE_MASK);
-      tx_echo_q <= echo_q;
+      // the first marker after a restart echoes 0, because echo_q clears on the same edge
+      tx_echo_q <= restart ? '0 : echo_q;
       if (restart) begin
         tx_count_q <= 8'd1;
       end else if (tx_marker_q) begin
@@ -620,7 +638,9 @@ module mll_sequencer
     end else begin
       if ((state_next == IDLE) || (state_next == FAILED)) begin
         link_up_q <= 1'b0;
-      end else if (far_seen && far_info[11] && complete_q) begin
+      // a far init drops the link only with the restart of the stale check, because one word
+      // with the sync pattern at a locked offset can be payload
+      end else if (stale_q && far_info[11]) begin
         link_up_q <= 1'b0;
       end else if ((state_next != ACTIVE) && (init_pending || far_init_seen)) begin
         link_up_q <= 1'b0;
