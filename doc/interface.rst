@@ -143,16 +143,20 @@ Name                    Dir    Width  Description
 ``ctrl_link_up``        out    1      registered copy of ``seq_link_up``
 ``xbar_tx_flit``        out    512    flit output register
 ``xbar_tx_ready``       in     1      the crossbar takes ``xbar_tx_flit`` at this edge: every cycle at full
-                                      width, every second cycle at half width, never while
-                                      ``seq_link_active`` is 0. Used directly, not registered: it enables
-                                      R2, R3 and the replay buffer in the same cycle
+                                      width, every second cycle at half width, from the cycle after this
+                                      end's ACTIVE marker until the next training. Used directly, not
+                                      registered: it enables R2, R3 and the replay buffer and sets the nak
+                                      bit that R3 loads, in the same cycle
 ``xbar_rx_flit``        in     512    received flit
 ``xbar_rx_valid``       in     1      a whole flit is on ``xbar_rx_flit``
 ``seq_link_up``         in     1      the link is up
-``seq_link_active``     in     1      flit mode; when 0 the transmitter sends nothing
+``seq_link_active``     in     1      flits flow, the training is complete and the link is up; when 0 no
+                                      payload enters the header stage, no replay reads and the replay timer
+                                      is held
 ``seq_link_init``       in     1      pulse on entry to DONE: reset sequence, ack and credit state and empty
                                       the replay buffer
-``seq_replay_timeout``  in     16     replay timer load value in cycles, set on entry to ACTIVE
+``seq_replay_timeout``  in     16     replay timer load value in cycles, held from the rise of
+                                      ``seq_link_active`` until the next training
 ``seq_credit_init``     in     8      credits this end grants at initialisation, clamped to 127 inside
 ``seq_good_flit``       out    1      pulse: a flit with a good CRC and a legal type was received
 ``seq_crc_error``       out    1      pulse: a flit failed the CRC check. A flit with a good CRC and type
@@ -206,7 +210,7 @@ core-domain address it ends like a read of the same register, with the read data
 Configuration (``CTRL``, ``LANE_DISABLE``, ``REPLAY_TIMER``, ``CREDIT_INIT``) is stored in the APB domain and reaches
 the core through a continuous request and acknowledge loop. The APB side presents a stable copy of all four
 registers with a request, and the core loads the whole copy on the synchronised request edge and acknowledges.
-The core takes ``LANE_DISABLE`` at the start of the next training, ``REPLAY_TIMER`` on the next entry to ACTIVE,
+The core takes ``LANE_DISABLE`` at the start of the next training, ``REPLAY_TIMER`` as the link next becomes active,
 ``CREDIT_INIT`` at the next initialisation and ``CTRL.link_enable`` at once. After a core reset the core starts
 training only after its second load, because the first copy may have been staged before a write that ended during
 the reset.
@@ -239,7 +243,8 @@ Controller port
 
 A payload is transferred at every rising ``core_clk`` edge at which ``ctrl_tx_valid`` and ``ctrl_tx_ready`` are both
 high. The controller holds ``ctrl_tx_valid`` and ``ctrl_tx_payload`` until the transfer. ``ctrl_tx_ready`` is low
-while ``ctrl_link_up`` is low, during every training (a retrain keeps ``ctrl_link_up`` high until the end gives up),
+while ``ctrl_link_up`` is low, during every training until the far end's ACTIVE marker has been received and this
+end's own ACTIVE marker has been decided (a retrain keeps ``ctrl_link_up`` high until the end gives up),
 while the transmit pipeline cannot advance, from the decision of a replay until its last read, and while the credit
 or replay-entry rule of the specification forbids a new payload. At half width it is high at most every second
 cycle. Every payload transferred is sent exactly once as a new sequence number, in the order of transfer, unless an

@@ -178,16 +178,26 @@ R3     flit output register (``xbar_tx_flit``). The header (type, sequence numbe
        CRC are built from R2 as R3 loads, so every header carries the values current at that edge.
 =====  =======================================================================================================
 
+The link is active (``seq_link_active`` high) in ACTIVE once the training is complete and this end's flits flow,
+while ``ctrl_link_up`` is high. The sequencer raises it at the later of two edges: the edge that decides this end's
+ACTIVE marker, and the edge after completion. It falls at the restart, which is also where a far marker with init
+drops ``ctrl_link_up``. Between this end's ACTIVE marker and completion only null flits are sent.
+
 R1 moves into R2 only while the link is active, no initialisation or replay is under way or being decided, and
 the credit and replay-entry rules allow one more payload. ``ctrl_tx_ready`` is registered high for the next cycle
-only when the crossbar is expected to take a flit in that cycle (which paces the controller at half width), the
-skid entry will be empty, and the credit and entry rules allow the payloads held in R1 and R2 plus one more.
+only when the link is active, the crossbar is expected to take a flit in that cycle (which paces the controller at
+half width), the skid entry will be empty, and the credit and entry rules allow the payloads held in R1 and R2 plus
+one more.
 
-R2 and R3 advance at every edge at which the crossbar takes R3, and at every edge while the link is not active.
-The second keeps null flits flowing through the stages during training, so the first flit offered after training
-carries a current header. ``xbar_tx_ready`` is used directly, not registered. It enables the R2 and R3 clock gates
-and the replay buffer's read and write, so its input budget (Partition port budgets, Flit partition) must leave
-about 400 ps inside the partition.
+R2 and R3 advance at every edge at which the crossbar takes R3. While the link is not active they also advance at
+every other edge, except the edge after one at which the crossbar took R3. Null flits therefore keep flowing
+through the stages during training, so the first flit offered carries a current header, and once flits flow R3
+holds each flit for both cycles of a half-width transfer. The nak bit enters every header that R3 loads while a nak
+is pending, and the nak clears at the edge at which the crossbar takes a header that carries it, so a nak owed
+when a training starts goes out in the first flit after it. ``xbar_tx_ready`` is used directly, not registered. It
+enables the R2 and R3 clock gates and the replay buffer's read and write, and selects the nak bit and CRC of the
+header that R3 loads, so its input budget (Partition port budgets, Flit partition) must leave about 400 ps inside
+the partition.
 
 The replay buffer holds one 512-bit entry a sequence number, at address ``seq[5:0]``:
 
@@ -505,7 +515,7 @@ IDLE. When it completes, the
 transmitter replays every flit from ``acked_through`` + 1. ``CTRL.link_enable`` at 0 does not stop a running link.
 
 Configuration reaches the sequencer at different times. ``LANE_DISABLE`` is latched at every restart,
-``REPLAY_TIMER`` on entry to ACTIVE (with the round trip of that training) and ``CREDIT_INIT`` at every
+``REPLAY_TIMER`` as the link becomes active (with the round trip of that training) and ``CREDIT_INIT`` at every
 initialisation. ``CTRL.link_enable`` is not latched and acts at once, in IDLE and at every restart.
 
 Fallback
@@ -1374,7 +1384,7 @@ flag set raises ``link_init_q``. The partition registers it once more, so the ed
 
 * ``ctrl_tx_ready`` needs ``seq_link_active``, and is held low while ``link_init`` is high;
 * ``take_new``, ``read_now``, the replay trigger and the count of the replay timer need the registered
-  ``link_active``, which rises at D + 2 at the earliest, and the timer reloads at every edge while it is low;
+  ``link_active``, which rises at D + 4 at the earliest, and the timer reloads at every edge while it is low;
 * ``replay_active``, which a wrong ``next_seq`` can raise while the link is out of flit mode, is read only
   together with ``seq_link_active`` or the registered ``link_active``, and is cleared at D + 2;
 * a null flit's header carries sequence number 0, not ``next_seq``.
@@ -1384,10 +1394,10 @@ only by the replay timer's reloads while the link is out of flit mode. The reset
 ``decay_timer`` is replaced at the first edge after the reset, because the timer loads 0 at every edge outside
 ACTIVE.
 
-The same does not hold for ``nak_pending`` and ``expected_seq``. They reach the header register R3, which reloads at
-every edge until the registered ``link_active`` rises. If DONE lasts one cycle, because a far DONE marker follows
-the MASK marker by two cycles on the lane listened to, R3 takes its last header at D + 2 from their values before
-the initialisation, and the first flit carries them. The testbench run ``core_reset`` checks that flit.
+``nak_pending`` and ``expected_seq`` reach the header register R3, which reloads at every edge through the edge after
+the one that decides this end's ACTIVE marker. That edge is D + 3 at the earliest, so the first flit carries their
+values after the initialisation. The testbench run ``core_reset`` checks that flit, also when DONE lasts one cycle
+because a far DONE marker follows the MASK marker by two cycles on the lane listened to.
 
 Delay-line clock gates
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@
 
 SIM_DIR := build/sim
 SIM_RUNS := workload crc_replay ack_refresh core_reset lane_stuck half_low half_high skew_deskew apb_reset \
-            offsets far_retrain far_give_up done_ack replay_level payload_sync echo_phases apb_irq
+            offsets far_retrain far_give_up done_ack replay_level payload_sync echo_phases apb_irq \
+            port_ready replay_timer nak_training
 SIM_PERIOD_NS ?= 1
 SIM_SEED ?= 1
 

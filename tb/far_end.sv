@@ -764,6 +764,16 @@ module far_end
             if (fallback_level >= 3) begin
               give_up();
               note("link given up");
+            end else if (popcount8(good_mask) < 4) begin
+              note($sformatf("too few lanes at mask, good %02h, test errors %02h", good_mask, test_error));
+              if (fallback_enable && fallback_level > 0) begin
+                fallback_level = next_level();
+                if (fallback_level >= 3)
+                  give_up();
+                else
+                  start_training(5);
+              end else
+                start_training(5);
             end else begin
               phase = PHASE_MASK;
               note($sformatf("mask, good %02h, test errors %02h, largest delay %0d", good_mask, test_error,

@@ -3231,6 +3231,490 @@ module mll_tb;
     apb_check(REG_LANE_DISABLE);
   endtask
 
+  // Controller port in a training: no transfer from a restart until the far end's ACTIVE marker has
+  // been received, which is 4 edges after the PHY samples its last bit on the latest lane of the set at
+  // the earliest, and ctrl_tx_ready low whenever ctrl_link_up is low.
+  localparam int COMPLETE_EARLIEST = 4;
+  bit ready_watch = 0;
+  int ready_restarts_seen = 0;
+  bit ready_training = 0;
+  logic [7:0] ready_active_lanes = '0;
+  longint ready_far_active = -1;
+  longint ready_near_active = -1;
+  longint ready_first_early = -1;
+  int ready_early = 0;
+  int ready_early_total = 0;
+  int ready_link_low = 0;
+  int ready_link_low_total = 0;
+  longint ready_link_low_first = -1;
+  logic [63:0] ready_rx_previous [LANES];
+
+  task automatic ready_training_report();
+    if (ready_early > 0)
+      fail($sformatf("%0d transfers at ctrl_tx in a training, the first at edge %0d, before the far ACTIVE marker at the pins at %0d was received (near ACTIVE marker at %0d)",
+                     ready_early, ready_first_early, ready_far_active, ready_near_active));
+    else if (ready_far_active >= 0)
+      note($sformatf("no transfer at ctrl_tx before the far ACTIVE marker at the pins at %0d was received (near ACTIVE marker at %0d)",
+                     ready_far_active, ready_near_active));
+    ready_early = 0;
+  endtask
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    int lane;
+    bit handshake;
+    handshake = ctrl_tx_valid === 1'b1 && ctrl_tx_ready === 1'b1;
+    if (ready_watch && near_restarts != ready_restarts_seen) begin
+      ready_restarts_seen = near_restarts;
+      if (ready_training)
+        ready_training_report();
+      ready_training = 1;
+      ready_active_lanes = '0;
+      ready_far_active = -1;
+      ready_near_active = -1;
+      ready_first_early = -1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (ready_training && active_marker_ends(phy_rx_data[64*l +: 64], ready_rx_previous[l]))
+        ready_active_lanes[l] = 1'b1;
+      ready_rx_previous[l] = phy_rx_data[64*l +: 64];
+    end
+    lane = lowest_set_lane(phy_lane_enable);
+    word = phy_tx_data[64*lane +: 64];
+    if (ready_training && ready_near_active < 0 && phy_lane_enable[lane] === 1'b1 && word[31:0] == MARKER_SYNC
+        && word[46:44] == PHASE_ACTIVE)
+      ready_near_active = cycle;
+    if (ready_training && ready_far_active < 0 && far.lane_set != 8'd0
+        && (far.lane_set & ~ready_active_lanes) == 8'd0)
+      ready_far_active = cycle;
+    if (ready_training && handshake && (ready_far_active < 0 || cycle <= ready_far_active + COMPLETE_EARLIEST)) begin
+      if (ready_early == 0)
+        ready_first_early = cycle;
+      ready_early++;
+      ready_early_total++;
+    end
+    if (ready_training && ready_far_active >= 0 && cycle > ready_far_active + COMPLETE_EARLIEST) begin
+      ready_training = 0;
+      ready_training_report();
+    end
+
+    if (ready_watch && core_checked && !core_in_reset && ctrl_link_up === 1'b0 && ctrl_tx_ready !== 1'b0) begin
+      if (ready_link_low == 0)
+        ready_link_low_first = cycle;
+      ready_link_low++;
+      ready_link_low_total++;
+    end else if (ready_link_low > 0 && ctrl_link_up === 1'b1) begin
+      fail($sformatf("ctrl_tx_ready high in %0d cycles with ctrl_link_up low, the first at edge %0d", ready_link_low,
+                     ready_link_low_first));
+      ready_link_low = 0;
+    end
+  end
+
+  // retrains with the far end's marker slots late against the near end's, so that the near end's
+  // ACTIVE marker goes out before the far ACTIVE marker arrives
+  task automatic ready_retrain(int far_slots, string what);
+    far.marker_phase_offset = far_slots;
+    request_retrain();
+    wait_retrain(6000, what);
+    wait_cycles(300);
+  endtask
+
+  // The far ACTIVE marker reaches the pins about 62 cycles less the far slot offset after the near one,
+  // so these offsets put it 30 to 60 cycles after.
+  task automatic run_port_ready();
+    int far_slots [3] = '{10, 20, 30};
+    int trainings;
+    int unsigned index;
+    bit linked;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    ready_restarts_seen = near_restarts;
+    ready_watch = 1;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+
+    // a RETRAIN with payloads flowing
+    foreach (far_slots[i])
+      ready_retrain(far_slots[i], $sformatf("RETRAIN, far marker slots %0d cycles on", far_slots[i]));
+
+    // replay failures with every lane healthy until the near end gives up at fallback level 3, then a
+    // RETRAIN with payloads offered
+    far.fallback_enable = 0;
+    replay_failure(1, "first replay failure", 8000, linked);
+    if (linked)
+      replay_failure(1, "second replay failure", 8000, linked);
+    if (!linked)
+      finish_run();
+    // One payload alone is lost this time, so that the replay after the RETRAIN is one flit long and
+    // leaves ctrl_tx_ready free to rise before the far ACTIVE marker.
+    drain();
+    trainings = near_trainings;
+    down.corrupt_mode = down.CORRUPT_PAYLOADS;
+    down.corrupt_count = 1000000;
+    index = to_far_index;
+    to_far_gap = 1000000;
+    to_far_on = 1;
+    wait (to_far_index != index);
+    to_far_on = 0;
+    to_far_gap = 0;
+    to_far_gap_count = 0;
+    wait_near_training(trainings, 6000, "third replay failure");
+    down.corrupt_mode = down.CORRUPT_OFF;
+    wait_link_down(4000, "give-up after the third replay failure");
+    wait_cycles(200);
+    far.fallback_enable = 1;
+    to_far_on = 1;
+    from_far_on = 1;
+    far.marker_phase_offset = 10;
+    request_retrain();
+    wait_link(8000, "RETRAIN after the give-up");
+    expect_lanes(8'hFF, 0);
+    wait_cycles(300);
+
+    // The far end is reset with nothing outstanding and comes back with init. The near end drops
+    // ctrl_link_up on its first marker, and payloads offered from then on must wait for the link.
+    drain();
+    wait_cycles(200);
+    far_init_expected = 1;
+    @(negedge core_clk);
+    far_rst_n = 0;
+    wait_cycles(8);
+    @(negedge core_clk);
+    far_rst_n = 1;
+    wait_link_down(1000, "first far marker with init");
+    to_far_on = 1;
+    wait_link(8000, "training after a far-end reset");
+    far_init_expected = 0;
+    from_far_on = 1;
+    wait_cycles(300);
+    if (ready_link_low_total > 0 || ready_early_total > 0)
+      fail($sformatf("controller port: %0d transfers before a training completed, ctrl_tx_ready high in %0d cycles with ctrl_link_up low",
+                     ready_early_total, ready_link_low_total));
+    drain();
+  endtask
+
+  task automatic wait_near_restart(int restarts, string what);
+    longint start;
+    start = cycle;
+    while (near_restarts == restarts) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no near restart in 2,000 cycles (%s)", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Replay starts on the wire, each a payload flit that does not follow the last one in sequence, and
+  // the near end's latest ACTIVE marker at the pins. Flits are taken on the lanes enabled at that marker,
+  // because the enables change at a restart while the last flit is still at the pins. At half width a
+  // flit is taken at every cycle from the last two words, and only the aligned pair passes the CRC check.
+  longint replay_wire_log [$];
+  longint near_active_pins = -1;
+  longint nak_wire_log [$];
+  longint first_flit_cycle = -1;
+  bit first_flit_nak = 0;
+  logic [7:0] wire_lanes = '0;
+  bit wire_seq_valid = 0;
+  logic [7:0] wire_seq;
+  logic [63:0] wire_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    logic [511:0] flit;
+    int lane_index [4];
+    int found;
+    bit flit_now;
+    int lane;
+    found = 0;
+    for (int l = 0; l < LANES; l++)
+      if (wire_lanes[l] && found < 4) begin
+        lane_index[found] = l;
+        found++;
+      end
+    flit_now = 0;
+    if (wire_lanes == 8'hFF) begin
+      flit = phy_tx_data;
+      flit_now = 1;
+    end else if (found == 4 && popcount8(wire_lanes) == 4) begin
+      for (int k = 0; k < 4; k++) begin
+        flit[64*k +: 64] = wire_previous[lane_index[k]];
+        flit[256 + 64*k +: 64] = phy_tx_data[64*lane_index[k] +: 64];
+      end
+      flit_now = 1;
+    end
+    for (int l = 0; l < LANES; l++)
+      wire_previous[l] = phy_tx_data[64*l +: 64];
+    if (flit_now && (flit[1:0] == TYPE_PAYLOAD || flit[1:0] == TYPE_NULL) && flit[7:3] == 5'd0 && flit_crc_good(flit)) begin
+      if (flit[2]) begin
+        nak_wire_log.push_back(cycle);
+        if (verbose)
+          note($sformatf("nak header at the pins, ack %0d", flit[23:16]));
+      end
+      if (first_flit_cycle < 0 && near_active_pins >= 0 && cycle > near_active_pins) begin
+        first_flit_cycle = cycle;
+        first_flit_nak = flit[2];
+      end
+    end
+    if (flit_now && flit[1:0] == TYPE_PAYLOAD && flit[7:3] == 5'd0 && payload_tagged(flit[479:32], DIR_TO_FAR)
+        && flit_crc_good(flit)) begin
+      if (wire_seq_valid && flit[15:8] != 8'(wire_seq + 8'd1))
+        replay_wire_log.push_back(cycle);
+      wire_seq = flit[15:8];
+      wire_seq_valid = 1;
+    end
+    lane = lowest_set_lane(phy_lane_enable);
+    word = phy_tx_data[64*lane +: 64];
+    if (core_checked && phy_lane_enable[lane] === 1'b1 && word[31:0] == MARKER_SYNC && word[46:44] == PHASE_ACTIVE) begin
+      near_active_pins = cycle;
+      first_flit_cycle = -1;
+      wire_lanes = phy_lane_enable;
+    end
+  end
+
+  // Every near payload is lost at the far end and every far nak on the way back, so that neither ack
+  // nor nak returns and only the replay timer starts replays. Two timer replays are timed, and the
+  // losses stop before a third, since the fourth start without progress would retrain the link.
+  task automatic lose_acks(bit on);
+    down.corrupt_mode = on ? down.CORRUPT_PAYLOADS : down.CORRUPT_OFF;
+    down.corrupt_count = 1000000;
+    up.corrupt_mode = on ? up.CORRUPT_NAK : up.CORRUPT_OFF;
+    up.corrupt_count = 1000000;
+  endtask
+
+  task automatic wait_wire_replays(int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (replay_wire_log.size() < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d replays on the wire in %0d cycles, expected %0d", what, replay_wire_log.size(),
+                       limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // the timer load is ROUND_TRIP + REPLAY_TIMER, and a timer replay shows at the pins a few cycles after
+  // the expiry that starts it
+  localparam int TIMER_EARLY = 2;
+  localparam int TIMER_LATE = 16;
+
+  task automatic expect_timer_interval(longint first, longint second, int load, string what);
+    int interval;
+    interval = int'(second - first);
+    if (interval < load - TIMER_EARLY || interval > load + TIMER_LATE)
+      fail($sformatf("%s: timer replays %0d cycles apart, the timer load ROUND_TRIP + REPLAY_TIMER is %0d", what,
+                     interval, load));
+    else
+      note($sformatf("%s: timer replays %0d cycles apart, load %0d", what, interval, load));
+  endtask
+
+  task automatic set_replay_timer(int margin);
+    apb_write(REG_REPLAY_TIMER, 32'(margin));
+  endtask
+
+  task automatic run_replay_timer();
+    int far_slots [3] = '{50, 52, 54};
+    int trainings;
+    longint restart;
+    int round_trip;
+    bit linked;
+    string what;
+    logic [31:0] data;
+
+    // REPLAY_TIMER 0 at half width with the far marker slots just after the near end's: a RETRAIN with
+    // payloads outstanding must not end in replay failures
+    start_up(8'h80, 32'h1, 32'd0);
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    foreach (far_slots[i]) begin
+      what = $sformatf("RETRAIN at REPLAY_TIMER 0, half width, far marker slots %0d cycles on", far_slots[i]);
+      far.marker_phase_offset = far_slots[i];
+      trainings = near_trainings;
+      request_retrain();
+      wait_retrain(6000, what);
+      wait_cycles(1500);
+      apb_read(REG_ROUND_TRIP, data);
+      note($sformatf("%s: ROUND_TRIP %0d", what, data[13:0]));
+      if (near_trainings != trainings + 1) begin
+        fail($sformatf("%s: %0d more trainings followed, the replay timer ran before the near end sent flits",
+                       what, near_trainings - trainings - 1));
+        fresh_link("reset of both ends after the replay failures");
+      end else
+        check_status(8'h0F, 1, 0);
+    end
+
+    // REPLAY_TIMER 24, then 300 written well before a RETRAIN that starts with nothing acknowledged:
+    // the timer runs on the load taken at the entry to ACTIVE
+    apb_write(REG_LANE_DISABLE, 32'h0);
+    set_replay_timer(24);
+    far.marker_phase_offset = 0;
+    request_retrain();
+    wait_retrain(6000, "RETRAIN to full width at REPLAY_TIMER 24");
+    wait_cycles(300);
+    set_replay_timer(300);
+    wait_cycles(500);
+    what = "RETRAIN after REPLAY_TIMER went from 24 to 300, nothing acknowledged";
+    replay_wire_log.delete();
+    lose_acks(1);
+    wait_cycles(2);
+    trainings = near_restarts;
+    request_retrain();
+    wait_near_restart(trainings, what);
+    restart = near_restart;
+    wait_retrain(6000, what);
+    timer_after_retrain(restart, 300, what);
+
+    drain();
+  endtask
+
+  // The replay after the retrain, then the first two timer replays, each a timer load after the one
+  // before. Nothing is acknowledged, so the retrain replay starts the timer as the first flits go out.
+  task automatic timer_after_retrain(longint restart, int margin, string what);
+    longint start;
+    longint timed [$];
+    int load;
+    logic [31:0] data;
+    start = cycle;
+    while (near_active_pins <= restart) begin
+      @(posedge core_clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: no near ACTIVE marker", what));
+        lose_acks(0);
+        return;
+      end
+    end
+    while (timed.size() < 3 && cycle - start < 2000) begin
+      @(posedge core_clk);
+      timed.delete();
+      foreach (replay_wire_log[i])
+        if (replay_wire_log[i] > near_active_pins)
+          timed.push_back(replay_wire_log[i]);
+    end
+    lose_acks(0);
+    apb_read(REG_ROUND_TRIP, data);
+    load = int'(data[13:0]) + margin;
+    if (timed.size() < 3)
+      fail($sformatf("%s: %0d replays on the wire after the near ACTIVE marker at %0d in 2,000 cycles, expected the retrain's and two timer replays",
+                     what, timed.size(), near_active_pins));
+    else begin
+      note($sformatf("%s: retrain replay %0d cycles after the near ACTIVE marker", what, timed[0] - near_active_pins));
+      expect_timer_interval(timed[0], timed[1], load, {what, ", retrain replay to the first timer replay"});
+      expect_timer_interval(timed[1], timed[2], load, {what, ", first to second timer replay"});
+    end
+    wait_cycles(600);
+  endtask
+
+  // two timer replays in a row on a running link
+  task automatic timer_steady(int margin, string what);
+    int load;
+    logic [31:0] data;
+    apb_read(REG_ROUND_TRIP, data);
+    load = int'(data[13:0]) + margin;
+    note($sformatf("%s: ROUND_TRIP %0d", what, data[13:0]));
+    lose_acks(1);
+    replay_wire_log.delete();
+    wait_wire_replays(2, 3 * load + 200, what);
+    lose_acks(0);
+    if (replay_wire_log.size() >= 2)
+      expect_timer_interval(replay_wire_log[0], replay_wire_log[1], load, what);
+    wait_cycles(600);
+  endtask
+
+  // One far payload flit corrupted, and the edge at which the PHY samples its last word on the lane of
+  // flit slot 0, one cycle after the corrupted word at half width.
+  task automatic corrupt_far_flit(output longint arrival);
+    up.corrupt_mode = up.CORRUPT_PAYLOADS;
+    up.corrupt_count = 1;
+    wait (up.corrupt_mode == up.CORRUPT_OFF);
+    @(negedge core_clk);
+    arrival = cycle - 1 + flight_up(up.header_lane) + (far.half_width ? 1 : 0);
+  endtask
+
+  // The nak for a corrupted far flit goes out in one header only, and a nak owed at the near ACTIVE
+  // marker goes out in the first flit after it. The flit is checked 6 edges after its arrival, and a
+  // header leaves R3 3 edges before the PHY samples it.
+  localparam int CHECK_EDGES = 6;
+  localparam int HEADER_EDGES = 3;
+
+  task automatic expect_one_nak(longint arrival, longint restart, string what);
+    int naks;
+    longint first_nak;
+    bit owed;
+    naks = 0;
+    first_nak = -1;
+    foreach (nak_wire_log[i])
+      if (nak_wire_log[i] > arrival) begin
+        naks++;
+        if (first_nak < 0)
+          first_nak = nak_wire_log[i];
+      end
+    owed = first_nak < 0 || first_nak > restart + RESTART_PINS;
+    if (naks != 1)
+      fail($sformatf("%s: the nak for one corrupted far flit went out in %0d headers%s", what, naks,
+                     first_nak >= 0 ? $sformatf(", the first at edge %0d", first_nak) : ""));
+    else
+      note($sformatf("%s: one nak, at edge %0d, near ACTIVE marker at %0d", what, first_nak, near_active_pins));
+    if (owed && arrival + CHECK_EDGES + HEADER_EDGES < near_active_pins && first_nak != first_flit_cycle)
+      fail($sformatf("%s: a nak owed at the near ACTIVE marker (edge %0d) is not in the first flit after it (edge %0d, nak bit %0b), first nak at %0d",
+                     what, near_active_pins, first_flit_cycle, first_flit_nak, first_nak));
+  endtask
+
+  // a far flit checked k edges before a restart from a lane status drop
+  task automatic nak_before_restart(int lag, int edges, string what);
+    longint arrival;
+    longint dropped;
+    longint restarted;
+    nak_wire_log.delete();
+    corrupt_far_flit(arrival);
+    lane_status_drop(0, arrival + CHECK_EDGES + edges - lag, dropped, restarted);
+    note($sformatf("%s: corrupted flit at the pins at %0d, checked at %0d, restart at %0d", what, arrival,
+                   arrival + CHECK_EDGES, restarted));
+    wait_retrain(6000, what);
+    wait_cycles(300);
+    expect_one_nak(arrival, restarted, what);
+  endtask
+
+  task automatic run_nak_training();
+    int restart_edges [3] = '{1, 2, 4};
+    longint dropped;
+    longint restarted;
+    int lag;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+
+    // restart latency of a lane status drop
+    lane_status_drop(0, cycle + 2, dropped, restarted);
+    lag = int'(restarted - dropped);
+    wait_retrain(6000, "retrain after a drop of lane 0 status");
+    wait_cycles(300);
+
+    // a far flit corrupted in the last edges before a restart, at full width and at half width
+    for (int width = 0; width < 2; width++) begin
+      if (width == 1) begin
+        apb_write(REG_LANE_DISABLE, 32'h80);
+        request_retrain();
+        wait_retrain(6000, "RETRAIN to half width");
+        wait_cycles(300);
+      end
+      foreach (restart_edges[i])
+        nak_before_restart(lag, restart_edges[i], $sformatf("%s width, far flit checked %0d edges before a restart",
+                                                          width == 0 ? "full" : "half", restart_edges[i]));
+    end
+
+    drain();
+  endtask
+
   // the bench's own CRC and filler against the vectors of the specification
   initial begin
     logic [479:0] message;
@@ -3287,6 +3771,9 @@ module mll_tb;
       "done_ack": run_done_ack();
       "lane_drop": run_lane_drop();
       "replay_level": run_replay_level();
+      "port_ready": run_port_ready();
+      "replay_timer": run_replay_timer();
+      "nak_training": run_nak_training();
       "payload_sync": run_payload_sync();
       "echo_phases": begin
         watchdog_cycles = 200000;

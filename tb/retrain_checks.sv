@@ -103,8 +103,10 @@ module retrain_checks
   endtask
 
   // A payload transferred at the restart edge, or at the edge after it, waits in R1 through the
-  // training. With nothing to replay it enters R2 at the first edge at which the crossbar takes R3, so
-  // the third flit after this end's ACTIVE marker carries it: the null flits in R3 and R2 go first.
+  // training. With nothing to replay it enters R2 at the first edge at which the crossbar takes R3 with
+  // the link active, which is once this end's ACTIVE marker is decided and the training is complete.
+  // When completion comes first, the third flit after this end's ACTIVE marker carries it (the null
+  // flits in R3 and R2 go first); otherwise it comes as many flits later as completion is late.
   // The restart comes from a drop of lane status, whose latency a first drop measures.
   task automatic held_payload(int lane);
     longint dropped;
@@ -118,7 +120,11 @@ module retrain_checks
     int active_lane;
     int unsigned index;
     longint active_cycle;
+    longint far_active_cycle;
+    int expected;
+    int rx_lane;
     logic [63:0] word;
+    logic [63:0] rx_previous [8];
 
     if (mll_tb.far.half_width || mll_tb.far.lane_set != 8'hFF)
       mll_tb.fail("held payload needs the link at full width");
@@ -174,10 +180,16 @@ module retrain_checks
 
     // this end's ACTIVE marker, then the first payload flit behind it on the lane of flit slot 0
     active_cycle = -1;
+    far_active_cycle = -1;
     position = -1;
     start = mll_tb.cycle;
     while (position < 0) begin
       @(posedge core_clk);
+      rx_lane = mll_tb.latest_up_lane(mll_tb.phy_lane_enable);
+      if (far_active_cycle < 0 && mll_tb.active_marker_ends(mll_tb.phy_rx_data[64*rx_lane +: 64], rx_previous[rx_lane]))
+        far_active_cycle = mll_tb.cycle;
+      for (int l = 0; l < 8; l++)
+        rx_previous[l] = mll_tb.phy_rx_data[64*l +: 64];
       if (mll_tb.cycle - start > mll_tb.retrain_bound() + 2000) begin
         mll_tb.fail($sformatf("payload %0d not seen after the retrain", index));
         return;
@@ -192,12 +204,19 @@ module retrain_checks
       end else if (word[1:0] == TYPE_PAYLOAD)
         position = int'(mll_tb.cycle - active_cycle);
     end
+    // completion and the link's activation, counted from the PHY's sample of the far ACTIVE marker on
+    // the latest lane, against the decision of this end's ACTIVE marker
+    expected = HELD_FLIT;
+    if (far_active_cycle < 0)
+      mll_tb.fail("far ACTIVE marker not seen at the PHY inputs before the held payload");
+    else if (far_active_cycle + mll_tb.COMPLETE_EDGES > active_cycle - mll_tb.MARKER_OUT_EDGES + 1)
+      expected = HELD_FLIT + int'(far_active_cycle + mll_tb.COMPLETE_EDGES - (active_cycle - mll_tb.MARKER_OUT_EDGES + 1));
     if (word[63:32] != index)
       mll_tb.fail($sformatf("first payload after the retrain is %0d, expected %0d, held through it",
                             word[63:32], index));
-    else if (position != HELD_FLIT)
+    else if (position != expected)
       mll_tb.fail($sformatf("payload %0d, transferred %0d edges after the restart, is flit %0d after the ACTIVE marker, expected %0d",
-                            index, handshake - restarted, position, HELD_FLIT));
+                            index, handshake - restarted, position, expected));
     else
       mll_tb.note($sformatf("payload %0d, transferred %0d edges after the restart, is flit %0d after the ACTIVE marker",
                             index, handshake - restarted, position));

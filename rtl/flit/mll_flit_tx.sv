@@ -111,6 +111,7 @@ module mll_flit_tx
   logic                    r2_unwritten;
 
   logic                    nak_pending;
+  logic                    nak_sent;
   logic [HEADER_BITS-1:0]  header;
   logic [CRC_BITS-1:0]     header_crc;
   logic                    r3_clk;
@@ -126,9 +127,10 @@ module mll_flit_tx
     end
   end
 
-  // R2 and R3 keep loading null flits while the link trains, so the first flit
-  // offered after training carries a current header.
-  assign advance = xbar_tx_ready | !link_active;
+  // R2 and R3 keep loading null flits while the link is not active, so the first
+  // flit offered carries a current header. Once flits flow they load only when the
+  // crossbar takes R3, because a half-width flit is taken over two cycles.
+  assign advance = xbar_tx_ready | (!link_active & !xbar_tx_ready_q);
 
   // input register with one skid entry behind the registered ready
   assign accept = ctrl_tx_valid & ctrl_tx_ready;
@@ -348,6 +350,10 @@ module mll_flit_tx
   end
 
   // nak goes out in one header
+  // The nak stays pending until the crossbar takes a header that carries it, so a nak
+  // in R3 when the link drops goes out after the training.
+  assign nak_sent = xbar_tx_ready & xbar_tx_flit[2];
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       nak_pending <= 1'b0;
@@ -355,13 +361,13 @@ module mll_flit_tx
       nak_pending <= 1'b0;
     end else if (nak_request) begin
       nak_pending <= 1'b1;
-    end else if (advance & link_active) begin
+    end else if (nak_sent) begin
       nak_pending <= 1'b0;
     end
   end
 
   // header and crc
-  assign header = {credit_granted, ack_number, r2_seq, 5'd0, nak_pending, r2_is_payload ? FLIT_PAYLOAD : FLIT_NULL};
+  assign header = {credit_granted, ack_number, r2_seq, 5'd0, nak_pending & !nak_sent, r2_is_payload ? FLIT_PAYLOAD : FLIT_NULL};
 
   for (genvar j = 0; j < CRC_BITS; j++) begin : g_header_crc
     assign header_crc[j] = ^(header & CRC_ROWS[j][HEADER_BITS-1:0]) ^ r2_crc[j] ^ CRC_ZERO[j];

@@ -76,9 +76,8 @@ module mll_lane_timing
   logic [7:0]             echo;
   logic [7:0]             echo_age;
   logic [13:0]            sample;
-  logic                   sample_valid_q;
+  logic                   sample_valid;
   logic [7:0]             previous_echo_q;
-  logic [13:0]            sample_q;
   logic [13:0]            round_trip_q;
 
   always_ff @(posedge core_clk) begin
@@ -237,20 +236,20 @@ module mll_lane_timing
   assign echo_age = last_count_q - echo;
   assign sample = cycle_count - sent_time_q[echo[KEPT_BITS-1:0]];
 
+  assign sample_valid = measure && far_seen_q && (far_info_q[14:12] != PHASE_ALIGN) && (echo == previous_echo_q + 8'd1) && sent_valid_q[echo[KEPT_BITS-1:0]] && (echo_age < 8'(MARKERS_KEPT));
+
+  // The sample goes into the round trip at the edge that the sequencer acts on its marker, so the round
+  // trip is final at the entry to ACTIVE.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || clear) begin
-      sample_valid_q <= 1'b0;
-      sample_q <= '0;
       previous_echo_q <= '0;
       round_trip_q <= '0;
     end else begin
-      sample_valid_q <= measure && far_seen_q && (far_info_q[14:12] != PHASE_ALIGN) && (echo == previous_echo_q + 8'd1) && sent_valid_q[echo[KEPT_BITS-1:0]] && (echo_age < 8'(MARKERS_KEPT));
       if (far_seen_q) begin
         previous_echo_q <= echo;
       end
-      sample_q <= sample;
-      if (sample_valid_q && (sample_q > round_trip_q)) begin
-        round_trip_q <= sample_q;
+      if (sample_valid && (sample > round_trip_q)) begin
+        round_trip_q <= sample;
       end
     end
   end

@@ -652,9 +652,10 @@ module mll_sequencer
       end else if ((state == ACTIVE) && rx_flit_mode) begin
         complete_q <= 1'b1;
       end
-      link_active_q <= (state_next == ACTIVE);
+      // flits flow from the cycle after the ACTIVE marker, and the training is complete
+      link_active_q <= (state_next == ACTIVE) && complete_q && (send_active || active_sent_q || tx_flow_q);
       link_init_q <= (state == SELECT) && (state_next == DONE) && (init_pending || far_init_seen);
-      if ((state == DONE) && (state_next == ACTIVE)) begin
+      if (!link_active_q) begin
         replay_timeout_q <= timeout_sum[16] ? 16'hFFFF : timeout_sum[15:0];
       end
     end
