@@ -29,8 +29,8 @@ Name                  Dir    Width  Clock        Description
                                                  lane set carries zeros from the cycle after the ACTIVE
                                                  marker until the next training starts. No marker leaves
                                                  while the end is in IDLE or FAILED; after a restart from
-                                                 either, the lanes come up on filler words and the first
-                                                 marker has count 1
+                                                 either, the lanes come up on filler word 1 and the
+                                                 first marker has count 1
 ``phy_rx_lane_ok``    in     8      core_clk     PHY lane status, quasi-static
 ``phy_lane_enable``   out    8      core_clk     lane enable to the PHY (register)
 ``apb_pclk``          in     1      clock        APB clock, 100 MHz, asynchronous to ``core_clk``
@@ -105,15 +105,16 @@ Name                   Dir    Width  Description
 ``seq_tx_marker``      in     1      with ``seq_tx_train``, this cycle's training word is a marker
 ``seq_tx_info``        in     24     marker bits 63:40, the same for every lane. Bits 2:0 are not used
 ``seq_tx_count``       in     8      marker bits 39:32
-``seq_lane_enable``    in     2      drives ``phy_lane_enable``
+``seq_lane_enable``    in     2      drives ``phy_lane_enable``. The filler stays at word 1 while both are low
 ``seq_align_clear``    in     1      pulse: drop lock and restart the search on both lanes
 ``seq_rx_delay``       in     12     per lane extra delay in cycles, lane a on 5:0, lane b on 11:6. The deskew
                                      buffer takes 0 to 62 (63 reads the address being written). The bypass
                                      takes 0 to ``BYPASS_DEPTH`` - 1, and a larger delay takes the last tap
 ``seq_use_deskew``     in     1      0: flop bypass taps, 1: deskew buffer
 ``seq_test_clear``     in     1      pulse: clear the lane-test error flags
-``seq_test_enable``    in     1      compare filler words of locked lanes with the PRBS. Markers are skipped,
-                                     and so is every word while a lane is unlocked
+``seq_test_enable``    in     1      compare filler words of locked lanes with the PRBS. Markers and filler
+                                     word 1 are skipped and restart the PRBS, and every word is skipped while
+                                     a lane is unlocked
 ``seq_lane_ok``        out    2      registered ``phy_rx_lane_ok``
 ``seq_lane_locked``    out    2      lane is locked
 ``seq_marker_seen``    out    2      pulse per lane: a marker was found at the locked offset, before deskew,

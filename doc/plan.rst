@@ -357,9 +357,15 @@ Bits    Field        Meaning
 63      reserved     0
 ======  ===========  =========================================================================================
 
-The filler is PRBS-31 (x^31 + x^28 + 1), the same on every lane, restarted after every marker. The generator state
-r[30:0] holds the 31 latest bits of the sequence, r[0] the oldest, and is all ones before the first filler word
-after each marker. Each filler word w[63:0], with bit 0 the earliest, and the next state are:
+The filler is PRBS-31 (x^31 + x^28 + 1), the same on every lane. It starts again at filler word 1 after every
+marker and after flit mode, stays at filler word 1 while the end sends nothing (core reset, IDLE and FAILED), and
+otherwise runs on, through a restart as well. The first training word of a restart is therefore a marker with count
+1, filler word 1 after flit mode or on lanes that come up, or else the next word of the running filler. A far end
+in CHECK then sees no break in the filler when this end restarts. The lane test takes filler word 1 as the start
+of the filler wherever it comes, so that it also holds against a far end that starts its filler again at a restart.
+Filler word 1 occurs nowhere else within a marker period. The generator state r[30:0] holds the 31 latest bits of the sequence, r[0] the oldest, and is all
+ones before filler word 1. Each filler word w[63:0], with bit 0
+the earliest, and the next state are:
 
 * e[k] = r[k] for k = 0 to 30;
 * e[31+j] = e[j] XOR e[j+3] for j = 0 to 63;
@@ -367,8 +373,8 @@ after each marker. Each filler word w[63:0], with bit 0 the earliest, and the ne
 * next r[k] = e[64+k] for k = 0 to 30.
 
 Expanded, every word bit and every next-state bit is the XOR of at most four bits of r, for example
-w[0] = r[0] ^ r[3], w[28] = r[0] ^ r[3] ^ r[28] and w[63] = r[1] ^ r[4] ^ r[7] ^ r[10]. The first, second and 63rd
-filler words after a marker are 0x3F00000070000000, 0x0FFF00001C700000 and 0x4EC4EC4F73F73F70.
+w[0] = r[0] ^ r[3], w[28] = r[0] ^ r[3] ^ r[28] and w[63] = r[1] ^ r[4] ^ r[7] ^ r[10]. Filler words 1, 2 and 63
+are 0x3F00000070000000, 0x0FFF00001C700000 and 0x4EC4EC4F73F73F70.
 
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
@@ -386,13 +392,25 @@ Arrival, delay and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer time-stamps each ``seq_marker_seen`` with its own cycle counter t and takes the lane's arrival as
-``(t - 64 x count) mod 16,384``, comparing arrivals as signed differences. The latest lane gets delay 0 and every other
-lane its difference to the latest. A lane whose delay would exceed 48 cycles is dropped from the good-lane mask.
-Delays are taken from the markers of the CHECK phase and applied before MASK.
+``(t - 64 x count) mod 16,384``, comparing arrivals as differences mod 16,384. Only the lanes that can be in use are
+measured: locked candidate lanes with ``phy_rx_lane_ok`` high and no lane-test error. Each measured lane in turn is
+taken as the latest lane of a window that holds the measured lanes arriving 0 to 48 cycles before it, and the
+window with the most lanes is kept, on a tie the one whose latest lane has the lowest number. Its latest lane gets
+delay 0 and every other lane in it its difference to the latest. A lane outside the window is dropped from the
+good-lane mask, so a lane more than 48 cycles early or late drops out alone. The measurement is repeated every 16
+cycles until the end of CHECK and then held until the next restart. The delays and G are taken from the same one,
+one cycle before the end of CHECK, and the delays are applied before MASK.
+
+When the far end restarts, its count starts again at 1, and the arrival of each lane moves by a multiple of 64
+cycles as the first marker of the new training reaches that lane. Lanes that have seen that marker and lanes that
+have not cannot be compared, so the sequencer keeps its last delays, G inputs and path choice until no measured lane
+has moved in this way for 64 cycles. A far restart whose first marker reaches a lane less than 64 cycles before G
+is sampled therefore leaves the measurement taken before it, and one that reaches every lane more than 72 cycles
+before is measured on the new markers.
 
 If every delay is less than ``BYPASS_DEPTH``, all lanes use the flop bypass, each delayed by its own delay. Otherwise
 all lanes use the deskew buffer, which covers delays up to 48 cycles and adds 2 cycles to every lane. The choice
-shows in ``STATUS`` and ``LANE_DELAY``.
+and the largest delay in the window show in ``STATUS`` and ``LANE_DELAY``.
 
 Round trip
 ~~~~~~~~~~
@@ -431,7 +449,7 @@ ALIGN      ALIGN   To CHECK when a candidate lane is locked and either every can
                    restart, so that a lock held before ``seq_align_clear`` reaches the slices does not count.
                    Restart on the time-out.
 CHECK      CHECK   1,024 cycles of lane test. One cycle before the end the good mask is sampled: G = locked,
-                   candidate, ``phy_rx_lane_ok``, no lane-test error and delay within 48. At the end G is
+                   candidate, ``phy_rx_lane_ok``, no lane-test error and in the delay window. At the end G is
                    narrowed by the fallback level and the state goes to MASK, or to FAILED when the level
                    would rise past 2 (see Fallback). Restart on the time-out.
 MASK       MASK    G is sent. To SELECT at the first far marker with phase MASK, DONE or ACTIVE on the lane
@@ -461,8 +479,8 @@ registers ``seq_tx_train`` once and takes ``xbar_tx_data`` straight into its lan
 
 The lane test runs in CHECK in every training, at both ends, before the masks are exchanged. With
 ``seq_test_enable`` each slice compares every filler word of a locked lane with the generator restarted at that
-lane's marker, and any mismatch sets the lane's sticky ``seq_test_error``. Markers are skipped, and so is every word
-while the lane is unlocked. Since each end advertises the lanes it receives well and the lane set is G and F, a
+lane's marker or at filler word 1, and any mismatch sets the lane's sticky ``seq_test_error``. Markers and filler
+word 1 are skipped, and so is every word while the lane is unlocked. Since each end advertises the lanes it receives well and the lane set is G and F, a
 lane that either end sees as bad is dropped.
 
 At half width on lanes L0 < L1 < L2 < L3, the first cycle of a flit carries slot k (``flit[64k+63:64k]``) on lane
@@ -647,13 +665,13 @@ any offset of a lane word, because a match there holds A's search for one period
 
 A testbench asserts the bound between these events. S is the edge before the first end's ``seq_align_clear`` pulse,
 which is high in the cycle after S, and the PHY samples that end's first training word at S + 4 on every enabled
-lane (a marker with count 1, or the filler word 0x3F00000070000000). An end of this design has completed no later
+lane (a marker with count 1 or a filler word, as Training words gives). An end of this design has completed no later
 than 6 edges after its PHY input samples the last bit of the far end's ACTIVE marker on the latest lane of the lane
 set: 4 on the flop bypass when it is already in ACTIVE, 5 when it is still in DONE, and 6 through the deskew buffer.
 The testbench takes that edge plus 6 at each end and asserts that the later of the two is at most S + 1,734 + 5L.
-The assertion holds for a retrain that both ends run on each other's markers: the second end enters training on
-the first end's markers, or by its own restart within 134 + L cycles of S. A training that one end starts alone
-after the other has stopped is bounded by the time-out instead.
+The assertion holds for a retrain that both ends run on each other's markers: the second end enters training on the
+first end's markers, or by its own restart within 134 + L cycles of S. A training that one end starts alone after
+the other has stopped is bounded by the time-out instead.
 
 Latency
 -------

@@ -46,7 +46,17 @@ module far_end
 
   // one-shot requests
   bit retrain_request = 0;
+  bit restart_request = 0;
   bit fail_next_training = 0;
+
+  // The filler restarts at every restart, so that the first training word after it is a marker with
+  // count 1 or the first filler word. Otherwise it runs on over a restart, as in this design.
+  bit filler_restart = 0;
+
+  // The lane test follows a restart of the near end. A lane that carries nothing (all zeros, which no
+  // filler word is) is skipped, and the first filler word restarts the generator as a marker does,
+  // so the first training word after a restart must be a marker or that word.
+  bit test_follows_restart = 0;
   bit stale_active_marker = 0;
   bit done_copies = 0;
   int insert_bad_flits = 0;
@@ -69,6 +79,7 @@ module far_end
   logic [7:0] far_mask;
   logic [7:0] locked;
   logic [7:0] test_error;
+  logic [63:0] test_error_word [LANES];
   int delay [LANES];
   int largest_delay;
   int round_trip;
@@ -117,6 +128,7 @@ module far_end
   bit arrival_valid [LANES];
 
   // lane test
+  logic [94:0] first_filler = prbs_step('1);
   logic [30:0] test_state [LANES];
   int filler_count [LANES];
   bit test_enable;
@@ -341,6 +353,8 @@ module far_end
     end
     for (int i = 0; i < 256; i++)
       sent_time[i] = -100000;
+    if (filler_restart)
+      tx_prbs = '1;
     training_for_replay = reason == 2;
     note($sformatf("training starts, reason %0d", reason));
   endtask
@@ -653,10 +667,17 @@ module far_end
           marker_now[l] = 1;
           test_state[l] = '1;
           filler_count[l] = 0;
+        end else if (locked[l] && test_follows_restart && aligned[l] == 64'd0) begin
+          // switched off at the near end
+        end else if (locked[l] && test_follows_restart && aligned[l] == first_filler[63:0]) begin
+          test_state[l] = first_filler[94:64];
+          filler_count[l] = 1;
         end else if (locked[l] && filler_count[l] < MARKER_PERIOD - 1) begin
           {test_state[l], expected_filler} = prbs_step(test_state[l]);
-          if (test_enable && expected_filler != aligned[l])
+          if (test_enable && expected_filler != aligned[l] && !test_error[l]) begin
             test_error[l] = 1;
+            test_error_word[l] = aligned[l];
+          end
           filler_count[l]++;
         end
         for (int d = 63; d > 0; d--)
@@ -880,6 +901,12 @@ module far_end
       // training entry
       if (phase == PHASE_ACTIVE && (lane_set & ~rx_lane_ok) != 0)
         start_training(1);
+      // a restart on a fault of its own, in any phase
+      if (restart_request) begin
+        restart_request = 0;
+        note("restart on a fault of its own");
+        start_training(8);
+      end
       if (retrain_request) begin
         retrain_request = 0;
         fallback_level = 0;

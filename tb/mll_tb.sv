@@ -215,7 +215,12 @@ module mll_tb;
     return errors + far.errors + to_far.errors + from_far.errors + regs.errors + apb.errors;
   endfunction
 
+  bit finished = 0;
+
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
     to_far.final_check();
     from_far.final_check();
     note($sformatf("to far: %0d accepted, %0d arrived, %0d lost in resets", to_far.accepted,
@@ -374,6 +379,8 @@ module mll_tb;
   logic [23:0] last_marker_info = '1;
   int near_trainings = 0;
   logic [7:0] near_mask = '0;
+  int near_mask_training = 0;
+  longint near_check_pins = -1;
   logic [2:0] near_phase = '0;
   longint near_training_cycle = -1;
   longint near_sent_cycle [256];
@@ -417,6 +424,7 @@ module mll_tb;
           first_marker_echoes.push_back(word[62:55]);
           near_trainings++;
           near_training_cycle = cycle;
+          near_check_pins = -1;
           near_round_trip = 0;
           round_trip_samples = 0;
           far_previous_echo = '0;
@@ -428,11 +436,15 @@ module mll_tb;
           fail($sformatf("near marker phase fell from %0d to %0d within a training", near_phase, word[46:44]));
         if (word[62:55] == 8'd0 && cycle - far_marker_cycle >= ECHO_SETTLE)
           far_previous_echo = '0;
+        if (word[46:44] == PHASE_CHECK && near_check_pins < 0)
+          near_check_pins = cycle;
         near_phase = word[46:44];
         near_count = word[39:32];
         near_sent_cycle[word[39:32]] = cycle;
-        if (word[46:44] == PHASE_MASK)
+        if (word[46:44] == PHASE_MASK) begin
           near_mask = word[54:47];
+          near_mask_training = near_trainings;
+        end
         if (verbose && word[63:40] != last_marker_info)
           note($sformatf("near marker on lane %0d: count %0d init %0d phase %0d mask %02h echo %0d",
                          l, word[39:32], word[43], word[46:44], word[54:47], word[62:55]));
@@ -1412,13 +1424,30 @@ module mll_tb;
     return up.flight + up.skew[lane] + 1 + (up.bit_offset[lane] > 0 ? 1 : 0);
   endfunction
 
-  // lowest of the enabled lanes whose far markers arrive last
+  // Lowest of the usable lanes whose far markers arrive last. A lane is usable when it is enabled, its
+  // status is high and it lies within MAX_DELAY of the latest usable lane, and where lanes split into
+  // groups further apart the group with most lanes wins, the later on a tie.
   function automatic int latest_up_lane(logic [7:0] enabled);
     int lane;
+    int reach;
+    int best_reach;
+    logic [7:0] usable;
+    usable = enabled & phy_rx_lane_ok;
+    if (usable === 8'd0 || $isunknown(usable))
+      usable = enabled;
     lane = -1;
+    best_reach = 0;
     for (int l = 0; l < LANES; l++)
-      if (enabled[l] === 1'b1 && (lane < 0 || flight_up(l) > flight_up(lane)))
-        lane = l;
+      if (usable[l] === 1'b1) begin
+        reach = 0;
+        for (int k = 0; k < LANES; k++)
+          if (usable[k] === 1'b1 && flight_up(k) <= flight_up(l) && flight_up(l) - flight_up(k) <= MAX_DELAY)
+            reach++;
+        if (lane < 0 || reach > best_reach || (reach == best_reach && flight_up(l) > flight_up(lane))) begin
+          lane = l;
+          best_reach = reach;
+        end
+      end
     return lane < 0 ? 0 : lane;
   endfunction
 
@@ -3715,6 +3744,324 @@ module mll_tb;
     drain();
   endtask
 
+  // G as the near end advertises it, from its first MASK marker in the training after the given one.
+  // A training with fewer than four lanes in G restarts without one.
+  task automatic wait_near_mask(int trainings, int limit, string what, output bit sent);
+    longint start;
+    start = cycle;
+    sent = 0;
+    while (near_mask_training <= trainings) begin
+      @(posedge core_clk);
+      if (near_trainings > trainings + 1)
+        return;
+      if (cycle - start > limit) begin
+        fail($sformatf("near end sent no MASK marker in %0d cycles (%s)", limit, what));
+        finish_run();
+      end
+    end
+    sent = 1;
+  endtask
+
+  // the payload register loads 6 edges after the PHY samples the flit's last bit, and the controller
+  // samples it one edge later
+  localparam int RX_LATENCY_BYPASS = CHECK_DELAY + 1;
+
+  // Lane 7 with its status low and its words 20 cycles behind lanes 0 to 6, which lie within 3 cycles
+  // of each other. Lane 7 can never be in use, so the delays, the bypass, the receive latency, the ack
+  // bound and the round trip all follow lanes 0 to 6.
+  task automatic unusable_lane();
+    int lane_skews [8] = '{0, 1, 2, 3, 0, 1, 2, 23};
+    logic [31:0] data;
+    for (int l = 0; l < LANES; l++)
+      up.skew[l] = lane_skews[l];
+    phy_rx_lane_ok[7] = 0;
+    start_up();
+    wait_link(6000, "lane 7 status low and 20 cycles late");
+    far_init_expected = 0;
+    if (near_mask != 8'h7F)
+      fail($sformatf("near end advertised %02h with lane 7 status low, expected 7f", near_mask));
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 0);
+    apb_read(REG_LANE_DELAY, data);
+    if (data[8:0] !== 9'h003)
+      fail($sformatf("LANE_DELAY reads %03h with lanes 0 to 6 within 3 cycles of each other and lane 7 status low, expected 003 on the flop bypass",
+                     data[8:0]));
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    latency_clear();
+    latency_on = 1;
+    wait_cycles(1000);
+    latency_on = 0;
+    if (rx_latency_min != RX_LATENCY_BYPASS || rx_latency_max != RX_LATENCY_BYPASS)
+      fail($sformatf("receive latency %0d to %0d cycles on lanes 0f with lane 7 status low, expected %0d on the flop bypass",
+                     rx_latency_min, rx_latency_max, RX_LATENCY_BYPASS));
+    else
+      note($sformatf("receive latency %0d cycles on lanes 0f with lane 7 status low", rx_latency_max));
+    ack_jump_in_replay(0, "lane 7 status low, timer replay");
+    ack_jump_in_replay(1, "lane 7 status low, nak replay");
+    drain();
+  endtask
+
+  // One lane far out of step with the other seven, every lane healthy. Only that lane lies more than
+  // MAX_DELAY cycles from the rest, so it alone is dropped and the link runs at half width.
+  task automatic lone_lane(int lane, int late, string what);
+    logic [7:0] good;
+    logic [31:0] data;
+    int trainings;
+    bit sent;
+    good = ~(8'd1 << lane);
+    for (int l = 0; l < LANES; l++)
+      up.skew[l] = late < 0 ? -late : 0;
+    up.skew[lane] = late < 0 ? 0 : late;
+    trainings = near_trainings;
+    retrain_both();
+    wait_near_mask(trainings, 4000, what, sent);
+    if (!sent) begin
+      fail($sformatf("%s: near end restarted at the end of CHECK with fewer than four lanes in G, where only lane %0d lies more than %0d cycles from the others",
+                     what, lane, MAX_DELAY));
+      finish_run();
+      return;
+    end
+    if (near_mask != good) begin
+      fail($sformatf("%s: near end advertised %02h, expected %02h, because lane %0d alone lies more than %0d cycles from the others",
+                     what, near_mask, good, lane, MAX_DELAY));
+      finish_run();
+      return;
+    end
+    wait_retrain(4000, what);
+    expect_lanes(lowest_four(good), 1);
+    check_status(lowest_four(good), 1, 0);
+    apb_read(REG_LANE_DELAY, data);
+    if (data[8:0] !== 9'h000)
+      fail($sformatf("%s: LANE_DELAY reads %03h, expected 000 on the flop bypass from the seven aligned lanes", what,
+                     data[8:0]));
+  endtask
+
+  // far markers at the pins, by the edge that samples their last bit: every marker on each lane, the
+  // latest with count 1, and the latest first filler word that follows no marker
+  bit watch_on = 0;
+  longint lane_markers [LANES][$];
+  longint count_one_pins [LANES];
+  longint filler_start_pins [LANES];
+  logic [63:0] watch_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [127:0] window;
+    for (int l = 0; l < LANES && watch_on; l++) begin
+      window = {phy_rx_data[64*l +: 64], watch_previous[l]};
+      if (phy_rx_data[64*l +: 64] == FIRST_FILLER && watch_previous[l][31:0] != MARKER_SYNC)
+        filler_start_pins[l] = cycle;
+      watch_previous[l] = phy_rx_data[64*l +: 64];
+      for (int o = 0; o < 64; o++)
+        if (window[95 - o -: 32] == MARKER_SYNC) begin
+          lane_markers[l].push_back(cycle);
+          if (window[103 - o -: 8] == 8'd1)
+            count_one_pins[l] = cycle;
+          break;
+        end
+    end
+  end
+
+  // A lane locks on the second far marker that reaches its search after the restart's clear, and the
+  // clear meets markers sampled CLEAR_PINS edges or more after the restart. Markers come every period
+  // on a clean lane, so the lock is known once the first of them is. The near end enters CHECK
+  // MARKER_IN_EDGES edges after the PHY samples the marker that locks its last candidate lane.
+  localparam int CLEAR_PINS = 2;
+
+  task automatic wait_locks(logic [7:0] lanes, longint from, output longint locked_at);
+    longint start;
+    longint first;
+    bit known;
+    start = cycle;
+    known = 0;
+    while (!known) begin
+      @(posedge core_clk);
+      known = 1;
+      locked_at = -1;
+      for (int l = 0; l < LANES; l++)
+        if (lanes[l]) begin
+          first = -1;
+          foreach (lane_markers[l][i])
+            if (lane_markers[l][i] >= from && first < 0)
+              first = lane_markers[l][i];
+          if (first < 0)
+            known = 0;
+          else if (first + MARKER_PERIOD > locked_at)
+            locked_at = first + MARKER_PERIOD;
+        end
+      if (cycle - start > 1000) begin
+        fail($sformatf("no far marker on lanes %02h from edge %0d", lanes, from));
+        finish_run();
+        return;
+      end
+    end
+  endtask
+
+  // the entry to CHECK lies in the marker period before the first near CHECK marker was decided
+  task automatic check_entry_placed(longint entry, string what);
+    if (near_check_pins < 0 || entry > near_check_pins - MARKER_OUT_EDGES
+        || entry <= near_check_pins - MARKER_OUT_EDGES - MARKER_PERIOD)
+      fail($sformatf("%s: bench placed the near entry to CHECK at %0d, but the first near CHECK marker reached the pins at %0d",
+                     what, entry, near_check_pins));
+  endtask
+
+  // The far end restarts on a fault of its own while this end is in CHECK, keeping its filler and its
+  // marker slots, so that its first marker with count 1 reaches lanes 0 to 6 before G is sampled and
+  // lane 7, 44 cycles later, after it. Lane 7 is dark until lanes 0 to 6 have locked, so that it locks
+  // last and G is sampled just after one of its markers. Every lane is healthy, so G must hold all eight.
+  task automatic restart_across_sample();
+    string what;
+    longint locked_at;
+    longint entry;
+    longint sample;
+    longint send;
+    int trainings;
+    bit sent;
+    what = "far end restart in this end's CHECK";
+    trainings = near_trainings;
+    up.stuck_mask[7] = '1;
+    up.stuck_value[7] = '0;
+    request_retrain();
+    wait_near_restart(near_restarts, what);
+    wait_locks(8'h7F, near_restart + CLEAR_PINS, locked_at);
+    while (cycle < locked_at)
+      @(posedge core_clk);
+    up.stuck_mask[7] = '0;
+    wait_locks(8'h80, cycle, locked_at);
+    entry = locked_at + MARKER_IN_EDGES;
+    sample = entry + CHECK_CYCLES - 1;
+
+    // the far marker whose lane 7 copy arrives CHECK_CYCLES after the locking one is the first of the
+    // far end's new training
+    send = locked_at + CHECK_CYCLES - flight_up(7);
+    while (cycle < send - MARKER_PERIOD / 2)
+      @(posedge core_clk);
+    far.restart_request = 1;
+    wait_near_mask(trainings, 4000, what, sent);
+    check_entry_placed(entry, what);
+    note($sformatf("%s: far marker with count 1 at the pins on lane 0 at %0d and on lane 7 at %0d, G sampled at %0d",
+                   what, count_one_pins[0], count_one_pins[7], sample));
+    if (!sent || near_mask != 8'hFF)
+      fail($sformatf("%s: near end advertised %02h, expected ff: every lane is healthy, and the far end's first marker with count 1 reached lane 0 at %0d and lane 7 at %0d, with G sampled at %0d",
+                     what, sent ? near_mask : 8'h00, count_one_pins[0], count_one_pins[7], sample));
+    wait_retrain(8000, what);
+    expect_lanes(8'hFF, 0);
+  endtask
+
+  // After this end's core reset in the far end's MASK, the far end restarts as this end enters
+  // CHECK. Its filler restarts with the training, so the first training word after the restart is a
+  // marker with count 1 or the first filler word, and with lane 7 40 cycles late that word reaches
+  // lanes 0 to 6 before CHECK and lane 7 after it. Every lane is healthy, so G must hold all eight.
+  task automatic filler_restart_across_check();
+    string what;
+    longint locked_at;
+    longint entry;
+    longint restart;
+    int trainings;
+    bit sent;
+    what = "far end filler restart as this end enters CHECK";
+    up.skew[7] = 40;
+    retrain_both();
+    wait_retrain(6000, "lane 7 40 cycles late");
+    expect_lanes(8'hFF, 0);
+    far.filler_restart = 1;
+    far.retrain_request = 1;
+    while (far.phase != PHASE_MASK)
+      @(posedge core_clk);
+    far_init_expected = 1;
+    trainings = near_trainings;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(12);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_near_restart(near_restarts, what);
+    wait_locks(8'hFF, near_restart + CLEAR_PINS, locked_at);
+    entry = locked_at + MARKER_IN_EDGES;
+    restart = entry - 20 - flight_up(0);
+    while (cycle < restart)
+      @(posedge core_clk);
+    far.restart_request = 1;
+    wait_near_mask(trainings, 4000, what, sent);
+    check_entry_placed(entry, what);
+    note($sformatf("%s: restarted filler at the pins on lane 0 at %0d and on lane 7 at %0d, CHECK entered at %0d",
+                   what, filler_start_pins[0], filler_start_pins[7], entry));
+    if (!sent || near_mask != 8'hFF)
+      fail($sformatf("%s: near end advertised %02h, expected ff: every lane is healthy, and the far end's filler restarted with its training, reaching lane 0 at %0d and lane 7 at %0d, with CHECK entered at %0d",
+                     what, sent ? near_mask : 8'h00, filler_start_pins[0], filler_start_pins[7], entry));
+    wait_link(8000, what);
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    far.filler_restart = 0;
+  endtask
+
+  // This end's core reset early in the far end's CHECK. Its lanes carry nothing until its training
+  // starts again, and the far end's lane test skips those words and then takes the first training
+  // word, which must be a marker with count 1 or the first filler word, since the filler restarts at
+  // a restart without a marker.
+  task automatic core_reset_in_far_check();
+    string what;
+    logic [7:0] failing;
+    what = "this end's core reset in the far end's CHECK";
+    up.skew[7] = 0;
+    retrain_both();
+    wait_retrain(6000, "every lane aligned");
+    expect_lanes(8'hFF, 0);
+    far.test_follows_restart = 1;
+    far.retrain_request = 1;
+    while (far.phase != PHASE_CHECK)
+      @(posedge core_clk);
+    wait_cycles(100);
+    far_init_expected = 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(12);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    while (far.phase == PHASE_CHECK)
+      @(posedge core_clk);
+    failing = far.test_error;
+    if (far.good_mask != 8'hFF || failing != 8'h00) begin
+      fail($sformatf("%s: far end's lane test failed on lanes %02h (G %02h), on lane %0d at %016h, a word after the restart that is neither a marker nor the first filler word nor a filler word that follows them",
+                     what, failing, far.good_mask, lowest_set_lane(failing), far.test_error_word[lowest_set_lane(failing)]));
+      finish_run();
+      return;
+    end
+    wait_link(8000, what);
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    far.test_follows_restart = 0;
+  endtask
+
+  // a restart of either end while the other is in CHECK
+  task automatic run_far_restart();
+    watch_on = 1;
+    up.skew[7] = 44;
+    start_up();
+    wait_link(6000, "first training, lane 7 44 cycles late");
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    restart_across_sample();
+    filler_restart_across_check();
+    core_reset_in_far_check();
+  endtask
+
+  // lane delays taken only from lanes that can be in use
+  task automatic run_late_lane();
+    logic [31:0] data;
+    unusable_lane();
+    phy_rx_lane_ok[7] = 1;
+    lone_lane(0, 58, "lane 0 58 cycles late");
+    lone_lane(0, 49, "lane 0 49 cycles late");
+    lone_lane(0, 60, "lane 0 60 cycles late");
+    lone_lane(5, 54, "lane 5 54 cycles late");
+    lone_lane(0, -49, "lane 0 49 cycles early");
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail("IRQ_STATUS shows a give-up with every lane healthy");
+  endtask
+
   // the bench's own CRC and filler against the vectors of the specification
   initial begin
     logic [479:0] message;
@@ -3771,6 +4118,8 @@ module mll_tb;
       "done_ack": run_done_ack();
       "lane_drop": run_lane_drop();
       "replay_level": run_replay_level();
+      "late_lane": run_late_lane();
+      "far_restart": run_far_restart();
       "port_ready": run_port_ready();
       "replay_timer": run_replay_timer();
       "nak_training": run_nak_training();

@@ -67,7 +67,9 @@ module mll_lane_pair
     end
   end
 
-  // training filler, shared by both lanes
+  // Training filler, shared by both lanes. It starts again after flit mode and after a marker, and stays
+  // at its start while both lanes are off, so that a lane comes up on filler word 1. A restart from a
+  // training state keeps it running, so that a far end's lane test holds across that restart.
   mll_prbs31 u_filler (
     .state(filler_q),
     .word(filler_word),
@@ -77,7 +79,7 @@ module mll_lane_pair
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       filler_q <= '1;
-    end else if (!tx_train_q || tx_marker_q) begin
+    end else if (!tx_train_q || tx_marker_q || (seq_lane_enable == '0)) begin
       filler_q <= '1;
     end else begin
       filler_q <= filler_next;

@@ -7,6 +7,7 @@ module mll_lane_timing
   input  logic                 core_rst_n,
   input  logic                 clear,
   input  logic                 measure,
+  input  logic                 hold,
   input  logic [LANES-1:0]     measured_lanes,
   input  logic [LANES-1:0]     listen,
   input  logic [LANES-1:0]     marker_seen,
@@ -26,42 +27,48 @@ module mll_lane_timing
   localparam int MAX_DESKEW = 48;
   localparam int KEPT_BITS = $clog2(MARKERS_KEPT);
 
-  // a valid flag and a value offset by 64, so that plain unsigned compares order them
-  typedef struct packed {
-    logic       valid;
-    logic [6:0] value;
-  } arrival_t;
-
-  function automatic arrival_t later(arrival_t a, arrival_t b);
-    if (!a.valid || (b.valid && (b.value > a.value))) begin
-      return b;
+  function automatic logic [3:0] lane_count(logic [LANES-1:0] lanes);
+    logic [3:0] count;
+    count = '0;
+    for (int n = 0; n < LANES; n++) begin
+      count = count + 4'(lanes[n]);
     end
-    return a;
+    return count;
   endfunction
 
-  function automatic arrival_t earlier(arrival_t a, arrival_t b);
-    if (!a.valid || (b.valid && (b.value < a.value))) begin
-      return b;
+  // pairwise, so that the compares stay three deep
+  function automatic logic [5:0] largest(logic [LANES-1:0][5:0] values);
+    logic [3:0][5:0] four;
+    logic [1:0][5:0] two;
+    for (int i = 0; i < 4; i++) begin
+      four[i] = (values[2 * i] > values[2 * i + 1]) ? values[2 * i] : values[2 * i + 1];
     end
-    return a;
+    for (int i = 0; i < 2; i++) begin
+      two[i] = (four[2 * i] > four[2 * i + 1]) ? four[2 * i] : four[2 * i + 1];
+    end
+    return (two[0] > two[1]) ? two[0] : two[1];
   endfunction
 
   logic [13:0]            cycle_count;
+  logic [LANES-1:0][13:0] arrival_next;
   logic [LANES-1:0][13:0] arrival_q;
   logic [LANES-1:0]       arrival_valid_q;
-  logic [LANES-1:0]       reference_lane;
-  logic [13:0]            reference_next;
+  logic [LANES-1:0]       moved;
+  logic [5:0]             settle_q;
+  logic [3:0]             step_q;
+  logic [3:0]             reference_step;
+  logic [3:0]             window_step;
+  logic [2:0]             probe;
   logic [13:0]            reference_q;
+  logic                   reference_valid_q;
   logic [LANES-1:0][13:0] difference;
-  arrival_t [LANES-1:0]   relative_q;
-  arrival_t [3:0]         latest4_q;
-  arrival_t [3:0]         earliest4_q;
-  arrival_t [1:0]         latest2_q;
-  arrival_t [1:0]         earliest2_q;
-  arrival_t               latest_q;
-  arrival_t               earliest_q;
-  logic [LANES-1:0][6:0]  lane_delay;
-  logic [6:0]             spread;
+  logic [LANES-1:0]       in_window;
+  logic [LANES-1:0]       window_q;
+  logic [3:0]             window_count;
+  logic                   window_better;
+  logic [3:0]             best_count_q;
+  logic [2:0]             best_lane_q;
+  logic [2:0]             anchor_q;
   logic [LANES-1:0][5:0]  delay_q;
   logic [LANES-1:0]       delay_ok_q;
   logic                   deskew_q;
@@ -89,10 +96,16 @@ module mll_lane_timing
   end
 
   // marker arrival, less 64 cycles per marker count, so every lane of one far marker lands on one value
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      arrival_next[n] = {cycle_count[13:6] - marker_info[32 * n +: 8], cycle_count[5:0]};
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int n = 0; n < LANES; n++) begin
       if (marker_seen[n]) begin
-        arrival_q[n] <= {cycle_count[13:6] - marker_info[32 * n +: 8], cycle_count[5:0]};
+        arrival_q[n] <= arrival_next[n];
       end
     end
   end
@@ -105,91 +118,101 @@ module mll_lane_timing
     end
   end
 
-  // offset of every lane from the lowest measured lane, which stays put while the listened lane moves
+  // A far restart starts the count at 1 again, which moves a lane's arrival by a multiple of 64 when the
+  // first marker of the new training reaches it, one lane after another. Results are kept until no
+  // measured lane has moved for 64 cycles, so that every lane is compared within one far training.
   always_comb begin
-    reference_lane = '0;
-    for (int n = LANES - 1; n >= 0; n--) begin
-      if (measured_lanes[n]) begin
-        reference_lane = '0;
-        reference_lane[n] = 1'b1;
-      end
-    end
-    reference_next = '0;
     for (int n = 0; n < LANES; n++) begin
-      reference_next = reference_next | ({14{reference_lane[n]}} & arrival_q[n]);
+      moved[n] = marker_seen[n] && arrival_valid_q[n] && measured_lanes[n] && (arrival_next[n][5:0] == arrival_q[n][5:0]) && (arrival_next[n][13:6] != arrival_q[n][13:6]);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    reference_q <= reference_next;
+    if (!core_rst_n || clear) begin
+      settle_q <= '0;
+    end else if (moved != '0) begin
+      settle_q <= '1;
+    end else if (settle_q != '0) begin
+      settle_q <= settle_q - 6'd1;
+    end
+  end
+
+  // Each lane in turn is taken as the latest of a window of 48 cycles, and the window with the most
+  // measured lanes wins, the lowest lane on a tie. Steps 0 to 7 count the windows and steps 8 to 15
+  // measure every lane against the winner, one register stage and two behind the step.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      step_q <= '0;
+    end else begin
+      step_q <= step_q + 4'd1;
+    end
+  end
+
+  assign probe = step_q[3] ? anchor_q : step_q[2:0];
+  assign reference_step = step_q - 4'd1;
+  assign window_step = step_q - 4'd2;
+
+  always_ff @(posedge core_clk) begin
+    reference_q <= arrival_q[probe];
+    reference_valid_q <= measured_lanes[probe] && arrival_valid_q[probe];
   end
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      difference[n] = arrival_q[n] - reference_q;
+      difference[n] = reference_q - arrival_q[n];
+      in_window[n] = reference_valid_q && measured_lanes[n] && arrival_valid_q[n] && (difference[n][13:6] == '0) && (difference[n][5:0] <= 6'(MAX_DESKEW));
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    window_q <= in_window;
+  end
+
+  assign window_count = lane_count(window_q);
+  assign window_better = (window_step[2:0] == 3'd0) || (window_count > best_count_q);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      relative_q <= '0;
-    end else begin
-      for (int n = 0; n < LANES; n++) begin
-        relative_q[n].valid <= measured_lanes[n] && arrival_valid_q[n] && ((difference[n][13:6] == '0) || (difference[n][13:6] == '1));
-        relative_q[n].value <= {!difference[n][6], difference[n][5:0]};
+      best_count_q <= '0;
+      best_lane_q <= '0;
+      anchor_q <= '0;
+    end else if (!window_step[3]) begin
+      if (window_better) begin
+        best_count_q <= window_count;
+        best_lane_q <= window_step[2:0];
+      end
+      if (window_step[2:0] == 3'd7) begin
+        anchor_q <= window_better ? 3'd7 : best_lane_q;
       end
     end
   end
 
-  // latest and earliest lane, three register stages
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      latest4_q <= '0;
-      earliest4_q <= '0;
-      latest2_q <= '0;
-      earliest2_q <= '0;
-      latest_q <= '0;
-      earliest_q <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        latest4_q[i] <= later(relative_q[2 * i], relative_q[2 * i + 1]);
-        earliest4_q[i] <= earlier(relative_q[2 * i], relative_q[2 * i + 1]);
-      end
-      for (int i = 0; i < 2; i++) begin
-        latest2_q[i] <= later(latest4_q[2 * i], latest4_q[2 * i + 1]);
-        earliest2_q[i] <= earlier(earliest4_q[2 * i], earliest4_q[2 * i + 1]);
-      end
-      latest_q <= later(latest2_q[0], latest2_q[1]);
-      earliest_q <= earlier(earliest2_q[0], earliest2_q[1]);
-    end
-  end
-
-  // lane delays, and the path choice
-  always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      lane_delay[n] = latest_q.value - relative_q[n].value;
-    end
-  end
-
-  assign spread = latest_q.value - earliest_q.value;
-
+  // Lane delays against the winner, and the path choice. They are held from the end of CHECK, so that the
+  // lane listened to stays the latest lane of the delays in use.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       delay_q <= '0;
       delay_ok_q <= '0;
       deskew_q <= 1'b0;
-      delay_max_q <= '0;
       latest_lane_q <= '0;
+    end else if (reference_step[3] && (settle_q == '0) && !hold) begin
+      deskew_q <= 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        delay_ok_q[n] <= in_window[n];
+        delay_q[n] <= in_window[n] ? difference[n][5:0] : 6'd0;
+        latest_lane_q[n] <= in_window[n] && (difference[n][5:0] == 6'd0);
+        if (in_window[n] && (difference[n][5:0] >= 6'(BYPASS_DEPTH))) begin
+          deskew_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      delay_max_q <= '0;
     end else begin
-      for (int n = 0; n < LANES; n++) begin
-        delay_ok_q[n] <= relative_q[n].valid && latest_q.valid && (lane_delay[n] <= 7'(MAX_DESKEW));
-        delay_q[n] <= (lane_delay[n] <= 7'(MAX_DESKEW)) ? lane_delay[n][5:0] : 6'd0;
-      end
-      deskew_q <= latest_q.valid && earliest_q.valid && (spread >= 7'(BYPASS_DEPTH));
-      delay_max_q <= !latest_q.valid ? 6'd0 : (spread > 7'd63) ? 6'd63 : spread[5:0];
-      for (int n = 0; n < LANES; n++) begin
-        latest_lane_q[n] <= relative_q[n].valid && latest_q.valid && (relative_q[n].value == latest_q.value);
-      end
+      delay_max_q <= largest(delay_q);
     end
   end
 

@@ -27,6 +27,7 @@ module mll_sequencer
 
   output logic                 timing_clear,
   output logic                 timing_measure,
+  output logic                 timing_hold,
   output logic [LANES-1:0]     timing_lanes,
   output logic [LANES-1:0]     listen,
   input  logic                 far_seen,
@@ -614,12 +615,14 @@ module mll_sequencer
       align_clear_q <= restart;
       test_clear_q <= (state == ALIGN) && (state_next == CHECK);
       test_enable_q <= (state_next == CHECK);
-      if ((state == CHECK) && (state_next == MASK)) begin
+      // delays and G come from one measurement
+      if ((state == CHECK) && check_sample) begin
         rx_delay_q <= measured_delay;
         rx_deskew_q <= measured_deskew;
         delay_max_q <= measured_max;
       end
-      timing_lanes_q <= locked_candidate;
+      // only lanes that can be in use set the delays
+      timing_lanes_q <= locked_candidate & lane_ok & ~test_error;
       listen_q <= lowest_one((listen_latest != '0) ? listen_latest : listen_mask);
       rx_armed_q <= (state_next == DONE) || (state_next == ACTIVE);
     end
@@ -698,6 +701,7 @@ module mll_sequencer
   assign rx_deskew = rx_deskew_q;
   assign timing_clear = align_clear_q;
   assign timing_measure = (state == CHECK) || (state == MASK) || (state == SELECT) || (state == DONE);
+  assign timing_hold = (state == MASK) || (state == SELECT) || (state == DONE) || (state == ACTIVE);
   assign timing_lanes = timing_lanes_q;
   assign listen = listen_q;
   assign lane_set = lane_set_q;

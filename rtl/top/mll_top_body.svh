@@ -80,6 +80,7 @@
 
   logic                  timing_clear;
   logic                  timing_measure;
+  logic                  timing_hold;
   logic [LANES-1:0]      timing_lanes;
   logic [LANES-1:0]      listen;
   logic                  far_seen;
@@ -335,6 +336,7 @@
     .core_rst_n(core_rst_q_n),
     .clear(timing_clear),
     .measure(timing_measure),
+    .hold(timing_hold),
     .measured_lanes(timing_lanes),
     .listen(listen),
     .marker_seen(seq_marker_seen),
@@ -375,6 +377,7 @@
     .rx_deskew(seq_use_deskew),
     .timing_clear(timing_clear),
     .timing_measure(timing_measure),
+    .timing_hold(timing_hold),
     .timing_lanes(timing_lanes),
     .listen(listen),
     .far_seen(far_seen),
