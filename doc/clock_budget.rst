@@ -150,11 +150,13 @@ registers store the true value and keep one. The clock tree stage swaps the 130 
 slice to ``SDFHx4_ASAP7_75t_SL``, whose output stage is the strongest, because the flow bars scan flops from
 sizing in repair.
 
-The top's PHY port buffers are the budget's SLVT cells: all 1,040 (520 outputs and 520 inputs) are
+The top's PHY output buffers are the budget's SLVT cells: the 520 on ``phy_tx_data`` and ``phy_lane_enable`` are
 ``BUFx6f_ASAP7_75t_SL`` (``phy_port_buffer_cell`` in the top's settings), held against repair. Until commit
 2437efa they were the ``BUFx3`` SLVT cells that ``buffer_ports`` inserts, which repair sized down where they had
 slack: in signoff-clean-6 the binding buffer ``output1514`` was a ``BUFx2_ASAP7_75t_L`` at 31.7 ps, and the top's
-own setup +4.1 ps (runs/top-tree-1.rst). The top's binding path in its own sign-off, at SS in ``func``:
+own setup +4.1 ps (runs/top-tree-1.rst). The 520 PHY inputs take the plain port buffer, ``BUFx2_ASAP7_75t_L``
+(``port_buffer_cell``), also held, because they keep about 270 ps of setup slack at SS and need hold delay in scan
+shift. The top's binding path in its own sign-off, at SS in ``func``:
 
 ==================================  ========================  ========================  ========================
 Item (ps)                           signoff-clean-3           signoff-clean-6           release-mll_top-1

@@ -318,11 +318,13 @@ Each clock domain has its own active-low reset, synchronised inside on assertion
 =================  =====================================================================================
 Reset              Effect alone
 =================  =====================================================================================
-``core_rst_n``     Must stay low for at least 8 ``core_clk`` cycles. The core logic is reset at the third
-                   rising edge after the pin is sampled low, and leaves reset at the third edge after it is
-                   sampled high. The link is initialised again at both ends, and ``ctrl_link_up`` stays low
-                   until a training completes. Configuration is kept in the APB domain and reloaded without
-                   an APB write. Status and counters return to 0. APB-domain registers answer throughout.
+``core_rst_n``     Must stay low for at least three ``apb_pclk`` periods (30 ``core_clk`` cycles at the rated
+                   clocks), so that the APB side's two-flop synchroniser on ``apb_pclk`` always sees it
+                   (specification, Core reset). The core logic is reset at the third rising edge after the pin
+                   is sampled low, and leaves reset at the third edge after it is sampled high. The link is
+                   initialised again at both ends, and ``ctrl_link_up`` stays low until a training completes.
+                   Configuration is kept in the APB domain and reloaded without an APB write. Status and
+                   counters return to 0. APB-domain registers answer throughout.
 ``apb_preset_n``   The APB logic is reset from the second rising ``apb_pclk`` edge after the pin is sampled
                    low until the second edge after it is sampled high, with ``apb_pready`` low. The link keeps
                    running. Configuration returns to its reset values, which the reload loop carries into the

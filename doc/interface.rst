@@ -21,16 +21,23 @@ Name                  Dir    Width  Clock        Description
 ``ctrl_rx_valid``     out    1      core_clk     ``ctrl_rx_payload`` holds a payload for this cycle only, no ready
                                                  (register)
 ``ctrl_rx_payload``   out    448    core_clk     received payload, defined only with ``ctrl_rx_valid``
-``ctrl_link_up``      out    1      core_clk     the link is up (register). Stays high through a retrain, and
-                                                 falls when the end gives up or a restart goes to IDLE
+``ctrl_link_up``      out    1      core_clk     the link is up (register). It loads at the edge after
+                                                 completion, so the controller first samples it high 6 edges
+                                                 after the PHY samples the last bit of the far end's ACTIVE
+                                                 marker on the latest lane of the set when the end is already
+                                                 in ACTIVE on the flop bypass, 7 when it is still in DONE, and
+                                                 8 through the deskew buffer. Stays high through a retrain,
+                                                 and falls when the end gives up or a restart goes to IDLE
 ``phy_rx_data``       in     512    core_clk     lane n on bits 64n+63 to 64n, bit 0 of a lane word earliest
 ``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
-                                                 lanes whose ``phy_lane_enable`` is high. A lane outside the
-                                                 lane set carries zeros from the cycle after the ACTIVE
-                                                 marker until the next training starts. No marker leaves
-                                                 while the end is in IDLE or FAILED; after a restart from
-                                                 either, the lanes come up on filler word 1 and the
-                                                 first marker has count 1
+                                                 lanes whose ``phy_lane_enable`` is high. The enables narrow
+                                                 to the lane set at the entry to ACTIVE, so at half width this
+                                                 end's ACTIVE marker leaves on the four lanes of the set alone.
+                                                 A lane outside the lane set carries zeros from the cycle
+                                                 after the ACTIVE marker until the next training starts. No
+                                                 marker leaves while the end is in IDLE or FAILED; after a
+                                                 restart from either, the lanes come up on filler word 1 and
+                                                 the first marker has count 1
 ``phy_rx_lane_ok``    in     8      core_clk     PHY lane status, quasi-static
 ``phy_lane_enable``   out    8      core_clk     lane enable to the PHY (register)
 ``apb_pclk``          in     1      clock        APB clock, 100 MHz, asynchronous to ``core_clk``
@@ -178,7 +185,8 @@ Registers are 32 bits at 12-bit byte addresses. Bits not listed read as 0 and ig
 every core-domain register read 0. Registers in the APB domain answer with no wait state. Core-domain registers are
 read through a four-phase level handshake with two-flop synchronisers each way. An access takes about 5
 ``apb_pclk`` cycles from its setup phase and ends within 8, with a value that the register held at one core edge
-during the access. An unmapped address ends at once with ``apb_pslverr``.
+during the access. An address that is not a multiple of 4 is unmapped, and an unmapped address ends at once with
+``apb_pslverr``.
 
 =======  ================  ======  ======  ===========  =====================================================
 Address  Name              Access  Domain  Reset        Fields
@@ -186,9 +194,13 @@ Address  Name              Access  Domain  Reset        Fields
 0x000    ``ID``            RO      APB     0x4D4C4C01   [31:0] identification
 0x004    ``CTRL``          RW      APB     0x00000001   [0] link_enable, [1] irq_enable
 0x008    ``LANE_DISABLE``  RW      APB     0x00000000   [7:0] lanes never used
-0x00C    ``REPLAY_TIMER``  RW      APB     0x00000040   [15:0] margin in cycles added to the measured round trip
+0x00C    ``REPLAY_TIMER``  RW      APB     0x00000040   [15:0] margin in cycles added to the measured round trip.
+                                                        The least value that replays no good flit is derived
+                                                        in the specification, Replay timer and failures
 0x010    ``CREDIT_INIT``   RW      APB     0x00000040   [6:0] credits granted at initialisation. A write with
-                                                        bit 7 set stores 127
+                                                        bit 7 set stores 127. 0 grants nothing, so the far end
+                                                        sends no payload until an initialisation with a larger
+                                                        value
 0x014    ``RETRAIN``       WO      APB     0x00000000   [0] write 1 to request a retrain, reads 0
 0x018    ``IRQ_STATUS``    RW1C    APB     0x00000000   [0] link failed, set on the rise of the give-up state,
                                                         at fallback level 3 or after four failed trainings
@@ -197,8 +209,11 @@ Address  Name              Access  Domain  Reset        Fields
                                                         [15:8] active lanes, [23:16] far good mask,
                                                         [25:24] fallback level
 0x104    ``CRC_ERRORS``    RO      core    0x00000000   [15:0] flits that failed the CRC check, saturating
-0x108    ``REPLAYS``       RO      core    0x00000000   [15:0] replay starts, saturating
-0x10C    ``RETRAINS``      RO      core    0x00000000   [15:0] trainings started after the first, saturating
+0x108    ``REPLAYS``       RO      core    0x00000000   [15:0] replays started by a nak or the timer,
+                                                        saturating. The replay after a retrain is not counted
+0x10C    ``RETRAINS``      RO      core    0x00000000   [15:0] trainings started after the first, saturating. A
+                                                        restart into IDLE starts no training and is not
+                                                        counted
 0x110    ``ROUND_TRIP``    RO      core    0x00000000   [13:0] round trip of the last training in cycles
 0x114    ``LANE_DELAY``    RO      core    0x00000000   [5:0] largest lane delay, [8] deskew in use
 =======  ================  ======  ======  ===========  =====================================================
@@ -234,10 +249,10 @@ Address  Name              Access  Domain  Reset        Fields
                                                         128 stores 128
 =======  ================  ======  ======  ===========  =====================================================
 
-``ROUND_TRIP`` keeps its 14 bits and reads samples of up to 511 cycles, since the derivative keeps the send times
-of eight markers. The ports of ``mll_flit_rt`` are those of ``mll_flit``, and it clamps ``seq_credit_init`` to 128
-instead of 127. Its ``ctrl_tx_ready`` follows the derivative's rules, a credit room of 1 to 128 and fewer than 128
-flits outstanding.
+``ROUND_TRIP`` keeps its 14 bits and reads samples of up to 512 cycles, since the derivative keeps the send times of
+eight markers, where the base's four stop at 256. The ports of ``mll_flit_rt`` are those of ``mll_flit``, and it
+clamps ``seq_credit_init`` to 128 instead of 127. Its ``ctrl_tx_ready`` follows the derivative's rules, a credit
+room of 1 to 128 and fewer than 128 flits outstanding.
 
 Controller port
 ---------------
@@ -416,8 +431,11 @@ core ports                      unaffected, the link runs on
 ==============================  ===============================================================================
 
 An access presented while the APB domain is in reset waits with ``apb_pready`` low and completes after the reset
-ends. An access that starts in the first ``apb_pclk`` cycle after the APB domain leaves reset completes normally:
-with no wait state on an APB-domain register, which reads its reset value, and through the handshake on a
-core-domain register. An access to a core-domain register that was in flight when the APB reset came is abandoned,
-and its late acknowledge has no effect on later accesses. After an APB reset the configuration registers hold their
-reset values, which the loop carries into the core.
+ends, normally on an APB-domain register and with ``apb_pslverr`` 1 and ``apb_prdata`` 0 on a core-domain register.
+The APB side's synchroniser of the core reset is itself reset with the APB domain, so it shows the core as running
+only from the second ``apb_pclk`` edge after the APB domain leaves reset. An access that starts in the first
+``apb_pclk`` cycle after the APB domain leaves reset completes with no wait state on an APB-domain register, which reads its reset value,
+and with ``apb_pslverr`` 1 and ``apb_prdata`` 0 on a core-domain register. A core-domain access that starts one
+cycle later runs the handshake. An access to a core-domain register that was in flight when the APB reset came is
+abandoned, and its late acknowledge has no effect on later accesses. After an APB reset the configuration registers
+hold their reset values, which the loop carries into the core.

@@ -217,10 +217,10 @@ stored payload, so a bit that flips in the SRAM reaches the far end as a CRC err
 The replay buffer is a single-port SRAM, so a cycle writes one entry or reads one, never both:
 
 * A new payload is written in the cycle it moves from R2 to R3.
-* A replay read is issued only while a replay is active and the link is active, not at the edge that decides a
-  replay, only while R2 holds no payload that is still to be written, only while the replay pointer differs from
-  ``next_seq``, and only at an edge at which R2 advances. Read data therefore waits for R2 at most until the next
-  edge at which R2 advances, and never through the wait in ACTIVE for this end's own ACTIVE marker.
+* A replay read is issued at every edge at which all of these hold: a replay is active, the link is active, the
+  edge does not decide a replay, R2 holds no payload that is still to be written, the replay pointer differs from
+  ``next_seq``, and R2 advances. Read data therefore waits for R2 at most until the next edge at which R2 advances,
+  and never through the wait in ACTIVE for this end's own ACTIVE marker.
 * The read data enters R2 at the next edge at which R2 advances, and the SRAM holds it until then.
 
 Because no new payload enters R2 from the decision of a replay until its last read, the only write a replay can
@@ -265,6 +265,43 @@ pulses ``seq_replay_fail``, clears the count and still runs, and the sequencer t
 returns the count to 0, or to 1 when a replay starts at the same edge. The replay that follows a retrain is not
 started by a nak or the timer, so it neither pulses ``seq_replay_start`` nor counts toward ``seq_replay_fail``.
 
+``REPLAY_TIMER`` must keep the timer from running out before the ack of a good flit returns. The timer restarts at
+every ack progress, so the bound is set by a flit sent while nothing is outstanding, whose timer starts as the flit
+enters R2, and by the first flit of a replay, whose timer starts at the decision. With F the two flights together on
+the latest lanes and a far end of this design, the loop from the timer's start to ack progress is:
+
+==============================================================  ==========  ==========
+Step (cycles)                                                   Full width  Half width
+==============================================================  ==========  ==========
+timer start to the PHY sampling the flit's last word, new flit  5           7
+the same, first flit of a replay                                7           12
+far end's turnaround on its bypass path                         11          13
+PHY pins sampling the ack-carrying flit to ack progress         6           6
+loop, replay                                                    24 + F      31 + F
+==============================================================  ==========  ==========
+
+At half width the replay's figure is reached when the decision falls between two edges at which R2 advances with a
+payload in R2 still to be written: the write takes the next such edge, the read the one after, and its data enters
+R2 at the third. At the far end a new ack number enters the header at the next R3 load, one or two edges later.
+
+The timer runs out at the edge T + 1 after its start, where T is its load value, and ack progress at that edge
+still holds it, so T must be at least the loop less 1. The least round-trip sample, with no wait at the far end, is
+16 + F: 4 cycles from this end's marker decision to its PHY pins, 5 from the far end's input register through its
+alignment, marker, far-marker and echo registers to the decision of the marker that echoes it, 4 to this end's
+PHY pins and 3 through this end's alignment, marker and far-marker registers to the sample. The flights cancel,
+because both figures are taken on the latest lanes, so ``REPLAY_TIMER`` must be at least 24 - 1 - 16 = 7 at full
+width and 14 at half width. Each end's deskew buffer adds 2 to the loop and nothing to the sample, since the
+markers are checked ahead of it, so 18 covers every case and the default of 64 keeps 46 in hand. A far end that
+echoes a marker sooner than this design gives a smaller sample and needs as much more.
+
+With a smaller value the timer runs out when the far end's marker slot lies close behind this end's, and it
+replays flits that the far end has already received, which the far end drops as duplicates. Such a replay counts as a
+start without ack progress, so a link that also loses two replays can reach the fourth start, retrain for replay
+failure and step its fallback level with every lane healthy.
+
+After a retrain the timer is held until the link is active, so neither the wait for this end's ACTIVE marker nor
+the wait for completion counts toward it.
+
 Receiver
 ~~~~~~~~
 
@@ -283,9 +320,11 @@ bad CRC, or type 2'b00 or 2'b11                    dropped, header ignored, nak 
 =================================================  ===========================================================
 
 A nak sets the nak bit in the next header sent and names ``expected`` - 1. It is sent in that one header only, and
-no further nak is sent until a payload is accepted. Ack, nak and credit fields are used only from flits with a good
-CRC and a legal type. Because the credit field is a running total, a lost flit loses no credit. The controller port
-has no backpressure, so a credit is granted again as soon as its payload is handed over.
+no further nak is sent until a payload is accepted. A retrain that does not initialise the link keeps the nak state,
+both the nak outstanding and a nak not yet sent. A nak owed at the restart goes out in the first header after the
+training, once. Ack, nak and credit fields are used only from flits with a
+good CRC and a legal type. Because the credit field is a running total, a lost flit loses no credit. The controller
+port has no backpressure, so a credit is granted again as soon as its payload is handed over.
 
 Credit rules
 ~~~~~~~~~~~~
@@ -320,11 +359,12 @@ total                                                                   14
 The remaining 50 cycles are the external part X: flight of the flit to the far end on its latest lane, the far end's
 turnaround from sampling the flit to its PHY sampling a flit that carries the ack, and flight back on the latest
 lane. Lane skew is counted within flight, because each figure is taken on the latest lane. A far end of this design
-turns around in 12 cycles on its bypass path (6 to check the flit, 6 from the header stage to its PHY pins), and in
-14 with its deskew buffer. The deskew buffer at the near end adds 2 cycles to the near-end part.
+turns around in 11 cycles on its bypass path, and in 13 with its deskew buffer. Its ack number moves 6 edges after
+its PHY pins sample the flit's last bit, its next header takes the new number as R3 loads one edge later, and R3
+reaches its PHY pins 4 edges after that. The deskew buffer at the near end adds 2 cycles to the near-end part.
 
 Full rate therefore holds while X is at most 50 cycles with the near end on its bypass path, or 48 with the near
-end on its deskew buffer. With a far end of this design on its bypass path, the two flights together may take 38
+end on its deskew buffer. With a far end of this design on its bypass path, the two flights together may take 39
 cycles. The far end's credit allowance must be at least 64 (``CREDIT_INIT`` default).
 
 Past the envelope the link stays correct and moves 64 flits per loop. With T the loop in cycles (14 or 16 plus
@@ -417,18 +457,21 @@ Round trip
 
 The sequencer keeps the send time of its last four markers and listens for far markers on one lane of the lanes in
 use, the latest lane when it is known, so that the round trip includes the skew. When a far marker arrives whose
-echo E is one of the last four markers sent, the sample is its arrival time less the send time of marker E. A
-sample counts only from CHECK to DONE, only when the far marker's phase is not ALIGN, and only when E is one more
-than the echo of the previous far marker, because a repeated or jumping echo comes from an end that has just
-locked and may be stale. The largest sample in the training is the round trip. It is 14 bits wide, includes up to
-63 cycles of the far end's wait for a marker slot, and shows in ``ROUND_TRIP``. The replay timer is loaded with it
-plus ``REPLAY_TIMER``, saturating at 65,535.
+echo E is one of the last four markers sent, the sample is its arrival time less the send time of marker E. A sample
+counts only from CHECK to DONE, only when the far marker's phase is not ALIGN, and only when E is one more than the
+echo of the previous far marker, because a repeated or jumping echo comes from an end that has just locked and may
+be stale. The largest sample in the training is the round trip. It is 14 bits wide, includes up to 63 cycles of the
+far end's wait for a marker slot, and shows in ``ROUND_TRIP``. At a restart the previous far marker's echo counts as
+0, so a first far marker with echo 1 gives a sample. That marker need not be the first that the far end sent after
+receiving marker 1, so its sample can hold a whole marker period more of the far end's wait. The replay timer is
+loaded with it plus ``REPLAY_TIMER``, saturating at 65,535.
 
 Sequencer states
 ~~~~~~~~~~~~~~~~
 
 Each end runs the same states and sends its phase in every marker. Candidate lanes are the lanes not set in
-``LANE_DISABLE`` when the training starts, and ``phy_lane_enable`` is high for them throughout the training. A
+``LANE_DISABLE`` when the training starts, and ``phy_lane_enable`` is high for them from the restart until the
+entry to ACTIVE, where the enables narrow to the lane set. A
 training starts (a restart) with a pulse on ``seq_align_clear``, the marker count back at 1 and the lane timing
 cleared. A restart while ``CTRL.link_enable`` is 0 goes to IDLE instead of ALIGN, and ``ctrl_link_up`` falls with
 it, because an end in IDLE sends nothing. A marker is decided in a marker slot only while the sequencer is in ALIGN
@@ -484,7 +527,9 @@ word 1 are skipped, and so is every word while the lane is unlocked. Since each 
 lane that either end sees as bad is dropped.
 
 At half width on lanes L0 < L1 < L2 < L3, the first cycle of a flit carries slot k (``flit[64k+63:64k]``) on lane
-Lk and the second cycle slot k + 4. ``phy_lane_enable`` is then high only for the four lanes in use.
+Lk and the second cycle slot k + 4. ``phy_lane_enable`` is high only for these four lanes from the entry to ACTIVE,
+so this end's ACTIVE marker already leaves on them alone. Nothing is lost, because the far end listens on a lane of
+the set from SELECT on and starts receiving on an ACTIVE marker on every lane of the set.
 
 Initialisation flag
 ~~~~~~~~~~~~~~~~~~~
@@ -755,8 +800,14 @@ every level enters and leaves reset on the same edge. If edge S is the first ris
 the flit partition with a synchronous reset, and the top gates both with the registered core reset. They are
 therefore low from edge S + 2, and no handshake takes place at edge S + 3, where the logic is reset, or later until
 the link is up again. If edge T is the first edge that samples ``core_rst_n`` high, the logic
-leaves reset at edge T + 3. ``core_rst_n`` must stay low for at least 8 core cycles, and ``core_clk`` must run
-throughout.
+leaves reset at edge T + 3. ``core_clk`` must run throughout.
+
+``core_rst_n`` must stay low for at least three ``apb_pclk`` periods, 30 ``core_clk`` cycles at the rated clocks.
+The APB side sees the core reset through a two-flop synchroniser on ``apb_pclk``, and a registered core reset of
+three periods holds at least one ``apb_pclk`` edge a whole period clear of both of its transitions, so the
+synchroniser always takes it. A shorter reset can fall between two of its edges (at 8 cycles, within one 10 ns
+period). A core-domain read in flight then ends without ``apb_pslverr``, with the core's value after the reset,
+which the Paonia-MLL interface, section Resets, excludes.
 
 ``scan_mode`` bypasses both synchronisers. Inside ``reset_sync`` the bypass is built from kit cells, an inverter
 and an AO22 (``INVx1``, ``AO22x1``), not written as a multiplexer. Synthesis turned the multiplexer into a form with
@@ -1228,8 +1279,22 @@ routing stands. Sizing down was tried as the router's power recovery on the plac
 Release 1.4 as built
 ~~~~~~~~~~~~~~~~~~~~
 
-In release 1.4's clean run (signoff-clean-11, runs/release-1.4.rst) the design takes 68.16 mW on the workload
-(113.43), the slice 8.45 mW (19.42), the flit partition 24.86 mW (25.06) and the top's own cells 9.52 mW (10.69).
+The power goal is at most 107.7 mW at the typical corner, 5% under release 1.3's 113.43 mW. Release 1.4 was
+measured on two workloads, on its final files, with release 1.3's figures in parentheses:
+
+==================================  ====================  ==========  =========  ===========  ==============  ======
+Workload                            Run                   Slice,      Flit       Top's own    Design          Goal
+                                                          each        partition  cells
+==================================  ====================  ==========  =========  ===========  ==============  ======
+``workload``                        signoff-clean-11      8.45 mW     24.86 mW   9.52 mW      68.16 mW,       met
+                                                          (19.42)     (25.06)    (10.69)      39.9% under
+``skew_deskew``, every lane on the  power-deskew-1        18.59 mW    26.07 mW   9.21 mW      109.62 mW,      missed
+deskew path                                                                                   3.4% under
+==================================  ====================  ==========  =========  ===========  ==============  ======
+
+The ``workload`` run never selects the deskew path, so the regfiles' clock gates stay closed. With every lane on
+the deskew path the regfiles are clocked again, and the design is 1.9 mW above the goal.
+
 The standard cells leak 1,203 uW at SS (2,032), and their area is 11,172.8 um2 (11,590.1): slice 1,432.5, flit
 partition 2,618.1, top 2,824.7. Delay cells by type are 4.69%, 5.05% and 3.49% of the three levels' cell area.
 
@@ -1305,13 +1370,14 @@ Round trip and the largest loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer keeps the send times of its last eight markers. A sample counts only when its echo is one of those
-eight, so every sample of up to 448 cycles counts and none above 511 (7 and 8 marker periods of 64 cycles, plus the
-time since the latest marker was sent). The sample includes up to 63 cycles of the far end's wait for a marker slot
-and is not longer than the flit loop (at half width and a loop of 256 cycles it is 243 cycles plus the wait), so a
-loop of up to 384 cycles is measured at every phase of the two ends' markers. That is the largest supported loop.
-Past it the replay timer may load ``REPLAY_TIMER`` alone and fire before the ack returns. The base keeps four send
-times, which stops samples at 256 cycles and leaves the half-width loop of 256 cycles without a sample for most
-phases (DR-60).
+eight, so every sample of up to 448 cycles counts and none above 512 (7 and 8 marker periods of 64 cycles, plus the
+time since the latest marker was sent). A far marker that arrives at the edge at which the next send replaces the
+oldest kept send time gives a sample of exactly 512 cycles, and that sample is a true round trip. The sample
+includes up to 63 cycles of the far end's wait for a marker slot and is not longer than the flit loop (at half width
+and a loop of 256 cycles it is 243 cycles plus the wait), so a loop of up to 384 cycles is measured at every phase
+of the two ends' markers. That is the largest supported loop. Past it the replay timer may load ``REPLAY_TIMER``
+alone and fire before the ack returns. The base keeps four send times, which stops samples at 256 cycles and leaves
+the half-width loop of 256 cycles without a sample for most phases (DR-60).
 
 Replay read
 ~~~~~~~~~~~
@@ -1339,7 +1405,7 @@ half width                     at most 256   T less the near end's part      128
 
 Full rate is 1,000 flits per 1,000 cycles at full width and 500 at half width. For example, at a loop of 192
 cycles at full width the link moves 667 flits per 1,000 cycles. With a far end of this design on its deskew
-buffer (turnaround 14 cycles) and the near end on its own, the two flights together may take 98 cycles.
+buffer (turnaround 13 cycles) and the near end on its own, the two flights together may take 99 cycles.
 
 Latency on the bypass path is unchanged, 7 cycles receive and 6 transmit, because the bank multiplexer takes no
 stage. The deskew buffer adds its 2 cycles as in the base.
@@ -1473,8 +1539,9 @@ Open points
 These points of the specification are not settled by the design as built.
 
 * The regfiles' clock gate takes 43 mW off the workload because the workload never selects the deskew path. With
-  deskew in use, each regfile whose lane uses it is clocked every cycle again, at 5.38 mW from its view. Sign-off
-  measures one workload, and no run measures power with deskew in use.
+  every lane on the deskew path (``skew_deskew``, power-deskew-1) the design takes 109.62 mW, 3.4% under release
+  1.3 and above the 107.7 mW goal, and each slice 18.59 mW against 8.45 mW on the workload. Sign-off measures the
+  workload alone.
 * Leakage at SS is measured on the standard cells. The memories have typical views only, and their leakage (1,289 uW
   over the design from those views) is neither reduced nor counted in the SS figure.
 * The Vt stage holds every register of the top, the cells between a partition's ports and its first registers, and
