@@ -39,9 +39,9 @@ ci-report-cases:
 ci-base-cases:
 	$(MAKE) --no-print-directory check-base-cases
 
-# every run of the bench, those outside sign-off's twelve included
+# the bench runs outside sign-off's twelve, which ci-bench runs
 ci-sim:
-	$(MAKE) --no-print-directory sim
+	$(MAKE) --no-print-directory sim SIM_RUNS="$(SIM_RUNS_MORE)"
 
 # the replay offset's bound, and the wrong bit that must fail
 ci-prove:

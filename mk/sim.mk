@@ -1,9 +1,13 @@
 # testbench of the top on the RTL: one run per entry of SIM_RUNS, each a plusarg +test=NAME
 
 SIM_DIR := build/sim
-SIM_RUNS := workload crc_replay ack_refresh core_reset lane_stuck half_low half_high skew_deskew apb_reset \
-            offsets far_retrain far_give_up done_ack replay_level payload_sync echo_phases apb_irq \
-            port_ready replay_timer nak_training late_lane far_restart
+# the first twelve are sign-off's bench runs (design.json), which hold at most twelve; the rest run here
+# and in CI alone
+SIM_RUNS_SIGNOFF := workload crc_replay ack_refresh core_reset lane_stuck half_low half_high skew_deskew apb_reset \
+                    offsets far_retrain far_give_up
+SIM_RUNS_MORE := done_ack replay_level payload_sync echo_phases apb_irq port_ready replay_timer nak_training \
+                 late_lane far_restart
+SIM_RUNS := $(SIM_RUNS_SIGNOFF) $(SIM_RUNS_MORE)
 SIM_PERIOD_NS ?= 1
 SIM_SEED ?= 1
 
