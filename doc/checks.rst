@@ -243,8 +243,9 @@ Top-level testbench
 The testbench in ``tb/`` drives ``mll_top`` against a behavioural far end built to the specification, through two
 lane channels that model flight, skew, bit offset, stuck bits and header corruption. ``make sim`` builds it in
 Verilator and runs each run below, ``make sim-4state`` runs the same runs in the four-state simulator, and sign-off
-runs the list in ``design.json`` and ``signoff/designs/*.json``, which is the same except for ``done_ack``.
-Sign-off allows twelve runs, so ``far_give_up`` begins with the lane drops of the former ``lane_drop`` run.
+runs the first twelve, the list in ``design.json`` and ``signoff/designs/*.json``. Sign-off allows twelve runs, so
+``far_give_up`` begins with the lane drops of the former ``lane_drop`` run, and the runs from ``done_ack`` on run
+in ``make sim`` and CI alone.
 
 ================  ============================================================================================
 Run               Stimulus
@@ -276,6 +277,28 @@ Run               Stimulus
                   the ack bound has passed since the first flit that carried an ack, no payload flit
                   numbered at or before it may be sent. The run failed on the frozen RTL, whose replay
                   sent the entry that it had read before that ack came (DR-32)
+``replay_level``  three far core resets of 700 cycles with payloads outstanding must leave full width at
+                  fallback level 0; replay failures at each end in turn, in both orders, must end on a lane set
+                  that both ends share, with no give-up
+``payload_sync``  far payloads whose lane words are marker words with init, on the lane listened to and, rotated,
+                  on lanes 1 to 6 or 2 to 4 through a retrain: ``ctrl_link_up`` stays high, one training, no
+                  initialisation
+``echo_phases``   a lane-status drop at each of the 64 phases of this end's marker slot: the count-1 marker
+                  echoes 0
+``apb_irq``       an APB reset after a give-up with the interrupt enabled, and at power-up: ``apb_irq`` low with
+                  ``apb_pready`` from the second edge (registers start at 1)
+``port_ready``    retrains with the far marker slots 30 to 60 cycles behind, a give-up and ``RETRAIN``, a far
+                  initialisation: no transfer before the far ACTIVE marker is received, ``ctrl_tx_ready`` low
+                  while ``ctrl_link_up`` is low
+``replay_timer``  ``RETRAIN`` at ``REPLAY_TIMER`` 0 with payloads outstanding, and a value written before a
+                  ``RETRAIN``: no replay failure on a healthy link, and the load taken as the link becomes active
+``nak_training``  a far flit corrupted one or two edges before a lane-status drop, at both widths: exactly one
+                  nak, in the first flit after this end's ACTIVE marker
+``late_lane``     lane 7 with its status low and 20 cycles late, and a lane 49 to 60 cycles late or 49 early
+                  with every lane healthy: delays, bypass, latency, ack bound and ``ROUND_TRIP`` from the usable
+                  lanes, the far lane dropped alone
+``far_restart``   a far restart whose count-1 marker straddles the G sample, a far filler restarted at S + 4,
+                  this end's core reset in the far end's CHECK: G ff and full width
 ================  ============================================================================================
 
 These checks act in every run:
@@ -332,10 +355,10 @@ The fourth reset of ``core_reset`` takes the flit partition's header state at a 
 The up channel corrupts one far flit, and ``core_rst_n`` is sampled low first at edge S = P + 3, with P the edge
 at which the PHY samples that flit, so that the reset acts at S + 3, the edge that checks the flit and requests a
 nak. In the training that follows, the far end sends a copy of each MASK or DONE marker with phase DONE two cycles
-after it, so this end enters ACTIVE one cycle after DONE. Its first flit then carries the header built before the
-initialisation, which must hold ack 255 and nak 0. That training fails, because this end sends no DONE marker, and
-the next one completes without copies. The reset is held 20 cycles, where the others are held 12 to 14 (see Not
-checked).
+after it, so this end enters ACTIVE one cycle after DONE. R3 reloads up to the edge after this end's ACTIVE marker
+is decided, so the first flit carries a header built after the initialisation, which must hold ack 255 and nak 0.
+That training fails, because this end sends no DONE marker, and the next one completes without copies. The reset
+is held 20 cycles, where the others are held 12 to 14 (see Not checked).
 
 ``far_retrain`` adds two far ends that break off a training:
 
@@ -519,9 +542,6 @@ Not checked
   reset held 15 cycles, where the count of trainings at the pins no longer matched ``RETRAINS`` (run mutants-4).
   The run holds that reset 20 cycles instead, and no check judges the pins between the enable and the first
   training word.
-* No run takes acks in the cycles between a completion in DONE and the end's first flit on purpose. A slice mutant
-  reached that case and failed the ack check there (run mutants-3), and the design without it was never driven into
-  it.
 * The exact times of the restarts inside a training are checked only to the marker slot.
 * Reach is a straight line between cell centres, not a routed length, and the check does not ask whether a spare
   can be reached on the free routing tracks.

@@ -362,7 +362,7 @@ runs are named as in the run table, and each has its record in runs/.
      - The top's binding path ran through a ``BUFx2`` LVT port buffer (31.7 ps), while the budget's PHY output
        table takes SLVT port buffers and showed a ``BUFx6f`` from an old run. ``buffer_ports`` puts ``BUFx3``
        SLVT cells on the ports, and repair sized those with slack down.
-     - The 1,040 PHY port buffers of the top are ``BUFx6f`` SLVT, held against repair, and the budget's table is
+     - The top's 520 PHY output port buffers are ``BUFx6f`` SLVT, held against repair, and the budget's table is
        refilled from the release run.
      - top-tree-2 and signoff-clean-7: the top's own setup +20.2 ps against +4.1.
    * - DR-43
@@ -440,8 +440,9 @@ runs are named as in the run table, and each has its record in runs/.
        link trains, and in the slice ``lock_confirm`` stuck at 0 in ``marker_now``, ``marker_now`` stuck at 1 as
        the load of ``marker_info_q``, ``align_clear`` stuck at 0 in the logic of ``candidate_q`` and a delay
        stage's clock-gate enable stuck at 1.
-     - New checks in ``ack_refresh`` (a payload transferred at the restart edge with nothing outstanding is the
-       third flit after this end's ACTIVE marker) and ``lane_stuck`` (a lane dark until late in ALIGN locks in
+     - New checks in ``ack_refresh`` (a payload transferred at the restart edge with nothing outstanding enters
+       R2 only once the link is active, the third flit after this end's ACTIVE marker when the training is complete
+       by then) and ``lane_stuck`` (a lane dark until late in ALIGN locks in
        CHECK on one marker before G is sampled, and must be advertised, with the link at full width) catch the
        first two. The other three change no output of ``mll_top`` for any input, and the specification,
        section Verification, gives the reasons and their limits. The design was not changed.
