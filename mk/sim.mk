@@ -22,7 +22,7 @@ VERILATOR ?= verilator
 # -O0 about one, and the runs take about three times as long
 SIM_CXX_OPT ?= -O0
 SIM_VERILATOR_FLAGS = --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS)) \
+                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS)) +define+MLL_BENCH_MORE_RUNS \
                        -MAKEFLAGS "OPT_FAST=$(SIM_CXX_OPT) OPT_SLOW=$(SIM_CXX_OPT) OPT_GLOBAL=$(SIM_CXX_OPT)"
 
 .PHONY: sim sim-4state sim-build
@@ -62,7 +62,7 @@ sim: $(SIM_DIR)/verilator/mll_tb
 # the same runs in the four-state simulator of tools/tools.mk
 sim-4state:
 	@mkdir -p $(SIM_DIR)/4state
-	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCDIRS)) $(SIM_FILES) > $(SIM_DIR)/4state/files.f
+	@printf '%s\n' +define+MLL_BENCH_MORE_RUNS $(addprefix +incdir+,$(RTL_INCDIRS)) $(SIM_FILES) > $(SIM_DIR)/4state/files.f
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 	  timeout 1200 $(SIM_RUN) -f $(SIM_DIR)/4state/files.f --timescale 1ns/1ps --top mll_tb --seed $(SIM_SEED) \

@@ -2874,6 +2874,10 @@ module mll_tb;
     drain();
   endtask
 
+  // the runs beyond sign-off's twelve, built by make sim alone, which keeps the sign-off bench small enough to
+  // compile in reasonable time
+`ifdef MLL_BENCH_MORE_RUNS
+
   // a training completed by the far end after the given count and the link up at both ends, or a
   // failure that lets the run go on to its next case
   task automatic wait_link_or_fail(int limit, string what, output bit linked, input int completions = -1);
@@ -4062,6 +4066,8 @@ module mll_tb;
       fail("IRQ_STATUS shows a give-up with every lane healthy");
   endtask
 
+`endif
+
   // the bench's own CRC and filler against the vectors of the specification
   initial begin
     logic [479:0] message;
@@ -4117,6 +4123,7 @@ module mll_tb;
       "far_retrain": run_far_retrain();
       "done_ack": run_done_ack();
       "lane_drop": run_lane_drop();
+`ifdef MLL_BENCH_MORE_RUNS
       "replay_level": run_replay_level();
       "late_lane": run_late_lane();
       "far_restart": run_far_restart();
@@ -4129,6 +4136,7 @@ module mll_tb;
         run_echo_phases();
       end
       "apb_irq": run_apb_irq();
+`endif
       "far_give_up": begin
         watchdog_cycles = 120000;
         run_far_give_up();
