@@ -17,18 +17,18 @@ mll_flit-final,bench_offsets3_rx_latency_cycles,7
 mll_flit-final,bench_offsets3_tx_latency_cycles,6
 mll_flit-final,bench_rx_latency_cycles,7
 mll_flit-final,bench_tx_latency_cycles,6
-mll_flit-final,cell_area_um2,2618.06
-mll_flit-final,core_area_um2,10287.5
-mll_flit-final,die_area_um2,10844.9
+mll_flit-final,cell_area_um2,2667.94
+mll_flit-final,core_area_um2,10284.8
+mll_flit-final,die_area_um2,10842.1
 mll_flit-final,excepted_endpoints,0
 mll_flit-final,exceptions,2
-mll_flit-final,hold_slack_ns,0.00467
+mll_flit-final,hold_slack_ns,0.008524
 mll_flit-final,period_ns,1
-mll_flit-final,power_mw,24.8626
-mll_flit-final,setup_slack_ns,0.055198
-mll_flit-final,synth_cells,12330
+mll_flit-final,power_mw,24.9322
+mll_flit-final,setup_slack_ns,0.066775
+mll_flit-final,synth_cells,12318
 mll_flit-final,timed_endpoints,16852
-mll_flit-final,wire_length_um,213509
+mll_flit-final,wire_length_um,209082
 mll_lane_pair-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_lane_pair-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_lane_pair-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -47,18 +47,18 @@ mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
 mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
 mll_lane_pair-final,bench_rx_latency_cycles,7
 mll_lane_pair-final,bench_tx_latency_cycles,6
-mll_lane_pair-final,cell_area_um2,1432.5
-mll_lane_pair-final,core_area_um2,3303.33
-mll_lane_pair-final,die_area_um2,3594.58
+mll_lane_pair-final,cell_area_um2,1436.99
+mll_lane_pair-final,core_area_um2,3310.51
+mll_lane_pair-final,die_area_um2,3602.22
 mll_lane_pair-final,excepted_endpoints,0
 mll_lane_pair-final,exceptions,2
-mll_lane_pair-final,hold_slack_ns,0.003339
+mll_lane_pair-final,hold_slack_ns,0.002137
 mll_lane_pair-final,period_ns,1
-mll_lane_pair-final,power_mw,8.44549
-mll_lane_pair-final,setup_slack_ns,0.002597
-mll_lane_pair-final,synth_cells,7473
+mll_lane_pair-final,power_mw,8.47243
+mll_lane_pair-final,setup_slack_ns,0.001951
+mll_lane_pair-final,synth_cells,7480
 mll_lane_pair-final,timed_endpoints,9240
-mll_lane_pair-final,wire_length_um,58435.3
+mll_lane_pair-final,wire_length_um,59912.7
 mll_top-eco,aspect_ratio,2.89395
 mll_top-eco,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-eco,bench_deskew48_tx_flits_per_kcycle,484
