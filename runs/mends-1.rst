@@ -153,3 +153,25 @@ The flit partition fails two checks, both now in signoff/pending:
 The slice's survivors include two in the mended sync search (``filler_miss`` stuck at 0, and its condition stuck
 at 0): the filler check is exercised by ``payload_sync``, which runs outside sign-off's twelve, so sign-off's draw
 does not see it. Whether ``payload_sync`` catches them was not run.
+
+The top's sign-off, ``signoff run signoff/mll_top.toml -j 8 --record`` after ``make bumps`` (the top's die is 0.86 um
+wider, so its bump feed points moved), had not finished 73 minutes in, when this record was written: every check
+that had reported passed (lock, size, structure, design, equiv, rtl, lvs, crossings, bench, placement, coverage,
+parasitics, electrical, slack, corners, grid, macros, clocks, exceptions, constrained, sdc, gatesim, routing), and
+drc, mutants, power, ir, faults, levels, goals and record had not reported. Its timing reports give setup +15.9 ps
+at SS in func (release 1.4: +22.8) and hold +6.3 ps at FF (+5.2). Its ``levels`` check cannot pass in this run:
+the flit partition fails, and the slice's report was emptied when a second sign-off of the slice, started by make's
+dependency of ``signoff-mll_top``, was stopped after a minute; the slice's PASS and figures above stand in
+runs/signoff.csv. The memory-pin check ``check-nested-pins``, which reads the top's drc markers, was therefore not
+run on this layout. CI's bench step at fb968d1 gives the top's mutants (27 of 30, 19 of 20), coverage (98.5% of
+lines, 97.5% of branches) and the planted release 1.2 sequencer, which fails ``core_reset`` as it must.
+
+Power with every lane on the deskew path was not measured on this layout; the figure in the README and the
+specification, 109.6 mW against the goal of 107.7 mW, is release 1.4's (power-deskew-1).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of fb968d1 with an empty HOME and four threads, beside the slice's sign-off: 13 steps
+passed and none failed in 38 minutes, 26 of them in the sign-off bench step (lock, design, bench, mutants, coverage,
+faults). That is over the 20 minutes that CI aims at.
