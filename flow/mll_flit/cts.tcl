@@ -11,6 +11,12 @@ source $flow_dir/common/ports.tcl
 # after that and get theirs here.
 buffer_ports -inputs
 buffer_bare_outputs $port_buffer_cell
+# An input that placement's repair had already given a buffer is skipped by
+# buffer_ports, and repair after the tree may then remove that buffer, which
+# left ctrl_tx_valid wired straight to an AND2 in run mends-1. Bare inputs get
+# a buffer, and every input's buffer is held for the later stages.
+buffer_bare_inputs $port_buffer_cell [list core_clk]
+hold_input_buffers [list core_clk]
 global_connect
 detailed_placement
 
