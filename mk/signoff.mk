@@ -25,12 +25,15 @@ test:
 # steps is the result.
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-mll_lane_pair || status=1; \
+	$(MAKE) --no-print-directory -k signoff-mll_flit || status=1; \
 	$(MAKE) --no-print-directory -k $(if $(filter eco,$(RELEASE_TOP)),signoff-eco,signoff-mll_top) || status=1; \
 	$(MAKE) --no-print-directory -k views || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-signoff-mll_top: signoff-mll_lane_pair signoff-mll_flit
+# The top's sign-off reads the partitions' runs but does not start them, since a
+# second run of a partition empties its folder: make signoff runs them first.
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
@@ -63,5 +66,5 @@ signoff-mll_top: check-bumps
 # Release 1.3's top, the ECO on release 1.2's, after the partitions, which it
 # first holds to release 1.2's files.
 .PHONY: signoff-eco
-signoff-eco: signoff-mll_lane_pair signoff-mll_flit check-bumps check-base-mll_lane_pair check-base-mll_flit gds-eco
+signoff-eco: check-bumps check-base-mll_lane_pair check-base-mll_flit gds-eco
 	$(SIGNOFF) run signoff/mll_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
