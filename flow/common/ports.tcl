@@ -68,18 +68,19 @@ proc buffer_bare_inputs {cell skipped} {
   puts "input buffers added: $count"
 }
 
-# The buffer on each input port is held, so that later repair keeps it.
-proc hold_input_buffers {skipped} {
-  set held 0
+# The buffer on each input port is held, so that later repair keeps it. Hold
+# repair gets them free (held 0), since it may resize them into delay cells.
+proc hold_input_buffers {skipped {held 1}} {
+  set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped} {
       continue
     }
     set loads [[$bterm getNet] getITerms]
     if {[llength $loads] == 1} {
-      [[lindex $loads 0] getInst] setDoNotTouch 1
-      incr held
+      [[lindex $loads 0] getInst] setDoNotTouch $held
+      incr count
     }
   }
-  puts "input buffers held: $held"
+  puts "input buffers [expr {$held ? "held" : "freed"}]: $count"
 }

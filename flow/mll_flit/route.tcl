@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/ports.tcl
 set_propagated_clock [all_clocks]
 
 
@@ -20,7 +21,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
+hold_input_buffers [list core_clk] 0
 repair_hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
+hold_input_buffers [list core_clk]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion.rpt
 estimate_parasitics -global_routing
@@ -45,7 +48,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+hold_input_buffers [list core_clk] 0
 repair_hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+hold_input_buffers [list core_clk]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1

@@ -14,7 +14,8 @@ buffer_bare_outputs $port_buffer_cell
 # An input that placement's repair had already given a buffer is skipped by
 # buffer_ports, and repair after the tree may then remove that buffer, which
 # left ctrl_tx_valid wired straight to an AND2 in run mends-1. Bare inputs get
-# a buffer, and every input's buffer is held for the later stages.
+# a buffer, and every input's buffer is held for the later stages, apart from
+# hold repair, which may make it a delay cell.
 buffer_bare_inputs $port_buffer_cell [list core_clk]
 hold_input_buffers [list core_clk]
 global_connect
@@ -138,7 +139,9 @@ write_db $build_dir/5_cts_tree.odb
 
 # setup at SS, then hold at FF with a margin
 repair_timing -setup -setup_margin $setup_margin
+hold_input_buffers [list core_clk] 0
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+hold_input_buffers [list core_clk]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
