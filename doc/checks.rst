@@ -299,6 +299,16 @@ Run               Stimulus
                   lanes, the far lane dropped alone
 ``far_restart``   a far restart whose count-1 marker straddles the G sample, a far filler restarted at S + 4,
                   this end's core reset in the far end's CHECK: G ff and full width
+``done_sample``   a far end that listens on its latest lane, down lane 7 40 cycles late and long flights, so
+                  that the far MASK marker repeats its echo and the far DONE marker, which moves this end from
+                  DONE to ACTIVE, gives a sample a period larger: timer replays ``ROUND_TRIP`` +
+                  ``REPLAY_TIMER`` apart, with that sample in ``ROUND_TRIP``
+``nak_half``      half width on a far end without lane 7, so that the far ACTIVE marker arrives well before this
+                  end's own, and the far flit after it corrupted: exactly one nak, in the first flit after
+                  this end's ACTIVE marker
+``flit_markers``  far payloads whose word on the lane listened to is a CHECK marker with init, at the pins in
+                  the 16 cycles after a restart and again right after the far ACTIVE marker, on the deskew
+                  buffer: ``ctrl_link_up`` stays high, one training, the count-1 marker echoes 0
 ================  ============================================================================================
 
 These checks act in every run:

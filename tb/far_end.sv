@@ -57,6 +57,11 @@ module far_end
   // filler word is) is skipped, and the first filler word restarts the generator as a marker does,
   // so the first training word after a restart must be a marker or that word.
   bit test_follows_restart = 0;
+
+  // The echo follows one lane, as in this design: the lowest locked lane until the delays are taken
+  // at the end of CHECK, then the latest lane of G. Otherwise the earliest copy of each marker on any
+  // lane sets it.
+  bit listen_latest = 0;
   bit stale_active_marker = 0;
   bit done_copies = 0;
   int insert_bad_flits = 0;
@@ -132,6 +137,8 @@ module far_end
   logic [30:0] test_state [LANES];
   int filler_count [LANES];
   bit test_enable;
+  bit delays_known;
+  int listen_lane;
 
   // training
   int tx_slot;
@@ -339,6 +346,7 @@ module far_end
     rx_framing = 0;
     far_init_seen = 0;
     test_enable = 0;
+    delays_known = 0;
     round_trip = 0;
     echo_count = 8'd0;
     tx_marker_count = 8'd1;
@@ -687,11 +695,16 @@ module far_end
       end
 
       // marker fields, before deskew
+      listen_lane = -1;
+      for (int l = LANES - 1; l >= 0; l--)
+        if (delays_known ? good_mask[l] && delay[l] == 0 : locked[l])
+          listen_lane = l;
       for (int l = 0; l < LANES; l++) begin
         if (marker_now[l]) begin
           word = aligned[l];
           if (phase != PHASE_ACTIVE || !rx_framing) begin
-            echo_count = word[39:32];
+            if (!listen_latest || l == listen_lane)
+              echo_count = word[39:32];
             if (word[43])
               far_init_seen = 1;
           end
@@ -781,6 +794,7 @@ module far_end
               note($sformatf("fallback level %0d", fallback_level));
             end
             good_mask = good_mask & fallback_mask(fallback_level);
+            delays_known = 1;
             training_for_replay = 0;
             if (fallback_level >= 3) begin
               give_up();

@@ -4066,6 +4066,254 @@ module mll_tb;
       fail("IRQ_STATUS shows a give-up with every lane healthy");
   endtask
 
+  // far markers of the near end's current training at the pins of the latest up lane, each with the
+  // sample it gives against the near marker it echoes
+  typedef struct {
+    longint pins;
+    logic [2:0] phase;
+    logic [7:0] echo;
+    int sample;
+  } far_marker_t;
+
+  far_marker_t far_marker_log [$];
+  int far_log_training = -1;
+  logic [63:0] far_log_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [127:0] window;
+    logic [63:0] word;
+    far_marker_t entry;
+    bit found;
+    if (near_trainings != far_log_training) begin
+      far_marker_log.delete();
+      far_log_training = near_trainings;
+    end
+    window = {phy_rx_data[64*round_trip_lane +: 64], far_log_previous[round_trip_lane]};
+    for (int l = 0; l < LANES; l++)
+      far_log_previous[l] = phy_rx_data[64*l +: 64];
+    found = 0;
+    for (int o = 0; o < 64 && !found; o++)
+      if (window[95 - o -: 32] == MARKER_SYNC) begin
+        word = window[127 - o -: 64];
+        found = 1;
+      end
+    if (core_checked && found && near_trainings > 0) begin
+      entry.pins = cycle;
+      entry.phase = word[46:44];
+      entry.echo = word[62:55];
+      entry.sample = near_sent_cycle[entry.echo] >= 0 ? int'(cycle - near_sent_cycle[entry.echo]) + MARKER_PIPELINE : -1;
+      far_marker_log.push_back(entry);
+    end
+  end
+
+  task automatic show_far_markers(string what);
+    string text;
+    text = "";
+    foreach (far_marker_log[i])
+      text = {text, $sformatf(" %0d:%0d/%0d/%0d", far_marker_log[i].pins, far_marker_log[i].phase,
+                              far_marker_log[i].echo, far_marker_log[i].sample)};
+    note($sformatf("%s: far markers (pins:phase/echo/sample)%s", what, text));
+  endtask
+
+  // Far payloads whose lane 5 word is a marker with init, phase CHECK, count 200 and echo 9, sent over
+  // about 64 cycles around a restart of this end on the loss of lane 7 status. Lane 5 comes 12
+  // cycles last, so this end listens there and uses its deskew buffer. The words that reach the pins
+  // just after the restart meet locks that the clear has not yet reached, and the far end replays the
+  // same payloads after its ACTIVE marker, ahead of this end's receive flit mode.
+  localparam int WORDS_LANE = 5;
+  localparam int WORDS_PAYLOADS = 64;
+
+  longint words_log [$];
+  longint words_active = -1;
+  bit words_watch = 0;
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    word = phy_rx_data[64*WORDS_LANE +: 64];
+    if (words_watch && word == from_far.fill_word)
+      words_log.push_back(cycle);
+    else if (words_watch && word[31:0] == MARKER_SYNC && word[46:44] == PHASE_ACTIVE)
+      words_active = cycle;
+  end
+
+  task automatic words_retrain(int lead, string what);
+    longint start;
+    longint dropped;
+    longint restarted;
+    int restarts;
+    int in_clear;
+    int after_active;
+    int sent;
+    int delivered;
+    bit found;
+    from_far.fill_word = make_marker(8'd200, 3'(WORDS_LANE), 1'b1, PHASE_CHECK, 8'd0, 8'd9);
+    from_far.fill_lanes = 8'(1 << WORDS_LANE);
+    from_far.fill_first = from_far_index + 4;
+    from_far.fill_last = from_far.fill_first + WORDS_PAYLOADS - 1;
+    words_log.delete();
+    words_watch = 1;
+    start = cycle;
+    while (words_log.size() == 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: no far payload word reached lane %0d at the pins", what, WORDS_LANE));
+        return;
+      end
+    end
+    restarts = near_restarts;
+    words_active = -1;
+    link_hold = what;
+    link_hold_broken = 0;
+    lane_status_drop(7, words_log[0] + lead, dropped, restarted);
+    wait_retrain(6000, what);
+    wait_cycles(20);
+    link_hold = "";
+    words_watch = 0;
+    from_far.fill_last = 0;
+
+    // the words met the restart and followed the far ACTIVE marker
+    in_clear = 0;
+    after_active = 0;
+    foreach (words_log[i]) begin
+      if (words_log[i] >= restarted && words_log[i] < restarted + 16)
+        in_clear++;
+      if (words_active > restarted && words_log[i] > words_active && words_log[i] <= words_active + 2)
+        after_active++;
+    end
+    note($sformatf("%s: restart at %0d, %0d words at the pins in the 16 cycles after it, %0d in the 2 after the far ACTIVE marker at %0d",
+                   what, restarted, in_clear, after_active, words_active));
+    if (in_clear == 0 || after_active == 0)
+      fail($sformatf("%s: the far payload words missed the restart or the far ACTIVE marker", what));
+    if (near_restarts - restarts != 1)
+      fail($sformatf("%s: %0d near-end trainings, expected 1", what, near_restarts - restarts));
+    found = 0;
+    foreach (first_marker_cycles[i])
+      if (!found && first_marker_cycles[i] > restarted) begin
+        found = 1;
+        if (first_marker_echoes[i] != 8'd0)
+          fail($sformatf("%s: the count-1 marker at edge %0d echoes %0d, expected 0", what, first_marker_cycles[i],
+                         first_marker_echoes[i]));
+      end
+    if (!found)
+      fail($sformatf("%s: no marker with count 1 after the restart at edge %0d", what, restarted));
+
+    // both ends still agree on sequence numbers
+    sent = to_far.arrived;
+    delivered = from_far.arrived;
+    wait_cycles(500);
+    if (to_far.arrived == sent || from_far.arrived == delivered)
+      fail($sformatf("%s: %0d payloads reached the far end and %0d this end in 500 cycles after the retrain", what,
+                     to_far.arrived - sent, from_far.arrived - delivered));
+  endtask
+
+  task automatic run_flit_markers();
+    up.skew[WORDS_LANE] = 12;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    words_retrain(16, "loss of lane 7 status 16 cycles after the first far payload word");
+    words_retrain(30, "loss of lane 7 status 30 cycles after the first far payload word");
+    drain();
+  endtask
+
+  // The far end listens on its latest lane from the end of its CHECK, and down lane 7 comes 40 cycles
+  // after the others, so each far slot falls between the two copies of a near marker. The first far
+  // marker after the switch (MASK) repeats its echo, and the next (DONE) echoes the following near
+  // marker a period later than before. That sample is the largest of the training, and the near end
+  // takes it on the marker that moves it from DONE to ACTIVE. The long flights put the near entry to
+  // MASK ahead of that far MASK marker.
+  localparam int SAMPLE_MARGIN = 150;
+
+  task automatic done_sample_retrain(int slot);
+    int done_index;
+    string what;
+    what = $sformatf("RETRAIN, far marker slots %0d cycles on", slot);
+    far.marker_phase_offset = slot;
+    request_retrain();
+    wait_retrain(6000, what);
+    show_far_markers(what);
+    done_index = -1;
+    foreach (far_marker_log[i])
+      if (done_index < 0 && far_marker_log[i].phase >= PHASE_DONE)
+        done_index = i;
+    if (done_index < 2 || far_marker_log[done_index].phase != PHASE_DONE
+        || far_marker_log[done_index - 1].phase != PHASE_MASK
+        || far_marker_log[done_index - 1].echo != far_marker_log[done_index - 2].echo
+        || far_marker_log[done_index].echo != 8'(far_marker_log[done_index - 1].echo + 8'd1)
+        || far_marker_log[done_index].sample != near_round_trip
+        || far_marker_log[done_index].sample < far_marker_log[done_index - 2].sample + MARKER_PERIOD / 2)
+      fail($sformatf("%s: the far MASK marker did not repeat its echo ahead of a DONE marker with the largest sample", what));
+    timer_steady(SAMPLE_MARGIN, what);
+  endtask
+
+  task automatic run_done_sample();
+    up.flight = 30;
+    down.flight = 20;
+    down.skew[7] = 40;
+    far.listen_latest = 1;
+    start_up(8'h00, 32'h1, 32'(SAMPLE_MARGIN));
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    done_sample_retrain(8);
+    done_sample_retrain(24);
+    drain();
+  endtask
+
+  // The far end does not use lane 7, so this end waits 256 cycles in ALIGN and enters MASK after the
+  // far MASK markers have passed. It then enters DONE on the far DONE marker and ACTIVE on the far
+  // ACTIVE marker, and with these slots that marker arrives well before this end's own. The far flit
+  // after it is corrupted, so the nak is owed before this end sends its first flit.
+  task automatic run_nak_half();
+    int far_slots [3] = '{20, 36, 52};
+    longint active_before;
+    longint arrival;
+    longint restart;
+    int restarts;
+    int completions;
+    int margin;
+    bit linked;
+    string what;
+    far.lane_disable = 8'h80;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    foreach (far_slots[i]) begin
+      what = $sformatf("half width, RETRAIN, far marker slots %0d cycles on", far_slots[i]);
+      far.marker_phase_offset = far_slots[i];
+      nak_wire_log.delete();
+      active_before = far.active_marker_cycle;
+      completions = far.trainings_completed;
+      restarts = near_restarts;
+      request_retrain();
+      wait_near_restart(restarts, what);
+      restart = near_restart;
+      wait (far.active_marker_cycle != active_before);
+      up.corrupt_mode = up.CORRUPT_ANY;
+      up.corrupt_count = 1;
+      wait (up.corrupt_mode == up.CORRUPT_OFF);
+      @(negedge core_clk);
+      arrival = cycle - 1 + flight_up(up.header_lane) + 1;
+      wait_link_or_fail(6000, what, linked, completions);
+      wait_cycles(300);
+      margin = int'(near_active_pins - arrival) - CHECK_EDGES - HEADER_EDGES;
+      note($sformatf("%s: corrupted far flit at the pins at %0d, near ACTIVE marker at %0d", what, arrival,
+                     near_active_pins));
+      if (margin <= 0)
+        fail($sformatf("%s: the corrupted far flit was checked %0d cycles after the near header was due", what, -margin));
+      expect_one_nak(arrival, restart, what);
+    end
+    drain();
+  endtask
+
 `endif
 
   // the bench's own CRC and filler against the vectors of the specification
@@ -4136,6 +4384,9 @@ module mll_tb;
         run_echo_phases();
       end
       "apb_irq": run_apb_irq();
+      "done_sample": run_done_sample();
+      "flit_markers": run_flit_markers();
+      "nak_half": run_nak_half();
 `endif
       "far_give_up": begin
         watchdog_cycles = 120000;
