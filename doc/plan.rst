@@ -546,7 +546,9 @@ initialisation on entry to ACTIVE could clear the receiver as that flit arrives.
 
 While an end's own flag is set or a far marker with init has arrived in the training, ``ctrl_link_up`` is low
 outside ACTIVE. Far markers count for the flag and for the echo from 16 cycles after the restart, like locks,
-because a lock held until ``seq_align_clear`` reaches the slices can still report flit words. An end whose link is
+because a lock held until ``seq_align_clear`` reaches the slices can still report flit words. They count for the
+echo up to the far end's ACTIVE marker and not after it, since the lane words are flits from then on, so this end's
+own ACTIVE marker echoes the far ACTIVE marker's count. An end whose link is
 up drops ``ctrl_link_up`` when it enters training on two far markers (Entry from ACTIVE) and the far marker on the
 lane listened to carries init, because the far end has lost its state, and payloads then held in the replay buffer
 are discarded. A single word at a locked offset that carries the sync pattern while the lanes carry flits can be

@@ -486,9 +486,11 @@ module mll_sequencer
       end else if (far_current && far_info[11] && (state != ACTIVE)) begin
         far_init_seen <= 1'b1;
       end
+      // after the far ACTIVE marker the lane words are flits, so the echo of this end's own ACTIVE
+      // marker stays that marker's count
       if (restart) begin
         echo_q <= '0;
-      end else if (far_current) begin
+      end else if (far_current && !far_active_q) begin
         echo_q <= far_info[7:0];
       end
     end
