@@ -265,7 +265,8 @@ Run               Stimulus
 ``half_low``,     half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
 ``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets
 ``skew_deskew``   skew through the deskew buffer up to 48 cycles
-``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset
+``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
+                  width that keeps payloads held ahead of the header stage and grants no credit at first
 ``offsets``       every bit offset of both lanes of every slice, latency at skews within the bypass
 ``far_retrain``   retrains from either end, a far end short of credit and then granting 130 credits too many,
                   ``CTRL.link_enable`` low, a stale far marker in place of the ACTIVE marker, a far end that
@@ -381,6 +382,17 @@ is held 20 cycles, where the others are held 12 to 14 (see Not checked).
   marker arrives after this end has entered CHECK with three markers sent, and its sample must count (151 cycles
   in run mutants-4). One cycle is then taken off the up channel as the next far marker is due, which drops the
   last filler word before it, so the later samples are one cycle shorter and ``ROUND_TRIP`` must equal the first.
+
+``apb_reset`` resets the far end in mid-traffic at half width, with a glitch of lane 0's status in the same cycle,
+so that this end restarts at once. The glitch comes two cycles after a transfer at ``ctrl_tx``, which places the
+restart in the first cycle of a flit, and the run fails unless a transfer took place at the edge before the
+restart, as seen at the pins. Payloads transferred from that edge on have not entered the header stage, because
+R2 advances only as the crossbar takes R3 while the link is active. The far end's initialisation empties only the
+replay buffer, so each of them must arrive after the training, where the scoreboard lets every earlier payload
+go. The far end holds back its whole allowance at that initialisation, as a far end whose controller still holds
+64 received payloads, and grants it 200 cycles after link-up. Until then no payload may arrive, and the far end's
+credit check fails a payload sent beyond the credits that it has sent. Both checks fail on the mutants they were
+written for, and the transfer check fails with the glitch one cycle earlier (run mutants-6).
 
 Each new check was seen to fail (run mutants-3): the give-up and ack checks on the RTL before the give-up and
 replay-pointer rules, and the retrain bound against a far end that waits 400 cycles more in CHECK

@@ -168,3 +168,4 @@ trial-top-rt-1,2026-12-22,mll_top_rt,groute,29.1,0.0,7.6,0,,35492,25018,262f0e7-
 flit-rt-1,2026-12-22,mll_flit_rt,signoff,22.0,0.0,8.3,0,0,3418.7,15468,fe326a8-dirty
 mends-1,2026-12-23,mll_lane_pair,signoff,2.0,0.0,2.1,,0,1437.0,9647,c9d580b
 mends-1,2026-12-23,mll_flit,signoff,66.8,0.0,8.5,,0,2667.9,17985,c9d580b
+mutants-6,2026-12-23,mll_flit,bench,,,,,,,,e937baf

@@ -35,6 +35,11 @@ module far_end
   // added to every credit field sent; above 127 it breaks the credit rule on purpose
   int credit_overgrant = 0;
 
+  // credits kept back at the next initialisation, as by a far end whose controller still holds that
+  // many received payloads; release_credit grants them
+  int credit_held = 0;
+  bit release_credit = 0;
+
   // a nak that names the ack its header would carry, held back by header_delay, in place of expected - 1
   bit nak_ack_lags = 0;
   int transmit_delay = TRANSMIT_DELAY;
@@ -192,6 +197,7 @@ module far_end
   bit last_far_valid;
   logic [7:0] credit_sent;
   bit credit_sent_valid;
+  int credit_withheld = 0;
 
   typedef struct {
     logic [511:0] flit;
@@ -290,7 +296,8 @@ module far_end
 
     // payloads still held keep their entries, so the new allowance is smaller by as many
     buffer_limit = credit_init > 127 ? 127 : credit_init;
-    granted = 8'(buffer_limit - rx_buffer.size());
+    credit_withheld = credit_held < buffer_limit - rx_buffer.size() ? credit_held : buffer_limit - rx_buffer.size();
+    granted = 8'(buffer_limit - rx_buffer.size() - credit_withheld);
 
     nak_outstanding = 0;
     nak_pending = 0;
@@ -961,6 +968,12 @@ module far_end
         granted = 8'(granted + 8'd1);
         granted_total++;
         drain_timer = drain_interval - 1;
+      end
+      if (release_credit) begin
+        release_credit = 0;
+        granted = 8'(granted + 8'(credit_withheld));
+        granted_total += credit_withheld;
+        credit_withheld = 0;
       end
 
       // ack and credit as they reach the header stage

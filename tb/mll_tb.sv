@@ -2275,6 +2275,38 @@ module mll_tb;
     drain();
   endtask
 
+  // A payload transferred at the last edge before a restart at which the crossbar took a flit, or
+  // later, has not entered the header stage, because R2 advances only as the crossbar takes R3 while
+  // the link is active. An initialisation empties only the replay buffer, so these payloads must
+  // arrive. At half width with the restart in the first cycle of a flit, that edge is the one before
+  // the restart.
+  task automatic keep_held_payloads(longint dropped, bit half);
+    longint restart;
+    longint held_from;
+    int unsigned first_held;
+    restart = -1;
+    foreach (near_restart_log[i])
+      if (restart < 0 && near_restart_log[i] >= dropped)
+        restart = near_restart_log[i];
+    if (restart < 0) begin
+      fail("no near-end restart seen after the lane-status drop");
+      return;
+    end
+    held_from = half ? restart - 1 : restart;
+    first_held = to_far_index;
+    for (int unsigned i = to_far_index; i > 0; i--)
+      if (handshake_cycle.exists(i - 1) && handshake_cycle[i - 1] >= held_from)
+        first_held = i - 1;
+    if (first_held == to_far_index || handshake_cycle[first_held] != held_from) begin
+      fail($sformatf("no transfer at edge %0d, the last edge before the restart at %0d at which the crossbar took a flit",
+                     held_from, restart));
+      return;
+    end
+    to_far.keep_from(first_held);
+    note($sformatf("restart at edge %0d, payloads %0d to %0d held ahead of the header stage", restart, first_held,
+                   to_far_index - 1));
+  endtask
+
   // lane 3 disabled survives a core reset, an APB reset leaves the link running, and a far end
   // reset initialises it again
   task automatic run_apb_reset();
@@ -2282,6 +2314,9 @@ module mll_tb;
     bit error;
     int trainings;
     int inits;
+    longint dropped;
+    bit half;
+    int received;
     start_up();
     wait_link(6000, "first training");
     far_init_expected = 0;
@@ -2359,16 +2394,23 @@ module mll_tb;
     if (ctrl_link_up !== 1'b1 || far.trainings_started != trainings)
       fail("the APB reset disturbed the link");
 
-    // far end reset in mid-traffic
-    // Lane 0 status glitches in the same cycle, so that the near end retrains at once with a payload
-    // still held in its input register. The far end's first flits after the training fail their CRC,
-    // and the near end must wait for a good header before it sends that payload.
+    // far end reset in mid-traffic, at half width on lanes 0, 1, 2 and 4
+    // Lane 0 status glitches in the same cycle, so that the near end retrains at once with payloads
+    // still held ahead of the header stage. The glitch comes two cycles after a transfer, which puts
+    // the restart in the first cycle of a flit here. The specification gives no latency from the
+    // lane status to the restart, so the held payloads are found from the restart at the pins.
+    // The far end grants no credit at its initialisation, and its first flits after the training fail
+    // their CRC, so the near end must hold those payloads until the far end grants credit.
     far_init_expected = 1;
+    far.credit_held = 64;
     to_far.mark_all_droppable();
     from_far.mark_all_droppable();
-    @(negedge core_clk);
+    wait (last_handshake_cycle == cycle - 1);
+    repeat (2) @(negedge core_clk);
     far_rst_n = 0;
     phy_rx_lane_ok[0] = 0;
+    dropped = cycle;
+    half = far.half_width;
     wait_cycles(4);
     @(negedge core_clk);
     far_rst_n = 1;
@@ -2380,6 +2422,15 @@ module mll_tb;
     far_init_expected = 0;
     if (far.link_inits == 0)
       fail("far end did not initialise its link state after its reset");
+    keep_held_payloads(dropped, half);
+
+    // credit granted 200 cycles after link-up
+    received = far.payloads_received;
+    wait_cycles(200);
+    if (far.payloads_received != received)
+      fail($sformatf("%0d payloads arrived while the far end granted no credit", far.payloads_received - received));
+    far.credit_held = 0;
+    far.release_credit = 1;
     expect_lanes(8'hFF, 0);
     if (far.first_far_credit != 8'(regs.credit_init))
       fail($sformatf("near end granted %0d credits after the far end reset, CREDIT_INIT is %0d",

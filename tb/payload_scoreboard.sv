@@ -91,6 +91,13 @@ module payload_scoreboard
     void'(pending.pop_front());
   endtask
 
+  // payloads from index on were held ahead of the header stage, which no initialisation empties
+  function automatic void keep_from(int unsigned index);
+    foreach (pending[i])
+      if (pending[i].index >= index)
+        pending[i].droppable = 0;
+  endfunction
+
   function automatic int outstanding();
     int count;
     count = 0;
