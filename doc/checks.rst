@@ -310,6 +310,12 @@ Run               Stimulus
 ``flit_markers``  far payloads whose word on the lane listened to is a CHECK marker with init, at the pins in
                   the 16 cycles after a restart and again right after the far ACTIVE marker, on the deskew
                   buffer: ``ctrl_link_up`` stays high, one training, the count-1 marker echoes 0
+``active_echo``   far retrains with lanes 0 to 4 of the up channel held at zero for 450 cycles, so that this end
+                  enters ACTIVE on the far ACTIVE marker and sends its own 36 or 52 cycles later. The far
+                  payloads of that time carry a DONE marker with count 200 in their word on lane 5, the lane
+                  listened to: this end's ACTIVE marker at ``phy_tx_data`` echoes the far ACTIVE marker's
+                  count, at full width after one training. The run fails on the sequencer of commit 7b9bffd,
+                  whose echo took the count of such a word
 ================  ============================================================================================
 
 These checks act in every run:

@@ -4365,6 +4365,120 @@ module mll_tb;
     drain();
   endtask
 
+  // The far end retrains, and this end follows with lanes 0 to 4 of the up channel held at zero for
+  // 450 cycles. Lane 5 locks first and ALIGN ends on its 256-cycle wait, so this end enters MASK one
+  // cycle after it has seen a far MASK marker and sends a MASK marker of its own. It then enters DONE on
+  // the far DONE marker and ACTIVE on the far ACTIVE marker, and with these far slots its own ACTIVE
+  // marker leaves 36 or 52 cycles after that marker reaches the pins. Lanes 0 to 4 lock in CHECK, so
+  // the width stays full, and lanes 5 to 7 come 2 cycles late, so that this end listens on lane 5.
+  localparam int ECHO_LANE = 5;
+  localparam int ECHO_HOLD = 450;
+  localparam logic [7:0] ECHO_FLIT_COUNT = 8'd200;
+  localparam int ECHO_PAYLOADS = 64;
+
+  // A far word at the pins reaches the echo of the near ACTIVE marker when it comes at least this many
+  // edges before that marker: 4 to the far-marker register, 4 from the sequencer to the pins, and margin.
+  localparam int ECHO_LEAD = 12;
+
+  bit echo_watch = 0;
+  longint echo_far_active = -1;
+  logic [7:0] echo_far_count;
+  longint echo_near_active = -1;
+  logic [7:0] echo_near_echo;
+  longint echo_flit_words [$];
+
+  always @(posedge core_clk) begin
+    logic [63:0] word;
+    int lane;
+    if (echo_watch) begin
+      word = phy_rx_data[64*ECHO_LANE +: 64];
+      if (word == from_far.fill_word) begin
+        echo_flit_words.push_back(cycle);
+      end else if (echo_far_active < 0 && word[31:0] == MARKER_SYNC && word[46:44] == PHASE_ACTIVE) begin
+        echo_far_active = cycle;
+        echo_far_count = word[39:32];
+      end
+      lane = lowest_set_lane(phy_lane_enable);
+      word = phy_tx_data[64*lane +: 64];
+      if (echo_near_active < 0 && phy_lane_enable[lane] === 1'b1 && word[31:0] == MARKER_SYNC
+          && word[46:44] == PHASE_ACTIVE) begin
+        echo_near_active = cycle;
+        echo_near_echo = word[62:55];
+      end
+    end
+  end
+
+  task automatic active_echo_retrain(int far_slots);
+    string what;
+    int restarts;
+    int trainings;
+    int early;
+    what = $sformatf("far RETRAIN, far marker slots %0d cycles on", far_slots);
+
+    // no far payload outstanding, so that no replay goes ahead of the new ones
+    drain();
+    wait_cycles(100);
+    far.marker_phase_offset = far_slots;
+    from_far.fill_first = from_far_index;
+    from_far.fill_last = from_far_index + ECHO_PAYLOADS - 1;
+    echo_flit_words.delete();
+    echo_far_active = -1;
+    echo_near_active = -1;
+    echo_watch = 1;
+    restarts = near_restarts;
+    trainings = far.trainings_started;
+    far.retrain_request = 1;
+    wait (far.trainings_started != trainings);
+    to_far_on = 1;
+    from_far_on = 1;
+
+    wait_near_restart(restarts, what);
+    for (int l = 0; l < ECHO_LANE; l++) begin
+      up.stuck_mask[l] = '1;
+      up.stuck_value[l] = '0;
+    end
+    wait_cycles(ECHO_HOLD);
+    for (int l = 0; l < ECHO_LANE; l++)
+      up.stuck_mask[l] = '0;
+    wait_retrain(6000, what);
+    echo_watch = 0;
+
+    early = 0;
+    foreach (echo_flit_words[i])
+      if (echo_flit_words[i] > echo_far_active && echo_flit_words[i] <= echo_near_active - ECHO_LEAD)
+        early++;
+    note($sformatf("%s: far ACTIVE marker with count %0d at the pins at %0d, near ACTIVE marker with echo %0d at %0d, %0d far words with count %0d in time for it",
+                   what, echo_far_count, echo_far_active, echo_near_echo, echo_near_active, early, ECHO_FLIT_COUNT));
+    if (near_restarts - restarts != 1)
+      fail($sformatf("%s: %0d near-end trainings, expected 1", what, near_restarts - restarts));
+    expect_lanes(8'hFF, 0);
+    if (echo_far_active < 0 || echo_near_active <= echo_far_active || early == 0)
+      fail($sformatf("%s: no far word with count %0d reached lane %0d at the pins between the far ACTIVE marker and %0d edges before the near one",
+                     what, ECHO_FLIT_COUNT, ECHO_LANE, ECHO_LEAD));
+    else if (echo_near_echo != echo_far_count)
+      fail($sformatf("%s: the near ACTIVE marker at edge %0d echoes %0d, expected the far ACTIVE marker's count %0d",
+                     what, echo_near_active, echo_near_echo, echo_far_count));
+  endtask
+
+  task automatic run_active_echo();
+    for (int l = ECHO_LANE; l < LANES; l++)
+      up.skew[l] = 2;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+
+    // The word has phase DONE, not ACTIVE, so that the bench's own watchers of ACTIVE markers at the
+    // pins do not take it. The sequencer loads the echo from a far marker of any phase.
+    from_far.fill_word = make_marker(ECHO_FLIT_COUNT, 3'(ECHO_LANE), 1'b0, PHASE_DONE, 8'hFF, 8'd0);
+    from_far.fill_lanes = 8'(1 << ECHO_LANE);
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    active_echo_retrain(36);
+    active_echo_retrain(52);
+    drain();
+  endtask
+
 `endif
 
   // the bench's own CRC and filler against the vectors of the specification
@@ -4438,6 +4552,7 @@ module mll_tb;
       "done_sample": run_done_sample();
       "flit_markers": run_flit_markers();
       "nak_half": run_nak_half();
+      "active_echo": run_active_echo();
 `endif
       "far_give_up": begin
         watchdog_cycles = 120000;
