@@ -169,3 +169,8 @@ flit-rt-1,2026-12-22,mll_flit_rt,signoff,22.0,0.0,8.3,0,0,3418.7,15468,fe326a8-d
 mends-1,2026-12-23,mll_lane_pair,signoff,2.0,0.0,2.1,,0,1437.0,9647,c9d580b
 mends-1,2026-12-23,mll_flit,signoff,66.8,0.0,8.5,,0,2667.9,17985,c9d580b
 mutants-6,2026-12-23,mll_flit,bench,,,,,,,,e937baf
+mends-2-held,2026-12-23,mll_lane_pair,gds,1.6,0.0,8.4,,0,1462.3,9894,b321d52
+mends-2-held,2026-12-23,mll_flit,gds,49.0,0.0,9.1,,0,2758.9,19199,b321d52
+mends-2,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,be0b05d
+mends-2,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,be0b05d
+mends-2,2026-12-24,mll_top,signoff,17.5,0.0,7.1,,0,2867.7,25206,be0b05d

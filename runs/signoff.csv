@@ -17,18 +17,18 @@ mll_flit-final,bench_offsets3_rx_latency_cycles,7
 mll_flit-final,bench_offsets3_tx_latency_cycles,6
 mll_flit-final,bench_rx_latency_cycles,7
 mll_flit-final,bench_tx_latency_cycles,6
-mll_flit-final,cell_area_um2,2667.94
+mll_flit-final,cell_area_um2,2680.65
 mll_flit-final,core_area_um2,10284.8
 mll_flit-final,die_area_um2,10842.1
 mll_flit-final,excepted_endpoints,0
 mll_flit-final,exceptions,2
-mll_flit-final,hold_slack_ns,0.008524
+mll_flit-final,hold_slack_ns,0.007716
 mll_flit-final,period_ns,1
-mll_flit-final,power_mw,24.9322
-mll_flit-final,setup_slack_ns,0.066775
+mll_flit-final,power_mw,24.9627
+mll_flit-final,setup_slack_ns,0.061965
 mll_flit-final,synth_cells,12318
 mll_flit-final,timed_endpoints,16852
-mll_flit-final,wire_length_um,209082
+mll_flit-final,wire_length_um,209826
 mll_lane_pair-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_lane_pair-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_lane_pair-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -47,18 +47,18 @@ mll_lane_pair-final,bench_offsets3_rx_latency_cycles,7
 mll_lane_pair-final,bench_offsets3_tx_latency_cycles,6
 mll_lane_pair-final,bench_rx_latency_cycles,7
 mll_lane_pair-final,bench_tx_latency_cycles,6
-mll_lane_pair-final,cell_area_um2,1436.99
+mll_lane_pair-final,cell_area_um2,1436.82
 mll_lane_pair-final,core_area_um2,3310.51
 mll_lane_pair-final,die_area_um2,3602.22
 mll_lane_pair-final,excepted_endpoints,0
 mll_lane_pair-final,exceptions,2
-mll_lane_pair-final,hold_slack_ns,0.002137
+mll_lane_pair-final,hold_slack_ns,0.002491
 mll_lane_pair-final,period_ns,1
-mll_lane_pair-final,power_mw,8.47243
-mll_lane_pair-final,setup_slack_ns,0.001951
+mll_lane_pair-final,power_mw,8.46442
+mll_lane_pair-final,setup_slack_ns,0.001624
 mll_lane_pair-final,synth_cells,7480
 mll_lane_pair-final,timed_endpoints,9240
-mll_lane_pair-final,wire_length_um,59912.7
+mll_lane_pair-final,wire_length_um,59550.7
 mll_top-eco,aspect_ratio,2.89395
 mll_top-eco,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-eco,bench_deskew48_tx_flits_per_kcycle,484
@@ -91,7 +91,7 @@ mll_top-eco,setup_slack_ns,0.024268
 mll_top-eco,synth_cells,10398
 mll_top-eco,timed_endpoints,15280
 mll_top-eco,wire_length_um,361234
-mll_top-final,aspect_ratio,2.8911
+mll_top-final,aspect_ratio,2.8968
 mll_top-final,bench_deskew48_rx_flits_per_kcycle,491
 mll_top-final,bench_deskew48_tx_flits_per_kcycle,484
 mll_top-final,bench_envelope_rx_flits_per_kcycle,1000
@@ -110,16 +110,16 @@ mll_top-final,bench_offsets3_rx_latency_cycles,7
 mll_top-final,bench_offsets3_tx_latency_cycles,6
 mll_top-final,bench_rx_latency_cycles,7
 mll_top-final,bench_tx_latency_cycles,6
-mll_top-final,cell_area_um2,2824.7
-mll_top-final,core_area_um2,65297.1
-mll_top-final,die_area_um2,66567.7
+mll_top-final,cell_area_um2,2867.71
+mll_top-final,core_area_um2,65426.3
+mll_top-final,die_area_um2,66698.8
 mll_top-final,excepted_endpoints,380
 mll_top-final,exceptions,16
-mll_top-final,hold_slack_ns,0.005153
+mll_top-final,hold_slack_ns,0.007094
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
-mll_top-final,power_mw,68.1641
-mll_top-final,setup_slack_ns,0.022757
-mll_top-final,synth_cells,10398
-mll_top-final,timed_endpoints,15280
-mll_top-final,wire_length_um,355495
+mll_top-final,power_mw,68.4126
+mll_top-final,setup_slack_ns,0.017498
+mll_top-final,synth_cells,10270
+mll_top-final,timed_endpoints,14636
+mll_top-final,wire_length_um,364227

@@ -37,5 +37,5 @@ workload = "test=skew_deskew"
 from_ns = 1300
 # Each partition counts at its own power on this run, which its report in the
 # sign-off folder does not hold: the figures are those of the partitions'
-# deskew configurations on release 1.4's layouts (run power-deskew-1).
-macro_mw = { mll_lane_pair = 18.588, mll_flit = 26.066 }
+# deskew configurations on their layouts of run mends-2.
+macro_mw = { mll_lane_pair = 18.602, mll_flit = 26.169 }
