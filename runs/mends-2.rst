@@ -114,7 +114,14 @@ design 11,218.0 um2 (3.2% under); the mend changes one term and synthesis ten ce
 global placement then settled the crossbar's cells into a narrower block in the middle of the band. The repair on
 the global route's parasitics found 2,372 long wires and 3,679 nets into or over the partitions that need sharper
 edges, against 2,072 and 3,274, and inserted 4,759 buffers against 3,482 (the top's logic 1,766.7 um2 against
-1,696.0). Both runs are repeatable exactly. No change of the top's placement was tried in this run.
+1,696.0). Both runs are repeatable exactly.
+
+The placement stage's setup repair had resized 5,533 of the top's cells (2,646 up) at +10.9 ps with no failing
+endpoint, for the margin that it keeps for the wires to come, and the top's area was 80 um2 larger already after
+placement. Limited to failing paths (``repair_timing -setup -few_cells``), that stage resized 10 cells, but the
+global route's repair then inserted 4,583 buffers and the top came out at 2,881.6 um2, larger still, so the change
+was not kept. The difference lies in where global placement puts the crossbar's logic, and no further change was
+tried. The top rebuilt with the committed flow gives the signed-off GDS and DEF again, byte for byte.
 
 Own checks
 ----------
