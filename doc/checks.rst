@@ -263,7 +263,9 @@ Run               Stimulus
                   each far MASK or DONE marker by two cycles
 ``lane_stuck``    stuck bits on each lane in turn
 ``half_low``,     half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
-``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets
+``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets. ``half_low``
+                  first retrains while far payloads repeat a rotated marker word on lanes 0 and 1:
+                  ``ctrl_link_up`` stays high, one training, lanes 0 to 3 again
 ``skew_deskew``   skew through the deskew buffer up to 48 cycles
 ``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
                   width that keeps payloads held ahead of the header stage and grants no credit at first
@@ -399,6 +401,23 @@ go. The far end holds back its whole allowance at that initialisation, as a far 
 64 received payloads, and grants it 200 cycles after link-up. Until then no payload may arrive, and the far end's
 credit check fails a payload sent beyond the credits that it has sent. Both checks fail on the mutants they were
 written for, and the transfer check fails with the glitch one cycle earlier (run mutants-6).
+
+The retrain of ``half_low`` holds the filler check of the sync search (specification, Alignment and lock) inside
+sign-off's twelve runs, where ``payload_sync`` holds it in ``make sim`` on lanes 1 to 6. Lane 0 carries a header on
+every flit at full width, so only half width can put a steady sync pattern on it. Slots 4 and 5 of 100 far payloads
+carry the ALIGN marker word with init rotated by 8 bits, and the far end takes one payload every four cycles, so the
+pattern reaches lanes 0 and 1 every other flit, 8 bits from the markers' offset. The second lane word after a match
+is then a null flit's, which a lane without the filler check does not test, and 64 cycles later the pattern comes
+again. The run fails unless the pattern arrived every 4 cycles and for at least 72 cycles after the restart, up to
+the far end's own restart. The spacing check failed while the far end still took a payload every three cycles,
+which gave 2 cycles between some words. Made by hand in scratch copies of ``mll_sync_search`` limited to the
+instance that the slice's draw mutates, the filler check left out of the candidate's clear (lane 0) or of the
+filler miss itself (lane 1) locks that lane on the payloads, and the run fails so::
+
+   BENCH FAIL 5341000 cycle 5340: ctrl_link_up fell during a retrain with far payloads that repeat a rotated marker word on lanes 0 and 1, with no far marker with init, give-up or restart to IDLE
+   BENCH FAIL 7043000 cycle 7043: link on lanes 1e half width, expected 0f half width
+
+Lane 1 gives lanes ``1d``. The design keeps lanes 0 to 3 and the link, with one training.
 
 Each new check was seen to fail (run mutants-3): the give-up and ack checks on the RTL before the give-up and
 replay-pointer rules, and the retrain bound against a far end that waits 400 cycles more in CHECK

@@ -2165,8 +2165,65 @@ module mll_tb;
     drain();
   endtask
 
+  // A retrain while far payloads carry a rotated marker word in slots 4 and 5, which half width
+  // places on the two lowest lanes of the set. With one payload in every second flit the sync pattern
+  // comes every 4 cycles at one offset, 8 bits from the markers' own, and is absent from the second
+  // word after each match. No lane may lock on it: one training, the same lanes and the link kept up.
+  localparam int SYNC_FILL_PAYLOADS = 100;
+  bit sync_fill_watch = 0;
+  int sync_fill_trainings = 0;
+  longint sync_fill_last [2] = '{-1, -1};
+  int sync_fill_spacing [2] = '{0, 0};
+
+  always @(posedge core_clk)
+    if (sync_fill_watch && far.trainings_started == sync_fill_trainings)
+      for (int l = 0; l < 2; l++)
+        if (phy_rx_data[64*l +: 64] == from_far.fill_word) begin
+          if (sync_fill_last[l] >= 0 && (sync_fill_spacing[l] == 0 || cycle - sync_fill_last[l] < sync_fill_spacing[l]))
+            sync_fill_spacing[l] = int'(cycle - sync_fill_last[l]);
+          sync_fill_last[l] = cycle;
+        end
+
+  task automatic sync_fill_retrain(logic [7:0] lanes);
+    logic [63:0] marker;
+    int restarts;
+    string what;
+    marker = make_marker(8'd1, 3'd0, 1'b1, PHASE_ALIGN, 8'd0, 8'd0);
+    from_far.fill_word = {marker[55:0], marker[63:56]};
+    from_far.fill_lanes = 8'h30;
+    from_far.fill_first = from_far_index + 4;
+    from_far.fill_last = from_far.fill_first + SYNC_FILL_PAYLOADS - 1;
+    from_far_gap = 3;
+    sync_fill_last = '{-1, -1};
+    sync_fill_spacing = '{0, 0};
+    sync_fill_trainings = far.trainings_started;
+    sync_fill_watch = 1;
+    wait_cycles(60);
+    restarts = near_restarts;
+    what = "a retrain with far payloads that repeat a rotated marker word on lanes 0 and 1";
+    link_hold = what;
+    link_hold_broken = 0;
+    request_retrain();
+    wait_retrain(4000, what);
+    link_hold = "";
+    sync_fill_watch = 0;
+    from_far_gap = 0;
+
+    // up to the far restart the pattern must outlast a marker period after this end's restart, or no
+    // lock on it was possible
+    for (int l = 0; l < 2; l++)
+      if (sync_fill_last[l] < near_restart + 72 || sync_fill_spacing[l] != 4)
+        fail($sformatf("%s: on lane %0d the rotated marker words came every %0d cycles, the last at edge %0d, restart at %0d",
+                       what, l, sync_fill_spacing[l], sync_fill_last[l], near_restart));
+    note($sformatf("%s: restart at edge %0d, last words at %0d and %0d before the far restart", what, near_restart,
+                   sync_fill_last[0], sync_fill_last[1]));
+    if (near_restarts - restarts != 1)
+      fail($sformatf("%s: %0d near-end trainings, expected 1", what, near_restarts - restarts));
+    expect_lanes(lanes, 1);
+  endtask
+
   // half width from the first training, full traffic both ways
-  task automatic run_half(logic [7:0] lane_disable, logic [7:0] lanes);
+  task automatic run_half(logic [7:0] lane_disable, logic [7:0] lanes, bit sync_fill = 0);
     int tx;
     int rx;
     int crc_errors;
@@ -2185,6 +2242,8 @@ module mll_tb;
     measure(3000, tx, rx);
     expect_at_least("half width transmit flits per 1,000 cycles", tx, 500);
     expect_at_least("half width receive flits per 1,000 cycles", rx, 500);
+    if (sync_fill)
+      sync_fill_retrain(lanes);
 
     // single payloads lost both ways at half width, at varied phases of the two-cycle flit,
     // so that naks meet new payloads entering the header stage
@@ -4528,7 +4587,7 @@ module mll_tb;
       "ack_refresh": run_ack_refresh();
       "core_reset": run_core_reset();
       "lane_stuck": run_lane_stuck();
-      "half_low": run_half(8'h80, 8'h0F);
+      "half_low": run_half(8'h80, 8'h0F, 1);
       "half_high": run_half(8'h0F, 8'hF0);
       "skew_deskew": run_skew_deskew();
       "apb_reset": run_apb_reset();
