@@ -257,7 +257,9 @@ Run               Stimulus
                   to 3 and the give-up, a restart 65,534 cycles into ACTIVE that keeps level 1, and the
                   level's return to 0 after 65,536 cycles
 ``ack_refresh``   replayed flits carry the ack of their own time, and acks held back until a timer or nak
-                  replay starts are let through at once, ahead of the replay pointer (full width)
+                  replay starts are let through at once, ahead of the replay pointer (full width). Last, one
+                  payload on an idle link loses its ack and nak, and the timer alone must replay it exactly
+                  ``ROUND_TRIP`` + ``REPLAY_TIMER`` + 3 cycles after its first copy at the pins
 ``core_reset``    core reset alone at three phases in mid-traffic, with a far end that abandons a training,
                   and a fourth at the check of a corrupted far flit, after which a far DONE marker follows
                   each far MASK or DONE marker by two cycles
@@ -266,7 +268,9 @@ Run               Stimulus
 ``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets. ``half_low``
                   first retrains while far payloads repeat a rotated marker word on lanes 0 and 1:
                   ``ctrl_link_up`` stays high, one training, lanes 0 to 3 again
-``skew_deskew``   skew through the deskew buffer up to 48 cycles
+``skew_deskew``   skew through the deskew buffer up to 48 cycles, then up lanes 0 to 3 and 4 to 7 in two
+                  windows of four, 56 to 60 cycles apart: G, the lane set and ``LANE_DELAY`` must come from
+                  the window of lane 0, which wins the tie
 ``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
                   width that keeps payloads held ahead of the header stage and grants no credit at first
 ``offsets``       every bit offset of both lanes of every slice, latency at skews within the bypass
@@ -424,6 +428,15 @@ replay-pointer rules, and the retrain bound against a far end that waits 400 cyc
 (``+fault=slow_check``). The checks of run mutants-4 fail on the mutants they were written for, and the restart
 check fails on the design when the second drop is moved two cycles later, to A + 65,536, where the level has
 returned to 0.
+
+The last phases of ``ack_refresh`` and ``skew_deskew`` were added for two mutants of the top that passed every run:
+a replay timer whose expiry ignores exactly one outstanding flit, and a count of the lanes in a delay window that
+leaves out lane 1. Each phase fails on a copy of the RTL file with its mutant, and passes on the RTL. The timer
+replay follows the first copy by T + 3 cycles because the timer runs out T + 1 edges after it starts, 5 cycles
+before the new flit is at the pins, and the first flit of a replay is at the pins 7 cycles after the decision
+(specification, Replay timer and failures). The testbench chose the lane listened to with the later window on a
+tie, against the specification (Arrival, delay and deskew), and its round-trip check failed on the RTL with the two
+windows. It now takes the window whose latest lane has the lowest number.
 
 Failing cases
 -------------
@@ -590,6 +603,10 @@ Not checked
   The run holds that reset 20 cycles instead, and no check judges the pins between the enable and the first
   training word.
 * The exact times of the restarts inside a training are checked only to the marker slot.
+* No run tests a delay stage's clock gate with its test enable stuck at 1, or a wrong reset value of the
+  transmitter's ``next_seq``. Against a far end that keeps the specification neither changes an output, for the
+  reasons given in the specification (Verification, Delay-line clock gates and Reset values overwritten by an
+  initialisation). The mutation check counts both as survivors of the top.
 * Reach is a straight line between cell centres, not a routed length, and the check does not ask whether a spare
   can be reached on the free routing tracks.
 

@@ -1426,7 +1426,8 @@ module mll_tb;
 
   // Lowest of the usable lanes whose far markers arrive last. A lane is usable when it is enabled, its
   // status is high and it lies within MAX_DELAY of the latest usable lane, and where lanes split into
-  // groups further apart the group with most lanes wins, the later on a tie.
+  // groups further apart the group with most lanes wins, on a tie the one whose latest lane has the
+  // lowest number.
   function automatic int latest_up_lane(logic [7:0] enabled);
     int lane;
     int reach;
@@ -1443,7 +1444,7 @@ module mll_tb;
         for (int k = 0; k < LANES; k++)
           if (usable[k] === 1'b1 && flight_up(k) <= flight_up(l) && flight_up(l) - flight_up(k) <= MAX_DELAY)
             reach++;
-        if (lane < 0 || reach > best_reach || (reach == best_reach && flight_up(l) > flight_up(lane))) begin
+        if (lane < 0 || reach > best_reach) begin
           lane = l;
           best_reach = reach;
         end
@@ -1954,6 +1955,83 @@ module mll_tb;
     if (far.far_credit_steps_back != 0 || far.far_ack_steps_back != 0)
       fail("near end credit or ack stepped back while draining");
     checks.held_payload(0);
+    lone_flit_timer();
+    drain();
+  endtask
+
+  // Every near payload is lost at the far end and every far nak on the way back, so that neither ack
+  // nor nak returns and only the replay timer starts replays. Two timer replays are timed, and the
+  // losses stop before a third, since the fourth start without progress would retrain the link.
+  task automatic lose_acks(bit on);
+    down.corrupt_mode = on ? down.CORRUPT_PAYLOADS : down.CORRUPT_OFF;
+    down.corrupt_count = 1000000;
+    up.corrupt_mode = on ? up.CORRUPT_NAK : up.CORRUPT_OFF;
+    up.corrupt_count = 1000000;
+  endtask
+
+  // A single payload on an idle link, lost at the far end with its nak, so that exactly one flit is
+  // outstanding and neither ack nor nak returns. Its timer starts 5 cycles before the flit is at the
+  // pins and runs out T + 1 edges after the start, and the first flit of the replay reaches the pins 7
+  // cycles after that decision, so the replay follows the first copy by exactly T + 3 at full width.
+  // Both copies are timed where the down channel corrupts them, at the pins.
+  task automatic lone_flit_timer();
+    string what;
+    longint handshakes;
+    longint copies [$];
+    int corrupted;
+    int load;
+    int interval;
+    int trainings;
+    logic [31:0] data;
+    what = "one flit outstanding, its ack and nak lost";
+    apb_read(REG_ROUND_TRIP, data);
+    load = int'(data[13:0]);
+    apb_read(REG_REPLAY_TIMER, data);
+    load += int'(data[15:0]);
+    wait_cycles(300);
+    trainings = near_trainings;
+    corrupted = down.corrupted_payloads;
+    lose_acks(1);
+
+    // one handshake, then valid stays low
+    to_far_gap = 1000000;
+    handshakes = to_far_handshakes;
+    to_far_on = 1;
+    repeat (200)
+      if (to_far_handshakes == handshakes)
+        @(posedge core_clk);
+    to_far_on = 0;
+    to_far_gap = 0;
+    to_far_gap_count = 0;
+
+    repeat (load + 200) begin
+      @(negedge core_clk);
+      if (down.corrupted_payloads != corrupted) begin
+        copies.push_back(cycle);
+        corrupted = down.corrupted_payloads;
+      end
+      if (copies.size() == 2)
+        break;
+    end
+    lose_acks(0);
+    if (to_far_handshakes != handshakes + 1)
+      fail($sformatf("%s: %0d handshakes, expected one", what, to_far_handshakes - handshakes));
+    if (copies.size() < 2)
+      fail($sformatf("%s: %0d copies at the pins in %0d cycles, expected the flit and its timer replay", what,
+                     copies.size(), load + 200));
+    else begin
+      interval = int'(copies[1] - copies[0]);
+      if (interval != load + 3)
+        fail($sformatf("%s: timer replay %0d cycles after the flit at the pins, expected %0d with the timer load ROUND_TRIP + REPLAY_TIMER at %0d",
+                       what, interval, load + 3, load));
+      else
+        note($sformatf("%s: timer replay %0d cycles after the flit at the pins, load %0d", what, interval, load));
+    end
+    wait_cycles(2 * load + 200);
+    if (to_far.outstanding() != 0)
+      fail($sformatf("%s: the payload was not delivered after the losses stopped", what));
+    if (near_trainings != trainings)
+      fail($sformatf("%s: the timer replays led to a retrain", what));
   endtask
 
   // CTRL.link_enable set while the near end is in IDLE, at the next pclk edge or at the one that brings
@@ -2332,6 +2410,33 @@ module mll_tb;
     expect_at_least($sformatf("transmit flits in %0d loops at skew 48", periods), tx, 64 * periods);
     expect_at_least($sformatf("receive flits in %0d loops at skew 48", periods), rx, 64 * periods);
     drain();
+    split_windows();
+  endtask
+
+  // Up lanes 0 to 3 within a cycle of each other and lanes 4 to 7 56 to 60 cycles behind them, so the
+  // windows of lane 0 and lane 7 hold four lanes each and no window holds both groups. On the tie the
+  // window whose latest lane has the lower number gives G and the delays.
+  task automatic split_windows();
+    int lane_skews [8] = '{1, 0, 0, 0, 57, 57, 57, 60};
+    string what;
+    int trainings;
+    logic [31:0] data;
+    what = "lanes 0 to 3 and 4 to 7 in two windows of four";
+    for (int l = 0; l < LANES; l++)
+      up.skew[l] = lane_skews[l];
+    trainings = near_trainings;
+    retrain_both();
+    wait_retrain(4000, what);
+    if (near_trainings != trainings + 1)
+      fail($sformatf("%s: %0d trainings, expected one", what, near_trainings - trainings));
+    if (near_mask != 8'h0F)
+      fail($sformatf("%s: near end advertised %02h, expected 0f from the window of lane 0, which ties with that of lane 7",
+                     what, near_mask));
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 0);
+    apb_read(REG_LANE_DELAY, data);
+    if (data[8:0] !== 9'h001)
+      fail($sformatf("%s: LANE_DELAY reads %03h, expected 001 on the flop bypass from lanes 0 to 3", what, data[8:0]));
   endtask
 
   // A payload transferred at the last edge before a restart at which the crossbar took a flit, or
@@ -3616,16 +3721,6 @@ module mll_tb;
       wire_lanes = phy_lane_enable;
     end
   end
-
-  // Every near payload is lost at the far end and every far nak on the way back, so that neither ack
-  // nor nak returns and only the replay timer starts replays. Two timer replays are timed, and the
-  // losses stop before a third, since the fourth start without progress would retrain the link.
-  task automatic lose_acks(bit on);
-    down.corrupt_mode = on ? down.CORRUPT_PAYLOADS : down.CORRUPT_OFF;
-    down.corrupt_count = 1000000;
-    up.corrupt_mode = on ? up.CORRUPT_NAK : up.CORRUPT_OFF;
-    up.corrupt_count = 1000000;
-  endtask
 
   task automatic wait_wire_replays(int count, int limit, string what);
     longint start;
