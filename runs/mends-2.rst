@@ -3,8 +3,8 @@ Second layout of the mends: input port buffers, the ACTIVE marker's echo and sig
 
 Run mends-1 left the flit partition with one input port wired straight to logic and the top's sign-off unfinished.
 This run mends the flow, adds one more RTL mend and four bench runs, lays out every level again and signs off each
-level in turn. The layouts are those of commit be0b05d (the top's RTL at 0fad160); the sign-off bench is that of
-be0b05d.
+level in turn. The layouts are those of commit be0b05d (the top's RTL at 0fad160). They were signed off with the
+bench of be0b05d, and again with the bench of 3395d58, which catches more of the mutants.
 
 Changes since mends-1
 ---------------------
@@ -181,6 +181,53 @@ inverted (control), against bars of 26 and 14. The top's power on ``workload`` i
 release 1.4), the goal of 107.7 mW met. The memory-pin check then passed::
 
     PASS check_nested_pins: all 0 M4.W.3 markers lie on pins of memories that have no layout
+
+Better tests for the survivors, and sign-off again
+--------------------------------------------------
+
+After the first round, the sign-off bench got checks for the mutants that the draws had left, each added to a run of
+sign-off's twelve and seen to fail on a scratch copy of the mutated RTL:
+
+==============  =====================================================  ==========================================
+Run             Added                                                  Mutants it catches
+==============  =====================================================  ==========================================
+``half_low``    a retrain while far payloads repeat a rotated marker   the sync search's filler check stuck at 0
+                word on lanes 0 and 1 at half width, one payload       (slice, two mutants); before, only
+                every four cycles                                      ``payload_sync`` reached it
+``skew_deskew`` two windows of four up lanes that tie, 56 to 60        bit 1 of the lane window stuck at 0 in the
+                cycles apart: G, lane set and ``LANE_DELAY`` from      window's count (top)
+                lane 0's window
+``ack_refresh`` one payload on an idle link whose ack and nak are      the replay timer's expiry with one flit
+                lost: the timer replay at ``ROUND_TRIP`` +             outstanding (top)
+                ``REPLAY_TIMER`` + 3 cycles after the first copy
+==============  =====================================================  ==========================================
+
+The bench had picked the later of two tied windows to listen on, where the specification (Arrival, delay and
+deskew) picks the window whose latest lane has the lowest number; it now follows the specification, which the
+``skew_deskew`` phase needed. The survivors left change no output, as the specification's Verification section
+argues: in the slice the marker register's load enable, the search candidate at a clear and a delay-line clock gate's
+enable; in the flit partition the lost resets of ``nak_pending`` and ``expected_seq`` and bit 7 of the replay offset;
+at the top a delay-stage clock gate's test enable and ``next_seq``'s reset value. ``make sim`` passes all 26 runs.
+
+Each level was signed off again at 3395d58, on the same layouts, in turn and with ``--record``::
+
+    SIGNOFF PASS mll_lane_pair-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mll_flit-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mll_top-final: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=========================================  ====================  ====================  ====================
+Figure                                     mll_lane_pair         mll_flit              mll_top
+=========================================  ====================  ====================  ====================
+mutants, all and control                   30 of 30, 17 of 20    27 of 30, 20 of 20              29 of 30, 19 of 20
+coverage, lines and branches               100%, 100%            100%, 96.8%              98.5%, 97.5%
+setup and hold                             +1.6 ps, +2.5 ps      +62.0 ps, +7.7 ps              +17.5 ps, +7.1 ps
+=========================================  ====================  ====================  ====================
+
+The runs took 12, 13 and 34 minutes. Every figure other than the mutant counts equals the first round's, and the
+memory-pin check passed again on the top's new drc markers.
+
+``.ci/run`` in a fresh clone of 3395d58 with an empty HOME and four threads, beside the slice's sign-off: 13 steps
+passed and none failed in 14 minutes (839 s).
 
 Power with every lane on the deskew path
 ----------------------------------------
