@@ -35,9 +35,11 @@ Name                  Dir    Width  Clock        Description
                                                  end's ACTIVE marker leaves on the four lanes of the set alone.
                                                  A lane outside the lane set carries zeros from the cycle
                                                  after the ACTIVE marker until the next training starts. No
-                                                 marker leaves while the end is in IDLE or FAILED; after a
-                                                 restart from either, the lanes come up on filler word 1 and
-                                                 the first marker has count 1
+                                                 marker leaves while the end is in IDLE or FAILED. After a
+                                                 restart from either or a core reset, the PHY samples filler
+                                                 word 1 two and three edges after the restart edge and filler
+                                                 word 2 at the fourth, unless the first marker (count 1) is
+                                                 there (specification, Training words)
 ``phy_rx_lane_ok``    in     8      core_clk     PHY lane status, quasi-static
 ``phy_lane_enable``   out    8      core_clk     lane enable to the PHY (register)
 ``apb_pclk``          in     1      clock        APB clock, 100 MHz, asynchronous to ``core_clk``
@@ -360,10 +362,15 @@ since 128 flits may be outstanding.
 Give-up
 -------
 
-An end gives up at fallback level 3, when replay failures with no failing lane and no init from the far end recur
-after the fallback has stepped to lanes 0 to 3 and then to lanes 4 to 7, or when four trainings in a row end without
-completing (specification, Fallback and Failed trainings). Both set ``IRQ_STATUS[0]``, and ``STATUS.fallback`` tells
-them apart. If edge G is the core edge of the give-up:
+An end gives up when its fallback level would rise past 2, or when four trainings in a row end without completing
+(specification, Fallback and Failed trainings). The level rises on replay failures with no failing lane and no init
+from the far end, and on a failed step, a level above 0 that leaves fewer than four lanes. A level taken from the
+far mask at SELECT counts as a step, so lane failures alone can lead to the give-up: with this end receiving lanes 4
+to 7 badly (G 0x0F) and the far end lanes 0 to 3 (F 0xF0), this end takes level 2 from F, finds no lane there,
+counts a failed step and gives up at level 3 after two trainings (``STATUS`` 0x03000070), with no replay failure.
+Both give-ups set ``IRQ_STATUS[0]``. ``STATUS.fallback`` reads 3 after the fallback's give-up, whether replay
+failures or too few lanes at the levels tried led there, and 0 to 2 after four failed trainings. If edge G is the
+core edge of the give-up:
 
 =====================  ================================================================================
 Port or register       After the give-up at edge G

@@ -397,15 +397,15 @@ Bits    Field        Meaning
 63      reserved     0
 ======  ===========  =========================================================================================
 
-The filler is PRBS-31 (x^31 + x^28 + 1), the same on every lane. It starts again at filler word 1 after every
-marker and after flit mode, stays at filler word 1 while the end sends nothing (core reset, IDLE and FAILED), and
-otherwise runs on, through a restart as well. The first training word of a restart is therefore a marker with count
-1, filler word 1 after flit mode or on lanes that come up, or else the next word of the running filler. A far end
-in CHECK then sees no break in the filler when this end restarts. The lane test takes filler word 1 as the start
-of the filler wherever it comes, so that it also holds against a far end that starts its filler again at a restart.
-Filler word 1 occurs nowhere else within a marker period. The generator state r[30:0] holds the 31 latest bits of the sequence, r[0] the oldest, and is all
-ones before filler word 1. Each filler word w[63:0], with bit 0
-the earliest, and the next state are:
+The filler is PRBS-31 (x^31 + x^28 + 1). Each lane pair runs its own generator. It starts again at filler word 1
+after every marker and after flit mode, stays at filler word 1 while both lanes of the pair are disabled (core
+reset, IDLE, FAILED, or outside the lane set), and otherwise runs on, through a restart as well. The first training
+word of a restart is therefore a marker with count 1, filler word 1 after flit mode, or else the next word of the
+running filler. A far end in CHECK then sees no break in the filler when this end restarts. The lane test takes
+filler word 1 as the start of the filler wherever it comes, so that it also holds against a far end that starts its
+filler again at a restart. Filler word 1 occurs nowhere else within a marker period. The generator state r[30:0]
+holds the 31 latest bits of the sequence, r[0] the oldest, and is all ones before filler word 1. Each filler word
+w[63:0], with bit 0 the earliest, and the next state are:
 
 * e[k] = r[k] for k = 0 to 30;
 * e[31+j] = e[j] XOR e[j+3] for j = 0 to 63;
@@ -415,6 +415,13 @@ the earliest, and the next state are:
 Expanded, every word bit and every next-state bit is the XOR of at most four bits of r, for example
 w[0] = r[0] ^ r[3], w[28] = r[0] ^ r[3] ^ r[28] and w[63] = r[1] ^ r[4] ^ r[7] ^ r[10]. Filler words 1, 2 and 63
 are 0x3F00000070000000, 0x0FFF00001C700000 and 0x4EC4EC4F73F73F70.
+
+Lanes that come up start from the held word, and the data path is one stage behind the enables. After a restart
+from IDLE, FAILED or a core reset, with S the edge before the ``seq_align_clear`` pulse, the PHY samples filler
+word 1 at S + 2 and again at S + 3, and filler word 2 at S + 4 unless the marker with count 1 is there. At half
+width on lanes 0 to 3, a restart in ACTIVE before this end's ACTIVE marker brings lanes 4 to 7 up on filler word 1
+while lanes 0 to 3 run on, and the two groups carry different filler words until the next marker. A far end loses
+nothing, because its lane test restarts at filler word 1 and a lock needs a marker.
 
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
@@ -711,8 +718,9 @@ cycles of deciding to, as this design does. It also assumes that no flit B sends
 any offset of a lane word, because a match there holds A's search for one period, 64 cycles more.
 
 A testbench asserts the bound between these events. S is the edge before the first end's ``seq_align_clear`` pulse,
-which is high in the cycle after S, and the PHY samples that end's first training word at S + 4 on every enabled
-lane (a marker with count 1 or a filler word, as Training words gives). An end of this design has completed no later
+which is high in the cycle after S, and the PHY samples the first training word decided after the restart at S + 4
+on every enabled lane (a marker with count 1 or a filler word, as Training words gives). Lanes that come up from
+IDLE, FAILED or a core reset carry filler word 1 from S + 2. An end of this design has completed no later
 than 6 edges after its PHY input samples the last bit of the far end's ACTIVE marker on the latest lane of the lane
 set: 4 on the flop bypass when it is already in ACTIVE, 5 when it is still in DONE, and 6 through the deskew buffer.
 The testbench takes that edge plus 6 at each end and asserts that the later of the two is at most S + 1,734 + 5L.
