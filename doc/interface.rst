@@ -217,7 +217,8 @@ Address  Name              Access  Domain  Reset        Fields
                                                         restart into IDLE starts no training and is not
                                                         counted
 0x110    ``ROUND_TRIP``    RO      core    0x00000000   [13:0] round trip of the last training in cycles
-0x114    ``LANE_DELAY``    RO      core    0x00000000   [5:0] largest lane delay, [8] deskew in use
+0x114    ``LANE_DELAY``    RO      core    0x00000000   [5:0] largest lane delay, in the lane set from the
+                                                        entry to DONE, [8] deskew in use
 =======  ================  ======  ======  ===========  =====================================================
 
 A write to a read-only register is ignored. On an APB-domain address it ends at once without error, and on a
@@ -345,9 +346,9 @@ and the far end drops it as a duplicate. An ack equal to ``acked_through`` frees
 replay. For an ack A that is taken, that is received in ACTIVE after the training has completed, inside the window,
 and freeing at least one entry, no payload flit whose sequence number s was assigned before the ack was taken and
 has ``(A - s) mod 256`` at most 63 has its last word sampled on ``phy_tx_data`` more than N cycles after the PHY pins
-sample the last bit of the good flit carrying ack or nak A on its latest lane. A restart before that ack is taken
-voids the bound, because the replay after a training starts from ``acked_through`` + 1. N is as follows (the
-specification, Transmit pipeline, derives it):
+sample the last bit of the good flit carrying ack or nak A on the latest lane of the lane set. A restart before
+that ack is taken voids the bound, because the replay after a training starts from ``acked_through`` + 1. N is as
+follows (the specification, Transmit pipeline, derives it):
 
 =====  ===========  =============
 Width  Flop bypass  Deskew buffer
@@ -363,14 +364,14 @@ Give-up
 -------
 
 An end gives up when its fallback level would rise past 2, or when four trainings in a row end without completing
-(specification, Fallback and Failed trainings). The level rises on replay failures with no failing lane and no init
-from the far end, and on a failed step, a level above 0 that leaves fewer than four lanes. A level taken from the
-far mask at SELECT counts as a step, so lane failures alone can lead to the give-up: with this end receiving lanes 4
-to 7 badly (G 0x0F) and the far end lanes 0 to 3 (F 0xF0), this end takes level 2 from F, finds no lane there,
-counts a failed step and gives up at level 3 after two trainings (``STATUS`` 0x03000070), with no replay failure.
-Both give-ups set ``IRQ_STATUS[0]``. ``STATUS.fallback`` reads 3 after the fallback's give-up, whether replay
-failures or too few lanes at the levels tried led there, and 0 to 2 after four failed trainings. If edge G is the
-core edge of the give-up:
+(specification, Fallback and Failed trainings). The level rises on replay failures with no failing lane, no init
+from the far end and good flits still arriving, and on a failed step, a level above 0 that leaves fewer than four
+lanes. A level taken from the far mask at SELECT counts as a step, so lane failures alone can lead to the give-up:
+with this end receiving lanes 4 to 7 badly (G 0x0F) and the far end lanes 0 to 3 (F 0xF0), this end takes level 2
+from F, finds no lane there, counts a failed step and gives up at level 3 after two trainings (``STATUS``
+0x03000070), with no replay failure. Both give-ups set ``IRQ_STATUS[0]``. ``STATUS.fallback`` reads 3 after the
+fallback's give-up, whether replay failures or too few lanes at the levels tried led there, and 0 to 2 after four
+failed trainings. If edge G is the core edge of the give-up:
 
 =====================  ================================================================================
 Port or register       After the give-up at edge G

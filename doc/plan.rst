@@ -228,14 +228,15 @@ meet is that of the payload already in R2, and the first read waits for it.
 
 An ack is taken at edge E, the edge that loads it into ``acked_through`` and loads the receive payload output
 register from the flit that carries it. At either width that is 6 edges after the PHY pins sample the flit's last
-bit on its latest lane, or 8 through the deskew buffer. Let P be the replay pointer before edge E. If a replay is
-active and no replay is decided at E, the pointer loads A + 1 at E when the ack is inside the window, frees at
-least one entry and frees entry P, that is when ``(P - acked_through - 1) mod 256`` is less than
+bit on the latest lane of the lane set, or 8 through the deskew buffer. Let P be the replay pointer before edge E.
+If a replay is active and no replay is decided at E, the pointer loads A + 1 at E when the ack is inside the window,
+frees at least one entry and frees entry P, that is when ``(P - acked_through - 1) mod 256`` is less than
 ``(A - acked_through) mod 256``, with ``acked_through`` taken before E. An ack equal to ``acked_through`` frees
 nothing and leaves the pointer alone. Otherwise the pointer moves as before, on by one when a read is issued at E.
 A nak inside the window that leaves flits to replay, or a timer expiry, at E restarts the replay from
-``acked_through`` + 1 as it stands after E, whatever the pointer was. The replay ends at E when the new pointer equals ``next_seq`` and no
-read data waits for R2 after E, and otherwise at the edge at which its last read enters R2.
+``acked_through`` + 1 as it stands after E, whatever the pointer was. The replay ends at E when the new pointer
+equals ``next_seq`` and no read data waits for R2 after E, and otherwise at the edge at which its last read enters
+R2.
 
 The ack removes nothing from the pipeline. A read issued at E still addresses entry P, and its data, the flits in R2
 and R3 and the words in the crossbar and slice registers are all sent, each with the header it was given as it
@@ -456,8 +457,15 @@ is sampled therefore leaves the measurement taken before it, and one that reache
 before is measured on the new markers.
 
 If every delay is less than ``BYPASS_DEPTH``, all lanes use the flop bypass, each delayed by its own delay. Otherwise
-all lanes use the deskew buffer, which covers delays up to 48 cycles and adds 2 cycles to every lane. The choice
-and the largest delay in the window show in ``STATUS`` and ``LANE_DELAY``.
+all lanes use the deskew buffer, which covers delays up to 48 cycles and adds 2 cycles to every lane.
+
+Lanes of the window can lie outside the lane set, left out of G by the fallback level or out of the set by F or the
+choice of the lowest four. Two edges after the entry to DONE the delays are therefore taken again against the
+latest lane of the set: each lane of the set loses the smallest delay in the set, lanes outside it get delay 0, and
+the path is chosen again from the set's delays. No far flit is in the delay lines yet, because far flits follow
+the far ACTIVE marker, which answers this end's DONE marker at least 2L - 2 cycles after the entry to DONE (Retrain
+duration). The choice and the largest delay, in the window and from the entry to DONE in the set, show in
+``STATUS`` and ``LANE_DELAY``.
 
 Round trip
 ~~~~~~~~~~
@@ -555,11 +563,11 @@ While an end's own flag is set or a far marker with init has arrived in the trai
 outside ACTIVE. Far markers count for the flag and for the echo from 16 cycles after the restart, like locks,
 because a lock held until ``seq_align_clear`` reaches the slices can still report flit words. They count for the
 echo up to the far end's ACTIVE marker and not after it, since the lane words are flits from then on, so this end's
-own ACTIVE marker echoes the far ACTIVE marker's count. An end whose link is
-up drops ``ctrl_link_up`` when it enters training on two far markers (Entry from ACTIVE) and the far marker on the
-lane listened to carries init, because the far end has lost its state, and payloads then held in the replay buffer
-are discarded. A single word at a locked offset that carries the sync pattern while the lanes carry flits can be
-payload data, so it changes neither the flag nor ``ctrl_link_up``.
+own ACTIVE marker echoes the far ACTIVE marker's count. An end whose link is up drops ``ctrl_link_up`` when it
+enters training on two far markers (Entry from ACTIVE) and the second of them carries init, because the far end has
+lost its state, and payloads then held in the replay buffer are discarded. A single word at a locked offset that
+carries the sync pattern while the lanes carry flits can be payload data, so it changes neither the flag nor
+``ctrl_link_up``.
 
 The flag clears at completion, when the far end's ACTIVE marker is received. The message model clears it on the
 first good flit received in ACTIVE instead (Protocol models, Decisions). Both events show that the far end reached
@@ -594,11 +602,14 @@ Fallback
 ~~~~~~~~
 
 At the end of CHECK in a training entered for replay failures, the fallback level rises when G, narrowed by the
-current level, contains every lane of the previous lane set, that is when the lane test found no failing lane
-among the lanes in use. It does not rise when a far marker with init has arrived in the training, because the far
-end has then lost its state, which explains the failures. The new level is one above the higher of the current
-level and the level of the previous lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0), so either end
-steps from the lane set that both shared. The level then narrows G.
+current level, contains every lane of the previous lane set, that is when the lane test found no failing lane among
+the lanes in use. It does not rise when a far marker with init has arrived in the training, because the far end has
+then lost its state, which explains the failures. A training counts as entered for replay failures only when a good
+flit arrived after the replay start before the failing one, because a far end that sends nothing (in IDLE, held in
+reset or given up) makes the replays fail on healthy lanes as well. When the faults lie in this end's receive
+direction instead, the far end's replays fail too, and the far end steps. The new level is one above the higher of
+the current level and the level of the previous lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0), so
+either end steps from the lane set that both shared. The level then narrows G.
 
 An end steps only on its own replay failures. The other end enters training on its markers and keeps its own level,
 which narrows nothing at level 0. When G and F share fewer than four lanes at SELECT, and F lies within lanes 0 to 3

@@ -13,6 +13,7 @@ module mll_sequencer
   input  logic [LANES-1:0]     lane_ok,
   input  logic [LANES-1:0]     lane_locked,
   input  logic [LANES-1:0]     marker_seen,
+  input  logic [LANES-1:0]     marker_init,
   input  logic [LANES-1:0]     test_error,
   output logic                 tx_train,
   output logic                 tx_marker,
@@ -46,6 +47,7 @@ module mll_sequencer
   output logic                 tx_flow,
 
   input  logic                 good_flit,
+  input  logic                 replay_start,
   input  logic                 replay_fail,
   output logic                 link_up,
   output logic                 link_active,
@@ -106,6 +108,31 @@ module mll_sequencer
     endcase
   endfunction
 
+  // pairwise, so that the compares stay three deep
+  function automatic logic [5:0] smallest(logic [LANES-1:0][5:0] values);
+    logic [3:0][5:0] four;
+    logic [1:0][5:0] two;
+    for (int i = 0; i < 4; i++) begin
+      four[i] = (values[2 * i] < values[2 * i + 1]) ? values[2 * i] : values[2 * i + 1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      two[i] = (four[2 * i] < four[2 * i + 1]) ? four[2 * i] : four[2 * i + 1];
+    end
+    return (two[0] < two[1]) ? two[0] : two[1];
+  endfunction
+
+  function automatic logic [5:0] largest(logic [LANES-1:0][5:0] values);
+    logic [3:0][5:0] four;
+    logic [1:0][5:0] two;
+    for (int i = 0; i < 4; i++) begin
+      four[i] = (values[2 * i] > values[2 * i + 1]) ? values[2 * i] : values[2 * i + 1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      two[i] = (four[2 * i] > four[2 * i + 1]) ? four[2 * i] : four[2 * i + 1];
+    end
+    return (two[0] > two[1]) ? two[0] : two[1];
+  endfunction
+
   function automatic logic [LANES-1:0] lowest_one(logic [LANES-1:0] lanes);
     logic [LANES-1:0] kept;
     kept = '0;
@@ -151,6 +178,7 @@ module mll_sequencer
   logic [1:0]           far_level;
   logic                 far_level_differs;
   logic                 cause_replay;
+  logic                 far_heard_q;
   logic [LANES-1:0]     disable_q;
   logic [1:0]           fallback_q;
   logic                 init_pending;
@@ -171,6 +199,7 @@ module mll_sequencer
   logic [LANES-1:0]     stale_armed;
   logic [LANES-1:0][5:0] stale_slot;
   logic                 stale_q;
+  logic                 stale_init_q;
   logic                 retrain_trigger;
   logic [LANES-1:0]     listen_mask;
   logic [LANES-1:0]     listen_latest;
@@ -191,6 +220,12 @@ module mll_sequencer
   logic [6*LANES-1:0]   rx_delay_q;
   logic                 rx_deskew_q;
   logic [5:0]           delay_max_q;
+  logic [1:0]           rebase_q;
+  logic [LANES-1:0][5:0] lane_delay;
+  logic [LANES-1:0][5:0] set_delay_high;
+  logic [LANES-1:0][5:0] set_delay_low;
+  logic [5:0]           set_delay_min_q;
+  logic [5:0]           set_delay_max_q;
   logic [LANES-1:0]     timing_lanes_q;
   logic [LANES-1:0]     listen_q;
   logic [LANES-1:0]     lane_set_q;
@@ -438,9 +473,17 @@ module mll_sequencer
       step_set_q <= '1;
       decay_timer <= '0;
       disable_q <= '0;
+      far_heard_q <= 1'b0;
     end else begin
+      // A far end that sends nothing (IDLE, reset, given up) also makes the replays fail, so only failures
+      // with good flits arriving since the previous replay start point at the lanes.
+      if (good_flit) begin
+        far_heard_q <= 1'b1;
+      end else if (replay_start) begin
+        far_heard_q <= 1'b0;
+      end
       if ((state == ACTIVE) && restart) begin
-        cause_replay <= replay_fail;
+        cause_replay <= replay_fail && far_heard_q;
       end else if (((state == CHECK) && check_done) || (state == FAILED)) begin
         cause_replay <= 1'b0;
       end
@@ -511,8 +554,10 @@ module mll_sequencer
       stale_armed <= '0;
       stale_slot <= '0;
       stale_q <= 1'b0;
+      stale_init_q <= 1'b0;
     end else begin
       stale_q <= 1'b0;
+      stale_init_q <= 1'b0;
       for (int n = 0; n < LANES; n++) begin
         if ((state != ACTIVE) || !rx_flit_mode || !lane_set_q[n]) begin
           stale_armed[n] <= 1'b0;
@@ -521,6 +566,9 @@ module mll_sequencer
           stale_slot[n] <= slot_timer;
           if (stale_armed[n] && (stale_slot[n] == slot_timer)) begin
             stale_q <= 1'b1;
+            if (marker_init[n]) begin
+              stale_init_q <= 1'b1;
+            end
           end
         end else if (good_flit) begin
           stale_armed[n] <= 1'b0;
@@ -595,6 +643,32 @@ module mll_sequencer
   // the latest lane is preferred, so that the round trip and the echo include the skew
   assign listen_latest = listen_mask & latest_lane;
 
+  // Once the lane set is known, its latest lane becomes the reference of the delays, two edges after
+  // entry to DONE. Far flits follow the far ACTIVE marker, which answers this end's DONE marker, so none
+  // is in the delay lines yet.
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      lane_delay[n] = rx_delay_q[6 * n +: 6];
+      set_delay_high[n] = lane_set_q[n] ? lane_delay[n] : 6'd0;
+      set_delay_low[n] = lane_set_q[n] ? lane_delay[n] : 6'd63;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rebase_q <= '0;
+    end else begin
+      rebase_q <= restart ? 2'b00 : {rebase_q[0], (state == SELECT) && (state_next == DONE)};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rebase_q[0]) begin
+      set_delay_min_q <= smallest(set_delay_low);
+      set_delay_max_q <= largest(set_delay_high);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lane_enable_q <= '0;
@@ -622,6 +696,12 @@ module mll_sequencer
         rx_delay_q <= measured_delay;
         rx_deskew_q <= measured_deskew;
         delay_max_q <= measured_max;
+      end else if (rebase_q[1]) begin
+        for (int n = 0; n < LANES; n++) begin
+          rx_delay_q[6 * n +: 6] <= lane_set_q[n] ? (lane_delay[n] - set_delay_min_q) : 6'd0;
+        end
+        rx_deskew_q <= ((set_delay_max_q - set_delay_min_q) >= 6'(BYPASS_DEPTH));
+        delay_max_q <= set_delay_max_q - set_delay_min_q;
       end
       // only lanes that can be in use set the delays
       timing_lanes_q <= locked_candidate & lane_ok & ~test_error;
@@ -643,9 +723,9 @@ module mll_sequencer
     end else begin
       if ((state_next == IDLE) || (state_next == FAILED)) begin
         link_up_q <= 1'b0;
-      // a far init drops the link only with the restart of the stale check, because one word
-      // with the sync pattern at a locked offset can be payload
-      end else if (stale_q && far_info[11]) begin
+      // a far init drops the link only with the restart of the stale check, and only from the markers
+      // that made it, because one word with the sync pattern at a locked offset can be payload
+      end else if (stale_init_q) begin
         link_up_q <= 1'b0;
       end else if ((state_next != ACTIVE) && (init_pending || far_init_seen)) begin
         link_up_q <= 1'b0;

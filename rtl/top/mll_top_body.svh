@@ -85,6 +85,7 @@
   logic [LANES-1:0]      listen;
   logic                  far_seen;
   logic [31:0]           far_info;
+  logic [LANES-1:0]      marker_init;
   logic [6*LANES-1:0]    measured_delay;
   logic [LANES-1:0]      measured_ok;
   logic                  measured_deskew;
@@ -353,6 +354,13 @@
     .round_trip(round_trip)
   );
 
+  // init flag of each lane's latest marker
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      marker_init[n] = seq_marker_info[32 * n + 11];
+    end
+  end
+
   mll_sequencer u_sequencer (
     .core_clk(core_clk),
     .core_rst_n(core_rst_q_n),
@@ -364,6 +372,7 @@
     .lane_ok(seq_lane_ok),
     .lane_locked(seq_lane_locked),
     .marker_seen(seq_marker_seen),
+    .marker_init(marker_init),
     .test_error(seq_test_error),
     .tx_train(seq_tx_train),
     .tx_marker(seq_tx_marker),
@@ -394,6 +403,7 @@
     .rx_flit_mode(rx_flit_mode),
     .tx_flow(tx_flow),
     .good_flit(seq_good_flit),
+    .replay_start(seq_replay_start),
     .replay_fail(seq_replay_fail),
     .link_up(seq_link_up),
     .link_active(seq_link_active),
