@@ -245,84 +245,103 @@ lane channels that model flight, skew, bit offset, stuck bits and header corrupt
 Verilator and runs each run below, ``make sim-4state`` runs the same runs in the four-state simulator, and sign-off
 runs the first twelve, the list in ``design.json`` and ``signoff/designs/*.json``. Sign-off allows twelve runs, so
 ``far_give_up`` begins with the lane drops of the former ``lane_drop`` run, and the runs from ``done_ack`` on run
-in ``make sim`` and CI alone.
+in ``make sim`` and CI alone. ``make sim SIM_TOP=mll_top_rt`` builds the same testbench around the extended-reach
+top (define ``MLL_RT``) in ``build/sim_rt``. There the testbench expects that top's ``ID`` and ``CREDIT_INIT``
+reset, its far end allows a credit room of 1 to 128 and 128 outstanding flits, and the ack checks cover a window
+of 128 flits.
 
-================  ============================================================================================
-Run               Stimulus
-================  ============================================================================================
-``workload``      sustained traffic at full and half width: throughput and latency figures, and a far end
-                  that grants 130 credits too many at full rate, against which the near end must keep the
-                  payload it holds and send none
-``crc_replay``    corrupted flits both ways, lost naks, bad flits, replay failures through fallback levels 1
-                  to 3 and the give-up, a restart 65,534 cycles into ACTIVE that keeps level 1, and the
-                  level's return to 0 after 65,536 cycles
-``ack_refresh``   replayed flits carry the ack of their own time, and acks held back until a timer or nak
-                  replay starts are let through at once, ahead of the replay pointer (full width). Last, one
-                  payload on an idle link loses its ack and nak, and the timer alone must replay it exactly
-                  ``ROUND_TRIP`` + ``REPLAY_TIMER`` + 3 cycles after its first copy at the pins
-``core_reset``    core reset alone at three phases in mid-traffic, with a far end that abandons a training,
-                  and a fourth at the check of a corrupted far flit, after which a far DONE marker follows
-                  each far MASK or DONE marker by two cycles
-``lane_stuck``    stuck bits on each lane in turn
-``half_low``,     half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
-``half_high``     acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets. ``half_low``
-                  first retrains while far payloads repeat a rotated marker word on lanes 0 and 1:
-                  ``ctrl_link_up`` stays high, one training, lanes 0 to 3 again
-``skew_deskew``   skew through the deskew buffer up to 48 cycles, then up lanes 0 to 3 and 4 to 7 in two
-                  windows of four, 56 to 60 cycles apart: G, the lane set and ``LANE_DELAY`` must come from
-                  the window of lane 0, which wins the tie
-``apb_reset``     APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
-                  width that keeps payloads held ahead of the header stage and grants no credit at first
-``offsets``       every bit offset of both lanes of every slice, latency at skews within the bypass
-``far_retrain``   retrains from either end, a far end short of credit and then granting 130 credits too many,
-                  ``CTRL.link_enable`` low, a stale far marker in place of the ACTIVE marker, a far end that
-                  abandons DONE and echoes this end's first marker late, long channels
-``far_give_up``   a lane drops at either end, the far end falls silent under traffic, returns and is ignored
-                  until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
-``done_ack``      the far end retrains under traffic with its marker slots moved, so that this end is still in
-                  DONE when the far ACTIVE marker arrives and takes acks until its own ACTIVE marker. Once
-                  the ack bound has passed since the first flit that carried an ack, no payload flit
-                  numbered at or before it may be sent. The run failed on the frozen RTL, whose replay
-                  sent the entry that it had read before that ack came (DR-32)
-``replay_level``  three far core resets of 700 cycles with payloads outstanding must leave full width at
-                  fallback level 0; replay failures at each end in turn, in both orders, must end on a lane set
-                  that both ends share, with no give-up
-``payload_sync``  far payloads whose lane words are marker words with init, on the lane listened to and, rotated,
-                  on lanes 1 to 6 or 2 to 4 through a retrain: ``ctrl_link_up`` stays high, one training, no
-                  initialisation
-``echo_phases``   a lane-status drop at each of the 64 phases of this end's marker slot: the count-1 marker
-                  echoes 0
-``apb_irq``       an APB reset after a give-up with the interrupt enabled, and at power-up: ``apb_irq`` low with
-                  ``apb_pready`` from the second edge (registers start at 1)
-``port_ready``    retrains with the far marker slots 30 to 60 cycles behind, a give-up and ``RETRAIN``, a far
-                  initialisation: no transfer before the far ACTIVE marker is received, ``ctrl_tx_ready`` low
-                  while ``ctrl_link_up`` is low
-``replay_timer``  ``RETRAIN`` at ``REPLAY_TIMER`` 0 with payloads outstanding, and a value written before a
-                  ``RETRAIN``: no replay failure on a healthy link, and the load taken as the link becomes active
-``nak_training``  a far flit corrupted one or two edges before a lane-status drop, at both widths: exactly one
-                  nak, in the first flit after this end's ACTIVE marker
-``late_lane``     lane 7 with its status low and 20 cycles late, and a lane 49 to 60 cycles late or 49 early
-                  with every lane healthy: delays, bypass, latency, ack bound and ``ROUND_TRIP`` from the usable
-                  lanes, the far lane dropped alone
-``far_restart``   a far restart whose count-1 marker straddles the G sample, a far filler restarted at S + 4,
-                  this end's core reset in the far end's CHECK: G ff and full width
-``done_sample``   a far end that listens on its latest lane, down lane 7 40 cycles late and long flights, so
-                  that the far MASK marker repeats its echo and the far DONE marker, which moves this end from
-                  DONE to ACTIVE, gives a sample a period larger: timer replays ``ROUND_TRIP`` +
-                  ``REPLAY_TIMER`` apart, with that sample in ``ROUND_TRIP``
-``nak_half``      half width on a far end without lane 7, so that the far ACTIVE marker arrives well before this
-                  end's own, and the far flit after it corrupted: exactly one nak, in the first flit after
-                  this end's ACTIVE marker
-``flit_markers``  far payloads whose word on the lane listened to is a CHECK marker with init, at the pins in
-                  the 16 cycles after a restart and again right after the far ACTIVE marker, on the deskew
-                  buffer: ``ctrl_link_up`` stays high, one training, the count-1 marker echoes 0
-``active_echo``   far retrains with lanes 0 to 4 of the up channel held at zero for 450 cycles, so that this end
-                  enters ACTIVE on the far ACTIVE marker and sends its own 36 or 52 cycles later. The far
-                  payloads of that time carry a DONE marker with count 200 in their word on lane 5, the lane
-                  listened to: this end's ACTIVE marker at ``phy_tx_data`` echoes the far ACTIVE marker's
-                  count, at full width after one training. The run fails on the sequencer of commit 7b9bffd,
-                  whose echo took the count of such a word
-================  ============================================================================================
+==================  ============================================================================================
+Run                 Stimulus
+==================  ============================================================================================
+``workload``        sustained traffic at full and half width: throughput and latency figures, and a far end
+                    that grants 130 credits too many at full rate, against which the near end must keep the
+                    payload it holds and send none
+``crc_replay``      corrupted flits both ways, lost naks, bad flits, replay failures through fallback levels 1
+                    to 3 and the give-up, a restart 65,534 cycles into ACTIVE that keeps level 1, and the
+                    level's return to 0 after 65,536 cycles
+``ack_refresh``     replayed flits carry the ack of their own time, and acks held back until a timer or nak
+                    replay starts are let through at once, ahead of the replay pointer (full width). Last, one
+                    payload on an idle link loses its ack and nak, and the timer alone must replay it exactly
+                    ``ROUND_TRIP`` + ``REPLAY_TIMER`` + 3 cycles after its first copy at the pins
+``core_reset``      core reset alone at three phases in mid-traffic, with a far end that abandons a training,
+                    and a fourth at the check of a corrupted far flit, after which a far DONE marker follows
+                    each far MASK or DONE marker by two cycles
+``lane_stuck``      stuck bits on each lane in turn
+``half_low``,       half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
+``half_high``       acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets. ``half_low``
+                    first retrains while far payloads repeat a rotated marker word on lanes 0 and 1:
+                    ``ctrl_link_up`` stays high, one training, lanes 0 to 3 again
+``skew_deskew``     skew through the deskew buffer up to 48 cycles, then up lanes 0 to 3 and 4 to 7 in two
+                    windows of four, 56 to 60 cycles apart: G, the lane set and ``LANE_DELAY`` must come from
+                    the window of lane 0, which wins the tie
+``apb_reset``       APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
+                    width that keeps payloads held ahead of the header stage and grants no credit at first
+``offsets``         every bit offset of both lanes of every slice, latency at skews within the bypass
+``far_retrain``     retrains from either end, a far end short of credit and then granting 130 credits too many,
+                    ``CTRL.link_enable`` low, a stale far marker in place of the ACTIVE marker, a far end that
+                    abandons DONE and echoes this end's first marker late, long channels
+``far_give_up``     a lane drops at either end, the far end falls silent under traffic, returns and is ignored
+                    until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
+``done_ack``        the far end retrains under traffic with its marker slots moved, so that this end is still in
+                    DONE when the far ACTIVE marker arrives and takes acks until its own ACTIVE marker. Once
+                    the ack bound has passed since the first flit that carried an ack, no payload flit
+                    numbered at or before it may be sent. The run failed on the frozen RTL, whose replay
+                    sent the entry that it had read before that ack came (DR-32)
+``replay_level``    three far core resets of 700 cycles with payloads outstanding must leave full width at
+                    fallback level 0; replay failures at each end in turn, in both orders, must end on a lane set
+                    that both ends share, with no give-up
+``payload_sync``    far payloads whose lane words are marker words with init, on the lane listened to and, rotated,
+                    on lanes 1 to 6 or 2 to 4 through a retrain: ``ctrl_link_up`` stays high, one training, no
+                    initialisation
+``echo_phases``     a lane-status drop at each of the 64 phases of this end's marker slot: the count-1 marker
+                    echoes 0
+``apb_irq``         an APB reset after a give-up with the interrupt enabled, and at power-up: ``apb_irq`` low with
+                    ``apb_pready`` from the second edge (registers start at 1)
+``port_ready``      retrains with the far marker slots 30 to 60 cycles behind, a give-up and ``RETRAIN``, a far
+                    initialisation: no transfer before the far ACTIVE marker is received, ``ctrl_tx_ready`` low
+                    while ``ctrl_link_up`` is low
+``replay_timer``    ``RETRAIN`` at ``REPLAY_TIMER`` 0 with payloads outstanding, and a value written before a
+                    ``RETRAIN``: no replay failure on a healthy link, and the load taken as the link becomes active
+``nak_training``    a far flit corrupted one or two edges before a lane-status drop, at both widths: exactly one
+                    nak, in the first flit after this end's ACTIVE marker
+``late_lane``       lane 7 with its status low and 20 cycles late, and a lane 49 to 60 cycles late or 49 early
+                    with every lane healthy: delays, bypass, latency, ack bound and ``ROUND_TRIP`` from the usable
+                    lanes, the far lane dropped alone
+``far_restart``     a far restart whose count-1 marker straddles the G sample, a far filler restarted at S + 4,
+                    this end's core reset in the far end's CHECK: G ff and full width
+``done_sample``     a far end that listens on its latest lane, down lane 7 40 cycles late and long flights, so
+                    that the far MASK marker repeats its echo and the far DONE marker, which moves this end from
+                    DONE to ACTIVE, gives a sample a period larger: timer replays ``ROUND_TRIP`` +
+                    ``REPLAY_TIMER`` apart, with that sample in ``ROUND_TRIP``
+``nak_half``        half width on a far end without lane 7, so that the far ACTIVE marker arrives well before this
+                    end's own, and the far flit after it corrupted: exactly one nak, in the first flit after
+                    this end's ACTIVE marker
+``flit_markers``    far payloads whose word on the lane listened to is a CHECK marker with init, at the pins in
+                    the 16 cycles after a restart and again right after the far ACTIVE marker, on the deskew
+                    buffer: ``ctrl_link_up`` stays high, one training, the count-1 marker echoes 0
+``active_echo``     far retrains with lanes 0 to 4 of the up channel held at zero for 450 cycles, so that this end
+                    enters ACTIVE on the far ACTIVE marker and sends its own 36 or 52 cycles later. The far
+                    payloads of that time carry a DONE marker with count 200 in their word on lane 5, the lane
+                    listened to: this end's ACTIVE marker at ``phy_tx_data`` echoes the far ACTIVE marker's
+                    count, at full width after one training. The run fails on the sequencer of commit 7b9bffd,
+                    whose echo took the count of such a word
+``stale_far_init``  up lane 5 10 cycles late, so that it is listened to. The far end is reset under traffic and
+                    its initialising training completes on a far ACTIVE marker with init. Then the far end
+                    retrains with lane 5 in its ``LANE_DISABLE``, so that its markers, without init, reach
+                    every lane but 5: ``ctrl_link_up`` stays high, one training, no initialisation, lanes 0 to
+                    3. The run fails on the RTL of commit b13c53d, whose link fell at that restart
+``far_idle``        the far end goes to IDLE under traffic and sends nothing for 2,500 cycles, and then, after a
+                    reset of both ends, for 12,000, so that this end also restarts once on the time-out. This
+                    end's replays fail and it retrains: ``ctrl_link_up`` stays high, and the link comes back at
+                    full width on fallback level 0 with no payload lost or repeated. The run fails on the RTL
+                    of commit b13c53d, which came back on lanes 0 to 3 at level 1
+``set_skew``        up lanes 0 to 6 within 3 cycles and lane 7 18 cycles later, with the far end failing lane 6
+                    in its lane test, so that lane 7 is in G and F but outside the lane set of lanes 0 to 3;
+                    then lanes 0 to 3 over 10 cycles. Last, lane 2 one cycle late at fallback levels 0, 1 and
+                    2. Every flit's receive latency is 7 cycles from the latest lane of the set, or 9 through
+                    the deskew buffer, and the ack bound holds in timer and nak replays. The run fails on the
+                    RTL of commit b13c53d, which took 27 cycles with lane 7 outside the set and 8 at level 2
+==================  ============================================================================================
 
 These checks act in every run:
 

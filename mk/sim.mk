@@ -1,12 +1,17 @@
 # testbench of the top on the RTL: one run per entry of SIM_RUNS, each a plusarg +test=NAME
 
-SIM_DIR := build/sim
+# SIM_TOP=mll_top_rt builds the same bench around the extended-reach top, in a folder of its own
+SIM_TOP ?= mll_top
+$(if $(filter-out mll_top mll_top_rt,$(SIM_TOP)),$(error SIM_TOP is $(SIM_TOP), not mll_top or mll_top_rt))
+SIM_DIR := build/sim$(if $(filter mll_top_rt,$(SIM_TOP)),_rt)
+SIM_DEFINES := MLL_BENCH_MORE_RUNS $(if $(filter mll_top_rt,$(SIM_TOP)),MLL_RT)
 # the first twelve are sign-off's bench runs (design.json), which hold at most twelve; the rest run here
 # and in CI alone
 SIM_RUNS_SIGNOFF := workload crc_replay ack_refresh core_reset lane_stuck half_low half_high skew_deskew apb_reset \
                     offsets far_retrain far_give_up
 SIM_RUNS_MORE := done_ack replay_level payload_sync echo_phases apb_irq port_ready replay_timer nak_training \
-                 late_lane far_restart done_sample nak_half flit_markers active_echo
+                 late_lane far_restart done_sample nak_half flit_markers active_echo stale_far_init far_idle \
+                 set_skew
 SIM_RUNS := $(SIM_RUNS_SIGNOFF) $(SIM_RUNS_MORE)
 SIM_PERIOD_NS ?= 1
 SIM_SEED ?= 1
@@ -15,14 +20,14 @@ SIM_SEED ?= 1
 SIM_CELLS := $(sort $(wildcard tb/cells/*.sv))
 SIM_MODELS := $(sort $(wildcard rtl/models/*.sv))
 SIM_BENCH := $(shell cat tb/files.f)
-SIM_FILES = $(RTL_mll_top) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
+SIM_FILES = $(RTL_$(SIM_TOP)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 VERILATOR ?= verilator
 # the generated C++ is compiled without optimisation: at -Os its build takes about 21 minutes, at
 # -O0 about one, and the runs take about three times as long
 SIM_CXX_OPT ?= -O0
 SIM_VERILATOR_FLAGS = --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS)) +define+MLL_BENCH_MORE_RUNS \
+                       --top-module mll_tb $(addprefix -I,$(RTL_INCDIRS)) $(addprefix +define+,$(SIM_DEFINES)) \
                        -MAKEFLAGS "OPT_FAST=$(SIM_CXX_OPT) OPT_SLOW=$(SIM_CXX_OPT) OPT_GLOBAL=$(SIM_CXX_OPT)"
 
 .PHONY: sim sim-4state sim-build
@@ -62,7 +67,7 @@ sim: $(SIM_DIR)/verilator/mll_tb
 # the same runs in the four-state simulator of tools/tools.mk
 sim-4state:
 	@mkdir -p $(SIM_DIR)/4state
-	@printf '%s\n' +define+MLL_BENCH_MORE_RUNS $(addprefix +incdir+,$(RTL_INCDIRS)) $(SIM_FILES) > $(SIM_DIR)/4state/files.f
+	@printf '%s\n' $(addprefix +define+,$(SIM_DEFINES)) $(addprefix +incdir+,$(RTL_INCDIRS)) $(SIM_FILES) > $(SIM_DIR)/4state/files.f
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 	  timeout 1200 $(SIM_RUN) -f $(SIM_DIR)/4state/files.f --timescale 1ns/1ps --top mll_tb --seed $(SIM_SEED) \

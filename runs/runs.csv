@@ -177,3 +177,4 @@ mends-2,2026-12-24,mll_top,signoff,17.5,0.0,7.1,,0,2867.7,25206,be0b05d
 mends-2,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,3395d58
 mends-2,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,3395d58
 mends-2,2026-12-24,mll_top,signoff,17.5,0.0,7.1,,0,2867.7,25206,3395d58
+seq-mends-bench-1,2026-12-24,mll_top,bench,,,,,,,,84a3fbb

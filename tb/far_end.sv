@@ -32,7 +32,7 @@ module far_end
   int nak_delay = HEADER_DELAY;
   int check_extra = 0;
 
-  // added to every credit field sent; above 127 it breaks the credit rule on purpose
+  // added to every credit field sent; above CREDIT_MAX it breaks the credit rule on purpose
   int credit_overgrant = 0;
 
   // credits kept back at the next initialisation, as by a far end whose controller still holds that
@@ -46,6 +46,11 @@ module far_end
   int marker_phase_offset = 0;
   logic [7:0] lane_disable = '0;
   bit fallback_enable = 1;
+
+  // CTRL.link_enable: a restart while it is 0 goes to IDLE, which sends nothing and keeps the link
+  // state, and the end leaves IDLE for a training once it is 1 again
+  bit link_enable = 1;
+
   bit verbose = 0;
   initial void'($value$plusargs("verbose=%d", verbose));
 
@@ -97,6 +102,7 @@ module far_end
   int failed_trainings;
   int give_ups = 0;
   bit gave_up;
+  bit idle;
   bit active_marker_sent;
   int link_inits = 0;
   int trainings_started = 0;
@@ -283,7 +289,7 @@ module far_end
   function automatic bit credit_allows(int extra);
     logic [7:0] room;
     room = 8'(far_credit - 8'(sent_count + 8'(extra)));
-    return room >= 8'd1 && room <= 8'd127;
+    return room >= 8'd1 && room <= 8'(CREDIT_MAX);
   endfunction
 
   task automatic link_init();
@@ -295,7 +301,7 @@ module far_end
     expected = 8'd0;
 
     // payloads still held keep their entries, so the new allowance is smaller by as many
-    buffer_limit = credit_init > 127 ? 127 : credit_init;
+    buffer_limit = credit_init > CREDIT_MAX ? CREDIT_MAX : credit_init;
     credit_withheld = credit_held < buffer_limit - rx_buffer.size() ? credit_held : buffer_limit - rx_buffer.size();
     granted = 8'(buffer_limit - rx_buffer.size() - credit_withheld);
 
@@ -320,6 +326,20 @@ module far_end
     note("link initialisation");
   endtask
 
+  task automatic enter_idle();
+    idle = 1;
+    link_up = 0;
+    phase = PHASE_ALIGN;
+    flits_on = 0;
+    rx_framing = 0;
+    training_done = 0;
+    active_marker_pending = 0;
+    active_marker_sent = 0;
+    failed_trainings = 0;
+    tx_prbs = '1;
+    note("idle");
+  endtask
+
   task automatic give_up();
     gave_up = 1;
     link_up = 0;
@@ -342,6 +362,11 @@ module far_end
         return;
       end
     end
+    if (!link_enable) begin
+      enter_idle();
+      return;
+    end
+    idle = 0;
     phase = PHASE_ALIGN;
     training_done = 0;
     retrain_reason = reason;
@@ -384,6 +409,7 @@ module far_end
     fallback_level = 0;
     failed_trainings = 0;
     gave_up = 0;
+    idle = 0;
     link_up = 0;
     init_flag = 1;
     flit_serial = '0;
@@ -488,12 +514,13 @@ module far_end
     if (kind == TYPE_PAYLOAD) begin
       if (seq == expected) begin
         // the near end can hold no credit beyond the last one this end has sent
-        if (!credit_sent_valid || 8'(credit_sent - seq) < 8'd1 || 8'(credit_sent - seq) > 8'd127) begin
+        if (!credit_sent_valid || 8'(credit_sent - seq) < 8'd1 || 8'(credit_sent - seq) > 8'(CREDIT_MAX)) begin
           report_error($sformatf("payload seq %0d arrived with %s", seq, credit_sent_valid ?
                                  $sformatf("only %0d credits sent", credit_sent) : "no credit sent since initialisation"));
         end
-        if (8'(seq - last_ack_sent) > 8'd64)
-          report_error($sformatf("payload seq %0d is more than 64 past the last ack sent, %0d", seq, last_ack_sent));
+        if (8'(seq - last_ack_sent) > 8'(REPLAY_WINDOW))
+          report_error($sformatf("payload seq %0d is more than %0d past the last ack sent, %0d", seq, REPLAY_WINDOW,
+                                 last_ack_sent));
         if (rx_buffer.size() >= buffer_limit) begin
           overflows++;
           report_error($sformatf("receive buffer overflow, %0d payloads held against %0d credits",
@@ -511,8 +538,9 @@ module far_end
         payloads_received++;
       end else if (8'(expected - seq) >= 8'd1 && 8'(expected - seq) <= 8'd128) begin
         duplicates++;
-      end else if (8'(seq - last_ack_sent) > 8'd64) begin
-        report_error($sformatf("payload seq %0d is more than 64 past the last ack sent, %0d", seq, last_ack_sent));
+      end else if (8'(seq - last_ack_sent) > 8'(REPLAY_WINDOW)) begin
+        report_error($sformatf("payload seq %0d is more than %0d past the last ack sent, %0d", seq, REPLAY_WINDOW,
+                               last_ack_sent));
       end else if (!nak_outstanding) begin
         nak_outstanding = 1;
         nak_pending = 1;
@@ -560,7 +588,7 @@ module far_end
       replay_seq = 8'(replay_seq + 8'd1);
       if (replay_seq == next_seq)
         replaying = 0;
-    end else if (tx_queue.size() > 0 && credit_allows(0) && unacked() < 64) begin
+    end else if (tx_queue.size() > 0 && credit_allows(0) && unacked() < REPLAY_WINDOW) begin
       kind = TYPE_PAYLOAD;
       seq = next_seq;
       payload = tx_queue.pop_front();
@@ -648,8 +676,8 @@ module far_end
         transmit_pipeline.push_back(entry);
       end
       reserved = transmit_pipeline.size() + tx_queue.size();
-      host_tx_ready <= link_up && flits_on && !replaying && tx_queue.size() == 0 && unacked() + reserved < 64
-                       && credit_allows(reserved) && !(half_width && handshake);
+      host_tx_ready <= link_up && flits_on && !replaying && tx_queue.size() == 0
+                       && unacked() + reserved < REPLAY_WINDOW && credit_allows(reserved) && !(half_width && handshake);
       while (transmit_pipeline.size() > 0 && transmit_pipeline[0].due <= cycle)
         tx_queue.push_back(transmit_pipeline.pop_front().payload);
 
@@ -741,9 +769,9 @@ module far_end
         end
       end
 
-      // sequencer, stopped while the end has given up
+      // sequencer, stopped while the end has given up or is in IDLE
       candidates = ~lane_disable;
-      case (gave_up ? 3'd7 : phase)
+      case (gave_up || idle ? 3'd7 : phase)
         PHASE_ALIGN: begin
           if ((locked & candidates) != 0) begin
             if (first_lock_time < 0)
@@ -943,7 +971,11 @@ module far_end
         if (active_cycles >= FALLBACK_CLEAR_CYCLES)
           fallback_level = 0;
       end
-      if (!training_done && !gave_up && cycle - training_start >= TRAINING_TIMEOUT) begin
+      if (idle && link_enable) begin
+        note("leaves idle");
+        start_training(0);
+      end
+      if (!training_done && !gave_up && !idle && cycle - training_start >= TRAINING_TIMEOUT) begin
         note("training timed out");
         start_training(7);
       end
@@ -988,7 +1020,7 @@ module far_end
       out_data = '0;
       out_tag = '0;
       out_mark = '0;
-      out_enable = gave_up ? 8'd0 : (active_marker_sent ? lane_set : ~lane_disable);
+      out_enable = gave_up || idle ? 8'd0 : (active_marker_sent ? lane_set : ~lane_disable);
       if (flits_on) begin
         if (!half_width) begin
           tx_flit = build_flit();
@@ -1007,7 +1039,7 @@ module far_end
           out_mark = lane_set;
           tx_second_half = 0;
         end
-      end else if (!gave_up) begin
+      end else if (!gave_up && !idle) begin
         // in place of its ACTIVE marker, a marker of an abandoned training with phase CHECK and echo 1
         if (tx_slot == 0 && active_marker_pending && stale_active_marker) begin
           stale_active_marker = 0;

@@ -73,7 +73,13 @@ module mll_tb;
   logic [255:0] down_mark_unused;
   logic [511:0] down_gated;
 
-  mll_top dut (
+`ifdef MLL_RT
+  `define MLL_TB_DUT mll_top_rt
+`else
+  `define MLL_TB_DUT mll_top
+`endif
+
+  `MLL_TB_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ctrl_tx_valid(ctrl_tx_valid),
@@ -326,6 +332,7 @@ module mll_tb;
   bit seen_on_wire [int unsigned];
   int rx_latency_min = 1000;
   int rx_latency_max = -1;
+  int rx_latency_count = 0;
   int tx_latency_min = 1000;
   int tx_latency_max = -1;
   bit latency_on = 0;
@@ -333,6 +340,7 @@ module mll_tb;
   task automatic latency_clear();
     rx_latency_min = 1000;
     rx_latency_max = -1;
+    rx_latency_count = 0;
     tx_latency_min = 1000;
     tx_latency_max = -1;
   endtask
@@ -348,6 +356,7 @@ module mll_tb;
       index = ctrl_rx_payload[31:0];
       if (rx_sample_cycle.exists(index)) begin
         latency = int'(cycle - rx_sample_cycle[index]);
+        rx_latency_count++;
         if (latency < rx_latency_min)
           rx_latency_min = latency;
         if (latency > rx_latency_max)
@@ -1008,7 +1017,7 @@ module mll_tb;
       freed_due = freed_pending.pop_front();
       freed_due_valid = 1;
     end
-    if (freed_watch && freed_due_valid && 8'(freed_due.ack - seq) <= 8'd63) begin
+    if (freed_watch && freed_due_valid && 8'(freed_due.ack - seq) < 8'(REPLAY_WINDOW)) begin
       late = int'(cycle - freed_due.pins);
       freed_resent++;
       if (late > freed_worst)
@@ -1143,7 +1152,8 @@ module mll_tb;
             acks_due.push_back(entry);
             freed_ack_in(entry);
             acks_seen++;
-            if (tx_replaying && 8'(entry.ack - tx_replayed) >= 8'(ACK_AHEAD) && 8'(entry.ack - tx_replayed) <= 8'd63)
+            if (tx_replaying && 8'(entry.ack - tx_replayed) >= 8'(ACK_AHEAD)
+                && 8'(entry.ack - tx_replayed) < 8'(REPLAY_WINDOW))
               acks_ahead++;
           end
         end
@@ -1177,9 +1187,9 @@ module mll_tb;
     if (flit_now && flit[1:0] == TYPE_PAYLOAD && flit[7:3] == 5'd0 && payload_tagged(flit[479:32], DIR_TO_FAR)
         && flit_crc_good(flit)) begin
       seq = flit[15:8];
-      if (tx_seq_valid && !(8'(seq - tx_newest) >= 8'd1 && 8'(seq - tx_newest) <= 8'd64) && !tx_replaying)
+      if (tx_seq_valid && !(8'(seq - tx_newest) >= 8'd1 && 8'(seq - tx_newest) <= 8'(REPLAY_WINDOW)) && !tx_replaying)
         replays_on_wire++;
-      tx_replaying = tx_seq_valid && !(8'(seq - tx_newest) >= 8'd1 && 8'(seq - tx_newest) <= 8'd64);
+      tx_replaying = tx_seq_valid && !(8'(seq - tx_newest) >= 8'd1 && 8'(seq - tx_newest) <= 8'(REPLAY_WINDOW));
       if (tx_replaying)
         tx_replayed = seq;
       else
@@ -1189,9 +1199,9 @@ module mll_tb;
 
       // an ack more than a window behind the newest flit has been overtaken by acks that were not
       // counted, from damaged flits or from a training
-      if (ack_active_valid && 8'(tx_newest - ack_active.ack) > 8'd64)
+      if (ack_active_valid && 8'(tx_newest - ack_active.ack) > 8'(REPLAY_WINDOW))
         ack_active_valid = 0;
-      if (ack_active_valid && 8'(ack_active.ack - seq) <= 8'd63)
+      if (ack_active_valid && 8'(ack_active.ack - seq) < 8'(REPLAY_WINDOW))
         fail($sformatf("payload flit seq %0d sent %0d cycles after ack %0d reached the pins, more than %0d",
                        seq, cycle - ack_active.pins, ack_active.ack, ack_active.limit));
     end
@@ -1424,16 +1434,16 @@ module mll_tb;
     return up.flight + up.skew[lane] + 1 + (up.bit_offset[lane] > 0 ? 1 : 0);
   endfunction
 
-  // Lowest of the usable lanes whose far markers arrive last. A lane is usable when it is enabled, its
-  // status is high and it lies within MAX_DELAY of the latest usable lane, and where lanes split into
-  // groups further apart the group with most lanes wins, on a tie the one whose latest lane has the
-  // lowest number.
+  // Lowest of the usable lanes whose far markers arrive last. A lane is usable when it is enabled at
+  // both ends, its status is high and it lies within MAX_DELAY of the latest usable lane, and where
+  // lanes split into groups further apart the group with most lanes wins, on a tie the one whose latest
+  // lane has the lowest number.
   function automatic int latest_up_lane(logic [7:0] enabled);
     int lane;
     int reach;
     int best_reach;
     logic [7:0] usable;
-    usable = enabled & phy_rx_lane_ok;
+    usable = enabled & phy_rx_lane_ok & ~far.lane_disable;
     if (usable === 8'd0 || $isunknown(usable))
       usable = enabled;
     lane = -1;
@@ -4633,6 +4643,265 @@ module mll_tb;
     drain();
   endtask
 
+  // the latest far marker at the pins on each lane, and the count of them
+  logic [63:0] far_last_marker [LANES];
+  int far_lane_markers [LANES] = '{default: 0};
+  logic [63:0] far_seen_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [127:0] window;
+    for (int l = 0; l < LANES; l++) begin
+      window = {phy_rx_data[64*l +: 64], far_seen_previous[l]};
+      far_seen_previous[l] = phy_rx_data[64*l +: 64];
+      for (int o = 0; o < 64; o++)
+        if (window[95 - o -: 32] == MARKER_SYNC) begin
+          far_last_marker[l] = window[127 - o -: 64];
+          far_lane_markers[l]++;
+          break;
+        end
+    end
+  end
+
+  // Up lane 5 is 10 cycles behind the others, so this end listens to it. The far end is reset and its
+  // initialising training completes on a far ACTIVE marker with init. The far end then retrains with
+  // lane 5 disabled, so its new markers, without init, reach every lane but 5, and the last far marker
+  // on lane 5 is still that ACTIVE marker. Only a far marker with init in the new training may drop
+  // ctrl_link_up, so the retrain must keep the link up and initialise nothing.
+  localparam int STALE_LANE = 5;
+
+  task automatic run_stale_far_init();
+    string what;
+    int restarts;
+    int credit_steps;
+    int ack_steps;
+    int lane_markers;
+    int sent;
+    int delivered;
+    logic [63:0] marker;
+    up.skew[STALE_LANE] = 10;
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+
+    // far end reset under traffic, so that both ends initialise
+    far_init_expected = 1;
+    @(negedge core_clk);
+    to_far_on = 0;
+    far_rst_n = 0;
+    wait_cycles(2);
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    wait_cycles(30);
+    @(negedge core_clk);
+    far_rst_n = 1;
+    wait_link_down(4000, "far end reset");
+    wait_link(8000, "training after the far end reset");
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(400);
+
+    marker = far_last_marker[STALE_LANE];
+    note($sformatf("last far marker on lane %0d before the retrain: count %0d, phase %0d, init %0d; round trip taken on lane %0d",
+                   STALE_LANE, marker[39:32], marker[46:44], marker[43], round_trip_lane));
+    if (marker[46:44] != PHASE_ACTIVE || marker[43] !== 1'b1 || round_trip_lane != STALE_LANE)
+      fail($sformatf("stimulus: lane %0d must be the latest and its last far marker an ACTIVE marker with init",
+                     STALE_LANE));
+
+    what = $sformatf("a far retrain with lane %0d in its LANE_DISABLE, after an initialising training", STALE_LANE);
+    restarts = near_restarts;
+    credit_steps = far.far_credit_steps_back;
+    ack_steps = far.far_ack_steps_back;
+    lane_markers = far_lane_markers[STALE_LANE];
+    link_hold = what;
+    link_hold_broken = 0;
+    far.lane_disable = 8'(1 << STALE_LANE);
+    far.retrain_request = 1;
+    wait_retrain(6000, what);
+    link_hold = "";
+    note($sformatf("%s: near restart at edge %0d, %0d near trainings, ctrl_link_up %0s", what, near_restart,
+                   near_restarts - restarts, link_hold_broken ? "fell" : "stayed high"));
+    if (far_lane_markers[STALE_LANE] != lane_markers)
+      fail($sformatf("stimulus: %0d far markers reached lane %0d in the retrain",
+                     far_lane_markers[STALE_LANE] - lane_markers, STALE_LANE));
+    if (near_restarts - restarts != 1)
+      fail($sformatf("%s: %0d near-end trainings, expected 1", what, near_restarts - restarts));
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 0);
+
+    // no initialisation: the near end's ack and credit totals run on, and payloads keep flowing
+    sent = to_far.arrived;
+    delivered = from_far.arrived;
+    wait_cycles(500);
+    if (far.far_credit_steps_back != credit_steps || far.far_ack_steps_back != ack_steps)
+      fail($sformatf("%s: the near end's credit total stepped back %0d times and its ack %0d times, as at an initialisation",
+                     what, far.far_credit_steps_back - credit_steps, far.far_ack_steps_back - ack_steps));
+    if (to_far.arrived == sent || from_far.arrived == delivered)
+      fail($sformatf("%s: %0d payloads reached the far end and %0d this end in 500 cycles after it", what,
+                     to_far.arrived - sent, from_far.arrived - delivered));
+    drain();
+  endtask
+
+  // The far end goes to IDLE under traffic (its CTRL.link_enable 0 and RETRAIN) and sends nothing. This
+  // end's replays fail, it retrains and waits in ALIGN, restarting on the time-out if the far end stays
+  // away long enough. The far end kept its link state, so when it comes back no lane has failed, and the
+  // link must return at full width on level 0 with ctrl_link_up high throughout.
+  localparam int FAR_AWAY_SHORT = 2500;
+  localparam int FAR_AWAY_LONG = 12000;
+
+  task automatic far_idle_return(int away, int timeouts, string what);
+    int restarts;
+    int trainings;
+    int lit;
+    longint gone;
+    longint first;
+    logic [31:0] data;
+    restarts = near_restarts;
+    trainings = far.trainings_started;
+    link_hold = what;
+    link_hold_broken = 0;
+    @(negedge core_clk);
+    far.link_enable = 0;
+    far.retrain_request = 1;
+    gone = cycle;
+    lit = 0;
+    repeat (away) begin
+      @(posedge core_clk);
+      if (cycle > gone + 2 && far_tx_lane_enable != 8'd0)
+        lit++;
+    end
+    @(negedge core_clk);
+    far.link_enable = 1;
+
+    first = -1;
+    foreach (near_restart_log[i])
+      if (near_restart_log[i] > gone && first < 0)
+        first = near_restart_log[i];
+    note($sformatf("%s: %0d near restarts, the first %0d cycles after the far end left", what,
+                   near_restarts - restarts, first < 0 ? -1 : first - gone));
+    if (lit != 0 || far.trainings_started != trainings || far.idle != 1'b1)
+      fail($sformatf("stimulus: the far end was not in IDLE with its lanes off for %0d cycles", away));
+    if (near_restarts - restarts != 1 + timeouts)
+      fail($sformatf("%s: %0d near-end restarts while the far end was away, expected %0d for the replay failures and %0d on the time-out",
+                     what, near_restarts - restarts, 1 + timeouts, timeouts));
+
+    wait_link(8000, what);
+    link_hold = "";
+    apb_read(REG_STATUS, data);
+    note($sformatf("%s: STATUS %08h, lanes %02h, fallback level %0d", what, data, data[15:8], data[25:24]));
+    expect_lanes(8'hFF, 0);
+    check_status(8'hFF, 0, 0);
+    if (phy_lane_enable !== 8'hFF)
+      fail($sformatf("%s: phy_lane_enable is %02h, expected ff", what, phy_lane_enable));
+    wait_cycles(500);
+  endtask
+
+  task automatic run_far_idle();
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    far_idle_return(FAR_AWAY_SHORT, 0, $sformatf("far end in IDLE for %0d cycles under traffic", FAR_AWAY_SHORT));
+    drain();
+    fresh_link("reset of both ends before the longer absence");
+    far_idle_return(FAR_AWAY_LONG, 1, $sformatf("far end in IDLE for %0d cycles under traffic", FAR_AWAY_LONG));
+    drain();
+  endtask
+
+  // receive latency over a window of traffic, against 7 edges from the latest lane of the set, or 9
+  // through the deskew buffer
+  task automatic expect_set_latency(string what);
+    int expected;
+    expected = RX_LATENCY_BYPASS + (near_deskew() ? DESKEW_EXTRA : 0);
+    latency_clear();
+    latency_on = 1;
+    wait_cycles(1000);
+    latency_on = 0;
+    note($sformatf("%s: receive latency %0d to %0d cycles over %0d flits, expected %0d from the latest lane of %02h",
+                   what, rx_latency_min, rx_latency_max, rx_latency_count, expected, far.lane_set));
+    if (rx_latency_count < 300)
+      fail($sformatf("%s: only %0d flits timed", what, rx_latency_count));
+    if (rx_latency_min != expected || rx_latency_max != expected)
+      fail($sformatf("%s: receive latency %0d to %0d cycles, expected %0d from the latest lane of %02h", what,
+                     rx_latency_min, rx_latency_max, expected, far.lane_set));
+  endtask
+
+  // Up lanes 0 to 6 within 3 cycles and lane 7 18 cycles behind them, then lanes 0 to 3 spread over 10
+  // cycles and lane 7 18 behind the latest. The far end fails lane 6 in its lane test (a stuck reserved
+  // bit), so F is bf, G ff, and lane 7 is in G and F but outside the lane set, lanes 0 to 3. Last, at
+  // fallback level 2, lane 2 one cycle behind the set of lanes 4 to 7.
+  localparam logic [63:0] STUCK_RESERVED = 64'h8000_0000_0000_0000;
+
+  task automatic run_set_skew();
+    int close_skews [8] = '{0, 1, 2, 3, 0, 1, 2, 21};
+    int spread_skews [8] = '{0, 4, 6, 10, 0, 2, 5, 28};
+    string what;
+    bit linked;
+    logic [31:0] data;
+    for (int l = 0; l < LANES; l++)
+      up.skew[l] = close_skews[l];
+    down.stuck_mask[6] = STUCK_RESERVED;
+    down.stuck_value[6] = STUCK_RESERVED;
+    start_up();
+    wait_link(6000, "lane 7 18 cycles late, far end failing lane 6");
+    far_init_expected = 0;
+    if (near_mask != 8'hFF || far.far_mask != 8'hFF || far.good_mask != 8'hBF)
+      fail($sformatf("stimulus: near end advertised %02h and far end %02h, expected ff and bf", near_mask,
+                     far.good_mask));
+    expect_lanes(8'h0F, 1);
+    apb_read(REG_LANE_DELAY, data);
+    note($sformatf("lanes 0 to 3 within 3 cycles, lane 7 21 behind lane 0: LANE_DELAY reads %03h", data[8:0]));
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    expect_set_latency("lanes 0 to 3 within 3 cycles, lane 7 18 behind");
+    ack_jump_in_replay(0, "lane 7 outside the set, timer replay");
+    ack_jump_in_replay(1, "lane 7 outside the set, nak replay");
+
+    for (int l = 0; l < LANES; l++)
+      up.skew[l] = spread_skews[l];
+    retrain_both();
+    wait_retrain(6000, "lanes 0 to 3 over 10 cycles, lane 7 18 behind");
+    expect_lanes(8'h0F, 1);
+    apb_read(REG_LANE_DELAY, data);
+    note($sformatf("lanes 0 to 3 over 10 cycles, lane 7 18 behind lane 3: LANE_DELAY reads %03h", data[8:0]));
+    wait_cycles(300);
+    expect_set_latency("lanes 0 to 3 over 10 cycles, lane 7 18 behind");
+
+    // lanes left out of G by the fallback level
+    what = "fallback level 2, lane 2 one cycle behind lanes 4 to 7";
+    down.stuck_mask[6] = '0;
+    for (int l = 0; l < LANES; l++)
+      up.skew[l] = l == 2 ? 1 : 0;
+    retrain_both();
+    wait_retrain(6000, "every lane healthy, lane 2 one cycle late");
+    expect_lanes(8'hFF, 0);
+    wait_cycles(300);
+    expect_set_latency("full width, lane 2 one cycle late");
+    replay_failure(1, "replay failures at full width, lane 2 one cycle late", 8000, linked);
+    if (linked) begin
+      expect_lanes(8'h0F, 1);
+      check_status(8'h0F, 1, 1);
+      wait_cycles(300);
+      expect_set_latency("fallback level 1, lane 2 one cycle late");
+      replay_failure(1, what, 8000, linked);
+    end
+    if (linked) begin
+      expect_lanes(8'hF0, 1);
+      check_status(8'hF0, 1, 2);
+      wait_cycles(300);
+      expect_set_latency(what);
+      ack_jump_in_replay(1, {what, ", nak replay"});
+    end
+    drain();
+  endtask
+
 `endif
 
   // the bench's own CRC and filler against the vectors of the specification
@@ -4707,6 +4976,9 @@ module mll_tb;
       "flit_markers": run_flit_markers();
       "nak_half": run_nak_half();
       "active_echo": run_active_echo();
+      "stale_far_init": run_stale_far_init();
+      "far_idle": run_far_idle();
+      "set_skew": run_set_skew();
 `endif
       "far_give_up": begin
         watchdog_cycles = 120000;

@@ -5,6 +5,19 @@ package mll_tb_pkg;
   localparam int PAYLOAD_BITS = 448;
   localparam int BYPASS_DEPTH = mll_pkg::BYPASS_DEPTH;
 
+  // the extended-reach top holds 128 flits and grants up to 128 credits
+`ifdef MLL_RT
+  localparam int REPLAY_WINDOW = 128;
+  localparam int CREDIT_MAX = 128;
+  localparam int CREDIT_INIT_RESET = 128;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C_5201;
+`else
+  localparam int REPLAY_WINDOW = 64;
+  localparam int CREDIT_MAX = 127;
+  localparam int CREDIT_INIT_RESET = 64;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C_4C01;
+`endif
+
   localparam logic [31:0] MARKER_SYNC = 32'hB5C3_1E6D;
   localparam int MARKER_PERIOD = 64;
 
@@ -50,7 +63,6 @@ package mll_tb_pkg;
   localparam logic [11:0] REG_RETRAINS = 12'h10C;
   localparam logic [11:0] REG_ROUND_TRIP = 12'h110;
   localparam logic [11:0] REG_LANE_DELAY = 12'h114;
-  localparam logic [31:0] ID_VALUE = 32'h4D4C_4C01;
 
   // zlib crc32 over the 60 message bytes, byte i = flit[8i+7:8i]
   function automatic logic [31:0] crc32_message(input logic [479:0] message);

@@ -17,7 +17,7 @@ module register_model
     ctrl = 32'h0000_0001;
     lane_disable = '0;
     replay_timer = 32'd64;
-    credit_init = 32'd64;
+    credit_init = 32'(CREDIT_INIT_RESET);
   endfunction
 
   initial apb_reset();
@@ -37,7 +37,7 @@ module register_model
       REG_CTRL: ctrl = data & 32'h3;
       REG_LANE_DISABLE: lane_disable = data & 32'hFF;
       REG_REPLAY_TIMER: replay_timer = data & 32'hFFFF;
-      REG_CREDIT_INIT: credit_init = data & 32'hFF;
+      REG_CREDIT_INIT: credit_init = data[7:0] > CREDIT_MAX ? 32'(CREDIT_MAX) : data & 32'hFF;
       default: ;
     endcase
   endfunction
