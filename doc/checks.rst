@@ -244,11 +244,13 @@ The testbench in ``tb/`` drives ``mll_top`` against a behavioural far end built 
 lane channels that model flight, skew, bit offset, stuck bits and header corruption. ``make sim`` builds it in
 Verilator and runs each run below, ``make sim-4state`` runs the same runs in the four-state simulator, and sign-off
 runs the first twelve, the list in ``design.json`` and ``signoff/designs/*.json``. Sign-off allows twelve runs, so
-``far_give_up`` begins with the lane drops of the former ``lane_drop`` run, and the runs from ``done_ack`` on run
-in ``make sim`` and CI alone. ``make sim SIM_TOP=mll_top_rt`` builds the same testbench around the extended-reach
-top (define ``MLL_RT``) in ``build/sim_rt``. There the testbench expects that top's ``ID`` and ``CREDIT_INIT``
-reset, its far end allows a credit room of 1 to 128 and 128 outstanding flits, and the ack checks cover a window
-of 128 flits.
+``far_give_up`` begins with the lane drops of the former ``lane_drop`` run, and the runs from ``done_ack`` on run in
+``make sim`` and CI alone. For the same reason ``far_give_up``, ``far_retrain`` and ``skew_deskew`` hold one case
+each of ``far_idle``, ``stale_far_init`` and ``set_skew``. The 12,000-cycle absence of ``far_idle`` and the later
+cases of ``set_skew`` run in ``make sim`` and CI alone. ``make sim SIM_TOP=mll_top_rt`` builds the same testbench
+around the extended-reach top (define ``MLL_RT``) in ``build/sim_rt``. There the testbench expects that top's ``ID``
+and ``CREDIT_INIT`` reset, its far end allows a credit room of 1 to 128 and 128 outstanding flits, and the ack
+checks cover a window of 128 flits.
 
 ==================  ============================================================================================
 Run                 Stimulus
@@ -273,15 +275,21 @@ Run                 Stimulus
                     ``ctrl_link_up`` stays high, one training, lanes 0 to 3 again
 ``skew_deskew``     skew through the deskew buffer up to 48 cycles, then up lanes 0 to 3 and 4 to 7 in two
                     windows of four, 56 to 60 cycles apart: G, the lane set and ``LANE_DELAY`` must come from
-                    the window of lane 0, which wins the tie
+                    the window of lane 0, which wins the tie. Last, the first case of ``set_skew`` as a retrain:
+                    lane 7 in G and F but outside the lane set of lanes 0 to 3, and a receive latency of 7
+                    cycles from the latest lane of the set
 ``apb_reset``       APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
                     width that keeps payloads held ahead of the header stage and grants no credit at first
 ``offsets``         every bit offset of both lanes of every slice, latency at skews within the bypass
 ``far_retrain``     retrains from either end, a far end short of credit and then granting 130 credits too many,
                     ``CTRL.link_enable`` low, a stale far marker in place of the ACTIVE marker, a far end that
-                    abandons DONE and echoes this end's first marker late, long channels
+                    abandons DONE and echoes this end's first marker late, long channels. Last, the case of
+                    ``stale_far_init`` on the default channels: a far end reset, then a far retrain with lane
+                    5 in its ``LANE_DISABLE``, in which ``ctrl_link_up`` stays high
 ``far_give_up``     a lane drops at either end, the far end falls silent under traffic, returns and is ignored
-                    until a ``RETRAIN`` request, then gives up at fallback level 3 after its own replay failures
+                    until a ``RETRAIN`` request. It then goes to IDLE under traffic for 2,500 cycles, and the
+                    link must come back on lanes ff at fallback level 0 with ``ctrl_link_up`` high, as in
+                    ``far_idle``. Last, the far end gives up at fallback level 3 after its own replay failures
 ``done_ack``        the far end retrains under traffic with its marker slots moved, so that this end is still in
                     DONE when the far ACTIVE marker arrives and takes acks until its own ACTIVE marker. Once
                     the ack bound has passed since the first flit that carried an ack, no payload flit
@@ -626,6 +634,9 @@ Not checked
   transmitter's ``next_seq``. Against a far end that keeps the specification neither changes an output, for the
   reasons given in the specification (Verification, Delay-line clock gates and Reset values overwritten by an
   initialisation). The mutation check counts both as survivors of the top.
+* No run can show a reset value of 1 in the sequencer's ``far_heard_q``. The register is written at every replay
+  start, and a replay failure, the only event that reads it, comes with a replay start after three others since
+  the reset. Its other mutant, a replay start that sets it, is caught by ``far_give_up`` and ``far_idle``.
 * Reach is a straight line between cell centres, not a routed length, and the check does not ask whether a spare
   can be reached on the free routing tracks.
 

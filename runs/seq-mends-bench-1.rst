@@ -2,11 +2,11 @@ Bench runs of the sequencer mends
 =================================
 
 Run ``seq-mends-bench-1`` adds three bench runs for three faults of the sequencer and shows each failing on the RTL
-of commit b13c53d and passing on that of 79ccfab. The bench of eb77aa0 was built in the simulator at -O0 in both
+of commit b13c53d and passing on that of 79ccfab. The bench of 2731002 was built in the simulator at -O0 in both
 configurations (``make sim-build`` and ``make sim-build SIM_TOP=mll_top_rt``) and the three runs were started by
-hand with ``+test=NAME +period_ns=1``, as was the whole list on b13c53d, with ``make sim``'s pass rule. After the
-merge of 79ccfab (84a3fbb), ``make sim`` ran the whole list in both configurations, and ``make test-rt`` ran
-sign-off's design and bench checks on the extended-reach top.
+hand with ``+test=NAME +period_ns=1``, as was the whole list on b13c53d, with ``make sim``'s pass rule. On 2731002,
+with the mends, ``make sim`` ran the whole list in both configurations, and ``make test-rt`` ran sign-off's design
+and bench checks on the extended-reach top.
 
 Faults and runs
 ---------------

@@ -2367,6 +2367,216 @@ module mll_tb;
     drain();
   endtask
 
+  // cases that sign-off's runs share with runs of their own
+
+  // the payload register loads 6 edges after the PHY samples the flit's last bit, and the controller
+  // samples it one edge later
+  localparam int RX_LATENCY_BYPASS = CHECK_DELAY + 1;
+
+  // the latest far marker at the pins on each lane, and the count of them, while far_marker_watch is
+  // set, because the search on every lane and offset slows every run
+  bit far_marker_watch = 0;
+  logic [63:0] far_last_marker [LANES];
+  int far_lane_markers [LANES] = '{default: 0};
+  logic [63:0] far_seen_previous [LANES];
+
+  always @(posedge core_clk) begin
+    logic [127:0] window;
+    for (int l = 0; l < LANES; l++) begin
+      window = {phy_rx_data[64*l +: 64], far_seen_previous[l]};
+      far_seen_previous[l] = phy_rx_data[64*l +: 64];
+      for (int o = 0; o < 64 && far_marker_watch; o++)
+        if (window[95 - o -: 32] == MARKER_SYNC) begin
+          far_last_marker[l] = window[127 - o -: 64];
+          far_lane_markers[l]++;
+          break;
+        end
+    end
+  end
+
+  // With up lane 5 the latest, this end listens to it. The far end is reset under traffic and its
+  // initialising training completes on a far ACTIVE marker with init. The far end then retrains with
+  // lane 5 disabled, so its new markers, without init, reach every lane but 5, and the last far marker
+  // on lane 5 is still that ACTIVE marker. Only a far marker with init in the new training may drop
+  // ctrl_link_up, so the retrain must keep the link up and initialise nothing.
+  localparam int STALE_LANE = 5;
+
+  task automatic stale_init_retrain();
+    string what;
+    int restarts;
+    int credit_steps;
+    int ack_steps;
+    int lane_markers;
+    int sent;
+    int delivered;
+    logic [63:0] marker;
+    far_marker_watch = 1;
+
+    // far end reset under traffic, so that both ends initialise
+    far_init_expected = 1;
+    @(negedge core_clk);
+    to_far_on = 0;
+    far_rst_n = 0;
+    wait_cycles(2);
+    to_far.mark_all_droppable();
+    from_far.mark_all_droppable();
+    wait_cycles(30);
+    @(negedge core_clk);
+    far_rst_n = 1;
+    wait_link_down(4000, "far end reset");
+    wait_link(8000, "training after the far end reset");
+    far_init_expected = 0;
+    expect_lanes(8'hFF, 0);
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(400);
+
+    marker = far_last_marker[STALE_LANE];
+    note($sformatf("last far marker on lane %0d before the retrain: count %0d, phase %0d, init %0d; round trip taken on lane %0d",
+                   STALE_LANE, marker[39:32], marker[46:44], marker[43], round_trip_lane));
+    if (marker[46:44] != PHASE_ACTIVE || marker[43] !== 1'b1 || round_trip_lane != STALE_LANE)
+      fail($sformatf("stimulus: lane %0d must be the latest and its last far marker an ACTIVE marker with init",
+                     STALE_LANE));
+
+    what = $sformatf("a far retrain with lane %0d in its LANE_DISABLE, after an initialising training", STALE_LANE);
+    restarts = near_restarts;
+    credit_steps = far.far_credit_steps_back;
+    ack_steps = far.far_ack_steps_back;
+    lane_markers = far_lane_markers[STALE_LANE];
+    link_hold = what;
+    link_hold_broken = 0;
+    far.lane_disable = 8'(1 << STALE_LANE);
+    far.retrain_request = 1;
+    wait_retrain(6000, what);
+    link_hold = "";
+    note($sformatf("%s: near restart at edge %0d, %0d near trainings, ctrl_link_up %0s", what, near_restart,
+                   near_restarts - restarts, link_hold_broken ? "fell" : "stayed high"));
+    if (far_lane_markers[STALE_LANE] != lane_markers)
+      fail($sformatf("stimulus: %0d far markers reached lane %0d in the retrain",
+                     far_lane_markers[STALE_LANE] - lane_markers, STALE_LANE));
+    if (near_restarts - restarts != 1)
+      fail($sformatf("%s: %0d near-end trainings, expected 1", what, near_restarts - restarts));
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 0);
+
+    // no initialisation: the near end's ack and credit totals run on, and payloads keep flowing
+    sent = to_far.arrived;
+    delivered = from_far.arrived;
+    wait_cycles(500);
+    if (far.far_credit_steps_back != credit_steps || far.far_ack_steps_back != ack_steps)
+      fail($sformatf("%s: the near end's credit total stepped back %0d times and its ack %0d times, as at an initialisation",
+                     what, far.far_credit_steps_back - credit_steps, far.far_ack_steps_back - ack_steps));
+    if (to_far.arrived == sent || from_far.arrived == delivered)
+      fail($sformatf("%s: %0d payloads reached the far end and %0d this end in 500 cycles after it", what,
+                     to_far.arrived - sent, from_far.arrived - delivered));
+    far_marker_watch = 0;
+  endtask
+
+  // The far end goes to IDLE under traffic (its CTRL.link_enable 0 and RETRAIN) and sends nothing. This
+  // end's replays fail, it retrains and waits in ALIGN, restarting on the time-out if the far end stays
+  // away long enough. The far end kept its link state, so when it comes back no lane has failed, and the
+  // link must return at full width on level 0 with ctrl_link_up high throughout.
+  localparam int FAR_AWAY_SHORT = 2500;
+  localparam int FAR_AWAY_LONG = 12000;
+
+  task automatic far_idle_return(int away, int timeouts, string what);
+    int restarts;
+    int trainings;
+    int lit;
+    longint gone;
+    longint first;
+    logic [31:0] data;
+    restarts = near_restarts;
+    trainings = far.trainings_started;
+    link_hold = what;
+    link_hold_broken = 0;
+    @(negedge core_clk);
+    far.link_enable = 0;
+    far.retrain_request = 1;
+    gone = cycle;
+    lit = 0;
+    repeat (away) begin
+      @(posedge core_clk);
+      if (cycle > gone + 2 && far_tx_lane_enable != 8'd0)
+        lit++;
+    end
+    @(negedge core_clk);
+    far.link_enable = 1;
+
+    first = -1;
+    foreach (near_restart_log[i])
+      if (near_restart_log[i] > gone && first < 0)
+        first = near_restart_log[i];
+    note($sformatf("%s: %0d near restarts, the first %0d cycles after the far end left", what,
+                   near_restarts - restarts, first < 0 ? -1 : first - gone));
+    if (lit != 0 || far.trainings_started != trainings || far.idle != 1'b1)
+      fail($sformatf("stimulus: the far end was not in IDLE with its lanes off for %0d cycles", away));
+    if (near_restarts - restarts != 1 + timeouts)
+      fail($sformatf("%s: %0d near-end restarts while the far end was away, expected %0d for the replay failures and %0d on the time-out",
+                     what, near_restarts - restarts, 1 + timeouts, timeouts));
+
+    wait_link(8000, what);
+    link_hold = "";
+    apb_read(REG_STATUS, data);
+    note($sformatf("%s: STATUS %08h, lanes %02h, fallback level %0d", what, data, data[15:8], data[25:24]));
+    expect_lanes(8'hFF, 0);
+    check_status(8'hFF, 0, 0);
+    if (phy_lane_enable !== 8'hFF)
+      fail($sformatf("%s: phy_lane_enable is %02h, expected ff", what, phy_lane_enable));
+    wait_cycles(500);
+  endtask
+
+  // receive latency over a window of traffic, against 7 edges from the latest lane of the set, or 9
+  // through the deskew buffer
+  task automatic expect_set_latency(string what);
+    int expected;
+    expected = RX_LATENCY_BYPASS + (near_deskew() ? DESKEW_EXTRA : 0);
+    latency_clear();
+    latency_on = 1;
+    wait_cycles(1000);
+    latency_on = 0;
+    note($sformatf("%s: receive latency %0d to %0d cycles over %0d flits, expected %0d from the latest lane of %02h",
+                   what, rx_latency_min, rx_latency_max, rx_latency_count, expected, far.lane_set));
+    if (rx_latency_count < 300)
+      fail($sformatf("%s: only %0d flits timed", what, rx_latency_count));
+    if (rx_latency_min != expected || rx_latency_max != expected)
+      fail($sformatf("%s: receive latency %0d to %0d cycles, expected %0d from the latest lane of %02h", what,
+                     rx_latency_min, rx_latency_max, expected, far.lane_set));
+  endtask
+
+  // Up lanes 0 to 6 within 3 cycles and lane 7 18 cycles behind them, with the far end failing lane 6 in
+  // its lane test (a stuck reserved bit), so that F is bf, G ff, and lane 7 is in G and F but outside the
+  // lane set, lanes 0 to 3. The set's receive latency must not count lane 7.
+  localparam logic [63:0] STUCK_RESERVED = 64'h8000_0000_0000_0000;
+
+  task automatic outside_set_retrain();
+    int close_skews [8] = '{0, 1, 2, 3, 0, 1, 2, 21};
+    string what;
+    logic [31:0] data;
+    what = "lanes 0 to 3 within 3 cycles, lane 7 18 behind, far end failing lane 6";
+    for (int l = 0; l < LANES; l++) begin
+      up.skew[l] = close_skews[l];
+      down.skew[l] = 0;
+    end
+    down.stuck_mask[6] = STUCK_RESERVED;
+    down.stuck_value[6] = STUCK_RESERVED;
+    retrain_both();
+    wait_retrain(6000, what);
+    if (near_mask != 8'hFF || far.far_mask != 8'hFF || far.good_mask != 8'hBF)
+      fail($sformatf("stimulus: near end advertised %02h and far end %02h, expected ff and bf", near_mask,
+                     far.good_mask));
+    expect_lanes(8'h0F, 1);
+    check_status(8'h0F, 1, 0);
+    apb_read(REG_LANE_DELAY, data);
+    note($sformatf("%s: LANE_DELAY reads %03h", what, data[8:0]));
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    expect_set_latency(what);
+    drain();
+    down.stuck_mask[6] = '0;
+  endtask
+
   // skew through the deskew buffer: the envelope's edge, then 48 cycles
   task automatic run_skew_deskew();
     int loop;
@@ -2421,6 +2631,7 @@ module mll_tb;
     expect_at_least($sformatf("receive flits in %0d loops at skew 48", periods), rx, 64 * periods);
     drain();
     split_windows();
+    outside_set_retrain();
   endtask
 
   // Up lanes 0 to 3 within a cycle of each other and lanes 4 to 7 56 to 60 cycles behind them, so the
@@ -2895,6 +3106,16 @@ module mll_tb;
       wait_retrain(6000, $sformatf("retrain with %0d cycles of flight up and %0d down", up.flight, down.flight));
       wait_cycles(200);
     end
+
+    // a far retrain after an initialising training, on the default channels with up lane 5 the latest
+    up.flight = 2;
+    down.flight = 2;
+    far.marker_phase_offset = 0;
+    up.skew[STALE_LANE] = 10;
+    retrain_both();
+    wait_retrain(6000, $sformatf("retrain with up lane %0d 10 cycles late", STALE_LANE));
+    wait_cycles(300);
+    stale_init_retrain();
     drain(6000);
   endtask
 
@@ -3057,6 +3278,13 @@ module mll_tb;
     expect_lanes(8'hFF, 0);
     check_status(8'hFF, 0, 0);
     wait_cycles(300);
+
+    // far end in IDLE under traffic, far short of a give-up
+    to_far_on = 1;
+    from_far_on = 1;
+    wait_cycles(300);
+    far_idle_return(FAR_AWAY_SHORT, 0, $sformatf("far end in IDLE for %0d cycles under traffic", FAR_AWAY_SHORT));
+    drain();
 
     // the far end's replays fail three times with every lane good: lanes 0 to 3, lanes 4 to 7, give-up
     from_far_on = 1;
@@ -3981,10 +4209,6 @@ module mll_tb;
     sent = 1;
   endtask
 
-  // the payload register loads 6 edges after the PHY samples the flit's last bit, and the controller
-  // samples it one edge later
-  localparam int RX_LATENCY_BYPASS = CHECK_DELAY + 1;
-
   // Lane 7 with its status low and its words 20 cycles behind lanes 0 to 6, which lie within 3 cycles
   // of each other. Lane 7 can never be in use, so the delays, the bypass, the receive latency, the ack
   // bound and the round trip all follow lanes 0 to 6.
@@ -4643,41 +4867,8 @@ module mll_tb;
     drain();
   endtask
 
-  // the latest far marker at the pins on each lane, and the count of them
-  logic [63:0] far_last_marker [LANES];
-  int far_lane_markers [LANES] = '{default: 0};
-  logic [63:0] far_seen_previous [LANES];
-
-  always @(posedge core_clk) begin
-    logic [127:0] window;
-    for (int l = 0; l < LANES; l++) begin
-      window = {phy_rx_data[64*l +: 64], far_seen_previous[l]};
-      far_seen_previous[l] = phy_rx_data[64*l +: 64];
-      for (int o = 0; o < 64; o++)
-        if (window[95 - o -: 32] == MARKER_SYNC) begin
-          far_last_marker[l] = window[127 - o -: 64];
-          far_lane_markers[l]++;
-          break;
-        end
-    end
-  end
-
-  // Up lane 5 is 10 cycles behind the others, so this end listens to it. The far end is reset and its
-  // initialising training completes on a far ACTIVE marker with init. The far end then retrains with
-  // lane 5 disabled, so its new markers, without init, reach every lane but 5, and the last far marker
-  // on lane 5 is still that ACTIVE marker. Only a far marker with init in the new training may drop
-  // ctrl_link_up, so the retrain must keep the link up and initialise nothing.
-  localparam int STALE_LANE = 5;
-
+  // up lane 5 10 cycles behind the others, so that it is listened to
   task automatic run_stale_far_init();
-    string what;
-    int restarts;
-    int credit_steps;
-    int ack_steps;
-    int lane_markers;
-    int sent;
-    int delivered;
-    logic [63:0] marker;
     up.skew[STALE_LANE] = 10;
     start_up();
     wait_link(6000, "first training");
@@ -4685,119 +4876,8 @@ module mll_tb;
     to_far_on = 1;
     from_far_on = 1;
     wait_cycles(300);
-
-    // far end reset under traffic, so that both ends initialise
-    far_init_expected = 1;
-    @(negedge core_clk);
-    to_far_on = 0;
-    far_rst_n = 0;
-    wait_cycles(2);
-    to_far.mark_all_droppable();
-    from_far.mark_all_droppable();
-    wait_cycles(30);
-    @(negedge core_clk);
-    far_rst_n = 1;
-    wait_link_down(4000, "far end reset");
-    wait_link(8000, "training after the far end reset");
-    far_init_expected = 0;
-    expect_lanes(8'hFF, 0);
-    to_far_on = 1;
-    from_far_on = 1;
-    wait_cycles(400);
-
-    marker = far_last_marker[STALE_LANE];
-    note($sformatf("last far marker on lane %0d before the retrain: count %0d, phase %0d, init %0d; round trip taken on lane %0d",
-                   STALE_LANE, marker[39:32], marker[46:44], marker[43], round_trip_lane));
-    if (marker[46:44] != PHASE_ACTIVE || marker[43] !== 1'b1 || round_trip_lane != STALE_LANE)
-      fail($sformatf("stimulus: lane %0d must be the latest and its last far marker an ACTIVE marker with init",
-                     STALE_LANE));
-
-    what = $sformatf("a far retrain with lane %0d in its LANE_DISABLE, after an initialising training", STALE_LANE);
-    restarts = near_restarts;
-    credit_steps = far.far_credit_steps_back;
-    ack_steps = far.far_ack_steps_back;
-    lane_markers = far_lane_markers[STALE_LANE];
-    link_hold = what;
-    link_hold_broken = 0;
-    far.lane_disable = 8'(1 << STALE_LANE);
-    far.retrain_request = 1;
-    wait_retrain(6000, what);
-    link_hold = "";
-    note($sformatf("%s: near restart at edge %0d, %0d near trainings, ctrl_link_up %0s", what, near_restart,
-                   near_restarts - restarts, link_hold_broken ? "fell" : "stayed high"));
-    if (far_lane_markers[STALE_LANE] != lane_markers)
-      fail($sformatf("stimulus: %0d far markers reached lane %0d in the retrain",
-                     far_lane_markers[STALE_LANE] - lane_markers, STALE_LANE));
-    if (near_restarts - restarts != 1)
-      fail($sformatf("%s: %0d near-end trainings, expected 1", what, near_restarts - restarts));
-    expect_lanes(8'h0F, 1);
-    check_status(8'h0F, 1, 0);
-
-    // no initialisation: the near end's ack and credit totals run on, and payloads keep flowing
-    sent = to_far.arrived;
-    delivered = from_far.arrived;
-    wait_cycles(500);
-    if (far.far_credit_steps_back != credit_steps || far.far_ack_steps_back != ack_steps)
-      fail($sformatf("%s: the near end's credit total stepped back %0d times and its ack %0d times, as at an initialisation",
-                     what, far.far_credit_steps_back - credit_steps, far.far_ack_steps_back - ack_steps));
-    if (to_far.arrived == sent || from_far.arrived == delivered)
-      fail($sformatf("%s: %0d payloads reached the far end and %0d this end in 500 cycles after it", what,
-                     to_far.arrived - sent, from_far.arrived - delivered));
+    stale_init_retrain();
     drain();
-  endtask
-
-  // The far end goes to IDLE under traffic (its CTRL.link_enable 0 and RETRAIN) and sends nothing. This
-  // end's replays fail, it retrains and waits in ALIGN, restarting on the time-out if the far end stays
-  // away long enough. The far end kept its link state, so when it comes back no lane has failed, and the
-  // link must return at full width on level 0 with ctrl_link_up high throughout.
-  localparam int FAR_AWAY_SHORT = 2500;
-  localparam int FAR_AWAY_LONG = 12000;
-
-  task automatic far_idle_return(int away, int timeouts, string what);
-    int restarts;
-    int trainings;
-    int lit;
-    longint gone;
-    longint first;
-    logic [31:0] data;
-    restarts = near_restarts;
-    trainings = far.trainings_started;
-    link_hold = what;
-    link_hold_broken = 0;
-    @(negedge core_clk);
-    far.link_enable = 0;
-    far.retrain_request = 1;
-    gone = cycle;
-    lit = 0;
-    repeat (away) begin
-      @(posedge core_clk);
-      if (cycle > gone + 2 && far_tx_lane_enable != 8'd0)
-        lit++;
-    end
-    @(negedge core_clk);
-    far.link_enable = 1;
-
-    first = -1;
-    foreach (near_restart_log[i])
-      if (near_restart_log[i] > gone && first < 0)
-        first = near_restart_log[i];
-    note($sformatf("%s: %0d near restarts, the first %0d cycles after the far end left", what,
-                   near_restarts - restarts, first < 0 ? -1 : first - gone));
-    if (lit != 0 || far.trainings_started != trainings || far.idle != 1'b1)
-      fail($sformatf("stimulus: the far end was not in IDLE with its lanes off for %0d cycles", away));
-    if (near_restarts - restarts != 1 + timeouts)
-      fail($sformatf("%s: %0d near-end restarts while the far end was away, expected %0d for the replay failures and %0d on the time-out",
-                     what, near_restarts - restarts, 1 + timeouts, timeouts));
-
-    wait_link(8000, what);
-    link_hold = "";
-    apb_read(REG_STATUS, data);
-    note($sformatf("%s: STATUS %08h, lanes %02h, fallback level %0d", what, data, data[15:8], data[25:24]));
-    expect_lanes(8'hFF, 0);
-    check_status(8'hFF, 0, 0);
-    if (phy_lane_enable !== 8'hFF)
-      fail($sformatf("%s: phy_lane_enable is %02h, expected ff", what, phy_lane_enable));
-    wait_cycles(500);
   endtask
 
   task automatic run_far_idle();
@@ -4814,30 +4894,10 @@ module mll_tb;
     drain();
   endtask
 
-  // receive latency over a window of traffic, against 7 edges from the latest lane of the set, or 9
-  // through the deskew buffer
-  task automatic expect_set_latency(string what);
-    int expected;
-    expected = RX_LATENCY_BYPASS + (near_deskew() ? DESKEW_EXTRA : 0);
-    latency_clear();
-    latency_on = 1;
-    wait_cycles(1000);
-    latency_on = 0;
-    note($sformatf("%s: receive latency %0d to %0d cycles over %0d flits, expected %0d from the latest lane of %02h",
-                   what, rx_latency_min, rx_latency_max, rx_latency_count, expected, far.lane_set));
-    if (rx_latency_count < 300)
-      fail($sformatf("%s: only %0d flits timed", what, rx_latency_count));
-    if (rx_latency_min != expected || rx_latency_max != expected)
-      fail($sformatf("%s: receive latency %0d to %0d cycles, expected %0d from the latest lane of %02h", what,
-                     rx_latency_min, rx_latency_max, expected, far.lane_set));
-  endtask
-
   // Up lanes 0 to 6 within 3 cycles and lane 7 18 cycles behind them, then lanes 0 to 3 spread over 10
   // cycles and lane 7 18 behind the latest. The far end fails lane 6 in its lane test (a stuck reserved
   // bit), so F is bf, G ff, and lane 7 is in G and F but outside the lane set, lanes 0 to 3. Last, at
   // fallback level 2, lane 2 one cycle behind the set of lanes 4 to 7.
-  localparam logic [63:0] STUCK_RESERVED = 64'h8000_0000_0000_0000;
-
   task automatic run_set_skew();
     int close_skews [8] = '{0, 1, 2, 3, 0, 1, 2, 21};
     int spread_skews [8] = '{0, 4, 6, 10, 0, 2, 5, 28};
