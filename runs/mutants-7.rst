@@ -31,7 +31,7 @@ stale init case reads it.
 Mutants and mends
 -----------------
 
-Each case was run on scratch copies of the RTL under ``build/``, with the bench of 14b64c0 built in the simulator
+Each case was run on scratch copies of the RTL under ``build/``, with the bench of b2aec02 built in the simulator
 at -O0 with ``make sim``'s flags. The first copy sets ``far_heard_q`` to 1 at a replay start in place of clearing
 it, which is survivor 0. ``far_give_up`` fails at the new case, and the far end's replay failures that follow fail
 too, because the level already stands one step higher::
@@ -56,7 +56,7 @@ fail on b13c53d with the first lines recorded in run seq-mends-bench-1, and ``fa
 copy.
 
 =========================================  ========================  ============================================
-Case                                       Mended RTL (14b64c0)      Mutant or b13c53d
+Case                                       Mended RTL (b2aec02)      Mutant or b13c53d
 =========================================  ========================  ============================================
 ``far_give_up``, far end in IDLE           lanes ff, level 0,        clear stuck at 1: lanes 0f, level 1,
                                            ``STATUS`` 00ffff41       ``STATUS`` 01ff0f43, 8 fail lines. Reset
@@ -75,7 +75,7 @@ of its tree (234 s). The lock check found no locked copies beside the work tree 
 is the simulator's own wall time in sign-off's build, on a shared machine.
 
 ===============  ========  ========
-Run              2731002   14b64c0
+Run              2731002   b2aec02
 ===============  ========  ========
 ``workload``     0.42 s    0.39 s
 ``crc_replay``   3.62 s    3.66 s
@@ -98,7 +98,7 @@ load. ``signoff run signoff/mll_top.toml --only mutants -j 3`` took 490 s and ca
    0,all,caught,test=far_give_up,"rtl/top/mll_sequencer.sv:481: the value after 'far_heard_q <= 1'b0;' stuck at 1 in 'far_heard_q <= 1'b1;', in the logic of u_sequencer.far_heard_q"
 
 =========  ====================  ==========
-Draw       Before (CI, 2731002)  14b64c0
+Draw       Before (CI, 2731002)  b2aec02
 =========  ====================  ==========
 all        28 of 30              29 of 30
 control    19 of 20              19 of 20

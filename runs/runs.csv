@@ -182,4 +182,4 @@ mends-3,2026-12-24,mll_top,gds,25.6,0.0,7.8,,0,2911.7,25395,79ccfab
 mends-3,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,2731002
 mends-3,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,2731002
 mends-3,2026-12-24,mll_top,signoff,20.4,0.0,6.1,,0,2911.7,25395,2731002
-mutants-7,2026-12-24,mll_top,bench,,,,,,,,14b64c0
+mutants-7,2026-12-24,mll_top,bench,,,,,,,,b2aec02
