@@ -1561,7 +1561,7 @@ These points of the specification are not settled by the design as built.
 
 * The regfiles' clock gate takes 43 mW off the workload because the workload never selects the deskew path. With
   every lane on the deskew path (``skew_deskew``) release 1.4 takes 109.62 mW (power-deskew-1) and the tree's
-  layout 109.93 mW (mends-2), 3.1% under release 1.3 and above the 107.7 mW goal, and each slice 18.60 mW against
+  layout 110.11 mW (mends-3), 2.9% under release 1.3 and above the 107.7 mW goal, and each slice 18.61 mW against
   8.46 mW on the workload. Sign-off measures the workload alone.
 * Leakage at SS is measured on the standard cells. The memories have typical views only, and their leakage (1,289 uW
   over the design from those views) is neither reduced nor counted in the SS figure.

@@ -138,18 +138,66 @@ The figures of mends-2 are in parentheses. The partitions' survivors are those o
 With ``far_heard_q`` held at 1 a silent far end steps the level again. ``far_idle`` fails on it, but sign-off's list
 of twelve runs has no far end in IDLE under traffic.
 
+A case for each mend in sign-off's runs, and sign-off again
+------------------------------------------------------------
+
+Run mutants-7 (runs/mutants-7.rst, commit b2aec02) gives ``far_give_up`` the first case of ``far_idle``,
+``far_retrain`` the case of ``stale_far_init`` and ``skew_deskew`` the first case of ``set_skew``, each of which
+fails on the RTL before the mends. ``far_give_up`` now fails on survivor 0. Each level was signed off again at
+1a04155, on the same layouts, in turn and with ``--record``::
+
+    SIGNOFF PASS mll_lane_pair-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mll_flit-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mll_top-final: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=========================================  ====================  ====================  ====================
+Figure                                     mll_lane_pair         mll_flit              mll_top
+=========================================  ====================  ====================  ====================
+mutants, all and control                   30 of 30, 17 of 20    27 of 30, 20 of 20    29 of 30, 19 of 20
+coverage, lines and branches               100%, 100%            100%, 96.8%           98.7%, 97.9%
+setup and hold                             +1.6 ps, +2.5 ps      +62.0 ps, +7.7 ps     +20.4 ps, +6.1 ps
+=========================================  ====================  ====================  ====================
+
+The runs took 17, 14 and 37 minutes, the slice's beside CI and the deskew configurations. Every figure other than
+the top's mutant count and coverage equals the first round's, and runs/signoff.csv did not change. The top's two
+survivors are those of mends-2, which the specification's Verification section argues. The memory-pin check passed
+again on the top's new drc markers.
+
+Power with every lane on the deskew path
+----------------------------------------
+
+The deskew configurations (signoff/*_deskew_power.toml, ``--only power,ir``, each with its own ``--out``) count
+activity from 1,300 ns to 8,850 ns of ``skew_deskew``, the end of its traffic at 48 cycles of skew. Before this run
+they counted to the end of the run, which now holds half-width cases with lanes off. The top's configuration takes
+the partitions' new figures in its ``macro_mw``:
+
+============================  ===============  ===============
+Level                         This run         mends-2
+============================  ===============  ===============
+slice, each                   18.61 mW         18.60 mW
+flit partition                26.22 mW         26.17 mW
+top's own cells               9.45 mW          9.36 mW
+design                        110.11 mW        109.93 mW
+============================  ===============  ===============
+
+The design takes 110.11 mW with every lane on the deskew path, 2.9% under release 1.3's 113.43 mW and 2.4 mW above
+the goal of 107.7 mW, which stays missed. The static drop on this run is 1.23% at the top, 0.42% in the slice and
+0.42% in the flit partition.
+
 CI
 --
 
-``.ci/run`` in a fresh clone of 2731002 with an empty HOME and four threads, beside the top's sign-off: 13 steps
-passed and none failed in 18 minutes (1,081 s), the 17 runs beyond sign-off's twelve among them.
+``.ci/run`` in a fresh clone with an empty HOME and four threads passed 13 steps of 13 at 2731002 (18 minutes, 1,081
+s, beside the top's sign-off) and at 1a04155 (17 minutes, 993 s, beside the slice's sign-off), the 17 runs beyond
+sign-off's twelve among them. The commits after 1a04155 change records, documents and the deskew configurations.
 
 Not run or open
 ---------------
 
 * The design's cell area misses release 1.4's recovery goal of 3% under release 1.3 (2.2%), as above.
 * ``sim-4state`` ran the three new runs alone, not the other 26.
-* The deskew configurations (signoff/*_deskew_power.toml) were not run on this layout.
+* Power with every lane on the deskew path misses its goal, as above.
+* No run can show a reset value of 1 in ``far_heard_q`` (doc/checks.rst, Not checked).
 * The margin of the delay change at DONE against the earliest far flit is argued for pins wired directly and not
   simulated, because the bench's channel has at least about 3 cycles of flight.
 * A far end that is alive and whose every flit fails this end's CRC check makes only the far end step; no run covers

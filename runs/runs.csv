@@ -183,3 +183,6 @@ mends-3,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,2731002
 mends-3,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,2731002
 mends-3,2026-12-24,mll_top,signoff,20.4,0.0,6.1,,0,2911.7,25395,2731002
 mutants-7,2026-12-24,mll_top,bench,,,,,,,,b2aec02
+mends-3,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,1a04155
+mends-3,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,1a04155
+mends-3,2026-12-24,mll_top,signoff,20.4,0.0,6.1,,0,2911.7,25395,1a04155

@@ -7,6 +7,7 @@ include = "signoff/mll_lane_pair.toml"
 [power]
 workload = "test=skew_deskew"
 # The slices select the deskew path 1,278 ns into the run, during the first
-# training, and keep it to the end, so the regfiles' clocks run from the next
-# edge on.
+# training, so the regfiles' clocks run from the next edge on. The traffic at
+# 48 cycles of skew ends at 8,858 ns; the run's later cases are at half width.
 from_ns = 1300
+to_ns = 8850

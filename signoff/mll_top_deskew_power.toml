@@ -32,10 +32,11 @@ lib = { slow = "build/mll_flit/mll_flit_ss.lib", typical = "build/mll_flit/mll_f
 [power]
 workload = "test=skew_deskew"
 # The slices select the deskew path 1,278 ns into the run, during the first
-# training, and keep it to the end, so the regfiles' clocks run from the next
-# edge on.
+# training, so the regfiles' clocks run from the next edge on. The traffic at
+# 48 cycles of skew ends at 8,858 ns; the run's later cases are at half width.
 from_ns = 1300
+to_ns = 8850
 # Each partition counts at its own power on this run, which its report in the
 # sign-off folder does not hold: the figures are those of the partitions'
-# deskew configurations on their layouts of run mends-2.
-macro_mw = { mll_lane_pair = 18.602, mll_flit = 26.169 }
+# deskew configurations on their layouts of run mends-2, over the same window.
+macro_mw = { mll_lane_pair = 18.61, mll_flit = 26.222 }
