@@ -27,7 +27,9 @@ Name                  Dir    Width  Clock        Description
                                                  marker on the latest lane of the set when the end is already
                                                  in ACTIVE on the flop bypass, 7 when it is still in DONE, and
                                                  8 through the deskew buffer. Stays high through a retrain,
-                                                 and falls when the end gives up or a restart goes to IDLE
+                                                 and falls when the end gives up, a restart goes to IDLE, or
+                                                 the end enters training on far markers that carry init
+                                                 (specification, Initialisation flag)
 ``phy_rx_data``       in     512    core_clk     lane n on bits 64n+63 to 64n, bit 0 of a lane word earliest
 ``phy_tx_data``       out    512    core_clk     lane n on bits 64n+63 to 64n, bit 0 earliest; defined only on
                                                  lanes whose ``phy_lane_enable`` is high. The enables narrow
