@@ -61,8 +61,8 @@ of 79ccfab, in both configurations::
    BENCH FAIL 2893000 cycle 2892: lanes 0 to 3 within 3 cycles, lane 7 18 behind: receive latency 27 to 27 cycles, expected 7 from the latest lane of 0f
 
 ``make sim`` passes all 29 runs with either top. The four-state simulator (``make sim-4state``, one run a
-``SIM_DIR``, eight at a time) passed all 29 runs of the base top at 4281e54 in about six minutes; it was not run
-with the extended-reach top.
+``SIM_DIR``, eight at a time) passed all 29 runs at 4281e54 with either top (``SIM_TOP=mll_top_rt``), in about six
+minutes each.
 
 Layout
 ------
@@ -196,7 +196,6 @@ Not run or open
 ---------------
 
 * The design's cell area misses release 1.4's recovery goal of 3% under release 1.3 (2.2%), as above.
-* ``sim-4state`` was not run with the extended-reach top.
 * Power with every lane on the deskew path misses its goal, as above.
 * No run can show a reset value of 1 in ``far_heard_q`` (doc/checks.rst, Not checked).
 * The margin of the delay change at DONE against the earliest far flit is argued for pins wired directly and not
