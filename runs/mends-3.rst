@@ -4,8 +4,8 @@ Third round of mends: the stale check's init, a silent far end's replay failures
 Three defects of the same causes as earlier mends were left in the sequencer. This run mends them in the RTL, adds a
 bench run for each that fails without its mend, lays out the top again from the mended RTL and signs off every
 level in turn. The partitions' RTL is unchanged, so their layouts are those of run mends-2; they were signed off
-again because their benches run the top's RTL. The layouts are those of commit 79ccfab and the sign-off bench that
-of 2731002.
+again because their benches run the top's RTL. The layouts are those of commit 79ccfab. Sign-off ran with the bench
+of 2731002 and again with that of 1a04155, which gives sign-off's runs a case of each mend.
 
 Changes since mends-2
 ---------------------
@@ -18,6 +18,8 @@ Commit      Change
 79ccfab     Sequencer mends (below), with the specification and interface text that they change
 2731002     Bench runs ``stale_far_init``, ``far_idle`` and ``set_skew``; the far end model can go to IDLE;
             ``make sim SIM_TOP=mll_top_rt`` builds the bench around the extended-reach top
+b2aec02     ``far_give_up``, ``far_retrain`` and ``skew_deskew`` hold one case of each mend (run mutants-7)
+4281e54     Interface: ``ctrl_link_up`` also falls when the end enters training on far markers with init
 ==========  ===============================================================================================
 
 Causes and mends
