@@ -173,8 +173,8 @@ Name                    Dir    Width  Description
 ``seq_good_flit``       out    1      pulse: a flit with a good CRC and a legal type was received
 ``seq_crc_error``       out    1      pulse: a flit failed the CRC check. A flit with a good CRC and type
                                       2'b00 or 2'b11 pulses neither output and is answered with a nak
-``seq_replay_start``    out    1      pulse: a replay began on a nak or the timer. The replay after a
-                                      retrain does not pulse it
+``seq_replay_start``    out    1      pulse: a replay began on a nak or the timer while the link is
+                                      active. The replay after a retrain does not pulse it
 ``seq_replay_fail``     out    1      pulse: the fourth replay start without ack progress. That replay
                                       still runs
 ``scan_en``             in     1      scan shift enable
@@ -213,8 +213,9 @@ Address  Name              Access  Domain  Reset        Fields
                                                         [15:8] active lanes, [23:16] far good mask,
                                                         [25:24] fallback level
 0x104    ``CRC_ERRORS``    RO      core    0x00000000   [15:0] flits that failed the CRC check, saturating
-0x108    ``REPLAYS``       RO      core    0x00000000   [15:0] replays started by a nak or the timer,
-                                                        saturating. The replay after a retrain is not counted
+0x108    ``REPLAYS``       RO      core    0x00000000   [15:0] replays started by a nak or the timer
+                                                        while the link is active, saturating. The replay
+                                                        after a retrain is not counted
 0x10C    ``RETRAINS``      RO      core    0x00000000   [15:0] trainings started after the first, saturating. A
                                                         restart into IDLE starts no training and is not
                                                         counted

@@ -234,9 +234,10 @@ frees at least one entry and frees entry P, that is when ``(P - acked_through - 
 ``(A - acked_through) mod 256``, with ``acked_through`` taken before E. An ack equal to ``acked_through`` frees
 nothing and leaves the pointer alone. Otherwise the pointer moves as before, on by one when a read is issued at E.
 A nak inside the window that leaves flits to replay, or a timer expiry, at E restarts the replay from
-``acked_through`` + 1 as it stands after E, whatever the pointer was. The replay ends at E when the new pointer
-equals ``next_seq`` and no read data waits for R2 after E, and otherwise at the edge at which its last read enters
-R2.
+``acked_through`` + 1 as it stands after E, whatever the pointer was. A nak taken before the link is active starts
+no replay, since the replay after the training starts from ``acked_through`` + 1. The replay ends at E when the new
+pointer equals ``next_seq`` and no read data waits for R2 after E, and otherwise at the edge at which its last read
+enters R2.
 
 The ack removes nothing from the pipeline. A read issued at E still addresses entry P, and its data, the flits in R2
 and R3 and the words in the crossbar and slice registers are all sent, each with the header it was given as it
