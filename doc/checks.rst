@@ -634,9 +634,6 @@ Not checked
   transmitter's ``next_seq``. Against a far end that keeps the specification neither changes an output, for the
   reasons given in the specification (Verification, Delay-line clock gates and Reset values overwritten by an
   initialisation). The mutation check counts both as survivors of the top.
-* No run can show a reset value of 1 in the sequencer's ``far_heard_q``. The register is written at every replay
-  start, and a replay failure, the only event that reads it, comes with a replay start after three others since
-  the reset. Its other mutant, a replay start that sets it, is caught by ``far_give_up`` and ``far_idle``.
 * Reach is a straight line between cell centres, not a routed length, and the check does not ask whether a spare
   can be reached on the free routing tracks.
 

@@ -368,13 +368,13 @@ Give-up
 
 An end gives up when its fallback level would rise past 2, or when four trainings in a row end without completing
 (specification, Fallback and Failed trainings). The level rises on replay failures with no failing lane, no init
-from the far end and good flits still arriving, and on a failed step, a level above 0 that leaves fewer than four
-lanes. A level taken from the far mask at SELECT counts as a step, so lane failures alone can lead to the give-up:
-with this end receiving lanes 4 to 7 badly (G 0x0F) and the far end lanes 0 to 3 (F 0xF0), this end takes level 2
-from F, finds no lane there, counts a failed step and gives up at level 3 after two trainings (``STATUS``
-0x03000070), with no replay failure. Both give-ups set ``IRQ_STATUS[0]``. ``STATUS.fallback`` reads 3 after the
-fallback's give-up, whether replay failures or too few lanes at the levels tried led there, and 0 to 2 after four
-failed trainings. If edge G is the core edge of the give-up:
+from the far end and a far end that answers the retrain (a lane locked within 1,024 cycles of the restart), and on a
+failed step, a level above 0 that leaves fewer than four lanes. A level taken from the far mask at SELECT counts as
+a step, so lane failures alone can lead to the give-up: with this end receiving lanes 4 to 7 badly (G 0x0F) and the
+far end lanes 0 to 3 (F 0xF0), this end takes level 2 from F, finds no lane there, counts a failed step and gives up
+at level 3 after two trainings (``STATUS`` 0x03000070), with no replay failure. Both give-ups set ``IRQ_STATUS[0]``.
+``STATUS.fallback`` reads 3 after the fallback's give-up, whether replay failures or too few lanes at the levels
+tried led there, and 0 to 2 after four failed trainings. If edge G is the core edge of the give-up:
 
 =====================  ================================================================================
 Port or register       After the give-up at edge G

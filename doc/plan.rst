@@ -605,11 +605,17 @@ Fallback
 At the end of CHECK in a training entered for replay failures, the fallback level rises when G, narrowed by the
 current level, contains every lane of the previous lane set, that is when the lane test found no failing lane among
 the lanes in use. It does not rise when a far marker with init has arrived in the training, because the far end has
-then lost its state, which explains the failures. A training counts as entered for replay failures only when a good
-flit arrived after the replay start before the failing one, because a far end that sends nothing (in IDLE, held in
-reset or given up) makes the replays fail on healthy lanes as well. When the faults lie in this end's receive
-direction instead, the far end's replays fail too, and the far end steps. The new level is one above the higher of
-the current level and the level of the previous lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0), so
+then lost its state, which explains the failures. A far end that sends nothing (in IDLE, held in reset or given up)
+makes the replays fail on healthy lanes as well, so a training counts as entered for replay failures only when the
+far end answers it: a lane locks within 1,024 cycles of the restart that the failures caused. A far end in ACTIVE
+enters training on this end's second or third marker, and its second marker locks a lane here within 259 + 2L cycles
+of the restart (Retrain duration), which is 387 at L = 64 and stays within the 1,024 for L up to 382. A silent far
+end locks no lane, so the level stays, and the training after a time-out was not started by the failures and does
+not count either. A far end that leaves IDLE or FAILED within those 1,024 cycles counts as answering, and one that
+leaves reset sends init. Faults in either direction make the replays fail at the end that has payloads outstanding,
+since either its flits or the flits that carry their acks are lost, and the far end answers in both cases, so that
+end steps. An end with nothing unacknowledged has no replay to fail. The new level is one above the higher of the
+current level and the level of the previous lane set (1 for lanes 0 to 3, 2 for lanes 4 to 7, otherwise 0), so
 either end steps from the lane set that both shared. The level then narrows G.
 
 An end steps only on its own replay failures. The other end enters training on its markers and keeps its own level,

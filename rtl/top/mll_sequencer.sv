@@ -47,7 +47,6 @@ module mll_sequencer
   output logic                 tx_flow,
 
   input  logic                 good_flit,
-  input  logic                 replay_start,
   input  logic                 replay_fail,
   output logic                 link_up,
   output logic                 link_active,
@@ -64,6 +63,7 @@ module mll_sequencer
 );
 
   localparam logic [2:0] STATUS_STOPPED = 3'd7;
+  localparam logic [12:0] ANSWER_CYCLES = 13'd1024;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -178,7 +178,7 @@ module mll_sequencer
   logic [1:0]           far_level;
   logic                 far_level_differs;
   logic                 cause_replay;
-  logic                 far_heard_q;
+  logic                 unanswered;
   logic [LANES-1:0]     disable_q;
   logic [1:0]           fallback_q;
   logic                 init_pending;
@@ -289,6 +289,11 @@ module mll_sequencer
   // unless the far end sent init, because its lost state then explains the failures
   assign covers_previous = ((lane_set_q & ~(good_base_q & fallback_lanes)) == '0);
   assign check_raise = cause_replay && covers_previous && !far_init_seen;
+
+  // A far end that sends nothing (IDLE, reset, given up) also makes the replays fail, so a training counts
+  // as one for replay failures only when the far end answers its restart: a lane locks within 1,024 cycles.
+  // A far end in ACTIVE locks one within 259 + 2L. A training that times out has not been answered either.
+  assign unanswered = (train_timer == ANSWER_CYCLES) && !lock_seen;
   assign check_level = check_raise ? (raise_from + 2'd1) : fallback_q;
 
   // level shown by a far mask within one half
@@ -473,18 +478,10 @@ module mll_sequencer
       step_set_q <= '1;
       decay_timer <= '0;
       disable_q <= '0;
-      far_heard_q <= 1'b0;
     end else begin
-      // A far end that sends nothing (IDLE, reset, given up) also makes the replays fail, so only failures
-      // with good flits arriving since the previous replay start point at the lanes.
-      if (good_flit) begin
-        far_heard_q <= 1'b1;
-      end else if (replay_start) begin
-        far_heard_q <= 1'b0;
-      end
       if ((state == ACTIVE) && restart) begin
-        cause_replay <= replay_fail && far_heard_q;
-      end else if (((state == CHECK) && check_done) || (state == FAILED)) begin
+        cause_replay <= replay_fail;
+      end else if (((state == CHECK) && check_done) || (state == FAILED) || unanswered) begin
         cause_replay <= 1'b0;
       end
       if ((state == SELECT) && (state_next == DONE)) begin

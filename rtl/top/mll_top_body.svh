@@ -403,7 +403,6 @@
     .rx_flit_mode(rx_flit_mode),
     .tx_flow(tx_flow),
     .good_flit(seq_good_flit),
-    .replay_start(seq_replay_start),
     .replay_fail(seq_replay_fail),
     .link_up(seq_link_up),
     .link_active(seq_link_active),
