@@ -241,16 +241,17 @@ Top-level testbench
 -------------------
 
 The testbench in ``tb/`` drives ``mll_top`` against a behavioural far end built to the specification, through two
-lane channels that model flight, skew, bit offset, stuck bits and header corruption. ``make sim`` builds it in
-Verilator and runs each run below, ``make sim-4state`` runs the same runs in the four-state simulator, and sign-off
-runs the first twelve, the list in ``design.json`` and ``signoff/designs/*.json``. Sign-off allows twelve runs, so
-``far_give_up`` begins with the lane drops of the former ``lane_drop`` run, and the runs from ``done_ack`` on run in
-``make sim`` and CI alone. For the same reason ``far_give_up``, ``far_retrain`` and ``skew_deskew`` hold one case
-each of ``far_idle``, ``stale_far_init`` and ``set_skew``. The 12,000-cycle absence of ``far_idle`` and the later
-cases of ``set_skew`` run in ``make sim`` and CI alone. ``make sim SIM_TOP=mll_top_rt`` builds the same testbench
-around the extended-reach top (define ``MLL_RT``) in ``build/sim_rt``. There the testbench expects that top's ``ID``
-and ``CREDIT_INIT`` reset, its far end allows a credit room of 1 to 128 and 128 outstanding flits, and the ack
-checks cover a window of 128 flits.
+lane channels that model flight, skew, bit offset, stuck bits, header corruption and a bit inverted in the last word
+of every flit on one lane. ``make sim`` builds it in Verilator and runs each run below, ``make sim-4state`` runs the
+same runs in the four-state simulator, and sign-off runs the first twelve, the list in ``design.json`` and
+``signoff/designs/*.json``. Sign-off allows twelve runs, so ``far_give_up`` begins with the lane drops of the former
+``lane_drop`` run, and the runs from ``done_ack`` on run in ``make sim`` and CI alone. For the same reason
+``far_give_up``, ``far_retrain`` and ``skew_deskew`` hold one case each of ``far_idle``, ``stale_far_init`` and
+``set_skew``. The 12,000-cycle absence of ``far_idle`` and the later cases of ``set_skew`` run in ``make sim`` and CI
+alone.
+``make sim SIM_TOP=mll_top_rt`` builds the same testbench around the extended-reach top (define ``MLL_RT``) in
+``build/sim_rt``. There the testbench expects that top's ``ID`` and ``CREDIT_INIT`` reset, its far end allows a
+credit room of 1 to 128 and 128 outstanding flits, and the ack checks cover a window of 128 flits.
 
 ==================  ============================================================================================
 Run                 Stimulus
@@ -343,6 +344,17 @@ Run                 Stimulus
                     end's replays fail and it retrains: ``ctrl_link_up`` stays high, and the link comes back at
                     full width on fallback level 0 with no payload lost or repeated. The run fails on the RTL
                     of commit b13c53d, which came back on lanes 0 to 3 at level 1
+``far_flits_bad``   the far end sends no payloads and this end one every second cycle, while every far flit,
+                    payload or null, arrives with one bit inverted on up lane 7 and markers and filler arrive
+                    intact. This end's replays fail about 550 cycles later, the far end enters the retrain on
+                    this end's markers, and the lane test passes every lane. Since the far end answered, the
+                    link must come back on lanes 0 to 3 at fallback level 1 (``STATUS``, ``phy_lane_enable``
+                    0f) within 12,000 cycles, in one training at each end, with ``ctrl_link_up`` high, no
+                    give-up or interrupt, and every payload acknowledged and delivered. After a reset of both
+                    ends the same on up lane 2 takes two steps, to lanes 0 to 3 and then to lanes 4 to 7 at
+                    level 2. The run fails with either top on the RTL of commit 25b2b60, where the level stays
+                    0 and the link retrains at full width every 2,000 cycles with 64 payloads never
+                    acknowledged, and passes from commit 54a54de on
 ``set_skew``        up lanes 0 to 6 within 3 cycles and lane 7 18 cycles later, with the far end failing lane 6
                     in its lane test, so that lane 7 is in G and F but outside the lane set of lanes 0 to 3;
                     then lanes 0 to 3 over 10 cycles. Last, lane 2 one cycle late at fallback levels 0, 1 and
@@ -634,6 +646,8 @@ Not checked
   transmitter's ``next_seq``. Against a far end that keeps the specification neither changes an output, for the
   reasons given in the specification (Verification, Delay-line clock gates and Reset values overwritten by an
   initialisation). The mutation check counts both as survivors of the top.
+* The flit inversion of ``far_flits_bad`` acts on the word that carries a flit's mark, its last. At half width the
+  first word of each flit on the lane arrives intact, which still fails every flit's CRC check.
 * Reach is a straight line between cell centres, not a routed length, and the check does not ask whether a spare
   can be reached on the free routing tracks.
 

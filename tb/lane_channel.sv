@@ -39,6 +39,11 @@ module lane_channel
   int corrupted_payloads = 0;
   logic [63:0] last_corrupted_word;
 
+  // bits inverted in the last word of every flit on a lane, payload or null, which is every flit word
+  // at full width and the second of two at half width. Markers and filler carry no mark and pass intact.
+  logic [63:0] flit_end_flip [LANES] = '{default: '0};
+  int flit_end_flips = 0;
+
   // a change of flight, skew or bit offset garbles the words in flight, counted here
   int setting_changes = 0;
   int previous_setting [LANES];
@@ -120,6 +125,10 @@ module lane_channel
     end
     for (int l = 0; l < LANES; l++) begin
       word = in_data[64*l +: 64] ^ flip[l];
+      if (in_mark_valid[l] && flit_end_flip[l] != '0) begin
+        word = word ^ flit_end_flip[l];
+        flit_end_flips++;
+      end
       word = (word & ~stuck_mask[l]) | (stuck_value[l] & stuck_mask[l]);
       if (word != in_data[64*l +: 64])
         damaged = 1;

@@ -2577,6 +2577,130 @@ module mll_tb;
     down.stuck_mask[6] = '0;
   endtask
 
+  // no give-up at either end
+  task automatic expect_no_give_up(int far_give_ups, string what);
+    logic [31:0] data;
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: IRQ_STATUS[0] set, the near end gave up with every lane healthy", what));
+    if (far.give_ups != far_give_ups)
+      fail($sformatf("%s: the far end gave up with every lane healthy", what));
+  endtask
+
+  // Every far flit, payload or null, arrives with one bit inverted in its last word on one up lane,
+  // while markers and filler arrive intact and pass the lane test. The far end sends no payloads and
+  // this end one every second cycle, so only this end's replays fail. The far end answers each of
+  // its retrains, so the level must rise from the lane set that both ends shared: lanes 0 to 3 at
+  // level 1 for a bad lane 7, and then lanes 4 to 7 at level 2 for a bad lane 2.
+  localparam logic [63:0] FLIT_BIT = 64'h0000_0100_0000_0000;
+  localparam int FLITS_BAD_STEP_CYCLES = 12000;
+
+  task automatic bad_far_flits(int lane);
+    string what;
+    logic [7:0] lanes;
+    int levels;
+    int restarts;
+    int far_trainings;
+    int far_failures;
+    int far_give_ups;
+    int flips;
+    int gap;
+    longint start;
+    longint first_restart;
+    bit irq_seen;
+    logic [31:0] data;
+    logic [31:0] replays;
+    what = $sformatf("every far flit with a bit inverted on up lane %0d", lane);
+    levels = lane < 4 ? 2 : 1;
+
+    // full width, nothing unacknowledged at either end
+    drain();
+    wait_cycles(200);
+    if (far.unacked() != 0 || (tx_seq_valid && (!pins_ack_valid || pins_ack != tx_newest)))
+      fail($sformatf("%s: stimulus: %0d far flits unacknowledged, near ack %0d at the pins against newest payload %0d",
+                     what, far.unacked(), pins_ack, tx_newest));
+    expect_lanes(8'hFF, 0);
+    check_status(8'hFF, 0, 0);
+    apb_write(REG_CTRL, 32'h3);
+    far_failures = far.replay_failures;
+    far_give_ups = far.give_ups;
+
+    // this end sends every second cycle, the far end nothing
+    gap = to_far_gap;
+    to_far_gap = 1;
+    to_far_on = 1;
+    wait_cycles(100);
+    link_hold = what;
+    link_hold_broken = 0;
+    irq_seen = 0;
+    flips = up.flit_end_flips;
+    up.flit_end_flip[lane] = FLIT_BIT;
+
+    // one replay failure and one fallback step each
+    for (int step = 1; step <= levels; step++) begin
+      lanes = step == 1 ? 8'h0F : 8'hF0;
+      restarts = near_restarts;
+      far_trainings = far.trainings_started;
+      start = cycle;
+      first_restart = -1;
+      while (!(near_restarts > restarts && ctrl_link_up === 1'b1 && far.training_done && far.link_up
+               && far.lane_set == lanes)) begin
+        @(posedge core_clk);
+        if (first_restart < 0 && near_restarts > restarts)
+          first_restart = near_restart;
+        if (apb_irq !== 1'b0 && !irq_seen) begin
+          irq_seen = 1;
+          fail($sformatf("%s: apb_irq rose in fallback step %0d", what, step));
+        end
+        if (cycle - start > FLITS_BAD_STEP_CYCLES) begin
+          apb_read(REG_STATUS, data);
+          fail($sformatf("%s: link not on lanes %02h at level %0d within %0d cycles of step %0d, after %0d near restarts: lanes %02h %s width, STATUS %08h, fallback %0d, ack %0d at the pins against newest payload %0d",
+                         what, lanes, step, FLITS_BAD_STEP_CYCLES, step, near_restarts - restarts, far.lane_set,
+                         far.half_width ? "half" : "full", data, data[25:24], pins_ack, tx_newest));
+          up.flit_end_flip[lane] = '0;
+          link_hold = "";
+          finish_run();
+        end
+      end
+      note($sformatf("%s: step %0d, near restart %0d cycles after its start, far restart %0d after that, link up on lanes %02h after %0d",
+                     what, step, first_restart - start, far_restart - first_restart, far.lane_set, cycle - start));
+      if (near_restarts - restarts != 1 || far.trainings_started - far_trainings != 1)
+        fail($sformatf("%s: step %0d took %0d near and %0d far trainings, expected one each", what, step,
+                       near_restarts - restarts, far.trainings_started - far_trainings));
+      if (far.replay_failures != far_failures || far.fallback_level != 0)
+        fail($sformatf("%s: stimulus: the far end had %0d replay failures and stands at level %0d", what,
+                       far.replay_failures - far_failures, far.fallback_level));
+      expect_lanes(lanes, 1);
+      check_status(lanes, 1, step);
+      if (phy_lane_enable !== lanes)
+        fail($sformatf("%s: phy_lane_enable is %02h, expected %02h", what, phy_lane_enable, lanes));
+      wait_cycles(300);
+    end
+
+    // every payload of this end acknowledged and delivered
+    drain();
+    wait_cycles(200);
+    if (!pins_ack_valid || pins_ack != tx_newest)
+      fail($sformatf("%s: ack %0d at the pins, newest payload %0d", what, pins_ack, tx_newest));
+    apb_read(REG_REPLAYS, replays);
+    restarts = near_restarts;
+    wait_cycles(1000);
+    apb_read(REG_REPLAYS, data);
+    if (data != replays || near_restarts != restarts)
+      fail($sformatf("%s: REPLAYS went from %0d to %0d and %0d trainings started after the drain", what, replays,
+                     data, near_restarts - restarts));
+    note($sformatf("%s: %0d flit words inverted, ack %0d at the pins", what, up.flit_end_flips - flips, pins_ack));
+    if (up.flit_end_flips == flips)
+      fail($sformatf("%s: stimulus: no far flit was inverted", what));
+    up.flit_end_flip[lane] = '0;
+    link_hold = "";
+    if (apb_irq !== 1'b0)
+      fail($sformatf("%s: apb_irq high", what));
+    expect_no_give_up(far_give_ups, what);
+    apb_write(REG_CTRL, 32'h1);
+    to_far_gap = gap;
+  endtask
+
   // skew through the deskew buffer: the envelope's edge, then 48 cycles
   task automatic run_skew_deskew();
     int loop;
@@ -3395,16 +3519,7 @@ module mll_tb;
     wait_link_or_fail(limit, what, linked, completions);
   endtask
 
-  // no give-up at either end, and the near level read back against the far end's
-  task automatic expect_no_give_up(int far_give_ups, string what);
-    logic [31:0] data;
-    apb_read(REG_IRQ_STATUS, data);
-    if (data[0] !== 1'b0)
-      fail($sformatf("%s: IRQ_STATUS[0] set, the near end gave up with every lane healthy", what));
-    if (far.give_ups != far_give_ups)
-      fail($sformatf("%s: the far end gave up with every lane healthy", what));
-  endtask
-
+  // the near level read back against the far end's
   task automatic expect_levels_agree(string what);
     logic [31:0] data;
     apb_read(REG_STATUS, data);
@@ -4894,6 +5009,15 @@ module mll_tb;
     drain();
   endtask
 
+  task automatic run_far_flits_bad();
+    start_up();
+    wait_link(6000, "first training");
+    far_init_expected = 0;
+    bad_far_flits(7);
+    fresh_link("reset of both ends before the bad lane 2");
+    bad_far_flits(2);
+  endtask
+
   // Up lanes 0 to 6 within 3 cycles and lane 7 18 cycles behind them, then lanes 0 to 3 spread over 10
   // cycles and lane 7 18 behind the latest. The far end fails lane 6 in its lane test (a stuck reserved
   // bit), so F is bf, G ff, and lane 7 is in G and F but outside the lane set, lanes 0 to 3. Last, at
@@ -5038,6 +5162,7 @@ module mll_tb;
       "active_echo": run_active_echo();
       "stale_far_init": run_stale_far_init();
       "far_idle": run_far_idle();
+      "far_flits_bad": run_far_flits_bad();
       "set_skew": run_set_skew();
 `endif
       "far_give_up": begin
