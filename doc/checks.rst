@@ -246,9 +246,9 @@ of every flit on one lane. ``make sim`` builds it in Verilator and runs each run
 same runs in the four-state simulator, and sign-off runs the first twelve, the list in ``design.json`` and
 ``signoff/designs/*.json``. Sign-off allows twelve runs, so ``far_give_up`` begins with the lane drops of the former
 ``lane_drop`` run, and the runs from ``done_ack`` on run in ``make sim`` and CI alone. For the same reason
-``far_give_up``, ``far_retrain`` and ``skew_deskew`` hold one case each of ``far_idle``, ``stale_far_init`` and
-``set_skew``. The 12,000-cycle absence of ``far_idle`` and the later cases of ``set_skew`` run in ``make sim`` and CI
-alone.
+``far_give_up``, ``far_retrain``, ``skew_deskew`` and ``apb_reset`` hold one case each of ``far_idle``,
+``stale_far_init``, ``set_skew`` and ``far_flits_bad``. The 12,000-cycle absence of ``far_idle``, the later cases of
+``set_skew`` and the bad lane 2 of ``far_flits_bad`` run in ``make sim`` and CI alone.
 ``make sim SIM_TOP=mll_top_rt`` builds the same testbench around the extended-reach top (define ``MLL_RT``) in
 ``build/sim_rt``. There the testbench expects that top's ``ID`` and ``CREDIT_INIT`` reset, its far end allows a
 credit room of 1 to 128 and 128 outstanding flits, and the ack checks cover a window of 128 flits.
@@ -280,7 +280,9 @@ Run                 Stimulus
                     lane 7 in G and F but outside the lane set of lanes 0 to 3, and a receive latency of 7
                     cycles from the latest lane of the set
 ``apb_reset``       APB reset alone, a core reset with accesses in its first cycles, a far end reset at half
-                    width that keeps payloads held ahead of the header stage and grants no credit at first
+                    width that keeps payloads held ahead of the header stage and grants no credit at first.
+                    Last, the first case of ``far_flits_bad``: every far flit bad on up lane 7, and the link
+                    must come back on lanes 0 to 3 at fallback level 1
 ``offsets``         every bit offset of both lanes of every slice, latency at skews within the bypass
 ``far_retrain``     retrains from either end, a far end short of credit and then granting 130 credits too many,
                     ``CTRL.link_enable`` low, a stale far marker in place of the ACTIVE marker, a far end that

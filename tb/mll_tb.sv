@@ -2946,6 +2946,9 @@ module mll_tb;
                      far.first_far_credit, regs.credit_init));
     wait_cycles(300);
     drain();
+
+    // the first case of far_flits_bad
+    bad_far_flits(7);
   endtask
 
   // latency at bit offsets 0, 1 and 63 and lane delays up to BYPASS_DEPTH - 1, a lane word that
