@@ -1561,6 +1561,14 @@ after each restart, one edge before the clear reaches the search, and a lane joi
 locked when G was sampled. The deskew buffer reads no word older than 50 cycles. No input of ``mll_top`` makes the
 change reach an output. A slice driven alone shows it on ``xbar_rx_data``.
 
+Deskew choice of the lane set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer sets ``rx_deskew_q`` two edges after the entry to DONE from the lane set's spread,
+``set_delay_max_q - set_delay_min_q`` >= ``BYPASS_DEPTH``. ``BYPASS_DEPTH`` is 8, so the comparison is true exactly
+when one of bits 5 to 3 of the 6-bit spread is 1, and bits 2 to 0 cannot change its result. A mutation of any of
+those three bits on the comparator's input is equivalent to the design, and no test can tell them apart.
+
 Open points
 -----------
 
@@ -1568,7 +1576,7 @@ These points of the specification are not settled by the design as built.
 
 * The regfiles' clock gate takes 43 mW off the workload because the workload never selects the deskew path. With
   every lane on the deskew path (``skew_deskew``) release 1.4 takes 109.62 mW (power-deskew-1) and the tree's
-  layout 110.11 mW (mends-3), 2.9% under release 1.3 and above the 107.7 mW goal, and each slice 18.61 mW against
+  layout 109.77 mW (mends-4), 3.2% under release 1.3 and above the 107.7 mW goal, and each slice 18.61 mW against
   8.46 mW on the workload. Sign-off measures the workload alone.
 * Leakage at SS is measured on the standard cells. The memories have typical views only, and their leakage (1,289 uW
   over the design from those views) is neither reduced nor counted in the SS figure.
