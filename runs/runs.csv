@@ -186,3 +186,7 @@ mutants-7,2026-12-24,mll_top,bench,,,,,,,,b2aec02
 mends-3,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,1a04155
 mends-3,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,1a04155
 mends-3,2026-12-24,mll_top,signoff,20.4,0.0,6.1,,0,2911.7,25395,1a04155
+mends-4,2026-12-24,mll_top,gds,32.2,0.0,7.7,,0,2834.1,24265,54a54de
+mends-4,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,fbcd008
+mends-4,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,fbcd008
+mends-4,2026-12-24,mll_top,signoff,21.9,0.0,5.0,,0,2834.1,24265,fbcd008

@@ -110,16 +110,16 @@ mll_top-final,bench_offsets3_rx_latency_cycles,7
 mll_top-final,bench_offsets3_tx_latency_cycles,6
 mll_top-final,bench_rx_latency_cycles,7
 mll_top-final,bench_tx_latency_cycles,6
-mll_top-final,cell_area_um2,2911.74
+mll_top-final,cell_area_um2,2834.12
 mll_top-final,core_area_um2,65426.3
 mll_top-final,die_area_um2,66698.8
 mll_top-final,excepted_endpoints,380
 mll_top-final,exceptions,16
-mll_top-final,hold_slack_ns,0.006135
+mll_top-final,hold_slack_ns,0.005036
 mll_top-final,max_delays_ns,11
 mll_top-final,period_ns,1
-mll_top-final,power_mw,68.4748
-mll_top-final,setup_slack_ns,0.020413
-mll_top-final,synth_cells,10722
-mll_top-final,timed_endpoints,14700
-mll_top-final,wire_length_um,364560
+mll_top-final,power_mw,68.1264
+mll_top-final,setup_slack_ns,0.021914
+mll_top-final,synth_cells,10789
+mll_top-final,timed_endpoints,14696
+mll_top-final,wire_length_um,359673
