@@ -185,8 +185,9 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of fbcd008 with an empty HOME and four threads passed 13 steps of 13 in 18 minutes
-(1,056 s), beside the flit partition's and the top's sign-off, the 18 runs beyond sign-off's twelve among them. The
-commits after fbcd008 change the README and the run records.
+(1,056 s), beside the flit partition's and the top's sign-off, the 18 runs beyond sign-off's twelve among them, and
+again in a fresh clone of ba49b6a, which adds this record and the specification's note on survivor 29, in 16
+minutes (980 s) with nothing else running.
 
 Not run or open
 ---------------
