@@ -246,8 +246,8 @@ of every flit on one lane. ``make sim`` builds it in Verilator and runs each run
 same runs in the four-state simulator, and sign-off runs the first twelve, the list in ``design.json`` and
 ``signoff/designs/*.json``. Sign-off allows twelve runs, so ``far_give_up`` begins with the lane drops of the former
 ``lane_drop`` run, and the runs from ``done_ack`` on run in ``make sim`` and CI alone. For the same reason
-``far_give_up``, ``far_retrain``, ``skew_deskew`` and ``apb_reset`` hold one case each of ``far_idle``,
-``stale_far_init``, ``set_skew`` and ``far_flits_bad``. The 12,000-cycle absence of ``far_idle``, the later cases of
+``far_give_up``, ``far_retrain``, ``skew_deskew``, ``apb_reset`` and ``lane_stuck`` hold one case each of
+``far_idle``, ``stale_far_init``, ``set_skew``, ``far_flits_bad`` and ``short_select``. The 12,000-cycle absence of ``far_idle``, the later cases of
 ``set_skew`` and the bad lane 2 of ``far_flits_bad`` run in ``make sim`` and CI alone.
 ``make sim SIM_TOP=mll_top_rt`` builds the same testbench around the extended-reach top (define ``MLL_RT``) in
 ``build/sim_rt``. There the testbench expects that top's ``ID`` and ``CREDIT_INIT`` reset, its far end allows a
@@ -269,7 +269,8 @@ Run                 Stimulus
 ``core_reset``      core reset alone at three phases in mid-traffic, with a far end that abandons a training,
                     and a fourth at the check of a corrupted far flit, after which a far DONE marker follows
                     each far MASK or DONE marker by two cycles
-``lane_stuck``      stuck bits on each lane in turn
+``lane_stuck``      stuck bits on each lane in turn. Last, the second case of ``short_select``: trainings that fail
+                    at SELECT after a link at full width, with ``STATUS.half_width`` read 0
 ``half_low``,       half width from the first training on lanes 0 to 3 and 4 to 7, corrupted flits both ways,
 ``half_high``       acks ahead of timer and nak replays as in ``ack_refresh``, scattered lane sets. ``half_low``
                     first retrains while far payloads repeat a rotated marker word on lanes 0 and 1:
@@ -363,6 +364,12 @@ Run                 Stimulus
                     2. Every flit's receive latency is 7 cycles from the latest lane of the set, or 9 through
                     the deskew buffer, and the ack bound holds in timer and nak replays. The run fails on the
                     RTL of commit b13c53d, which took 27 cycles with lane 7 outside the set and 8 at level 2
+``short_select``    up lanes 0 to 2 fail this end's lane test and down lanes 3 to 5 the far end's, so that G (f8)
+                    and F (c7) share lanes 6 and 7 alone and every training fails at SELECT, at level 0 with no
+                    step, until the give-up at the fourth. This happens from a core reset, after a link at full
+                    width and after a link at half width on lanes 0 to 3. ``STATUS`` is read in the second
+                    training and after the give-up, where it must read the far mask c7, fallback level 0 and
+                    ``half_width`` 0, 0 and 1, the width of the lane set taken at the last entry to DONE
 ==================  ============================================================================================
 
 These checks act in every run:
@@ -478,6 +485,14 @@ before the new flit is at the pins, and the first flit of a replay is at the pin
 (specification, Replay timer and failures). The testbench chose the lane listened to with the later window on a
 tie, against the specification (Arrival, delay and deskew), and its round-trip check failed on the RTL with the two
 windows. It now takes the window whose latest lane has the lowest number.
+
+``short_select`` and the last phase of ``lane_stuck`` were added for a mutant of the sequencer that passed every run:
+the lane set and half width taken in every cycle of SELECT rather than only on the way to DONE, so also at a SELECT
+that fails. ``STATUS.half_width`` then reads 1 from that SELECT on. Both runs fail on a copy of the RTL with the
+mutant, and the top's sign-off configuration plants it as a fault that ``lane_stuck`` must catch
+(``tests/faults/lane_set_in_select.patch``). The lane set that the mutant also takes is read again only in the
+next SELECT, where it picks the lane listened to for the first cycle of DONE, and no run shows that difference by
+itself.
 
 Failing cases
 -------------

@@ -2,7 +2,8 @@ LEVELS ?= mll_lane_pair mll_flit mll_top
 
 # the main partition is placed in CI
 CI_LEVEL := mll_flit
-# faults plants release 1.2's sequencer (DR-49), which the bench must catch
+# faults plants release 1.2's sequencer (DR-49) and the lane set taken at a failed SELECT, which the
+# bench must catch
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage,faults
 # the top's early check goes before placement, which writes the flit partition's
 # slow view alone, and the early check then refuses the missing corners

@@ -11,7 +11,7 @@ SIM_RUNS_SIGNOFF := workload crc_replay ack_refresh core_reset lane_stuck half_l
                     offsets far_retrain far_give_up
 SIM_RUNS_MORE := done_ack replay_level payload_sync echo_phases apb_irq port_ready replay_timer nak_training \
                  late_lane far_restart done_sample nak_half flit_markers active_echo stale_far_init far_idle \
-                 far_flits_bad set_skew
+                 far_flits_bad set_skew short_select
 SIM_RUNS := $(SIM_RUNS_SIGNOFF) $(SIM_RUNS_MORE)
 SIM_PERIOD_NS ?= 1
 SIM_SEED ?= 1

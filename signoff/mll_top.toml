@@ -37,3 +37,11 @@ lib = { slow = "build/mll_flit/mll_flit_ss.lib", typical = "build/mll_flit/mll_f
 name = "release_1_2_sequencer"
 patch = "tests/faults/release_1_2_sequencer.patch"
 fails = "bench:run/test=core_reset"
+
+# The lane set and half width taken in every cycle of SELECT, so also at a
+# SELECT that fails with fewer than four shared lanes. lane_stuck ends with
+# such trainings after a link at full width and reads STATUS.half_width.
+[[fault]]
+name = "lane_set_in_select"
+patch = "tests/faults/lane_set_in_select.patch"
+fails = "bench:run/test=lane_stuck"

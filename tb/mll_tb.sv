@@ -2251,6 +2251,10 @@ module mll_tb;
       fail($sformatf("near end advertised %02h with every lane clean", near_mask));
     checks.late_lock(1);
     drain();
+
+    // the second case of short_select, from this link at full width
+    apb_write(REG_CTRL, 32'h3);
+    short_select_retrain(0, "trainings that fail at SELECT after a link at full width");
   endtask
 
   // A retrain while far payloads carry a rotated marker word in slots 4 and 5, which half width
@@ -2575,6 +2579,90 @@ module mll_tb;
     expect_set_latency(what);
     drain();
     down.stuck_mask[6] = '0;
+  endtask
+
+  // G and F share fewer than four lanes at SELECT. Up lanes 0 to 2 fail this end's lane test, so G is f8,
+  // and down lanes 3 to 5 fail the far end's, so F is c7: the two share lanes 6 and 7 alone. Neither mask
+  // lies within one half and both ends are at level 0, so each training fails at SELECT with no step and
+  // the fourth gives up at fallback level 0 (specification, Fallback). STATUS.half_width holds the width of
+  // the lane set taken at the last entry to DONE, which a training that fails at SELECT does not change:
+  // 0 from a core reset on, then full width after a link on lanes ff, then half width after one on 0f.
+  localparam logic [7:0] SHORT_UP_BAD = 8'h07;
+  localparam logic [7:0] SHORT_DOWN_BAD = 8'h38;
+
+  task automatic short_select_faults(bit on);
+    for (int l = 0; l < LANES; l++) begin
+      up.stuck_mask[l] = (on && SHORT_UP_BAD[l]) ? STUCK_RESERVED : '0;
+      up.stuck_value[l] = STUCK_RESERVED;
+      down.stuck_mask[l] = (on && SHORT_DOWN_BAD[l]) ? STUCK_RESERVED : '0;
+      down.stuck_value[l] = STUCK_RESERVED;
+    end
+  endtask
+
+  // STATUS in the second failing training, the near end's training number second, and after the give-up.
+  // ctrl_link_up stays high through the trainings after a link. G need not reach the pins, because this end
+  // can leave MASK before its next marker slot, so the far mask c7 in STATUS at the give-up is what shows
+  // that the last training reached SELECT.
+  task automatic short_select_give_up(int second, bit up, bit half, string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint start;
+    start = cycle;
+    while (near_trainings < second) begin
+      @(posedge core_clk);
+      if (cycle - start > 2 * TRAINING_TIMEOUT) begin
+        fail($sformatf("%s: near end started no second training in %0d cycles", what, 2 * TRAINING_TIMEOUT));
+        finish_run();
+      end
+    end
+    if (far.good_mask != 8'hC7)
+      fail($sformatf("%s: stimulus: far end advertised %02h, expected c7", what, far.good_mask));
+    apb_read(REG_STATUS, data);
+    note($sformatf("%s: STATUS %08h in the second training", what, data));
+    if (data[0] !== up || data[1] !== half || data[15:8] !== 8'h00 || data[6:4] === 3'd7)
+      fail($sformatf("%s: STATUS reads %08h in the training after a failed SELECT, expected link_up %0d, half_width %0d, no active lanes, a training phase",
+                     what, data, up, half));
+    start = cycle;
+    while (apb_irq !== 1'b1) begin
+      @(posedge core_clk);
+      if (cycle - start > 4 * TRAINING_TIMEOUT) begin
+        fail($sformatf("%s: no give-up within %0d cycles", what, 4 * TRAINING_TIMEOUT));
+        finish_run();
+      end
+    end
+    note($sformatf("%s: give-up %0d cycles after the second training started", what, cycle - start));
+    wait_cycles(10);
+    expected = {6'd0, 2'd0, 8'hC7, 8'h00, 1'b0, 3'd7, 1'b0, 1'b0, half, 1'b0};
+    apb_read(REG_STATUS, data);
+    if (data !== expected)
+      fail($sformatf("%s: STATUS reads %08h after the give-up, expected %08h (half_width %0d, far mask c7, fallback 0)",
+                     what, data, expected, half));
+    if (phy_lane_enable !== 8'd0)
+      fail($sformatf("%s: phy_lane_enable is %02h after the give-up", what, phy_lane_enable));
+    apb_write(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  // from the give-up, both ends retrain on healthy lanes, less the up lanes in stuck
+  task automatic short_select_link(logic [7:0] stuck, logic [7:0] lanes, bit half, string what);
+    short_select_faults(0);
+    for (int l = 0; l < LANES; l++) begin
+      up.stuck_mask[l] = stuck[l] ? STUCK_RESERVED : '0;
+      up.stuck_value[l] = STUCK_RESERVED;
+    end
+    retrain_both();
+    wait_retrain(6000, what);
+    expect_lanes(lanes, half);
+    check_status(lanes, half, 0);
+  endtask
+
+  // from a link, both ends retrain and the faults come on once both train
+  task automatic short_select_retrain(bit half, string what);
+    int trainings;
+    trainings = near_trainings;
+    retrain_both();
+    wait_near_training(trainings, 2000, what);
+    short_select_faults(1);
+    short_select_give_up(trainings + 2, 1, half, what);
   endtask
 
   // no give-up at either end
@@ -5089,6 +5177,17 @@ module mll_tb;
     drain();
   endtask
 
+  task automatic run_short_select();
+    short_select_faults(1);
+    start_up(8'h00, 32'h3);
+    short_select_give_up(2, 0, 0, "from the core reset");
+    short_select_link(8'h00, 8'hFF, 0, "full width between the give-ups");
+    far_init_expected = 0;
+    short_select_retrain(0, "after a link at full width");
+    short_select_link(8'h20, 8'h0F, 1, "half width on lanes 0 to 3, up lane 5 failing");
+    short_select_retrain(1, "after a link at half width");
+  endtask
+
 `endif
 
   // the bench's own CRC and filler against the vectors of the specification
@@ -5167,6 +5266,7 @@ module mll_tb;
       "far_idle": run_far_idle();
       "far_flits_bad": run_far_flits_bad();
       "set_skew": run_set_skew();
+      "short_select": run_short_select();
 `endif
       "far_give_up": begin
         watchdog_cycles = 120000;
