@@ -190,3 +190,6 @@ mends-4,2026-12-24,mll_top,gds,32.2,0.0,7.7,,0,2834.1,24265,54a54de
 mends-4,2026-12-24,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,fbcd008
 mends-4,2026-12-24,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,fbcd008
 mends-4,2026-12-24,mll_top,signoff,21.9,0.0,5.0,,0,2834.1,24265,fbcd008
+mutants-8,2026-12-25,mll_lane_pair,signoff,1.6,0.0,2.5,,0,1436.8,9642,30c12ba
+mutants-8,2026-12-25,mll_flit,signoff,62.0,0.0,7.7,,0,2680.6,18123,30c12ba
+mutants-8,2026-12-25,mll_top,signoff,21.9,0.0,5.0,,0,2834.1,24265,30c12ba
