@@ -15,13 +15,14 @@ alone. The mutant therefore differs from the design only at a SELECT that fails 
 four lanes. There it loads the lane set with the four lowest shared lanes or fewer, and ``half_width_q`` with 1.
 Both stay until the next entry to DONE. ``half_width_q`` is read in ``STATUS[1]`` at any time, so the mutant shows
 at the APB port whenever the last lane set was at full width or no lane set has been taken since the core reset.
-No run read ``STATUS`` between such a failed SELECT and the next entry to DONE.
+Every run passed on the mutant, so no run read ``STATUS`` after such a failed SELECT in either of those states.
 
 The lane set itself is read again only in the next SELECT. There it picks the lane listened to for the first cycle
 of DONE, before DONE's own choice from the new set takes over. The crossbars, the lane enables, the delay rebase,
 the stale check and the lane-fall trigger read it only in DONE or ACTIVE, after the entry to DONE has loaded it
 again. The fallback check at the end of CHECK uses it only while the replay-failure cause of a retrain from ACTIVE
-stands, and that cause ends at the first end of CHECK, before any SELECT. No run shows this part of the mutant by itself.
+stands, and that cause ends at the first end of CHECK, before any SELECT. No run shows this part of the mutant by
+itself.
 
 Bench
 -----
@@ -52,7 +53,7 @@ in the four-state simulator. With ``mll_top`` in the four-state simulator::
    BENCH FAIL 23973000 cycle 23973: trainings that fail at SELECT after a link at full width: STATUS reads 00000003 in the training after a failed SELECT, expected link_up 1, half_width 0, no active lanes, a training phase
 
 The first two lines are from ``short_select``, which also fails its full-width case (4 errors), and the third from
-``lane_stuck`` (2 errors). The half-width case passes on the mutant, as it must, since the mutant also sets 1 there.
+``lane_stuck`` (2 errors). The half-width case passes on the mutant, which also gives 1 there.
 
 On the RTL of 30c12ba, ``make sim`` passed all 31 runs with either top, and the four-state simulator passed all 31
 with either top (62 runs, one ``SIM_DIR`` each, two at a time, 70 s in all). ``short_select`` logs::
