@@ -114,10 +114,13 @@ passed on the top's drc markers::
 CI
 --
 
-``.ci/run`` in a fresh clone of 30c12ba with an empty HOME and four threads passed 13 steps of 13 in 25 minutes
-(1,485 s), beside the slice's sign-off, which took eight threads. Its bench step, the sign-off bench with mutants,
-coverage and both planted faults, took 988 s of that, and its ``sim`` step, the 19 runs beyond sign-off's twelve,
-226 s. CI aims at 20 minutes; the run alone on the machine was not repeated.
+``.ci/run`` in a fresh clone with an empty HOME and four threads passed 13 steps of 13 at 30c12ba in 25 minutes
+(1,485 s), beside the slice's sign-off, and at d49e1dc, which adds this record, in 24 minutes (1,444 s) with nothing
+else running. In the second, the bench step (sign-off's design, bench, coverage, mutant and fault checks) took 939 s,
+with the two planted faults side by side in its last six minutes, and the ``sim`` step, the 19 runs beyond
+sign-off's twelve, 217 s. CI aims at 20 minutes and misses it on this machine, where the top's sign-off also took 77
+minutes against 45 in mends-4; mends-4's CI took 16 minutes on another machine. The cause of the difference in speed
+was not looked into.
 
 Not run or open
 ---------------
@@ -126,4 +129,5 @@ Not run or open
 * The power of every lane on the deskew path was not run again: its bench run ``skew_deskew`` and the layouts did not
   change, so the 109.77 mW of mends-4 stands, against the goal of 107.7 mW, missed.
 * The design's cell area stays 2.8% under release 1.3, against release 1.4's goal of 3%, missed.
+* CI took 24 minutes alone on this machine, against its aim of 20, as above.
 * The weaknesses listed in runs/mends-1.rst to runs/mends-4.rst and runs/seq-mends-bench-1.rst stand.
