@@ -230,7 +230,7 @@ core-domain address it ends like a read of the same register, with the read data
 ``CTRL.link_enable`` holds a training back, and after the link has given up. ``STATUS.half_width`` gives the width
 of the lane set taken at the last entry to DONE. A training that fails or gives up leaves it unchanged, and it reads 0
 after a core reset until the first entry to DONE. ``STATUS`` shows the active lanes only in ACTIVE, and the far good
-mask of the current training from SELECT on, cleared at each restart.
+mask of the current training from SELECT on, cleared when a training starts (IDLE and FAILED keep the last one).
 
 Configuration (``CTRL``, ``LANE_DISABLE``, ``REPLAY_TIMER``, ``CREDIT_INIT``) is stored in the APB domain and reaches
 the core through a continuous request and acknowledge loop. The APB side presents a stable copy of all four
